@@ -1,0 +1,938 @@
+Maringa-CEQ specification
+=========================
+
+Maringa-CEQ is the chip-level MMSE equalizer of the HSDPA handset modem. It
+takes both receive antennas at two samples per chip, equalizes every chip
+twice and hands cancelled chips to the demodulator. The first pass feeds a
+despreader whose decisions are respread, convolved with the channel estimate
+and subtracted from the buffered samples, so that the second pass equalizes
+cleaned samples. The respread decision of each chip is added back to the
+second pass's result, so the output carries the data codes with the
+interference of the other chips removed.
+
+The block is one flat level, ``maringa_ceq``, in IHP SG13G2 with six
+single-port SRAMs, closed at 138.24 MHz at the slow corner (1.08 V, 125 C).
+This document is the specification that the RTL, the reference model and the
+testbench follow. Every number that verification needs is stated here once.
+The port and register view is in the interface notes, and the chip-level
+integration view in the integration notes.
+
+
+Rates and numbering
+-------------------
+
+The core clock ``clk_core`` runs at 36 times the chip rate of 3.84 Mchip/s
+(138.24 MHz, 7.2338 ns). Every chip therefore has a slot of 36 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Chips
+     - Core cycles
+   * - chip slot
+     - 1
+     - 36
+   * - symbol (SF16)
+     - 16
+     - 576
+   * - block
+     - 256
+     - 9,216
+   * - slot of the air interface
+     - 2,560 (ten blocks)
+     - 92,160
+   * - radio frame
+     - 38,400 (150 blocks)
+     - 1,382,400
+
+Chips are numbered from the start of block 0. The absolute chip number
+``K = 256 n + c`` names chip ``c`` (0 to 255) of block ``n``. Block 0 starts
+at the even sample of a frame's chip 0 (see `Start of operation`_), so the
+frame chip is ``f = K mod 38400``, the symbol is ``floor(f / 16)`` and the
+slot of the frame is ``floor(f / 2560)``. Block boundaries fall on frame
+boundaries every 150 blocks, and symbols never straddle a block.
+
+
+Number formats and rounding
+---------------------------
+
+All arithmetic is two's complement. A complex value has an I part and a Q
+part of the same width. Rounding and saturation are used in these forms, and
+every place below names its form and its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Definition
+   * - ``rnd(v, n)``
+     - round half-up by ``n`` bits: ``floor((v + 2^(n-1)) / 2^n)``; ``rnd(v, 0) = v``
+   * - ``sat(v, w)``
+     - clamp ``v`` to ``[-2^(w-1), 2^(w-1) - 1]``
+   * - ``wrap(v, w)``
+     - ``v`` modulo ``2^w``, read back as a signed ``w``-bit value
+   * - complex product ``a * b``
+     - ``I = aI bI - aQ bQ``, ``Q = aI bQ + aQ bI``, exact
+   * - ``conj(a)``
+     - ``(aI, -aQ)``
+
+Rounding and saturation act on I and Q separately. ``floor`` is toward minus
+infinity, which is an arithmetic right shift after the offset is added.
+
+
+Sample input and chip buffer
+----------------------------
+
+The front end delivers one 32-bit word per half-chip on ``smp_data`` with
+``smp_valid``, with no backpressure. A word holds one sample instant for both
+antennas as signed 8-bit values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - antenna 0, I
+   * - [15:8]
+     - antenna 0, Q
+   * - [23:16]
+     - antenna 1, I
+   * - [31:24]
+     - antenna 1, Q
+
+``smp_frame`` is high with the word that carries the even sample of frame chip
+0. Words alternate even and odd samples. The even sample of chip ``K`` is the
+first word after the odd sample of chip ``K - 1``. A flagged word always
+starts a new chip, so the pairing is set again at each flag.
+
+The input register pairs the two phases of a chip and writes one word for
+each antenna into the chip buffer. Chip buffer word format (one chip of one
+antenna):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - even sample, I
+   * - [15:8]
+     - even sample, Q
+   * - [23:16]
+     - odd sample, I
+   * - [31:24]
+     - odd sample, Q
+
+Block ``n`` is written to bank ``n mod 2`` at address ``c``. Bank 0 is
+``u_cbuf_a0_b0`` and ``u_cbuf_a1_b0``, bank 1 is ``u_cbuf_a0_b1`` and
+``u_cbuf_a1_b1``. A chip is complete once its odd sample has been written.
+
+The samples of chip ``K`` are named ``x_s[K]`` with ``s = 2 a + p`` for antenna
+``a`` and phase ``p`` (0 even, 1 odd), so ``s`` runs from 0 to 3. The half-chip
+stream of antenna ``a`` is ``x_a(2K + p) = x_(2a+p)[K]``.
+
+
+Scrambling code and pilot
+-------------------------
+
+The downlink scrambling code is the complex code of 3GPP TS 25.213 section
+5.2.2, with code number ``N`` (0 to 8191) set over the ring. It is built from
+the x and y m-sequences of that section, takes chip ``f`` of the frame for
+``f`` from 0 to 38,399 and restarts at every frame.
+
+``zI(f) = x((f + N) mod 262143) xor y(f)`` and
+``zQ(f) = x((f + N + 131072) mod 262143) xor y((f + 131072) mod 262143)``.
+A bit of 0 reads as +1 and a bit of 1 as -1, giving ``ZI(f)`` and ``ZQ(f)``, and
+the code is ``S(f) = ZI(f) + j ZQ(f)``.
+
+The RTL keeps the x and y registers and forms the shifted sequences from tap
+masks. The model computes both sequences directly from the recurrences of
+the standard, so the masks are checked against the definition.
+
+The CPICH carries the symbol ``(1 + j)`` on channelization code 0. Its chip is
+``(1 + j) S(f)``, which is always one of ``2, 2j, -2, -2j``. The estimator
+correlates with the unit pilot ``q(f) = (1 + j) S(f) / 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ZI``
+     - ``ZQ``
+     - ``q``
+   * - +1
+     - +1
+     - ``j``
+   * - +1
+     - -1
+     - ``1``
+   * - -1
+     - +1
+     - ``-1``
+   * - -1
+     - -1
+     - ``-j``
+
+Multiplying a sample by ``conj(q)`` is therefore a rotation by a multiple of
+90 degrees, with no multiplier.
+
+
+Estimator
+---------
+
+The estimator sweeps every completed block from its bank during the next
+block and accumulates two sums: the channel taps (correlation with the pilot)
+and the covariance lags (correlation with its own lags at the even sample of
+each chip). Sums are taken inside the block only, so a product whose second
+sample lies outside chips 0 to 255 of the block is left out.
+
+Channel taps. For each sample ``s`` and tap ``o`` from 0 to 15, block ``n``
+gives
+
+``Hb[s][o] = sum over c of  x_s[256n + c - 8 + o] * conj(q(f(256n + c)))``
+
+over every ``c`` in 0 to 255 with ``0 <= c - 8 + o <= 255``. Each product is a
+rotated sample, so ``|HbI|`` and ``|HbQ|`` stay below ``2^15``. Tap ``o``
+measures the path that reaches sample chip ``K - 8 + o`` from chip ``K``, so a
+single path with no delay appears at ``o = 8``.
+
+Covariance lags. With the half-chip stream ``x_a(t)`` of each antenna, block
+``n`` gives, for lag ``m`` in half-chips,
+
+``Rb_ab[m] = sum over c of  rnd( x_a(2(256n + c)) * conj(x_b(2(256n + c) + m)), 1 )``
+
+over every ``c`` in 0 to 255 with ``0 <= 2c + m <= 511``. The 1-bit rounding
+acts on the exact I and Q of each product (at most ``2^15`` in magnitude), so
+a block sum stays within ``2^22``. Three families are kept, 64 lags in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lag word
+     - Sum
+     - Lags
+   * - 0 to 15
+     - ``Rb_00[m]``
+     - ``m = word``, 0 to 15
+   * - 16 to 31
+     - ``Rb_11[m]``
+     - ``m = word - 16``, 0 to 15
+   * - 32 to 63
+     - ``Rb_01[m]``
+     - ``m = word - 47``, -15 to 16
+
+Lags beyond these are taken as zero (the banded covariance).
+
+Slot sums. A block's covariance lags are rounded by 3 more bits,
+``rnd(Rb, 3)``, and its channel taps are used as they are. The slot estimate
+adds the rounded block sums of its blocks: slot 0 takes blocks 1 to 9, and
+slot ``s > 0`` takes blocks ``10s`` to ``10s + 9``. Block 0 forms an estimate of
+its own. The 24-bit sums cannot overflow: a full-scale slot reaches
+``10 x 2^19 = 5,242,880`` for a lag and ``10 x 2^15`` for a tap, against
+``2^23 - 1``.
+
+The estimator sweeps 16 times over a block, one chip of both antennas per
+cycle that the chip buffer grants it. Sweep ``i`` takes the four channel taps
+``o = i`` of the four samples and the four lag words ``4i`` to ``4i + 3``. It
+keeps a 16-chip window of samples in flops for the lags, and at the end of
+each sweep it adds its eight sums into the estimate memory by
+read-modify-write. The first block of an estimate writes its sums without
+reading. A sweep takes 256 granted cycles and a few more to fill the window,
+about 4,400 cycles a block, against 9,216 available.
+
+
+Estimate memory
+---------------
+
+``u_est_ram`` (256 x 48) holds two estimates in halves of 128 words. Word
+``[23:0]`` is I and ``[47:24]`` is Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address in half
+     - Contents
+   * - 0 to 63
+     - channel tap ``H[s][o]`` at ``16 s + o``
+   * - 64 to 127
+     - lag word ``w`` at ``64 + w``
+
+Slot ``s`` uses half ``s mod 2`` (addresses ``128 (s mod 2)`` upward). The
+block-0 estimate uses half 1, which slot 1 overwrites only from block 10 on,
+after the first solve has ended.
+
+
+Solver
+------
+
+The solver finds the MMSE weights from a finished estimate by Gauss-Seidel
+sweeps on the 64-tap Hermitian system ``A w = h``. It reads the frozen half of
+the estimate memory while the estimator fills the other half.
+
+Unknowns. The 64 taps are ordered as ``i = 32 a + 2 o + p``: antenna ``a``,
+chip tap ``o`` and phase ``p``, so ``u = 2o + p`` is the half-chip position of the
+tap in its antenna's window. The right-hand side is ``h[i] = H[2a + p][o]``.
+
+Normalization. The larger diagonal term is ``D = max(I of lag word 0, I of lag
+word 16)``. If ``D <= 0`` the solve fails (see below). Otherwise the block
+exponent is ``E = msb(D) - 14``, where ``msb`` is the index of the highest set
+bit, so that ``D`` scales into ``[2^14, 2^15)``. Every estimate value ``v`` that
+the solver reads, I and Q, is normalized as
+
+``nrm(v) = sat(rnd(v, E), 16)`` for ``E >= 0``, and ``nrm(v) = sat(v * 2^(-E), 16)``
+for ``E < 0``.
+
+This makes estimates of 256, 2,304 and 2,560 chips solve alike.
+
+Matrix. With ``R00[m]``, ``R11[m]`` and ``R01[m]`` the normalized lag words, the
+entry for row ``i = (a, u)`` and column ``j = (b, v)`` is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Antennas
+     - Condition
+     - ``A[i][j]``
+   * - a = b
+     - ``0 <= v - u <= 15``
+     - ``Raa[v - u]``
+   * - a = b
+     - ``-15 <= v - u < 0``
+     - ``conj(Raa[u - v])``
+   * - a = 0, b = 1
+     - ``-15 <= v - u <= 16``
+     - ``R01[v - u]``
+   * - a = 1, b = 0
+     - ``-15 <= u - v <= 16``
+     - ``conj(R01[u - v])``
+   * - any
+     - otherwise
+     - 0
+
+Diagonal loading. ``Dn = nrm(D)`` and the load is ``Ld = rnd(Dn * L, 8)``,
+where ``L`` (0 to 255) is the ring's loading field. The diagonal of antenna
+``a`` is ``d_a = max(I of Raa[0] + Ld, 4096)``, which lies below ``2^16``. The floor
+keeps a weak or silent antenna from blowing up its taps, and bounds the
+reciprocal ``r_a = floor(2^29 / d_a)`` to 18 bits unsigned.
+
+Iteration. The iterate ``w[i]`` is 16-bit with 13 fractional bits, kept in
+flops from solve to solve and cleared by reset and by a failed solve. One
+sweep updates rows ``i = 0`` to ``63`` in order. For row ``i`` of antenna ``a``:
+
+#. ``acc = h[i]`` (normalized, sign-extended to 24 bits).
+#. For each column ``j`` with ``A[i][j]`` nonzero and ``j != i``, in increasing
+   ``j``: ``acc = sat(acc - rnd(A[i][j] * w[j], 13), 24)``, with the complex
+   product exact before rounding. Columns ``j < i`` already hold this sweep's
+   values (Gauss-Seidel).
+#. ``w[i] = sat(rnd(acc * r_a, 16), 16)``, I and Q alike. If either part
+   saturates, the solve is marked saturated.
+
+A solve on the block-0 estimate runs 2 sweeps. A solve on a slot estimate runs
+the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as 12).
+A sweep takes about 3,300 cycles, so 12 sweeps end within half a slot.
+
+Result. A solve that did not fail or saturate gives the coefficient file and
+the channel file for the next load:
+
+``v[i] = conj(sat(rnd(w[i], 3), 12))`` (12-bit, 10 fractional bits)
+
+``g[i] = sat(rnd(h[i], 4), 12)`` (normalized channel tap, 12-bit)
+
+A failed or saturated solve sets the solver-saturation status bit, clears the
+iterate and leaves the previous weights in the lanes. Its load point passes
+with no load.
+
+
+Equalizer
+---------
+
+Each pass computes, for output chip ``K``,
+
+``y[K] = wrap( sum over s, o of  v[s][o] * xe_s[K - 8 + o], 24 )``
+
+where ``v[s][o]`` is coefficient ``i = 32 a + 2 o + p`` for ``s = 2a + p``, and
+``xe`` is the raw sample in pass 1 and the cleaned sample in pass 2. Each
+product is exact (8 by 12 bits), and the accumulation wraps at 24 bits, so
+the order of the additions does not matter. The weights keep ``|y|`` well
+below ``2^23``.
+
+The lanes work in transposed form. For every broadcast of sample chip ``j``
+(four samples), the 64 products ``v[s][15 - q] * xe_s[j]`` are taken in order of
+the output chip ``K = j - 7 + q`` (``q`` from 0, the oldest, to 15) and then of
+the sample ``s``, so the product index is ``4q + s``. With ``LANES`` lanes, lane
+``l`` takes products ``l R`` to ``l R + R - 1`` with ``R = ceil(64 / LANES)``, and
+keeps those coefficients and the partial sums of those output chips. After
+the broadcast, the partial sums move one output chip toward lane 0, and the
+output chip ``K = j - 7`` leaves lane 0 complete. An output chip split
+between two lanes is added together at that move. A broadcast takes ``R``
+cycles, so a chip step (one pass-1 and one pass-2 broadcast) takes ``2R``
+cycles: 32, 26 and 22 at 4, 5 and 6 lanes.
+
+Pass 1 output. ``y1r[K] = sat(rnd(y1[K], 5), 10)`` goes to the despreader.
+
+Coefficients in force. A load changes the coefficients between two chip
+steps. Each product uses the coefficients in force at its broadcast, so the
+15 output chips in flight at a load mix both sets. The model follows this
+exactly.
+
+
+Despreader
+----------
+
+The despreader takes the pass-1 chips of each symbol (frame chips ``16m`` to
+``16m + 15``), descrambles them, takes a 16-point Walsh-Hadamard transform and
+slices codes 1 to 15.
+
+#. Descramble: ``z[K] = y1r[K] * conj(S(f))``, exact (12 bits).
+#. Transform: ``Z[k] = sum over i of  z[16m + i] * C16k(i)`` for ``k`` from 0 to 15,
+   where ``C16k`` is the OVSF code of TS 25.213 section 4.3.1.3 with spreading
+   factor 16 and index ``k``, as +1 and -1 (``C(2n,2k) = (C(n,k), C(n,k))`` and
+   ``C(2n,2k+1) = (C(n,k), -C(n,k))``). Exact (16 bits).
+#. Slice codes 1 to 15: ``d_k = sgn(ZI[k]) + j sgn(ZQ[k])``, with ``sgn(0) = +1``.
+   Code 0 carries the CPICH and the common channels and is not sliced.
+#. Respread: ``b(i) = sum over k = 1..15 of  d_k C16k(i)``, at most 15 in
+   magnitude, and rescramble: ``cs[16m + i] = b(i) * S(f(16m + i))``, at most 30
+   in magnitude, kept as 6-bit I and Q.
+
+The code sums ``cs[K]`` are written to ``u_dec_ram`` at address ``K mod 256``,
+I in [5:0] and Q in [11:6], upper bits zero.
+
+
+Regenerator and cleaned samples
+-------------------------------
+
+The regenerator convolves the code sums with the channel file, applies the
+slicer amplitude ``Amp`` (10-bit unsigned, from the ring) once, and subtracts
+the result from each pass-2 sample on its way into the broadcast register:
+
+``r_s[j] = sum over o of  g[s][o] * cs[j + 8 - o]`` (exact, within 24 bits)
+
+``xc_s[j] = sat(x_s[j] - rnd(r_s[j] * Amp, 12), 8)``
+
+where ``g[s][o]`` is channel tap ``i = 32a + 2o + p``. ``Amp`` is the value latched at the last load. A code sum of a chip that
+no pass-1 output of the current run of passes produced reads as zero: chips
+before the first chip of pass 1 (see `Schedule`_) and, after a restart,
+chips before the restart block.
+
+It also hands the scaled respread chip to the output sum:
+``u[K] = cs[K] * Amp * 4``.
+
+The channel file changes with the coefficient file, between the same two chip
+steps. A cleaned sample uses the channel file in force at its broadcast.
+
+
+Output
+------
+
+``chip_data[K] = sat(rnd(wrap(y2[K] + u[K], 24), 5), 10)``, I in [9:0] and Q in
+[19:10]. The output FIFO at the east edge holds four chips. A chip transfers
+in a cycle where ``chip_valid`` and ``chip_ready`` are both high, and the FIFO
+advances in that same cycle. Only the FIFO's write side is in the stall, so it
+drains while the chip pipeline is frozen.
+
+The first output chip is chip 512 (block 2, chip 0), and output chips follow
+in order with no gap. Chips that an overrun drops leave as zero (see
+`Overrun and restart`_).
+
+
+Schedule
+--------
+
+Every schedule point is fixed in blocks and chips, so the model follows it
+without cycle timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - When
+   * - writer fills block ``n``
+     - during block ``n``, into bank ``n mod 2``
+   * - estimator sweeps block ``n``
+     - during block ``n + 1``, from bank ``n mod 2``
+   * - first solve, on block 0 alone
+     - starts when block 0 is estimated, ends within one block
+   * - slot ``s`` solve
+     - starts when block ``10s + 9`` is estimated, ends within half a slot
+   * - first load
+     - before the chip step of chip 504 (pass 1 of block 2)
+   * - slot ``s`` load
+     - before the chip step of chip ``256 (10s + 15) - 8``
+   * - chip step ``j``
+     - once the writer has completed chip ``j + 256``
+   * - pass 1 of chip step ``j``
+     - broadcast of chip ``j`` from chip 504 on
+   * - pass 2 of chip step ``j``
+     - broadcast of chip ``j - 64`` once that is 504 or more
+
+Chip steps start at chip 504, so pass-1 outputs start at chip 512 and pass-2
+broadcasts start at step 568. A load copies the 64 coefficients and the 64
+channel taps into the lanes and the regenerator while the chip pipeline
+stalls for 64 cycles. A solve that ends early waits for its load point. A load
+point whose solve has not ended stalls the chip pipeline until it does.
+
+The equalizer reads a chip of both antennas in one cycle for each broadcast.
+Chip ``j`` lies in bank ``floor(j / 256) mod 2``. Because step ``j`` waits for
+the writer to complete chip ``j + 256``, a pass-1 read never meets the word
+being written, and a pass-2 read of the fill bank reads a word that the
+writer reaches only 192 chips later.
+
+
+Stall
+-----
+
+A single registered stall freezes the chip pipeline: read sequencing,
+broadcast, lanes, regenerator and the output FIFO's write side. It is raised
+by any of three registered conditions:
+
+* the output FIFO cannot take the chips already in the pipeline and the next
+  one (its fill level plus the chips in flight reaches four);
+* the next chip step is a load point whose solve has not ended;
+* pass 2 needs a code sum that the despreader has not yet written.
+
+The stall is registered once more in a copy for each region (each lane, the
+regenerator, the read sequencer and the output). Each copy reaches its
+region's clock-gate enables and pipeline enables within one cycle. The
+writer, estimator, solver, despreader and ring never stall, so every stall
+clears: the solver and the despreader end two of the causes, and pass 2 waits
+only on work on chips that pass 1 has already produced.
+
+The input has no backpressure, so stalls must fit in the spare cycles. At
+four lanes a chip step takes 32 of the 36 cycles of a chip slot, which leaves
+four. A load costs 64 cycles once per slot, which the pipeline recovers in 16
+chips.
+
+
+Overrun and restart
+-------------------
+
+If pass 2 falls so far behind that the writer would overwrite a chip that
+pass 2 still needs (the writer reaches chip ``j2 + 512``, where ``j2`` is the
+next pass-2 broadcast), the block sets the overrun status bit and stops both
+passes. Let ``m`` be the block that the writer is filling at that moment.
+Both passes restart at block ``m``: chip steps resume at chip ``256m - 8`` with
+cleared partial sums, paced as usual, and pass 2 follows 64 chips behind
+again. The chip count, the scrambling phase and the symbol alignment are kept.
+
+The output carries a zero chip for every chip from the first that had not
+entered the output FIFO up to chip ``256m + 15``, and the cancelled chips from chip
+``256m + 16`` on. Those equal the chips of an uninterrupted run, because their
+cleaned samples use only code sums of block ``m`` and later. Loads whose point
+was skipped take place before the first chip step at or after it.
+
+
+Start of operation
+------------------
+
+After reset the core idles with ``run`` low. A ring update with ``run`` set
+reaches the core through the update toggle (see `Ring and configuration`_).
+The core then presets its scrambling generator for code number ``N``, which
+takes up to 8,192 cycles. Block 0 starts at the first word with both
+``smp_valid`` and ``smp_frame`` high that the input register takes after
+``run`` is set in the core and the preset has ended. Words before it are
+ignored. A ring update with ``run`` cleared stops the core at once: the
+writer, estimator, solver and chip pipeline return to idle, the output FIFO
+empties to the demodulator, and the next start waits for a frame flag again.
+
+
+Ring and configuration
+----------------------
+
+The ring is a 39-bit shift register on ``clk_ring``, daisy-chained from
+``ring_in`` to ``ring_out``, with a 36-bit configuration shadow. Bit 0 of the
+chain drives ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input high at a ``clk_ring`` edge
+     - Action
+   * - ``ring_capture``
+     - the chain loads ``{status, shadow}``
+   * - ``ring_shift`` (no capture)
+     - the chain shifts toward bit 0, and ``ring_in`` enters bit 38
+   * - ``ring_update``
+     - the shadow loads chain bits [35:0] as they were before the edge, and
+       the update toggle changes
+
+The core uses ``N`` as it is at the start (the preset), ``L`` and ``S`` as they
+are when each solve starts, and ``Amp`` as it is at each load, where the
+regenerator latches it with the channel file. A copy with ``run`` still set
+changes nothing else.
+
+Capture wins over shift in the same edge. An update in the same edge as a
+shift or capture takes the chain as it was before that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain bits
+     - Field
+     - Reset value
+   * - [0]
+     - ``run``
+     - 0
+   * - [13:1]
+     - scrambling code number ``N``
+     - 0
+   * - [21:14]
+     - diagonal loading ``L`` (fraction ``L/256`` of the diagonal)
+     - 16
+   * - [25:22]
+     - sweeps per slot solve ``S``
+     - 4
+   * - [35:26]
+     - slicer amplitude ``Amp``
+     - 256
+   * - [36]
+     - status: weights loaded
+     - 0
+   * - [37]
+     - status: overrun
+     - 0
+   * - [38]
+     - status: solver saturation
+     - 0
+
+The core copies the shadow into its own configuration when it sees the update
+toggle change through a two-flop synchronizer. The shadow changes only at an
+update, and the core copies it two or more core cycles after the toggle
+changes, so the copy is taken from held data (a qualified crossing). Updates
+must be at least two ``clk_ring`` cycles apart.
+
+Status returns by a toggle handshake. The core copies its three status bits
+into a holding register and changes a status toggle. The ring sees the toggle
+through a two-flop synchronizer, copies the holding register and returns the
+toggle's level as an acknowledge, which the core sees through its own
+synchronizer before it copies again. A capture therefore reads status at
+most a few ring cycles old. Weights loaded is high once a load has taken
+place since the last start. Overrun and solver saturation are sticky, and
+every configuration copy in the core clears them.
+
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop reset synchronizer (``rst_core_n`` for ``clk_core``,
+``rst_ring_n`` for ``clk_ring``). In ``test_mode`` the synchronizers are
+bypassed.
+
+* A core reset alone clears the whole core, including its configuration copy,
+  its run bit, status and the iterate. The core restarts only after a new
+  ring update with ``run`` set, and then at the next frame flag. No word is
+  written and ``chip_valid`` stays low until then.
+* A ring reset alone returns the chain, the shadow and the toggle to their
+  reset values and leaves the core running on its current configuration.
+  The core sees the ring's reset through a synchronizer and ignores the
+  update toggle while it lasts.
+* After either reset, the core takes the toggle's level as it sees it,
+  without copying the shadow. A ``ring_update`` in the core's release cycle is
+  therefore not copied, and the next update is.
+
+No port accepts a transfer while the logic behind it is in reset: samples are
+ignored and ``chip_valid`` is low while the core is in reset, and the ring
+neither shifts nor updates while the ring is in reset.
+
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 7.233 ns, ``clk_ring`` 33.333 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+
+Every flop is a mux-D scan flop. There are eight chains on ``clk_core`` and
+one on ``clk_ring`` (chain 8), balanced by flop count and stitched by
+placement. No chain crosses a domain or ends on a synchronizer's first stage.
+The scan ports stand in the RTL with ``scan_out`` tied low until the chains
+are stitched. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate``, with
+their test enable on ``scan_en``.
+
+
+Size and lane count
+-------------------
+
+The lane count ``LANES`` (4 to 6) sets the size. The plan's estimate at four
+lanes is about 42,500 cells and 10,800 flops, against the requirement's
+30,000. ``LANES`` is set to the lane count nearest 30,000 cells from the first
+synthesis, and the measured count per unit is recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Planned flops
+   * - four lanes
+     - 14,400
+     - 3,100
+   * - regenerator, broadcast and read sequencer
+     - 5,500
+     - 2,300
+   * - estimator
+     - 8,500
+     - 1,500
+   * - solver
+     - 8,500
+     - 2,200
+   * - despreader
+     - 3,000
+     - 900
+   * - input, output, ring, stall, resets and clock gates
+     - 2,600
+     - 800
+
+
+Timing budgets
+--------------
+
+The core period is 7.233 ns. Setup is met at the slow corner with 0.22 ns of
+uncertainty and 5% derates, and hold at the slow and fast corners with 50 ps.
+
+The SRAM clock-to-output is 5.19 ns at the slow corner (5.32 ns for the
+256 x 48), 5.45 ns and 5.59 ns with the 5% derate. Every SRAM output therefore
+goes straight into a register at its data pins, and the SRAM clock pins are
+clocked about 0.5 ns ahead of those registers. That gives the read paths
+their time and clears the SRAM input hold requirement of 0.85 ns (slow) and
+0.34 ns (fast) without delay cells.
+
+From the cycle a chip-buffer read is issued to the cycle its product is added
+into a lane accumulator there are at most seven cycles: SRAM access, read
+register, broadcast register (cleaned in pass 2), lane operand, two multiplier
+stages and the accumulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - register to register
+     - 7.233 ns less 0.22 ns and the 5% derate
+   * - SRAM read
+     - read register within about 100 um of the pins
+   * - stall
+     - one cycle from the stall copies to every enable, less the gated
+       subtree's insertion delay
+   * - broadcast
+     - one cycle from the read register to the broadcast register, one more
+       to the lane operands
+   * - ``smp_*`` inputs
+     - 2.9 ns outside, one register at the west edge
+   * - ``chip_*``
+     - 3.3 ns outside, outputs from registers at the east edge,
+       ``chip_ready`` into the FIFO advance and the stall's register
+   * - ``ring_*``
+     - half the ring period (16.667 ns) outside
+
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3:1, wider than tall, at 56% starting
+utilization (synthesized cells counted as scan flops, plus the six SRAMs,
+over the core area). The outline is fixed at RTL freeze from the measured
+area.
+
+The SRAMs stand in two rows along the north and south core edges, so that the
+logic between them sees their pin edges. The north row is in R0 with pins
+facing south: ``u_cbuf_a0_b0`` and ``u_cbuf_a1_b0`` from the west, then
+``u_dec_ram`` at the east. The south row is mirrored (MX) with pins facing
+north: ``u_cbuf_a0_b1``, ``u_cbuf_a1_b1``, then ``u_est_ram``. A gap of at least 60
+um separates the macros of a row, and the widest gap in the south row takes
+the clock and ring pins. Channels beside the macros carry placement
+blockages. Samples enter on the west edge and chips leave on the east edge.
+
+The power grid uses Metal1 rails, Metal5 straps across each SRAM's Metal4
+supply pins, and vertical TopMetal1 straps that are the block's supply pins.
+TopMetal2 belongs to the modem top. Signals route on Metal2 to Metal5, with
+TopMetal1 as the highest layer allowed. Static IR drop is at most 3% per
+rail.
+
+
+RTL structure
+-------------
+
+The RTL is SystemVerilog, one module per file in ``rtl/``. Constants shared by
+the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
+``clk_core`` except the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance in ``maringa_ceq``
+     - Contents
+   * - ``ceq_reset_sync``
+     - ``u_rst_core``, ``u_rst_ring``
+     - two-flop reset synchronizer, bypassed in ``test_mode``
+   * - ``ceq_sync``
+     - inside users
+     - two-flop synchronizer for one bit
+   * - ``ceq_clock_gate``
+     - inside users
+     - ``sg13g2_slgcp_1`` with its test enable on ``scan_en``
+   * - ``ceq_sram_256x32``, ``ceq_sram_256x48``
+     - inside users
+     - SRAM wrappers, ``A_DLY`` tied to 1, BIST inputs low, full bit mask
+   * - ``ceq_ring``
+     - ``u_ring``
+     - chain, shadow, update toggle, status copy (``clk_ring``)
+   * - ``ceq_config``
+     - ``u_config``
+     - core configuration copy, run control, status handshake
+   * - ``ceq_scrambler``
+     - inside users
+     - x and y registers, one step a cycle, ``ZI`` and ``ZQ``
+   * - ``ceq_code_preset``
+     - inside ``u_input``
+     - steps x from its start ``N`` times
+   * - ``ceq_input``
+     - ``u_input``
+     - input register, phase pairing, frame alignment, writer, block
+       counters, table of scrambling states at block starts
+   * - ``ceq_chip_buffer``
+     - ``u_chip_buffer``
+     - the four chip-buffer SRAMs (``u_cbuf_a0_b0`` and so on), port
+       priority, equalizer and estimator read registers
+   * - ``ceq_estimator``
+     - ``u_estimator``
+     - sweeps, sample window, multipliers, block sums
+   * - ``ceq_est_memory``
+     - ``u_est_memory``
+     - ``u_est_ram`` and its two ports
+   * - ``ceq_solver``
+     - ``u_solver``
+     - normalization, reciprocal, Gauss-Seidel MAC, iterate, load stream
+   * - ``ceq_sequencer``
+     - ``u_sequencer``
+     - chip steps, read issue, load points, overrun and restart, stall and
+       its copies
+   * - ``ceq_broadcast``
+     - ``u_broadcast``
+     - broadcast register, pass-2 cleaning
+   * - ``ceq_lane``
+     - ``u_lane_row.g_lane[l].u_lane``
+     - coefficient slice, complex multiplier, partial sums
+   * - ``ceq_lane_row``
+     - ``u_lane_row``
+     - the lanes and the partial-sum move
+   * - ``ceq_regenerator``
+     - ``u_regenerator``
+     - channel file, code-sum window, convolution, amplitude
+   * - ``ceq_despreader``
+     - ``u_despreader``
+     - descrambling, transform, slicer, respread
+   * - ``ceq_dec_memory``
+     - ``u_dec_memory``
+     - ``u_dec_ram`` and its two ports
+   * - ``ceq_output``
+     - ``u_output``
+     - output sum, rounding, zero chips, FIFO
+
+Signals between units. Chip numbers inside the RTL are 16-bit and wrap, and
+units compare them by difference. A "pulse" is high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``u_config``
+     - all core units
+     - ``cfg_run``, ``cfg_code[12:0]``, ``cfg_load[7:0]``, ``cfg_sweeps[3:0]``,
+       ``cfg_amp[9:0]``, ``start`` (pulse: run set and preset done clears
+       every unit's state), ``stop`` (level: run low, units idle)
+   * - ``u_input``
+     - ``u_chip_buffer``
+     - ``wr_req``, ``wr_bank``, ``wr_addr[7:0]``, ``wr_data_a0[31:0]``,
+       ``wr_data_a1[31:0]``; back ``wr_gnt``
+   * - ``u_input``
+     - all chip consumers
+     - ``fill_chip[15:0]``: chips completed since block 0 (so the last
+       completed chip is ``fill_chip - 1``), ``blk_done`` (pulse after chip
+       255 of a block is written), ``running`` (block 0 has started)
+   * - ``u_input``
+     - ``u_estimator``, ``u_despreader``
+     - ``code_state[0:3]``: x and y registers at the start of blocks with
+       ``n mod 4`` equal to the index, valid for four blocks
+   * - ``u_sequencer``
+     - ``u_chip_buffer``
+     - ``eq_rd_en``, ``eq_rd_bank``, ``eq_rd_addr[7:0]`` (first priority);
+       back ``eq_rd_data_a0``, ``eq_rd_data_a1``, valid two cycles after the
+       request cycle and held until the next equalizer read
+   * - ``u_estimator``
+     - ``u_chip_buffer``
+     - ``est_rd_req``, ``est_rd_bank``, ``est_rd_addr``; back ``est_rd_gnt``
+       and ``est_rd_data_a0``, ``est_rd_data_a1`` two cycles after a grant
+   * - ``u_estimator``
+     - ``u_est_memory``
+     - ``em_req``, ``em_we``, ``em_addr[7:0]``, ``em_wdata[47:0]``; back
+       ``em_gnt``, ``em_rdata`` two cycles after a grant
+   * - ``u_solver``
+     - ``u_est_memory``
+     - ``sm_req``, ``sm_addr[7:0]`` (first priority, at least one cycle in
+       eight left free); back ``sm_rdata`` two cycles after the request
+   * - ``u_estimator``
+     - ``u_solver``
+     - ``est_done`` (pulse), ``est_half``, ``est_block0`` (the block-0
+       estimate)
+   * - ``u_solver``
+     - ``u_sequencer``
+     - ``sol_ready`` (a result waits for the next load point), ``sol_ok``
+       (it is loadable); back ``load_req`` (pulse)
+   * - ``u_solver``
+     - ``u_lane_row``, ``u_regenerator``
+     - ``ld_valid``, ``ld_index[5:0]``, ``ld_coef[23:0]`` (``v[i]``, I in
+       [11:0]), ``ld_chan[23:0]`` (``g[i]``); 64 cycles in index order, then
+       ``ld_done`` (pulse, also alone for a result that is not loadable)
+   * - ``u_sequencer``
+     - ``u_broadcast``, ``u_lane_row``, ``u_regenerator``, ``u_output``
+     - region stall copies, broadcast control, pass and chip tags,
+       ``pass_start_chip[15:0]`` (first chip of the current run of passes)
+   * - ``u_regenerator``
+     - ``u_broadcast``
+     - ``rg_sub[0:3]`` (``rnd(r_s * Amp, 12)``, 20-bit I and Q) for the next
+       pass-2 broadcast
+   * - ``u_regenerator``
+     - ``u_output``
+     - ``rg_add`` (``u[K]`` for the pass-2 chip that completes next)
+   * - ``u_lane_row``
+     - ``u_despreader``
+     - ``p1_valid``, ``p1_chip[15:0]``, ``p1_data[19:0]`` (``y1r``)
+   * - ``u_lane_row``
+     - ``u_output``
+     - ``p2_valid``, ``p2_chip[15:0]``, ``p2_i[23:0]``, ``p2_q[23:0]``
+   * - ``u_despreader``
+     - ``u_dec_memory``
+     - ``dm_we``, ``dm_addr``, ``dm_wdata[11:0]``; back ``dm_gnt``
+   * - ``u_regenerator``
+     - ``u_dec_memory``
+     - ``dr_req``, ``dr_addr`` (first priority); back ``dr_data`` two cycles
+       later
+   * - ``u_despreader``
+     - ``u_sequencer``
+     - ``dec_chip[15:0]``: every code sum below this chip number is written
+   * - ``u_output``
+     - ``u_sequencer``
+     - ``fifo_level[2:0]``
+   * - ``u_sequencer``, ``u_solver``
+     - ``u_config``
+     - ``st_loaded``, ``st_overrun`` (pulse), ``st_saturated`` (pulse)
+
+These names are the starting point. A unit's author may add signals, and
+records every change here.

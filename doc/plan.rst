@@ -412,7 +412,7 @@ the result from each pass-2 sample on its way into the broadcast register:
 
 where ``g[s][o]`` is channel tap ``i = 32a + 2o + p``. ``Amp`` is the value latched at the last load. A code sum of a chip that
 no pass-1 output of the current run of passes produced reads as zero: chips
-before the first chip of pass 1 (see `Schedule`_) and, after a restart,
+below 512, the first pass-1 output (see `Schedule`_), and, after a restart,
 chips before the restart block.
 
 It also hands the scaled respread chip to the output sum:
@@ -578,7 +578,7 @@ shift or capture takes the chain as it was before that edge.
      - 0
    * - [21:14]
      - diagonal loading ``L`` (fraction ``L/256`` of the diagonal)
-     - 16
+     - 128
    * - [25:22]
      - sweeps per slot solve ``S``
      - 4
@@ -762,6 +762,40 @@ TopMetal2 belongs to the modem top. Signals route on Metal2 to Metal5, with
 TopMetal1 as the highest layer allowed. Static IR drop is at most 3% per
 rail.
 
+
+Known limitations
+-----------------
+
+These follow from the arithmetic above and were found with the reference
+model. They are listed so that you can set the ring fields with them in mind.
+
+* The first weights come from one 256-chip block. With 15 codes carrying most
+  of the power, that estimate gives a chip SINR of about 3 dB, so the
+  decisions of blocks 2 to 14 are poor and the second pass can do worse than
+  the first. From the slot-0 load (chip 3832) on, the noise-free single-path
+  case reproduces every transmitted symbol, and the workload's output is
+  cleaner than its first pass. The model check keeps both results.
+* Cutting the covariance at 15 half-chips can leave the matrix indefinite for
+  a band-limited input, and Gauss-Seidel then diverges. Loading ``L`` of 64 or
+  more avoids it for the signals tested, so the reset value is 128. A solve
+  that diverges is caught by the saturation rule and not loaded.
+* The covariance takes the even sample as its left factor, so it assumes a
+  stationary half-chip stream. The test signals use band-limited
+  interpolation for the odd sample.
+* The channel file follows the block exponent ``E`` and the length of the
+  estimate, while ``Amp`` is a ring constant. The regenerated chip is exact
+  for ``Amp = 128 (Ad / Ap) 2^E / n`` (``Ad`` and ``Ap`` the per-code and pilot
+  chip amplitudes, ``n`` the blocks in the estimate), so a fixed ``Amp`` is off
+  by up to a factor of two as the received power moves. The add-back ``u``
+  uses the same ``Amp`` and is right for an unbiased equalizer only near the
+  level it was chosen for.
+
+Where the text above leaves a point open, the model and the RTL read it as
+follows. A frame flag on an odd-phase word drops the unpaired even word and
+starts a new chip. ``Amp`` for ``u[K]`` is the value latched at the last load
+before chip step ``K + 71``, and for a cleaned sample of chip ``j`` the value
+at chip step ``j + 64``. A solve counts as saturated only when ``w``
+saturates, and it still runs all its sweeps.
 
 RTL structure
 -------------

@@ -1,0 +1,474 @@
+Maringa-CEQ interface notes
+===========================
+
+Maringa-CEQ takes one 32-bit word per half-chip from the front end on its
+west edge and hands one cancelled chip per chip period to the demodulator on
+its east edge. The sample input has no backpressure. The chip output is a
+valid/ready stream behind a four-entry FIFO. Configuration and status travel
+over a 39-bit register ring on the south edge, on ``clk_ring``, which is
+asynchronous to ``clk_core``. The arithmetic behind every value is given in
+the Maringa-CEQ specification. This page gives what you see at the ports.
+
+
+Ports
+-----
+
+Every synchronous port is sampled or launched on the rising edge of its
+clock. The budget is the part of the clock period used outside the block, as
+a maximum input or output delay. The minimum delay is 0 ns, so hold is met
+with no help from outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 5 10 6 40 20
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+     - Budget
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 138.24 MHz (36 times the chip rate) in ``func``, 25 MHz in
+       ``shift``
+     -
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - south
+     - ring clock, 30 MHz in ``func``, 25 MHz in ``shift``
+     -
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - south
+     - core reset, active low
+     - asynchronous assert
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - none
+     - south
+     - ring reset, active low
+     - asynchronous assert
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - a word is on ``smp_data`` in this cycle
+     - 2.9 ns
+   * - ``smp_frame``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - with ``smp_valid``, the word is the even sample of frame chip 0
+     - 2.9 ns
+   * - ``smp_data``
+     - in
+     - 32
+     - ``clk_core``
+     - west
+     - one sample instant of both antennas
+     - 2.9 ns
+   * - ``chip_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - ``chip_data`` holds a chip
+     - 3.3 ns
+   * - ``chip_data``
+     - out
+     - 20
+     - ``clk_core``
+     - east
+     - cancelled chip
+     - 3.3 ns
+   * - ``chip_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - the demodulator takes the chip on ``chip_data``
+     - 3.3 ns
+   * - ``ring_in``
+     - in
+     - 1
+     - ``clk_ring``
+     - south
+     - serial data into chain bit 38
+     - 16.667 ns
+   * - ``ring_shift``, ``ring_capture``, ``ring_update``
+     - in
+     - 1
+     - ``clk_ring``
+     - south
+     - ring commands
+     - 16.667 ns
+   * - ``ring_out``
+     - out
+     - 1
+     - ``clk_ring``
+     - south
+     - chain bit 0
+     - 16.667 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - south
+     - scan shift enable and test enable of every clock gate, low in ``func``
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - none
+     - south
+     - bypasses both reset synchronizers, low in ``func``
+     -
+   * - ``scan_in``
+     - in
+     - 9
+     - see note
+     - south
+     - scan chain inputs
+     -
+   * - ``scan_out``
+     - out
+     - 9
+     - see note
+     - south
+     - scan chain outputs
+     -
+
+Chains 0 to 7 run on ``clk_core`` and chain 8 on ``clk_ring``. The scan ports
+are used in ``shift`` only, where both clocks run at 40 ns and no port budget
+is set.
+
+
+Sample input
+------------
+
+A word transfers in every cycle in which ``smp_valid`` is high at the rising
+edge of ``clk_core``. The block never refuses a word, and it takes a word in
+any cycle. The front end must deliver one word per half-chip, which is one
+word in 18 core cycles on average.
+
+.. list-table:: ``smp_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - antenna 0, I
+   * - [15:8]
+     - antenna 0, Q
+   * - [23:16]
+     - antenna 1, I
+   * - [31:24]
+     - antenna 1, Q
+
+Each field is a signed 8-bit sample. Words alternate between the even and the
+odd sample of a chip, even first. ``smp_frame`` must be high with the word that
+carries the even sample of chip 0 of every radio frame, which is every 76,800
+words, and with no other word. A flagged word always starts a new chip, so
+the pairing of even and odd samples is set again at each flag.
+``smp_frame`` is ignored while ``smp_valid`` is low.
+
+Words are ignored while the core is in reset, while ``run`` is low in the
+core, while the scrambling preset runs, and until the first flagged word
+after that (see `Start and frame alignment`_).
+
+
+Chip output
+-----------
+
+A chip transfers in a cycle in which ``chip_valid`` and ``chip_ready`` are both
+high at the rising edge of ``clk_core``, and the FIFO advances in that same
+cycle. If the FIFO holds another chip, it is offered in the next cycle, so
+back-to-back transfers are possible.
+
+* ``chip_valid`` never waits for ``chip_ready``.
+* Once ``chip_valid`` is high, it stays high and ``chip_data`` stays unchanged
+  until the chip transfers. Only a core reset takes a chip back.
+* ``chip_ready`` may change in any cycle and may stay low for any time. A long
+  low spell ends in an overrun (see `Overrun`_), never in a lost or repeated
+  chip.
+* ``chip_data`` is not defined while ``chip_valid`` is low.
+
+.. list-table:: ``chip_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - I, signed, -512 to 511
+   * - [19:10]
+     - Q, signed, -512 to 511
+
+Chips leave in chip order with no gap, starting with chip 512 (block 2,
+chip 0). A dropped chip leaves as zero (``chip_data`` = 0 with ``chip_valid``
+high). The value of every other chip is the rounded, saturated output sum of
+the specification (section Output), and it must match the reference model
+bit for bit.
+
+Chip ``K`` leaves once the writer has completed chip ``K + 327``: its second pass
+is broadcast in chip step ``K + 71``, which waits for chip ``K + 71 + 256``. Every
+chip therefore leaves about 327 chip periods (about 85 us) after its last
+sample arrives. Stalls move this latency by a few cycles. Over the 768 chips
+of blocks 2 to 4, with ``chip_ready`` low in 10% of the cycles at random, the
+latency of the last chip less that of the first (``slip_cycles``) must not
+exceed 36 cycles.
+
+
+Start and frame alignment
+-------------------------
+
+After a core reset the core is idle with ``run`` low. You start it with a ring
+update that sets ``run``.
+
+#. The core copies the configuration within about four core cycles of the
+   ``ring_update`` edge.
+#. It presets its scrambling generator for code number ``N``, which takes up
+   to 8,192 core cycles.
+#. Block 0 starts at the first word with ``smp_valid`` and ``smp_frame`` high
+   that arrives after the preset has ended. That word is the even sample of
+   chip ``K = 0``.
+#. The first weights are loaded before chip step 504 (during block 2), and
+   weights loaded is set in the status.
+#. Chip 512 leaves about 839 chip periods (about 218 us) after block 0
+   starts.
+
+A flagged word that arrives within a few cycles of the end of the preset may
+or may not start block 0, so the order is free there. If it does not, block 0
+starts at the next flag, one frame later. Block 0 never starts on a word
+without the flag.
+
+A ring update that clears ``run`` stops the core at once. From then on words
+are ignored, the chips already in the FIFO still leave, and ``chip_valid``
+then stays low. A later update that sets ``run`` again runs the preset and
+waits for a flag, as after reset.
+
+
+Overrun
+-------
+
+In steady state the writer is 320 chips ahead of the next pass-2 broadcast.
+If pass 2 falls so far behind that the writer reaches the chip 512 ahead of
+it, which takes about 192 chip periods (6,912 cycles) of ``chip_ready`` low from
+steady state, the block overruns. Let ``m`` be the block that the writer is
+filling at that moment. You then see the following.
+
+* The overrun status bit is set.
+* No sample is refused, and the chip count goes on with the air.
+* The chips that were already in the FIFO leave as usual.
+* Every later chip up to and including chip ``256m + 15`` leaves as zero.
+* From chip ``256m + 16`` on, the chips equal those of a run with no overrun.
+
+The number of zero chips need not be a multiple of 16, and the scrambling
+phase and symbol alignment are kept, also across a frame boundary.
+
+
+Ring
+----
+
+The ring is a 39-bit chain from ``ring_in`` to ``ring_out`` with a 36-bit shadow
+that holds the configuration. The commands are sampled at the rising edge of
+``clk_ring``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command high at the edge
+     - Action
+   * - ``ring_capture``
+     - the chain loads the status bits into [38:36] and the shadow into [35:0]
+   * - ``ring_shift`` without ``ring_capture``
+     - the chain shifts toward bit 0, and ``ring_in`` enters bit 38
+   * - ``ring_update``
+     - the shadow loads chain bits [35:0] as they were before the edge, and
+       the update toggle changes
+
+Capture wins over shift in the same edge, and the shift is lost. An update in
+the same edge as a shift or a capture takes the chain as it was before that
+edge. ``ring_out`` shows chain bit 0, so after a capture it shows ``run`` and
+after ``k`` further shifts it shows what was bit ``k``. You write a
+configuration by shifting 39 bits in, bit 0 first, and raising ``ring_update``
+on a later edge. You can read the status out in the same 39 shifts.
+
+Updates must be at least two ``clk_ring`` cycles apart. The core copies the
+shadow within about four core cycles of the update edge, and the copy is
+never torn: every field is either all old or all new.
+
+.. list-table:: Chain map
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Used by the core
+   * - [0]
+     - ``run``
+     - 0
+     - at each copy, where 0 to 1 starts and 1 to 0 stops the core
+   * - [13:1]
+     - scrambling code number ``N``, 0 to 8191
+     - 0
+     - at each start (the preset)
+   * - [21:14]
+     - diagonal loading ``L``, a fraction ``L/256`` of the diagonal
+     - 16
+     - at the start of each solve
+   * - [25:22]
+     - sweeps per slot solve ``S``, where 0 reads as 1 and above 12 as 12
+     - 4
+     - at the start of each slot solve. The block-0 solve always runs 2.
+   * - [35:26]
+     - slicer amplitude ``Amp``, unsigned
+     - 256
+     - at each load, latched with the channel file
+   * - [36]
+     - status, weights loaded
+     - 0
+     - read only
+   * - [37]
+     - status, overrun
+     - 0
+     - read only
+   * - [38]
+     - status, solver saturation
+     - 0
+     - read only
+
+A copy with ``run`` still set changes nothing else at once. The new ``N`` takes
+effect only at the next start, and ``L``, ``S`` and ``Amp`` at their next use.
+Chain bits [38:36] are ignored by an update.
+
+.. list-table:: Status bits
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+     - Cleared by
+   * - weights loaded
+     - a load copies the coefficients and the channel file into the lanes
+     - a core reset and each start
+   * - overrun
+     - an overrun occurs
+     - a core reset and every configuration copy
+   * - solver saturation
+     - a solve fails (diagonal term not positive) or its iterate saturates,
+       so its load point passes with no load
+     - a core reset and every configuration copy
+
+Status crosses to the ring by a toggle handshake. A capture taken ten or more
+``clk_ring`` cycles after a status bit changes in the core reads the new value.
+If an overrun or a saturation occurs in the same core cycle as a
+configuration copy, the order is free, and the bit may stay clear. You should
+therefore read the status before you send an update.
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flops of its
+own clock. The domain leaves reset at the second rising edge of its clock
+after the reset input rises, or at the third if the rise falls close to an
+edge. The first edge that acts is the one after that, so a command or word at
+the third edge may or may not be taken, and from the fourth edge it is taken.
+In ``test_mode`` the synchronizers are bypassed and the first edge after the
+rise acts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - While it lasts
+     - After it ends
+   * - ``rst_core_n``
+     - ``chip_valid`` falls at once and stays low. Words and ``chip_ready`` are
+       ignored. The ring shifts, captures and updates as usual, but the core
+       copies no update.
+     - The core has cleared its configuration copy, ``run``, status, iterate and
+       weights. It idles, ignoring words, until an update sets ``run``, and
+       then starts as in `Start and frame alignment`_, even if the shadow
+       already held ``run`` set. Ten ring cycles after the release the status
+       reads 0.
+   * - ``rst_ring_n``
+     - The ring ignores every command, and ``ring_out`` is 0. The core keeps
+       running on its current configuration, and chips keep leaving.
+     - The chain and the shadow hold their reset values. The core's
+       configuration is unchanged until the next update. Ten ring cycles after
+       the release a capture reads the core's status again.
+
+After a core reset, a ring update is copied only if its toggle change reaches
+the core after the core has left reset. Measured at the ports, an update
+whose ``clk_ring`` edge comes while ``rst_core_n`` is low is never copied, and
+one that comes two or more core cycles after ``rst_core_n`` rises is always
+copied. Between these the order is free. Because updates are two ring cycles
+apart, the update after that one is always copied. A ring reset never changes
+the core's configuration, whatever the level of the update toggle before it.
+
+
+Shared resources
+----------------
+
+These requests can meet inside the block. None of them changes what you see
+at the ports, which match the model in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - a chip-buffer bank
+     - writer, equalizer read, estimator read
+     - The equalizer read wins its fixed cycle. The writer holds its word and
+       writes in the next free cycle, at most one cycle late. The estimator
+       takes any cycle left. A pass-1 read of chip ``j`` comes only after the
+       writer has completed chip ``j + 256``, and a pass-2 read of the bank being
+       filled reads a word that the writer reaches 192 chips later, so no read
+       ever meets a write of its own word. A writer that would reach a word
+       still needed by pass 2 is an overrun.
+   * - estimate memory
+     - estimator read-modify-write, solver read
+     - The solver wins and leaves at least one cycle in eight free, and the
+       estimator waits. The solver reads only the frozen half and the
+       estimator writes only the other, so they never touch the same word.
+   * - decision memory
+     - despreader write, regenerator read
+     - The regenerator read wins and the despreader write waits. A code sum is
+       never read before it is written, because pass 2 stalls until it is. A
+       word is overwritten 256 chips after it was written, long after its
+       last read. Code sums of chips before the first pass-1 chip of the
+       current run read as zero, whatever the memory holds.
+   * - core configuration copy
+     - ring update, core reset release
+     - As given in `Resets`_. Never torn.
+   * - core configuration copy
+     - ring update, ring reset
+     - An update edge while ``rst_ring_n`` is low is ignored. The core copies
+       nothing because of the reset itself.
+   * - ring chain
+     - capture, shift and update in one edge
+     - Capture wins over shift. An update takes the chain as it was before the
+       edge.
+   * - start of block 0
+     - ``run`` copy and preset end, flagged word
+     - Order free within a few cycles, as given in `Start and frame
+       alignment`_.
+   * - status bits
+     - overrun or saturation, configuration copy
+     - Order free in the same core cycle.

@@ -1,0 +1,1000 @@
+/* Maringa-CEQ reference model */
+
+#include <stdint.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+/*
+ * Overrun and restart are not modelled. The model assumes that pass 2 never
+ * falls 512 chips behind the writer, so the testbench must keep chip_ready
+ * high enough to avoid an overrun in any case it checks against this model.
+ */
+
+typedef int64_t i64;
+
+typedef struct {
+    i64 re;
+    i64 im;
+} cplx;
+
+#define CHIPS_PER_BLOCK 256
+#define FRAME_CHIPS 38400
+#define SEQUENCE_LENGTH 262143
+#define QUARTER_SHIFT 131072
+#define TAPS 64
+#define SPAN 16
+#define HALF_WORDS 128
+#define FIRST_STEP 504
+#define FIRST_OUTPUT 512
+#define PASS2_LAG 64
+#define FIRST_SWEEPS 2
+#define MAX_SWEEPS 12
+#define ACC_W 24
+#define DIAG_FLOOR 4096
+
+/* Edit these to follow a change of the rounding points */
+#define Y1R_SHIFT 5
+#define OUT_SHIFT 5
+#define OUT_W 10
+#define LAG_PRODUCT_SHIFT 1
+#define LAG_BLOCK_SHIFT 3
+#define ITER_W 16
+#define ITER_FRAC 13
+#define RECIP_SHIFT 16
+#define COEF_SHIFT 3
+#define COEF_W 12
+#define CHAN_SHIFT 4
+#define REGEN_SHIFT 12
+#define ADD_BACK_FACTOR 4
+#define AMP_RESET 0
+
+/* Bit arithmetic */
+
+static i64 floor_shift(i64 v, int n)
+{
+    if (v >= 0)
+        return v >> n;
+    return -((-v - 1) >> n) - 1;
+}
+
+static i64 rnd(i64 v, int n)
+{
+    if (n == 0)
+        return v;
+    return floor_shift(v + ((i64)1 << (n - 1)), n);
+}
+
+static i64 sat_flag(i64 v, int w, int *clipped)
+{
+    i64 high = ((i64)1 << (w - 1)) - 1;
+    i64 low = -((i64)1 << (w - 1));
+    if (v > high) {
+        if (clipped)
+            *clipped = 1;
+        return high;
+    }
+    if (v < low) {
+        if (clipped)
+            *clipped = 1;
+        return low;
+    }
+    return v;
+}
+
+static i64 sat(i64 v, int w)
+{
+    return sat_flag(v, w, NULL);
+}
+
+static i64 wrap(i64 v, int w)
+{
+    uint64_t mask = ((uint64_t)1 << w) - 1;
+    uint64_t bits = (uint64_t)v & mask;
+    if (bits >> (w - 1))
+        return (i64)bits - ((i64)1 << w);
+    return (i64)bits;
+}
+
+static uint64_t field(i64 v, int w)
+{
+    return (uint64_t)v & (((uint64_t)1 << w) - 1);
+}
+
+static i64 iabs(i64 v)
+{
+    return v < 0 ? -v : v;
+}
+
+static cplx cmul(cplx a, cplx b)
+{
+    cplx r;
+    r.re = a.re * b.re - a.im * b.im;
+    r.im = a.re * b.im + a.im * b.re;
+    return r;
+}
+
+static cplx cconj(cplx a)
+{
+    cplx r;
+    r.re = a.re;
+    r.im = -a.im;
+    return r;
+}
+
+static cplx crnd(cplx a, int n)
+{
+    cplx r;
+    r.re = rnd(a.re, n);
+    r.im = rnd(a.im, n);
+    return r;
+}
+
+static cplx csat(cplx a, int w, int *clipped)
+{
+    cplx r;
+    r.re = sat_flag(a.re, w, clipped);
+    r.im = sat_flag(a.im, w, clipped);
+    return r;
+}
+
+static cplx cwrap(cplx a, int w)
+{
+    cplx r;
+    r.re = wrap(a.re, w);
+    r.im = wrap(a.im, w);
+    return r;
+}
+
+static cplx cmake(i64 re, i64 im)
+{
+    cplx r;
+    r.re = re;
+    r.im = im;
+    return r;
+}
+
+static void die(const char *message)
+{
+    fprintf(stderr, "ceq_model: %s\n", message);
+    exit(2);
+}
+
+/* Configuration */
+
+typedef struct {
+    int run;
+    int code;
+    int loading;
+    int sweeps;
+    int amp;
+} config_t;
+
+/* Model state */
+
+static config_t config;
+static long chip_count;
+static cplx (*samples)[4];
+static int scramble_i[FRAME_CHIPS];
+static int scramble_q[FRAME_CHIPS];
+static int ovsf[SPAN][SPAN];
+
+static FILE *dump_est;
+static FILE *dump_solve;
+static FILE *dump_y1;
+static FILE *dump_cs;
+static FILE *dump_sub;
+static FILE *dump_xc;
+static FILE *dump_y2;
+static FILE *dump_u;
+static FILE *dump_out;
+static FILE *dump_code;
+
+static struct {
+    i64 y1;
+    i64 y2;
+    i64 iterate;
+    i64 acc;
+    i64 regen;
+    i64 sub;
+    i64 estimate_tap;
+    i64 estimate_lag;
+    long y1r_clipped;
+    long out_clipped;
+    long xc_clipped;
+} range;
+
+/* Read the case files */
+
+static char *skip_space(char *text)
+{
+    while (*text == ' ' || *text == '\t')
+        text++;
+    return text;
+}
+
+static int read_hex_lines(const char *path, uint64_t **values, long *count)
+{
+    FILE *file = fopen(path, "r");
+    char line[256];
+    long capacity = 4096;
+    if (!file)
+        return -1;
+    *count = 0;
+    *values = malloc(capacity * sizeof **values);
+    if (!*values)
+        die("out of memory");
+    while (fgets(line, sizeof line, file)) {
+        char *text = skip_space(line);
+        char *end;
+        uint64_t value;
+        if (text[0] == '/' && text[1] == '/')
+            continue;
+        if (*text == '\n' || *text == '\r' || *text == 0)
+            continue;
+        value = strtoull(text, &end, 16);
+        if (end == text)
+            die("bad hex line");
+        if (*count == capacity) {
+            capacity *= 2;
+            *values = realloc(*values, capacity * sizeof **values);
+            if (!*values)
+                die("out of memory");
+        }
+        (*values)[(*count)++] = value;
+    }
+    fclose(file);
+    return 0;
+}
+
+static void read_config(const char *folder)
+{
+    char path[4096];
+    uint64_t *values;
+    long count;
+    uint64_t word;
+    snprintf(path, sizeof path, "%s/config.hex", folder);
+    if (read_hex_lines(path, &values, &count) != 0 || count != 1)
+        die("config.hex must hold one word");
+    word = values[0];
+    free(values);
+    config.run = (int)(word & 1);
+    config.code = (int)((word >> 1) & 0x1fff);
+    config.loading = (int)((word >> 14) & 0xff);
+    config.sweeps = (int)((word >> 22) & 0xf);
+    config.amp = (int)((word >> 26) & 0x3ff);
+}
+
+static i64 byte_value(uint64_t word, int shift)
+{
+    return (i64)(int8_t)((word >> shift) & 0xff);
+}
+
+/*
+ * Pair the words into chips from the first flagged word on. A flagged word
+ * that arrives in the odd phase drops the unpaired even word before it and
+ * starts a new chip, so such a stream loses one chip of the count.
+ */
+static void read_samples(const char *folder)
+{
+    char path[4096];
+    uint64_t *words;
+    long count;
+    long index;
+    long capacity;
+    int started = 0;
+    int phase = 0;
+    uint64_t even_word = 0;
+
+    snprintf(path, sizeof path, "%s/samples.hex", folder);
+    if (read_hex_lines(path, &words, &count) != 0)
+        die("cannot read samples.hex");
+    capacity = count / 2 + 1;
+    samples = calloc(capacity, sizeof *samples);
+    if (!samples)
+        die("out of memory");
+    chip_count = 0;
+
+    for (index = 0; index < count; index++) {
+        uint64_t word = words[index];
+        int flag = (int)((word >> 32) & 1);
+        if (flag) {
+            started = 1;
+            phase = 0;
+        }
+        if (!started)
+            continue;
+        if (phase == 0) {
+            even_word = word;
+            phase = 1;
+            continue;
+        }
+        for (int antenna = 0; antenna < 2; antenna++) {
+            int base = 16 * antenna;
+            samples[chip_count][2 * antenna] = cmake(byte_value(even_word, base), byte_value(even_word, base + 8));
+            samples[chip_count][2 * antenna + 1] = cmake(byte_value(word, base), byte_value(word, base + 8));
+        }
+        chip_count++;
+        phase = 0;
+    }
+    free(words);
+}
+
+/* Build the scrambling code from the x and y recurrences */
+
+static void build_scrambling_code(int code_number)
+{
+    static uint8_t x[SEQUENCE_LENGTH];
+    static uint8_t y[SEQUENCE_LENGTH];
+
+    memset(x, 0, sizeof x);
+    x[0] = 1;
+    for (int i = 0; i < 18; i++)
+        y[i] = 1;
+    for (int i = 0; i + 18 < SEQUENCE_LENGTH; i++) {
+        x[i + 18] = x[i + 7] ^ x[i];
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i];
+    }
+
+    for (int f = 0; f < FRAME_CHIPS; f++) {
+        int zi = x[(f + code_number) % SEQUENCE_LENGTH] ^ y[f];
+        int zq = x[(f + code_number + QUARTER_SHIFT) % SEQUENCE_LENGTH] ^ y[(f + QUARTER_SHIFT) % SEQUENCE_LENGTH];
+        scramble_i[f] = zi ? -1 : 1;
+        scramble_q[f] = zq ? -1 : 1;
+    }
+}
+
+static cplx scramble(long chip)
+{
+    int f = (int)(chip % FRAME_CHIPS);
+    return cmake(scramble_i[f], scramble_q[f]);
+}
+
+/* Pilot q = (1 + j) S / 2 */
+static cplx pilot(long chip)
+{
+    cplx code = scramble(chip);
+    return cmake((code.re - code.im) / 2, (code.re + code.im) / 2);
+}
+
+/* Build the SF16 OVSF codes in the standard's index order */
+
+static void build_ovsf(void)
+{
+    int codes[SPAN][SPAN];
+    int length = 1;
+    codes[0][0] = 1;
+    while (length < SPAN) {
+        int next[SPAN][SPAN];
+        for (int k = 0; k < length; k++) {
+            for (int i = 0; i < length; i++) {
+                next[2 * k][i] = codes[k][i];
+                next[2 * k][i + length] = codes[k][i];
+                next[2 * k + 1][i] = codes[k][i];
+                next[2 * k + 1][i + length] = -codes[k][i];
+            }
+        }
+        length *= 2;
+        memcpy(codes, next, sizeof codes);
+    }
+    memcpy(ovsf, codes, sizeof ovsf);
+}
+
+/* Estimator */
+
+typedef struct {
+    i64 re[HALF_WORDS];
+    i64 im[HALF_WORDS];
+} half_t;
+
+static half_t estimate_memory[2];
+
+static cplx half_chip_sample(long block_start, int antenna, int t)
+{
+    long chip = block_start + t / 2;
+    return samples[chip][2 * antenna + t % 2];
+}
+
+static void check_word(i64 value, long block, int address)
+{
+    if (value > (((i64)1 << (ACC_W - 1)) - 1) || value < -((i64)1 << (ACC_W - 1))) {
+        fprintf(stderr, "ceq_model: estimate word %d overflows 24 bits after block %ld (%lld)\n", address, block, (long long)value);
+        exit(3);
+    }
+}
+
+static void estimate_block(long block)
+{
+    long start = block * CHIPS_PER_BLOCK;
+    cplx sums[HALF_WORDS];
+    int half;
+    int first;
+
+    /* Correlate with the pilot */
+    for (int s = 0; s < 4; s++) {
+        for (int o = 0; o < SPAN; o++) {
+            cplx sum = cmake(0, 0);
+            for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
+                int sample_chip = c - 8 + o;
+                cplx product;
+                if (sample_chip < 0 || sample_chip >= CHIPS_PER_BLOCK)
+                    continue;
+                product = cmul(samples[start + sample_chip][s], cconj(pilot(start + c)));
+                sum.re += product.re;
+                sum.im += product.im;
+            }
+            sums[SPAN * s + o] = sum;
+        }
+    }
+
+    /* Correlate each antenna pair with its lags */
+    for (int word = 0; word < 64; word++) {
+        int antenna_a;
+        int antenna_b;
+        int lag;
+        cplx sum = cmake(0, 0);
+        if (word < 16) {
+            antenna_a = 0;
+            antenna_b = 0;
+            lag = word;
+        } else if (word < 32) {
+            antenna_a = 1;
+            antenna_b = 1;
+            lag = word - 16;
+        } else {
+            antenna_a = 0;
+            antenna_b = 1;
+            lag = word - 47;
+        }
+        for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
+            int t = 2 * c + lag;
+            cplx product;
+            if (t < 0 || t > 2 * CHIPS_PER_BLOCK - 1)
+                continue;
+            product = cmul(half_chip_sample(start, antenna_a, 2 * c), cconj(half_chip_sample(start, antenna_b, t)));
+            product = crnd(product, LAG_PRODUCT_SHIFT);
+            sum.re += product.re;
+            sum.im += product.im;
+        }
+        sums[64 + word] = crnd(sum, LAG_BLOCK_SHIFT);
+    }
+
+    /* Pick the half and add by read-modify-write */
+    if (block == 0) {
+        half = 1;
+        first = 1;
+    } else if (block < 10) {
+        half = 0;
+        first = block == 1;
+    } else {
+        half = (int)((block / 10) % 2);
+        first = block % 10 == 0;
+    }
+    for (int address = 0; address < HALF_WORDS; address++) {
+        half_t *memory = &estimate_memory[half];
+        if (first) {
+            memory->re[address] = 0;
+            memory->im[address] = 0;
+        }
+        memory->re[address] += sums[address].re;
+        memory->im[address] += sums[address].im;
+        check_word(memory->re[address], block, address);
+        check_word(memory->im[address], block, address);
+        if (address < 64) {
+            if (iabs(memory->re[address]) > range.estimate_tap)
+                range.estimate_tap = iabs(memory->re[address]);
+            if (iabs(memory->im[address]) > range.estimate_tap)
+                range.estimate_tap = iabs(memory->im[address]);
+        } else {
+            if (iabs(memory->re[address]) > range.estimate_lag)
+                range.estimate_lag = iabs(memory->re[address]);
+            if (iabs(memory->im[address]) > range.estimate_lag)
+                range.estimate_lag = iabs(memory->im[address]);
+        }
+        if (dump_est)
+            fprintf(dump_est, "%04lx %02x %06llx%06llx\n", block, HALF_WORDS * half + address,
+                    (unsigned long long)field(memory->im[address], 24), (unsigned long long)field(memory->re[address], 24));
+    }
+}
+
+/* Solver */
+
+typedef struct {
+    long load_step;
+    int ok;
+    cplx coef[TAPS];
+    cplx chan[TAPS];
+} weights_t;
+
+static cplx iterate[TAPS];
+static int solve_count;
+static long saturated_solves;
+
+static int estimate_exponent;
+
+static i64 normalize(i64 v)
+{
+    if (estimate_exponent >= 0)
+        return sat(rnd(v, estimate_exponent), 16);
+    return sat(v * ((i64)1 << -estimate_exponent), 16);
+}
+
+static cplx normalize_word(const half_t *memory, int address)
+{
+    return cmake(normalize(memory->re[address]), normalize(memory->im[address]));
+}
+
+static int msb(i64 v)
+{
+    int bit = -1;
+    while (v) {
+        v >>= 1;
+        bit++;
+    }
+    return bit;
+}
+
+/* Matrix entry A[i][j] and whether it lies inside the band */
+static int matrix_entry(const cplx lags[3][33], int i, int j, cplx *entry)
+{
+    int antenna_i = i / 32;
+    int antenna_j = j / 32;
+    int u = i % 32;
+    int v = j % 32;
+    int d = v - u;
+    if (antenna_i == antenna_j) {
+        if (d >= 0 && d <= 15) {
+            *entry = lags[antenna_i][d];
+            return 1;
+        }
+        if (d < 0 && d >= -15) {
+            *entry = cconj(lags[antenna_i][-d]);
+            return 1;
+        }
+        return 0;
+    }
+    if (antenna_i == 0) {
+        if (d >= -15 && d <= 16) {
+            *entry = lags[2][d + 15];
+            return 1;
+        }
+        return 0;
+    }
+    if (-d >= -15 && -d <= 16) {
+        *entry = cconj(lags[2][-d + 15]);
+        return 1;
+    }
+    return 0;
+}
+
+static void solve(const half_t *memory, int sweeps, long load_step, const char *name, weights_t *result)
+{
+    int id = solve_count++;
+    i64 diagonal;
+    cplx h[TAPS];
+    cplx lags[3][33];
+    i64 loaded_diagonal[2];
+    i64 reciprocal[2];
+    int saturated = 0;
+
+    result->load_step = load_step;
+    result->ok = 0;
+
+    diagonal = memory->re[64] > memory->re[64 + 16] ? memory->re[64] : memory->re[64 + 16];
+    if (dump_solve)
+        fprintf(dump_solve, "%d %s load %04lx\n%d D 00 %06llx\n", id, name, load_step, id, (unsigned long long)field(diagonal, 24));
+    if (diagonal <= 0) {
+        memset(iterate, 0, sizeof iterate);
+        saturated_solves++;
+        if (dump_solve)
+            fprintf(dump_solve, "%d status 00 failed\n", id);
+        return;
+    }
+
+    /* Normalize by the block exponent */
+    estimate_exponent = msb(diagonal) - 14;
+    for (int i = 0; i < TAPS; i++) {
+        int a = i / 32;
+        int o = (i % 32) / 2;
+        int p = i % 2;
+        h[i] = normalize_word(memory, SPAN * (2 * a + p) + o);
+    }
+    for (int m = 0; m < 16; m++) {
+        lags[0][m] = normalize_word(memory, 64 + m);
+        lags[1][m] = normalize_word(memory, 64 + 16 + m);
+    }
+    for (int m = -15; m <= 16; m++)
+        lags[2][m + 15] = normalize_word(memory, 64 + 47 + m);
+
+    /* Load the diagonal and take its reciprocal */
+    {
+        i64 load = rnd(normalize(diagonal) * config.loading, 8);
+        for (int a = 0; a < 2; a++) {
+            loaded_diagonal[a] = lags[a][0].re + load;
+            if (loaded_diagonal[a] < DIAG_FLOOR)
+                loaded_diagonal[a] = DIAG_FLOOR;
+            reciprocal[a] = ((i64)1 << 29) / loaded_diagonal[a];
+        }
+    }
+    if (dump_solve) {
+        fprintf(dump_solve, "%d E 00 %02llx\n", id, (unsigned long long)field(estimate_exponent, 8));
+        for (int a = 0; a < 2; a++)
+            fprintf(dump_solve, "%d d %02x %05llx\n", id, a, (unsigned long long)loaded_diagonal[a]);
+        for (int a = 0; a < 2; a++)
+            fprintf(dump_solve, "%d r %02x %05llx\n", id, a, (unsigned long long)reciprocal[a]);
+    }
+
+    /* Run Gauss-Seidel sweeps in row order */
+    for (int sweep = 1; sweep <= sweeps; sweep++) {
+        for (int i = 0; i < TAPS; i++) {
+            cplx acc = h[i];
+            cplx entry;
+            for (int j = 0; j < TAPS; j++) {
+                cplx product;
+                if (j == i || !matrix_entry((const cplx (*)[33])lags, i, j, &entry))
+                    continue;
+                product = crnd(cmul(entry, iterate[j]), ITER_FRAC);
+                acc.re = sat(acc.re - product.re, ACC_W);
+                acc.im = sat(acc.im - product.im, ACC_W);
+                if (iabs(acc.re) > range.acc)
+                    range.acc = iabs(acc.re);
+                if (iabs(acc.im) > range.acc)
+                    range.acc = iabs(acc.im);
+            }
+            acc.re = acc.re * reciprocal[i / 32];
+            acc.im = acc.im * reciprocal[i / 32];
+            iterate[i] = csat(crnd(acc, RECIP_SHIFT), ITER_W, &saturated);
+            if (iabs(iterate[i].re) > range.iterate)
+                range.iterate = iabs(iterate[i].re);
+            if (iabs(iterate[i].im) > range.iterate)
+                range.iterate = iabs(iterate[i].im);
+        }
+        if (dump_solve)
+            for (int i = 0; i < TAPS; i++)
+                fprintf(dump_solve, "%d w%d %02x %04llx%04llx\n", id, sweep, i,
+                        (unsigned long long)field(iterate[i].im, 16), (unsigned long long)field(iterate[i].re, 16));
+    }
+
+    if (saturated) {
+        memset(iterate, 0, sizeof iterate);
+        saturated_solves++;
+        if (dump_solve)
+            fprintf(dump_solve, "%d status 00 saturated\n", id);
+        return;
+    }
+
+    /* Form the coefficient and channel files */
+    for (int i = 0; i < TAPS; i++) {
+        result->coef[i] = cconj(csat(crnd(iterate[i], COEF_SHIFT), COEF_W, NULL));
+        result->chan[i] = csat(crnd(h[i], CHAN_SHIFT), COEF_W, NULL);
+    }
+    result->ok = 1;
+    if (dump_solve) {
+        for (int i = 0; i < TAPS; i++)
+            fprintf(dump_solve, "%d v %02x %03llx%03llx\n", id, i,
+                    (unsigned long long)field(result->coef[i].im, 12), (unsigned long long)field(result->coef[i].re, 12));
+        for (int i = 0; i < TAPS; i++)
+            fprintf(dump_solve, "%d g %02x %03llx%03llx\n", id, i,
+                    (unsigned long long)field(result->chan[i].im, 12), (unsigned long long)field(result->chan[i].re, 12));
+        fprintf(dump_solve, "%d status 00 ok\n", id);
+    }
+}
+
+/* Equalizer, despreader and regenerator */
+
+static cplx coefficients[TAPS];
+static cplx channel[TAPS];
+static i64 amp_latched = AMP_RESET;
+
+static cplx *pass1_acc;
+static cplx *pass2_acc;
+static cplx *y1r;
+static cplx *code_sum;
+static cplx *output;
+static long output_first;
+static long output_last;
+
+static int tap_index(int s, int o)
+{
+    return 32 * (s / 2) + 2 * o + s % 2;
+}
+
+/* Accumulate one broadcast of sample chip j into the output chips j-7 to j+8 */
+static void broadcast(cplx *acc, long chip, const cplx xe[4])
+{
+    for (int q = 0; q < SPAN; q++) {
+        long output_chip = chip - 7 + q;
+        int o = 15 - q;
+        if (output_chip < FIRST_OUTPUT)
+            continue;
+        for (int s = 0; s < 4; s++) {
+            cplx product = cmul(coefficients[tap_index(s, o)], xe[s]);
+            acc[output_chip].re += product.re;
+            acc[output_chip].im += product.im;
+        }
+    }
+}
+
+static void despread_symbol(long first_chip)
+{
+    cplx descrambled[SPAN];
+    cplx decision[SPAN];
+
+    for (int i = 0; i < SPAN; i++)
+        descrambled[i] = cmul(y1r[first_chip + i], cconj(scramble(first_chip + i)));
+
+    /* Take the transform and slice codes 1 to 15 */
+    for (int k = 1; k < SPAN; k++) {
+        cplx sum = cmake(0, 0);
+        for (int i = 0; i < SPAN; i++) {
+            sum.re += descrambled[i].re * ovsf[k][i];
+            sum.im += descrambled[i].im * ovsf[k][i];
+        }
+        decision[k] = cmake(sum.re >= 0 ? 1 : -1, sum.im >= 0 ? 1 : -1);
+    }
+
+    /* Respread and rescramble */
+    for (int i = 0; i < SPAN; i++) {
+        cplx spread = cmake(0, 0);
+        for (int k = 1; k < SPAN; k++) {
+            spread.re += decision[k].re * ovsf[k][i];
+            spread.im += decision[k].im * ovsf[k][i];
+        }
+        code_sum[first_chip + i] = cmul(spread, scramble(first_chip + i));
+        if (dump_cs)
+            fprintf(dump_cs, "%04lx %03llx\n", first_chip + i,
+                    (unsigned long long)((field(code_sum[first_chip + i].im, 6) << 6) | field(code_sum[first_chip + i].re, 6)));
+    }
+}
+
+static cplx code_sum_at(long chip)
+{
+    if (chip < FIRST_OUTPUT)
+        return cmake(0, 0);
+    return code_sum[chip];
+}
+
+static void clean_samples(long chip, cplx xc[4])
+{
+    for (int s = 0; s < 4; s++) {
+        cplx regen = cmake(0, 0);
+        cplx sub;
+        int clipped = 0;
+        for (int o = 0; o < SPAN; o++) {
+            cplx product = cmul(channel[tap_index(s, o)], code_sum_at(chip + 8 - o));
+            regen.re += product.re;
+            regen.im += product.im;
+        }
+        if (iabs(regen.re) > range.regen)
+            range.regen = iabs(regen.re);
+        if (iabs(regen.im) > range.regen)
+            range.regen = iabs(regen.im);
+        sub = crnd(cmake(regen.re * amp_latched, regen.im * amp_latched), REGEN_SHIFT);
+        if (iabs(sub.re) > range.sub)
+            range.sub = iabs(sub.re);
+        if (iabs(sub.im) > range.sub)
+            range.sub = iabs(sub.im);
+        xc[s] = csat(cmake(samples[chip][s].re - sub.re, samples[chip][s].im - sub.im), 8, &clipped);
+        range.xc_clipped += clipped;
+        if (dump_sub)
+            fprintf(dump_sub, "%04lx %d %05llx%05llx\n", chip, s, (unsigned long long)field(sub.im, 20), (unsigned long long)field(sub.re, 20));
+        if (dump_xc)
+            fprintf(dump_xc, "%04lx %d %02llx%02llx\n", chip, s, (unsigned long long)field(xc[s].im, 8), (unsigned long long)field(xc[s].re, 8));
+    }
+}
+
+static void finish_pass1(long chip)
+{
+    cplx y1 = cwrap(pass1_acc[chip], ACC_W);
+    int clipped = 0;
+    if (iabs(pass1_acc[chip].re) > range.y1)
+        range.y1 = iabs(pass1_acc[chip].re);
+    if (iabs(pass1_acc[chip].im) > range.y1)
+        range.y1 = iabs(pass1_acc[chip].im);
+    y1r[chip] = csat(crnd(y1, Y1R_SHIFT), OUT_W, &clipped);
+    range.y1r_clipped += clipped;
+    if (dump_y1)
+        fprintf(dump_y1, "%04lx %06llx%06llx %05llx\n", chip, (unsigned long long)field(y1.im, 24), (unsigned long long)field(y1.re, 24),
+                (unsigned long long)((field(y1r[chip].im, 10) << 10) | field(y1r[chip].re, 10)));
+    if (chip % SPAN == SPAN - 1)
+        despread_symbol(chip - (SPAN - 1));
+}
+
+static void finish_pass2(long chip)
+{
+    cplx y2 = cwrap(pass2_acc[chip], ACC_W);
+    cplx add = code_sum_at(chip);
+    cplx total;
+    int clipped = 0;
+    if (iabs(pass2_acc[chip].re) > range.y2)
+        range.y2 = iabs(pass2_acc[chip].re);
+    if (iabs(pass2_acc[chip].im) > range.y2)
+        range.y2 = iabs(pass2_acc[chip].im);
+    add.re *= amp_latched * ADD_BACK_FACTOR;
+    add.im *= amp_latched * ADD_BACK_FACTOR;
+    total = cwrap(cmake(y2.re + add.re, y2.im + add.im), ACC_W);
+    output[chip] = csat(crnd(total, OUT_SHIFT), OUT_W, &clipped);
+    range.out_clipped += clipped;
+    if (dump_y2)
+        fprintf(dump_y2, "%04lx %06llx%06llx\n", chip, (unsigned long long)field(y2.im, 24), (unsigned long long)field(y2.re, 24));
+    if (dump_u)
+        fprintf(dump_u, "%04lx %06llx%06llx\n", chip, (unsigned long long)field(add.im, 24), (unsigned long long)field(add.re, 24));
+    if (dump_out)
+        fprintf(dump_out, "%04lx %05llx\n", chip, (unsigned long long)((field(output[chip].im, 10) << 10) | field(output[chip].re, 10)));
+    if (output_first < 0)
+        output_first = chip;
+    output_last = chip;
+}
+
+/* Solve schedule */
+
+static weights_t *weights;
+static int weights_count;
+
+static void run_estimates_and_solves(void)
+{
+    long blocks = chip_count / CHIPS_PER_BLOCK;
+    int slot_sweeps = config.sweeps == 0 ? 1 : (config.sweeps > MAX_SWEEPS ? MAX_SWEEPS : config.sweeps);
+
+    weights = calloc(blocks / 10 + 2, sizeof *weights);
+    if (!weights)
+        die("out of memory");
+    weights_count = 0;
+    for (long block = 0; block < blocks; block++) {
+        estimate_block(block);
+        if (block == 0) {
+            solve(&estimate_memory[1], FIRST_SWEEPS, FIRST_STEP, "block0", &weights[weights_count++]);
+        } else if (block % 10 == 9) {
+            long slot = block / 10;
+            char name[32];
+            snprintf(name, sizeof name, "slot%ld", slot);
+            solve(&estimate_memory[slot % 2], slot_sweeps, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
+        }
+    }
+}
+
+/* Chip steps */
+
+static void run_chip_steps(void)
+{
+    int next_load = 0;
+    long last_step = chip_count - 1 - CHIPS_PER_BLOCK;
+
+    pass1_acc = calloc(chip_count + SPAN, sizeof *pass1_acc);
+    pass2_acc = calloc(chip_count + SPAN, sizeof *pass2_acc);
+    y1r = calloc(chip_count + SPAN, sizeof *y1r);
+    code_sum = calloc(chip_count + SPAN, sizeof *code_sum);
+    output = calloc(chip_count + SPAN, sizeof *output);
+    if (!pass1_acc || !pass2_acc || !y1r || !code_sum || !output)
+        die("out of memory");
+    output_first = -1;
+    output_last = -1;
+
+    for (long step = FIRST_STEP; step <= last_step; step++) {
+        long pass2_chip = step - PASS2_LAG;
+
+        /* Load new weights before the step */
+        while (next_load < weights_count && weights[next_load].load_step <= step) {
+            if (weights[next_load].ok) {
+                memcpy(coefficients, weights[next_load].coef, sizeof coefficients);
+                memcpy(channel, weights[next_load].chan, sizeof channel);
+                amp_latched = config.amp;
+            }
+            next_load++;
+        }
+
+        /* Pass 1 on raw samples */
+        broadcast(pass1_acc, step, samples[step]);
+        if (step - 7 >= FIRST_OUTPUT)
+            finish_pass1(step - 7);
+
+        /* Pass 2 on cleaned samples */
+        if (pass2_chip >= FIRST_STEP) {
+            cplx xc[4];
+            clean_samples(pass2_chip, xc);
+            broadcast(pass2_acc, pass2_chip, xc);
+            if (pass2_chip - 7 >= FIRST_OUTPUT)
+                finish_pass2(pass2_chip - 7);
+        }
+    }
+}
+
+/* Output files */
+
+static FILE *open_dump(const char *folder, const char *name)
+{
+    char path[4096];
+    FILE *file;
+    snprintf(path, sizeof path, "%s/%s", folder, name);
+    file = fopen(path, "w");
+    if (!file)
+        die("cannot write a dump file");
+    return file;
+}
+
+static void write_chips(const char *folder, const char *title)
+{
+    char path[4096];
+    FILE *file;
+    snprintf(path, sizeof path, "%s/chips.hex", folder);
+    file = fopen(path, "w");
+    if (!file)
+        die("cannot write chips.hex");
+    fprintf(file, "%s\n", title);
+    if (output_first >= 0)
+        for (long chip = output_first; chip <= output_last; chip++)
+            fprintf(file, "%05llx\n", (unsigned long long)((field(output[chip].im, 10) << 10) | field(output[chip].re, 10)));
+    fclose(file);
+}
+
+static void usage(void)
+{
+    fprintf(stderr, "usage: ceq_model [-d DUMP_DIR] [-o OUT_DIR] [-t TITLE] [-s] CASE_DIR\n");
+    exit(1);
+}
+
+int main(int argc, char **argv)
+{
+    const char *dump_folder = NULL;
+    const char *out_folder = NULL;
+    const char *title = "// generated by model/ceq_model";
+    const char *case_folder = NULL;
+    int print_ranges = 0;
+
+    for (int i = 1; i < argc; i++) {
+        if (strcmp(argv[i], "-d") == 0 && i + 1 < argc)
+            dump_folder = argv[++i];
+        else if (strcmp(argv[i], "-o") == 0 && i + 1 < argc)
+            out_folder = argv[++i];
+        else if (strcmp(argv[i], "-t") == 0 && i + 1 < argc)
+            title = argv[++i];
+        else if (strcmp(argv[i], "-s") == 0)
+            print_ranges = 1;
+        else if (argv[i][0] == '-' || case_folder)
+            usage();
+        else
+            case_folder = argv[i];
+    }
+    if (!case_folder)
+        usage();
+    if (!out_folder)
+        out_folder = case_folder;
+
+    read_config(case_folder);
+    read_samples(case_folder);
+    build_scrambling_code(config.code);
+    build_ovsf();
+
+    if (dump_folder) {
+        dump_est = open_dump(dump_folder, "est.txt");
+        dump_solve = open_dump(dump_folder, "solve.txt");
+        dump_y1 = open_dump(dump_folder, "y1.txt");
+        dump_cs = open_dump(dump_folder, "cs.txt");
+        dump_sub = open_dump(dump_folder, "sub.txt");
+        dump_xc = open_dump(dump_folder, "xc.txt");
+        dump_y2 = open_dump(dump_folder, "y2.txt");
+        dump_u = open_dump(dump_folder, "u.txt");
+        dump_out = open_dump(dump_folder, "out.txt");
+        dump_code = open_dump(dump_folder, "code.txt");
+        for (int f = 0; f < FRAME_CHIPS; f++)
+            fprintf(dump_code, "%04x %d\n", f, (scramble_q[f] < 0) << 1 | (scramble_i[f] < 0));
+    }
+
+    /* Stay idle without the run bit */
+    if (config.run) {
+        run_estimates_and_solves();
+        run_chip_steps();
+    }
+    write_chips(out_folder, title);
+
+    if (print_ranges) {
+        printf("config run %d N %d L %d S %d Amp %d\n", config.run, config.code, config.loading, config.sweeps, config.amp);
+        printf("chips %ld outputs %ld to %ld\n", chip_count, output_first, output_last);
+        printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
+        printf("max estimate tap %lld lag %lld\n", (long long)range.estimate_tap, (long long)range.estimate_lag);
+        printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
+        printf("max y1 %lld y2 %lld r_s %lld sub %lld\n", (long long)range.y1, (long long)range.y2, (long long)range.regen, (long long)range.sub);
+        printf("clipped y1r %ld xc %ld out %ld\n", range.y1r_clipped, range.xc_clipped, range.out_clipped);
+    }
+    return 0;
+}

@@ -1,0 +1,502 @@
+#!/usr/bin/env python3
+# Maringa-CEQ model checks
+
+import argparse
+import filecmp
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_case  # noqa: E402
+
+FIRST_OUTPUT = 512
+SPAN = gen_case.SPAN
+CASE_FILES = ["samples.hex", "config.hex", "chips.hex", "info.txt"]
+
+
+def signed(value, width):
+    if value >= 1 << (width - 1):
+        return value - (1 << width)
+    return value
+
+
+def read_hex(path):
+    with open(path) as file:
+        return [int(line.split()[0], 16) for line in file if line.strip() and not line.startswith("//")]
+
+
+def read_chips(path):
+    return [complex(signed(word & 0x3FF, 10), signed(word >> 10, 10)) for word in read_hex(path)]
+
+
+def read_dump(path, width):
+    values = {}
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            word = int(fields[1], 16)
+            half = width // 2
+            values[int(fields[0], 16)] = complex(signed(word & ((1 << half) - 1), half), signed(word >> half, half))
+    return values
+
+
+def despread(chips, first_chip, code_number):
+    """Descramble and transform every whole symbol; returns {symbol: [Z_0 .. Z_15]}."""
+    code = gen_case.scrambling_code(code_number)
+    symbols = {}
+    chip = first_chip + (-first_chip) % SPAN
+    while chip + SPAN <= first_chip + len(chips):
+        values = []
+        for k in range(SPAN):
+            total = 0
+            for i in range(SPAN):
+                scramble = code[gen_case.frame_chip(chip + i)]
+                total += chips[chip + i - first_chip] * scramble.conjugate() * gen_case.OVSF[k][i]
+            values.append(total)
+        symbols[chip // SPAN] = values
+        chip += SPAN
+    return symbols
+
+
+def sign_errors(despread_symbols, sent, symbol_range):
+    errors = 0
+    count = 0
+    for symbol in symbol_range:
+        for k in range(1, SPAN):
+            value = despread_symbols[symbol][k]
+            want = sent[symbol][k]
+            errors += (value.real >= 0) != (want.real > 0)
+            errors += (value.imag >= 0) != (want.imag > 0)
+            count += 2
+    return errors, count
+
+
+def symbol_error_vector(despread_symbols, sent, symbol_range):
+    """Data-code energy against its best-fit scaled symbols, as an SNR in dB."""
+    cross = 0
+    energy = 0
+    for symbol in symbol_range:
+        for k in range(1, SPAN):
+            cross += despread_symbols[symbol][k] * sent[symbol][k].conjugate()
+            energy += abs(sent[symbol][k]) ** 2
+    gain = cross / energy
+    error = 0
+    signal = 0
+    for symbol in symbol_range:
+        for k in range(1, SPAN):
+            error += abs(despread_symbols[symbol][k] - gain * sent[symbol][k]) ** 2
+            signal += abs(gain * sent[symbol][k]) ** 2
+    return gain, 10 * math.log10(signal / error) if error else float("inf")
+
+
+def data_energy(despread_symbols, symbol_range):
+    return sum(abs(despread_symbols[s][k]) ** 2 for s in symbol_range for k in range(1, SPAN))
+
+
+# Recompute every stage in integer Python from the samples and dumps
+
+def rnd(v, n):
+    return v if n == 0 else (v + (1 << (n - 1))) >> n
+
+
+def sat(v, w):
+    return max(-(1 << (w - 1)), min((1 << (w - 1)) - 1, v))
+
+
+def wrap(v, w):
+    return ((v + (1 << (w - 1))) % (1 << w)) - (1 << (w - 1))
+
+
+def mul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def read_samples(case_folder):
+    words = read_hex(os.path.join(case_folder, "samples.hex"))
+    start = next(i for i, w in enumerate(words) if w >> 32 & 1)
+    chips = []
+    for index in range(start, len(words) - 1, 2):
+        even, odd = words[index], words[index + 1]
+        chip = []
+        for antenna in range(2):
+            for word in (even, odd):
+                chip.append((signed(word >> 16 * antenna & 0xFF, 8), signed(word >> (16 * antenna + 8) & 0xFF, 8)))
+        chips.append(chip)
+    return chips
+
+
+def read_config(case_folder):
+    word = read_hex(os.path.join(case_folder, "config.hex"))[0]
+    return {"run": word & 1, "code": word >> 1 & 0x1FFF, "loading": word >> 14 & 0xFF,
+            "sweeps": word >> 22 & 0xF, "amp": word >> 26 & 0x3FF}
+
+
+def read_lines(path):
+    with open(path) as file:
+        return [line.split() for line in file]
+
+
+def recompute(case_folder, dump_folder):
+    """Return a list of (stage, mismatches, compared) against the model's dumps."""
+    samples = read_samples(case_folder)
+    config = read_config(case_folder)
+    code = [(int(z.real), int(z.imag)) for z in gen_case.scrambling_code(config["code"])]
+    results = []
+
+    # Estimator and estimate memory
+    memory = [[(0, 0)] * 128 for _ in range(2)]
+    est_dump = read_lines(os.path.join(dump_folder, "est.txt"))
+    expected_words = []
+    for block in range(len(samples) // 256):
+        base = 256 * block
+        sums = []
+        for s in range(4):
+            for o in range(16):
+                total = (0, 0)
+                for c in range(max(0, 8 - o), min(256, 264 - o)):
+                    z = code[(base + c) % gen_case.FRAME_CHIPS]
+                    q = ((z[0] - z[1]) // 2, (z[0] + z[1]) // 2)
+                    p = mul(samples[base + c - 8 + o][s], conj(q))
+                    total = (total[0] + p[0], total[1] + p[1])
+                sums.append(total)
+        for word in range(64):
+            a, b, m = (0, 0, word) if word < 16 else ((1, 1, word - 16) if word < 32 else (0, 1, word - 47))
+            total = (0, 0)
+            for c in range(256):
+                t = 2 * c + m
+                if 0 <= t <= 511:
+                    p = mul(samples[base + c][2 * a], conj(samples[base + t // 2][2 * b + t % 2]))
+                    total = (total[0] + rnd(p[0], 1), total[1] + rnd(p[1], 1))
+            sums.append((rnd(total[0], 3), rnd(total[1], 3)))
+        half = 1 if block == 0 else (0 if block < 10 else block // 10 % 2)
+        first = block in (0, 1) or (block >= 10 and block % 10 == 0)
+        for address in range(128):
+            old = (0, 0) if first else memory[half][address]
+            memory[half][address] = (old[0] + sums[address][0], old[1] + sums[address][1])
+            value = memory[half][address]
+            expected_words.append("%04x %02x %06x%06x" % (block, 128 * half + address, value[1] & 0xFFFFFF, value[0] & 0xFFFFFF))
+        if block == 0 or block % 10 == 9:
+            expected_words.append(("solve", block, [list(w) for w in memory[half]]))
+    dumped = [" ".join(fields) for fields in est_dump]
+    plain = [w for w in expected_words if isinstance(w, str)]
+    results.append(("estimate words", sum(a != b for a, b in zip(plain, dumped)) + abs(len(plain) - len(dumped)), len(plain)))
+
+    # Solver
+    iterate = [(0, 0)] * 64
+    solve_lines = {}
+    for fields in read_lines(os.path.join(dump_folder, "solve.txt")):
+        if len(fields) == 4 and fields[2] != "load":
+            solve_lines.setdefault(int(fields[0]), []).append(" ".join(fields[1:]))
+    loads = []
+    solve_mismatch = 0
+    solve_count = 0
+    for identifier, (_, block, words) in enumerate(w for w in expected_words if not isinstance(w, str)):
+        lines, ok, coef, chan, iterate = solve_reference(words, config, block, iterate)
+        load_step = 504 if block == 0 else 256 * (10 * (block // 10) + 15) - 8
+        if ok:
+            loads.append((load_step, coef, chan))
+        dumped_lines = solve_lines.get(identifier, [])
+        solve_mismatch += sum(a != b for a, b in zip(lines, dumped_lines)) + abs(len(lines) - len(dumped_lines))
+        solve_count += len(lines)
+    results.append(("solver lines", solve_mismatch, solve_count))
+
+    # Equalizer, despreader, regenerator and output in direct form
+    def weights_at(step):
+        current = ([(0, 0)] * 64, [(0, 0)] * 64, 0)
+        for load_step, coef, chan in loads:
+            if load_step <= step:
+                current = (coef, chan, config["amp"])
+        return current
+
+    def tap(s, o):
+        return 32 * (s // 2) + 2 * o + s % 2
+
+    last_step = len(samples) - 1 - 256
+    y1r = {}
+    y1_lines = []
+    for chip in range(512, last_step - 7 + 1):
+        total = (0, 0)
+        for o in range(16):
+            coef = weights_at(chip - 8 + o)[0]
+            for s in range(4):
+                p = mul(coef[tap(s, o)], samples[chip - 8 + o][s])
+                total = (total[0] + p[0], total[1] + p[1])
+        y1 = (wrap(total[0], 24), wrap(total[1], 24))
+        y1r[chip] = (sat(rnd(y1[0], 5), 10), sat(rnd(y1[1], 5), 10))
+        y1_lines.append("%04x %06x%06x %05x" % (chip, y1[1] & 0xFFFFFF, y1[0] & 0xFFFFFF, (y1r[chip][1] & 0x3FF) << 10 | y1r[chip][0] & 0x3FF))
+    dumped = [" ".join(f) for f in read_lines(os.path.join(dump_folder, "y1.txt"))]
+    results.append(("pass 1 chips", sum(a != b for a, b in zip(y1_lines, dumped)) + abs(len(y1_lines) - len(dumped)), len(y1_lines)))
+
+    code_sum = {}
+    for first in range(512, max(y1r) - 14, 16):
+        z = [mul(y1r[first + i], conj(code[(first + i) % gen_case.FRAME_CHIPS])) for i in range(16)]
+        decision = {}
+        for k in range(1, 16):
+            total_i = sum(z[i][0] * gen_case.OVSF[k][i] for i in range(16))
+            total_q = sum(z[i][1] * gen_case.OVSF[k][i] for i in range(16))
+            decision[k] = (1 if total_i >= 0 else -1, 1 if total_q >= 0 else -1)
+        for i in range(16):
+            spread = (sum(decision[k][0] * gen_case.OVSF[k][i] for k in range(1, 16)),
+                      sum(decision[k][1] * gen_case.OVSF[k][i] for k in range(1, 16)))
+            code_sum[first + i] = mul(spread, code[(first + i) % gen_case.FRAME_CHIPS])
+    cs_lines = ["%04x %03x" % (c, (v[1] & 0x3F) << 6 | v[0] & 0x3F) for c, v in sorted(code_sum.items())]
+    dumped = [" ".join(f) for f in read_lines(os.path.join(dump_folder, "cs.txt"))]
+    results.append(("code sums", sum(a != b for a, b in zip(cs_lines, dumped)) + abs(len(cs_lines) - len(dumped)), len(cs_lines)))
+
+    def cleaned(chip):
+        _, chan, amp = weights_at(chip + 64)
+        values = []
+        for s in range(4):
+            regen = (0, 0)
+            for o in range(16):
+                p = mul(chan[tap(s, o)], code_sum.get(chip + 8 - o, (0, 0)) if chip + 8 - o >= 512 else (0, 0))
+                regen = (regen[0] + p[0], regen[1] + p[1])
+            sub = (rnd(regen[0] * amp, 12), rnd(regen[1] * amp, 12))
+            x = samples[chip][s]
+            values.append((sat(x[0] - sub[0], 8), sat(x[1] - sub[1], 8)))
+        return values
+
+    xc = {chip: cleaned(chip) for chip in range(504, last_step - 64 + 1)}
+    xc_lines = ["%04x %d %02x%02x" % (c, s, v[s][1] & 0xFF, v[s][0] & 0xFF) for c, v in sorted(xc.items()) for s in range(4)]
+    dumped = [" ".join(f) for f in read_lines(os.path.join(dump_folder, "xc.txt"))]
+    results.append(("cleaned samples", sum(a != b for a, b in zip(xc_lines, dumped)) + abs(len(xc_lines) - len(dumped)), len(xc_lines)))
+
+    out_lines = []
+    for chip in range(512, last_step - 71 + 1):
+        total = (0, 0)
+        for o in range(16):
+            coef = weights_at(chip - 8 + o + 64)[0]
+            for s in range(4):
+                p = mul(coef[tap(s, o)], xc[chip - 8 + o][s])
+                total = (total[0] + p[0], total[1] + p[1])
+        amp = weights_at(chip + 71)[2]
+        add = (code_sum[chip][0] * amp * 4, code_sum[chip][1] * amp * 4)
+        value = (wrap(total[0] + add[0], 24), wrap(total[1] + add[1], 24))
+        value = (sat(rnd(value[0], 5), 10), sat(rnd(value[1], 5), 10))
+        out_lines.append("%05x" % ((value[1] & 0x3FF) << 10 | value[0] & 0x3FF))
+    with open(os.path.join(case_folder, "chips.hex")) as file:
+        dumped = [line.strip() for line in file if not line.startswith("//")]
+    results.append(("output chips", sum(a != b for a, b in zip(out_lines, dumped)) + abs(len(out_lines) - len(dumped)), len(out_lines)))
+    return results
+
+
+def solve_reference(words, config, block, iterate):
+    lines = ["D 00 %06x" % (max(words[64][0], words[80][0]) & 0xFFFFFF)]
+    diagonal = max(words[64][0], words[80][0])
+    if diagonal <= 0:
+        return lines + ["status 00 failed"], False, None, None, [(0, 0)] * 64
+    exponent = diagonal.bit_length() - 1 - 14
+
+    def nrm(v):
+        return sat(rnd(v, exponent), 16) if exponent >= 0 else sat(v << -exponent, 16)
+
+    def word(address):
+        return (nrm(words[address][0]), nrm(words[address][1]))
+
+    h = [word(16 * (2 * (i // 32) + i % 2) + (i % 32) // 2) for i in range(64)]
+    lags = [[word(64 + m) for m in range(16)], [word(80 + m) for m in range(16)], [word(111 + m) for m in range(-15, 17)]]
+    load = rnd(nrm(diagonal) * config["loading"], 8)
+    loaded = [max(lags[a][0][0] + load, 4096) for a in range(2)]
+    reciprocal = [(1 << 29) // d for d in loaded]
+    lines.append("E 00 %02x" % (exponent & 0xFF))
+    lines += ["d %02x %05x" % (a, loaded[a]) for a in range(2)]
+    lines += ["r %02x %05x" % (a, reciprocal[a]) for a in range(2)]
+
+    def entry(i, j):
+        a, u = divmod(i, 32)
+        b, v = divmod(j, 32)
+        d = v - u
+        if a == b:
+            if 0 <= d <= 15:
+                return lags[a][d]
+            if -15 <= d < 0:
+                return conj(lags[a][-d])
+            return None
+        if a == 0:
+            return lags[2][d + 15] if -15 <= d <= 16 else None
+        return conj(lags[2][-d + 15]) if -15 <= -d <= 16 else None
+
+    sweeps = 2 if block == 0 else min(max(config["sweeps"], 1), 12)
+    w = list(iterate)
+    clipped = False
+    for sweep in range(1, sweeps + 1):
+        for i in range(64):
+            acc = h[i]
+            for j in range(64):
+                value = entry(i, j) if j != i else None
+                if value is None:
+                    continue
+                p = mul(value, w[j])
+                acc = (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
+            raw = (rnd(acc[0] * reciprocal[i // 32], 16), rnd(acc[1] * reciprocal[i // 32], 16))
+            w[i] = (sat(raw[0], 16), sat(raw[1], 16))
+            clipped = clipped or w[i] != raw
+        lines += ["w%d %02x %04x%04x" % (sweep, i, w[i][1] & 0xFFFF, w[i][0] & 0xFFFF) for i in range(64)]
+    if clipped:
+        return lines + ["status 00 saturated"], False, None, None, [(0, 0)] * 64
+    coef = [conj((sat(rnd(v[0], 3), 12), sat(rnd(v[1], 3), 12))) for v in w]
+    chan = [(sat(rnd(v[0], 4), 12), sat(rnd(v[1], 4), 12)) for v in h]
+    lines += ["v %02x %03x%03x" % (i, coef[i][1] & 0xFFF, coef[i][0] & 0xFFF) for i in range(64)]
+    lines += ["g %02x %03x%03x" % (i, chan[i][1] & 0xFFF, chan[i][0] & 0xFFF) for i in range(64)]
+    return lines + ["status 00 ok"], True, coef, chan, w
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, name, ok, detail):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail), flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def run_model(model, case_folder, dump_folder):
+    os.makedirs(dump_folder, exist_ok=True)
+    result = subprocess.run([model, "-s", "-d", dump_folder, "-o", dump_folder, case_folder], capture_output=True, text=True)
+    return result
+
+
+def parse_ranges(text):
+    ranges = {}
+    for line in text.splitlines():
+        fields = line.split()
+        for index in range(len(fields) - 1):
+            if re.fullmatch(r"-?\d+", fields[index + 1]) and not re.fullmatch(r"-?\d+", fields[index]):
+                ranges.setdefault(fields[index], int(fields[index + 1]))
+    return ranges
+
+
+def symbol_check(checks, label, name, case_folder, first_chip, last_chip, flip_code=None):
+    """Every symbol of codes 1 to 15 in the chip range must come back in sign."""
+    case = gen_case.build_case(name)
+    params = case["params"]
+    sent = case["symbols"]
+    if flip_code is not None:
+        sent = {m: [None] + [-d if k == flip_code else d for k, d in enumerate(v[1:], 1)] for m, v in sent.items()}
+    chips = read_chips(os.path.join(case_folder, "chips.hex"))
+    despread_output = despread(chips, FIRST_OUTPUT, params["code_number"])
+    symbol_range = range(first_chip // SPAN, (last_chip + 1) // SPAN)
+    errors, count = sign_errors(despread_output, sent, symbol_range)
+    checks.result(label, errors == 0 and count == 30 * len(symbol_range),
+                  "%d of %d signs of codes 1 to 15 in chips %d to %d differ on the output" % (errors, count, first_chip, last_chip))
+
+
+def cancellation_report(name, case_folder, dump_folder, first_chip=FIRST_OUTPUT):
+    case = gen_case.build_case(name)
+    params = case["params"]
+    y1 = read_dump(os.path.join(dump_folder, "y1.txt"), 48)
+    y2 = read_dump(os.path.join(dump_folder, "y2.txt"), 48)
+    chips = read_chips(os.path.join(case_folder, "chips.hex"))
+    last = FIRST_OUTPUT + len(chips) - 1
+    symbol_range = range(first_chip // SPAN, (last + 1) // SPAN)
+    pass1 = despread([y1[c] for c in range(FIRST_OUTPUT, last + 1)], FIRST_OUTPUT, params["code_number"])
+    pass2 = despread([y2[c] for c in range(FIRST_OUTPUT, last + 1)], FIRST_OUTPUT, params["code_number"])
+    output = despread(chips, FIRST_OUTPUT, params["code_number"])
+    errors1, count = sign_errors(pass1, case["symbols"], symbol_range)
+    errors_out, _ = sign_errors(output, case["symbols"], symbol_range)
+    gain1, snr1 = symbol_error_vector(pass1, case["symbols"], symbol_range)
+    gain_out, snr_out = symbol_error_vector(output, case["symbols"], symbol_range)
+    residual = data_energy(pass2, symbol_range) / data_energy(pass1, symbol_range)
+    print("report %s: symbols %d to %d, %d signs" % (name, symbol_range.start, symbol_range.stop - 1, count))
+    print("report %s: pass 1 sign errors %d, symbol SNR %.1f dB, gain %.0f" % (name, errors1, snr1, abs(gain1)))
+    print("report %s: output sign errors %d, symbol SNR %.1f dB, gain %.0f" % (name, errors_out, snr_out, abs(gain_out)))
+    print("report %s: data-code energy left in y2 %.1f dB below y1" % (name, -10 * math.log10(residual) if residual else float("inf")))
+    return errors1, errors_out, residual
+
+
+def compare_folders(first, second):
+    differing = []
+    for name in gen_case.CASE_ORDER:
+        for file_name in CASE_FILES:
+            a = os.path.join(first, name, file_name)
+            b = os.path.join(second, name, file_name)
+            if not (os.path.exists(a) and os.path.exists(b) and filecmp.cmp(a, b, shallow=False)):
+                differing.append("%s/%s" % (name, file_name))
+    return differing
+
+
+def solve_status(dump_folder):
+    status = []
+    for fields in read_lines(os.path.join(dump_folder, "solve.txt")):
+        if fields[1] == "status":
+            status.append(fields[3])
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the Maringa-CEQ model checks")
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--cases", required=True, help="committed case folder")
+    parser.add_argument("--build", required=True, help="scratch folder")
+    parser.add_argument("--flip-code", type=int, help="negate the expected symbols of one code, to see the symbol checks fail")
+    args = parser.parse_args()
+    checks = Checks()
+
+    # Regenerate every case and compare byte for byte
+    regenerated = os.path.join(args.build, "regenerated")
+    shutil.rmtree(regenerated, ignore_errors=True)
+    print("check: regenerating cases", flush=True)
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "gen_case.py"),
+                             "--model", args.model, "--out", regenerated], capture_output=True, text=True)
+    differing = compare_folders(args.cases, regenerated) if result.returncode == 0 else ["generator exit %d" % result.returncode]
+    checks.result("cases reproduce", not differing, "differing: %s" % (", ".join(differing) or "none"))
+
+    for name in gen_case.CASE_ORDER:
+        case_folder = os.path.join(args.cases, name)
+        dump_folder = os.path.join(args.build, "dump", name)
+        print("check: %s" % name, flush=True)
+        result = run_model(args.model, case_folder, dump_folder)
+        checks.result("%s model run" % name, result.returncode == 0, "exit %d %s" % (result.returncode, result.stderr.strip()))
+        if result.returncode != 0:
+            continue
+        print(result.stdout, end="")
+        ranges = parse_ranges(result.stdout)
+
+        # Recompute each stage independently
+        for stage, mismatches, compared in recompute(case_folder, dump_folder):
+            checks.result("%s %s" % (name, stage), mismatches == 0 and compared > 0, "%d of %d differ" % (mismatches, compared))
+
+        if name == "single_path":
+            symbol_check(checks, "single_path symbols in blocks 2 to 4", name, case_folder, 512, 1279, args.flip_code)
+        if name in ("workload", "single_path"):
+            cancellation_report(name, case_folder, dump_folder)
+        if name == "fullscale":
+            bound = 9 << 19
+            checks.result("fullscale lag word reaches the slot-0 bound", ranges.get("lag") == bound,
+                          "largest lag word %s, bound %d" % (ranges.get("lag"), bound))
+        if name == "diverge":
+            status = solve_status(dump_folder)
+            checks.result("diverge slot-0 solve saturates", status[:2] == ["ok", "saturated"],
+                          "solve status %s" % " ".join(status))
+
+    # Rerun the single-path case over 17 blocks so that slot-0 weights are in force
+    print("check: single_path on slot-0 weights", flush=True)
+    variant = dict(gen_case.CASES["single_path"], blocks=17, amp_estimate="slot 0")
+    gen_case.CASES["single_path_slot"] = variant
+    variant_root = os.path.join(args.build, "variant")
+    gen_case.write_case("single_path_slot", variant_root, args.model)
+    variant_folder = os.path.join(variant_root, "single_path_slot")
+    result = run_model(args.model, variant_folder, os.path.join(args.build, "dump", "single_path_slot"))
+    checks.result("single_path_slot model run", result.returncode == 0, "exit %d" % result.returncode)
+    symbol_check(checks, "single_path symbols on slot-0 weights", "single_path_slot", variant_folder, 3856, 4015, args.flip_code)
+    cancellation_report("single_path_slot", variant_folder, os.path.join(args.build, "dump", "single_path_slot"), 3856)
+
+    print("%d passed, %d failed" % (checks.passed, checks.failed))
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+# Maringa-CEQ test case generator
+
+import argparse
+import cmath
+import math
+import os
+import random
+import subprocess
+import sys
+
+CHIPS_PER_BLOCK = 256
+FRAME_CHIPS = 38400
+SEQUENCE_LENGTH = 262143
+QUARTER_SHIFT = 131072
+SPAN = 16
+FULL_SCALE_POWER = 2 * 128 * 128
+PREROLL_CHIPS = 16
+INTERPOLATOR_REACH = 4
+
+
+def polar(magnitude, degrees):
+    return cmath.rect(magnitude, math.radians(degrees))
+
+
+# Each downlink case sets its channel per antenna as (delay in half-chips, gain)
+CASES = {
+    "workload": {
+        "kind": "downlink",
+        "seed": 1,
+        "blocks": 7,
+        "code_number": 48,
+        "paths": [
+            [(0, polar(1.0, 0)), (3, polar(0.5, 60)), (8, polar(0.3, -120))],
+            [(0, polar(0.8, 30)), (3, polar(0.6, -45)), (8, polar(0.35, 150))],
+        ],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": 15.0,
+        "level_dbfs": -12.0,
+        "loading": 128,
+        "sweeps": 4,
+    },
+    "single_path": {
+        "kind": "downlink",
+        "seed": 2,
+        "blocks": 7,
+        "code_number": 48,
+        "paths": [[(0, 1.0)], [(0, 1.0)]],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": None,
+        "level_dbfs": -12.0,
+        "loading": 128,
+        "sweeps": 4,
+    },
+    "fullscale": {
+        "kind": "constant",
+        "seed": 3,
+        "blocks": 17,
+        "code_number": 48,
+        "value": complex(-128, -128),
+        "loading": 16,
+        "sweeps": 4,
+        "amp": 256,
+    },
+    "noise9": {
+        "kind": "noise",
+        "seed": 4,
+        "blocks": 17,
+        "code_number": 48,
+        "level_dbfs": -9.0,
+        "loading": 16,
+        "sweeps": 4,
+        "amp": 256,
+    },
+    "diverge": {
+        "kind": "downlink",
+        "seed": 5,
+        "blocks": 17,
+        "code_number": 48,
+        "paths": [[(0, 1.0), (2, polar(0.4, 90))], [(0, polar(0.9, -60)), (4, polar(0.3, 0))]],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": 20.0,
+        "level_dbfs": -15.0,
+        "dc_offset": complex(72, -72),
+        "dc_from_block": 1,
+        "loading": 0,
+        "sweeps": 12,
+    },
+}
+
+CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge"]
+
+
+# Build the scrambling code from the x and y recurrences
+
+_code_cache = {}
+
+
+def scrambling_code(code_number):
+    if code_number in _code_cache:
+        return _code_cache[code_number]
+    x = [0] * SEQUENCE_LENGTH
+    y = [0] * SEQUENCE_LENGTH
+    x[0] = 1
+    for i in range(18):
+        y[i] = 1
+    for i in range(SEQUENCE_LENGTH - 18):
+        x[i + 18] = x[i + 7] ^ x[i]
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i]
+    code = []
+    for f in range(FRAME_CHIPS):
+        zi = x[(f + code_number) % SEQUENCE_LENGTH] ^ y[f]
+        zq = x[(f + code_number + QUARTER_SHIFT) % SEQUENCE_LENGTH] ^ y[(f + QUARTER_SHIFT) % SEQUENCE_LENGTH]
+        code.append(complex(-1 if zi else 1, -1 if zq else 1))
+    _code_cache[code_number] = code
+    return code
+
+
+# Build the OVSF codes in the standard's index order
+
+def ovsf_codes(spreading_factor):
+    codes = [[1]]
+    while len(codes) < spreading_factor:
+        codes = [half for code in codes for half in (code + code, code + [-c for c in code])]
+    return codes
+
+
+OVSF = ovsf_codes(SPAN)
+
+
+def frame_chip(chip):
+    return chip % FRAME_CHIPS
+
+
+def qpsk(rng):
+    return complex(rng.choice((-1, 1)), rng.choice((-1, 1)))
+
+
+def quantize(value):
+    def one(part):
+        level = math.floor(part + 0.5)
+        return max(-128, min(127, level))
+
+    return complex(one(value.real), one(value.imag))
+
+
+# Build the transmitted chips with their symbols
+
+def downlink_chips(params, chip_total, rng):
+    code = scrambling_code(params["code_number"])
+    first = -PREROLL_CHIPS
+    symbols = {}
+    for symbol in range(first // SPAN, chip_total // SPAN + 2):
+        symbols[symbol] = [None] + [qpsk(rng) for _ in range(15)]
+    chips = {}
+    pilot = params["pilot_amplitude"] * complex(1, 1)
+    amplitudes = params["code_amplitudes"]
+    for chip in range(first, chip_total + INTERPOLATOR_REACH + 1):
+        index = chip % SPAN
+        data = pilot
+        for k in range(1, 16):
+            data += amplitudes[k - 1] * symbols[chip // SPAN][k] * OVSF[k][index]
+        chips[chip] = data * code[frame_chip(chip)]
+    return chips, symbols
+
+
+def interpolator_taps():
+    # Hann-windowed sinc over eight chips, scaled to unit gain at DC
+    taps = []
+    for k in range(-INTERPOLATOR_REACH + 1, INTERPOLATOR_REACH + 1):
+        x = k - 0.5
+        window = 0.5 + 0.5 * math.cos(math.pi * x / INTERPOLATOR_REACH)
+        taps.append(math.sin(math.pi * x) / (math.pi * x) * window)
+    total = sum(taps)
+    return [t / total for t in taps]
+
+
+INTERPOLATOR = interpolator_taps()
+
+
+def half_chip_stream(chips, chip_total):
+    # The even sample is the chip itself; the odd one is interpolated, so that
+    # the half-chip stream is band-limited and close to stationary.
+    stream = {}
+    first = -PREROLL_CHIPS + INTERPOLATOR_REACH
+    for chip in range(first, chip_total + 1):
+        stream[2 * chip] = chips[chip]
+        stream[2 * chip + 1] = sum(tap * chips[chip + k] for k, tap in zip(range(-INTERPOLATOR_REACH + 1, INTERPOLATOR_REACH + 1), INTERPOLATOR))
+    return stream
+
+
+def build_downlink(params, chip_total, rng):
+    chips, symbols = downlink_chips(params, chip_total, rng)
+    stream = half_chip_stream(chips, chip_total)
+    received = []
+    for paths in params["paths"]:
+        antenna = []
+        for t in range(2 * chip_total):
+            antenna.append(sum(gain * stream[t - delay] for delay, gain in paths))
+        received.append(antenna)
+
+    # Add noise at the given SNR per antenna
+    if params["snr_db"] is not None:
+        for antenna in received:
+            power = sum(abs(v) ** 2 for v in antenna) / len(antenna)
+            sigma = math.sqrt(power / 10 ** (params["snr_db"] / 10) / 2)
+            for t in range(len(antenna)):
+                antenna[t] += complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+
+    # Scale both antennas to the target level
+    power = sum(abs(v) ** 2 for antenna in received for v in antenna) / (2 * 2 * chip_total)
+    scale = math.sqrt(FULL_SCALE_POWER * 10 ** (params["level_dbfs"] / 10) / power)
+    dc_from = params.get("dc_from_block", 0) * CHIPS_PER_BLOCK * 2
+    offset = params.get("dc_offset", 0)
+    samples = []
+    for antenna in received:
+        samples.append([quantize(v * scale + (offset if t >= dc_from else 0)) for t, v in enumerate(antenna)])
+    return samples, symbols, scale
+
+
+def build_noise(params, chip_total, rng):
+    sigma = math.sqrt(FULL_SCALE_POWER * 10 ** (params["level_dbfs"] / 10) / 2)
+    return [[quantize(complex(rng.gauss(0, sigma), rng.gauss(0, sigma))) for _ in range(2 * chip_total)] for _ in range(2)]
+
+
+def build_constant(params, chip_total):
+    return [[params["value"]] * (2 * chip_total) for _ in range(2)]
+
+
+def build_case(name):
+    params = CASES[name]
+    chip_total = params["blocks"] * CHIPS_PER_BLOCK
+    rng = random.Random(params["seed"])
+    symbols = None
+    scale = None
+    if params["kind"] == "downlink":
+        samples, symbols, scale = build_downlink(params, chip_total, rng)
+    elif params["kind"] == "noise":
+        samples = build_noise(params, chip_total, rng)
+    else:
+        samples = build_constant(params, chip_total)
+    return {"params": params, "samples": samples, "symbols": symbols, "scale": scale, "chips": chip_total}
+
+
+# Derive the slicer amplitude from the estimator's diagonal
+
+def diagonal_sum(samples, blocks):
+    best = 0
+    for antenna in samples:
+        total = 0
+        for block in blocks:
+            lag_sum = 0
+            for c in range(CHIPS_PER_BLOCK):
+                v = antenna[2 * (block * CHIPS_PER_BLOCK + c)]
+                lag_sum += (int(v.real) ** 2 + int(v.imag) ** 2 + 1) // 2
+            total += (lag_sum + 4) // 8
+        best = max(best, total)
+    return best
+
+
+def block_exponent(diagonal):
+    return diagonal.bit_length() - 1 - 14
+
+
+def slicer_amplitude(params, exponent, block_count):
+    # Regenerated chip g * cs * Amp / 2^12 equals the received data chip when
+    # Amp = 128 * (A_d / A_p) * 2^E / blocks, since the channel file carries
+    # 2 A_p * 256 * blocks per unit of path gain, divided by 2^(E + 4).
+    amplitudes = params["code_amplitudes"]
+    data = math.sqrt(sum(a * a for a in amplitudes) / len(amplitudes))
+    return int(round(128 * data / params["pilot_amplitude"] * 2 ** exponent / block_count))
+
+
+def add_back_amplitude(params):
+    # u = 4 Amp cs matches the equalizer's unbiased data gain at
+    # Amp = 2048 A_p A_d / (A_p^2 + sum A_k^2)
+    amplitudes = params["code_amplitudes"]
+    data = math.sqrt(sum(a * a for a in amplitudes) / len(amplitudes))
+    pilot = params["pilot_amplitude"]
+    return 2048 * pilot * data / (pilot ** 2 + sum(a * a for a in amplitudes))
+
+
+def config_word(params, amp):
+    return 1 | (params["code_number"] << 1) | (params["loading"] << 14) | (params["sweeps"] << 22) | (amp << 26)
+
+
+def sample_word(samples, t, flag):
+    word = 0
+    for antenna in range(2):
+        v = samples[antenna][t]
+        word |= (int(v.real) & 0xFF) << (16 * antenna)
+        word |= (int(v.imag) & 0xFF) << (16 * antenna + 8)
+    return word | (flag << 32)
+
+
+def last_output_chip(chip_total):
+    return chip_total - 1 - 327
+
+
+def write_case(name, out_root, model):
+    case = build_case(name)
+    params = case["params"]
+    samples = case["samples"]
+    chip_total = case["chips"]
+    folder = os.path.join(out_root, name)
+    os.makedirs(folder, exist_ok=True)
+    header = "// generated by model/gen_case.py %s" % name
+    print("gen_case: %s, %d blocks" % (name, params["blocks"]), flush=True)
+
+    # Choose the slicer amplitude
+    exponents = {}
+    diagonal_first = diagonal_sum(samples, [0])
+    exponents["block 0"] = (diagonal_first, block_exponent(diagonal_first), 1)
+    if params["blocks"] >= 10:
+        diagonal_slot = diagonal_sum(samples, range(1, 10))
+        exponents["slot 0"] = (diagonal_slot, block_exponent(diagonal_slot), 9)
+    if "amp" in params:
+        amp = params["amp"]
+    else:
+        _, exponent, blocks = exponents[params.get("amp_estimate", "block 0")]
+        amp = slicer_amplitude(params, exponent, blocks)
+
+    # Write samples and configuration
+    with open(os.path.join(folder, "samples.hex"), "w") as file:
+        file.write(header + "\n")
+        for t in range(2 * chip_total):
+            file.write("%09x\n" % sample_word(samples, t, 1 if t == 0 else 0))
+    word = config_word(params, amp)
+    with open(os.path.join(folder, "config.hex"), "w") as file:
+        file.write(header + "\n")
+        file.write("%09x\n" % word)
+
+    # Run the model for the expected chips
+    subprocess.run([model, "-t", header + " (expected chips from model/ceq_model)", folder], check=True)
+    with open(os.path.join(folder, "chips.hex")) as file:
+        chip_lines = [line for line in file if not line.startswith("//")]
+
+    write_info(folder, header, case, amp, word, exponents, len(chip_lines))
+    return case
+
+
+def describe_paths(paths):
+    parts = []
+    for delay, gain in paths:
+        gain = complex(gain)
+        parts.append("%.2f at %+.0f degrees after %d half-chips" % (abs(gain), math.degrees(cmath.phase(gain)), delay))
+    return ", ".join(parts)
+
+
+def write_info(folder, header, case, amp, word, exponents, chip_lines):
+    params = case["params"]
+    chip_total = case["chips"]
+    lines = [header, ""]
+    if params["kind"] == "downlink":
+        lines.append("A frame-aligned downlink on scrambling code %d: the CPICH (1+j on code 0) at amplitude %.2f and "
+                     "15 SF16 data codes with random QPSK symbols at amplitude %s, seed %d."
+                     % (params["code_number"], params["pilot_amplitude"], "/".join("%.2f" % a for a in sorted(set(params["code_amplitudes"]))), params["seed"]))
+        for antenna, paths in enumerate(params["paths"]):
+            lines.append("Antenna %d channel: %s." % (antenna, describe_paths(paths)))
+        lines.append("The odd sample of each chip is interpolated from chips K-3 to K+4 by a Hann-windowed sinc over eight chips, "
+                     "scaled to unit gain at DC, before the channel.")
+        if params["snr_db"] is None:
+            lines.append("No noise is added.")
+        else:
+            lines.append("Complex Gaussian noise is added at %.1f dB SNR per antenna." % params["snr_db"])
+        lines.append("Both antennas are scaled together to %.1f dBFS (mean |x|^2 over 32768), gain %.4f, rounded and saturated to 8 bits."
+                     % (params["level_dbfs"], case["scale"]))
+        if "dc_offset" in params:
+            offset = params["dc_offset"]
+            lines.append("From block %d on, a constant offset of %d%+dj is added to every sample of both antennas before quantization."
+                         % (params["dc_from_block"], offset.real, offset.imag))
+    elif params["kind"] == "noise":
+        lines.append("Independent complex Gaussian noise at %.1f dBFS on both antennas, seed %d, rounded and saturated to 8 bits."
+                     % (params["level_dbfs"], params["seed"]))
+    else:
+        value = params["value"]
+        lines.append("Every sample of both antennas is the constant %d%+dj." % (value.real, value.imag))
+    lines.append("")
+    lines.append("Ring configuration %09x: run 1, N %d, L %d, S %d, Amp %d."
+                 % (word, params["code_number"], params["loading"], params["sweeps"], amp))
+    for name, (diagonal, exponent, blocks) in exponents.items():
+        lines.append("Estimate of %s: D = %d, E = %d." % (name, diagonal, exponent))
+    if "amp" in params:
+        lines.append("Amp is the ring's reset value, because this case has no data codes to regenerate.")
+    else:
+        lines.append("Amp = 128 (A_d / A_p) 2^E / n for the estimate of n blocks that feeds the compared chips, "
+                     "so that g cs Amp / 2^12 equals the received data chip.")
+        for name, (diagonal, exponent, blocks) in exponents.items():
+            lines.append("For the %s estimate this gives %d." % (name, slicer_amplitude(params, exponent, blocks)))
+        lines.append("The output add-back u = 4 Amp cs matches an unbiased equalizer at Amp = %.0f." % add_back_amplitude(params))
+    lines.append("")
+    lines.append("samples.hex holds %d words (%d chips, %d blocks), the first flagged as frame chip 0."
+                 % (2 * chip_total, chip_total, params["blocks"]))
+    lines.append("chips.hex holds %d output chips, chips 512 to %d." % (chip_lines, 511 + chip_lines))
+    with open(os.path.join(folder, "info.txt"), "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate Maringa-CEQ test cases")
+    parser.add_argument("--model", required=True, help="path of the built ceq_model")
+    parser.add_argument("--out", required=True, help="folder that receives one folder per case")
+    parser.add_argument("names", nargs="*", help="cases to generate (default: all)")
+    args = parser.parse_args()
+    names = args.names or CASE_ORDER
+    for name in names:
+        if name not in CASES:
+            sys.exit("gen_case: unknown case %s" % name)
+        write_case(name, args.out, args.model)
+
+
+if __name__ == "__main__":
+    main()

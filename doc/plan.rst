@@ -193,7 +193,7 @@ gives
 ``Hb[s][o] = sum over c of  x_s[256n + c - 8 + o] * conj(q(f(256n + c)))``
 
 over every ``c`` in 0 to 255 with ``0 <= c - 8 + o <= 255``. Each product is a
-rotated sample, so ``|HbI|`` and ``|HbQ|`` stay below ``2^15``. Tap ``o``
+rotated sample, so ``|HbI|`` and ``|HbQ|`` stay within ``2^15``. Tap ``o``
 measures the path that reaches sample chip ``K - 8 + o`` from chip ``K``, so a
 single path with no delay appears at ``o = 8``.
 
@@ -335,7 +335,8 @@ A sweep takes about 3,300 cycles, so 12 sweeps end within half a slot.
 Result. A solve that did not fail or saturate gives the coefficient file and
 the channel file for the next load:
 
-``v[i] = conj(sat(rnd(w[i], 3), 12))`` (12-bit, 10 fractional bits)
+``v[i] = sat(conj(sat(rnd(w[i], 3), 12)), 12)`` (12-bit, 10 fractional bits; the
+outer saturation turns a Q part of -2048 into 2047)
 
 ``g[i] = sat(rnd(h[i], 4), 12)`` (normalized channel tap, 12-bit)
 
@@ -899,11 +900,14 @@ units compare them by difference. A "pulse" is high for one cycle.
      - all chip consumers
      - ``fill_chip[15:0]``: chips completed since block 0 (so the last
        completed chip is ``fill_chip - 1``), ``blk_done`` (pulse after chip
-       255 of a block is written), ``running`` (block 0 has started)
+       255 of a block is written), ``running`` (block 0 has started),
+       ``preset_done`` (the scrambling preset has ended; ``u_config`` waits
+       for it before ``start``)
    * - ``u_input``
      - ``u_estimator``, ``u_despreader``
      - ``code_state[0:3]``: x and y registers at the start of blocks with
-       ``n mod 4`` equal to the index, valid for four blocks
+       ``n mod 4`` equal to the index, valid for four blocks (y in [35:18],
+       x in [17:0], bit ``k`` holding the sequence at ``i + k``)
    * - ``u_sequencer``
      - ``u_chip_buffer``
      - ``eq_rd_en``, ``eq_rd_bank``, ``eq_rd_addr[7:0]`` (first priority);

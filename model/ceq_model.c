@@ -665,7 +665,7 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
 
     /* Form the coefficient and channel files */
     for (int i = 0; i < TAPS; i++) {
-        result->coef[i] = cconj(csat(crnd(iterate[i], COEF_SHIFT), COEF_W, NULL));
+        result->coef[i] = csat(cconj(csat(crnd(iterate[i], COEF_SHIFT), COEF_W, NULL)), COEF_W, NULL);
         result->chan[i] = csat(crnd(h[i], CHAN_SHIFT), COEF_W, NULL);
     }
     result->ok = 1;

@@ -343,7 +343,7 @@ def solve_reference(words, config, block, iterate):
         lines += ["w%d %02x %04x%04x" % (sweep, i, w[i][1] & 0xFFFF, w[i][0] & 0xFFFF) for i in range(64)]
     if clipped:
         return lines + ["status 00 saturated"], False, None, None, [(0, 0)] * 64
-    coef = [conj((sat(rnd(v[0], 3), 12), sat(rnd(v[1], 3), 12))) for v in w]
+    coef = [(sat(rnd(v[0], 3), 12), sat(-sat(rnd(v[1], 3), 12), 12)) for v in w]
     chan = [(sat(rnd(v[0], 4), 12), sat(rnd(v[1], 4), 12)) for v in h]
     lines += ["v %02x %03x%03x" % (i, coef[i][1] & 0xFFF, coef[i][0] & 0xFFF) for i in range(64)]
     lines += ["g %02x %03x%03x" % (i, chan[i][1] & 0xFFF, chan[i][0] & 0xFFF) for i in range(64)]

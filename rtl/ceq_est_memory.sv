@@ -1,0 +1,68 @@
+// Estimate memory
+
+module ceq_est_memory (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        em_req,
+  input  logic        em_we,
+  input  logic [7:0]  em_addr,
+  input  logic [47:0] em_wdata,
+  output logic        em_gnt,
+  output logic [47:0] em_rdata,
+
+  input  logic        sm_req,
+  input  logic [7:0]  sm_addr,
+  output logic [47:0] sm_rdata
+);
+
+  // Grant the solver first
+  logic       enable;
+  logic       write;
+  logic [7:0] addr;
+
+  assign em_gnt = em_req && !sm_req;
+  assign enable = sm_req || em_req;
+  assign write = em_gnt && em_we;
+  assign addr = sm_req ? sm_addr : em_addr;
+
+  logic [47:0] dout;
+
+  ceq_sram_256x48 u_est_ram (
+    .clk(clk),
+    .enable(enable),
+    .write(write),
+    .addr(addr),
+    .wdata(em_wdata),
+    .rdata(dout)
+  );
+
+  // Capture reads at the pins, one register per port
+  logic sm_read_done;
+  logic em_read_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_read_done <= 1'b0;
+      em_read_done <= 1'b0;
+    end else begin
+      sm_read_done <= sm_req;
+      em_read_done <= em_gnt && !em_we;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_rdata <= '0;
+      em_rdata <= '0;
+    end else begin
+      if (sm_read_done) begin
+        sm_rdata <= dout;
+      end
+      if (em_read_done) begin
+        em_rdata <= dout;
+      end
+    end
+  end
+
+endmodule

@@ -187,7 +187,7 @@ with what the software should know.
        at the next start, so stop and start the block to change it.
    * - [21:14]
      - ``L``
-     - 16
+     - 128
      - Diagonal loading, read at each solve.
    * - [25:22]
      - ``S``
@@ -258,10 +258,12 @@ Loading and sweeps
 
 The loading adds ``L/256`` of the larger lag-0 covariance term to the diagonal
 of both antennas. It acts as white noise ``10 log10(256/L)`` dB below the
-stronger antenna's power, 12 dB at the reset value of 16. Raise ``L`` if the
+stronger antenna's power, 3 dB at the reset value of 128. Values below 64
+can leave the banded system indefinite (see the specification's known
+limitations). Raise ``L`` if the
 solver saturation bit sets, or when the channel estimate is noisy. Lower it
 for a high-quality estimate, at the cost of a worse-conditioned system that
-needs more sweeps. A sweep takes about 3,300 core cycles, and 12 sweeps fit
+needs more sweeps. A sweep takes about 3,600 core cycles, and 12 sweeps fit
 in the half slot that the solver has, so any ``S`` meets the schedule. The
 solve on the first block always runs two sweeps.
 

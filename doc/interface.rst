@@ -326,7 +326,7 @@ never torn: every field is either all old or all new.
      - at each start (the preset)
    * - [21:14]
      - diagonal loading ``L``, a fraction ``L/256`` of the diagonal
-     - 16
+     - 128
      - at the start of each solve
    * - [25:22]
      - sweeps per slot solve ``S``, where 0 reads as 1 and above 12 as 12

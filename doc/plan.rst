@@ -330,7 +330,10 @@ sweep updates rows ``i = 0`` to ``63`` in order. For row ``i`` of antenna ``a``:
 
 A solve on the block-0 estimate runs 2 sweeps. A solve on a slot estimate runs
 the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as 12).
-A sweep takes about 3,300 cycles, so 12 sweeps end within half a slot.
+A sweep takes 3,586 cycles, because the solver leaves the estimate memory
+free one cycle in eight for the estimator, so 12 sweeps (43,132 cycles with
+the setup) end within half a slot (46,080) and the two sweeps on block 0
+(7,272 cycles) within one block.
 
 Result. A solve that did not fail or saturate gives the coefficient file and
 the channel file for the next load:

@@ -10,10 +10,10 @@ simulator=verilator
 long=0
 tests=()
 
-# Take --poppy for four states, --long for the air starting at frame chip 1,000
+# Take --four-state for the four-state simulator, --long for the air starting at frame chip 1,000
 for word in "$@"; do
   case "$word" in
-    --poppy) simulator=poppy ;;
+    --four-state) simulator=four-state ;;
     --long) long=1 ;;
     *) tests+=("$word") ;;
   esac
@@ -68,7 +68,7 @@ for run in "${runs[@]}"; do
     "$build/maringa_ceq_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period" > "$log" 2>&1 || true
     seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
   else
-    poppy sim --top maringa_ceq_tb --seed 1 --timescale 1ns/1ps --threads 4 --cache "$build/cache" \
+    tools/simulate.sh --top maringa_ceq_tb --seed 1 --timescale 1ns/1ps --threads 4 --cache "$build/cache" \
       "${sources[@]}" "${plusargs[@]}" "+period_ns=$period" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
   fi

@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 # Simulate in four states with the kit's SRAM and cell models
 echo "simulating reset_x_tb in four states"
-poppy sim --top reset_x_tb --seed 1 --timescale 1ns/1ps +define+FUNCTIONAL \
+tools/simulate.sh --top reset_x_tb --seed 1 --timescale 1ns/1ps +define+FUNCTIONAL \
   -f rtl/files.f \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \

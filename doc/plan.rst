@@ -670,35 +670,51 @@ their test enable on ``scan_en``.
 Size and lane count
 -------------------
 
-The lane count ``LANES`` (4 to 6) sets the size. The plan's estimate at four
-lanes is about 42,500 cells and 10,800 flops, against the requirement's
-30,000. ``LANES`` is set to the lane count nearest 30,000 cells from the first
-synthesis, and the measured count per unit is recorded in the run records.
+The lane count ``LANES`` (4 to 6) sets the size. The first estimate at four
+lanes was about 42,500 cells and 10,800 flops, against the requirement's
+estimate of 30,000. The first synthesis (run R01) gave 66,535 cells and 12,702
+flops at four lanes, so ``LANES`` stays at 4, the smallest count, and the
+planned size is 66,500 cells. Each further lane adds about 5,000 cells. The
+table keeps the first estimate beside the measured count.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Planned cells
-     - Planned flops
-   * - four lanes
+     - First estimate, cells
+     - R01 cells
+     - First estimate, flops
+     - R01 flops
+   * - four lanes and the lane row
      - 14,400
+     - 20,133
      - 3,100
+     - 3,972
    * - regenerator, broadcast and read sequencer
      - 5,500
+     - 12,324
      - 2,300
-   * - estimator
+     - 2,561
+   * - estimator and estimate memory
      - 8,500
+     - 12,531
      - 1,500
+     - 1,297
    * - solver
      - 8,500
+     - 13,898
      - 2,200
-   * - despreader
+     - 3,135
+   * - despreader and decision memory
      - 3,000
+     - 3,402
      - 900
-   * - input, output, ring, stall, resets and clock gates
+     - 767
+   * - input, chip buffer, output, ring, configuration and resets
      - 2,600
+     - 4,247
      - 800
+     - 970
 
 
 Timing budgets
@@ -748,8 +764,11 @@ Floorplan
 
 The outline is a rectangle of about 1.3:1, wider than tall, at 56% starting
 utilization (synthesized cells counted as scan flops, plus the six SRAMs,
-over the core area). The outline is fixed at RTL freeze from the measured
-area.
+over the core area). From run R01, 1,316,019 um2 of cells with every flop as
+a scan flop and 318,292 um2 of SRAMs, divided by 0.56, give 2.92 mm2. On the
+site and row grid that is a core of 1,947.84 by 1,500.66 um (aspect 1.30) and
+a die of 1,968.00 by 1,523.34 um. ``scripts/outline.py`` repeats the
+derivation. The outline is fixed at RTL freeze from the measured area.
 
 The SRAMs stand in two rows along the north and south core edges, so that the
 logic between them sees their pin edges. The north row is in R0 with pins

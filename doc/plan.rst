@@ -629,8 +629,12 @@ bypassed.
   written and ``chip_valid`` stays low until then.
 * A ring reset alone returns the chain, the shadow and the toggle to their
   reset values and leaves the core running on its current configuration.
-  The core sees the ring's reset through a synchronizer and ignores the
-  update toggle while it lasts.
+  The core takes the ring's reset as data through a two-flop synchronizer on
+  its own clock and blocks copies while it lasts, so no core flop is cleared
+  by the ring reset directly. The toggle passes one more flop than the reset
+  on its way in, so a ring reset that clears the toggle is always seen first.
+  An update less than four core cycles before a ring reset can still be
+  lost, so software must leave that gap.
 * After either reset, the core takes the toggle's level as it sees it,
   without copying the shadow. A ``ring_update`` in the core's release cycle is
   therefore not copied, and the next update is.

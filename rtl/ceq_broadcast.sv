@@ -6,10 +6,10 @@ module ceq_broadcast (
   input  logic         scan_en,
   input  logic         stall,
   input  logic         flush,
-  input  logic         bc_load,
-  input  logic         load_pass,
-  input  logic [15:0]  load_chip,
-  input  logic         load_emit,
+  input  logic         bcast_load,
+  input  logic         bcast_pass,
+  input  logic [15:0]  bcast_chip,
+  input  logic         bcast_emit,
   input  logic [31:0]  eq_rd_data_a0,
   input  logic [31:0]  eq_rd_data_a1,
   input  logic [159:0] rg_sub,
@@ -39,7 +39,7 @@ module ceq_broadcast (
   logic [63:0] cleaned;
 
   assign advance = !stall;
-  assign load_enable = advance && bc_load;
+  assign load_enable = advance && bcast_load;
 
   // Samples s = 2a + p, each {Q, I}
   assign raw = {eq_rd_data_a1, eq_rd_data_a0};
@@ -64,10 +64,10 @@ module ceq_broadcast (
       bc_chip <= '0;
       bc_emit <= 1'b0;
     end else begin
-      bc_sample <= load_pass ? cleaned : raw;
-      bc_pass <= load_pass;
-      bc_chip <= load_chip;
-      bc_emit <= load_emit;
+      bc_sample <= bcast_pass ? cleaned : raw;
+      bc_pass <= bcast_pass;
+      bc_chip <= bcast_chip;
+      bc_emit <= bcast_emit;
     end
   end
 
@@ -78,7 +78,7 @@ module ceq_broadcast (
     end else if (flush) begin
       bc_valid <= 1'b0;
     end else if (advance) begin
-      bc_valid <= bc_load;
+      bc_valid <= bcast_load;
     end
   end
 

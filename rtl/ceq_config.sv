@@ -6,7 +6,6 @@ module ceq_config
   input  logic                clk,
   input  logic                rst_n,
   input  logic                ring_rst_n,
-  input  logic                test_mode,
 
   input  logic [CFG_W-1:0]    shadow,
   input  logic                update_toggle,
@@ -28,55 +27,58 @@ module ceq_config
   output logic                stop
 );
 
-  // See the ring reset in the core clock
-  logic ring_rst_core_n;
+  // See the ring reset as data in the core clock
+  logic ring_running;
 
-  ceq_reset_sync u_ring_rst_sync (
+  ceq_sync u_ring_rst_sync (
     .clk(clk),
-    .rst_in_n(ring_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(ring_rst_core_n)
+    .rst_n(rst_n),
+    .d(ring_rst_n),
+    .q(ring_running)
   );
 
-  // Keep the toggle synchronizer out of the core reset, so that it holds the
-  // real level when the core leaves reset. A ring reset clears it together
-  // with the toggle itself, so the reset is never seen as an update.
+  // Give the toggle one more stage than the ring reset, so that the reset is
+  // always seen first when both change together and no copy takes the
+  // shadow while it returns to its defaults
   logic toggle_sync;
+  logic toggle_late;
   logic toggle_seen;
 
   ceq_sync u_update_sync (
     .clk(clk),
-    .rst_n(ring_rst_core_n),
+    .rst_n(rst_n),
     .d(update_toggle),
     .q(toggle_sync)
   );
 
-  // Take the toggle's level for two cycles after a core reset
-  logic [1:0] settle;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_late <= 1'b0;
+      toggle_seen <= 1'b0;
+    end else begin
+      toggle_late <= toggle_sync;
+      toggle_seen <= toggle_late;
+    end
+  end
+
+  // Take the toggle's level for four cycles after a core reset
+  logic [2:0] settle;
   logic       settled;
 
-  assign settled = settle[1];
+  assign settled = settle[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
     end else if (!settled) begin
-      settle <= settle + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge ring_rst_core_n) begin
-    if (!ring_rst_core_n) begin
-      toggle_seen <= 1'b0;
-    end else begin
-      toggle_seen <= toggle_sync;
+      settle <= settle + 3'd1;
     end
   end
 
   // Copy the shadow on a toggle change
   logic copy;
 
-  assign copy = settled && (toggle_sync != toggle_seen);
+  assign copy = settled && ring_running && (toggle_late != toggle_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

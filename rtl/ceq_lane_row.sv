@@ -160,18 +160,18 @@ module ceq_lane_row
 
   // Seven-cycle rule: read, read register, broadcast, operand, two multiplier stages, accumulator
   a_read_to_product : assert property (
-    @(posedge clk) disable iff (flush)
+    @(posedge clk) disable iff (!rst_n || flush)
     (advance && first_add[0]) |-> (read_open && read_age == 4'd6)
   );
 
   a_read_reaches_lane : assert property (
-    @(posedge clk) disable iff (flush)
+    @(posedge clk) disable iff (!rst_n || flush)
     read_open |-> (read_age <= 4'd6)
   );
 
   // Every lane steps in lockstep with lane 0
   a_lanes_together : assert property (
-    @(posedge clk) 
+    @(posedge clk) disable iff (!rst_n)
     (move == {LANES{move[0]}}) && (move_pass == {LANES{move_pass[0]}}) && (first_add == {LANES{first_add[0]}})
   );
 

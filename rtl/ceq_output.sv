@@ -91,7 +91,7 @@ module ceq_output
   assign room = !full[FIFO_DEPTH - 1] || pop;
   assign zeroed = zero_on && (16'(sum_chip - zero_end) >= 16'h8000);
   assign write_sum = advance && sum_valid;
-  assign write_gap = gap_on && !write_sum && room;
+  assign write_gap = gap_on && !write_sum && !full[FIFO_DEPTH - 1];
   assign push = write_sum || write_gap;
   assign push_data = (write_gap || zeroed) ? 20'd0 : {round_output(sum_q), round_output(sum_i)};
   assign gap_next = gap_on && !(write_gap && (next_chip + 16'd1 == gap_end));
@@ -181,7 +181,7 @@ module ceq_output
   end
 
   // The FIFO never overflows, and zero chips never meet pipeline chips
-  a_room : assert property (@(posedge clk) push |-> room);
-  a_order : assert property (@(posedge clk) write_sum |-> !gap_on);
+  a_room : assert property (@(posedge clk) disable iff (!rst_n) push |-> room);
+  a_order : assert property (@(posedge clk) disable iff (!rst_n) write_sum |-> !gap_on);
 
 endmodule

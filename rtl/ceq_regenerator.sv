@@ -12,8 +12,8 @@ module ceq_regenerator
   input  logic         flush,
   input  logic         rg_prep,
   input  logic [7:0]   rg_addr,
-  input  logic         bc_load,
-  input  logic         load_pass,
+  input  logic         bcast_load,
+  input  logic         bcast_pass,
   input  logic         ld_valid,
   input  logic [5:0]   ld_index,
   input  logic [23:0]  ld_chan,
@@ -26,48 +26,23 @@ module ceq_regenerator
   output logic         rg_busy
 );
 
-  // Two complex multipliers keep up with a 32-cycle chip step, four with shorter ones
+  // Two multipliers keep up with a 32-cycle chip step, four with the shorter ones
   localparam int RUN = (TAPS + LANES - 1) / LANES;
-  localparam int MULTS = (2 * RUN >= 32) ? 2 : 4;
-  localparam int GROUP = SPAN / MULTS;
-  localparam int GROUP_BITS = (MULTS == 2) ? 3 : 2;
+  localparam int CHAINS = (2 * RUN >= 32) ? 2 : 4;
+  localparam int LENGTH = TAPS / CHAINS;
+  localparam int BLOCK = LENGTH / 2;
+  localparam int CODES = CHAINS / 2;
+  localparam int PHASE_BITS = (CHAINS == 2) ? 5 : 4;
+  localparam int CHAIN_BITS = (CHAINS == 2) ? 1 : 2;
 
-  // Start late enough that no result lands before the current pass-2 broadcast has taken its own
-  localparam int DELAY = (RUN - GROUP - 2 > 4) ? RUN - GROUP - 2 : 4;
+  // Wait four cycles for the newest code sum; the first result then lands after the current pass-2 broadcast
+  localparam int DELAY = 4;
 
   logic advance;
   logic accept;
 
   assign advance = !stall;
   assign accept = rg_prep && advance;
-
-  // Channel file g[s][o], entry {s, o}, one clock gate a word
-  logic [23:0] chan [64];
-
-  for (genvar e = 0; e < 64; e++) begin : g_chan
-    logic write_enable;
-    logic word_clk;
-    logic [23:0] word;
-
-    assign write_enable = ld_valid && (ld_index == {1'(e / 32), 4'(e % 16), 1'((e / 16) % 2)});
-
-    ceq_clock_gate u_gate (
-      .clk(clk),
-      .enable(write_enable),
-      .scan_en(scan_en),
-      .gated_clk(word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= ld_chan;
-      end
-    end
-
-    assign chan[e] = word;
-  end
 
   // Latch the slicer amplitude with the last channel tap
   logic [9:0] amp;
@@ -110,55 +85,98 @@ module ceq_regenerator
 
   // Prep sequencing
   logic       waiting;
-  logic [5:0] wait_count;
+  logic [2:0] wait_count;
+  logic       select_on;
+  logic [4:0] select_count;
   logic       mac_on;
-  logic [5:0] mac_count;
   logic       shift_now;
-  logic [1:0] mac_sample;
-  logic [GROUP_BITS-1:0] mac_round;
 
-  assign shift_now = waiting && (wait_count == 6'(DELAY));
-  assign mac_sample = mac_count[GROUP_BITS +: 2];
-  assign mac_round = mac_count[GROUP_BITS-1:0];
+  assign shift_now = waiting && (wait_count == 3'(DELAY));
+
+  // Channel file as chains in load order, chain c holding taps i = c + CHAINS k
+  logic [23:0] head [CHAINS];
+  logic [PHASE_BITS-1:0] phase;
+  logic rotate;
+
+  // Turn the chains back to their load order if a restart cut a convolution short
+  assign rotate = mac_on ? advance : ((phase != '0) && !ld_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (ld_valid) begin
+      phase <= '0;
+    end else if (rotate) begin
+      phase <= phase + PHASE_BITS'(1);
+    end
+  end
+
+  for (genvar c = 0; c < CHAINS; c++) begin : g_chain
+    logic chain_enable;
+    logic chain_clk;
+    logic [23:0] word [LENGTH];
+
+    assign chain_enable = (ld_valid && (ld_index[CHAIN_BITS-1:0] == CHAIN_BITS'(c))) || rotate;
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(chain_enable),
+      .scan_en(scan_en),
+      .gated_clk(chain_clk)
+    );
+
+    // Shift a loaded tap in at the tail, or rotate the head round to it
+    always_ff @(posedge chain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < LENGTH; k++) begin
+          word[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < LENGTH - 1; k++) begin
+          word[k] <= word[k + 1];
+        end
+        word[LENGTH - 1] <= ld_valid ? ld_chan : word[0];
+      end
+    end
+
+    assign head[c] = word[0];
+  end
 
   // Pipeline stages
-  logic               op_valid;
-  logic               op_first;
-  logic               op_last;
-  logic [1:0]         op_sample;
-  logic [23:0]        op_tap [MULTS];
-  logic [11:0]        op_code [MULTS];
+  logic               code_valid;
+  logic               code_first;
+  logic               code_last;
+  logic               code_block;
+  logic [11:0]        code_reg [CODES];
 
   logic               pr_valid;
   logic               pr_first;
   logic               pr_last;
-  logic [1:0]         pr_sample;
-  logic signed [18:0] pr_i [MULTS];
-  logic signed [18:0] pr_q [MULTS];
+  logic               pr_block;
+  logic signed [18:0] pr_i [CHAINS];
+  logic signed [18:0] pr_q [CHAINS];
 
   logic               acc_final;
-  logic [1:0]         acc_sample;
-  logic signed [23:0] acc_i;
-  logic signed [23:0] acc_q;
+  logic               acc_block;
+  logic signed [23:0] acc_even_i;
+  logic signed [23:0] acc_even_q;
+  logic signed [23:0] acc_odd_i;
+  logic signed [23:0] acc_odd_q;
 
-  logic [1:0]         amp_step;
-  logic [1:0]         amp_sample;
-  logic signed [23:0] amp_i;
-  logic signed [23:0] amp_q;
+  logic [2:0]         amp_step;
+  logic               amp_block;
+  logic signed [23:0] amp_in [4];
 
   logic               ap_valid;
-  logic               ap_quadrature;
   logic [1:0]         ap_sample;
+  logic               ap_quadrature;
   logic signed [34:0] ap;
-  logic signed [23:0] amp_operand;
-
-  assign amp_operand = (amp_step == 2'd2) ? amp_q : amp_i;
 
   logic busy;
   logic prep_enable;
   logic prep_clk;
 
-  assign busy = waiting || mac_on || op_valid || pr_valid || acc_final || (amp_step != 2'd0) || ap_valid;
+  assign busy = waiting || select_on || mac_on || pr_valid || acc_final || (amp_step != 3'd0) || ap_valid;
   assign prep_enable = flush || (advance && (busy || rg_prep));
   assign rg_busy = busy || rg_prep;
 
@@ -201,48 +219,55 @@ module ceq_regenerator
     end
   end
 
-  // Operand selection, oldest code sums first
-  logic [23:0] tap_select [MULTS];
-  logic [11:0] code_select [MULTS];
+  // Pick the code sum of tap o, CODES taps a cycle
+  logic [3:0] select_round;
+  logic       select_block;
+  logic [11:0] code_select [CODES];
 
-  for (genvar m = 0; m < MULTS; m++) begin : g_select
-    logic [3:0] element;
+  assign select_round = 4'(select_count % BLOCK);
+  assign select_block = select_count >= 5'(BLOCK);
 
-    assign element = 4'(MULTS * mac_round + m);
-    assign code_select[m] = window[element];
-    assign tap_select[m] = chan[{mac_sample, 4'd15 - element}];
+  for (genvar h = 0; h < CODES; h++) begin : g_code
+    logic [3:0] tap;
+
+    assign tap = 4'(CODES * select_round + h);
+    assign code_select[h] = window[4'd15 - tap];
   end
 
-  // Complex products, summed across the multipliers
-  logic signed [18:0] product_i [MULTS];
-  logic signed [18:0] product_q [MULTS];
-  logic signed [23:0] round_i;
-  logic signed [23:0] round_q;
+  // Complex products of the chain heads
+  logic signed [18:0] product_i [CHAINS];
+  logic signed [18:0] product_q [CHAINS];
 
-  for (genvar m = 0; m < MULTS; m++) begin : g_product
+  for (genvar c = 0; c < CHAINS; c++) begin : g_product
     logic signed [11:0] tap_i;
     logic signed [11:0] tap_q;
     logic signed [5:0]  code_i;
     logic signed [5:0]  code_q;
 
-    assign tap_i = op_tap[m][11:0];
-    assign tap_q = op_tap[m][23:12];
-    assign code_i = op_code[m][5:0];
-    assign code_q = op_code[m][11:6];
-    assign product_i[m] = 19'(tap_i * code_i) - 19'(tap_q * code_q);
-    assign product_q[m] = 19'(tap_i * code_q) + 19'(tap_q * code_i);
+    assign tap_i = head[c][11:0];
+    assign tap_q = head[c][23:12];
+    assign code_i = code_reg[c / 2][5:0];
+    assign code_q = code_reg[c / 2][11:6];
+    assign product_i[c] = 19'(tap_i * code_i) - 19'(tap_q * code_q);
+    assign product_q[c] = 19'(tap_i * code_q) + 19'(tap_q * code_i);
   end
 
+  // Even chains build r_2a, odd chains r_2a+1
+  logic signed [23:0] sum_even_i;
+  logic signed [23:0] sum_even_q;
+  logic signed [23:0] sum_odd_i;
+  logic signed [23:0] sum_odd_q;
+
   always_comb begin
-    round_i = acc_i;
-    round_q = acc_q;
-    if (pr_first) begin
-      round_i = '0;
-      round_q = '0;
-    end
-    for (int m = 0; m < MULTS; m++) begin
-      round_i = round_i + 24'(pr_i[m]);
-      round_q = round_q + 24'(pr_q[m]);
+    sum_even_i = pr_first ? 24'sd0 : acc_even_i;
+    sum_even_q = pr_first ? 24'sd0 : acc_even_q;
+    sum_odd_i = pr_first ? 24'sd0 : acc_odd_i;
+    sum_odd_q = pr_first ? 24'sd0 : acc_odd_q;
+    for (int c = 0; c < CHAINS; c += 2) begin
+      sum_even_i = sum_even_i + 24'(pr_i[c]);
+      sum_even_q = sum_even_q + 24'(pr_q[c]);
+      sum_odd_i = sum_odd_i + 24'(pr_i[c + 1]);
+      sum_odd_q = sum_odd_q + 24'(pr_q[c + 1]);
     end
   end
 
@@ -250,38 +275,44 @@ module ceq_regenerator
     if (!rst_n) begin
       waiting <= 1'b0;
       wait_count <= '0;
+      select_on <= 1'b0;
+      select_count <= '0;
       mac_on <= 1'b0;
-      mac_count <= '0;
-      op_valid <= 1'b0;
-      op_first <= 1'b0;
-      op_last <= 1'b0;
-      op_sample <= '0;
+      code_valid <= 1'b0;
+      code_first <= 1'b0;
+      code_last <= 1'b0;
+      code_block <= 1'b0;
       pr_valid <= 1'b0;
       pr_first <= 1'b0;
       pr_last <= 1'b0;
-      pr_sample <= '0;
+      pr_block <= 1'b0;
       acc_final <= 1'b0;
-      acc_sample <= '0;
-      acc_i <= '0;
-      acc_q <= '0;
+      acc_block <= 1'b0;
+      acc_even_i <= '0;
+      acc_even_q <= '0;
+      acc_odd_i <= '0;
+      acc_odd_q <= '0;
       amp_step <= '0;
-      amp_sample <= '0;
-      amp_i <= '0;
-      amp_q <= '0;
+      amp_block <= 1'b0;
       ap_valid <= 1'b0;
-      ap_quadrature <= 1'b0;
       ap_sample <= '0;
+      ap_quadrature <= 1'b0;
       ap <= '0;
-      for (int m = 0; m < MULTS; m++) begin
-        op_tap[m] <= '0;
-        op_code[m] <= '0;
-        pr_i[m] <= '0;
-        pr_q[m] <= '0;
+      for (int h = 0; h < CODES; h++) begin
+        code_reg[h] <= '0;
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        pr_i[c] <= '0;
+        pr_q[c] <= '0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        amp_in[n] <= '0;
       end
     end else if (flush) begin
       waiting <= 1'b0;
+      select_on <= 1'b0;
       mac_on <= 1'b0;
-      op_valid <= 1'b0;
+      code_valid <= 1'b0;
       pr_valid <= 1'b0;
       acc_final <= 1'b0;
       amp_step <= '0;
@@ -290,64 +321,69 @@ module ceq_regenerator
       // Wait for the code sum, then shift it in
       if (accept) begin
         waiting <= 1'b1;
-        wait_count <= 6'd1;
+        wait_count <= 3'd1;
       end else if (shift_now) begin
         waiting <= 1'b0;
       end else if (waiting) begin
-        wait_count <= wait_count + 6'd1;
+        wait_count <= wait_count + 3'd1;
       end
 
-      // Step through the taps, one group of MULTS a cycle
+      // Select one code sum ahead of the chain heads
       if (shift_now) begin
-        mac_on <= 1'b1;
-        mac_count <= '0;
-      end else if (mac_on) begin
-        mac_on <= mac_count != 6'(4 * GROUP - 1);
-        mac_count <= mac_count + 6'd1;
+        select_on <= 1'b1;
+        select_count <= '0;
+      end else if (select_on) begin
+        select_on <= select_count != 5'(LENGTH - 1);
+        select_count <= select_count + 5'd1;
       end
 
-      op_valid <= mac_on;
-      op_first <= mac_round == '0;
-      op_last <= mac_round == GROUP_BITS'(GROUP - 1);
-      op_sample <= mac_sample;
-      for (int m = 0; m < MULTS; m++) begin
-        op_tap[m] <= tap_select[m];
-        op_code[m] <= code_select[m];
+      code_valid <= select_on;
+      code_first <= select_round == 4'd0;
+      code_last <= select_round == 4'(BLOCK - 1);
+      code_block <= select_block;
+      for (int h = 0; h < CODES; h++) begin
+        code_reg[h] <= code_select[h];
       end
 
-      pr_valid <= op_valid;
-      pr_first <= op_first;
-      pr_last <= op_last;
-      pr_sample <= op_sample;
-      for (int m = 0; m < MULTS; m++) begin
-        pr_i[m] <= product_i[m];
-        pr_q[m] <= product_q[m];
+      // Multiply while the chains turn
+      mac_on <= select_on;
+      pr_valid <= code_valid;
+      pr_first <= code_first;
+      pr_last <= code_last;
+      pr_block <= code_block;
+      for (int c = 0; c < CHAINS; c++) begin
+        pr_i[c] <= product_i[c];
+        pr_q[c] <= product_q[c];
       end
 
       // Accumulate r_s over the sixteen taps
       if (pr_valid) begin
-        acc_i <= round_i;
-        acc_q <= round_q;
+        acc_even_i <= sum_even_i;
+        acc_even_q <= sum_even_q;
+        acc_odd_i <= sum_odd_i;
+        acc_odd_q <= sum_odd_q;
       end
       acc_final <= pr_valid && pr_last;
-      acc_sample <= pr_sample;
+      acc_block <= pr_block;
 
-      // Scale by the amplitude, I then Q
+      // Scale both samples by the amplitude, I then Q
       if (acc_final) begin
-        amp_step <= 2'd1;
-        amp_sample <= acc_sample;
-        amp_i <= acc_i;
-        amp_q <= acc_q;
-      end else if (amp_step == 2'd1) begin
-        amp_step <= 2'd2;
-      end else begin
-        amp_step <= 2'd0;
+        amp_step <= 3'd1;
+        amp_block <= acc_block;
+        amp_in[0] <= acc_even_i;
+        amp_in[1] <= acc_even_q;
+        amp_in[2] <= acc_odd_i;
+        amp_in[3] <= acc_odd_q;
+      end else if (amp_step == 3'd4) begin
+        amp_step <= 3'd0;
+      end else if (amp_step != 3'd0) begin
+        amp_step <= amp_step + 3'd1;
       end
 
-      ap_valid <= amp_step != 2'd0;
-      ap_quadrature <= amp_step == 2'd2;
-      ap_sample <= amp_sample;
-      ap <= amp_operand * gain;
+      ap_valid <= amp_step != 3'd0;
+      ap_sample <= {amp_block, amp_step >= 3'd3};
+      ap_quadrature <= !amp_step[0];
+      ap <= amp_in[2'(amp_step - 3'd1)] * gain;
     end
   end
 
@@ -366,7 +402,13 @@ module ceq_regenerator
       rg_sub <= '0;
       add_next <= '0;
     end else if (!flush && ap_valid) begin
-      rg_sub[40 * ap_sample + 20 * ap_quadrature +: 20] <= ap_rounded;
+      // Write each field through a constant slice, because a variable slice becomes
+      // a select from a negative offset in the flattened netlist, which the simulator misreads
+      for (int field = 0; field < 8; field++) begin
+        if ({ap_sample, ap_quadrature} == 3'(field)) begin
+          rg_sub[20 * field +: 20] <= ap_rounded;
+        end
+      end
       if (!ap_quadrature && (ap_sample == 2'd0)) begin
         add_next[17:0] <= 18'(oldest_i * gain) <<< 2;
         add_next[35:18] <= 18'(oldest_q * gain) <<< 2;
@@ -378,9 +420,12 @@ module ceq_regenerator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rg_add <= '0;
-    end else if (advance && bc_load && load_pass) begin
+    end else if (advance && bcast_load && bcast_pass) begin
       rg_add <= add_next;
     end
   end
+
+  // The chains load only while no convolution turns them
+  a_load_apart : assert property (@(posedge clk) disable iff (!rst_n) ld_valid |-> !mac_on);
 
 endmodule

@@ -32,10 +32,10 @@ module ceq_sequencer
   output logic             stall_out,
   output logic             flush_out,
   output logic             overrun_out,
-  output logic             bc_load,
-  output logic             bc_pass,
-  output logic [15:0]      bc_chip,
-  output logic             bc_emit,
+  output logic             bcast_load,
+  output logic             bcast_pass,
+  output logic [15:0]      bcast_chip,
+  output logic             bcast_emit,
   output logic             rg_prep,
   output logic [7:0]       rg_addr,
   output logic [15:0]      pass_start_chip
@@ -309,10 +309,10 @@ module ceq_sequencer
       prep_solo <= 1'b0;
       drain <= 3'(DRAIN);
       in_flight <= '0;
-      bc_load <= 1'b0;
-      bc_pass <= 1'b0;
-      bc_chip <= '0;
-      bc_emit <= 1'b0;
+      bcast_load <= 1'b0;
+      bcast_pass <= 1'b0;
+      bcast_chip <= '0;
+      bcast_emit <= 1'b0;
       rg_prep <= 1'b0;
       rg_addr <= '0;
     end else if (flush_seq) begin
@@ -323,7 +323,7 @@ module ceq_sequencer
       prep_solo <= 1'b0;
       drain <= 3'(DRAIN);
       in_flight <= '0;
-      bc_load <= 1'b0;
+      bcast_load <= 1'b0;
       rg_prep <= 1'b0;
     end else if (advance) begin
       in_flight <= in_flight + 3'(go && emit2_next) - 3'(p2_valid);
@@ -365,17 +365,17 @@ module ceq_sequencer
       end
 
       // Load the broadcast register two cycles after each read
-      bc_load <= 1'b0;
+      bcast_load <= 1'b0;
       if (in_step && !go && (phase_next == 5'd2)) begin
-        bc_load <= 1'b1;
-        bc_pass <= 1'b0;
-        bc_chip <= step_chip;
-        bc_emit <= step_emit1;
+        bcast_load <= 1'b1;
+        bcast_pass <= 1'b0;
+        bcast_chip <= step_chip;
+        bcast_emit <= step_emit1;
       end else if (in_step && !go && (phase_next == 5'(RUN + 2)) && step_pass2) begin
-        bc_load <= 1'b1;
-        bc_pass <= 1'b1;
-        bc_chip <= step_chip - 16'(PASS2_LAG);
-        bc_emit <= step_emit2;
+        bcast_load <= 1'b1;
+        bcast_pass <= 1'b1;
+        bcast_chip <= step_chip - 16'(PASS2_LAG);
+        bcast_emit <= step_emit2;
       end
     end
   end

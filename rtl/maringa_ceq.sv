@@ -87,7 +87,6 @@ module maringa_ceq
     .clk(clk_core),
     .rst_n(core_rst_n),
     .ring_rst_n(ring_rst_n),
-    .test_mode(test_mode),
     .shadow(shadow),
     .update_toggle(update_toggle),
     .status_hold(status_hold),
@@ -284,10 +283,10 @@ module maringa_ceq
   logic             flush_out;
   logic             overrun_out;
 
-  logic             bc_load;
-  logic             load_pass;
-  logic [15:0]      load_chip;
-  logic             load_emit;
+  logic             bcast_load;
+  logic             bcast_pass;
+  logic [15:0]      bcast_chip;
+  logic             bcast_emit;
   logic             bc_valid;
   logic             bc_pass;
   logic [15:0]      bc_chip;
@@ -330,10 +329,10 @@ module maringa_ceq
     .stall_out(stall_out),
     .flush_out(flush_out),
     .overrun_out(overrun_out),
-    .bc_load(bc_load),
-    .bc_pass(load_pass),
-    .bc_chip(load_chip),
-    .bc_emit(load_emit),
+    .bcast_load(bcast_load),
+    .bcast_pass(bcast_pass),
+    .bcast_chip(bcast_chip),
+    .bcast_emit(bcast_emit),
     .rg_prep(rg_prep),
     .rg_addr(rg_addr),
     .pass_start_chip(pass_start_chip)
@@ -345,10 +344,10 @@ module maringa_ceq
     .scan_en(scan_en),
     .stall(stall_bcast),
     .flush(flush_bcast),
-    .bc_load(bc_load),
-    .load_pass(load_pass),
-    .load_chip(load_chip),
-    .load_emit(load_emit),
+    .bcast_load(bcast_load),
+    .bcast_pass(bcast_pass),
+    .bcast_chip(bcast_chip),
+    .bcast_emit(bcast_emit),
     .eq_rd_data_a0(eq_rd_data_a0),
     .eq_rd_data_a1(eq_rd_data_a1),
     .rg_sub(rg_sub),
@@ -399,8 +398,8 @@ module maringa_ceq
     .flush(flush_regen),
     .rg_prep(rg_prep),
     .rg_addr(rg_addr),
-    .bc_load(bc_load),
-    .load_pass(load_pass),
+    .bcast_load(bcast_load),
+    .bcast_pass(bcast_pass),
     .ld_valid(ld_valid),
     .ld_index(ld_index),
     .ld_chan(ld_chan),

@@ -37,6 +37,10 @@ module ceq_bench #(
   localparam int FRAME_CHIPS = 38400;
   localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd128, 13'd0, 1'b0};
 
+  // A stop takes effect within about four cycles of the update edge, and
+  // the FIFO then drains in four more with ready high
+  localparam int STOP_CYCLES = 16;
+
   // Chip K leaves once the writer has completed chip K + 327, so a stream of
   // chips 0 to K + 327 is the shortest that yields chip K
   localparam int OUTPUT_LAG = 327;
@@ -772,7 +776,9 @@ module ceq_bench #(
 
   task automatic run_reset_ring();
     logic [CHAIN_W-1:0] value;
+    logic [CHAIN_W-1:0] old;
     int chips_before;
+    int update_cycle;
     ready_mode = READY_RANDOM;
     ready_low_permille = 50;
     start_case(640);
@@ -800,12 +806,32 @@ module ceq_bench #(
     chips_before = out_index;
     wait_chips(chips_before + 64, 64 * SLOT_CYCLES + 3000);
 
-    // The next update is copied: clearing run stops the core, and the chips
-    // already in the FIFO still leave
-    ring_write(stop_config);
-    wait_cycles(300);
+    // The next update is copied. Clear run just after a transfer with ready
+    // high, so that the FIFO is empty and the chip step in progress would
+    // reach the port about 36 cycles later. The core copies the update within
+    // a few cycles and must then drop that chip.
+    ready_mode = READY_HIGH;
+    wait_chips(out_index + 8, 8 * SLOT_CYCLES + 3000);
+    ring_shift_chain({3'b000, stop_config}, old);
+    do
+      @(posedge clk_core);
+    while (!(chip_valid === 1'b1 && chip_ready === 1'b1));
+    @(negedge clk_ring);
+    ring_update = 1;
+    @(posedge clk_ring);
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 0;
+    chips_before = out_index;
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (chip_valid === 1'b1 && cycle > update_cycle + STOP_CYCLES) begin
+        fail($sformatf("chip_valid high %0d cycles after the update that cleared run", cycle - update_cycle));
+        break;
+      end
+    end
+    $display("[bench] %0d chips left after the update that cleared run", out_index - chips_before);
     sb_expect = 0;
-    wait_cycles(3000);
     check_ring(stop_config, -1, 0, 0, "after the stop");
     $display("[bench] core stopped after %0d chips", out_index);
   endtask

@@ -998,5 +998,23 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``u_config``
      - ``st_loaded``, ``st_overrun`` (pulse), ``st_saturated`` (pulse)
 
-These names are the starting point. A unit's author may add signals, and
-records every change here.
+The RTL adds these signals to the table. The sequencer drives one stall and
+one flush copy for each lane, the broadcast register, the regenerator and the
+output (``stall_lane``, ``flush_lane``, ``stall_bcast`` and so on), the
+broadcast controls ``bcast_load``, ``bcast_pass``, ``bcast_chip`` and
+``bcast_emit``, and the regenerator's ``rg_prep`` and ``rg_addr``. It takes
+``p2_valid`` to count the chips in flight and ``rg_busy`` from the
+regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
+``[16s+15:16s]`` as Q and I) with ``bc_valid``, ``bc_pass``, ``bc_chip`` and
+``bc_emit`` to the lane row. ``rg_sub`` carries sample ``s`` at
+``[40s+39:40s]`` with I in the low 20 bits, and ``rg_add`` carries I in
+[17:0] and Q in [35:18]. The output takes ``start``, ``stop``, the overrun
+and ``pass_start_chip`` (the first pass-1 output chip of the run, 512 or
+``256m``), and its ``fifo_level`` counts its input stage too. The solver and
+the lanes take ``scan_en`` for their clock gates.
+
+An overrun is detected in the first cycle in which ``fill_chip`` is 512 or
+more ahead of the next pass-2 chip, outside a load, and ``m`` is
+``fill_chip[15:8]`` in that cycle. A start clears the iterate but not the
+lanes' coefficients or the channel file, so a run whose first solve is not
+loadable equalizes with the previous run's weights until its first load.

@@ -834,6 +834,17 @@ module ceq_bench #(
     sb_expect = 0;
     check_ring(stop_config, -1, 0, 0, "after the stop");
     $display("[bench] core stopped after %0d chips", out_index);
+
+    // Start again without a reset. The first chips of the new run must not
+    // take code sums that the old run left in the decision memory.
+    ready_mode = READY_HIGH;
+    set_expected(64);
+    ring_write(case_config);
+    wait_cycles(PRESET_CYCLES + 64);
+    restart_scoreboard();
+    request_case();
+    finish_case(1, 0, 0);
+    $display("[bench] %0d chips match after a start without a reset", out_index);
   endtask
 
   // Ring only: reset value, every field, command priority, then a start

@@ -58,3 +58,61 @@ $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv.hash
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 	touch $@
+
+# Clock tree, with the SRAM clock pins hung on the tree and repair in the flow's hooks
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-4_1_cts do-4_cts > $(LAYOUT_DIR)/logs/cts.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/logs/cts.log; exit 1)
+	@grep -hE "CTS-0901|FLW-003" $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/4_1_cts.log || true
+
+# Global routing, with repair and antenna diodes
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt > $(LAYOUT_DIR)/logs/grt.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/logs/grt.log; exit 1)
+	@grep -hE "GRT-0752|^Total  " $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log || true
+
+# Detailed routing and fill cells
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LAYOUT_DIR)/logs/route.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/logs/route.log; exit 1)
+	@grep -hE "DRT-0199" $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_2_route.log | tail -1
+
+# Final database, its DEF, netlist and parasitics, and the GDS merged with the kit's cells and SRAMs
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(LAYOUT_DIR)/logs/final.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/logs/final.log; exit 1)
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(FINAL_DIR)/
+
+# Clock tree figures at each corner
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_fast := $(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+$(CLOCK_DIR)/clock_tree_%.rpt: $(RESULTS)/4_cts.odb scripts/clock_tree.tcl
+	@mkdir -p $(CLOCK_DIR)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" LAYOUT=$(RESULTS)/4_cts.odb FUNC_SDC=$(PROJECT)/constraints/func.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_REPORT=$@ $(PNR_EXE) -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/clock_tree_$*.log 2>&1 \
+	  || (tail -20 $(CLOCK_DIR)/clock_tree_$*.log; exit 1)
+	@cat $@
+
+# Routed design checks at each corner, with the flow's extracted parasitics
+$(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
+	@mkdir -p $(ROUTED_DIR)
+	@for corner in slow fast; do \
+	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
+	  CORNER=$$corner CORNER_LIBS="$$libs" ROUTED_ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef \
+	    FUNC_SDC=$(PROJECT)/constraints/func.sdc ROUTED_DIR=$(ROUTED_DIR) DRC_REPORT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PNR_EXE) -exit flow/routed.tcl > $(ROUTED_DIR)/routed_$$corner.log 2>&1; \
+	  status=$$?; grep -h "routed:" $(ROUTED_DIR)/routed_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	touch $@
+
+# Timing views, one corner a session so that each view keeps its own corner's delays, and the abstract with the slow one
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" ROUTED_ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef \
+	  VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+	@grep -h "views:" $(VIEWS_DIR)/views_$*.log
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib

@@ -20,13 +20,24 @@ PLACED_DIR := $(BUILD)/placed
 PLACED_DEF := $(PLACED_DIR)/$(DESIGN).def
 EQUIV_DIR := $(BUILD)/equivalence
 PICTURE := $(BUILD)/picture/$(DESIGN)_placed.png
+CLOCK_DIR := $(BUILD)/clock
+ROUTED_DIR := $(BUILD)/routed
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+VIEWS_DIR := $(BUILD)/views
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES := $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
 FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/placed.tcl
+CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
+ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 
 .PHONY: all synth floorplan place equivalence early floorplan-check picture tools-check FORCE
+.PHONY: cts route final clock-report routed signoff routed-picture views ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -34,6 +45,30 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(PLACED_DEF)
 equivalence: $(EQUIV_DIR)/equivalent
 picture: $(PICTURE)
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_GDS)
+clock-report: $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt
+routed: $(ROUTED_DIR)/checked
+routed-picture: $(ROUTED_PICTURE)
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+  $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
+
+# Netlist, parasitics and GDS of the routed layout, handed over as they are
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/6_final.v $@
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/6_final.spef $@
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $(FINAL_GDS) $@
+
+# Timing views from the constraints without the input drivers, which the top sets itself
+$(VIEWS_DIR)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" constraints/func.sdc > $@
 
 # Stage stamps change only when the content of a stage's inputs changes
 $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -41,6 +76,14 @@ $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS) FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) FORCE
+	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+$(STAMPS)/cts.hash: $(PLACED_DEF) $(CTS_SCRIPTS) FORCE
+	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+$(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
+	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb flow/config.mk FORCE
+	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb flow/config.mk FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
 $(STAMPS)/equiv.hash: $(PLACED_DEF) $(RTL_FILES) tools/equivalence_job.py FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^) $(PLACED_DIR)/$(DESIGN).v
@@ -62,3 +105,22 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE=$@ PLACED_DEF=$(PLACED_DEF) LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl > $(dir $@)/picture.log 2>&1 \
 	  || (tail -20 $(dir $@)/picture.log; exit 1)
+
+# Pictures of the routed layout
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE=$@ PLACED_DEF=$(FINAL_DEF) LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl > $(dir $@)/routed_picture.log 2>&1 \
+	  || (tail -20 $(dir $@)/routed_picture.log; exit 1)
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off on the routed layout, then the checks that sign-off does not make
+signoff: $(FINAL_DEF) $(FINAL_GDS) clock-report routed views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(SIGNOFF_OUT); status=$$?; \
+	  bash tests/run_scan_shift.sh --netlist $(FINAL_DIR)/6_final.v || status=1; \
+	  bash tests/run_reset_x.sh || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check || status=1; \
+	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \
+	  exit $$status

@@ -45,6 +45,20 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree with leaves of eight for the fanout limit, and the SRAM clock pins hung on an earlier point of it afterwards
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
+export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_post.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SRAM_CLOCK_ADVANCE ?= 0.5
+
+# Repair after the tree, in the hook, once the port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill without decap cells, which break the Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # Run settings
 export NUM_CORES ?= 4
 export SKIP_REPORT_METRICS = 1

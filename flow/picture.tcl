@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -10,4 +10,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 1600 $::env(PICTURE)
+save_image -width 800 $::env(PICTURE)

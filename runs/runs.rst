@@ -16,6 +16,9 @@ corner in func, in ns. Each run has a record beside this table.
      - Overflow
      - DRC
      - Area (um2)
+     - Utilization
+     - Clock skew
+     - Insertion delay
    * - R01 first synthesis
      - f9ddc06
      - synthesis
@@ -25,6 +28,9 @@ corner in func, in ns. Each run has a record beside this table.
      - not run
      - not run
      - 1,449,520 (cells)
+     - not run
+     - not run
+     - not run
    * - R02 first placement
      - f9ddc06
      - detailed placement
@@ -34,3 +40,54 @@ corner in func, in ns. Each run has a record beside this table.
      - not run
      - not run
      - 1,685,733 (design)
+     - 57.7%
+     - ideal clocks
+     - ideal clocks
+   * - R03 first route and sign-off
+     - f9ddc06 and work tree
+     - GDS, whole sign-off
+     - +0.702 (flow), +0.622 (sign-off)
+     - 0
+     - +0.076 fast, +0.233 slow (sign-off)
+     - 1 track on 1 edge
+     - 0 (router)
+     - 1,734,488 (design)
+     - 59%
+     - 0.106 ns slow, 0.101 fast (0.154 sign-off)
+     - 1.755 ns slow, 0.828 fast (mean)
+   * - R04 SRAM clock taps
+     - f9ddc06 and work tree
+     - routed (scratch)
+     - +0.517 (flow)
+     - 0
+     - +0.071 fast, +0.189 slow (flow)
+     - 2 tracks on 1 edge
+     - 0 (router)
+     - 1,733,740 (design)
+     - 59%
+     - 0.110 ns slow, 0.100 fast
+     - 1.753 ns slow, 0.828 fast (mean)
+   * - R05 port buffers
+     - f9ddc06 and work tree
+     - GDS, sign-off electrical, slack, clocks
+     - +0.698 (flow)
+     - 0
+     - +0.068 fast, +0.180 slow (flow)
+     - 0
+     - 0 (router)
+     - 1,735,150 (design)
+     - 59%
+     - 0.110 ns slow, 0.100 fast
+     - 1.753 ns slow, 0.828 fast (mean)
+   * - R06 whole flow and sign-off
+     - 4541bea and work tree
+     - GDS, whole sign-off (OPEN on mutants)
+     - +0.790 (flow), +0.785 (sign-off)
+     - 0
+     - +0.076 fast, +0.200 slow (sign-off)
+     - 0
+     - 0
+     - 1,716,113 (design)
+     - 58.7%
+     - 0.354 ns slow, 0.134 fast (0.375 sign-off)
+     - 1.872 ns slow, 0.869 fast (mean)

@@ -1,0 +1,63 @@
+#!/bin/bash
+# Checks run on every landing
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+threads=${THREADS:-4}
+signoff_cores=${SIGNOFF_CORES:-12}
+
+passed=0
+failed=0
+started=$(date +%s)
+
+# Run one step, keep going after a failure, and count both
+placed=1
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  echo "ci: $name: starting"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name: passed in $(( $(date +%s) - begin )) s"
+    return 0
+  fi
+  failed=$((failed + 1))
+  echo "ci: $name: FAILED in $(( $(date +%s) - begin )) s"
+  return 1
+}
+
+# Check that the tools the run needs are on this machine
+step tools make tools-check
+
+# Sign-off's lock, design, testbench, coverage and mutant checks
+step signoff-function signoff run signoff/maringa_ceq.toml --only lock,design,bench,coverage,mutants -j "$signoff_cores" --out build/signoff/ci_function
+
+# Control outputs known after reset, in four states
+step reset-x bash tests/run_reset_x.sh
+
+# Synthesis, floorplan and placement, with the flow's own fatal checks
+step place make place THREADS=$threads || placed=0
+
+# Skip what needs the placement when it failed, and count those as failed
+after_place() {
+  if [ "$placed" -eq 1 ]; then
+    step "$@"
+  else
+    failed=$((failed + 1))
+    echo "ci: $1: FAILED, not run without a placement"
+  fi
+}
+
+# Equivalence of the placed netlist with the RTL
+after_place equivalence make equivalence THREADS=$threads
+
+# Sign-off's early checks on the placed layout
+after_place signoff-early make early
+
+# Floorplan and scan targets
+after_place floorplan make floorplan-check
+
+echo "ci: finished in $(( $(date +%s) - started )) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

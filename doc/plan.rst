@@ -730,9 +730,11 @@ uncertainty and 5% derates, and hold at the slow and fast corners with 50 ps.
 The SRAM clock-to-output is 5.19 ns at the slow corner (5.32 ns for the
 256 x 48), 5.45 ns and 5.59 ns with the 5% derate. Every SRAM output therefore
 goes straight into a register at its data pins, and the SRAM clock pins are
-clocked about 0.5 ns ahead of those registers. That gives the read paths
-their time and clears the SRAM input hold requirement of 0.85 ns (slow) and
-0.34 ns (fast) without delay cells.
+clocked about 0.5 ns ahead of those registers, which gives the read paths
+their time. The lead is set at the slow corner (0.36 to 0.56 ns in run R06).
+At the fast corner the same branch leads by only 0.13 to 0.25 ns, which does
+not cover the SRAM input hold of 0.34 ns there less a flop's clock-to-output,
+so about 175 delay cells remain on SRAM input pins (runs R04 and R06).
 
 From the cycle a chip-buffer read is issued to the cycle its product is added
 into a lane accumulator there are at most seven cycles: SRAM access, read
@@ -772,7 +774,8 @@ over the core area). From run R01, 1,316,019 um2 of cells with every flop as
 a scan flop and 318,292 um2 of SRAMs, divided by 0.56, give 2.92 mm2. On the
 site and row grid that is a core of 1,947.84 by 1,500.66 um (aspect 1.30) and
 a die of 1,968.00 by 1,523.34 um. ``scripts/outline.py`` repeats the
-derivation. The outline is fixed at RTL freeze from the measured area.
+derivation. The RTL was frozen at commit ``4541bea``, and this outline stands
+for it.
 
 The SRAMs stand in two rows along the north and south core edges, so that the
 logic between them sees their pin edges. The north row is in R0 with pins
@@ -826,6 +829,10 @@ saturates, and it still runs all its sweeps.
 
 RTL structure
 -------------
+
+The RTL was frozen at commit ``4541bea``. From there on an RTL change needs
+a reason from a report, a review finding or a failing test, and the layout
+is rebuilt from it.
 
 The RTL is SystemVerilog, one module per file in ``rtl/``. Constants shared by
 the model and the RTL stand in ``ceq_pkg``. Every unit below runs on

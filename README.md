@@ -1,0 +1,97 @@
+# Maringa-CEQ
+
+Maringa-CEQ is the chip-level MMSE equalizer with decision-feedback
+interference cancellation of an HSDPA handset modem. It takes both receive
+antennas at two samples per chip, estimates the channel and the covariance
+from the CPICH, solves for 64 complex taps by Gauss-Seidel sweeps, equalizes
+every chip twice and hands cancelled chips to the demodulator. The first
+pass feeds a despreader whose decisions are respread, convolved with the
+channel estimate and subtracted from the buffered samples, so the second
+pass equalizes cleaned samples. It is one flat block, `maringa_ceq`, in IHP
+SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
+
+![Routed layout of run R05](runs/r05_routed.png)
+
+The block is **not signed off**. The last whole sign-off run (run R06, on
+the RTL frozen at commit `4541bea` and the flow of commit `8014a03`) ended
+`SIGNOFF OPEN`: every check passed except the mutant score, which stands in
+`signoff/pending` with its figure. The table gives each target against that
+run's figures.
+
+| Target | Limit | Measured in R06 |
+|---|---|---|
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.785 ns slack |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.200 ns slow, +0.076 ns fast |
+| `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
+| scan shift, both clocks | 40 ns | +28.9 ns setup, +0.076 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.085 ns |
+| sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
+| outline | about 1.3:1 at 56% starting utilization | die 1,968.00 x 1,523.34 um, core 1.30:1 at 55.9% (58.7% placed) |
+| cells | planned 66,500, limit 1.5 x 85,000 | 64,954 synthesized |
+| static IR drop | 3% per rail | 0.04% (0.44 mV), feed points every 100 um |
+| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules not run) |
+| routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
+| coverage | 90% of lines and branches | 99.2% lines, 98.6% branches |
+| mutants | 85% of 30, 70% of 20 in control logic | **83.3%** (25 of 30), 90% |
+| power on the workload, typical corner | none | 60.4 mW |
+
+The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
+a report, a review finding or a failing test. The open items are these:
+
+- The mutant score misses its bar by one mutant. The survivors sit in
+  registers without a reset, in the flush and start logic and in the
+  chip-buffer bank select, where no port shows a difference within a short
+  test; the testbench has no answer to them yet.
+- On the first weights, which come from a single 256-chip block, the model's
+  output does not reproduce the transmitted symbols of the noise-free
+  single-path case (426 of 1,440 signs differ in blocks 2 to 4); from the
+  slot-0 load on it reproduces all of them. This stays listed as a miss.
+- An overrun across a frame wrap, and the run started at frame chip 1,000 in
+  sign-off's time budget, are not run in sign-off (the second runs with
+  `tests/run_bench.sh --long`).
+- One `ring_update` less than four core cycles before a ring reset can be
+  lost, and the slicer amplitude is exact only near the level it was chosen
+  for (see the specification's known limitations).
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off
+and judges every level; only SIGNOFF PASS is signed off. The synthesis,
+place-and-route, simulation and equivalence tools, their versions and the
+step each one runs are listed in `tools/README.rst`. The flow also uses
+OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
+OpenROAD, Verilator, a C compiler and Python 3.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the checks that CI runs, listed below |
+| `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
+| `make -C model check` | the model's own checks |
+| `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
+| `make final` | clock tree, routing, fill and the merged GDS |
+| `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC) |
+| `make signoff` | the whole sign-off run on the routed layout |
+| `tests/run_bench.sh` | the testbench runs in the simulator, outside sign-off |
+| `tests/run_lanes.sh` | the design at 4, 5 and 6 lanes against the model |
+| `tests/run_reset_x.sh` | the four-state check that no control output is unknown after reset |
+| `tests/run_scan_shift.sh` | a shift through all nine scan chains of the placed netlist |
+
+CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
+--only lock,design,bench,mutants`, the flow through placement with its
+fatal checks, equivalence of the placed netlist with the RTL, the early
+sign-off checks on the placed layout, the floorplan and scan target check,
+and the model's checks.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the schedule, formats, floorplan
+  and clocking
+- `doc/interface.rst`: ports, ring registers and the outcome wherever
+  requests meet
+- `doc/integration.rst`: integration notes for the chip team
+- `doc/design_review.rst`: the review table and the test that covers each
+  finding
+- `runs/runs.rst`: the run table, with a record of each run that decided
+  something
+
+The block is flat, so there is no flat-timing script across a hierarchy.

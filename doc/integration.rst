@@ -5,9 +5,8 @@ Maringa-CEQ is one flat hard block, ``maringa_ceq``, in IHP SG13G2 with six
 single-port SRAMs. The modem has one instance, which serves both receive
 antennas. You place it between the front end on its west side and the
 demodulator on its east side, and you feed it from the modem's TopMetal2
-grid. Figures marked *plan* come from the specification's estimate and are
-replaced by measured values from the run records in ``runs/`` as the runs
-land.
+grid. Measured figures name the run record in ``runs/`` that gave them, and
+figures marked *plan* are assumptions of the specification.
 
 
 Outline and pins
@@ -19,16 +18,16 @@ Outline and pins
    * - Item
      - Value
      - Source
-   * - core area
-     - about 1,790 by 1,370 um, about 1.3:1, wider than tall
-     - *plan*, fixed at RTL freeze from the first synthesis (``runs/``)
+   * - die and core
+     - die 1,968.00 by 1,523.34 um, core 1,947.84 by 1,500.66 um (1.30:1)
+     - runs R02 and R06, fixed at the RTL freeze
    * - starting utilization
      - 56%, cells counted as scan flops, plus the six SRAMs
      - requirement
    * - cells
-     - about 42,500 at four lanes, plus 15 to 20% for the clock tree and
-       repair
-     - *plan*, first synthesis (``runs/``)
+     - 64,954 synthesized at four lanes, 75,070 placed with the clock tree,
+       repair and scan
+     - run R06
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, 0.32 mm2 in all
@@ -58,9 +57,9 @@ middle of the south edge. The LEF gives every pin's layer and place.
 Supplies and power grid
 -----------------------
 
-The block has three supply nets: ``VDD`` for the cells and the SRAM
-periphery, ``VDDARRAY`` for the SRAM arrays, and ``VSS``. All are at 1.2 V
-nominal. Each is brought up on vertical TopMetal1 straps, and those straps
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V nominal.
+``VDD`` feeds the cells, the SRAM periphery and the SRAM arrays, since the
+power grid joins every SRAM's ``VDDARRAY!`` pin to it. Each is brought up on vertical TopMetal1 straps, and those straps
 are the block's supply pins. Inside, Metal5 straps cross each SRAM's Metal4
 supply pins and Metal1 rails feed the cells. The block puts nothing on
 TopMetal2, so you can run your straps and signals across it there.
@@ -72,8 +71,7 @@ block beyond the figure.
 
 The static drop is at most 3% per rail at this level (36 mV at 1.2 V),
 counted from those feed points. The drop in your own grid up to the feed
-points adds to it and must fit in your level's share of the chip budget. If
-you want ``VDDARRAY`` on the same supply as ``VDD``, join them in your grid.
+points adds to it and must fit in your level's share of the chip budget.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +80,14 @@ you want ``VDDARRAY`` on the same supply as ``VDD``, join them in your grid.
      - Value
      - Source
    * - static IR drop, each rail
-     - at most 3% (36 mV)
-     - limit, measured by sign-off on the workload's activity (``runs/``)
+     - 0.44 mV (0.04%) against a limit of 3% (36 mV)
+     - sign-off on the workload's activity, run R06
    * - TopMetal1 strap pitch and width
-     - set by the power grid script
-     - *plan*, ``runs/``
-   * - power at 138.24 MHz
-     - not yet measured
-     - sign-off power on the workload run (``runs/``)
+     - VDD and VSS straps 4.0 um wide, each pair every 50.4 um
+     - ``flow/pdn.tcl``
+   * - power at 138.24 MHz, typical corner
+     - 60.4 mW
+     - sign-off power on the workload run, run R06
 
 
 Clocks
@@ -153,8 +151,8 @@ Modes and scan
 
 Tie ``scan_en`` and ``test_mode`` low in the modem's functional mode. Every flop
 is a mux-D scan flop on one of nine chains. Chains 0 to 7 run on ``clk_core``
-and are balanced by flop count, about 1,350 flops each (*plan*, from the
-stitched netlist in ``runs/``). Chain 8 runs on ``clk_ring`` and holds the ring.
+and are balanced by flop count, 1,577 or 1,578 flops each (run R02).
+Chain 8 runs on ``clk_ring`` and holds the ring's 84 flops.
 ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain ``k``. ``scan_en`` is also
 the test enable of every clock gate, so every clock runs while you shift.
 ``test_mode`` bypasses both reset synchronizers, so the tester drives the

@@ -17,6 +17,14 @@ testbench follow. Every number that verification needs is stated here once.
 The port and register view is in the interface notes, and the chip-level
 integration view in the integration notes.
 
+The downlink model, the slot and pilot structure and the covariance and
+channel estimation that feed the LMMSE chip equalizer follow "Rapid
+Industrial Prototyping and SoC Design of 3G/4G Wireless Systems Using an
+HLS Methodology" (sections 2.1, 3.2.2 and 3.3). The prototyping method of
+that paper and of "High-level Design Tools for Complex DSP Applications" is
+background only. The fixed-point formats, the banded covariance, the
+Gauss-Seidel solver and the cancellation stages below are this design's own.
+
 
 Rates and numbering
 -------------------

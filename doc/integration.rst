@@ -19,8 +19,8 @@ Outline and pins
      - Value
      - Source
    * - die and core
-     - die 1,968.00 by 1,523.34 um, core 1,947.84 by 1,500.66 um (1.30:1)
-     - runs R02 and R06, fixed at the RTL freeze
+     - die 1,959.36 by 1,515.78 um, core 1,939.20 by 1,493.10 um (1.30:1)
+     - fixed at the RTL freeze, laid out from run R07 on
    * - starting utilization
      - 56%, cells counted as scan flops, plus the six SRAMs
      - requirement

@@ -778,12 +778,14 @@ Floorplan
 
 The outline is a rectangle of about 1.3:1, wider than tall, at 56% starting
 utilization (synthesized cells counted as scan flops, plus the six SRAMs,
-over the core area). From run R01, 1,316,019 um2 of cells with every flop as
-a scan flop and 318,292 um2 of SRAMs, divided by 0.56, give 2.92 mm2. On the
-site and row grid that is a core of 1,947.84 by 1,500.66 um (aspect 1.30) and
-a die of 1,968.00 by 1,523.34 um. ``scripts/outline.py`` repeats the
-derivation. The RTL was frozen at commit ``4541bea``, and this outline stands
-for it.
+over the core area). The netlist of the frozen RTL (commit ``4541bea``) has
+1,300,883 um2 of cells with every flop as a scan flop, and the SRAMs take
+318,292 um2. Divided by 0.56 that gives 2.89 mm2, which on the site and row
+grid is a core of 1,939.20 by 1,493.10 um (aspect 1.30, 55.9%) and a die of
+1,959.36 by 1,515.78 um. ``scripts/outline.py`` repeats the derivation. Runs
+R02 to R06 used the slightly larger outline of the first synthesis (die
+1,968.00 by 1,523.34 um), and from run R07 on the layout stands on the frozen
+outline.
 
 The SRAMs stand in two rows along the north and south core edges, so that the
 logic between them sees their pin edges. The north row is in R0 with pins

@@ -21,10 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 # Setup at the slow corner, hold at the fast one
 export CORNERS = slow fast
 
-# Outline from the first synthesis: 1,316,019 um2 of cells (flops counted as scan flops) and 318,292 um2 of
-# SRAMs over 0.56 give 2.92 mm2, so a core of 1947.84 by 1500.66 um on the site and row grid (scripts/outline.py)
-export DIE_AREA = 0 0 1968.00 1523.34
-export CORE_AREA = 10.08 11.34 1957.92 1512.00
+# Outline fixed at the RTL freeze (4541bea): 1,300,883 um2 of cells (flops counted as scan flops) and
+# 318,292 um2 of SRAMs over 0.56 give 2.89 mm2, so a core of 1939.20 by 1493.10 um on the site and row grid
+# (scripts/outline.py)
+export DIE_AREA = 0 0 1959.36 1515.78
+export CORE_AREA = 10.08 11.34 1949.28 1504.44
 
 # Routing layers and tracks on the cells' grid
 export MIN_ROUTING_LAYER = Metal2

@@ -91,3 +91,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 58.7%
      - 0.354 ns slow, 0.134 fast (0.375 sign-off)
      - 1.872 ns slow, 0.869 fast (mean)
+   * - R07 frozen outline, make signoff
+     - 4541bea and the flow of this record
+     - GDS, whole sign-off (OPEN on mutants), own checks pass
+     - +0.741 (flow), +0.758 (sign-off)
+     - 0
+     - +0.039 fast, +0.190 slow (sign-off)
+     - 3 gcell edges over adjusted capacity, free tracks left
+     - 0
+     - 1,399,140 (cells)
+     - 59.3%
+     - 0.164 ns slow, 0.086 fast (0.225 sign-off)
+     - 1.807 ns slow, 0.871 fast (mean)

@@ -10,30 +10,30 @@ channel estimate and subtracted from the buffered samples, so the second
 pass equalizes cleaned samples. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of run R05](runs/r05_routed.png)
+![Routed layout of run R07](runs/r07_routed.png)
 
-The block is **not signed off**. The last whole sign-off run (run R06, on
-the RTL frozen at commit `4541bea` and the flow of commit `8014a03`) ended
-`SIGNOFF OPEN`: every check passed except the mutant score, which stands in
-`signoff/pending` with its figure. The table gives each target against that
-run's figures.
+The block is **not signed off**. The last whole sign-off run (run R07, by
+`make signoff` on the RTL frozen at commit `4541bea`, with the flow and
+outline of the commit that records it) ended `SIGNOFF OPEN`: every check
+passed except the mutant score, which stands in `signoff/pending` with its
+figure. The table gives each target against that run's figures.
 
-| Target | Limit | Measured in R06 |
+| Target | Limit | Measured in R07 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.785 ns slack |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.200 ns slow, +0.076 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.758 ns slack |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.190 ns slow, +0.039 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +28.9 ns setup, +0.076 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.085 ns |
+| scan shift, both clocks | 40 ns | +28.1 ns setup, +0.039 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.075 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization | die 1,968.00 x 1,523.34 um, core 1.30:1 at 55.9% (58.7% placed) |
+| outline | about 1.3:1 at 56% starting utilization | die 1,959.36 x 1,515.78 um, core 1.30:1 at 55.9% (59.3% placed) |
 | cells | planned 66,500, limit 1.5 x 85,000 | 64,954 synthesized |
-| static IR drop | 3% per rail | 0.04% (0.44 mV), feed points every 100 um |
+| static IR drop | 3% per rail | 0.04% (0.47 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean (the kit's extra DRC rules not run) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.2% lines, 98.6% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | **83.3%** (25 of 30), 90% |
-| power on the workload, typical corner | none | 60.4 mW |
+| power on the workload, typical corner | none | 61.7 mW |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. The open items are these:
@@ -46,9 +46,12 @@ a report, a review finding or a failing test. The open items are these:
   output does not reproduce the transmitted symbols of the noise-free
   single-path case (426 of 1,440 signs differ in blocks 2 to 4); from the
   slot-0 load on it reproduces all of them. This stays listed as a miss.
-- An overrun across a frame wrap, and the run started at frame chip 1,000 in
-  sign-off's time budget, are not run in sign-off (the second runs with
-  `tests/run_bench.sh --long`).
+- An overrun across a frame wrap is not run (it needs about 1.4 million
+  cycles), and the start at frame chip 1,000 runs only outside sign-off's
+  time budget, with `tests/run_bench.sh --long`. The sign-off run sets run at
+  frame chip 36,400.
+- The kit's extra DRC rules and its density rules were not run, and the IR
+  drop rests on an assumed 100 um pitch of the modem's TopMetal2 straps.
 - One `ring_update` less than four core cycles before a ring reset can be
   lost, and the slicer amplitude is exact only near the level it was chosen
   for (see the specification's known limitations).

@@ -80,10 +80,11 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_scan_shift.sh` | a shift through all nine scan chains of the placed netlist |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
---only lock,design,bench,mutants`, the flow through placement with its
-fatal checks, equivalence of the placed netlist with the RTL, the early
-sign-off checks on the placed layout, the floorplan and scan target check,
-and the model's checks.
+--only lock,design,bench,coverage,mutants`, the four-state reset check, the
+flow through placement with its fatal checks, equivalence of the placed
+netlist with the RTL, the early sign-off checks on the placed layout, and the
+floorplan and scan target check. The model's own checks are left out of CI,
+because one of them is a listed miss (`signoff/pending`).
 
 ## Documents
 

@@ -9,6 +9,10 @@
  * Overrun and restart are not modelled. The model assumes that pass 2 never
  * falls 512 chips behind the writer, so the testbench must keep chip_ready
  * high enough to avoid an overrun in any case it checks against this model.
+ * The drop before the first weights is modelled by its effect on the output
+ * only: the passes run on as if uninterrupted, and the chips up to 256m + 15
+ * are replaced by zeros, so the dumps of earlier chips show work that the
+ * block never does.
  */
 
 typedef int64_t i64;
@@ -46,8 +50,11 @@ typedef struct {
 #define COEF_W 12
 #define CHAN_SHIFT 4
 #define REGEN_SHIFT 12
-#define ADD_BACK_FACTOR 4
+#define GAIN_SHIFT 10
+#define GAIN_W 20
+#define ADD_BACK_SHIFT 2
 #define AMP_RESET 0
+#define GAIN_RESET 0
 
 /* Bit arithmetic */
 
@@ -197,6 +204,7 @@ static struct {
     i64 acc;
     i64 regen;
     i64 sub;
+    i64 add;
     i64 estimate_tap;
     i64 estimate_lag;
     long y1r_clipped;
@@ -500,10 +508,13 @@ static void estimate_block(long block)
 /* Solver */
 
 typedef struct {
+    char name[16];
     long load_step;
     int ok;
     cplx coef[TAPS];
     cplx chan[TAPS];
+    cplx gain;
+    cplx gain_amp;
 } weights_t;
 
 static cplx iterate[TAPS];
@@ -577,6 +588,7 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
     i64 reciprocal[2];
     int saturated = 0;
 
+    snprintf(result->name, sizeof result->name, "%s", name);
     result->load_step = load_step;
     result->ok = 0;
 
@@ -668,6 +680,15 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
         result->coef[i] = csat(cconj(csat(crnd(iterate[i], COEF_SHIFT), COEF_W, NULL)), COEF_W, NULL);
         result->chan[i] = csat(crnd(h[i], CHAN_SHIFT), COEF_W, NULL);
     }
+
+    /* Take the gain of the coefficient file to the channel file */
+    result->gain = cmake(0, 0);
+    for (int i = 0; i < TAPS; i++) {
+        cplx product = cmul(result->coef[i], result->chan[i]);
+        result->gain.re += product.re;
+        result->gain.im += product.im;
+    }
+    result->gain_amp = csat(crnd(cmake(result->gain.re * config.amp, result->gain.im * config.amp), GAIN_SHIFT), GAIN_W, NULL);
     result->ok = 1;
     if (dump_solve) {
         for (int i = 0; i < TAPS; i++)
@@ -676,6 +697,10 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
         for (int i = 0; i < TAPS; i++)
             fprintf(dump_solve, "%d g %02x %03llx%03llx\n", id, i,
                     (unsigned long long)field(result->chan[i].im, 12), (unsigned long long)field(result->chan[i].re, 12));
+        fprintf(dump_solve, "%d G 00 %08llx%08llx\n", id,
+                (unsigned long long)field(result->gain.im, 30), (unsigned long long)field(result->gain.re, 30));
+        fprintf(dump_solve, "%d AG 00 %05llx%05llx\n", id,
+                (unsigned long long)field(result->gain_amp.im, GAIN_W), (unsigned long long)field(result->gain_amp.re, GAIN_W));
         fprintf(dump_solve, "%d status 00 ok\n", id);
     }
 }
@@ -685,6 +710,8 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
 static cplx coefficients[TAPS];
 static cplx channel[TAPS];
 static i64 amp_latched = AMP_RESET;
+static cplx gain_latched = {GAIN_RESET, GAIN_RESET};
+static long zero_last = -1;
 
 static cplx *pass1_acc;
 static cplx *pass2_acc;
@@ -810,11 +837,20 @@ static void finish_pass2(long chip)
         range.y2 = iabs(pass2_acc[chip].re);
     if (iabs(pass2_acc[chip].im) > range.y2)
         range.y2 = iabs(pass2_acc[chip].im);
-    add.re *= amp_latched * ADD_BACK_FACTOR;
-    add.im *= amp_latched * ADD_BACK_FACTOR;
+    add = crnd(cmul(add, gain_latched), ADD_BACK_SHIFT);
+    if (iabs(add.re) > range.add)
+        range.add = iabs(add.re);
+    if (iabs(add.im) > range.add)
+        range.add = iabs(add.im);
     total = cwrap(cmake(y2.re + add.re, y2.im + add.im), ACC_W);
-    output[chip] = csat(crnd(total, OUT_SHIFT), OUT_W, &clipped);
-    range.out_clipped += clipped;
+
+    /* Send zeros up to the end of the restart block's first symbol */
+    if (chip <= zero_last) {
+        output[chip] = cmake(0, 0);
+    } else {
+        output[chip] = csat(crnd(total, OUT_SHIFT), OUT_W, &clipped);
+        range.out_clipped += clipped;
+    }
     if (dump_y2)
         fprintf(dump_y2, "%04lx %06llx%06llx\n", chip, (unsigned long long)field(y2.im, 24), (unsigned long long)field(y2.re, 24));
     if (dump_u)
@@ -870,6 +906,20 @@ static void run_chip_steps(void)
     output_first = -1;
     output_last = -1;
 
+    /*
+     * Find the restart block of the first accepted load. An accepted first
+     * load point is a normal start, not a drop, so nothing is zeroed then.
+     */
+    zero_last = chip_count;
+    for (int index = 0; index < weights_count; index++) {
+        if (weights[index].ok) {
+            zero_last = CHIPS_PER_BLOCK * ((weights[index].load_step + 8) / CHIPS_PER_BLOCK) + SPAN - 1;
+            if (weights[index].load_step == FIRST_STEP)
+                zero_last = -1;
+            break;
+        }
+    }
+
     for (long step = FIRST_STEP; step <= last_step; step++) {
         long pass2_chip = step - PASS2_LAG;
 
@@ -879,6 +929,7 @@ static void run_chip_steps(void)
                 memcpy(coefficients, weights[next_load].coef, sizeof coefficients);
                 memcpy(channel, weights[next_load].chan, sizeof channel);
                 amp_latched = config.amp;
+                gain_latched = weights[next_load].gain_amp;
             }
             next_load++;
         }
@@ -993,7 +1044,22 @@ int main(int argc, char **argv)
         printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
         printf("max estimate tap %lld lag %lld\n", (long long)range.estimate_tap, (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
-        printf("max y1 %lld y2 %lld r_s %lld sub %lld\n", (long long)range.y1, (long long)range.y2, (long long)range.regen, (long long)range.sub);
+        for (int index = 0; index < weights_count; index++) {
+            if (weights[index].ok)
+                printf("load %s at %ld G %lld %lld AG %lld %lld\n", weights[index].name, weights[index].load_step,
+                       (long long)weights[index].gain.re, (long long)weights[index].gain.im,
+                       (long long)weights[index].gain_amp.re, (long long)weights[index].gain_amp.im);
+            else
+                printf("load %s at %ld rejected\n", weights[index].name, weights[index].load_step);
+        }
+        if (config.run && zero_last >= chip_count)
+            printf("first weights none, every output chip zero\n");
+        else if (config.run && zero_last < 0)
+            printf("first weights block 2, no zero chips\n");
+        else if (config.run)
+            printf("first weights block %ld, zero chips 512 to %ld\n", (zero_last + 1 - SPAN) / CHIPS_PER_BLOCK, zero_last);
+        printf("max y1 %lld y2 %lld r_s %lld sub %lld u %lld\n", (long long)range.y1, (long long)range.y2, (long long)range.regen,
+               (long long)range.sub, (long long)range.add);
         printf("clipped y1r %ld xc %ld out %ld\n", range.y1r_clipped, range.xc_clipped, range.out_clipped);
     }
     return 0;

@@ -18,6 +18,32 @@ FIRST_OUTPUT = 512
 SPAN = gen_case.SPAN
 CASE_FILES = ["samples.hex", "config.hex", "chips.hex", "info.txt"]
 
+# Downlink for the add-back check, with the pilot at 10% of the power. At -10 dBFS the slot
+# estimates take one exponent step more than at -12 dBFS, which halves G to about a third of
+# unit gain. Full loading leaves intersymbol interference in pass 1 for pass 2 to cancel.
+ADD_BACK_CASE = {
+    "kind": "downlink",
+    "seed": 7,
+    "blocks": 44,
+    "code_number": 48,
+    "paths": [
+        [(0, gen_case.polar(1.0, 0)), (2, gen_case.polar(0.9, 90)), (6, gen_case.polar(0.7, -60))],
+        [(0, gen_case.polar(0.9, 30)), (2, gen_case.polar(0.8, -45)), (6, gen_case.polar(0.7, 150))],
+    ],
+    "pilot_amplitude": 1.3,
+    "code_amplitudes": [1.0] * 15,
+    "snr_db": 10.0,
+    "level_dbfs": -10.0,
+    "amp_estimate": "slot 0",
+    "loading": 255,
+    "sweeps": 4,
+}
+ADD_BACK_FIRST_CHIP = 3856
+ADD_BACK_MIN_ERRORS = 20
+
+# First cancelled chip after the slot-0 load at chip step 3832 restarts block 15
+FIRST_WEIGHTS_RESTART_CHIP = 256 * 15 + 16
+
 
 def signed(value, width):
     if value >= 1 << (width - 1):
@@ -200,10 +226,10 @@ def recompute(case_folder, dump_folder):
     solve_mismatch = 0
     solve_count = 0
     for identifier, (_, block, words) in enumerate(w for w in expected_words if not isinstance(w, str)):
-        lines, ok, coef, chan, iterate = solve_reference(words, config, block, iterate)
+        lines, ok, coef, chan, gain_amp, iterate = solve_reference(words, config, block, iterate)
         load_step = 504 if block == 0 else 256 * (10 * (block // 10) + 15) - 8
         if ok:
-            loads.append((load_step, coef, chan))
+            loads.append((load_step, coef, chan, gain_amp))
         dumped_lines = solve_lines.get(identifier, [])
         solve_mismatch += sum(a != b for a, b in zip(lines, dumped_lines)) + abs(len(lines) - len(dumped_lines))
         solve_count += len(lines)
@@ -211,10 +237,10 @@ def recompute(case_folder, dump_folder):
 
     # Equalizer, despreader, regenerator and output in direct form
     def weights_at(step):
-        current = ([(0, 0)] * 64, [(0, 0)] * 64, 0)
-        for load_step, coef, chan in loads:
+        current = ([(0, 0)] * 64, [(0, 0)] * 64, 0, (0, 0))
+        for load_step, coef, chan, gain_amp in loads:
             if load_step <= step:
-                current = (coef, chan, config["amp"])
+                current = (coef, chan, config["amp"], gain_amp)
         return current
 
     def tap(s, o):
@@ -252,40 +278,61 @@ def recompute(case_folder, dump_folder):
     dumped = [" ".join(f) for f in read_lines(os.path.join(dump_folder, "cs.txt"))]
     results.append(("code sums", sum(a != b for a, b in zip(cs_lines, dumped)) + abs(len(cs_lines) - len(dumped)), len(cs_lines)))
 
-    def cleaned(chip):
-        _, chan, amp = weights_at(chip + 64)
+    def cleaned(chip, first_sum):
+        _, chan, amp, _ = weights_at(chip + 64)
         values = []
         for s in range(4):
             regen = (0, 0)
             for o in range(16):
-                p = mul(chan[tap(s, o)], code_sum.get(chip + 8 - o, (0, 0)) if chip + 8 - o >= 512 else (0, 0))
+                p = mul(chan[tap(s, o)], code_sum.get(chip + 8 - o, (0, 0)) if chip + 8 - o >= first_sum else (0, 0))
                 regen = (regen[0] + p[0], regen[1] + p[1])
             sub = (rnd(regen[0] * amp, 12), rnd(regen[1] * amp, 12))
             x = samples[chip][s]
             values.append((sat(x[0] - sub[0], 8), sat(x[1] - sub[1], 8)))
         return values
 
-    xc = {chip: cleaned(chip) for chip in range(504, last_step - 64 + 1)}
+    xc = {chip: cleaned(chip, 512) for chip in range(504, last_step - 64 + 1)}
     xc_lines = ["%04x %d %02x%02x" % (c, s, v[s][1] & 0xFF, v[s][0] & 0xFF) for c, v in sorted(xc.items()) for s in range(4)]
     dumped = [" ".join(f) for f in read_lines(os.path.join(dump_folder, "xc.txt"))]
     results.append(("cleaned samples", sum(a != b for a, b in zip(xc_lines, dumped)) + abs(len(xc_lines) - len(dumped)), len(xc_lines)))
 
-    out_lines = []
-    for chip in range(512, last_step - 71 + 1):
+    def output_chip(chip, xe):
         total = (0, 0)
         for o in range(16):
             coef = weights_at(chip - 8 + o + 64)[0]
             for s in range(4):
-                p = mul(coef[tap(s, o)], xc[chip - 8 + o][s])
+                p = mul(coef[tap(s, o)], xe[chip - 8 + o][s])
                 total = (total[0] + p[0], total[1] + p[1])
-        amp = weights_at(chip + 71)[2]
-        add = (code_sum[chip][0] * amp * 4, code_sum[chip][1] * amp * 4)
+        gain_amp = weights_at(chip + 71)[3]
+        product = mul(code_sum[chip], gain_amp)
+        add = (rnd(product[0], 2), rnd(product[1], 2))
         value = (wrap(total[0] + add[0], 24), wrap(total[1] + add[1], 24))
-        value = (sat(rnd(value[0], 5), 10), sat(rnd(value[1], 5), 10))
-        out_lines.append("%05x" % ((value[1] & 0x3FF) << 10 | value[0] & 0x3FF))
+        return (sat(rnd(value[0], 5), 10), sat(rnd(value[1], 5), 10))
+
+    # Zero the chips before the restart that follows a rejected first solve
+    last_chip = last_step - 71
+    if not loads:
+        zero_last = last_chip
+    elif loads[0][0] == 504:
+        zero_last = 511
+    else:
+        zero_last = 256 * ((loads[0][0] + 8) // 256) + 15
+    outputs = {chip: (0, 0) if chip <= zero_last else output_chip(chip, xc) for chip in range(512, last_chip + 1)}
+    out_lines = ["%05x" % ((v[1] & 0x3FF) << 10 | v[0] & 0x3FF) for c, v in sorted(outputs.items())]
     with open(os.path.join(case_folder, "chips.hex")) as file:
         dumped = [line.strip() for line in file if not line.startswith("//")]
     results.append(("output chips", sum(a != b for a, b in zip(out_lines, dumped)) + abs(len(out_lines) - len(dumped)), len(out_lines)))
+
+    # Rerun pass 2 as a restart at block m, where code sums below the block read as zero
+    if 511 < zero_last < last_chip:
+        restart = zero_last - 15
+        xc_restart = {chip: cleaned(chip, restart) for chip in range(restart - 8, last_step - 64 + 1)}
+        restarted = {chip: output_chip(chip, xc_restart) for chip in range(restart, last_chip + 1)}
+        head = sum(restarted[c] != output_chip(c, xc) for c in range(restart, zero_last + 1))
+        print("recompute: restart at chip %d changes %d of chips %d to %d against the uninterrupted passes"
+              % (restart, head, restart, zero_last), flush=True)
+        results.append(("chips after the restart", sum(restarted[c] != outputs[c] for c in range(zero_last + 1, last_chip + 1)),
+                        last_chip - zero_last))
     return results
 
 
@@ -293,7 +340,7 @@ def solve_reference(words, config, block, iterate):
     lines = ["D 00 %06x" % (max(words[64][0], words[80][0]) & 0xFFFFFF)]
     diagonal = max(words[64][0], words[80][0])
     if diagonal <= 0:
-        return lines + ["status 00 failed"], False, None, None, [(0, 0)] * 64
+        return lines + ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
     exponent = diagonal.bit_length() - 1 - 14
 
     def nrm(v):
@@ -342,12 +389,16 @@ def solve_reference(words, config, block, iterate):
             clipped = clipped or w[i] != raw
         lines += ["w%d %02x %04x%04x" % (sweep, i, w[i][1] & 0xFFFF, w[i][0] & 0xFFFF) for i in range(64)]
     if clipped:
-        return lines + ["status 00 saturated"], False, None, None, [(0, 0)] * 64
+        return lines + ["status 00 saturated"], False, None, None, None, [(0, 0)] * 64
     coef = [(sat(rnd(v[0], 3), 12), sat(-sat(rnd(v[1], 3), 12), 12)) for v in w]
     chan = [(sat(rnd(v[0], 4), 12), sat(rnd(v[1], 4), 12)) for v in h]
+    gain = (sum(mul(coef[i], chan[i])[0] for i in range(64)), sum(mul(coef[i], chan[i])[1] for i in range(64)))
+    gain_amp = (sat(rnd(gain[0] * config["amp"], 10), 20), sat(rnd(gain[1] * config["amp"], 10), 20))
     lines += ["v %02x %03x%03x" % (i, coef[i][1] & 0xFFF, coef[i][0] & 0xFFF) for i in range(64)]
     lines += ["g %02x %03x%03x" % (i, chan[i][1] & 0xFFF, chan[i][0] & 0xFFF) for i in range(64)]
-    return lines + ["status 00 ok"], True, coef, chan, w
+    lines.append("G 00 %08x%08x" % (gain[1] & 0x3FFFFFFF, gain[0] & 0x3FFFFFFF))
+    lines.append("AG 00 %05x%05x" % (gain_amp[1] & 0xFFFFF, gain_amp[0] & 0xFFFFF))
+    return lines + ["status 00 ok"], True, coef, chan, gain_amp, w
 
 
 class Checks:
@@ -417,6 +468,69 @@ def cancellation_report(name, case_folder, dump_folder, first_chip=FIRST_OUTPUT)
     return errors1, errors_out, residual
 
 
+def pass1_decisions(dump_folder, first_chip, last_chip, code_number):
+    """Redo the despreader's slicing on the dumped y1r, as (I, Q) signs per symbol and code."""
+    y1r = {}
+    for fields in read_lines(os.path.join(dump_folder, "y1.txt")):
+        word = int(fields[2], 16)
+        y1r[int(fields[0], 16)] = complex(signed(word & 0x3FF, 10), signed(word >> 10, 10))
+    symbols = despread([y1r[c] for c in range(first_chip, last_chip + 1)], first_chip, code_number)
+    return {m: [None] + [(z.real >= 0, z.imag >= 0) for z in values[1:]] for m, values in symbols.items()}
+
+
+def add_back_check(checks, model, build):
+    """Wrong pass-1 decisions must not survive into the output on a downlink with a weak pilot."""
+    name = "weak_pilot"
+    print("check: %s, wrong pass-1 decisions against the output" % name, flush=True)
+    gen_case.CASES[name] = ADD_BACK_CASE
+    root = os.path.join(build, "variant")
+    gen_case.write_case(name, root, model)
+    case_folder = os.path.join(root, name)
+    dump_folder = os.path.join(build, "dump", name)
+    result = run_model(model, case_folder, dump_folder)
+    checks.result("%s model run" % name, result.returncode == 0, "exit %d %s" % (result.returncode, result.stderr.strip()))
+    if result.returncode != 0:
+        return
+    last_step = ADD_BACK_CASE["blocks"] * 256 - 257
+    gains = ", ".join("%s %.3f" % (load, abs(gain) / 2 ** 14) for load, step, gain, _ in gen_case.model_loads(result.stdout)
+                      if gain is not None and step <= last_step)
+
+    # Compare whole symbols from the slot-0 weights on
+    case = gen_case.build_case(name)
+    params = case["params"]
+    sent = case["symbols"]
+    chips = read_chips(os.path.join(case_folder, "chips.hex"))
+    last = FIRST_OUTPUT + len(chips) - 1
+    first = ADD_BACK_FIRST_CHIP
+    symbol_range = range(first // SPAN, (last + 1) // SPAN)
+    decided = pass1_decisions(dump_folder, first, symbol_range.stop * SPAN - 1, params["code_number"])
+    output = despread(chips, FIRST_OUTPUT, params["code_number"])
+    pilot_share = 2 * params["pilot_amplitude"] ** 2 / (2 * params["pilot_amplitude"] ** 2 + sum(2 * a * a for a in params["code_amplitudes"]))
+    wrong_pass1 = 0
+    still_wrong = 0
+    wrong_output = 0
+    for m in symbol_range:
+        for k in range(1, SPAN):
+            want = (sent[m][k].real > 0, sent[m][k].imag > 0)
+            got = (output[m][k].real >= 0, output[m][k].imag >= 0)
+            wrong_output += got != want
+            if decided[m][k] != want:
+                wrong_pass1 += 1
+                still_wrong += got != want
+    count = 15 * len(symbol_range)
+    print("report %s: pilot %.0f%% of the power, %.0f dB SNR, chips %d to %d, %d symbols of codes 1 to 15"
+          % (name, 100 * pilot_share, params["snr_db"], first, symbol_range.stop * SPAN - 1, count), flush=True)
+    print("report %s: |G| / 2^14 %s" % (name, gains or "not reported by this model"), flush=True)
+    print("report %s: pass 1 decided %d symbols wrongly, the output still gives %d of them wrongly, output symbol errors %d"
+          % (name, wrong_pass1, still_wrong, wrong_output), flush=True)
+    checks.result("%s has wrong pass-1 decisions to correct" % name, wrong_pass1 >= ADD_BACK_MIN_ERRORS,
+                  "%d wrong of %d, at least %d wanted" % (wrong_pass1, count, ADD_BACK_MIN_ERRORS))
+    checks.result("%s output has fewer symbol errors than pass 1" % name, wrong_output < wrong_pass1,
+                  "%d on the output against %d in pass 1" % (wrong_output, wrong_pass1))
+    checks.result("%s output corrects most wrong decisions" % name, 2 * still_wrong < wrong_pass1,
+                  "%d of %d corrected" % (wrong_pass1 - still_wrong, wrong_pass1))
+
+
 def compare_folders(first, second):
     differing = []
     for name in gen_case.CASE_ORDER:
@@ -442,8 +556,14 @@ def main():
     parser.add_argument("--cases", required=True, help="committed case folder")
     parser.add_argument("--build", required=True, help="scratch folder")
     parser.add_argument("--flip-code", type=int, help="negate the expected symbols of one code, to see the symbol checks fail")
+    parser.add_argument("--only", choices=["add_back"], help="run one check alone, for example against an older model")
     args = parser.parse_args()
     checks = Checks()
+
+    if args.only == "add_back":
+        add_back_check(checks, args.model, args.build)
+        print("%d passed, %d failed" % (checks.passed, checks.failed))
+        return 1 if checks.failed else 0
 
     # Regenerate every case and compare byte for byte
     regenerated = os.path.join(args.build, "regenerated")
@@ -481,6 +601,18 @@ def main():
             status = solve_status(dump_folder)
             checks.result("diverge slot-0 solve saturates", status[:2] == ["ok", "saturated"],
                           "solve status %s" % " ".join(status))
+        if name == "first_fail":
+            status = solve_status(dump_folder)
+            checks.result("first_fail block-0 solve fails and slot-0 solve loads", status[:2] == ["failed", "ok"],
+                          "solve status %s" % " ".join(status))
+            chips = read_chips(os.path.join(case_folder, "chips.hex"))
+            restart = FIRST_WEIGHTS_RESTART_CHIP - FIRST_OUTPUT
+            head = sum(chip != 0 for chip in chips[:restart])
+            tail = sum(chip != 0 for chip in chips[restart:])
+            checks.result("first_fail zero chips up to the restart", head == 0 and restart < len(chips) and 10 * tail >= 9 * (len(chips) - restart),
+                          "%d of chips 512 to %d nonzero, %d of %d chips after them nonzero"
+                          % (head, FIRST_WEIGHTS_RESTART_CHIP - 1, tail, len(chips) - restart))
+            cancellation_report(name, case_folder, dump_folder, FIRST_WEIGHTS_RESTART_CHIP)
 
     # Rerun the single-path case over 17 blocks so that slot-0 weights are in force
     print("check: single_path on slot-0 weights", flush=True)
@@ -493,6 +625,8 @@ def main():
     checks.result("single_path_slot model run", result.returncode == 0, "exit %d" % result.returncode)
     symbol_check(checks, "single_path symbols on slot-0 weights", "single_path_slot", variant_folder, 3856, 4015, args.flip_code)
     cancellation_report("single_path_slot", variant_folder, os.path.join(args.build, "dump", "single_path_slot"), 3856)
+
+    add_back_check(checks, args.model, args.build)
 
     print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

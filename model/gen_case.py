@@ -89,9 +89,27 @@ CASES = {
         "loading": 0,
         "sweeps": 12,
     },
+    "first_fail": {
+        "kind": "downlink",
+        "seed": 6,
+        "blocks": 17,
+        "code_number": 48,
+        "paths": [
+            [(0, polar(1.0, 0)), (3, polar(0.5, 60)), (8, polar(0.3, -120))],
+            [(0, polar(0.8, 30)), (3, polar(0.6, -45)), (8, polar(0.35, 150))],
+        ],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": 15.0,
+        "level_dbfs": -12.0,
+        "silent_blocks": 1,
+        "amp_estimate": "slot 0",
+        "loading": 128,
+        "sweeps": 4,
+    },
 }
 
-CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge"]
+CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail"]
 
 
 # Build the scrambling code from the x and y recurrences
@@ -218,6 +236,11 @@ def build_downlink(params, chip_total, rng):
     samples = []
     for antenna in received:
         samples.append([quantize(v * scale + (offset if t >= dc_from else 0)) for t, v in enumerate(antenna)])
+
+    # Silence the first blocks after scaling, so that the rest keeps its level
+    silent = params.get("silent_blocks", 0) * CHIPS_PER_BLOCK * 2
+    for antenna in samples:
+        antenna[:silent] = [0j] * silent
     return samples, symbols, scale
 
 
@@ -274,15 +297,6 @@ def slicer_amplitude(params, exponent, block_count):
     return int(round(128 * data / params["pilot_amplitude"] * 2 ** exponent / block_count))
 
 
-def add_back_amplitude(params):
-    # u = 4 Amp cs matches the equalizer's unbiased data gain at
-    # Amp = 2048 A_p A_d / (A_p^2 + sum A_k^2)
-    amplitudes = params["code_amplitudes"]
-    data = math.sqrt(sum(a * a for a in amplitudes) / len(amplitudes))
-    pilot = params["pilot_amplitude"]
-    return 2048 * pilot * data / (pilot ** 2 + sum(a * a for a in amplitudes))
-
-
 def config_word(params, amp):
     return 1 | (params["code_number"] << 1) | (params["loading"] << 14) | (params["sweeps"] << 22) | (amp << 26)
 
@@ -334,12 +348,30 @@ def write_case(name, out_root, model):
         file.write("%09x\n" % word)
 
     # Run the model for the expected chips
-    subprocess.run([model, "-t", header + " (expected chips from model/ceq_model)", folder], check=True)
+    result = subprocess.run([model, "-s", "-t", header + " (expected chips from model/ceq_model)", folder],
+                            check=True, capture_output=True, text=True)
     with open(os.path.join(folder, "chips.hex")) as file:
         chip_lines = [line for line in file if not line.startswith("//")]
 
-    write_info(folder, header, case, amp, word, exponents, len(chip_lines))
+    write_info(folder, header, case, amp, word, exponents, len(chip_lines), model_loads(result.stdout))
     return case
+
+
+def model_loads(report):
+    loads = []
+    for line in report.splitlines():
+        fields = line.split()
+        if fields[:1] != ["load"]:
+            continue
+        if fields[4] == "rejected":
+            loads.append((fields[1], int(fields[3]), None, None))
+        else:
+            loads.append((fields[1], int(fields[3]), complex(int(fields[5]), int(fields[6])), complex(int(fields[8]), int(fields[9]))))
+    return loads
+
+
+def complex_text(value):
+    return "%d%+dj" % (value.real, value.imag)
 
 
 def describe_paths(paths):
@@ -350,7 +382,7 @@ def describe_paths(paths):
     return ", ".join(parts)
 
 
-def write_info(folder, header, case, amp, word, exponents, chip_lines):
+def write_info(folder, header, case, amp, word, exponents, chip_lines, loads):
     params = case["params"]
     chip_total = case["chips"]
     lines = [header, ""]
@@ -372,6 +404,9 @@ def write_info(folder, header, case, amp, word, exponents, chip_lines):
             offset = params["dc_offset"]
             lines.append("From block %d on, a constant offset of %d%+dj is added to every sample of both antennas before quantization."
                          % (params["dc_from_block"], offset.real, offset.imag))
+        if params.get("silent_blocks"):
+            silent = "block 0" if params["silent_blocks"] == 1 else "blocks 0 to %d" % (params["silent_blocks"] - 1)
+            lines.append("Every sample of %s is then set to zero, so that the rest keeps its level." % silent)
     elif params["kind"] == "noise":
         lines.append("Independent complex Gaussian noise at %.1f dBFS on both antennas, seed %d, rounded and saturated to 8 bits."
                      % (params["level_dbfs"], params["seed"]))
@@ -382,15 +417,41 @@ def write_info(folder, header, case, amp, word, exponents, chip_lines):
     lines.append("Ring configuration %09x: run 1, N %d, L %d, S %d, Amp %d."
                  % (word, params["code_number"], params["loading"], params["sweeps"], amp))
     for name, (diagonal, exponent, blocks) in exponents.items():
-        lines.append("Estimate of %s: D = %d, E = %d." % (name, diagonal, exponent))
+        if diagonal > 0:
+            lines.append("Estimate of %s: D = %d, E = %d." % (name, diagonal, exponent))
+        else:
+            lines.append("Estimate of %s: D = %d, so its solve fails." % (name, diagonal))
     if "amp" in params:
         lines.append("Amp is the ring's reset value, because this case has no data codes to regenerate.")
     else:
         lines.append("Amp = 128 (A_d / A_p) 2^E / n for the estimate of n blocks that feeds the compared chips, "
                      "so that g cs Amp / 2^12 equals the received data chip.")
         for name, (diagonal, exponent, blocks) in exponents.items():
-            lines.append("For the %s estimate this gives %d." % (name, slicer_amplitude(params, exponent, blocks)))
-        lines.append("The output add-back u = 4 Amp cs matches an unbiased equalizer at Amp = %.0f." % add_back_amplitude(params))
+            if diagonal > 0:
+                lines.append("For the %s estimate this gives %d." % (name, slicer_amplitude(params, exponent, blocks)))
+    lines.append("")
+
+    # Describe the loads and the output that follows from them
+    last_step = chip_total - 1 - CHIPS_PER_BLOCK
+    reached = [load for load in loads if load[1] <= last_step]
+    for name, step, gain, gain_amp in reached:
+        label = "block-0" if name == "block0" else "slot-%s" % name[4:]
+        if gain is None:
+            lines.append("The %s solve is rejected, so nothing is loaded at chip step %d." % (label, step))
+        else:
+            lines.append("The %s load at chip step %d has G = %s (|G| / 2^14 = %.3f) and AG = %s."
+                         % (label, step, complex_text(gain), abs(gain) / 2 ** 14, complex_text(gain_amp)))
+    if params["kind"] == "downlink":
+        lines.append("The add-back u[K] = rnd(cs[K] AG, 2) returns the part of decided chip K that pass 2 "
+                     "removed through the equalizer.")
+    accepted = [step for _, step, gain, _ in reached if gain is not None]
+    if not accepted:
+        lines.append("No solve before chip step %d is accepted, so every output chip is zero." % last_step)
+    elif accepted[0] > 504:
+        restart = (accepted[0] + 8) // CHIPS_PER_BLOCK
+        lines.append("The run has no weights until the load at chip step %d, so the passes restart at block %d. "
+                     "Output chips 512 to %d are zero, and the cancelled chips follow from chip %d on."
+                     % (accepted[0], restart, CHIPS_PER_BLOCK * restart + 15, CHIPS_PER_BLOCK * restart + 16))
     lines.append("")
     lines.append("samples.hex holds %d words (%d chips, %d blocks), the first flagged as frame chip 0."
                  % (2 * chip_total, chip_total, params["blocks"]))

@@ -9,6 +9,7 @@ module ceq_config
 
   input  logic [CFG_W-1:0]    shadow,
   input  logic                update_toggle,
+  output logic                core_ready,
   output logic [STATUS_W-1:0] status_hold,
   output logic                status_toggle,
   input  logic                status_ack,
@@ -37,11 +38,8 @@ module ceq_config
     .q(ring_running)
   );
 
-  // Give the toggle one more stage than the ring reset, so that the reset is
-  // always seen first when both change together and no copy takes the
-  // shadow while it returns to its defaults
+  // Bring the update toggle over and keep the level last seen
   logic toggle_sync;
-  logic toggle_late;
   logic toggle_seen;
 
   ceq_sync u_update_sync (
@@ -53,11 +51,9 @@ module ceq_config
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_late <= 1'b0;
       toggle_seen <= 1'b0;
     end else begin
-      toggle_late <= toggle_sync;
-      toggle_seen <= toggle_late;
+      toggle_seen <= toggle_sync;
     end
   end
 
@@ -75,11 +71,52 @@ module ceq_config
     end
   end
 
-  // Copy the shadow on a toggle change
-  logic copy;
+  // Tell the ring that the core can take an update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= settled && ring_running;
+    end
+  end
 
-  assign copy = settled && ring_running && (toggle_late != toggle_seen);
+  // Stage the shadow on a toggle change
+  logic             stage;
+  logic [CFG_W-1:0] staging;
 
+  assign stage = settled && (toggle_sync != toggle_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= CFG_RESET;
+    end else if (stage) begin
+      staging <= shadow;
+    end
+  end
+
+  // Hold the staged word for three cycles after the capture. A ring reset
+  // seen in the capture cycle or in any of those three drops it, because the
+  // shadow may have been returning to its defaults while it was captured.
+  logic       staged;
+  logic [1:0] stage_age;
+  logic       commit;
+
+  assign commit = staged && ring_running && (stage_age == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+      stage_age <= '0;
+    end else if (stage) begin
+      staged <= ring_running;
+      stage_age <= '0;
+    end else if (staged) begin
+      staged <= ring_running && !commit;
+      stage_age <= stage_age + 2'd1;
+    end
+  end
+
+  // Apply the staged word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run <= CFG_RESET[0];
@@ -87,12 +124,12 @@ module ceq_config
       cfg_load <= CFG_RESET[21:14];
       cfg_sweeps <= CFG_RESET[25:22];
       cfg_amp <= CFG_RESET[35:26];
-    end else if (copy) begin
-      cfg_run <= shadow[0];
-      cfg_code <= shadow[13:1];
-      cfg_load <= shadow[21:14];
-      cfg_sweeps <= shadow[25:22];
-      cfg_amp <= shadow[35:26];
+    end else if (commit) begin
+      cfg_run <= staging[0];
+      cfg_code <= staging[13:1];
+      cfg_load <= staging[21:14];
+      cfg_sweeps <= staging[25:22];
+      cfg_amp <= staging[35:26];
     end
   end
 
@@ -134,8 +171,8 @@ module ceq_config
       overrun <= 1'b0;
       saturated <= 1'b0;
     end else begin
-      overrun <= st_overrun || (overrun && !copy);
-      saturated <= st_saturated || (saturated && !copy);
+      overrun <= st_overrun || (overrun && !commit);
+      saturated <= st_saturated || (saturated && !commit);
     end
   end
 

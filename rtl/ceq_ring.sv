@@ -5,6 +5,7 @@ module ceq_ring
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                core_rst_n,
   input  logic                ring_in,
   input  logic                ring_shift,
   input  logic                ring_capture,
@@ -12,6 +13,7 @@ module ceq_ring
   output logic                ring_out,
   output logic [CFG_W-1:0]    shadow,
   output logic                update_toggle,
+  input  logic                core_ready,
   input  logic [STATUS_W-1:0] status_hold,
   input  logic                status_toggle,
   output logic                status_ack
@@ -34,14 +36,41 @@ module ceq_ring
 
   assign ring_out = chain[0];
 
-  // Load the shadow and flip the update toggle
+  // Bring the core's ready level over, cleared at once by either reset
+  logic ready_rst_n;
+  logic ready_sync;
+
+  assign ready_rst_n = rst_n && core_rst_n;
+
+  ceq_sync u_ready_sync (
+    .clk(clk),
+    .rst_n(ready_rst_n),
+    .d(core_ready),
+    .q(ready_sync)
+  );
+
+  // Load the shadow at every update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= CFG_RESET;
-      update_toggle <= 1'b0;
     end else if (ring_update) begin
       shadow <= chain[CFG_W-1:0];
-      update_toggle <= ~update_toggle;
+    end
+  end
+
+  // Flip the update toggle once the core is ready, and hold the update
+  // pending until then
+  logic update_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_toggle <= 1'b0;
+      update_pending <= 1'b0;
+    end else if (ready_sync && (ring_update || update_pending)) begin
+      update_toggle <= !update_toggle;
+      update_pending <= 1'b0;
+    end else if (ring_update) begin
+      update_pending <= 1'b1;
     end
   end
 

@@ -33,6 +33,7 @@ module maringa_ceq
   // Resets
   logic core_rst_n;
   logic ring_rst_n;
+  logic core_rst_ring_n;
 
   ceq_reset_sync u_rst_core (
     .clk(clk_core),
@@ -48,9 +49,18 @@ module maringa_ceq
     .rst_out_n(ring_rst_n)
   );
 
+  // Copy the core reset to the ring clock for the ready synchronizer
+  ceq_reset_sync u_rst_core_ring (
+    .clk(clk_ring),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_ring_n)
+  );
+
   // Configuration ring and core copy
   logic [CFG_W-1:0]    shadow;
   logic                update_toggle;
+  logic                core_ready;
   logic [STATUS_W-1:0] status_hold;
   logic                status_toggle;
   logic                status_ack;
@@ -71,6 +81,7 @@ module maringa_ceq
   ceq_ring u_ring (
     .clk(clk_ring),
     .rst_n(ring_rst_n),
+    .core_rst_n(core_rst_ring_n),
     .ring_in(ring_in),
     .ring_shift(ring_shift),
     .ring_capture(ring_capture),
@@ -78,6 +89,7 @@ module maringa_ceq
     .ring_out(ring_out),
     .shadow(shadow),
     .update_toggle(update_toggle),
+    .core_ready(core_ready),
     .status_hold(status_hold),
     .status_toggle(status_toggle),
     .status_ack(status_ack)
@@ -89,6 +101,7 @@ module maringa_ceq
     .ring_rst_n(ring_rst_n),
     .shadow(shadow),
     .update_toggle(update_toggle),
+    .core_ready(core_ready),
     .status_hold(status_hold),
     .status_toggle(status_toggle),
     .status_ack(status_ack),

@@ -43,6 +43,13 @@ modes = ["func"]
 reason = "the ring reset is asserted asynchronously and released through the two-flop reset synchronizer u_rst_ring"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_ring.meta", "u_rst_core_ring.synced"]
+modes = ["func"]
+reason = "the ring sees the core reset at once through the ring-domain reset synchronizer u_rst_core_ring, which clears the ring's copy of the core's ready level, and releases it after two ring edges"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
@@ -63,8 +70,14 @@ reason = "the update toggle changes once per ring update and reaches the core th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-to = ["u_config.cfg_run", "u_config.cfg_code", "u_config.cfg_load", "u_config.cfg_sweeps", "u_config.cfg_amp"]
-reason = "the shadow changes only at a ring update and holds for at least two ring cycles, and the core copies it only when the synchronized update toggle differs from its last seen level"
+to = ["u_config.staging"]
+reason = "the shadow changes only at a ring update and never within one ring period after a toggle change, and the core stages it at most four core cycles after the synchronized update toggle differs from its last seen level, then applies it three cycles later only if no ring reset was seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ready"]
+to = ["u_ring.u_ready_sync.meta"]
+reason = "the core's ready level changes only at a core reset, a ring reset or the end of the settling after reset, and reaches the ring through the two-flop synchronizer u_ready_sync"
 
 [[crossing]]
 scheme = "synchroniser"

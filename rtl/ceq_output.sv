@@ -7,7 +7,7 @@ module ceq_output
   input  logic        rst_n,
   input  logic        stall,
   input  logic        flush,
-  input  logic        overrun,
+  input  logic        restart,
   input  logic        start,
   input  logic        stop,
   input  logic [15:0] pass_start_chip,
@@ -15,7 +15,7 @@ module ceq_output
   input  logic [15:0] p2_chip,
   input  logic [23:0] p2_i,
   input  logic [23:0] p2_q,
-  input  logic [35:0] rg_add,
+  input  logic [47:0] rg_add,
   input  logic        chip_ready,
   output logic        chip_valid,
   output logic [19:0] chip_data,
@@ -58,13 +58,13 @@ module ceq_output
       sum_valid <= p2_valid;
       if (p2_valid) begin
         sum_chip <= p2_chip;
-        sum_i <= p2_i + {{6{rg_add[17]}}, rg_add[17:0]};
-        sum_q <= p2_q + {{6{rg_add[35]}}, rg_add[35:18]};
+        sum_i <= p2_i + rg_add[23:0];
+        sum_q <= p2_q + rg_add[47:24];
       end
     end
   end
 
-  // Chip numbering, zero chips after an overrun
+  // Chip numbering, zero chips after a restart
   logic [15:0] next_chip;
   logic [15:0] zero_end;
   logic [15:0] gap_end;
@@ -164,7 +164,7 @@ module ceq_output
       next_chip <= next_chip + 16'(push);
       gap_on <= 1'b0;
       zero_on <= 1'b0;
-    end else if (overrun) begin
+    end else if (restart) begin
       // Fill every dropped chip up to the restart block, and zero its first sixteen
       next_chip <= next_chip + 16'(push);
       gap_end <= pass_start_chip;

@@ -37,6 +37,8 @@ package ceq_pkg;
   localparam int CODE_SUM_W = 6;
   localparam int AMP_W = 10;
   localparam int REGEN_SHIFT = 12;
+  localparam int GAIN_SHIFT = 10;
+  localparam int GAIN_W = 20;
   localparam int ADD_BACK_SHIFT = 2;
 
   // Ring chain

@@ -8,6 +8,7 @@ module ceq_regenerator
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         start,
   input  logic         stall,
   input  logic         flush,
   input  logic         rg_prep,
@@ -17,12 +18,13 @@ module ceq_regenerator
   input  logic         ld_valid,
   input  logic [5:0]   ld_index,
   input  logic [23:0]  ld_chan,
+  input  logic [59:0]  ld_gain,
   input  logic [9:0]   cfg_amp,
   output logic         dr_req,
   output logic [7:0]   dr_addr,
   input  logic [11:0]  dr_data,
   output logic [159:0] rg_sub,
-  output logic [35:0]  rg_add,
+  output logic [47:0]  rg_add,
   output logic         rg_busy
 );
 
@@ -44,17 +46,66 @@ module ceq_regenerator
   assign advance = !stall;
   assign accept = rg_prep && advance;
 
-  // Latch the slicer amplitude with the last channel tap
-  logic [9:0] amp;
-  logic signed [10:0] gain;
+  // Form the add-back gain AG = sat(rnd(Amp G, 10), 20) during the load, one
+  // amplitude bit a cycle from the low end. Stepping x = floor((x + bit G) / 2)
+  // from x = 512 keeps the rounding exact, because the ten steps shift out
+  // exactly the ten bits that rnd drops. Nothing reads the amplitude or AG
+  // while a load runs.
+  logic [9:0]         amp;
+  logic signed [10:0] amp_value;
+  logic [15:0]        amp_bits;
+  logic               amp_bit;
+  logic signed [29:0] load_gain_i;
+  logic signed [29:0] load_gain_q;
+  logic signed [30:0] back_gain_i;
+  logic signed [30:0] back_gain_q;
+  logic signed [30:0] gain_sum_i;
+  logic signed [30:0] gain_sum_q;
 
-  assign gain = {1'b0, amp};
+  assign amp_value = {1'b0, amp};
+  assign amp_bits = {6'd0, amp};
+  assign amp_bit = amp_bits[4'(ld_index[3:0] - 4'd1)];
+  assign load_gain_i = ld_gain[29:0];
+  assign load_gain_q = ld_gain[59:30];
+  assign gain_sum_i = back_gain_i + (amp_bit ? 31'(load_gain_i) : 31'sd0);
+  assign gain_sum_q = back_gain_q + (amp_bit ? 31'(load_gain_q) : 31'sd0);
+
+  localparam logic signed [30:0] GAIN_MAX = (31'sd1 <<< (GAIN_W - 1)) - 31'sd1;
+  localparam logic signed [30:0] GAIN_MIN = -(31'sd1 <<< (GAIN_W - 1));
+  localparam logic signed [30:0] GAIN_HALF = 31'sd1 <<< (GAIN_SHIFT - 1);
+
+  function automatic logic signed [30:0] clamp_gain(input logic signed [30:0] v);
+    logic signed [30:0] r;
+    if (v > GAIN_MAX) begin
+      r = GAIN_MAX;
+    end else if (v < GAIN_MIN) begin
+      r = GAIN_MIN;
+    end else begin
+      r = v;
+    end
+    return r;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amp <= '0;
-    end else if (ld_valid && (ld_index == 6'd63)) begin
-      amp <= cfg_amp;
+      back_gain_i <= '0;
+      back_gain_q <= '0;
+    end else if (start) begin
+      back_gain_i <= '0;
+      back_gain_q <= '0;
+    end else if (ld_valid) begin
+      if (ld_index == 6'd0) begin
+        amp <= cfg_amp;
+        back_gain_i <= GAIN_HALF;
+        back_gain_q <= GAIN_HALF;
+      end else if (ld_index <= 6'(GAIN_SHIFT)) begin
+        back_gain_i <= gain_sum_i >>> 1;
+        back_gain_q <= gain_sum_q >>> 1;
+      end else if (ld_index == 6'(GAIN_SHIFT + 1)) begin
+        back_gain_i <= clamp_gain(back_gain_i);
+        back_gain_q <= clamp_gain(back_gain_q);
+      end
     end
   end
 
@@ -172,6 +223,10 @@ module ceq_regenerator
   logic               ap_quadrature;
   logic signed [34:0] ap;
 
+  logic signed [5:0]  back_code;
+  logic signed [19:0] back_factor;
+  logic signed [25:0] back_product;
+
   logic busy;
   logic prep_enable;
   logic prep_clk;
@@ -271,6 +326,29 @@ module ceq_regenerator
     end
   end
 
+  // Step through the amplitude products, I and Q of each sample pair
+  logic [2:0] amp_step_next;
+
+  always_comb begin
+    if (acc_final) begin
+      amp_step_next = 3'd1;
+    end else if (amp_step == 3'd4) begin
+      amp_step_next = 3'd0;
+    end else if (amp_step != 3'd0) begin
+      amp_step_next = amp_step + 3'd1;
+    end else begin
+      amp_step_next = 3'd0;
+    end
+  end
+
+  // The add-back takes cs_I AG_I, cs_Q AG_Q, cs_I AG_Q and cs_Q AG_I in the
+  // four steps, each operand chosen by one bit of the step
+  logic signed [5:0] oldest_i;
+  logic signed [5:0] oldest_q;
+
+  assign oldest_i = window[0][5:0];
+  assign oldest_q = window[0][11:6];
+
   always_ff @(posedge prep_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
@@ -298,6 +376,9 @@ module ceq_regenerator
       ap_sample <= '0;
       ap_quadrature <= 1'b0;
       ap <= '0;
+      back_code <= '0;
+      back_factor <= '0;
+      back_product <= '0;
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= '0;
       end
@@ -367,39 +448,40 @@ module ceq_regenerator
       acc_block <= pr_block;
 
       // Scale both samples by the amplitude, I then Q
+      amp_step <= amp_step_next;
       if (acc_final) begin
-        amp_step <= 3'd1;
         amp_block <= acc_block;
         amp_in[0] <= acc_even_i;
         amp_in[1] <= acc_even_q;
         amp_in[2] <= acc_odd_i;
         amp_in[3] <= acc_odd_q;
-      end else if (amp_step == 3'd4) begin
-        amp_step <= 3'd0;
-      end else if (amp_step != 3'd0) begin
-        amp_step <= amp_step + 3'd1;
       end
+
+      // Stage the add-back operands with the step, so that the multiplier starts from flops
+      back_code <= amp_step_next[0] ? oldest_i : oldest_q;
+      back_factor <= amp_step_next[1] ? back_gain_q[19:0] : back_gain_i[19:0];
 
       ap_valid <= amp_step != 3'd0;
       ap_sample <= {amp_block, amp_step >= 3'd3};
       ap_quadrature <= !amp_step[0];
-      ap <= amp_in[2'(amp_step - 3'd1)] * gain;
+      ap <= amp_in[2'(amp_step - 3'd1)] * amp_value;
+      back_product <= back_code * back_factor;
     end
   end
 
   // Results for the next pass-2 broadcast
-  logic [19:0] ap_rounded;
-  logic signed [5:0] oldest_i;
-  logic signed [5:0] oldest_q;
-  logic [35:0] add_next;
+  logic [19:0]        ap_rounded;
+  logic signed [25:0] back_partial;
+  logic signed [26:0] back_sum;
+  logic [47:0]        add_next;
 
   assign ap_rounded = 20'((ap + 35'sd2048) >>> 12);
-  assign oldest_i = window[0][5:0];
-  assign oldest_q = window[0][11:6];
+  assign back_sum = ap_sample[0] ? 27'(back_partial) + 27'(back_product) : 27'(back_partial) - 27'(back_product);
 
   always_ff @(posedge prep_clk or negedge rst_n) begin
     if (!rst_n) begin
       rg_sub <= '0;
+      back_partial <= '0;
       add_next <= '0;
     end else if (!flush && ap_valid) begin
       // Write each field through a constant slice, because a variable slice becomes
@@ -409,9 +491,16 @@ module ceq_regenerator
           rg_sub[20 * field +: 20] <= ap_rounded;
         end
       end
-      if (!ap_quadrature && (ap_sample == 2'd0)) begin
-        add_next[17:0] <= 18'(oldest_i * gain) <<< 2;
-        add_next[35:18] <= 18'(oldest_q * gain) <<< 2;
+
+      // Form u[K] from the products of the first sample pair, I then Q
+      if (!ap_sample[1]) begin
+        if (!ap_quadrature) begin
+          back_partial <= back_product + (26'sd1 <<< (ADD_BACK_SHIFT - 1));
+        end else if (!ap_sample[0]) begin
+          add_next[23:0] <= 24'(back_sum >>> ADD_BACK_SHIFT);
+        end else begin
+          add_next[47:24] <= 24'(back_sum >>> ADD_BACK_SHIFT);
+        end
       end
     end
   end
@@ -425,7 +514,7 @@ module ceq_regenerator
     end
   end
 
-  // The chains load only while no convolution turns them
-  a_load_apart : assert property (@(posedge clk) disable iff (!rst_n) ld_valid |-> !mac_on);
+  // The chains, the amplitude and AG change only while no convolution or scaling runs
+  a_load_apart : assert property (@(posedge clk) disable iff (!rst_n) ld_valid |-> !busy);
 
 endmodule

@@ -31,7 +31,7 @@ module ceq_sequencer
   output logic             flush_regen,
   output logic             stall_out,
   output logic             flush_out,
-  output logic             overrun_out,
+  output logic             restart_out,
   output logic             bcast_load,
   output logic             bcast_pass,
   output logic [15:0]      bcast_chip,
@@ -53,7 +53,7 @@ module ceq_sequencer
   logic stall;
   logic stall_seq;
   logic flush_all;
-  logic flush_overrun;
+  logic flush_restart;
   logic flush_seq;
   logic advance;
 
@@ -68,6 +68,7 @@ module ceq_sequencer
   logic        load_ok;
   logic        overrun_hit;
   logic [7:0]  overrun_block;
+  logic        drop_hit;
   logic        flush_busy;
 
   // Chip step engine, frozen by the stall
@@ -169,7 +170,7 @@ module ceq_sequencer
       flush_regen <= 1'b0;
       stall_out <= 1'b0;
       flush_out <= 1'b0;
-      overrun_out <= 1'b0;
+      restart_out <= 1'b0;
     end else begin
       stall_copy_seq <= stall;
       flush_copy_seq <= flush_all;
@@ -181,7 +182,7 @@ module ceq_sequencer
       flush_regen <= flush_all;
       stall_out <= stall;
       flush_out <= flush_all;
-      overrun_out <= flush_overrun;
+      restart_out <= flush_restart;
     end
   end
 
@@ -197,11 +198,18 @@ module ceq_sequencer
                     : pass2_next ? next_chip - 16'(PASS2_LAG)
                     : run_start;
   assign overrun_ahead = fill_chip - pass2_chip;
-  assign flush_busy = overrun_hit || flush_all || flush_seq;
+  assign flush_busy = overrun_hit || drop_hit || flush_all || flush_seq;
   assign overrun_now = running && !load_wait && !flush_busy && !overrun_ahead[15]
                     && (overrun_ahead >= 16'(2 * CHIPS_PER_BLOCK));
 
-  // Run control, loads and overrun
+  // A load point without weights, other than an accepted first one, waits until
+  // the writer paces its chip step, so that a drop never sends zero chips ahead
+  // of the air and the weights-loaded bit rises at the step
+  logic load_allowed;
+
+  assign load_allowed = pace_ok || (first_load ? sol_ok : st_loaded);
+
+  // Run control, loads, overrun and drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -216,17 +224,19 @@ module ceq_sequencer
       st_overrun <= 1'b0;
       overrun_hit <= 1'b0;
       overrun_block <= '0;
+      drop_hit <= 1'b0;
       flush_all <= 1'b0;
-      flush_overrun <= 1'b0;
+      flush_restart <= 1'b0;
     end else begin
       overrun_hit <= overrun_now;
       if (overrun_now) begin
         overrun_block <= fill_chip[15:8];
       end
-      flush_all <= start || (stop && running) || overrun_hit;
-      flush_overrun <= overrun_hit && !start && !stop;
+      flush_all <= start || (stop && running) || overrun_hit || drop_hit;
+      flush_restart <= (overrun_hit || drop_hit) && !start && !stop;
       st_overrun <= overrun_hit && !start && !stop;
       load_req <= 1'b0;
+      drop_hit <= 1'b0;
 
       if (start) begin
         running <= 1'b1;
@@ -246,9 +256,15 @@ module ceq_sequencer
           pass_start_chip <= {overrun_block, 8'd0};
         end
 
+        // Restart both passes at the next load point after a drop
+        if (drop_hit) begin
+          run_start <= next_load;
+          pass_start_chip <= next_load + 16'd8;
+        end
+
         // Load at the point, once the pipeline has drained and the solve has ended
         if (!load_wait) begin
-          if (running && !in_step && load_due && drained && sol_ready && !flush_busy) begin
+          if (running && !in_step && load_due && drained && sol_ready && !flush_busy && load_allowed) begin
             load_req <= 1'b1;
             load_wait <= 1'b1;
             load_ok <= sol_ok;
@@ -257,8 +273,11 @@ module ceq_sequencer
           load_wait <= 1'b0;
           next_load <= next_load + (first_load ? FIRST_LOAD_GAP : SLOT_CHIPS);
           first_load <= 1'b0;
+          // A rejected solve before the first weights drops both passes
           if (load_ok) begin
             st_loaded <= 1'b1;
+          end else if (!st_loaded) begin
+            drop_hit <= 1'b1;
           end
         end
       end

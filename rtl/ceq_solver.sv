@@ -26,6 +26,7 @@ module ceq_solver (
   output logic [5:0]  ld_index,
   output logic [23:0] ld_coef,
   output logic [23:0] ld_chan,
+  output logic [59:0] ld_gain,
   output logic        ld_done,
 
   output logic        st_saturated
@@ -41,6 +42,7 @@ module ceq_solver (
     OP_RAW,
     OP_DIAG,
     OP_SCALE,
+    OP_GAIN,
     OP_LOAD
   } op_t;
 
@@ -53,6 +55,7 @@ module ceq_solver (
     S_RECIP,
     S_SWEEP,
     S_DRAIN,
+    S_GAIN,
     S_FINISH,
     S_WAIT,
     S_LOAD
@@ -275,6 +278,13 @@ module ceq_solver (
           next_addr = {half, 1'b1, lag_word};
         end
       end
+      S_GAIN: begin
+        // Issue every other cycle, because each term passes the operand registers twice
+        if (kind[0] != OP_GAIN && !load_count[6]) begin
+          next_kind = OP_GAIN;
+          next_addr = {half, 1'b0, load_count[5], load_count[0], load_count[4:1]};
+        end
+      end
       S_LOAD: begin
         if (read_allowed && !load_count[6]) begin
           next_kind = OP_LOAD;
@@ -287,7 +297,7 @@ module ceq_solver (
   end
 
   assign next_read = next_kind == OP_HEAD || next_kind == OP_TERM || next_kind == OP_RAW
-                  || next_kind == OP_DIAG || next_kind == OP_LOAD;
+                  || next_kind == OP_DIAG || next_kind == OP_GAIN || next_kind == OP_LOAD;
 
   // Advance the sweep
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,9 +357,9 @@ module ceq_solver (
         end
       end
 
-      if (state != S_LOAD) begin
+      if (state != S_GAIN && state != S_LOAD) begin
         load_count <= '0;
-      end else if (next_kind == OP_LOAD) begin
+      end else if (next_kind == OP_GAIN || next_kind == OP_LOAD) begin
         load_count <= load_count + 7'd1;
       end
     end
@@ -370,7 +380,7 @@ module ceq_solver (
     end else begin
       kind[0] <= start || stop ? OP_NONE : next_kind;
       flag[0] <= next_flag;
-      column[0] <= col;
+      column[0] <= state == S_GAIN ? load_count[5:0] : col;
       sm_req <= next_read && !start && !stop;
       sm_addr <= next_addr;
       for (int s = 1; s < PIPE; s++) begin
@@ -510,12 +520,39 @@ module ceq_solver (
   logic signed [23:0] acc_q;
   logic signed [23:0] acc_q_held;
 
+  // Channel tap g[i] from a normalized tap in the operand register
+  logic [11:0] chan_i;
+  logic [11:0] chan_q;
+
+  function automatic logic [11:0] round_12(input logic signed [15:0] v, input int shift);
+    logic signed [16:0] r;
+    logic [11:0] out;
+    r = (17'(v) + (17'sd1 <<< (shift - 1))) >>> shift;
+    if (r > 17'sd2047) begin
+      out = 12'h7ff;
+    end else if (r < -17'sd2048) begin
+      out = 12'h800;
+    end else begin
+      out = r[11:0];
+    end
+    return out;
+  endfunction
+
+  assign chan_i = round_12(op_a_i, 4);
+  assign chan_q = round_12(op_a_q, 4);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_a_i <= '0;
       op_a_q <= '0;
       op_w_i <= '0;
       op_w_q <= '0;
+    end else if (kind[4] == OP_GAIN) begin
+      // Take g[i] and v[i] back in for the gain product
+      op_a_i <= {{4{chan_i[11]}}, chan_i};
+      op_a_q <= {{4{chan_q[11]}}, chan_q};
+      op_w_i <= {{4{ld_coef[11]}}, ld_coef[11:0]};
+      op_w_q <= {{4{ld_coef[23]}}, ld_coef[23:12]};
     end else begin
       case (kind[3])
         OP_HEAD: begin
@@ -585,18 +622,22 @@ module ceq_solver (
   // Combine and round in stage 5
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
+  logic signed [32:0] half_step;
   logic signed [33:0] row_sum;
   logic signed [19:0] term_i;
   logic signed [19:0] term_q;
   logic signed [25:0] row_rounded;
 
+  // A gain product, one stage later than the others, is summed exactly
+  assign half_step = kind[6] == OP_GAIN ? 33'sd0 : 33'sd4096;
+
   always_comb begin
     if (flag[5]) begin
-      sum_i = 33'(product_ii) + 33'(product_qq) + 33'sd4096;
-      sum_q = 33'(product_iq) - 33'(product_qi) + 33'sd4096;
+      sum_i = 33'(product_ii) + 33'(product_qq) + half_step;
+      sum_q = 33'(product_iq) - 33'(product_qi) + half_step;
     end else begin
-      sum_i = 33'(product_ii) - 33'(product_qq) + 33'sd4096;
-      sum_q = 33'(product_iq) + 33'(product_qi) + 33'sd4096;
+      sum_i = 33'(product_ii) - 33'(product_qq) + half_step;
+      sum_q = 33'(product_iq) + 33'(product_qi) + half_step;
     end
   end
 
@@ -687,6 +728,11 @@ module ceq_solver (
           acc_i <= clamp_24(diff_i);
           acc_q <= clamp_24(diff_q);
         end
+        OP_GAIN: begin
+          // v[i] g[i] stays within 24 bits, because v[i] never has a Q part of -2048
+          acc_i <= 24'(sum_i);
+          acc_q <= 24'(sum_q);
+        end
         OP_END_I: begin
           row_word_i <= row_word;
         end
@@ -709,6 +755,25 @@ module ceq_solver (
       end
     end
   end
+
+  // Sum the gain G over the 64 taps in stage 7
+  logic signed [29:0] gain_i;
+  logic signed [29:0] gain_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_i <= '0;
+      gain_q <= '0;
+    end else if (state == S_DRAIN) begin
+      gain_i <= '0;
+      gain_q <= '0;
+    end else if (kind[7] == OP_GAIN) begin
+      gain_i <= gain_i + 30'(acc_i);
+      gain_q <= gain_q + 30'(acc_q);
+    end
+  end
+
+  assign ld_gain = {gain_q, gain_i};
 
   // Diagonal terms after normalization
   always_ff @(posedge clk or negedge rst_n) begin
@@ -759,25 +824,6 @@ module ceq_solver (
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [3:0]  queue_fill;
-  logic [11:0] chan_i;
-  logic [11:0] chan_q;
-
-  function automatic logic [11:0] round_12(input logic signed [15:0] v, input int shift);
-    logic signed [16:0] r;
-    logic [11:0] out;
-    r = (17'(v) + (17'sd1 <<< (shift - 1))) >>> shift;
-    if (r > 17'sd2047) begin
-      out = 12'h7ff;
-    end else if (r < -17'sd2048) begin
-      out = 12'h800;
-    end else begin
-      out = r[11:0];
-    end
-    return out;
-  endfunction
-
-  assign chan_i = round_12(op_a_i, 4);
-  assign chan_q = round_12(op_a_q, 4);
 
   for (genvar e = 0; e < 16; e++) begin : g_queue
     if (e < QUEUE_DEPTH) begin : g_entry
@@ -841,6 +887,11 @@ module ceq_solver (
       out_stage <= 1'b0;
       out_started <= 1'b0;
       ld_valid <= 1'b0;
+
+      // Lend the coefficient register to the gain terms, as the lanes take it only with ld_valid
+      if (kind[3] == OP_GAIN) begin
+        ld_coef <= {coef_q, coef_i};
+      end
     end else begin
       if (kind[4] == OP_LOAD) begin
         queue_write <= queue_write == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_write + 4'd1;
@@ -940,6 +991,11 @@ module ceq_solver (
           end
           S_DRAIN: begin
             if (!pipe_busy && !write_enable) begin
+              state <= saturated ? S_FINISH : S_GAIN;
+            end
+          end
+          S_GAIN: begin
+            if (load_count[6] && !pipe_busy) begin
               state <= S_FINISH;
             end
           end
@@ -971,5 +1027,9 @@ module ceq_solver (
   end
 
   assign sol_ready = state == S_WAIT;
+
+  // A gain term meets no other operation in the stages that it shares
+  a_gain_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    kind[6] == OP_GAIN |-> kind[5] == OP_NONE && !flag[5] && kind[3] == OP_NONE);
 
 endmodule

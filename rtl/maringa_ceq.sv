@@ -247,6 +247,7 @@ module maringa_ceq
   logic [5:0]  ld_index;
   logic [23:0] ld_coef;
   logic [23:0] ld_chan;
+  logic [59:0] ld_gain;
   logic        ld_done;
 
   ceq_solver u_solver (
@@ -270,6 +271,7 @@ module maringa_ceq
     .ld_index(ld_index),
     .ld_coef(ld_coef),
     .ld_chan(ld_chan),
+    .ld_gain(ld_gain),
     .ld_done(ld_done),
     .st_saturated(st_saturated)
   );
@@ -294,7 +296,7 @@ module maringa_ceq
   logic             flush_regen;
   logic             stall_out;
   logic             flush_out;
-  logic             overrun_out;
+  logic             restart_out;
 
   logic             bcast_load;
   logic             bcast_pass;
@@ -310,7 +312,7 @@ module maringa_ceq
   logic [7:0]       rg_addr;
   logic             rg_busy;
   logic [159:0]     rg_sub;
-  logic [35:0]      rg_add;
+  logic [47:0]      rg_add;
 
   ceq_sequencer #(
     .LANES(LANES)
@@ -341,7 +343,7 @@ module maringa_ceq
     .flush_regen(flush_regen),
     .stall_out(stall_out),
     .flush_out(flush_out),
-    .overrun_out(overrun_out),
+    .restart_out(restart_out),
     .bcast_load(bcast_load),
     .bcast_pass(bcast_pass),
     .bcast_chip(bcast_chip),
@@ -407,6 +409,7 @@ module maringa_ceq
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .start(start),
     .stall(stall_regen),
     .flush(flush_regen),
     .rg_prep(rg_prep),
@@ -416,6 +419,7 @@ module maringa_ceq
     .ld_valid(ld_valid),
     .ld_index(ld_index),
     .ld_chan(ld_chan),
+    .ld_gain(ld_gain),
     .cfg_amp(cfg_amp),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
@@ -430,7 +434,7 @@ module maringa_ceq
     .rst_n(core_rst_n),
     .stall(stall_out),
     .flush(flush_out),
-    .overrun(overrun_out),
+    .restart(restart_out),
     .start(start),
     .stop(stop),
     .pass_start_chip(pass_start_chip),

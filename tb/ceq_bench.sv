@@ -46,6 +46,11 @@ module ceq_bench #(
   localparam int OUTPUT_LAG = 327;
   localparam int FIRST_CHIP_WAIT = (FIRST_CHIP + OUTPUT_LAG) * SLOT_CYCLES;
 
+  // The first load point is chip step 504, which waits for the writer to
+  // complete chip 760, and the slot-0 load point restarts at block 15
+  localparam int FIRST_LOAD_WRITER_CHIP = 760;
+  localparam int SLOT_RESTART_BLOCK = 15;
+
   // Ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -114,6 +119,8 @@ module ceq_bench #(
   bit offered = 0;
   logic [19:0] offered_data;
   bit zero_runs_allowed = 0;
+  int zero_below = 0;
+  bit zero_file_checked = 0;
   bit zero_active = 0;
   int zero_first = 0;
   int zero_runs = 0;
@@ -362,6 +369,13 @@ module ceq_bench #(
       fail($sformatf("extra chip %0d: %s", chip, chip_text(value)));
     end else begin
       expected = chips[out_index][19:0];
+      if (chip < zero_below) begin
+        if (expected != 0 && !zero_file_checked) begin
+          zero_file_checked = 1;
+          fail($sformatf("case %s gives chip %0d as %s, before the first weights", case_name, chip, chip_text(expected)));
+        end
+        expected = '0;
+      end
       if (zero_active) begin
         if (value == expected && value != 0 && chip % 256 == 16) begin
           zero_active = 0;
@@ -716,6 +730,49 @@ module ceq_bench #(
     $display("[bench] %0d chips match after the restart", out_index);
   endtask
 
+  // An update made in the core reset or on the first ring edge after it is
+  // held in the ring until the core is ready, and must start the core at the
+  // next flag
+  task automatic start_after_pending_update(input int stream_chips);
+    set_expected(stream_chips);
+    wait_cycles(PRESET_CYCLES + 200);
+    restart_scoreboard();
+    request_case();
+    check_ring(case_config, 0, 0, 0, "after the start");
+  endtask
+
+  // The block-0 solve of first_fail fails, so the first load point stops
+  // both passes without weights. Chips up to 256m + 15 leave as zeros, as
+  // fast as ready takes them, and the passes restart at the slot-0 load
+  // (m = 15). Call before the flag.
+  task automatic expect_first_fail();
+    ready_mode = READY_HIGH;
+    zero_below = 256 * SLOT_RESTART_BLOCK + 16;
+    hang_limit = (256 * SLOT_RESTART_BLOCK + OUTPUT_LAG - FIRST_LOAD_WRITER_CHIP) * SLOT_CYCLES + 20000;
+  endtask
+
+  task automatic check_first_fail();
+    int gap_chips;
+    int gap_cycles;
+    gap_chips = 256 * SLOT_RESTART_BLOCK - FIRST_CHIP;
+    no_chip_before = case_start_cycle + FIRST_LOAD_WRITER_CHIP * SLOT_CYCLES - 100;
+    wait_chips(gap_chips, (FIRST_LOAD_WRITER_CHIP + 600) * SLOT_CYCLES + 2 * gap_chips);
+    if (finished)
+      return;
+    gap_cycles = t_out[gap_chips - 1] - t_out[0];
+    $display("[bench] chips 512 to %0d left as zeros from cycle %0d of the case in %0d cycles", FIRST_CHIP + gap_chips - 1,
+             t_out[0] - case_start_cycle, gap_cycles);
+    if (gap_cycles > gap_chips + gap_chips / 10 + 64)
+      fail($sformatf("%0d zero chips took %0d cycles with ready high", gap_chips, gap_cycles));
+    check_ring(case_config, 0, 0, 1, "after the block-0 solve failed");
+    wait_word(2 * 3900);
+    check_ring(case_config, 0, 0, 1, "before the slot-0 load");
+    wait_word(2 * 4100);
+    check_ring(case_config, 1, 0, 1, "after the slot-0 load");
+    finish_case(1, 0, 1);
+    $display("[bench] %0d chips checked, zeros up to chip %0d", out_index, zero_below - 1);
+  endtask
+
   task automatic run_reset_core();
     logic [CHAIN_W-1:0] old;
     ready_mode = READY_HIGH;
@@ -730,9 +787,10 @@ module ceq_bench #(
     $display("[bench] core reset released, a word follows in the next cycle");
     restart_after_core_reset(64, 300);
 
-    // Toggle at 0, and an update edge while rst_core_n is still low, which
-    // must not be copied even though the shadow holds run
+    // Toggle at 0, a whole update while rst_core_n is low, then a second
+    // update edge 0.8 ns before it rises, which loads the shadow again
     core_reset_on_odd_word();
+    ring_write(case_config);
     ring_shift_chain({3'b000, case_config}, old);
     @(negedge clk_ring);
     ring_update = 1;
@@ -741,14 +799,32 @@ module ceq_bench #(
     rst_core_n = 1;
     @(negedge clk_ring);
     ring_update = 0;
-    $display("[bench] core reset released just after an update edge");
-    wait_cycles(PRESET_CYCLES + 300);
-    restart_after_core_reset(64, 64);
-    finish_case(1, 0, 0);
+    $display("[bench] two updates in the core reset, released just after the second");
+    start_after_pending_update(300);
+    wait_chips(64, FIRST_CHIP_WAIT + 500 * SLOT_CYCLES);
+    $display("[bench] %0d chips match after the start", out_index);
+
+    // Toggle at 1, the first_fail case, and an update on the first ring edge,
+    // 1 ns after rst_core_n rises
+    core_reset_on_odd_word();
+    stream_source = STREAM_FILLER;
+    load_case("first_fail");
+    ring_shift_chain({3'b000, case_config}, old);
+    @(negedge clk_ring);
+    ring_update = 1;
+    #(ring_period / 2.0 - 1.0);
+    rst_core_n = 1;
+    @(negedge clk_ring);
+    ring_update = 0;
+    $display("[bench] update on the first ring edge after the core reset");
+    expect_first_fail();
+    start_after_pending_update(3408);
+    check_first_fail();
   endtask
 
-  // Ring reset alone; commands while it lasts must do nothing
-  task automatic ring_reset_pulse(input int update_edge);
+  // Ring reset alone; commands while it lasts must do nothing. The release
+  // comes 11 ns before a ring edge, so the ring acts from the third edge.
+  task automatic ring_reset_pulse(input int update_edge, output int update_cycle);
     logic [CHAIN_W-1:0] old;
     @(negedge clk_ring);
     #(3.7);
@@ -766,8 +842,12 @@ module ceq_bench #(
       fail("ring_out is not 0 in the ring reset");
     #(5.3);
     rst_ring_n = 1;
+    update_cycle = -1;
     for (int edge_index = 1; edge_index <= 6; edge_index++) begin
       ring_update = edge_index == update_edge;
+      @(posedge clk_ring);
+      if (ring_update)
+        update_cycle = cycle;
       @(negedge clk_ring);
     end
     ring_update = 0;
@@ -785,7 +865,7 @@ module ceq_bench #(
     wait_chips(64, FIRST_CHIP_WAIT + 600 * SLOT_CYCLES);
 
     // Toggle at 1: the reset returns it to 0, which the core must not copy
-    ring_reset_pulse(0);
+    ring_reset_pulse(0, update_cycle);
     ring_peek(value);
     if (value !== {3'b000, CFG_DEFAULT})
       fail($sformatf("chain after the ring reset is %010h", value));
@@ -799,7 +879,7 @@ module ceq_bench #(
     // the release, while the ring still holds its reset
     ring_write(case_config);
     ring_write(case_config);
-    ring_reset_pulse(2);
+    ring_reset_pulse(2, update_cycle);
     repeat (10)
       @(negedge clk_ring);
     check_ring(CFG_DEFAULT, 1, 0, 0, "after the second ring reset");
@@ -838,13 +918,30 @@ module ceq_bench #(
     // Start again without a reset. The first chips of the new run must not
     // take code sums that the old run left in the decision memory.
     ready_mode = READY_HIGH;
-    set_expected(64);
+    set_expected(128);
     ring_write(case_config);
     wait_cycles(PRESET_CYCLES + 64);
     restart_scoreboard();
     request_case();
-    finish_case(1, 0, 0);
+    wait_chips(64, FIRST_CHIP_WAIT + 500 * SLOT_CYCLES);
     $display("[bench] %0d chips match after a start without a reset", out_index);
+    check_ring(case_config, 1, 0, 0, "after a start without a reset");
+
+    // An update on the third edge after a ring reset, the first that the ring
+    // acts on, must be taken. It copies the reset chain, which clears run. The
+    // toggle waits up to three ring edges for the core's ready level.
+    ring_reset_pulse(3, update_cycle);
+    chips_before = out_index;
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (chip_valid === 1'b1 && cycle > update_cycle + int'(3.0 * ring_period / core_period) + 1 + STOP_CYCLES) begin
+        fail($sformatf("chip_valid high %0d cycles after an update on the first ring edge after a ring reset", cycle - update_cycle));
+        break;
+      end
+    end
+    $display("[bench] %0d chips left after the update on the third edge after the ring reset", out_index - chips_before);
+    sb_expect = 0;
+    check_ring(CFG_DEFAULT, -1, 0, 0, "after the update that followed the ring reset");
   endtask
 
   // Ring only: reset value, every field, command priority, then a start

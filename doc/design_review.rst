@@ -120,3 +120,80 @@ the same way and added here.
        SRAM hold time exceeds the lead there (run R04)
 
 Section names in the fix column are those of the Maringa-CEQ specification.
+
+Second review
+-------------
+
+A second review of the plan, after the RTL freeze, worked five more cases
+through it in the same way. Each was then run on the design as it stood. The
+table keeps the cases that held and what was done. The runs named here pass
+on the RTL unless the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - DR-12
+     - A 10% pilot gives an equalizer gain of about 0.1. A chip sent as
+       ``d`` and decided as ``e`` leaves as ``0.1 A d + 0.9 A e``, because the
+       add-back ``4 Amp cs`` assumes unit gain, so the demodulator gets the
+       wrong decisions of pass 1 back.
+     - serious
+     - The add-back is scaled by the gain ``G`` of the loaded coefficient file
+       to the channel file, ``u[K] = rnd(cs[K] AG, 2)`` with
+       ``AG = sat(rnd(Amp G, 10), 20)`` (Regenerator and cleaned samples).
+     - ``make -C model check``, add-back check: on a 10% pilot, 10 dB
+       three-path case at ``G`` of about 0.36, 45 of 45 wrongly decided
+       symbols stay wrong with the old add-back and 3 of 45 with the new one.
+       Every bench run compares each chip with the model. On the workload's
+       channel at 8 to 12 dB the output can still have more errors than pass
+       1 (known limitations)
+   * - DR-13
+     - Four equal paths at chips 0, 5, 10 and 15 need lags of 20 and 30
+       half-chips, which the band cuts. The banded matrix is then
+       indefinite and Gauss-Seidel diverges unless loading adds about a fifth
+       of the diagonal, and paths 10 chips apart lose their cross term.
+     - serious
+     - None in this round. Keeping every lag needs 191 words an estimate,
+       which two estimates in ``u_est_ram`` cannot hold. The case is open and
+       listed (Known limitations).
+     - ``model/check_banded.py`` fails: indefinite up to ``L = 64`` (-0.36 of
+       the diagonal at ``L = 0``), and at ``L = 128`` 7.4 dB SINR against
+       11.9 dB for the full MMSE weights. It passes on an in-band channel at
+       ``L = 16``
+   * - DR-14
+     - Block 0 falls in a fade and the first solve is rejected. The lanes
+       then run on reset coefficients, and the add-back sends the slicer's
+       decisions on zero chips out as data until the slot-0 load.
+     - serious
+     - Until a run has weights, a rejected solve stops both passes and
+       restarts them at the next load point's block, and the output carries
+       zero chips up to chip ``256m + 15`` (First weights).
+     - ``reset_core`` on the case ``first_fail``: chips 512 to 3855 zero,
+       none before chip step 504 could run, model chips from 3856, status
+       checked before and after the slot-0 load. The frozen RTL failed it
+   * - DR-15
+     - A ring update, then a ring reset just before the core's copy edge. The
+       shadow returns to its defaults while the core copies it, so the core
+       takes ``run`` cleared or a mixed word.
+     - serious
+     - The core stages the shadow and applies it three cycles later only if
+       no ring reset was seen (Ring and configuration, Resets).
+     - ``tests/run_ring_cdc.sh``, which forces synchronizer first stages to
+       resolve a cycle late: 14 trials ended on the defaults on the frozen
+       RTL, none now
+   * - DR-16
+     - An update while the core is in reset, or in its first cycles after,
+       changes the toggle before the core looks. The core takes the level as
+       seen, the update is lost, and the core never starts.
+     - serious
+     - The core returns a ready level, and the ring holds an update pending
+       until it sees it (Ring and configuration, Resets).
+     - ``reset_core`` (an update during the reset and one on the first ring
+       edge after it), ``tests/run_ring_cdc.sh``: 36 of 52 updates were lost
+       on the frozen RTL, none now

@@ -125,7 +125,8 @@ Resets
 released inside through two flops of their own clock. You can assert and
 release them in any order and at any time. A core reset alone stops the
 block and clears its configuration copy, so the modem software must send a
-ring update with ``run`` set before the block starts again. A ring reset alone
+ring update with ``run`` set before the block starts again. An update sent
+while the core is in reset is held in the ring and counts. A ring reset alone
 leaves the block running on its configuration. The interface notes (section
 Resets) give what you see at the ports.
 
@@ -226,7 +227,9 @@ Slicer amplitude
 ~~~~~~~~~~~~~~~~
 
 ``Amp`` sets how much of each decided chip the regenerator takes from the
-second-pass samples, and how much the output adds back. The channel file that
+second-pass samples. The output adds back what the second pass lost of the
+same chip, found from the loaded weights, so ``Amp`` needs no second
+setting for it. The channel file that
 the regenerator uses is scaled by the solver's block exponent ``E``, so the
 right value depends on the received level. For full cancellation, set
 

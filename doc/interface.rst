@@ -236,15 +236,17 @@ Start and frame alignment
 After a core reset the core is idle with ``run`` low. You start it with a ring
 update that sets ``run``.
 
-#. The core copies the configuration within about four core cycles of the
-   ``ring_update`` edge.
+#. The core applies the configuration within about eight core cycles of the
+   ``ring_update`` edge, or, if the core was in reset, about five ring cycles
+   after ``rst_core_n`` rises.
 #. It presets its scrambling generator for code number ``N``, which takes up
    to 8,192 core cycles.
 #. Block 0 starts at the first word with ``smp_valid`` and ``smp_frame`` high
    that arrives after the preset has ended. That word is the even sample of
    chip ``K = 0``.
 #. The first weights are loaded before chip step 504 (during block 2), and
-   weights loaded is set in the status.
+   weights loaded is set in the status. If the block-0 solve is rejected,
+   see `Missing first weights`_.
 #. Chip 512 leaves about 839 chip periods (about 218 us) after block 0
    starts.
 
@@ -278,6 +280,29 @@ The number of zero chips need not be a multiple of 16, and the scrambling
 phase and symbol alignment are kept, also across a frame boundary.
 
 
+Missing first weights
+---------------------
+
+The block-0 solve can fail or saturate, for example when block 0 falls in a
+deep fade. The block then has no weights to equalize with, and you see the
+following.
+
+* The solver saturation status bit is set, and weights loaded stays low.
+* No sample is refused, and the chip count goes on with the air.
+* Chips 512 up to ``256m + 15`` leave as zero, where ``m`` is 15, the block
+  of the slot-0 load. None leaves before the writer has completed chip 760,
+  when chip step 504 could have run. From then on chips 512 to ``256m - 1``
+  leave as fast as ``chip_ready`` takes them, ahead of the air, and chips
+  ``256m`` to ``256m + 15`` at the pace of the restarted passes.
+* The slot-0 solve is tried at its load point. If it is accepted, weights
+  loaded rises, and from chip ``256m + 16`` on the chips are the cancelled
+  chips of the model. If it is rejected too, the zero chips go on to the next
+  slot's load point (``m`` = 25, 35 and so on).
+
+Once weights have been loaded, a rejected solve keeps the previous weights
+and the chips go on.
+
+
 Ring
 ----
 
@@ -296,7 +321,7 @@ that holds the configuration. The commands are sampled at the rising edge of
      - the chain shifts toward bit 0, and ``ring_in`` enters bit 38
    * - ``ring_update``
      - the shadow loads chain bits [35:0] as they were before the edge, and
-       the update toggle changes
+       the core is told once it is ready
 
 Capture wins over shift in the same edge, and the shift is lost. An update in
 the same edge as a shift or a capture takes the chain as it was before that
@@ -305,9 +330,12 @@ after ``k`` further shifts it shows what was bit ``k``. You write a
 configuration by shifting 39 bits in, bit 0 first, and raising ``ring_update``
 on a later edge. You can read the status out in the same 39 shifts.
 
-Updates must be at least two ``clk_ring`` cycles apart. The core copies the
-shadow within about four core cycles of the update edge, and the copy is
-never torn: every field is either all old or all new.
+Updates must be at least two ``clk_ring`` cycles apart. The core applies the
+shadow within about eight core cycles of the update edge, and the copy is
+never torn: every field is either all old or all new. While the core is in
+reset, and for about five ring cycles after ``rst_core_n`` rises, the update
+is held in the ring and then passed on, so no update is lost. A later update
+while one is held replaces it.
 
 .. list-table:: Chain map
    :header-rows: 1
@@ -367,7 +395,8 @@ Chain bits [38:36] are ignored by an update.
      - a core reset and every configuration copy
    * - solver saturation
      - a solve fails (diagonal term not positive) or its iterate saturates,
-       so its load point passes with no load
+       so its load point passes with no load (see `Missing first weights`_
+       for a solve before the first weights)
      - a core reset and every configuration copy
 
 Status crosses to the ring by a toggle handshake. A capture taken ten or more
@@ -397,13 +426,13 @@ rise acts.
      - After it ends
    * - ``rst_core_n``
      - ``chip_valid`` falls at once and stays low. Words and ``chip_ready`` are
-       ignored. The ring shifts, captures and updates as usual, but the core
-       copies no update.
+       ignored. The ring shifts, captures and updates as usual. An update is
+       held in the ring and passed on once the core is ready.
      - The core has cleared its configuration copy, ``run``, status, iterate and
        weights. It idles, ignoring words, until an update sets ``run``, and
        then starts as in `Start and frame alignment`_, even if the shadow
-       already held ``run`` set. Ten ring cycles after the release the status
-       reads 0.
+       already held ``run`` set. An update held during the reset counts. Ten
+       ring cycles after the release the status reads 0.
    * - ``rst_ring_n``
      - The ring ignores every command, and ``ring_out`` is 0. The core keeps
        running on its current configuration, and chips keep leaving.
@@ -411,13 +440,17 @@ rise acts.
        configuration is unchanged until the next update. Ten ring cycles after
        the release a capture reads the core's status again.
 
-After a core reset, a ring update is copied only if its toggle change reaches
-the core after the core has left reset. Measured at the ports, an update
-whose ``clk_ring`` edge comes while ``rst_core_n`` is low is never copied, and
-one that comes two or more core cycles after ``rst_core_n`` rises is always
-copied. Between these the order is free. Because updates are two ring cycles
-apart, the update after that one is always copied. A ring reset never changes
-the core's configuration, whatever the level of the update toggle before it.
+Every update reaches the core, including one made while ``rst_core_n`` is low
+or in the first ring cycle after it rises. The last update made before
+``rst_core_n`` falls is discarded with the rest of the core's state.
+
+A ring reset never changes the core's configuration, whatever the level of the
+update toggle before it. An update made less than about four core cycles
+before ``rst_ring_n`` falls may be lost, and the core then keeps its previous
+configuration. It never takes the defaults or a mix of two words. An update on
+the first edge at which the ring acts after its release is taken. The chain
+then still holds its reset value, with ``run`` low, so such an update stops
+the core.
 
 
 Shared resources
@@ -455,12 +488,14 @@ at the ports, which match the model in every case.
        last read. Code sums of chips before the first pass-1 chip of the
        current run read as zero, whatever the memory holds.
    * - core configuration copy
-     - ring update, core reset release
-     - As given in `Resets`_. Never torn.
+     - ring update, core reset
+     - The update is held in the ring until the core is ready, then taken.
+       Never torn.
    * - core configuration copy
      - ring update, ring reset
-     - An update edge while ``rst_ring_n`` is low is ignored. The core copies
-       nothing because of the reset itself.
+     - An update edge while ``rst_ring_n`` is low is ignored. An update just
+       before the ring reset is taken whole or lost, as given in `Resets`_.
+       The core copies nothing because of the reset itself.
    * - ring chain
      - capture, shift and update in one edge
      - Capture wins over shift. An update takes the chain as it was before the

@@ -6,9 +6,10 @@ takes both receive antennas at two samples per chip, equalizes every chip
 twice and hands cancelled chips to the demodulator. The first pass feeds a
 despreader whose decisions are respread, convolved with the channel estimate
 and subtracted from the buffered samples, so that the second pass equalizes
-cleaned samples. The respread decision of each chip is added back to the
-second pass's result, so the output carries the data codes with the
-interference of the other chips removed.
+cleaned samples. The respread decision of each chip, scaled by the gain that
+the second pass applies to it, is added back to the second pass's result, so
+the output carries the data codes with the interference of the other chips
+removed.
 
 The block is one flat level, ``maringa_ceq``, in IHP SG13G2 with six
 single-port SRAMs, closed at 138.24 MHz at the slow corner (1.08 V, 125 C).
@@ -352,8 +353,9 @@ outer saturation turns a Q part of -2048 into 2047)
 ``g[i] = sat(rnd(h[i], 4), 12)`` (normalized channel tap, 12-bit)
 
 A failed or saturated solve sets the solver-saturation status bit, clears the
-iterate and leaves the previous weights in the lanes. Its load point passes
-with no load.
+iterate and leaves the previous weights in the lanes. Once the run has loaded
+weights, its load point passes with no load. Before that, the passes stop
+instead (see `First weights`_).
 
 
 Equalizer
@@ -427,8 +429,24 @@ no pass-1 output of the current run of passes produced reads as zero: chips
 below 512, the first pass-1 output (see `Schedule`_), and, after a restart,
 chips before the restart block.
 
-It also hands the scaled respread chip to the output sum:
-``u[K] = cs[K] * Amp * 4``.
+Pass 2 sees the regenerated part of chip ``K`` through the equalizer, so it
+removes ``G cs[K] Amp / 2^12`` from ``y2[K]``, where ``G`` is the gain of the
+coefficient file to the channel file. The same amount is added back, so that a
+wrong decision leaves the output and only the transmitted chip remains. At each
+load the regenerator latches, with the channel file and ``Amp``, the gain word
+
+``G = sum over i of  v[i] * g[i]`` (exact, within 30 bits)
+
+``AG = sat(rnd(Amp * G, 10), 20)``
+
+and hands the add-back of chip ``K`` to the output sum:
+
+``u[K] = rnd(cs[K] * AG, 2)`` (exact product, within 24 bits).
+
+At ``G = 2^14``, ``u[K]`` is ``4 Amp cs[K]``. ``G`` moves with the cell load and
+the noise, and with the block exponent, since the channel file is scaled by
+``2^-E``. A fixed add-back would return the part ``1 - G / 2^14`` of each wrong
+decision to the output. ``AG`` is 0 after reset and at a start.
 
 The channel file changes with the coefficient file, between the same two chip
 steps. A cleaned sample uses the channel file in force at its broadcast.
@@ -534,6 +552,31 @@ cleaned samples use only code sums of block ``m`` and later. Loads whose point
 was skipped take place before the first chip step at or after it.
 
 
+First weights
+-------------
+
+A run has weights once a solve that did not fail or saturate has been loaded
+since its start, which is when the weights-loaded status bit rises. Until
+then the lanes hold no usable coefficients, so the passes must not run.
+
+If the solve of a load point fails or saturates while the run has no
+weights, both passes stop as after an overrun, but the overrun bit stays low.
+They restart at block ``m``, the block of the next load point (``m = 15``
+after the first load point, then 25, 35 and so on). Chip steps resume at chip
+``256m - 8``, where that load takes place first. The output carries a zero
+chip for every chip from the first that had not entered the output FIFO (chip
+512 at the first load point) up to chip ``256m + 15``, and the cancelled chips
+from chip ``256m + 16`` on. If the next solve is rejected too, the same
+happens at the following load point. The zero chips leave as fast as
+``chip_ready`` takes them.
+
+The reference model gives this as a rule on the output. If the solve of the
+first load point is rejected and ``m`` is the block of the first accepted
+load of the run, every output chip from 512 up to ``256m + 15`` is zero, and
+later chips are those of the uninterrupted computation. With no accepted
+solve every output chip is zero.
+
+
 Start of operation
 ------------------
 
@@ -566,7 +609,7 @@ chain drives ``ring_out``.
      - the chain shifts toward bit 0, and ``ring_in`` enters bit 38
    * - ``ring_update``
      - the shadow loads chain bits [35:0] as they were before the edge, and
-       the update toggle changes
+       the update toggle changes once the core is ready (see below)
 
 The core uses ``N`` as it is at the start (the preset), ``L`` and ``S`` as they
 are when each solve starts, and ``Amp`` as it is at each load, where the
@@ -607,11 +650,25 @@ shift or capture takes the chain as it was before that edge.
      - status: solver saturation
      - 0
 
-The core copies the shadow into its own configuration when it sees the update
-toggle change through a two-flop synchronizer. The shadow changes only at an
-update, and the core copies it two or more core cycles after the toggle
-changes, so the copy is taken from held data (a qualified crossing). Updates
-must be at least two ``clk_ring`` cycles apart.
+The core hands a ready level back to the ring. It is high while the core is
+out of reset, has taken the toggle's level after its reset and sees no ring
+reset. The ring sees it through a two-flop synchronizer, which a ring-domain
+copy of the core reset clears as soon as ``rst_core_n`` is asserted. An update
+while the synchronized ready is low loads the shadow and stays pending, and
+the toggle changes at the first ``clk_ring`` edge at which ready is high.
+Updates while one is pending load the shadow again, and a single toggle change
+follows. A ring reset clears a pending update.
+
+The core sees the toggle through a two-flop synchronizer. When the toggle
+differs from the level last seen, the core copies the shadow into a staging
+register, and three core cycles later it applies the staged word to its
+configuration, but only if its view of the ring reset stayed inactive in each
+of those cycles. Otherwise the staged word is dropped. The staging capture
+comes at most four core cycles (28.9 ns) after the ring edge that changed the
+toggle, which is less than one ring period, and the shadow changes only at an
+update. The copy is therefore taken from held data (a qualified crossing),
+even when the next update follows a pending toggle change by one ring cycle.
+Updates must be at least two ``clk_ring`` cycles apart.
 
 Status returns by a toggle handshake. The core copies its three status bits
 into a holding register and changes a status toggle. The ring sees the toggle
@@ -632,24 +689,29 @@ through a two-flop reset synchronizer (``rst_core_n`` for ``clk_core``,
 bypassed.
 
 * A core reset alone clears the whole core, including its configuration copy,
-  its run bit, status and the iterate. The core restarts only after a new
-  ring update with ``run`` set, and then at the next frame flag. No word is
-  written and ``chip_valid`` stays low until then.
-* A ring reset alone returns the chain, the shadow and the toggle to their
-  reset values and leaves the core running on its current configuration.
-  The core takes the ring's reset as data through a two-flop synchronizer on
-  its own clock and blocks copies while it lasts, so no core flop is cleared
-  by the ring reset directly. The toggle passes one more flop than the reset
-  on its way in, so a ring reset that clears the toggle is always seen first.
-  An update less than four core cycles before a ring reset can still be
-  lost, so software must leave that gap.
+  its run bit, status and the iterate. The core restarts only after a ring
+  update with ``run`` set, and then at the next frame flag. No word is written
+  and ``chip_valid`` stays low until then. An update made while the core is
+  in reset, or just after, stays pending in the ring until the core is ready,
+  and is then taken.
+* A ring reset alone returns the chain, the shadow, the toggle and any pending
+  update to their reset values and leaves the core running on its current
+  configuration. The core takes the ring's reset as data through a two-flop
+  synchronizer on its own clock, so no core flop is cleared by the ring reset
+  directly. It drops a staged copy when the ring reset is seen within three
+  cycles of the staging, so a ring reset near a copy, in either order, leaves
+  the core on its previous word or on the complete new one, never on the
+  defaults or a mix. An update less than about four core cycles before a ring
+  reset can be lost.
 * After either reset, the core takes the toggle's level as it sees it,
-  without copying the shadow. A ``ring_update`` in the core's release cycle is
-  therefore not copied, and the next update is.
+  without copying the shadow, before it raises its ready level. The ring
+  changes the toggle only once it sees that level, so no update is lost to
+  either reset.
 
 No port accepts a transfer while the logic behind it is in reset: samples are
-ignored and ``chip_valid`` is low while the core is in reset, and the ring
-neither shifts nor updates while the ring is in reset.
+ignored and ``chip_valid`` is low while the core is in reset, the ring
+neither shifts nor updates while the ring is in reset, and the core takes the
+shadow only when it is ready.
 
 
 Modes, scan and clock gating
@@ -815,26 +877,44 @@ model. They are listed so that you can set the ring fields with them in mind.
   the first. From the slot-0 load (chip 3832) on, the noise-free single-path
   case reproduces every transmitted symbol, and the workload's output is
   cleaner than its first pass. The model check keeps both results.
-* Cutting the covariance at 15 half-chips can leave the matrix indefinite for
-  a band-limited input, and Gauss-Seidel then diverges. Loading ``L`` of 64 or
-  more avoids it for the signals tested, so the reset value is 128. A solve
-  that diverges is caught by the saturation rule and not loaded.
+* The covariance is cut at 15 half-chips, while the 16-chip span needs lags
+  up to 31. ``model/check_banded.py`` builds the solver's matrix from the
+  expected statistics of a channel and compares its weights with the full
+  MMSE weights at 15 dB SNR. With four equal paths 5 chips apart, the banded
+  matrix is indefinite up to ``L = 64`` (smallest eigenvalue -0.36 of the
+  diagonal at ``L = 0``) and Gauss-Seidel diverges. At the reset value of 128
+  it converges, but the output SINR is 7.4 dB against 11.9 dB for the full
+  MMSE, and two paths 10 chips apart give 17.1 dB against 20.1 dB. Most of
+  the loss at ``L = 128`` is the loading itself, which the band makes
+  necessary. Keeping every lag needs 191 words an estimate, so two
+  estimates no longer fit ``u_est_ram``, and the memories and the solver
+  would have to be replanned. The check fails on the design and is kept as
+  a listed miss.
 * The covariance takes the even sample as its left factor, so it assumes a
-  stationary half-chip stream. The test signals use band-limited
+  stationary half-chip stream. For paths at odd half-chip delays this alone
+  leaves the matrix indefinite, even with every lag (-0.43 of the diagonal on
+  the workload's channel at ``L = 0``, -0.13 at ``L = 64``). Averaging the
+  lags over both phases would cure it. The test signals use band-limited
   interpolation for the odd sample.
+* The saturation rule catches a fast divergence only. With four paths at
+  ``L = 16``, twelve sweeps stay inside 16 bits and would load weights of
+  -12 dB SINR.
+* The channel estimate and the equalizer cover paths from 8 chips before to
+  7 chips after the chip of the frame timing. The front end must place the
+  timing so that the channel fits that window.
 * The channel file follows the block exponent ``E`` and the length of the
   estimate, while ``Amp`` is a ring constant. The regenerated chip is exact
   for ``Amp = 128 (Ad / Ap) 2^E / n`` (``Ad`` and ``Ap`` the per-code and pilot
   chip amplitudes, ``n`` the blocks in the estimate), so a fixed ``Amp`` is off
   by up to a factor of two as the received power moves. The add-back ``u``
-  uses the same ``Amp`` and is right for an unbiased equalizer only near the
-  level it was chosen for.
+  follows the equalizer's gain ``G`` and removes exactly what pass 2 took
+  away, so it carries no such error of its own.
 
 Where the text above leaves a point open, the model and the RTL read it as
 follows. A frame flag on an odd-phase word drops the unpaired even word and
 starts a new chip. ``Amp`` for ``u[K]`` is the value latched at the last load
-before chip step ``K + 71``, and for a cleaned sample of chip ``j`` the value
-at chip step ``j + 64``. A solve counts as saturated only when ``w``
+before chip step ``K + 71``, and so is ``AG``. For a cleaned sample of chip
+``j`` it is the value at chip step ``j + 64``. A solve counts as saturated only when ``w``
 saturates, and it still runs all its sweeps.
 
 RTL structure
@@ -842,7 +922,10 @@ RTL structure
 
 The RTL was frozen at commit ``4541bea``. From there on an RTL change needs
 a reason from a report, a review finding or a failing test, and the layout
-is rebuilt from it.
+is rebuilt from it. The second review of the plan (findings DR-12 to DR-16
+of the design review) changed the add-back, the first weights, the
+configuration copy and the ring's update toggle after the freeze. The outline
+stayed as it was.
 
 The RTL is SystemVerilog, one module per file in ``rtl/``. Constants shared by
 the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
@@ -855,8 +938,9 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
      - Instance in ``maringa_ceq``
      - Contents
    * - ``ceq_reset_sync``
-     - ``u_rst_core``, ``u_rst_ring``
+     - ``u_rst_core``, ``u_rst_ring``, ``u_rst_core_ring``
      - two-flop reset synchronizer, bypassed in ``test_mode``
+       (``u_rst_core_ring`` takes ``rst_core_n`` to ``clk_ring``)
    * - ``ceq_sync``
      - inside users
      - two-flop synchronizer for one bit
@@ -868,10 +952,12 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
      - SRAM wrappers, ``A_DLY`` tied to 1, BIST inputs low, full bit mask
    * - ``ceq_ring``
      - ``u_ring``
-     - chain, shadow, update toggle, status copy (``clk_ring``)
+     - chain, shadow, pending update, update toggle, ready synchronizer,
+       status copy (``clk_ring``)
    * - ``ceq_config``
      - ``u_config``
-     - core configuration copy, run control, status handshake
+     - staging register, core configuration copy, ready level, run control,
+       status handshake
    * - ``ceq_scrambler``
      - inside users
      - x and y registers, one step a cycle, ``ZI`` and ``ZQ``
@@ -981,6 +1067,10 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``ld_valid``, ``ld_index[5:0]``, ``ld_coef[23:0]`` (``v[i]``, I in
        [11:0]), ``ld_chan[23:0]`` (``g[i]``); 64 cycles in index order, then
        ``ld_done`` (pulse, also alone for a result that is not loadable)
+   * - ``u_solver``
+     - ``u_regenerator``
+     - ``ld_gain[59:0]`` (``G``, I in [29:0]), valid from ``sol_ready`` and held
+       through the load
    * - ``u_sequencer``
      - ``u_broadcast``, ``u_lane_row``, ``u_regenerator``, ``u_output``
      - region stall copies, broadcast control, pass and chip tags,
@@ -991,7 +1081,8 @@ units compare them by difference. A "pulse" is high for one cycle.
        pass-2 broadcast
    * - ``u_regenerator``
      - ``u_output``
-     - ``rg_add`` (``u[K]`` for the pass-2 chip that completes next)
+     - ``rg_add[47:0]`` (``u[K]`` for the pass-2 chip that completes next, I in
+       [23:0])
    * - ``u_lane_row``
      - ``u_despreader``
      - ``p1_valid``, ``p1_chip[15:0]``, ``p1_data[19:0]`` (``y1r``)
@@ -1024,14 +1115,28 @@ broadcast controls ``bcast_load``, ``bcast_pass``, ``bcast_chip`` and
 regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
 ``[16s+15:16s]`` as Q and I) with ``bc_valid``, ``bc_pass``, ``bc_chip`` and
 ``bc_emit`` to the lane row. ``rg_sub`` carries sample ``s`` at
-``[40s+39:40s]`` with I in the low 20 bits, and ``rg_add`` carries I in
-[17:0] and Q in [35:18]. The output takes ``start``, ``stop``, the overrun
-and ``pass_start_chip`` (the first pass-1 output chip of the run, 512 or
-``256m``), and its ``fifo_level`` counts its input stage too. The solver and
+``[40s+39:40s]`` with I in the low 20 bits. The output takes ``start``,
+``stop``, the restart pulse (``restart_out``, for an overrun and for a drop
+before the first weights) and ``pass_start_chip`` (the first pass-1 output
+chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
+stage too. The regenerator takes ``start`` to clear ``AG``. The solver and
 the lanes take ``scan_en`` for their clock gates.
+
+The solver forms ``G`` on its own four multipliers after the last sweep of a
+solve that did not saturate, which adds about 135 cycles (7,407 for the
+block-0 solve, about 43,270 for twelve sweeps). The regenerator latches
+``Amp`` at the first tap of a load and forms ``AG`` during the load, one bit
+of ``Amp`` a cycle, so ``AG`` is in force from tap 12 on. The chip pipeline
+stalls for the whole load, so no chip sees a partial ``AG``.
+
+An accepted first solve is loaded as soon as it ends, as before. While the
+run has no weights, every other load point waits until the writer has
+reached its chip step, so the zero chips of a drop never leave before chip
+step 504 could have run.
 
 An overrun is detected in the first cycle in which ``fill_chip`` is 512 or
 more ahead of the next pass-2 chip, outside a load, and ``m`` is
-``fill_chip[15:8]`` in that cycle. A start clears the iterate but not the
-lanes' coefficients or the channel file, so a run whose first solve is not
-loadable equalizes with the previous run's weights until its first load.
+``fill_chip[15:8]`` in that cycle. A start clears the iterate and ``AG``
+but not the lanes' coefficients or the channel file. Until its first accepted
+load a run carries zero chips (see `First weights`_), so the previous run's
+weights never reach the output.

@@ -19,4 +19,7 @@ cases: $(MODEL)
 check: $(MODEL)
 	$(PYTHON) check_model.py --model $(MODEL) --cases $(CASES) --build $(BUILD)
 
-.PHONY: all cases check
+banded:
+	$(PYTHON) check_banded.py
+
+.PHONY: all cases check banded

@@ -36,6 +36,9 @@ step signoff-function signoff run signoff/maringa_ceq.toml --only lock,design,be
 # Control outputs known after reset, in four states
 step reset-x bash tests/run_reset_x.sh
 
+# Ring crossing with synchronizers that resolve late
+step ring-crossing bash tests/run_ring_cdc.sh
+
 # Synthesis, floorplan and placement, with the flow's own fatal checks
 step place make place THREADS=$threads || placed=0
 

@@ -877,6 +877,13 @@ model. They are listed so that you can set the ring fields with them in mind.
   the first. From the slot-0 load (chip 3832) on, the noise-free single-path
   case reproduces every transmitted symbol, and the workload's output is
   cleaner than its first pass. The model check keeps both results.
+* The add-back follows the equalizer gain, so a wrong decision of pass 1 no
+  longer returns to the output (finding DR-12). Pass 2 then carries the error
+  of the channel file in each of the 64 regenerated taps instead. On a
+  channel limited by intersymbol interference it corrects most wrong
+  decisions (42 of 45 in the model check's add-back case), but on the
+  workload's channel at 8 to 12 dB SNR the model's output can have more
+  symbol errors than pass 1.
 * The covariance is cut at 15 half-chips, while the 16-chip span needs lags
   up to 31. ``model/check_banded.py`` builds the solver's matrix from the
   expected statistics of a channel and compares its weights with the full

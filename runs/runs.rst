@@ -103,3 +103,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 59.3%
      - 0.164 ns slow, 0.086 fast (0.225 sign-off)
      - 1.807 ns slow, 0.871 fast (mean)
+   * - R08 second review changes, make signoff
+     - dcbf580
+     - GDS, whole sign-off (OPEN on mutants), own checks pass
+     - +0.753 (flow), +0.652 (sign-off)
+     - 0
+     - +0.056 fast, +0.210 slow (sign-off)
+     - 2 gcell edges over adjusted capacity, free tracks left
+     - 0
+     - 1,435,203 (cells)
+     - 60.6%
+     - 0.129 ns slow (0.241 sign-off)
+     - 1.557 to 1.686 ns slow

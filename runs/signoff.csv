@@ -1,16 +1,16 @@
 name,figure,value
 maringa_ceq,bench_cycles,69787
 maringa_ceq,bench_slip_cycles,0
-maringa_ceq,cell_area_um2,1.39914e+06
+maringa_ceq,cell_area_um2,1.4352e+06
 maringa_ceq,core_area_um2,2.89542e+06
 maringa_ceq,die_area_um2,2.96996e+06
-maringa_ceq,excepted_endpoints,25662
+maringa_ceq,excepted_endpoints,26210
 maringa_ceq,exceptions,16
-maringa_ceq,hold_slack_ns,0.038934
+maringa_ceq,hold_slack_ns,0.055749
 maringa_ceq,max_delays_ns,47.233
 maringa_ceq,period_ns,7.233
-maringa_ceq,power_mw,61.7106
-maringa_ceq,setup_slack_ns,0.757606
-maringa_ceq,synth_cells,64954
-maringa_ceq,timed_endpoints,77360
-maringa_ceq,wire_length_um,3.71165e+06
+maringa_ceq,power_mw,63.212
+maringa_ceq,setup_slack_ns,0.652206
+maringa_ceq,synth_cells,67145
+maringa_ceq,timed_endpoints,78973
+maringa_ceq,wire_length_um,3.83744e+06

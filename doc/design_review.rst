@@ -28,7 +28,8 @@ the same way and added here.
        rounding (Output).
      - ``single_path``; ``make -C model check`` despreads the output and
        reproduces every symbol once the slot-0 weights are loaded. On the
-       block-0 weights of blocks 2 to 4 the check fails (426 of 1,440 signs),
+       block-0 weights of blocks 2 to 4 the check fails (283 of 1,440 signs,
+       426 before finding DR-12),
        which stays listed as a miss (see the specification's known
        limitations)
    * - DR-2

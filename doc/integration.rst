@@ -25,9 +25,9 @@ Outline and pins
      - 56%, cells counted as scan flops, plus the six SRAMs
      - requirement
    * - cells
-     - 64,954 synthesized at four lanes, 75,070 placed with the clock tree,
+     - 67,145 synthesized at four lanes, 77,704 placed with the clock tree,
        repair and scan
-     - run R06
+     - run R08
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, 0.32 mm2 in all
@@ -80,14 +80,14 @@ points adds to it and must fit in your level's share of the chip budget.
      - Value
      - Source
    * - static IR drop, each rail
-     - 0.44 mV (0.04%) against a limit of 3% (36 mV)
-     - sign-off on the workload's activity, run R06
+     - 0.40 mV (0.03%) against a limit of 3% (36 mV)
+     - sign-off on the workload's activity, run R08
    * - TopMetal1 strap pitch and width
      - VDD and VSS straps 4.0 um wide, each pair every 50.4 um
      - ``flow/pdn.tcl``
    * - power at 138.24 MHz, typical corner
-     - 60.4 mW
-     - sign-off power on the workload run, run R06
+     - 63.2 mW
+     - sign-off power on the workload run, run R08
 
 
 Clocks
@@ -152,11 +152,11 @@ Modes and scan
 
 Tie ``scan_en`` and ``test_mode`` low in the modem's functional mode. Every flop
 is a mux-D scan flop on one of nine chains. Chains 0 to 7 run on ``clk_core``
-and are balanced by flop count, 1,577 or 1,578 flops each (run R02).
-Chain 8 runs on ``clk_ring`` and holds the ring's 84 flops.
+and are balanced by flop count, 1,614 or 1,615 flops each (run R08).
+Chain 8 runs on ``clk_ring`` and holds the ring's 89 flops.
 ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain ``k``. ``scan_en`` is also
 the test enable of every clock gate, so every clock runs while you shift.
-``test_mode`` bypasses both reset synchronizers, so the tester drives the
+``test_mode`` bypasses the three reset synchronizers, so the tester drives the
 resets directly.
 
 

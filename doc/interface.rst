@@ -133,7 +133,7 @@ with no help from outside.
      - 1
      - none
      - south
-     - bypasses both reset synchronizers, low in ``func``
+     - bypasses the reset synchronizers, low in ``func``
      -
    * - ``scan_in``
      - in

@@ -854,11 +854,61 @@ module ceq_bench #(
     $display("[bench] ring reset pulse, update on edge %0d after the release, %0d chips checked", update_edge, out_index);
   endtask
 
+  // Time of the given clk_core rising edge after a time, from the clock
+  // generator's edges at odd multiples of half a period
+  function automatic real core_edge_after(input real from, input int count);
+    int last;
+    last = int'($floor((from - core_period / 2.0) / core_period));
+    return core_period / 2.0 + (last + count) * core_period;
+  endfunction
+
+  // Raise ring_update for a ring edge at least 1 ns from every core edge, so
+  // that the core's synchronizers resolve on a known edge
+  task automatic ring_update_clear_of_core(output real update_time, output int update_cycle);
+    real next_edge;
+    real since_core_edge;
+    do begin
+      @(negedge clk_ring);
+      next_edge = $realtime + ring_period / 2.0;
+      since_core_edge = next_edge - core_edge_after(next_edge, 0);
+    end while (since_core_edge < 1.0 || since_core_edge > core_period - 1.0);
+    ring_update = 1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 0;
+  endtask
+
+  // Assert the ring reset half a core period after the given core edge
+  // that follows the update edge
+  task automatic ring_reset_after_update(input real update_time, input int update_cycle, input int core_edges);
+    real reset_time;
+    reset_time = core_edge_after(update_time, core_edges) + core_period / 2.0;
+    if (reset_time < $realtime + 0.5)
+      fail($sformatf("bench: the ring reset for core edge %0d after the update is already due", core_edges));
+    #(reset_time - $realtime);
+    rst_ring_n = 0;
+    if (cycle - update_cycle != core_edges)
+      fail($sformatf("bench: the ring reset falls %0d core edges after the update, planned %0d", cycle - update_cycle, core_edges));
+    $display("[bench] ring reset %.3f ns after the update edge, %.3f ns after core edge %0d", reset_time - update_time,
+             core_period / 2.0, core_edges);
+  endtask
+
+  // Release the ring reset off the ring edges
+  task automatic ring_reset_release();
+    repeat (2)
+      @(negedge clk_ring);
+    #(5.3);
+    rst_ring_n = 1;
+  endtask
+
   task automatic run_reset_ring();
     logic [CHAIN_W-1:0] value;
     logic [CHAIN_W-1:0] old;
     int chips_before;
     int update_cycle;
+    real update_time;
     ready_mode = READY_RANDOM;
     ready_low_permille = 50;
     start_case(640);
@@ -886,23 +936,44 @@ module ceq_bench #(
     chips_before = out_index;
     wait_chips(chips_before + 64, 64 * SLOT_CYCLES + 3000);
 
+    // Ring reset between the staging and the copy of an update that clears
+    // run. The core stages the shadow at the third core edge after the update
+    // edge and copies it three edges later. A reset half a period after the
+    // staging edge reaches the core's view just before the copy edge, so the
+    // staged word must be dropped and the chips must go on.
+    ready_mode = READY_HIGH;
+    ring_shift_chain({3'b000, stop_config}, old);
+    ring_update_clear_of_core(update_time, update_cycle);
+    ring_reset_after_update(update_time, update_cycle, 3);
+    ring_reset_release();
+    wait_cycles(STOP_CYCLES);
+    chips_before = out_index;
+    while (out_index < chips_before + 8 && !finished) begin
+      @(posedge clk_core);
+      if (cycle > update_cycle + STOP_CYCLES + 8 * SLOT_CYCLES + 600) begin
+        fail($sformatf("%0d chips in %0d cycles after a ring reset between the staging and the copy, expected 8",
+                       out_index - chips_before, cycle - update_cycle));
+        finish_run();
+      end
+    end
+    if (!finished)
+      $display("[bench] %0d chips match after a ring reset between the staging and the copy", out_index - chips_before);
+    check_ring(CFG_DEFAULT, 1, 0, 0, "after a ring reset between the staging and the copy");
+
     // The next update is copied. Clear run just after a transfer with ready
     // high, so that the FIFO is empty and the chip step in progress would
     // reach the port about 36 cycles later. The core copies the update within
-    // a few cycles and must then drop that chip.
+    // a few cycles and must then drop that chip. A ring reset ten core edges
+    // after the update edge comes after the copy and must not undo it.
     ready_mode = READY_HIGH;
     wait_chips(out_index + 8, 8 * SLOT_CYCLES + 3000);
     ring_shift_chain({3'b000, stop_config}, old);
     do
       @(posedge clk_core);
     while (!(chip_valid === 1'b1 && chip_ready === 1'b1));
-    @(negedge clk_ring);
-    ring_update = 1;
-    @(posedge clk_ring);
-    update_cycle = cycle;
-    @(negedge clk_ring);
-    ring_update = 0;
+    ring_update_clear_of_core(update_time, update_cycle);
     chips_before = out_index;
+    ring_reset_after_update(update_time, update_cycle, 10);
     repeat (3000) begin
       @(posedge clk_core);
       if (chip_valid === 1'b1 && cycle > update_cycle + STOP_CYCLES) begin
@@ -912,7 +983,10 @@ module ceq_bench #(
     end
     $display("[bench] %0d chips left after the update that cleared run", out_index - chips_before);
     sb_expect = 0;
-    check_ring(stop_config, -1, 0, 0, "after the stop");
+    ring_reset_release();
+    repeat (10)
+      @(negedge clk_ring);
+    check_ring(CFG_DEFAULT, -1, 0, 0, "after the stop and a ring reset");
     $display("[bench] core stopped after %0d chips", out_index);
 
     // Start again without a reset. The first chips of the new run must not

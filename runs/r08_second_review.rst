@@ -115,7 +115,7 @@ The run's last line was::
      - 0 and 0
    * - mutants, all and control
      - 83.3% and 90%
-     - 76.7% and 85%
+     - 76.7% and 85% (80.0% with the ``reset_ring`` trial below)
 
 The own checks that ``make signoff`` runs after it all passed::
 
@@ -147,9 +147,24 @@ survived (23 caught), against 5 in R07. The survivors are these:
   flop that resolves late can reach. ``tests/run_ring_cdc.sh`` catches it,
   but that test forces internal flops and cannot be a sign-off bench run.
 
-None of them changes a chip or a port within a test that a bench can run, so
-no test was written for them. The control draw passed (17 of 20). A run of
-the mutants alone with ``patience = 4`` followed, see below.
+The control draw passed (17 of 20). A run of the mutants alone with
+``patience = 4`` (a scratch copy of the configuration) settled none of the
+survivors and gave the same 23 of 30.
+
+The last survivor does show at the ports in a zero-delay simulation, if a
+ring reset falls between the staging edge and the next core edge, because
+the core's view of the reset then falls in the commit's own cycle.
+``reset_ring`` now drops the ring reset in that window and requires the block
+to go on with its old configuration, with a companion trial ten core edges
+later where the new word must apply. The trial fails on a copy of the RTL
+whose commit ignores the ring reset. ``signoff run --only
+design,bench,coverage,mutants,gatesim`` on the same layout then read::
+
+   fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   PASS  gatesim      24 of 24 items passed, 810 s
+
+The six survivors left change no chip or port within a test that a bench can
+run, so no test was written for them.
 
 Not checked in this run
 -----------------------

@@ -33,7 +33,7 @@ table gives each target against that run's figures.
 | DRC, LVS, antennas | clean | clean (the kit's extra DRC rules not run) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.2% lines, 98.6% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | **76.7%** (23 of 30), 85% |
+| mutants | 85% of 30, 70% of 20 in control logic | **80.0%** (24 of 30), 85% (after R08, with one more bench trial) |
 | power on the workload, typical corner | none | 63.2 mW |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
@@ -43,12 +43,11 @@ the handling of a rejected first solve, the configuration copy and the ring's
 update toggle, with the outline kept. The open items are these:
 
 - The mutant score misses its bar. The RTL changes of the second review
-  moved the draw, and seven survivors remain: two registers without a reset
+  moved the draw, and six survivors remain: two registers without a reset
   that are written before use, a chip-buffer bank select that only adds an
   unused read, an accumulator bit that cancels over a sum, a one-cycle delay
-  of a chip step, a moved clear of the gain sum, and a ring-reset check that
-  only a late-resolving synchronizer reaches (`tests/run_ring_cdc.sh` catches
-  that one). None changes a port within a bench run (run R08).
+  of a chip step and a moved clear of the gain sum. None changes a chip or a
+  port within a bench run (run R08 and the bench run after it).
 - On the first weights, which come from a single 256-chip block, the model's
   output does not reproduce the transmitted symbols of the noise-free
   single-path case (283 of 1,440 signs differ in blocks 2 to 4); from the

@@ -187,7 +187,8 @@ on the RTL unless the last column says otherwise.
        no ring reset was seen (Ring and configuration, Resets).
      - ``tests/run_ring_cdc.sh``, which forces synchronizer first stages to
        resolve a cycle late: 14 trials ended on the defaults on the frozen
-       RTL, none now
+       RTL, none now. ``reset_ring`` drops a ring reset between the staging
+       and the copy and requires the old configuration to stay
    * - DR-16
      - An update while the core is in reset, or in its first cycles after,
        changes the toggle before the core looks. The core takes the level as

@@ -431,8 +431,9 @@ chips before the restart block.
 
 Pass 2 sees the regenerated part of chip ``K`` through the equalizer, so it
 removes ``G cs[K] Amp / 2^12`` from ``y2[K]``, where ``G`` is the gain of the
-coefficient file to the channel file. The same amount is added back, so that a
-wrong decision leaves the output and only the transmitted chip remains. At each
+coefficient file to the channel file. The same amount is added back, so a
+wrong decision cancels out of the output and only the transmitted chip
+remains. At each
 load the regenerator latches, with the channel file and ``Amp``, the gain word
 
 ``G = sum over i of  v[i] * g[i]`` (exact, within 30 bits)
@@ -463,7 +464,8 @@ drains while the chip pipeline is frozen.
 
 The first output chip is chip 512 (block 2, chip 0), and output chips follow
 in order with no gap. Chips that an overrun drops leave as zero (see
-`Overrun and restart`_).
+`Overrun and restart`_), and so do the chips before the first weights (see
+`First weights`_).
 
 
 Schedule

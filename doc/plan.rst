@@ -192,9 +192,9 @@ Estimator
 
 The estimator sweeps every completed block from its bank during the next
 block and accumulates two sums: the channel taps (correlation with the pilot)
-and the covariance lags (correlation with its own lags at the even sample of
-each chip). Sums are taken inside the block only, so a product whose second
-sample lies outside chips 0 to 255 of the block is left out.
+and the covariance lags (correlation of the half-chip streams with their own
+lags, at both sample phases). Sums are taken inside the block only, so a
+product with a sample outside chips 0 to 255 of the block is left out.
 
 Channel taps. For each sample ``s`` and tap ``o`` from 0 to 15, block ``n``
 gives
@@ -206,143 +206,215 @@ rotated sample, so ``|HbI|`` and ``|HbQ|`` stay within ``2^15``. Tap ``o``
 measures the path that reaches sample chip ``K - 8 + o`` from chip ``K``, so a
 single path with no delay appears at ``o = 8``.
 
-Covariance lags. With the half-chip stream ``x_a(t)`` of each antenna, block
-``n`` gives, for lag ``m`` in half-chips,
+Covariance lags. With the half-chip stream ``x_a(t)`` of each antenna and
+``t = 2c + p`` running over the 512 samples of block ``n``, the lag ``m`` in
+half-chips of antenna ``a`` against antenna ``b`` is
 
-``Rb_ab[m] = sum over c of  rnd( x_a(2(256n + c)) * conj(x_b(2(256n + c) + m)), 1 )``
+``Rb_ab[m] = sum over t of  rnd( x_a(t) * conj(x_b(t + m)), 2 )``
 
-over every ``c`` in 0 to 255 with ``0 <= 2c + m <= 511``. The 1-bit rounding
-acts on the exact I and Q of each product (at most ``2^15`` in magnitude), so
-a block sum stays within ``2^22``. Three families are kept, 64 lags in all:
+over every ``t`` in 0 to 511 with ``0 <= t + m <= 511``. The 2-bit rounding acts
+on the exact I and Q of each product (at most ``2^15`` in magnitude), so a
+block sum of at most 512 products stays within ``2^22``. Every lag that the
+64-tap system uses is kept, 127 lag words in all:
 
 .. list-table::
    :header-rows: 1
 
-   * - Lag word
+   * - Lag word ``w``
      - Sum
      - Lags
-   * - 0 to 15
+   * - 0 to 31
      - ``Rb_00[m]``
-     - ``m = word``, 0 to 15
-   * - 16 to 31
-     - ``Rb_11[m]``
-     - ``m = word - 16``, 0 to 15
+     - ``m = w``, 0 to 31
    * - 32 to 63
+     - ``Rb_11[m]``
+     - ``m = w - 32``, 0 to 31
+   * - 64 to 95
      - ``Rb_01[m]``
-     - ``m = word - 47``, -15 to 16
+     - ``m = w - 64``, 0 to 31
+   * - 96 to 126
+     - ``Rb_10[m]``
+     - ``m = w - 95``, 1 to 31
 
-Lags beyond these are taken as zero (the banded covariance).
+Both samples of every product lie in the block, so the matrix that the solver
+builds from these sums (see `Solver`_) is a Gram matrix and positive
+semidefinite before the products are rounded. Taking both phases as the left
+factor also makes it so for paths at odd half-chip delays.
 
-Slot sums. A block's covariance lags are rounded by 3 more bits,
-``rnd(Rb, 3)``, and its channel taps are used as they are. The slot estimate
-adds the rounded block sums of its blocks: slot 0 takes blocks 1 to 9, and
-slot ``s > 0`` takes blocks ``10s`` to ``10s + 9``. Block 0 forms an estimate of
-its own. The 24-bit sums cannot overflow: a full-scale slot reaches
+Slot sums. A block's lag words are rounded by 3 more bits, ``rnd(Rb, 3)``,
+and its channel taps are used as they are. The slot estimate adds the
+rounded block sums of its blocks: slot 0 takes blocks 1 to 9, and slot
+``s > 0`` takes blocks ``10s`` to ``10s + 9``. Block 0 forms an estimate of its
+own. The 24-bit sums cannot overflow: a full-scale slot reaches
 ``10 x 2^19 = 5,242,880`` for a lag and ``10 x 2^15`` for a tap, against
 ``2^23 - 1``.
 
-The estimator sweeps 16 times over a block, one chip of both antennas per
-cycle that the chip buffer grants it. Sweep ``i`` takes the four channel taps
-``o = i`` of the four samples and the four lag words ``4i`` to ``4i + 3``. It
-keeps a 16-chip window of samples in flops for the lags, and at the end of
-each sweep it adds its eight sums into the estimate memory by
-read-modify-write. The first block of an estimate writes its sums without
-reading. A sweep takes 256 granted cycles and a few more to fill the window,
-about 4,400 cycles a block, against 9,216 available.
+Sweeps. The estimator sweeps 22 times over a block, one chip of both
+antennas per cycle that the chip buffer grants it. Sweep ``i`` takes the lag
+words ``6i`` to ``6i + 5`` that exist (sweep 21 takes word 126 alone), each at
+both phases, so twelve complex 8 by 8 products a chip. Sweeps 0 to 15 also
+take the four channel taps ``o = i`` of the four samples. A 17-chip window of
+samples in flops holds the earlier factor of every lag product. At the end of
+each sweep the estimator adds its sums into the estimate memory by
+read-modify-write, and the first block of an estimate writes its sums
+without reading.
+
+Timing. The chip buffer grants the estimator every read cycle that the two
+passes leave, at least 34 of every 36 cycles outside a load. The 22 sweeps
+of 256 chips are 5,632 reads, so a block's sweeps end within about 6,600
+cycles. The specification's bound, which the testbench checks with both
+passes running, is that the last write of a block's sums into the estimate
+memory comes at most 8,192 cycles after the writer completed the block. The
+freeze that follows an estimate's last block (see `Solver`_) then ends before
+the next block's first sweep writes.
 
 
 Estimate memory
 ---------------
 
-``u_est_ram`` (256 x 48) holds two estimates in halves of 128 words. Word
-``[23:0]`` is I and ``[47:24]`` is Q.
+``u_est_ram`` (256 x 48) holds the live slot sums and the frozen channel taps
+of the estimate being solved. Word ``[23:0]`` is I and ``[47:24]`` is Q.
 
 .. list-table::
    :header-rows: 1
 
-   * - Address in half
+   * - Address
      - Contents
    * - 0 to 63
-     - channel tap ``H[s][o]`` at ``16 s + o``
-   * - 64 to 127
-     - lag word ``w`` at ``64 + w``
+     - live channel tap ``H[s][o]`` at ``16 s + o``
+   * - 64 to 190
+     - live lag word ``w`` at ``64 + w``
+   * - 191
+     - not used
+   * - 192 to 255
+     - frozen channel tap ``H[s][o]`` at ``192 + 16 s + o``
 
-Slot ``s`` uses half ``s mod 2`` (addresses ``128 (s mod 2)`` upward). The
-block-0 estimate uses half 1, which slot 1 overwrites only from block 10 on,
-after the first solve has ended.
+Only one estimate is live at a time. The block-0 estimate is frozen before
+block 1 writes its first sums, and each slot estimate before the first block
+of the next slot writes.
+
+
+Decision memory
+---------------
+
+``u_dec_ram`` (256 x 32) holds the code sums of the despreader and the frozen
+lag words of the estimate being solved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 0 to 127
+     - code sum ``cs[K]`` at ``K mod 128``, I in [5:0] and Q in [11:6], upper bits zero
+   * - 128 to 254
+     - frozen normalized lag word ``w`` at ``128 + w``, I in [15:0] and Q in [31:16]
+   * - 255
+     - not used
+
+The regenerator needs ``cs[j - 7]`` to ``cs[j + 8]`` for the cleaned samples of
+pass-2 chip ``j``, and the despreader writes a symbol once pass 1 has produced
+its last chip, at most chip ``j + 79``. The span is 87 chips, so 128 words
+never overwrite a code sum that is still needed.
+
+Requests meet on this memory in a fixed order. The regenerator's read (one
+a chip) goes first, the despreader's write (16 a symbol) second, and the
+solver's freeze writes and lag reads take every cycle left. A despreader
+write that is not granted waits in its register for the next free cycle.
 
 
 Solver
 ------
 
 The solver finds the MMSE weights from a finished estimate by Gauss-Seidel
-sweeps on the 64-tap Hermitian system ``A w = h``. It reads the frozen half of
-the estimate memory while the estimator fills the other half.
+sweeps on the 64-tap Hermitian system ``A w = h``. It first freezes the
+estimate, so that the estimator can start the next one in the live words.
 
-Unknowns. The 64 taps are ordered as ``i = 32 a + 2 o + p``: antenna ``a``,
-chip tap ``o`` and phase ``p``, so ``u = 2o + p`` is the half-chip position of the
-tap in its antenna's window. The right-hand side is ``h[i] = H[2a + p][o]``.
+Unknowns. The 64 taps are ordered as ``i = 32 a + u`` with ``u = 2o + p``:
+antenna ``a``, chip tap ``o`` and phase ``p``, so ``u`` (0 to 31) is the half-chip
+position of the tap in its antenna's window. The right-hand side is
+``h[i] = nrm(H[2a + p][o])``.
 
 Normalization. The larger diagonal term is ``D = max(I of lag word 0, I of lag
-word 16)``. If ``D <= 0`` the solve fails (see below). Otherwise the block
+word 32)``. If ``D <= 0`` the solve fails (see below). Otherwise the block
 exponent is ``E = msb(D) - 14``, where ``msb`` is the index of the highest set
 bit, so that ``D`` scales into ``[2^14, 2^15)``. Every estimate value ``v`` that
-the solver reads, I and Q, is normalized as
+the solver uses, I and Q, is normalized as
 
 ``nrm(v) = sat(rnd(v, E), 16)`` for ``E >= 0``, and ``nrm(v) = sat(v * 2^(-E), 16)``
 for ``E < 0``.
 
 This makes estimates of 256, 2,304 and 2,560 chips solve alike.
 
-Matrix. With ``R00[m]``, ``R11[m]`` and ``R01[m]`` the normalized lag words, the
-entry for row ``i = (a, u)`` and column ``j = (b, v)`` is
+Freeze. When the estimator has added the last block of an estimate (block 0,
+or block ``10s + 9`` for slot ``s``), the solver reads the two diagonal words,
+takes ``E``, writes every lag word ``w`` as ``F[w] = nrm(R[w])`` to ``u_dec_ram``
+at ``128 + w``, and copies the 64 live channel taps unchanged to the frozen
+area of ``u_est_ram``. The freeze ends at most 512 cycles after the
+estimator's last write, and it is skipped when ``D <= 0``. A solve reads only
+frozen words, so the estimator may write the live words while it runs.
+
+Matrix. The entry for row ``i = (a, u)`` and column ``j = (b, v)`` is
+``A[i][j] = L_ab(v - u)``, with the lag ``m = v - u`` from -31 to 31 read from the
+frozen words as
 
 .. list-table::
    :header-rows: 1
 
    * - Antennas
-     - Condition
-     - ``A[i][j]``
-   * - a = b
-     - ``0 <= v - u <= 15``
-     - ``Raa[v - u]``
-   * - a = b
-     - ``-15 <= v - u < 0``
-     - ``conj(Raa[u - v])``
+     - ``m >= 0``
+     - ``m < 0``
+   * - a = b = 0
+     - ``F[m]``
+     - ``conj(F[-m])``
+   * - a = b = 1
+     - ``F[32 + m]``
+     - ``conj(F[32 - m])``
    * - a = 0, b = 1
-     - ``-15 <= v - u <= 16``
-     - ``R01[v - u]``
+     - ``F[64 + m]``
+     - ``conj(F[95 - m])``
    * - a = 1, b = 0
-     - ``-15 <= u - v <= 16``
-     - ``conj(R01[u - v])``
-   * - any
-     - otherwise
-     - 0
+     - ``F[95 + m]`` for ``m >= 1``, ``conj(F[64])`` for ``m = 0``
+     - ``conj(F[64 - m])``
 
-Diagonal loading. ``Dn = nrm(D)`` and the load is ``Ld = rnd(Dn * L, 8)``,
-where ``L`` (0 to 255) is the ring's loading field. The diagonal of antenna
-``a`` is ``d_a = max(I of Raa[0] + Ld, 4096)``, which lies below ``2^16``. The floor
-keeps a weak or silent antenna from blowing up its taps, and bounds the
-reciprocal ``r_a = floor(2^29 / d_a)`` to 18 bits unsigned.
+``A`` is Hermitian by construction, and every entry is used.
+
+Diagonal loading. ``Dn = max(I of F[0], I of F[32])`` and the load is
+``Ld = rnd(Dn * L, 8)``, where ``L`` (0 to 255) is the ring's loading field. The
+diagonal of antenna ``a`` is ``d_a = max(I of F[32a] + Ld, 4096)``, which lies
+below ``2^16``. The floor keeps a weak or silent antenna from blowing up its
+taps, and bounds the reciprocal ``r_a = floor(2^29 / d_a)`` to 18 bits unsigned.
 
 Iteration. The iterate ``w[i]`` is 16-bit with 13 fractional bits, kept in
-flops from solve to solve and cleared by reset and by a failed solve. One
-sweep updates rows ``i = 0`` to ``63`` in order. For row ``i`` of antenna ``a``:
+flops from solve to solve and cleared by reset and by a failed solve. A
+sweep takes the rows in pairs ``k = 0`` to ``31``: rows ``i0 = 2k`` and ``i1 = 2k + 1``,
+of antenna ``a = floor(k / 16)`` at ``u0 = 2 (k mod 16)`` and ``u0 + 1``. Each lag
+word read serves both rows of a pair, row ``i0`` at column ``v = u0 + m`` and
+row ``i1`` at column ``v = u0 + 1 + m``. For each pair:
 
-#. ``acc = h[i]`` (normalized, sign-extended to 24 bits).
-#. For each column ``j`` with ``A[i][j]`` nonzero and ``j != i``, in increasing
-   ``j``: ``acc = sat(acc - rnd(A[i][j] * w[j], 13), 24)``, with the complex
-   product exact before rounding. Columns ``j < i`` already hold this sweep's
-   values (Gauss-Seidel).
-#. ``w[i] = sat(rnd(acc * r_a, 16), 16)``, I and Q alike. If either part
-   saturates, the solve is marked saturated.
+#. ``acc0 = h[i0]`` and ``acc1 = h[i1]``, sign-extended to 24 bits.
+#. For ``b = 1 - a`` and then ``b = a``, and within each for ``m`` from ``-u0 - 1``
+   to ``31 - u0`` in increasing order, read ``L_ab(m)``. Each row whose column
+   lies in 0 to 31 and is not its own diagonal takes the term
+   ``acc = sat(acc - rnd(L_ab(m) * w[j], 13), 24)``, with the complex product
+   exact before rounding. Row ``i1`` leaves out its term for column ``i0``
+   (``b = a``, ``m = -1``).
+#. ``w[i0] = sat(rnd(acc0 * r_a, 16), 16)``, I and Q alike.
+#. Row ``i1`` takes its term for column ``i0`` with the new ``w[i0]``, and
+   ``w[i1] = sat(rnd(acc1 * r_a, 16), 16)``.
 
-A solve on the block-0 estimate runs 2 sweeps. A solve on a slot estimate runs
-the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as 12).
-A sweep takes 3,586 cycles, because the solver leaves the estimate memory
-free one cycle in eight for the estimator, so 12 sweeps (43,132 cycles with
-the setup) end within half a slot (46,080) and the two sweeps on block 0
-(7,272 cycles) within one block.
+Every column below the row holds this sweep's value and every column above
+it the previous one, so this is Gauss-Seidel in row order. If either part of
+a ``w`` saturates, the solve is marked saturated.
+
+A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
+runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as
+12). A sweep reads 2,112 lag words from ``u_dec_ram`` and 64 frozen taps from
+``u_est_ram``, and takes about 2,400 cycles with the decision memory's other
+accesses taken out. The specification's bounds, which the testbench checks,
+are that the 3 sweeps on block 0 end within 9,216 cycles of the end of the
+block-0 estimate, and that a 12-sweep solve ends within 46,080 cycles (half
+a slot) of the end of its estimate and so before its load point.
 
 Result. A solve that did not fail or saturate gives the coefficient file and
 the channel file for the next load:
@@ -409,8 +481,8 @@ slices codes 1 to 15.
    magnitude, and rescramble: ``cs[16m + i] = b(i) * S(f(16m + i))``, at most 30
    in magnitude, kept as 6-bit I and Q.
 
-The code sums ``cs[K]`` are written to ``u_dec_ram`` at address ``K mod 256``,
-I in [5:0] and Q in [11:6], upper bits zero.
+The code sums ``cs[K]`` are written to ``u_dec_ram`` at address ``K mod 128``
+(see `Decision memory`_).
 
 
 Regenerator and cleaned samples
@@ -886,25 +958,12 @@ model. They are listed so that you can set the ring fields with them in mind.
   decisions (42 of 45 in the model check's add-back case), but on the
   workload's channel at 8 to 12 dB SNR the model's output can have more
   symbol errors than pass 1.
-* The covariance is cut at 15 half-chips, while the 16-chip span needs lags
-  up to 31. ``model/check_banded.py`` builds the solver's matrix from the
-  expected statistics of a channel and compares its weights with the full
-  MMSE weights at 15 dB SNR. With four equal paths 5 chips apart, the banded
-  matrix is indefinite up to ``L = 64`` (smallest eigenvalue -0.36 of the
-  diagonal at ``L = 0``) and Gauss-Seidel diverges. At the reset value of 128
-  it converges, but the output SINR is 7.4 dB against 11.9 dB for the full
-  MMSE, and two paths 10 chips apart give 17.1 dB against 20.1 dB. Most of
-  the loss at ``L = 128`` is the loading itself, which the band makes
-  necessary. Keeping every lag needs 191 words an estimate, so two
-  estimates no longer fit ``u_est_ram``, and the memories and the solver
-  would have to be replanned. The check fails on the design and is kept as
-  a listed miss.
-* The covariance takes the even sample as its left factor, so it assumes a
-  stationary half-chip stream. For paths at odd half-chip delays this alone
-  leaves the matrix indefinite, even with every lag (-0.43 of the diagonal on
-  the workload's channel at ``L = 0``, -0.13 at ``L = 64``). Averaging the
-  lags over both phases would cure it. The test signals use band-limited
-  interpolation for the odd sample.
+* The covariance keeps every lag at both phases (finding DR-13), so the
+  matrix is positive semidefinite before rounding. The rounding of each
+  product by 2 bits and the 16-bit normalization can still leave it slightly
+  indefinite, which the diagonal loading covers. ``make -C model check``
+  checks the smallest eigenvalue and the SINR of the weights against the
+  exact MMSE weights.
 * The saturation rule catches a fast divergence only. With four paths at
   ``L = 16``, twelve sweeps stay inside 16 bits and would load weights of
   -12 dB SINR.

@@ -61,3 +61,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_slip_cycles"
 max = 36
+
+# Outline fixed at the RTL freeze: 1,959.36 by 1,515.78 um, 1.3:1 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2970000

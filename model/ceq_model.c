@@ -28,11 +28,10 @@ typedef struct {
 #define QUARTER_SHIFT 131072
 #define TAPS 64
 #define SPAN 16
-#define HALF_WORDS 128
 #define FIRST_STEP 504
 #define FIRST_OUTPUT 512
 #define PASS2_LAG 64
-#define FIRST_SWEEPS 2
+#define FIRST_SWEEPS 3
 #define MAX_SWEEPS 12
 #define ACC_W 24
 #define DIAG_FLOOR 4096
@@ -41,7 +40,7 @@ typedef struct {
 #define Y1R_SHIFT 5
 #define OUT_SHIFT 5
 #define OUT_W 10
-#define LAG_PRODUCT_SHIFT 1
+#define LAG_PRODUCT_SHIFT 2
 #define LAG_BLOCK_SHIFT 3
 #define ITER_W 16
 #define ITER_FRAC 13
@@ -186,7 +185,9 @@ static int scramble_i[FRAME_CHIPS];
 static int scramble_q[FRAME_CHIPS];
 static int ovsf[SPAN][SPAN];
 
+static FILE *dump_block;
 static FILE *dump_est;
+static FILE *dump_freeze;
 static FILE *dump_solve;
 static FILE *dump_y1;
 static FILE *dump_cs;
@@ -205,6 +206,7 @@ static struct {
     i64 regen;
     i64 sub;
     i64 add;
+    i64 block_lag;
     i64 estimate_tap;
     i64 estimate_lag;
     long y1r_clipped;
@@ -390,12 +392,38 @@ static void build_ovsf(void)
 
 /* Estimator */
 
-typedef struct {
-    i64 re[HALF_WORDS];
-    i64 im[HALF_WORDS];
-} half_t;
+#define LAG_WORDS 127
+#define LAG_BASE 64
+#define FROZEN_TAP_BASE 192
+#define FROZEN_LAG_BASE 128
 
-static half_t estimate_memory[2];
+static i64 estimate_re[256];
+static i64 estimate_im[256];
+static cplx frozen_lag[LAG_WORDS];
+static int frozen_exponent;
+static int frozen_ok;
+
+/* Antennas and lag of lag word w */
+static void lag_word(int word, int *antenna_a, int *antenna_b, int *lag)
+{
+    if (word < 32) {
+        *antenna_a = 0;
+        *antenna_b = 0;
+        *lag = word;
+    } else if (word < 64) {
+        *antenna_a = 1;
+        *antenna_b = 1;
+        *lag = word - 32;
+    } else if (word < 96) {
+        *antenna_a = 0;
+        *antenna_b = 1;
+        *lag = word - 64;
+    } else {
+        *antenna_a = 1;
+        *antenna_b = 0;
+        *lag = word - 95;
+    }
+}
 
 static cplx half_chip_sample(long block_start, int antenna, int t)
 {
@@ -411,11 +439,72 @@ static void check_word(i64 value, long block, int address)
     }
 }
 
+static void track(i64 *peak, cplx value)
+{
+    if (iabs(value.re) > *peak)
+        *peak = iabs(value.re);
+    if (iabs(value.im) > *peak)
+        *peak = iabs(value.im);
+}
+
+static i64 normalize(i64 v)
+{
+    if (frozen_exponent >= 0)
+        return sat(rnd(v, frozen_exponent), 16);
+    return sat(v * ((i64)1 << -frozen_exponent), 16);
+}
+
+static cplx normalize_word(cplx v)
+{
+    return cmake(normalize(v.re), normalize(v.im));
+}
+
+static int msb(i64 v)
+{
+    int bit = -1;
+    while (v) {
+        v >>= 1;
+        bit++;
+    }
+    return bit;
+}
+
+/*
+ * Freeze the live estimate: lag words go normalized to the decision memory
+ * and the channel taps unchanged to the frozen area of the estimate memory.
+ * With D <= 0 nothing is written and the solve fails.
+ */
+static void freeze(long block)
+{
+    i64 diagonal = estimate_re[LAG_BASE] > estimate_re[LAG_BASE + 32] ? estimate_re[LAG_BASE] : estimate_re[LAG_BASE + 32];
+
+    if (dump_freeze)
+        fprintf(dump_freeze, "%04lx D %02x %06llx\n", block, 0, (unsigned long long)field(diagonal, 24));
+    frozen_ok = diagonal > 0;
+    if (!frozen_ok)
+        return;
+    frozen_exponent = msb(diagonal) - 14;
+    for (int word = 0; word < LAG_WORDS; word++)
+        frozen_lag[word] = normalize_word(cmake(estimate_re[LAG_BASE + word], estimate_im[LAG_BASE + word]));
+    for (int address = 0; address < TAPS; address++) {
+        estimate_re[FROZEN_TAP_BASE + address] = estimate_re[address];
+        estimate_im[FROZEN_TAP_BASE + address] = estimate_im[address];
+    }
+    if (dump_freeze) {
+        fprintf(dump_freeze, "%04lx E %02x %02llx\n", block, 0, (unsigned long long)field(frozen_exponent, 8));
+        for (int word = 0; word < LAG_WORDS; word++)
+            fprintf(dump_freeze, "%04lx F %02x %04llx%04llx\n", block, FROZEN_LAG_BASE + word,
+                    (unsigned long long)field(frozen_lag[word].im, 16), (unsigned long long)field(frozen_lag[word].re, 16));
+        for (int address = FROZEN_TAP_BASE; address < FROZEN_TAP_BASE + TAPS; address++)
+            fprintf(dump_freeze, "%04lx T %02x %06llx%06llx\n", block, address,
+                    (unsigned long long)field(estimate_im[address], 24), (unsigned long long)field(estimate_re[address], 24));
+    }
+}
+
 static void estimate_block(long block)
 {
     long start = block * CHIPS_PER_BLOCK;
-    cplx sums[HALF_WORDS];
-    int half;
+    cplx sums[LAG_BASE + LAG_WORDS];
     int first;
 
     /* Correlate with the pilot */
@@ -435,74 +524,44 @@ static void estimate_block(long block)
         }
     }
 
-    /* Correlate each antenna pair with its lags */
-    for (int word = 0; word < 64; word++) {
+    /* Correlate each antenna pair with its lags at both phases */
+    for (int word = 0; word < LAG_WORDS; word++) {
         int antenna_a;
         int antenna_b;
         int lag;
         cplx sum = cmake(0, 0);
-        if (word < 16) {
-            antenna_a = 0;
-            antenna_b = 0;
-            lag = word;
-        } else if (word < 32) {
-            antenna_a = 1;
-            antenna_b = 1;
-            lag = word - 16;
-        } else {
-            antenna_a = 0;
-            antenna_b = 1;
-            lag = word - 47;
-        }
-        for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
-            int t = 2 * c + lag;
-            cplx product;
-            if (t < 0 || t > 2 * CHIPS_PER_BLOCK - 1)
-                continue;
-            product = cmul(half_chip_sample(start, antenna_a, 2 * c), cconj(half_chip_sample(start, antenna_b, t)));
+        lag_word(word, &antenna_a, &antenna_b, &lag);
+        for (int t = 0; t + lag < 2 * CHIPS_PER_BLOCK; t++) {
+            cplx product = cmul(half_chip_sample(start, antenna_a, t), cconj(half_chip_sample(start, antenna_b, t + lag)));
             product = crnd(product, LAG_PRODUCT_SHIFT);
             sum.re += product.re;
             sum.im += product.im;
         }
-        sums[64 + word] = crnd(sum, LAG_BLOCK_SHIFT);
+        track(&range.block_lag, sum);
+        sums[LAG_BASE + word] = crnd(sum, LAG_BLOCK_SHIFT);
     }
 
-    /* Pick the half and add by read-modify-write */
-    if (block == 0) {
-        half = 1;
-        first = 1;
-    } else if (block < 10) {
-        half = 0;
-        first = block == 1;
-    } else {
-        half = (int)((block / 10) % 2);
-        first = block % 10 == 0;
-    }
-    for (int address = 0; address < HALF_WORDS; address++) {
-        half_t *memory = &estimate_memory[half];
+    /* Add into the live estimate by read-modify-write */
+    first = block == 0 || block == 1 || (block >= 10 && block % 10 == 0);
+    for (int address = 0; address < LAG_BASE + LAG_WORDS; address++) {
         if (first) {
-            memory->re[address] = 0;
-            memory->im[address] = 0;
+            estimate_re[address] = 0;
+            estimate_im[address] = 0;
         }
-        memory->re[address] += sums[address].re;
-        memory->im[address] += sums[address].im;
-        check_word(memory->re[address], block, address);
-        check_word(memory->im[address], block, address);
-        if (address < 64) {
-            if (iabs(memory->re[address]) > range.estimate_tap)
-                range.estimate_tap = iabs(memory->re[address]);
-            if (iabs(memory->im[address]) > range.estimate_tap)
-                range.estimate_tap = iabs(memory->im[address]);
-        } else {
-            if (iabs(memory->re[address]) > range.estimate_lag)
-                range.estimate_lag = iabs(memory->re[address]);
-            if (iabs(memory->im[address]) > range.estimate_lag)
-                range.estimate_lag = iabs(memory->im[address]);
-        }
+        estimate_re[address] += sums[address].re;
+        estimate_im[address] += sums[address].im;
+        check_word(estimate_re[address], block, address);
+        check_word(estimate_im[address], block, address);
+        track(address < LAG_BASE ? &range.estimate_tap : &range.estimate_lag, cmake(estimate_re[address], estimate_im[address]));
+        if (dump_block)
+            fprintf(dump_block, "%04lx %02x %06llx%06llx\n", block, address,
+                    (unsigned long long)field(sums[address].im, 24), (unsigned long long)field(sums[address].re, 24));
         if (dump_est)
-            fprintf(dump_est, "%04lx %02x %06llx%06llx\n", block, HALF_WORDS * half + address,
-                    (unsigned long long)field(memory->im[address], 24), (unsigned long long)field(memory->re[address], 24));
+            fprintf(dump_est, "%04lx %02x %06llx%06llx\n", block, address,
+                    (unsigned long long)field(estimate_im[address], 24), (unsigned long long)field(estimate_re[address], 24));
     }
+    if (block == 0 || block % 10 == 9)
+        freeze(block);
 }
 
 /* Solver */
@@ -521,81 +580,80 @@ static cplx iterate[TAPS];
 static int solve_count;
 static long saturated_solves;
 
-static int estimate_exponent;
-
-static i64 normalize(i64 v)
+/* Lag L_ab(m) of the frozen words, m from -31 to 31 */
+static cplx frozen_entry(int antenna_a, int antenna_b, int m)
 {
-    if (estimate_exponent >= 0)
-        return sat(rnd(v, estimate_exponent), 16);
-    return sat(v * ((i64)1 << -estimate_exponent), 16);
-}
-
-static cplx normalize_word(const half_t *memory, int address)
-{
-    return cmake(normalize(memory->re[address]), normalize(memory->im[address]));
-}
-
-static int msb(i64 v)
-{
-    int bit = -1;
-    while (v) {
-        v >>= 1;
-        bit++;
+    if (antenna_a == antenna_b) {
+        int base = 32 * antenna_a;
+        return m >= 0 ? frozen_lag[base + m] : cconj(frozen_lag[base - m]);
     }
-    return bit;
+    if (antenna_a == 0)
+        return m >= 0 ? frozen_lag[64 + m] : cconj(frozen_lag[95 - m]);
+    if (m >= 1)
+        return frozen_lag[95 + m];
+    return cconj(frozen_lag[64 - m]);
 }
 
-/* Matrix entry A[i][j] and whether it lies inside the band */
-static int matrix_entry(const cplx lags[3][33], int i, int j, cplx *entry)
+static void subtract_term(cplx *acc, cplx entry, cplx w)
 {
-    int antenna_i = i / 32;
-    int antenna_j = j / 32;
-    int u = i % 32;
-    int v = j % 32;
-    int d = v - u;
-    if (antenna_i == antenna_j) {
-        if (d >= 0 && d <= 15) {
-            *entry = lags[antenna_i][d];
-            return 1;
+    cplx product = crnd(cmul(entry, w), ITER_FRAC);
+    acc->re = sat(acc->re - product.re, ACC_W);
+    acc->im = sat(acc->im - product.im, ACC_W);
+    track(&range.acc, *acc);
+}
+
+static cplx scale_row(cplx acc, i64 reciprocal, int *saturated)
+{
+    return csat(crnd(cmake(acc.re * reciprocal, acc.im * reciprocal), RECIP_SHIFT), ITER_W, saturated);
+}
+
+/* One Gauss-Seidel sweep with the rows in pairs, each lag word serving both */
+static void sweep_pairs(const cplx h[TAPS], const i64 reciprocal[2], int *saturated)
+{
+    for (int k = 0; k < TAPS / 2; k++) {
+        int a = k / 16;
+        int u0 = 2 * (k % 16);
+        int row0 = 32 * a + u0;
+        int row1 = row0 + 1;
+        cplx acc0 = h[row0];
+        cplx acc1 = h[row1];
+
+        for (int pass = 0; pass < 2; pass++) {
+            int b = pass == 0 ? 1 - a : a;
+            for (int m = -u0 - 1; m <= 31 - u0; m++) {
+                cplx entry = frozen_entry(a, b, m);
+                int column0 = u0 + m;
+                int column1 = u0 + 1 + m;
+                if (column0 >= 0 && column0 <= 31 && !(b == a && m == 0))
+                    subtract_term(&acc0, entry, iterate[32 * b + column0]);
+                if (column1 >= 0 && column1 <= 31 && !(b == a && (m == 0 || m == -1)))
+                    subtract_term(&acc1, entry, iterate[32 * b + column1]);
+            }
         }
-        if (d < 0 && d >= -15) {
-            *entry = cconj(lags[antenna_i][-d]);
-            return 1;
-        }
-        return 0;
+
+        iterate[row0] = scale_row(acc0, reciprocal[a], saturated);
+        subtract_term(&acc1, frozen_entry(a, a, -1), iterate[row0]);
+        iterate[row1] = scale_row(acc1, reciprocal[a], saturated);
+        track(&range.iterate, iterate[row0]);
+        track(&range.iterate, iterate[row1]);
     }
-    if (antenna_i == 0) {
-        if (d >= -15 && d <= 16) {
-            *entry = lags[2][d + 15];
-            return 1;
-        }
-        return 0;
-    }
-    if (-d >= -15 && -d <= 16) {
-        *entry = cconj(lags[2][-d + 15]);
-        return 1;
-    }
-    return 0;
 }
 
-static void solve(const half_t *memory, int sweeps, long load_step, const char *name, weights_t *result)
+static void solve(int sweeps, long load_step, const char *name, weights_t *result)
 {
     int id = solve_count++;
-    i64 diagonal;
     cplx h[TAPS];
-    cplx lags[3][33];
     i64 loaded_diagonal[2];
     i64 reciprocal[2];
+    i64 load;
     int saturated = 0;
 
     snprintf(result->name, sizeof result->name, "%s", name);
     result->load_step = load_step;
     result->ok = 0;
-
-    diagonal = memory->re[64] > memory->re[64 + 16] ? memory->re[64] : memory->re[64 + 16];
     if (dump_solve)
-        fprintf(dump_solve, "%d %s load %04lx\n%d D 00 %06llx\n", id, name, load_step, id, (unsigned long long)field(diagonal, 24));
-    if (diagonal <= 0) {
+        fprintf(dump_solve, "%d %s load %04lx\n", id, name, load_step);
+    if (!frozen_ok) {
         memset(iterate, 0, sizeof iterate);
         saturated_solves++;
         if (dump_solve)
@@ -603,64 +661,36 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
         return;
     }
 
-    /* Normalize by the block exponent */
-    estimate_exponent = msb(diagonal) - 14;
+    /* Normalize the frozen taps */
     for (int i = 0; i < TAPS; i++) {
         int a = i / 32;
         int o = (i % 32) / 2;
         int p = i % 2;
-        h[i] = normalize_word(memory, SPAN * (2 * a + p) + o);
+        int address = FROZEN_TAP_BASE + SPAN * (2 * a + p) + o;
+        h[i] = normalize_word(cmake(estimate_re[address], estimate_im[address]));
     }
-    for (int m = 0; m < 16; m++) {
-        lags[0][m] = normalize_word(memory, 64 + m);
-        lags[1][m] = normalize_word(memory, 64 + 16 + m);
-    }
-    for (int m = -15; m <= 16; m++)
-        lags[2][m + 15] = normalize_word(memory, 64 + 47 + m);
 
     /* Load the diagonal and take its reciprocal */
-    {
-        i64 load = rnd(normalize(diagonal) * config.loading, 8);
-        for (int a = 0; a < 2; a++) {
-            loaded_diagonal[a] = lags[a][0].re + load;
-            if (loaded_diagonal[a] < DIAG_FLOOR)
-                loaded_diagonal[a] = DIAG_FLOOR;
-            reciprocal[a] = ((i64)1 << 29) / loaded_diagonal[a];
-        }
+    load = rnd((frozen_lag[0].re > frozen_lag[32].re ? frozen_lag[0].re : frozen_lag[32].re) * config.loading, 8);
+    for (int a = 0; a < 2; a++) {
+        loaded_diagonal[a] = frozen_lag[32 * a].re + load;
+        if (loaded_diagonal[a] < DIAG_FLOOR)
+            loaded_diagonal[a] = DIAG_FLOOR;
+        reciprocal[a] = ((i64)1 << 29) / loaded_diagonal[a];
     }
     if (dump_solve) {
-        fprintf(dump_solve, "%d E 00 %02llx\n", id, (unsigned long long)field(estimate_exponent, 8));
+        for (int i = 0; i < TAPS; i++)
+            fprintf(dump_solve, "%d h %02x %04llx%04llx\n", id, i, (unsigned long long)field(h[i].im, 16), (unsigned long long)field(h[i].re, 16));
+        fprintf(dump_solve, "%d Ld 00 %05llx\n", id, (unsigned long long)load);
         for (int a = 0; a < 2; a++)
             fprintf(dump_solve, "%d d %02x %05llx\n", id, a, (unsigned long long)loaded_diagonal[a]);
         for (int a = 0; a < 2; a++)
             fprintf(dump_solve, "%d r %02x %05llx\n", id, a, (unsigned long long)reciprocal[a]);
     }
 
-    /* Run Gauss-Seidel sweeps in row order */
+    /* Run the sweeps from the kept iterate */
     for (int sweep = 1; sweep <= sweeps; sweep++) {
-        for (int i = 0; i < TAPS; i++) {
-            cplx acc = h[i];
-            cplx entry;
-            for (int j = 0; j < TAPS; j++) {
-                cplx product;
-                if (j == i || !matrix_entry((const cplx (*)[33])lags, i, j, &entry))
-                    continue;
-                product = crnd(cmul(entry, iterate[j]), ITER_FRAC);
-                acc.re = sat(acc.re - product.re, ACC_W);
-                acc.im = sat(acc.im - product.im, ACC_W);
-                if (iabs(acc.re) > range.acc)
-                    range.acc = iabs(acc.re);
-                if (iabs(acc.im) > range.acc)
-                    range.acc = iabs(acc.im);
-            }
-            acc.re = acc.re * reciprocal[i / 32];
-            acc.im = acc.im * reciprocal[i / 32];
-            iterate[i] = csat(crnd(acc, RECIP_SHIFT), ITER_W, &saturated);
-            if (iabs(iterate[i].re) > range.iterate)
-                range.iterate = iabs(iterate[i].re);
-            if (iabs(iterate[i].im) > range.iterate)
-                range.iterate = iabs(iterate[i].im);
-        }
+        sweep_pairs(h, reciprocal, &saturated);
         if (dump_solve)
             for (int i = 0; i < TAPS; i++)
                 fprintf(dump_solve, "%d w%d %02x %04llx%04llx\n", id, sweep, i,
@@ -879,12 +909,12 @@ static void run_estimates_and_solves(void)
     for (long block = 0; block < blocks; block++) {
         estimate_block(block);
         if (block == 0) {
-            solve(&estimate_memory[1], FIRST_SWEEPS, FIRST_STEP, "block0", &weights[weights_count++]);
+            solve(FIRST_SWEEPS, FIRST_STEP, "block0", &weights[weights_count++]);
         } else if (block % 10 == 9) {
             long slot = block / 10;
             char name[32];
             snprintf(name, sizeof name, "slot%ld", slot);
-            solve(&estimate_memory[slot % 2], slot_sweeps, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
+            solve(slot_sweeps, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
         }
     }
 }
@@ -1016,8 +1046,19 @@ int main(int argc, char **argv)
     build_scrambling_code(config.code);
     build_ovsf();
 
+    /*
+     * Dump lines, every value hex with Q above I: block.txt "block address sum" (a block's
+     * taps and rounded lag sums at their estimate-memory address), est.txt the same for the
+     * live words after the read-modify-write, freeze.txt "block tag address value" (D, E,
+     * F at its decision-memory address, T at its frozen-tap address), solve.txt "solve tag
+     * index value" (h, Ld, d, r, w<sweep>, v, g, G, AG, status), y1.txt "chip y1 y1r",
+     * cs.txt "chip cs", sub.txt and xc.txt "chip sample value", y2.txt, u.txt and
+     * out.txt "chip value", code.txt "frame chip ZQ<<1|ZI" with 1 for -1.
+     */
     if (dump_folder) {
+        dump_block = open_dump(dump_folder, "block.txt");
         dump_est = open_dump(dump_folder, "est.txt");
+        dump_freeze = open_dump(dump_folder, "freeze.txt");
         dump_solve = open_dump(dump_folder, "solve.txt");
         dump_y1 = open_dump(dump_folder, "y1.txt");
         dump_cs = open_dump(dump_folder, "cs.txt");
@@ -1042,7 +1083,8 @@ int main(int argc, char **argv)
         printf("config run %d N %d L %d S %d Amp %d\n", config.run, config.code, config.loading, config.sweeps, config.amp);
         printf("chips %ld outputs %ld to %ld\n", chip_count, output_first, output_last);
         printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
-        printf("max estimate tap %lld lag %lld\n", (long long)range.estimate_tap, (long long)range.estimate_lag);
+        printf("max block sum %lld estimate tap %lld lag %lld\n", (long long)range.block_lag, (long long)range.estimate_tap,
+               (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)

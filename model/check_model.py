@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+import numpy as np
+
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_case  # noqa: E402
@@ -22,6 +24,7 @@ CASE_FILES = ["samples.hex", "config.hex", "chips.hex", "info.txt"]
 # estimates take one exponent step more than at -12 dBFS, which halves G to about a third of
 # unit gain. Full loading leaves intersymbol interference in pass 1 for pass 2 to cancel.
 ADD_BACK_CASE = {
+    "purpose": "that the add-back corrects wrong pass-1 decisions on a downlink with a weak pilot",
     "kind": "downlink",
     "seed": 7,
     "blocks": 44,
@@ -43,6 +46,7 @@ ADD_BACK_MIN_ERRORS = 20
 
 # First cancelled chip after the slot-0 load at chip step 3832 restarts block 15
 FIRST_WEIGHTS_RESTART_CHIP = 256 * 15 + 16
+FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated"}
 
 
 def signed(value, width):
@@ -178,43 +182,28 @@ def recompute(case_folder, dump_folder):
     code = [(int(z.real), int(z.imag)) for z in gen_case.scrambling_code(config["code"])]
     results = []
 
-    # Estimator and estimate memory
-    memory = [[(0, 0)] * 128 for _ in range(2)]
-    est_dump = read_lines(os.path.join(dump_folder, "est.txt"))
-    expected_words = []
+    # Estimator, estimate memory and freeze
+    block_lines = []
+    est_lines = []
+    freeze_lines = []
+    estimates = []
+    live = np.zeros((191, 2), dtype=np.int64)
     for block in range(len(samples) // 256):
-        base = 256 * block
-        sums = []
-        for s in range(4):
-            for o in range(16):
-                total = (0, 0)
-                for c in range(max(0, 8 - o), min(256, 264 - o)):
-                    z = code[(base + c) % gen_case.FRAME_CHIPS]
-                    q = ((z[0] - z[1]) // 2, (z[0] + z[1]) // 2)
-                    p = mul(samples[base + c - 8 + o][s], conj(q))
-                    total = (total[0] + p[0], total[1] + p[1])
-                sums.append(total)
-        for word in range(64):
-            a, b, m = (0, 0, word) if word < 16 else ((1, 1, word - 16) if word < 32 else (0, 1, word - 47))
-            total = (0, 0)
-            for c in range(256):
-                t = 2 * c + m
-                if 0 <= t <= 511:
-                    p = mul(samples[base + c][2 * a], conj(samples[base + t // 2][2 * b + t % 2]))
-                    total = (total[0] + rnd(p[0], 1), total[1] + rnd(p[1], 1))
-            sums.append((rnd(total[0], 3), rnd(total[1], 3)))
-        half = 1 if block == 0 else (0 if block < 10 else block // 10 % 2)
-        first = block in (0, 1) or (block >= 10 and block % 10 == 0)
-        for address in range(128):
-            old = (0, 0) if first else memory[half][address]
-            memory[half][address] = (old[0] + sums[address][0], old[1] + sums[address][1])
-            value = memory[half][address]
-            expected_words.append("%04x %02x %06x%06x" % (block, 128 * half + address, value[1] & 0xFFFFFF, value[0] & 0xFFFFFF))
+        sums = estimator_sums(samples[256 * block:256 * block + 256], code, 256 * block)
+        if block in (0, 1) or (block >= 10 and block % 10 == 0):
+            live[:] = 0
+        live += sums
+        for address in range(191):
+            block_lines.append("%04x %02x %s" % (block, address, word_text(sums[address], 24)))
+            est_lines.append("%04x %02x %s" % (block, address, word_text(live[address], 24)))
         if block == 0 or block % 10 == 9:
-            expected_words.append(("solve", block, [list(w) for w in memory[half]]))
-    dumped = [" ".join(fields) for fields in est_dump]
-    plain = [w for w in expected_words if isinstance(w, str)]
-    results.append(("estimate words", sum(a != b for a, b in zip(plain, dumped)) + abs(len(plain) - len(dumped)), len(plain)))
+            lines, frozen = freeze_reference(live, block)
+            freeze_lines += lines
+            estimates.append((block, frozen))
+    for stage, expected, dump in (("block sums", block_lines, "block.txt"), ("estimate words", est_lines, "est.txt"),
+                                  ("freeze words", freeze_lines, "freeze.txt")):
+        dumped = [" ".join(fields) for fields in read_lines(os.path.join(dump_folder, dump))]
+        results.append((stage, sum(a != b for a, b in zip(expected, dumped)) + abs(len(expected) - len(dumped)), len(expected)))
 
     # Solver
     iterate = [(0, 0)] * 64
@@ -225,8 +214,8 @@ def recompute(case_folder, dump_folder):
     loads = []
     solve_mismatch = 0
     solve_count = 0
-    for identifier, (_, block, words) in enumerate(w for w in expected_words if not isinstance(w, str)):
-        lines, ok, coef, chan, gain_amp, iterate = solve_reference(words, config, block, iterate)
+    for identifier, (block, frozen) in enumerate(estimates):
+        lines, ok, coef, chan, gain_amp, iterate = solve_reference(frozen, config, block, iterate)
         load_step = 504 if block == 0 else 256 * (10 * (block // 10) + 15) - 8
         if ok:
             loads.append((load_step, coef, chan, gain_amp))
@@ -336,58 +325,117 @@ def recompute(case_folder, dump_folder):
     return results
 
 
-def solve_reference(words, config, block, iterate):
-    lines = ["D 00 %06x" % (max(words[64][0], words[80][0]) & 0xFFFFFF)]
-    diagonal = max(words[64][0], words[80][0])
+def word_text(value, width):
+    mask = (1 << width) - 1
+    digits = width // 4
+    return "%0*x%0*x" % (digits, int(value[1]) & mask, digits, int(value[0]) & mask)
+
+
+def estimator_sums(block_samples, code, first_chip):
+    """Channel taps and the 127 rounded lag sums of one block, as 191 (I, Q) rows."""
+    chips = np.array(block_samples, dtype=np.int64)
+    sums = np.zeros((191, 2), dtype=np.int64)
+
+    # Rotate by the conjugate unit pilot, which is exact
+    z = np.array([code[(first_chip + c) % gen_case.FRAME_CHIPS] for c in range(256)], dtype=np.int64)
+    pilot = np.stack(((z[:, 0] - z[:, 1]) // 2, (z[:, 0] + z[:, 1]) // 2), axis=1)
+    for s in range(4):
+        for o in range(16):
+            c = np.arange(max(0, 8 - o), min(256, 264 - o))
+            x = chips[c - 8 + o, s]
+            q = pilot[c]
+            sums[16 * s + o] = ((x[:, 0] * q[:, 0] + x[:, 1] * q[:, 1]).sum(), (x[:, 1] * q[:, 0] - x[:, 0] * q[:, 1]).sum())
+
+    # Interleave each antenna's phases into its half-chip stream
+    stream = [chips[:, 2 * a:2 * a + 2].reshape(512, 2) for a in range(2)]
+    pairs = [(0, 0, m) for m in range(32)] + [(1, 1, m) for m in range(32)] + [(0, 1, m) for m in range(32)] + [(1, 0, m) for m in range(1, 32)]
+    for word, (a, b, m) in enumerate(pairs):
+        left = stream[a][:512 - m]
+        right = stream[b][m:]
+        product_i = left[:, 0] * right[:, 0] + left[:, 1] * right[:, 1]
+        product_q = left[:, 1] * right[:, 0] - left[:, 0] * right[:, 1]
+        total = ((product_i + 2) >> 2).sum(), ((product_q + 2) >> 2).sum()
+        assert max(abs(int(t)) for t in total) < 1 << 23
+        sums[64 + word] = ((total[0] + 4) >> 3, (total[1] + 4) >> 3)
+    return sums
+
+
+def freeze_reference(live, block):
+    """Freeze lines and the frozen estimate: taps as they are, lag words normalized."""
+    diagonal = int(max(live[64][0], live[96][0]))
+    lines = ["%04x D 00 %06x" % (block, diagonal & 0xFFFFFF)]
     if diagonal <= 0:
-        return lines + ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
+        return lines, None
     exponent = diagonal.bit_length() - 1 - 14
 
     def nrm(v):
+        v = int(v)
         return sat(rnd(v, exponent), 16) if exponent >= 0 else sat(v << -exponent, 16)
 
-    def word(address):
-        return (nrm(words[address][0]), nrm(words[address][1]))
+    lags = [(nrm(live[64 + w][0]), nrm(live[64 + w][1])) for w in range(127)]
+    taps = [(int(live[a][0]), int(live[a][1])) for a in range(64)]
+    lines.append("%04x E 00 %02x" % (block, exponent & 0xFF))
+    lines += ["%04x F %02x %s" % (block, 128 + w, word_text(lags[w], 16)) for w in range(127)]
+    lines += ["%04x T %02x %s" % (block, 192 + a, word_text(taps[a], 24)) for a in range(64)]
+    return lines, {"exponent": exponent, "lags": lags, "taps": [(nrm(t[0]), nrm(t[1])) for t in taps]}
 
-    h = [word(16 * (2 * (i // 32) + i % 2) + (i % 32) // 2) for i in range(64)]
-    lags = [[word(64 + m) for m in range(16)], [word(80 + m) for m in range(16)], [word(111 + m) for m in range(-15, 17)]]
-    load = rnd(nrm(diagonal) * config["loading"], 8)
-    loaded = [max(lags[a][0][0] + load, 4096) for a in range(2)]
+
+def lag_value(lags, a, b, m):
+    """L_ab(m) from the 127 words: the stored lag where there is one, else the conjugate of L_ba(-m)."""
+    stored = {(0, 0): 0, (1, 1): 32, (0, 1): 64}
+    if (a, b) in stored and m >= 0:
+        return lags[stored[(a, b)] + m]
+    if (a, b) == (1, 0) and m >= 1:
+        return lags[95 + m]
+    return conj(lag_value(lags, b, a, -m))
+
+
+def solve_reference(frozen, config, block, iterate):
+    if frozen is None:
+        return ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
+    lags = frozen["lags"]
+    h = [frozen["taps"][16 * (2 * (i // 32) + i % 2) + (i % 32) // 2] for i in range(64)]
+    load = rnd(max(lags[0][0], lags[32][0]) * config["loading"], 8)
+    loaded = [max(lags[32 * a][0] + load, 4096) for a in range(2)]
     reciprocal = [(1 << 29) // d for d in loaded]
-    lines.append("E 00 %02x" % (exponent & 0xFF))
+    lines = ["h %02x %s" % (i, word_text(h[i], 16)) for i in range(64)]
+    lines.append("Ld 00 %05x" % load)
     lines += ["d %02x %05x" % (a, loaded[a]) for a in range(2)]
     lines += ["r %02x %05x" % (a, reciprocal[a]) for a in range(2)]
+    matrix = [[lag_value(lags, i // 32, j // 32, j % 32 - i % 32) for j in range(64)] for i in range(64)]
 
-    def entry(i, j):
-        a, u = divmod(i, 32)
-        b, v = divmod(j, 32)
-        d = v - u
-        if a == b:
-            if 0 <= d <= 15:
-                return lags[a][d]
-            if -15 <= d < 0:
-                return conj(lags[a][-d])
-            return None
-        if a == 0:
-            return lags[2][d + 15] if -15 <= d <= 16 else None
-        return conj(lags[2][-d + 15]) if -15 <= -d <= 16 else None
+    def take(acc, row, column, w):
+        p = mul(matrix[row][column], w[column])
+        return (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
 
-    sweeps = 2 if block == 0 else min(max(config["sweeps"], 1), 12)
+    def scale(acc, a):
+        raw = (rnd(acc[0] * reciprocal[a], 16), rnd(acc[1] * reciprocal[a], 16))
+        return (sat(raw[0], 16), sat(raw[1], 16)), raw
+
+    # Each pair reads the other antenna's lags and then its own, in increasing lag
+    sweeps = 3 if block == 0 else min(max(config["sweeps"], 1), 12)
     w = list(iterate)
     clipped = False
     for sweep in range(1, sweeps + 1):
-        for i in range(64):
-            acc = h[i]
-            for j in range(64):
-                value = entry(i, j) if j != i else None
-                if value is None:
-                    continue
-                p = mul(value, w[j])
-                acc = (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
-            raw = (rnd(acc[0] * reciprocal[i // 32], 16), rnd(acc[1] * reciprocal[i // 32], 16))
-            w[i] = (sat(raw[0], 16), sat(raw[1], 16))
-            clipped = clipped or w[i] != raw
-        lines += ["w%d %02x %04x%04x" % (sweep, i, w[i][1] & 0xFFFF, w[i][0] & 0xFFFF) for i in range(64)]
+        for pair in range(32):
+            a = pair // 16
+            first = 2 * pair
+            second = first + 1
+            acc = {first: h[first], second: h[second]}
+            for b in (1 - a, a):
+                for m in range(-(first % 32) - 1, 32 - first % 32):
+                    for row in (first, second):
+                        v = row % 32 + m
+                        column = 32 * b + v
+                        if not 0 <= v <= 31 or column == row or (row, column) == (second, first):
+                            continue
+                        acc[row] = take(acc[row], row, column, w)
+            w[first], raw = scale(acc[first], a)
+            clipped = clipped or w[first] != raw
+            acc[second] = take(acc[second], second, first, w)
+            w[second], raw = scale(acc[second], a)
+            clipped = clipped or w[second] != raw
+        lines += ["w%d %02x %s" % (sweep, i, word_text(w[i], 16)) for i in range(64)]
     if clipped:
         return lines + ["status 00 saturated"], False, None, None, None, [(0, 0)] * 64
     coef = [(sat(rnd(v[0], 3), 12), sat(-sat(rnd(v[1], 3), 12), 12)) for v in w]
@@ -601,15 +649,16 @@ def main():
             status = solve_status(dump_folder)
             checks.result("diverge slot-0 solve saturates", status[:2] == ["ok", "saturated"],
                           "solve status %s" % " ".join(status))
-        if name == "first_fail":
+        if name in FIRST_WEIGHTS_STATUS:
             status = solve_status(dump_folder)
-            checks.result("first_fail block-0 solve fails and slot-0 solve loads", status[:2] == ["failed", "ok"],
-                          "solve status %s" % " ".join(status))
+            checks.result("%s block-0 solve is %s and slot-0 solve loads" % (name, FIRST_WEIGHTS_STATUS[name]),
+                          status[:2] == [FIRST_WEIGHTS_STATUS[name], "ok"], "solve status %s" % " ".join(status))
             chips = read_chips(os.path.join(case_folder, "chips.hex"))
             restart = FIRST_WEIGHTS_RESTART_CHIP - FIRST_OUTPUT
             head = sum(chip != 0 for chip in chips[:restart])
             tail = sum(chip != 0 for chip in chips[restart:])
-            checks.result("first_fail zero chips up to the restart", head == 0 and restart < len(chips) and 10 * tail >= 9 * (len(chips) - restart),
+            checks.result("%s zero chips up to the restart" % name,
+                          head == 0 and restart < len(chips) and 10 * tail >= 9 * (len(chips) - restart),
                           "%d of chips 512 to %d nonzero, %d of %d chips after them nonzero"
                           % (head, FIRST_WEIGHTS_RESTART_CHIP - 1, tail, len(chips) - restart))
             cancellation_report(name, case_folder, dump_folder, FIRST_WEIGHTS_RESTART_CHIP)

@@ -26,6 +26,8 @@ def polar(magnitude, degrees):
 # Each downlink case sets its channel per antenna as (delay in half-chips, gain)
 CASES = {
     "workload": {
+        "purpose": "the sustained workload: blocks 2 to 4 on the block-0 weights over a three-path channel at 15 dB SNR, "
+                   "which the testbench runs with chip_ready low 10% of the cycles to measure the throughput",
         "kind": "downlink",
         "seed": 1,
         "blocks": 7,
@@ -42,6 +44,8 @@ CASES = {
         "sweeps": 4,
     },
     "single_path": {
+        "purpose": "a noise-free single path on the block-0 weights, compared bit for bit; the model check also "
+                   "despreads the output and counts the symbols that differ (finding DR-1)",
         "kind": "downlink",
         "seed": 2,
         "blocks": 7,
@@ -55,6 +59,8 @@ CASES = {
         "sweeps": 4,
     },
     "fullscale": {
+        "purpose": "the largest estimate words: a constant full-scale input gives every lag word of a block the sum 2^22 "
+                   "and the slot-0 lag words 9 x 2^19 = 4,718,592, which must not overflow the 24-bit words (finding DR-6)",
         "kind": "constant",
         "seed": 3,
         "blocks": 17,
@@ -65,6 +71,8 @@ CASES = {
         "amp": 256,
     },
     "noise9": {
+        "purpose": "a -9 dBFS noise slot through the estimator, the freeze and the solver, compared word for word "
+                   "with the model (finding DR-6)",
         "kind": "noise",
         "seed": 4,
         "blocks": 17,
@@ -75,6 +83,9 @@ CASES = {
         "amp": 256,
     },
     "diverge": {
+        "purpose": "a rejected slot solve after the first weights: an 18 dB fade after block 0 leaves the slot-0 matrix "
+                   "indefinite at L = 0 through the rounding of the lag products, so its 12 sweeps saturate, the block-0 "
+                   "weights stay and the solver-saturation bit is set (finding DR-6)",
         "kind": "downlink",
         "seed": 5,
         "blocks": 17,
@@ -84,12 +95,14 @@ CASES = {
         "code_amplitudes": [1.0] * 15,
         "snr_db": 20.0,
         "level_dbfs": -15.0,
-        "dc_offset": complex(72, -72),
-        "dc_from_block": 1,
+        "step_blocks": (1, 17),
+        "step_db": -18.0,
         "loading": 0,
         "sweeps": 12,
     },
     "first_fail": {
+        "purpose": "a failed first solve: block 0 is silent, so D = 0, the freeze is skipped and the block-0 solve fails; "
+                   "both passes stop until the slot-0 load and restart at block 15 (finding DR-14)",
         "kind": "downlink",
         "seed": 6,
         "blocks": 17,
@@ -107,9 +120,32 @@ CASES = {
         "loading": 128,
         "sweeps": 4,
     },
+    "first_saturate": {
+        "purpose": "a saturated first solve on the full covariance (finding DR-17): block 0 arrives 30 dB below the "
+                   "rest, where the rounding of the lag products leaves its matrix indefinite at L = 0, so the 3-sweep "
+                   "block-0 solve saturates and is rejected; both passes stop until the slot-0 load, the output carries "
+                   "zero chips up to the restart at block 15 and the solver-saturation bit is set",
+        "kind": "downlink",
+        "seed": 8,
+        "blocks": 17,
+        "code_number": 48,
+        "paths": [
+            [(0, polar(1.0, 0)), (3, polar(0.5, 60)), (8, polar(0.3, -120))],
+            [(0, polar(0.8, 30)), (3, polar(0.6, -45)), (8, polar(0.35, 150))],
+        ],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": 15.0,
+        "level_dbfs": -12.0,
+        "step_blocks": (0, 1),
+        "step_db": -30.0,
+        "amp_estimate": "slot 0",
+        "loading": 0,
+        "sweeps": 4,
+    },
 }
 
-CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail"]
+CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail", "first_saturate"]
 
 
 # Build the scrambling code from the x and y recurrences
@@ -211,8 +247,10 @@ def half_chip_stream(chips, chip_total):
 
 
 def build_downlink(params, chip_total, rng):
-    chips, symbols = downlink_chips(params, chip_total, rng)
-    stream = half_chip_stream(chips, chip_total)
+    # Reach past the last chip for paths that arrive before the frame timing
+    lead = (max(0, -min(delay for paths in params["paths"] for delay, _ in paths)) + 1) // 2
+    chips, symbols = downlink_chips(params, chip_total + lead, rng)
+    stream = half_chip_stream(chips, chip_total + lead)
     received = []
     for paths in params["paths"]:
         antenna = []
@@ -231,11 +269,12 @@ def build_downlink(params, chip_total, rng):
     # Scale both antennas to the target level
     power = sum(abs(v) ** 2 for antenna in received for v in antenna) / (2 * 2 * chip_total)
     scale = math.sqrt(FULL_SCALE_POWER * 10 ** (params["level_dbfs"] / 10) / power)
-    dc_from = params.get("dc_from_block", 0) * CHIPS_PER_BLOCK * 2
-    offset = params.get("dc_offset", 0)
+    first_step, last_step = (2 * CHIPS_PER_BLOCK * n for n in params.get("step_blocks", (0, 0)))
+    step_gain = 10 ** (params.get("step_db", 0) / 20)
     samples = []
     for antenna in received:
-        samples.append([quantize(v * scale + (offset if t >= dc_from else 0)) for t, v in enumerate(antenna)])
+        samples.append([quantize(v * scale * (step_gain if first_step <= t < last_step else 1))
+                        for t, v in enumerate(antenna)])
 
     # Silence the first blocks after scaling, so that the rest keeps its level
     silent = params.get("silent_blocks", 0) * CHIPS_PER_BLOCK * 2
@@ -276,9 +315,9 @@ def diagonal_sum(samples, blocks):
         total = 0
         for block in blocks:
             lag_sum = 0
-            for c in range(CHIPS_PER_BLOCK):
-                v = antenna[2 * (block * CHIPS_PER_BLOCK + c)]
-                lag_sum += (int(v.real) ** 2 + int(v.imag) ** 2 + 1) // 2
+            for t in range(2 * block * CHIPS_PER_BLOCK, 2 * (block + 1) * CHIPS_PER_BLOCK):
+                v = antenna[t]
+                lag_sum += (int(v.real) ** 2 + int(v.imag) ** 2 + 2) // 4
             total += (lag_sum + 4) // 8
         best = max(best, total)
     return best
@@ -385,7 +424,7 @@ def describe_paths(paths):
 def write_info(folder, header, case, amp, word, exponents, chip_lines, loads):
     params = case["params"]
     chip_total = case["chips"]
-    lines = [header, ""]
+    lines = [header, "", "This case tests %s." % params["purpose"], ""]
     if params["kind"] == "downlink":
         lines.append("A frame-aligned downlink on scrambling code %d: the CPICH (1+j on code 0) at amplitude %.2f and "
                      "15 SF16 data codes with random QPSK symbols at amplitude %s, seed %d."
@@ -400,10 +439,10 @@ def write_info(folder, header, case, amp, word, exponents, chip_lines, loads):
             lines.append("Complex Gaussian noise is added at %.1f dB SNR per antenna." % params["snr_db"])
         lines.append("Both antennas are scaled together to %.1f dBFS (mean |x|^2 over 32768), gain %.4f, rounded and saturated to 8 bits."
                      % (params["level_dbfs"], case["scale"]))
-        if "dc_offset" in params:
-            offset = params["dc_offset"]
-            lines.append("From block %d on, a constant offset of %d%+dj is added to every sample of both antennas before quantization."
-                         % (params["dc_from_block"], offset.real, offset.imag))
+        if params.get("step_db"):
+            first, last = params["step_blocks"]
+            lines.append("Every sample of %s is scaled by %+.1f dB before quantization."
+                         % ("block %d" % first if last == first + 1 else "blocks %d to %d" % (first, last - 1), params["step_db"]))
         if params.get("silent_blocks"):
             silent = "block 0" if params["silent_blocks"] == 1 else "blocks 0 to %d" % (params["silent_blocks"] - 1)
             lines.append("Every sample of %s is then set to zero, so that the rest keeps its level." % silent)

@@ -16,10 +16,11 @@ $(MODEL): ceq_model.c
 cases: $(MODEL)
 	$(PYTHON) gen_case.py --model $(MODEL) --out $(CASES)
 
+# Run both checks, and fail if either fails
 check: $(MODEL)
-	$(PYTHON) check_model.py --model $(MODEL) --cases $(CASES) --build $(BUILD)
+	status=0; \
+	$(PYTHON) check_model.py --model $(MODEL) --cases $(CASES) --build $(BUILD) || status=1; \
+	$(PYTHON) check_covariance.py --model $(MODEL) --build $(BUILD) || status=1; \
+	exit $$status
 
-banded:
-	$(PYTHON) check_banded.py
-
-.PHONY: all cases check banded
+.PHONY: all cases check

@@ -50,13 +50,12 @@ update toggle, with the outline kept. The open items are these:
   port within a bench run (run R08 and the bench run after it).
 - On the first weights, which come from a single 256-chip block, the model's
   output does not reproduce the transmitted symbols of the noise-free
-  single-path case (283 of 1,440 signs differ in blocks 2 to 4); from the
+  single-path case (298 of 1,440 signs differ in blocks 2 to 4); from the
   slot-0 load on it reproduces all of them. This stays listed as a miss.
-- The covariance is cut at 15 half-chips, while the equalizer span needs lags
-  up to 31 (finding DR-13). `make -C model banded` shows four paths 5 chips apart
-  leaving the banded matrix indefinite up to a loading of 64 and losing
-  4.5 dB of SINR against the full MMSE weights at the reset loading. Keeping
-  every lag needs a new memory plan, so this stays listed as a miss.
+- The covariance keeps every lag at both phases (finding DR-13), and
+  `make -C model check` finds its matrix positive semidefinite, but summing
+  the lags over both phases costs 8 to 12 dB of SINR against the exact MMSE
+  weights on every channel it tries. This stays listed as a miss.
 - With the add-back scaled by the equalizer gain, wrong first-pass decisions
   no longer reach the output, but on the workload's channel at 8 to 12 dB
   SNR the output can still have more symbol errors than the first pass,
@@ -85,8 +84,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 |---|---|
 | `make ci` | the test command: the checks that CI runs, listed below |
 | `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
-| `make -C model check` | the model's own checks |
-| `make -C model banded` | the banded covariance against the full MMSE weights (a listed miss, needs numpy) |
+| `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, fill and the merged GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC) |

@@ -28,7 +28,7 @@ table gives each target against that run's figures.
 | port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.061 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
 | outline | about 1.3:1 at 56% starting utilization | die 1,959.36 x 1,515.78 um, core 1.30:1 at 55.9% at the freeze (60.6% placed) |
-| cells | 85,000 planned in the limits, at most 1.5 times that | 67,145 synthesized (63,580 without buffers and ties) |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans about 66,500) | 67,145 synthesized (63,580 without buffers and ties) |
 | static IR drop | 3% per rail | 0.03% (0.40 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean (the kit's extra DRC rules not run) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |

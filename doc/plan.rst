@@ -932,6 +932,10 @@ um separates the macros of a row, and the widest gap in the south row takes
 the clock and ring pins. Channels beside the macros carry placement
 blockages. Samples enter on the west edge and chips leave on the east edge.
 
+The solver reads a lag word from ``u_dec_ram`` in nearly every cycle of a
+solve and the frozen taps from ``u_est_ram``, so it is placed on the east side
+between the two, with the read data registered at each macro's pins.
+
 The power grid uses Metal1 rails, Metal5 straps across each SRAM's Metal4
 supply pins, and vertical TopMetal1 straps that are the block's supply pins.
 TopMetal2 belongs to the modem top. Signals route on Metal2 to Metal5, with

@@ -190,11 +190,11 @@ Multiplying a sample by ``conj(q)`` is therefore a rotation by a multiple of
 Estimator
 ---------
 
-The estimator sweeps every completed block from its bank during the next
-block and accumulates two sums: the channel taps (correlation with the pilot)
-and the covariance lags (correlation of the half-chip streams with their own
-lags, at both sample phases). Sums are taken inside the block only, so a
-product with a sample outside chips 0 to 255 of the block is left out.
+The estimator sweeps a completed block from its bank during the next block
+and accumulates two sums: the channel taps (correlation with the pilot) and
+the covariance lags (correlation of the four sample streams with each other
+at chip lags). Sums are taken inside the block only, so a product with a
+sample outside chips 0 to 255 of the block is left out.
 
 Channel taps. For each sample ``s`` and tap ``o`` from 0 to 15, block ``n``
 gives
@@ -206,99 +206,89 @@ rotated sample, so ``|HbI|`` and ``|HbQ|`` stay within ``2^15``. Tap ``o``
 measures the path that reaches sample chip ``K - 8 + o`` from chip ``K``, so a
 single path with no delay appears at ``o = 8``.
 
-Covariance lags. With the half-chip stream ``x_a(t)`` of each antenna and
-``t = 2c + p`` running over the 512 samples of block ``n``, the lag ``m`` in
-half-chips of antenna ``a`` against antenna ``b`` is
+Covariance lags. The four samples of a chip (``s = 2a + p``) form four chip-rate
+streams, and the equalizer's 64 taps take each stream at 16 chip delays. The
+lag ``d`` (0 to 15 chips) of stream ``s`` against stream ``r`` is
 
-``Rb_ab[m] = sum over t of  rnd( x_a(t) * conj(x_b(t + m)), 2 )``
+``Rb[d][s][r] = sat( sum over c of  x_s[256n + c] * conj(x_r[256n + c + d]), 24 )``
 
-over every ``t`` in 0 to 511 with ``0 <= t + m <= 511``. The 2-bit rounding acts
-on the exact I and Q of each product (at most ``2^15`` in magnitude), so a
-block sum of at most 512 products stays within ``2^22``. Every lag that the
-64-tap system uses is kept, 127 lag words in all:
+over every ``c`` in 0 to 255 with ``c + d <= 255``. Each product is exact (at
+most ``2^15`` in magnitude), so the sum reaches ``2^23`` only when every product
+is full-scale, where the saturation takes off one unit. These are the lags at
+the phase of each tap, and every lag that the 64-tap system uses. At ``d = 0``
+the word for ``s > r`` is the conjugate of the word for ``r > s`` and is not
+kept, so 250 lag words remain, at word ``w = 16 d + 4 s + r``:
 
 .. list-table::
    :header-rows: 1
 
    * - Lag word ``w``
      - Sum
-     - Lags
-   * - 0 to 31
-     - ``Rb_00[m]``
-     - ``m = w``, 0 to 31
-   * - 32 to 63
-     - ``Rb_11[m]``
-     - ``m = w - 32``, 0 to 31
-   * - 64 to 95
-     - ``Rb_01[m]``
-     - ``m = w - 64``, 0 to 31
-   * - 96 to 126
-     - ``Rb_10[m]``
-     - ``m = w - 95``, 1 to 31
+   * - ``16 d + 4 s + r``, ``d`` from 1 to 15, every ``s`` and ``r``
+     - ``Rb[d][s][r]``
+   * - ``4 s + r`` with ``s <= r``
+     - ``Rb[0][s][r]``
+   * - 4, 8, 9, 12, 13 and 14
+     - not used
 
-Both samples of every product lie in the block, so the matrix that the solver
-builds from these sums (see `Solver`_) is a Gram matrix and positive
-semidefinite before the products are rounded. Taking both phases as the left
-factor also makes it so for paths at odd half-chip delays.
+The matrix that the solver builds from these sums (see `Solver`_) is the Gram
+matrix of the equalizer's 64 inputs over the block, so it is positive
+semidefinite before rounding, for paths at any half-chip delay.
 
-Slot sums. A block's lag words are rounded by 3 more bits, ``rnd(Rb, 3)``,
-and its channel taps are used as they are. The slot estimate adds the
-rounded block sums of its blocks: slot 0 takes blocks 1 to 9, and slot
-``s > 0`` takes blocks ``10s`` to ``10s + 9``. Block 0 forms an estimate of its
-own. The 24-bit sums cannot overflow: a full-scale slot reaches
-``10 x 2^19 = 5,242,880`` for a lag and ``10 x 2^15`` for a tap, against
-``2^23 - 1``.
+Slot sums. A block's lag words are rounded by 4 bits, ``rnd(Rb, 4)``, which
+puts a full-scale block at ``2^19``, and its channel taps are used as they are.
+Rounding the sum once rather than each product keeps the rounding bias of
+the half-up rule to half a unit a block. The estimates are
 
-Sweeps. The estimator sweeps 22 times over a block, one chip of both
-antennas per cycle that the chip buffer grants it. Sweep ``i`` takes the lag
-words ``6i`` to ``6i + 5`` that exist (sweep 21 takes word 126 alone), each at
-both phases, so twelve complex 8 by 8 products a chip. Sweeps 0 to 15 also
-take the four channel taps ``o = i`` of the four samples. A 17-chip window of
-samples in flops holds the earlier factor of every lag product. At the end of
-each sweep the estimator adds its sums into the estimate memory by
-read-modify-write, and the first block of an estimate writes its sums
-without reading.
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Blocks
+   * - block 0
+     - 0 alone
+   * - slot 0
+     - 2 to 9
+   * - slot ``s > 0``
+     - ``10s + 4`` to ``10s + 9``
+
+The blocks between them are not swept, because the estimate memory holds the
+estimate that the solver is reading until that solve has ended (see
+`Solver`_). The 24-bit sums cannot overflow: slot 0 reaches ``8 x 2^19 =
+4,194,304`` for a lag and ``8 x 2^15`` for a tap, against ``2^23 - 1``.
+
+Sweeps. The estimator sweeps 21 times over a block, one chip of both
+antennas per cycle that the chip buffer grants it, with twelve complex 8 by 8
+multipliers. Sweep ``i`` takes the twelve lag words that come ``12 i`` to
+``12 i + 11`` in increasing order of ``w`` among the 250 kept (sweep 20 takes
+the last ten). Sweeps 0 to 15 also take the four channel taps ``o = i`` of the
+four samples. A 16-chip window of samples in flops holds the earlier factor
+of every lag product. At the end of each sweep the estimator adds its sums
+into the estimate memory by read-modify-write, and the first block of an
+estimate writes its sums without reading.
 
 Timing. The chip buffer grants the estimator every read cycle that the two
-passes leave, at least 34 of every 36 cycles outside a load. The 22 sweeps
-of 256 chips are 5,632 reads, so a block's sweeps end within about 6,600
+passes leave, at least 34 of every 36 cycles outside a load. The 21 sweeps
+of 256 chips are 5,376 reads, so a block's sweeps end within about 6,200
 cycles. The specification's bound, which the testbench checks with both
-passes running, is that the last write of a block's sums into the estimate
-memory comes at most 8,192 cycles after the writer completed the block. The
-freeze that follows an estimate's last block (see `Solver`_) then ends before
-the next block's first sweep writes.
+passes running, is that the last write of a block's sums comes at most
+8,192 cycles after the writer completed the block.
 
 
 Estimate memory
 ---------------
 
-``u_est_ram`` (256 x 48) holds the live slot sums and the frozen channel taps
-of the estimate being solved. Word ``[23:0]`` is I and ``[47:24]`` is Q.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Contents
-   * - 0 to 63
-     - live channel tap ``H[s][o]`` at ``16 s + o``
-   * - 64 to 190
-     - live lag word ``w`` at ``64 + w``
-   * - 191
-     - not used
-   * - 192 to 255
-     - frozen channel tap ``H[s][o]`` at ``192 + 16 s + o``
-
-Only one estimate is live at a time. The block-0 estimate is frozen before
-block 1 writes its first sums, and each slot estimate before the first block
-of the next slot writes.
+``u_est_ram`` (256 x 48) holds the lag words of one estimate, lag word ``w`` at
+address ``w``. Word ``[23:0]`` is I and ``[47:24]`` is Q. The channel taps of the
+estimate are kept in the decision memory (see `Decision memory`_), because
+the 250 lag words and 64 taps do not fit 256 words.
 
 
 Decision memory
 ---------------
 
-``u_dec_ram`` (256 x 32) holds the code sums of the despreader and the frozen
-lag words of the estimate being solved.
+``u_dec_ram`` (256 x 32) holds the code sums of the despreader and the channel
+taps of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +297,10 @@ lag words of the estimate being solved.
      - Contents
    * - 0 to 127
      - code sum ``cs[K]`` at ``K mod 128``, I in [5:0] and Q in [11:6], upper bits zero
-   * - 128 to 254
-     - frozen normalized lag word ``w`` at ``128 + w``, I in [15:0] and Q in [31:16]
-   * - 255
-     - not used
+   * - 128 to 191
+     - I of channel tap ``H[s][o]`` at ``128 + 16 s + o``, in [23:0], upper bits zero
+   * - 192 to 255
+     - Q of channel tap ``H[s][o]`` at ``192 + 16 s + o``, in [23:0], upper bits zero
 
 The regenerator needs ``cs[j - 7]`` to ``cs[j + 8]`` for the cleaned samples of
 pass-2 chip ``j``, and the despreader writes a symbol once pass 1 has produced
@@ -319,102 +309,100 @@ never overwrite a code sum that is still needed.
 
 Requests meet on this memory in a fixed order. The regenerator's read (one
 a chip) goes first, the despreader's write (16 a symbol) second, and the
-solver's freeze writes and lag reads take every cycle left. A despreader
-write that is not granted waits in its register for the next free cycle.
+estimator's tap read-modify-writes and the solver's tap reads take the
+cycles left. A despreader write that is not granted waits in its register
+for the next free cycle.
 
 
 Solver
 ------
 
 The solver finds the MMSE weights from a finished estimate by Gauss-Seidel
-sweeps on the 64-tap Hermitian system ``A w = h``. It first freezes the
-estimate, so that the estimator can start the next one in the live words.
+sweeps on the 64-tap Hermitian system ``A w = h``. It reads the estimate in
+place, and the estimator sweeps no block until the solve has ended.
 
-Unknowns. The 64 taps are ordered as ``i = 32 a + u`` with ``u = 2o + p``:
-antenna ``a``, chip tap ``o`` and phase ``p``, so ``u`` (0 to 31) is the half-chip
-position of the tap in its antenna's window. The right-hand side is
-``h[i] = nrm(H[2a + p][o])``.
+Unknowns. The 64 taps are numbered ``i = 32 a + 2 o + p`` as in the
+equalizer: antenna ``a``, chip tap ``o`` and phase ``p``, so tap ``i`` belongs to
+stream ``s = 2a + p``. The right-hand side is ``h[i] = nrm(H[s][o])``.
 
-Normalization. The larger diagonal term is ``D = max(I of lag word 0, I of lag
-word 32)``. If ``D <= 0`` the solve fails (see below). Otherwise the block
-exponent is ``E = msb(D) - 14``, where ``msb`` is the index of the highest set
-bit, so that ``D`` scales into ``[2^14, 2^15)``. Every estimate value ``v`` that
-the solver uses, I and Q, is normalized as
+Normalization. The largest diagonal term is ``D``, the largest I part of lag
+words 0, 5, 10 and 15 (``Rb[0][s][s]``). If ``D <= 0`` the solve fails (see
+below). Otherwise the block exponent is ``E = msb(D) - 14``, where ``msb`` is
+the index of the highest set bit, so that ``D`` scales into ``[2^14, 2^15)``.
+Every estimate value ``v`` that the solver uses, I and Q, is normalized as
 
 ``nrm(v) = sat(rnd(v, E), 16)`` for ``E >= 0``, and ``nrm(v) = sat(v * 2^(-E), 16)``
 for ``E < 0``.
 
-This makes estimates of 256, 2,304 and 2,560 chips solve alike.
+This makes estimates of 256, 1,536 and 2,048 chips solve alike.
 
-Freeze. When the estimator has added the last block of an estimate (block 0,
-or block ``10s + 9`` for slot ``s``), the solver reads the two diagonal words,
-takes ``E``, writes every lag word ``w`` as ``F[w] = nrm(R[w])`` to ``u_dec_ram``
-at ``128 + w``, and copies the 64 live channel taps unchanged to the frozen
-area of ``u_est_ram``. The freeze ends at most 512 cycles after the
-estimator's last write, and it is skipped when ``D <= 0``. A solve reads only
-frozen words, so the estimator may write the live words while it runs.
-
-Matrix. The entry for row ``i = (a, u)`` and column ``j = (b, v)`` is
-``A[i][j] = L_ab(v - u)``, with the lag ``m = v - u`` from -31 to 31 read from the
-frozen words as
+Matrix. With ``R[d][s][r]`` the normalized lag words, the entry for row
+``(s, o)`` and column ``(r, o')`` is ``A = L(s, r, o' - o)``, with the chip lag
+``m = o' - o`` from -15 to 15:
 
 .. list-table::
    :header-rows: 1
 
-   * - Antennas
-     - ``m >= 0``
-     - ``m < 0``
-   * - a = b = 0
-     - ``F[m]``
-     - ``conj(F[-m])``
-   * - a = b = 1
-     - ``F[32 + m]``
-     - ``conj(F[32 - m])``
-   * - a = 0, b = 1
-     - ``F[64 + m]``
-     - ``conj(F[95 - m])``
-   * - a = 1, b = 0
-     - ``F[95 + m]`` for ``m >= 1``, ``conj(F[64])`` for ``m = 0``
-     - ``conj(F[64 - m])``
+   * - Lag
+     - ``L(s, r, m)``
+   * - ``m > 0``
+     - ``R[m][s][r]`` (word ``16 m + 4 s + r``)
+   * - ``m < 0``
+     - ``conj(R[-m][r][s])`` (word ``16 (-m) + 4 r + s``)
+   * - ``m = 0``, ``s <= r``
+     - ``R[0][s][r]`` (word ``4 s + r``)
+   * - ``m = 0``, ``s > r``
+     - ``conj(R[0][r][s])`` (word ``4 r + s``)
 
 ``A`` is Hermitian by construction, and every entry is used.
 
-Diagonal loading. ``Dn = max(I of F[0], I of F[32])`` and the load is
-``Ld = rnd(Dn * L, 8)``, where ``L`` (0 to 255) is the ring's loading field. The
-diagonal of antenna ``a`` is ``d_a = max(I of F[32a] + Ld, 4096)``, which lies
-below ``2^16``. The floor keeps a weak or silent antenna from blowing up its
-taps, and bounds the reciprocal ``r_a = floor(2^29 / d_a)`` to 18 bits unsigned.
+Diagonal loading. ``Dn = nrm(D)`` and the load is ``Ld = rnd(Dn * L, 8)``,
+where ``L`` (0 to 255) is the ring's loading field. The diagonal of stream
+``s`` is ``d_s = max(I of R[0][s][s] + Ld, 4096)``, which lies below ``2^16``. The
+floor keeps a weak or silent stream from blowing up its taps, and bounds
+the reciprocal ``r_s = floor(2^29 / d_s)`` to 18 bits unsigned.
+
+First-weights taps. Before the solve on the block-0 estimate, every
+normalized tap whose larger part is small is set to zero, in the right-hand
+side and so in the channel file: with ``T = max over i of max(|hI[i]|, |hQ[i]|)``,
+tap ``i`` becomes 0 when ``16 max(|hI[i]|, |hQ[i]|) < 5 T``. A 256-chip estimate
+leaves an error in every tap of about half the channel's own energy, and
+most of it lies in taps where the channel has no path (see `Known
+limitations`_). Slot solves use every tap as it is.
 
 Iteration. The iterate ``w[i]`` is 16-bit with 13 fractional bits, kept in
 flops from solve to solve and cleared by reset and by a failed solve. A
-sweep takes the rows in pairs ``k = 0`` to ``31``: rows ``i0 = 2k`` and ``i1 = 2k + 1``,
-of antenna ``a = floor(k / 16)`` at ``u0 = 2 (k mod 16)`` and ``u0 + 1``. Each lag
-word read serves both rows of a pair, row ``i0`` at column ``v = u0 + m`` and
-row ``i1`` at column ``v = u0 + 1 + m``. For each pair:
+sweep takes the rows in pairs, stream by stream: for ``s = 0`` to 3 and
+``o0 = 0, 2, ... 14``, the rows ``(s, o0)`` and ``(s, o0 + 1)``. A lag word read
+serves both rows of a pair, row ``(s, o0)`` at column ``o' = o0 + m`` and row
+``(s, o0 + 1)`` at column ``o' = o0 + 1 + m``. For each pair:
 
-#. ``acc0 = h[i0]`` and ``acc1 = h[i1]``, sign-extended to 24 bits.
-#. For ``b = 1 - a`` and then ``b = a``, and within each for ``m`` from ``-u0 - 1``
-   to ``31 - u0`` in increasing order, read ``L_ab(m)``. Each row whose column
-   lies in 0 to 31 and is not its own diagonal takes the term
-   ``acc = sat(acc - rnd(L_ab(m) * w[j], 13), 24)``, with the complex product
-   exact before rounding. Row ``i1`` leaves out its term for column ``i0``
-   (``b = a``, ``m = -1``).
-#. ``w[i0] = sat(rnd(acc0 * r_a, 16), 16)``, I and Q alike.
-#. Row ``i1`` takes its term for column ``i0`` with the new ``w[i0]``, and
-   ``w[i1] = sat(rnd(acc1 * r_a, 16), 16)``.
+#. ``acc0 = h[(s, o0)]`` and ``acc1 = h[(s, o0 + 1)]``, sign-extended to 24 bits.
+#. For ``r = s + 1``, ``s + 2``, ``s + 3`` (mod 4) and then ``r = s``, and within each
+   for ``m`` from ``-o0 - 1`` to ``15 - o0`` in increasing order, read ``L(s, r, m)``.
+   Each row whose column ``(r, o')`` has ``o'`` in 0 to 15 and is not its own
+   diagonal takes the term ``acc = sat(acc - rnd(L(s, r, m) * w[(r, o')], 13), 24)``,
+   with the complex product exact before rounding. Row ``(s, o0 + 1)`` leaves
+   out its term for column ``(s, o0)`` (``r = s``, ``m = -1``).
+#. ``w[(s, o0)] = sat(rnd(acc0 * r_s, 16), 16)``, I and Q alike.
+#. Row ``(s, o0 + 1)`` takes its term for column ``(s, o0)`` with the new value,
+   and ``w[(s, o0 + 1)] = sat(rnd(acc1 * r_s, 16), 16)``.
 
-Every column below the row holds this sweep's value and every column above
-it the previous one, so this is Gauss-Seidel in row order. If either part of
-a ``w`` saturates, the solve is marked saturated.
+Every column taken before a row in this order holds this sweep's value and
+every other column the previous one, so this is Gauss-Seidel. If either part
+of a ``w`` saturates, the solve is marked saturated.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
 runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as
-12). A sweep reads 2,112 lag words from ``u_dec_ram`` and 64 frozen taps from
-``u_est_ram``, and takes about 2,400 cycles with the decision memory's other
-accesses taken out. The specification's bounds, which the testbench checks,
-are that the 3 sweeps on block 0 end within 9,216 cycles of the end of the
-block-0 estimate, and that a 12-sweep solve ends within 46,080 cycles (half
-a slot) of the end of its estimate and so before its load point.
+12). A sweep reads 2,176 lag words from ``u_est_ram``, one a cycle, and the 64
+taps from ``u_dec_ram``, and takes about 2,500 cycles. The specification's
+bound, which the testbench checks, is that a solve ends at most 3,000
+cycles a sweep and 512 more after the last write of its estimate. With the
+estimator's bound, the 3 sweeps on block 0 then end 26,920 cycles after
+block 0 began at the latest, before the first load point (27,396) and before
+block 2 is swept, and a 12-sweep solve of slot ``s`` ends at most 7,840 cycles
+into block ``10s + 14``, before that block, the first of the next estimate,
+is swept in block ``10s + 15``.
 
 Result. A solve that did not fail or saturate gives the coefficient file and
 the channel file for the next load:
@@ -558,7 +546,8 @@ without cycle timing.
    * - first solve, on block 0 alone
      - starts when block 0 is estimated, ends within one block
    * - slot ``s`` solve
-     - starts when block ``10s + 9`` is estimated, ends within half a slot
+     - starts when block ``10s + 9`` is estimated, ends before block
+       ``10s + 14`` is swept
    * - first load
      - before the chip step of chip 504 (pass 1 of block 2)
    * - slot ``s`` load
@@ -962,12 +951,15 @@ model. They are listed so that you can set the ring fields with them in mind.
   decisions (42 of 45 in the model check's add-back case), but on the
   workload's channel at 8 to 12 dB SNR the model's output can have more
   symbol errors than pass 1.
-* The covariance keeps every lag at both phases (finding DR-13), so the
-  matrix is positive semidefinite before rounding. The rounding of each
-  product by 2 bits and the 16-bit normalization can still leave it slightly
+* The covariance keeps every lag at the phase of each tap (finding DR-13),
+  so the matrix is positive semidefinite before rounding. The 4-bit rounding
+  of each block sum and the 16-bit normalization can still leave it slightly
   indefinite, which the diagonal loading covers. ``make -C model check``
   checks the smallest eigenvalue and the SINR of the weights against the
   exact MMSE weights.
+* A slot estimate takes 6 blocks (slot 0 takes 8), because the estimate
+  memory holds one estimate and the estimator waits while the solver reads
+  it. That costs about 2 dB of estimation noise against ten blocks.
 * The saturation rule catches a fast divergence only. With four paths at
   ``L = 16``, twelve sweeps stay inside 16 bits and would load weights of
   -12 dB SINR.

@@ -40,8 +40,7 @@ typedef struct {
 #define Y1R_SHIFT 5
 #define OUT_SHIFT 5
 #define OUT_W 10
-#define LAG_PRODUCT_SHIFT 2
-#define LAG_BLOCK_SHIFT 3
+#define LAG_BLOCK_SHIFT 4
 #define ITER_W 16
 #define ITER_FRAC 13
 #define RECIP_SHIFT 16
@@ -187,7 +186,6 @@ static int ovsf[SPAN][SPAN];
 
 static FILE *dump_block;
 static FILE *dump_est;
-static FILE *dump_freeze;
 static FILE *dump_solve;
 static FILE *dump_y1;
 static FILE *dump_cs;
@@ -207,6 +205,7 @@ static struct {
     i64 sub;
     i64 add;
     i64 block_lag;
+    long block_clipped;
     i64 estimate_tap;
     i64 estimate_lag;
     long y1r_clipped;
@@ -392,49 +391,39 @@ static void build_ovsf(void)
 
 /* Estimator */
 
-#define LAG_WORDS 127
-#define LAG_BASE 64
-#define FROZEN_TAP_BASE 192
-#define FROZEN_LAG_BASE 128
+#define LAG_SPAN 16
+#define LAG_ADDRESSES 256
 
-static i64 estimate_re[256];
-static i64 estimate_im[256];
-static cplx frozen_lag[LAG_WORDS];
-static int frozen_exponent;
-static int frozen_ok;
+static cplx estimate_lag[LAG_ADDRESSES];
+static cplx estimate_tap[TAPS];
 
-/* Antennas and lag of lag word w */
-static void lag_word(int word, int *antenna_a, int *antenna_b, int *lag)
+/* Lag word w = 16 d + 4 s + r is kept unless d = 0 and s > r */
+static int lag_kept(int word)
 {
-    if (word < 32) {
-        *antenna_a = 0;
-        *antenna_b = 0;
-        *lag = word;
-    } else if (word < 64) {
-        *antenna_a = 1;
-        *antenna_b = 1;
-        *lag = word - 32;
-    } else if (word < 96) {
-        *antenna_a = 0;
-        *antenna_b = 1;
-        *lag = word - 64;
-    } else {
-        *antenna_a = 1;
-        *antenna_b = 0;
-        *lag = word - 95;
-    }
+    int d = word / 16;
+    int s = (word / 4) % 4;
+    int r = word % 4;
+    return d > 0 || s <= r;
 }
 
-static cplx half_chip_sample(long block_start, int antenna, int t)
+static int first_block_of_estimate(long block)
 {
-    long chip = block_start + t / 2;
-    return samples[chip][2 * antenna + t % 2];
+    return block == 0 || block == 2 || (block >= 10 && block % 10 == 4);
 }
 
-static void check_word(i64 value, long block, int address)
+static int block_swept(long block)
+{
+    if (block == 0)
+        return 1;
+    if (block < 10)
+        return block >= 2;
+    return block % 10 >= 4;
+}
+
+static void check_word(i64 value, long block, const char *kind, int address)
 {
     if (value > (((i64)1 << (ACC_W - 1)) - 1) || value < -((i64)1 << (ACC_W - 1))) {
-        fprintf(stderr, "ceq_model: estimate word %d overflows 24 bits after block %ld (%lld)\n", address, block, (long long)value);
+        fprintf(stderr, "ceq_model: estimate %s word %d overflows 24 bits after block %ld (%lld)\n", kind, address, block, (long long)value);
         exit(3);
     }
 }
@@ -447,11 +436,110 @@ static void track(i64 *peak, cplx value)
         *peak = iabs(value.im);
 }
 
+static void dump_word(FILE *file, long block, char kind, int address, cplx value)
+{
+    fprintf(file, "%04lx %c %02x %06llx%06llx\n", block, kind, address,
+            (unsigned long long)field(value.im, 24), (unsigned long long)field(value.re, 24));
+}
+
+static void estimate_block(long block)
+{
+    long start = block * CHIPS_PER_BLOCK;
+    cplx taps[TAPS];
+    cplx lags[LAG_ADDRESSES];
+    int first = first_block_of_estimate(block);
+
+    /* Correlate with the pilot */
+    for (int s = 0; s < 4; s++) {
+        for (int o = 0; o < SPAN; o++) {
+            cplx sum = cmake(0, 0);
+            for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
+                int sample_chip = c - 8 + o;
+                cplx product;
+                if (sample_chip < 0 || sample_chip >= CHIPS_PER_BLOCK)
+                    continue;
+                product = cmul(samples[start + sample_chip][s], cconj(pilot(start + c)));
+                sum.re += product.re;
+                sum.im += product.im;
+            }
+            taps[SPAN * s + o] = sum;
+        }
+    }
+
+    /* Correlate the four streams at chip lags 0 to 15 */
+    for (int word = 0; word < LAG_ADDRESSES; word++) {
+        int d = word / 16;
+        int s = (word / 4) % 4;
+        int r = word % 4;
+        cplx sum = cmake(0, 0);
+        if (!lag_kept(word))
+            continue;
+        for (int c = 0; c + d < CHIPS_PER_BLOCK; c++) {
+            cplx product = cmul(samples[start + c][s], cconj(samples[start + c + d][r]));
+            sum.re += product.re;
+            sum.im += product.im;
+        }
+        if (sum.re > ((i64)1 << 23) - 1 || sum.re < -((i64)1 << 23) || sum.im > ((i64)1 << 23) - 1 || sum.im < -((i64)1 << 23))
+            range.block_clipped++;
+        sum = csat(sum, ACC_W, NULL);
+        track(&range.block_lag, sum);
+        lags[word] = crnd(sum, LAG_BLOCK_SHIFT);
+    }
+
+    /* Add into the estimate by read-modify-write */
+    for (int index = 0; index < TAPS; index++) {
+        if (first)
+            estimate_tap[index] = cmake(0, 0);
+        estimate_tap[index].re += taps[index].re;
+        estimate_tap[index].im += taps[index].im;
+        check_word(estimate_tap[index].re, block, "tap", index);
+        check_word(estimate_tap[index].im, block, "tap", index);
+        track(&range.estimate_tap, estimate_tap[index]);
+        if (dump_block)
+            dump_word(dump_block, block, 'H', index, taps[index]);
+        if (dump_est)
+            dump_word(dump_est, block, 'H', index, estimate_tap[index]);
+    }
+    for (int word = 0; word < LAG_ADDRESSES; word++) {
+        if (!lag_kept(word))
+            continue;
+        if (first)
+            estimate_lag[word] = cmake(0, 0);
+        estimate_lag[word].re += lags[word].re;
+        estimate_lag[word].im += lags[word].im;
+        check_word(estimate_lag[word].re, block, "lag", word);
+        check_word(estimate_lag[word].im, block, "lag", word);
+        track(&range.estimate_lag, estimate_lag[word]);
+        if (dump_block)
+            dump_word(dump_block, block, 'R', word, lags[word]);
+        if (dump_est)
+            dump_word(dump_est, block, 'R', word, estimate_lag[word]);
+    }
+}
+
+/* Solver */
+
+typedef struct {
+    char name[16];
+    long load_step;
+    int ok;
+    cplx coef[TAPS];
+    cplx chan[TAPS];
+    cplx gain;
+    cplx gain_amp;
+} weights_t;
+
+static cplx iterate[TAPS];
+static cplx normal_lag[LAG_ADDRESSES];
+static int exponent;
+static int solve_count;
+static long saturated_solves;
+
 static i64 normalize(i64 v)
 {
-    if (frozen_exponent >= 0)
-        return sat(rnd(v, frozen_exponent), 16);
-    return sat(v * ((i64)1 << -frozen_exponent), 16);
+    if (exponent >= 0)
+        return sat(rnd(v, exponent), 16);
+    return sat(v * ((i64)1 << -exponent), 16);
 }
 
 static cplx normalize_word(cplx v)
@@ -469,134 +557,26 @@ static int msb(i64 v)
     return bit;
 }
 
-/*
- * Freeze the live estimate: lag words go normalized to the decision memory
- * and the channel taps unchanged to the frozen area of the estimate memory.
- * With D <= 0 nothing is written and the solve fails.
- */
-static void freeze(long block)
+static int tap_index(int s, int o)
 {
-    i64 diagonal = estimate_re[LAG_BASE] > estimate_re[LAG_BASE + 32] ? estimate_re[LAG_BASE] : estimate_re[LAG_BASE + 32];
-
-    if (dump_freeze)
-        fprintf(dump_freeze, "%04lx D %02x %06llx\n", block, 0, (unsigned long long)field(diagonal, 24));
-    frozen_ok = diagonal > 0;
-    if (!frozen_ok)
-        return;
-    frozen_exponent = msb(diagonal) - 14;
-    for (int word = 0; word < LAG_WORDS; word++)
-        frozen_lag[word] = normalize_word(cmake(estimate_re[LAG_BASE + word], estimate_im[LAG_BASE + word]));
-    for (int address = 0; address < TAPS; address++) {
-        estimate_re[FROZEN_TAP_BASE + address] = estimate_re[address];
-        estimate_im[FROZEN_TAP_BASE + address] = estimate_im[address];
-    }
-    if (dump_freeze) {
-        fprintf(dump_freeze, "%04lx E %02x %02llx\n", block, 0, (unsigned long long)field(frozen_exponent, 8));
-        for (int word = 0; word < LAG_WORDS; word++)
-            fprintf(dump_freeze, "%04lx F %02x %04llx%04llx\n", block, FROZEN_LAG_BASE + word,
-                    (unsigned long long)field(frozen_lag[word].im, 16), (unsigned long long)field(frozen_lag[word].re, 16));
-        for (int address = FROZEN_TAP_BASE; address < FROZEN_TAP_BASE + TAPS; address++)
-            fprintf(dump_freeze, "%04lx T %02x %06llx%06llx\n", block, address,
-                    (unsigned long long)field(estimate_im[address], 24), (unsigned long long)field(estimate_re[address], 24));
-    }
+    return 32 * (s / 2) + 2 * o + s % 2;
 }
 
-static void estimate_block(long block)
+/* Matrix entry L(s, r, m) from the normalized lag words, m from -15 to 15 */
+static cplx entry(int s, int r, int m)
 {
-    long start = block * CHIPS_PER_BLOCK;
-    cplx sums[LAG_BASE + LAG_WORDS];
-    int first;
-
-    /* Correlate with the pilot */
-    for (int s = 0; s < 4; s++) {
-        for (int o = 0; o < SPAN; o++) {
-            cplx sum = cmake(0, 0);
-            for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
-                int sample_chip = c - 8 + o;
-                cplx product;
-                if (sample_chip < 0 || sample_chip >= CHIPS_PER_BLOCK)
-                    continue;
-                product = cmul(samples[start + sample_chip][s], cconj(pilot(start + c)));
-                sum.re += product.re;
-                sum.im += product.im;
-            }
-            sums[SPAN * s + o] = sum;
-        }
-    }
-
-    /* Correlate each antenna pair with its lags at both phases */
-    for (int word = 0; word < LAG_WORDS; word++) {
-        int antenna_a;
-        int antenna_b;
-        int lag;
-        cplx sum = cmake(0, 0);
-        lag_word(word, &antenna_a, &antenna_b, &lag);
-        for (int t = 0; t + lag < 2 * CHIPS_PER_BLOCK; t++) {
-            cplx product = cmul(half_chip_sample(start, antenna_a, t), cconj(half_chip_sample(start, antenna_b, t + lag)));
-            product = crnd(product, LAG_PRODUCT_SHIFT);
-            sum.re += product.re;
-            sum.im += product.im;
-        }
-        track(&range.block_lag, sum);
-        sums[LAG_BASE + word] = crnd(sum, LAG_BLOCK_SHIFT);
-    }
-
-    /* Add into the live estimate by read-modify-write */
-    first = block == 0 || block == 1 || (block >= 10 && block % 10 == 0);
-    for (int address = 0; address < LAG_BASE + LAG_WORDS; address++) {
-        if (first) {
-            estimate_re[address] = 0;
-            estimate_im[address] = 0;
-        }
-        estimate_re[address] += sums[address].re;
-        estimate_im[address] += sums[address].im;
-        check_word(estimate_re[address], block, address);
-        check_word(estimate_im[address], block, address);
-        track(address < LAG_BASE ? &range.estimate_tap : &range.estimate_lag, cmake(estimate_re[address], estimate_im[address]));
-        if (dump_block)
-            fprintf(dump_block, "%04lx %02x %06llx%06llx\n", block, address,
-                    (unsigned long long)field(sums[address].im, 24), (unsigned long long)field(sums[address].re, 24));
-        if (dump_est)
-            fprintf(dump_est, "%04lx %02x %06llx%06llx\n", block, address,
-                    (unsigned long long)field(estimate_im[address], 24), (unsigned long long)field(estimate_re[address], 24));
-    }
-    if (block == 0 || block % 10 == 9)
-        freeze(block);
+    if (m > 0)
+        return normal_lag[16 * m + 4 * s + r];
+    if (m < 0)
+        return cconj(normal_lag[16 * -m + 4 * r + s]);
+    if (s <= r)
+        return normal_lag[4 * s + r];
+    return cconj(normal_lag[4 * r + s]);
 }
 
-/* Solver */
-
-typedef struct {
-    char name[16];
-    long load_step;
-    int ok;
-    cplx coef[TAPS];
-    cplx chan[TAPS];
-    cplx gain;
-    cplx gain_amp;
-} weights_t;
-
-static cplx iterate[TAPS];
-static int solve_count;
-static long saturated_solves;
-
-/* Lag L_ab(m) of the frozen words, m from -31 to 31 */
-static cplx frozen_entry(int antenna_a, int antenna_b, int m)
+static void subtract_term(cplx *acc, cplx value, cplx w)
 {
-    if (antenna_a == antenna_b) {
-        int base = 32 * antenna_a;
-        return m >= 0 ? frozen_lag[base + m] : cconj(frozen_lag[base - m]);
-    }
-    if (antenna_a == 0)
-        return m >= 0 ? frozen_lag[64 + m] : cconj(frozen_lag[95 - m]);
-    if (m >= 1)
-        return frozen_lag[95 + m];
-    return cconj(frozen_lag[64 - m]);
-}
-
-static void subtract_term(cplx *acc, cplx entry, cplx w)
-{
-    cplx product = crnd(cmul(entry, w), ITER_FRAC);
+    cplx product = crnd(cmul(value, w), ITER_FRAC);
     acc->re = sat(acc->re - product.re, ACC_W);
     acc->im = sat(acc->im - product.im, ACC_W);
     track(&range.acc, *acc);
@@ -608,44 +588,74 @@ static cplx scale_row(cplx acc, i64 reciprocal, int *saturated)
 }
 
 /* One Gauss-Seidel sweep with the rows in pairs, each lag word serving both */
-static void sweep_pairs(const cplx h[TAPS], const i64 reciprocal[2], int *saturated)
+static void sweep_pairs(const cplx h[TAPS], const i64 reciprocal[4], int *saturated)
 {
-    for (int k = 0; k < TAPS / 2; k++) {
-        int a = k / 16;
-        int u0 = 2 * (k % 16);
-        int row0 = 32 * a + u0;
-        int row1 = row0 + 1;
-        cplx acc0 = h[row0];
-        cplx acc1 = h[row1];
+    for (int s = 0; s < 4; s++) {
+        for (int o0 = 0; o0 < SPAN; o0 += 2) {
+            int row0 = tap_index(s, o0);
+            int row1 = tap_index(s, o0 + 1);
+            cplx acc0 = h[row0];
+            cplx acc1 = h[row1];
 
-        for (int pass = 0; pass < 2; pass++) {
-            int b = pass == 0 ? 1 - a : a;
-            for (int m = -u0 - 1; m <= 31 - u0; m++) {
-                cplx entry = frozen_entry(a, b, m);
-                int column0 = u0 + m;
-                int column1 = u0 + 1 + m;
-                if (column0 >= 0 && column0 <= 31 && !(b == a && m == 0))
-                    subtract_term(&acc0, entry, iterate[32 * b + column0]);
-                if (column1 >= 0 && column1 <= 31 && !(b == a && (m == 0 || m == -1)))
-                    subtract_term(&acc1, entry, iterate[32 * b + column1]);
+            for (int step = 1; step <= 4; step++) {
+                int r = (s + step) % 4;
+                for (int m = -o0 - 1; m <= 15 - o0; m++) {
+                    cplx value = entry(s, r, m);
+                    int column0 = o0 + m;
+                    int column1 = o0 + 1 + m;
+                    if (column0 >= 0 && column0 < SPAN && !(r == s && m == 0))
+                        subtract_term(&acc0, value, iterate[tap_index(r, column0)]);
+                    if (column1 >= 0 && column1 < SPAN && !(r == s && (m == 0 || m == -1)))
+                        subtract_term(&acc1, value, iterate[tap_index(r, column1)]);
+                }
             }
-        }
 
-        iterate[row0] = scale_row(acc0, reciprocal[a], saturated);
-        subtract_term(&acc1, frozen_entry(a, a, -1), iterate[row0]);
-        iterate[row1] = scale_row(acc1, reciprocal[a], saturated);
-        track(&range.iterate, iterate[row0]);
-        track(&range.iterate, iterate[row1]);
+            iterate[row0] = scale_row(acc0, reciprocal[s], saturated);
+            subtract_term(&acc1, entry(s, s, -1), iterate[row0]);
+            iterate[row1] = scale_row(acc1, reciprocal[s], saturated);
+            track(&range.iterate, iterate[row0]);
+            track(&range.iterate, iterate[row1]);
+        }
     }
 }
 
-static void solve(int sweeps, long load_step, const char *name, weights_t *result)
+/* Zero the taps whose larger part is below 5/16 of the largest */
+static int zero_weak_taps(cplx h[TAPS], i64 *largest)
+{
+    int zeroed = 0;
+    *largest = 0;
+    for (int i = 0; i < TAPS; i++) {
+        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
+        if (part > *largest)
+            *largest = part;
+    }
+    for (int i = 0; i < TAPS; i++) {
+        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
+        if (16 * part < 5 * *largest) {
+            h[i] = cmake(0, 0);
+            zeroed++;
+        }
+    }
+    return zeroed;
+}
+
+static void dump_pair(int id, const char *tag, int index, cplx value, int width)
+{
+    int digits = (width + 3) / 4;
+    fprintf(dump_solve, "%d %s %02x %0*llx%0*llx\n", id, tag, index, digits, (unsigned long long)field(value.im, width), digits,
+            (unsigned long long)field(value.re, width));
+}
+
+static void solve(int sweeps, int first_weights, long load_step, const char *name, weights_t *result)
 {
     int id = solve_count++;
     cplx h[TAPS];
-    i64 loaded_diagonal[2];
-    i64 reciprocal[2];
+    i64 loaded_diagonal[4];
+    i64 reciprocal[4];
+    i64 diagonal = estimate_lag[0].re;
     i64 load;
+    i64 largest = 0;
+    int zeroed = 0;
     int saturated = 0;
 
     snprintf(result->name, sizeof result->name, "%s", name);
@@ -653,48 +663,67 @@ static void solve(int sweeps, long load_step, const char *name, weights_t *resul
     result->ok = 0;
     if (dump_solve)
         fprintf(dump_solve, "%d %s load %04lx\n", id, name, load_step);
-    if (!frozen_ok) {
+
+    /* Take the largest diagonal and its exponent */
+    for (int s = 1; s < 4; s++)
+        if (estimate_lag[5 * s].re > diagonal)
+            diagonal = estimate_lag[5 * s].re;
+    if (dump_solve)
+        fprintf(dump_solve, "%d D 00 %06llx\n", id, (unsigned long long)field(diagonal, 24));
+    if (diagonal <= 0) {
         memset(iterate, 0, sizeof iterate);
         saturated_solves++;
         if (dump_solve)
             fprintf(dump_solve, "%d status 00 failed\n", id);
         return;
     }
+    exponent = msb(diagonal) - 14;
 
-    /* Normalize the frozen taps */
+    /* Normalize the lag words and the taps */
+    for (int word = 0; word < LAG_ADDRESSES; word++)
+        normal_lag[word] = lag_kept(word) ? normalize_word(estimate_lag[word]) : cmake(0, 0);
     for (int i = 0; i < TAPS; i++) {
-        int a = i / 32;
+        int s = 2 * (i / 32) + i % 2;
         int o = (i % 32) / 2;
-        int p = i % 2;
-        int address = FROZEN_TAP_BASE + SPAN * (2 * a + p) + o;
-        h[i] = normalize_word(cmake(estimate_re[address], estimate_im[address]));
+        h[i] = normalize_word(estimate_tap[SPAN * s + o]);
     }
+    if (first_weights)
+        zeroed = zero_weak_taps(h, &largest);
 
-    /* Load the diagonal and take its reciprocal */
-    load = rnd((frozen_lag[0].re > frozen_lag[32].re ? frozen_lag[0].re : frozen_lag[32].re) * config.loading, 8);
-    for (int a = 0; a < 2; a++) {
-        loaded_diagonal[a] = frozen_lag[32 * a].re + load;
-        if (loaded_diagonal[a] < DIAG_FLOOR)
-            loaded_diagonal[a] = DIAG_FLOOR;
-        reciprocal[a] = ((i64)1 << 29) / loaded_diagonal[a];
+    /* Load each stream's diagonal and take its reciprocal */
+    load = rnd(normalize(diagonal) * config.loading, 8);
+    for (int s = 0; s < 4; s++) {
+        loaded_diagonal[s] = normal_lag[5 * s].re + load;
+        if (loaded_diagonal[s] < DIAG_FLOOR)
+            loaded_diagonal[s] = DIAG_FLOOR;
+        reciprocal[s] = ((i64)1 << 29) / loaded_diagonal[s];
     }
     if (dump_solve) {
+        fprintf(dump_solve, "%d E 00 %02llx\n", id, (unsigned long long)field(exponent, 8));
+        fprintf(dump_solve, "%d Dn 00 %04llx\n", id, (unsigned long long)field(normalize(diagonal), 16));
+        for (int word = 0; word < LAG_ADDRESSES; word++)
+            if (lag_kept(word))
+                dump_pair(id, "R", word, normal_lag[word], 16);
+        if (first_weights)
+            fprintf(dump_solve, "%d T %02x %04llx\n", id, zeroed, (unsigned long long)largest);
         for (int i = 0; i < TAPS; i++)
-            fprintf(dump_solve, "%d h %02x %04llx%04llx\n", id, i, (unsigned long long)field(h[i].im, 16), (unsigned long long)field(h[i].re, 16));
+            dump_pair(id, "h", i, h[i], 16);
         fprintf(dump_solve, "%d Ld 00 %05llx\n", id, (unsigned long long)load);
-        for (int a = 0; a < 2; a++)
-            fprintf(dump_solve, "%d d %02x %05llx\n", id, a, (unsigned long long)loaded_diagonal[a]);
-        for (int a = 0; a < 2; a++)
-            fprintf(dump_solve, "%d r %02x %05llx\n", id, a, (unsigned long long)reciprocal[a]);
+        for (int s = 0; s < 4; s++)
+            fprintf(dump_solve, "%d d %02x %05llx\n", id, s, (unsigned long long)loaded_diagonal[s]);
+        for (int s = 0; s < 4; s++)
+            fprintf(dump_solve, "%d r %02x %05llx\n", id, s, (unsigned long long)reciprocal[s]);
     }
 
     /* Run the sweeps from the kept iterate */
     for (int sweep = 1; sweep <= sweeps; sweep++) {
         sweep_pairs(h, reciprocal, &saturated);
-        if (dump_solve)
+        if (dump_solve) {
+            char tag[8];
+            snprintf(tag, sizeof tag, "w%d", sweep);
             for (int i = 0; i < TAPS; i++)
-                fprintf(dump_solve, "%d w%d %02x %04llx%04llx\n", id, sweep, i,
-                        (unsigned long long)field(iterate[i].im, 16), (unsigned long long)field(iterate[i].re, 16));
+                dump_pair(id, tag, i, iterate[i], 16);
+        }
     }
 
     if (saturated) {
@@ -722,11 +751,9 @@ static void solve(int sweeps, long load_step, const char *name, weights_t *resul
     result->ok = 1;
     if (dump_solve) {
         for (int i = 0; i < TAPS; i++)
-            fprintf(dump_solve, "%d v %02x %03llx%03llx\n", id, i,
-                    (unsigned long long)field(result->coef[i].im, 12), (unsigned long long)field(result->coef[i].re, 12));
+            dump_pair(id, "v", i, result->coef[i], 12);
         for (int i = 0; i < TAPS; i++)
-            fprintf(dump_solve, "%d g %02x %03llx%03llx\n", id, i,
-                    (unsigned long long)field(result->chan[i].im, 12), (unsigned long long)field(result->chan[i].re, 12));
+            dump_pair(id, "g", i, result->chan[i], 12);
         fprintf(dump_solve, "%d G 00 %08llx%08llx\n", id,
                 (unsigned long long)field(result->gain.im, 30), (unsigned long long)field(result->gain.re, 30));
         fprintf(dump_solve, "%d AG 00 %05llx%05llx\n", id,
@@ -750,11 +777,6 @@ static cplx *code_sum;
 static cplx *output;
 static long output_first;
 static long output_last;
-
-static int tap_index(int s, int o)
-{
-    return 32 * (s / 2) + 2 * o + s % 2;
-}
 
 /* Accumulate one broadcast of sample chip j into the output chips j-7 to j+8 */
 static void broadcast(cplx *acc, long chip, const cplx xe[4])
@@ -907,14 +929,16 @@ static void run_estimates_and_solves(void)
         die("out of memory");
     weights_count = 0;
     for (long block = 0; block < blocks; block++) {
+        if (!block_swept(block))
+            continue;
         estimate_block(block);
         if (block == 0) {
-            solve(FIRST_SWEEPS, FIRST_STEP, "block0", &weights[weights_count++]);
+            solve(FIRST_SWEEPS, 1, FIRST_STEP, "block0", &weights[weights_count++]);
         } else if (block % 10 == 9) {
             long slot = block / 10;
             char name[32];
             snprintf(name, sizeof name, "slot%ld", slot);
-            solve(slot_sweeps, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
+            solve(slot_sweeps, 0, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
         }
     }
 }
@@ -1047,18 +1071,23 @@ int main(int argc, char **argv)
     build_ovsf();
 
     /*
-     * Dump lines, every value hex with Q above I: block.txt "block address sum" (a block's
-     * taps and rounded lag sums at their estimate-memory address), est.txt the same for the
-     * live words after the read-modify-write, freeze.txt "block tag address value" (D, E,
-     * F at its decision-memory address, T at its frozen-tap address), solve.txt "solve tag
-     * index value" (h, Ld, d, r, w<sweep>, v, g, G, AG, status), y1.txt "chip y1 y1r",
-     * cs.txt "chip cs", sub.txt and xc.txt "chip sample value", y2.txt, u.txt and
-     * out.txt "chip value", code.txt "frame chip ZQ<<1|ZI" with 1 for -1.
+     * Dump lines, every value hex with Q above I in one field.
+     * block.txt "block kind index sum" holds each swept block's own sums: kind H is
+     * channel tap H[s][o] at index 16 s + o (u_dec_ram 128 + index for I, 192 + index
+     * for Q), kind R is lag word w at u_est_ram address w after sat(., 24) and rnd(., 4).
+     * est.txt has the same lines for the estimate after the read-modify-write.
+     * solve.txt "solve tag index value", per solve in order: the header line "load step",
+     * D (24 bits), then either "status failed" or E, Dn, R (normalized lag word at its
+     * address), T (block-0 solve only: the count of zeroed taps as the index and the
+     * largest tap part as the value), h (normalized taps after the zeroing, by unknown i = 32 a + 2 o + p),
+     * Ld, d and r per stream, w<sweep> (iterate after each sweep), then v, g, G, AG and
+     * "status ok", or "status saturated".
+     * y1.txt "chip y1 y1r", cs.txt "chip cs", sub.txt and xc.txt "chip sample value",
+     * y2.txt, u.txt and out.txt "chip value", code.txt "frame chip ZQ<<1|ZI" with 1 for -1.
      */
     if (dump_folder) {
         dump_block = open_dump(dump_folder, "block.txt");
         dump_est = open_dump(dump_folder, "est.txt");
-        dump_freeze = open_dump(dump_folder, "freeze.txt");
         dump_solve = open_dump(dump_folder, "solve.txt");
         dump_y1 = open_dump(dump_folder, "y1.txt");
         dump_cs = open_dump(dump_folder, "cs.txt");
@@ -1083,8 +1112,8 @@ int main(int argc, char **argv)
         printf("config run %d N %d L %d S %d Amp %d\n", config.run, config.code, config.loading, config.sweeps, config.amp);
         printf("chips %ld outputs %ld to %ld\n", chip_count, output_first, output_last);
         printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
-        printf("max block sum %lld estimate tap %lld lag %lld\n", (long long)range.block_lag, (long long)range.estimate_tap,
-               (long long)range.estimate_lag);
+        printf("max block sum %lld clipped %ld estimate tap %lld lag %lld\n", (long long)range.block_lag, range.block_clipped,
+               (long long)range.estimate_tap, (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)

@@ -182,26 +182,26 @@ def recompute(case_folder, dump_folder):
     code = [(int(z.real), int(z.imag)) for z in gen_case.scrambling_code(config["code"])]
     results = []
 
-    # Estimator, estimate memory and freeze
+    # Estimator and estimate memory
     block_lines = []
     est_lines = []
-    freeze_lines = []
     estimates = []
-    live = np.zeros((191, 2), dtype=np.int64)
+    live = None
     for block in range(len(samples) // 256):
+        if not swept(block):
+            continue
         sums = estimator_sums(samples[256 * block:256 * block + 256], code, 256 * block)
-        if block in (0, 1) or (block >= 10 and block % 10 == 0):
-            live[:] = 0
-        live += sums
-        for address in range(191):
-            block_lines.append("%04x %02x %s" % (block, address, word_text(sums[address], 24)))
-            est_lines.append("%04x %02x %s" % (block, address, word_text(live[address], 24)))
+        if block in (0, 2) or (block > 10 and block % 10 == 4):
+            live = {key: np.zeros_like(value) for key, value in sums.items()}
+        for key in sums:
+            live[key] += sums[key]
+        for key, kind in (("taps", "H"), ("lags", "R")):
+            for index in (range(64) if kind == "H" else KEPT_WORDS):
+                block_lines.append("%04x %s %02x %s" % (block, kind, index, word_text(sums[key][index], 24)))
+                est_lines.append("%04x %s %02x %s" % (block, kind, index, word_text(live[key][index], 24)))
         if block == 0 or block % 10 == 9:
-            lines, frozen = freeze_reference(live, block)
-            freeze_lines += lines
-            estimates.append((block, frozen))
-    for stage, expected, dump in (("block sums", block_lines, "block.txt"), ("estimate words", est_lines, "est.txt"),
-                                  ("freeze words", freeze_lines, "freeze.txt")):
+            estimates.append((block, {key: value.copy() for key, value in live.items()}))
+    for stage, expected, dump in (("block sums", block_lines, "block.txt"), ("estimate words", est_lines, "est.txt")):
         dumped = [" ".join(fields) for fields in read_lines(os.path.join(dump_folder, dump))]
         results.append((stage, sum(a != b for a, b in zip(expected, dumped)) + abs(len(expected) - len(dumped)), len(expected)))
 
@@ -214,8 +214,8 @@ def recompute(case_folder, dump_folder):
     loads = []
     solve_mismatch = 0
     solve_count = 0
-    for identifier, (block, frozen) in enumerate(estimates):
-        lines, ok, coef, chan, gain_amp, iterate = solve_reference(frozen, config, block, iterate)
+    for identifier, (block, estimate) in enumerate(estimates):
+        lines, ok, coef, chan, gain_amp, iterate = solve_reference(estimate, config, block == 0, iterate)
         load_step = 504 if block == 0 else 256 * (10 * (block // 10) + 15) - 8
         if ok:
             loads.append((load_step, coef, chan, gain_amp))
@@ -331,10 +331,19 @@ def word_text(value, width):
     return "%0*x%0*x" % (digits, int(value[1]) & mask, digits, int(value[0]) & mask)
 
 
+KEPT_WORDS = [16 * d + 4 * s + r for d in range(16) for s in range(4) for r in range(4) if d > 0 or s <= r]
+
+
+def swept(block):
+    """Blocks of the estimates: block 0, slot 0 from block 2, slot s from block 10s + 4."""
+    return block == 0 or 2 <= block <= 9 or (block >= 10 and block % 10 >= 4)
+
+
 def estimator_sums(block_samples, code, first_chip):
-    """Channel taps and the 127 rounded lag sums of one block, as 191 (I, Q) rows."""
+    """Channel taps (64 rows) and rounded lag words (256 rows, unkept ones zero) of one block."""
     chips = np.array(block_samples, dtype=np.int64)
-    sums = np.zeros((191, 2), dtype=np.int64)
+    taps = np.zeros((64, 2), dtype=np.int64)
+    lags = np.zeros((256, 2), dtype=np.int64)
 
     # Rotate by the conjugate unit pilot, which is exact
     z = np.array([code[(first_chip + c) % gen_case.FRAME_CHIPS] for c in range(256)], dtype=np.int64)
@@ -344,97 +353,102 @@ def estimator_sums(block_samples, code, first_chip):
             c = np.arange(max(0, 8 - o), min(256, 264 - o))
             x = chips[c - 8 + o, s]
             q = pilot[c]
-            sums[16 * s + o] = ((x[:, 0] * q[:, 0] + x[:, 1] * q[:, 1]).sum(), (x[:, 1] * q[:, 0] - x[:, 0] * q[:, 1]).sum())
+            taps[16 * s + o] = ((x[:, 0] * q[:, 0] + x[:, 1] * q[:, 1]).sum(), (x[:, 1] * q[:, 0] - x[:, 0] * q[:, 1]).sum())
 
-    # Interleave each antenna's phases into its half-chip stream
-    stream = [chips[:, 2 * a:2 * a + 2].reshape(512, 2) for a in range(2)]
-    pairs = [(0, 0, m) for m in range(32)] + [(1, 1, m) for m in range(32)] + [(0, 1, m) for m in range(32)] + [(1, 0, m) for m in range(1, 32)]
-    for word, (a, b, m) in enumerate(pairs):
-        left = stream[a][:512 - m]
-        right = stream[b][m:]
-        product_i = left[:, 0] * right[:, 0] + left[:, 1] * right[:, 1]
-        product_q = left[:, 1] * right[:, 0] - left[:, 0] * right[:, 1]
-        total = ((product_i + 2) >> 2).sum(), ((product_q + 2) >> 2).sum()
-        assert max(abs(int(t)) for t in total) < 1 << 23
-        sums[64 + word] = ((total[0] + 4) >> 3, (total[1] + 4) >> 3)
-    return sums
+    # Correlate stream s with stream r d chips later, exactly, then saturate and round
+    for word in KEPT_WORDS:
+        d, s, r = word // 16, word // 4 % 4, word % 4
+        left = chips[:256 - d, s]
+        right = chips[d:, r]
+        total = [int((left[:, 0] * right[:, 0] + left[:, 1] * right[:, 1]).sum()),
+                 int((left[:, 1] * right[:, 0] - left[:, 0] * right[:, 1]).sum())]
+        lags[word] = [rnd(sat(v, 24), 4) for v in total]
+    return {"taps": taps, "lags": lags}
 
 
-def freeze_reference(live, block):
-    """Freeze lines and the frozen estimate: taps as they are, lag words normalized."""
-    diagonal = int(max(live[64][0], live[96][0]))
-    lines = ["%04x D 00 %06x" % (block, diagonal & 0xFFFFFF)]
+def normalized_system(estimate):
+    """Exponent, normalized lag words and taps of an estimate, or None when D <= 0."""
+    lags = estimate["lags"]
+    diagonal = int(max(lags[5 * s][0] for s in range(4)))
     if diagonal <= 0:
-        return lines, None
+        return diagonal, None
     exponent = diagonal.bit_length() - 1 - 14
 
     def nrm(v):
         v = int(v)
         return sat(rnd(v, exponent), 16) if exponent >= 0 else sat(v << -exponent, 16)
 
-    lags = [(nrm(live[64 + w][0]), nrm(live[64 + w][1])) for w in range(127)]
-    taps = [(int(live[a][0]), int(live[a][1])) for a in range(64)]
-    lines.append("%04x E 00 %02x" % (block, exponent & 0xFF))
-    lines += ["%04x F %02x %s" % (block, 128 + w, word_text(lags[w], 16)) for w in range(127)]
-    lines += ["%04x T %02x %s" % (block, 192 + a, word_text(taps[a], 24)) for a in range(64)]
-    return lines, {"exponent": exponent, "lags": lags, "taps": [(nrm(t[0]), nrm(t[1])) for t in taps]}
+    words = {w: (nrm(lags[w][0]), nrm(lags[w][1])) for w in KEPT_WORDS}
+    taps = [(nrm(t[0]), nrm(t[1])) for t in estimate["taps"]]
+    return diagonal, {"exponent": exponent, "diagonal": nrm(diagonal), "words": words, "taps": taps}
 
 
-def lag_value(lags, a, b, m):
-    """L_ab(m) from the 127 words: the stored lag where there is one, else the conjugate of L_ba(-m)."""
-    stored = {(0, 0): 0, (1, 1): 32, (0, 1): 64}
-    if (a, b) in stored and m >= 0:
-        return lags[stored[(a, b)] + m]
-    if (a, b) == (1, 0) and m >= 1:
-        return lags[95 + m]
-    return conj(lag_value(lags, b, a, -m))
+def matrix_entry(words, s, r, m):
+    """L(s, r, m) from the normalized lag words."""
+    if m > 0 or (m == 0 and s <= r):
+        return words[16 * m + 4 * s + r]
+    return conj(words[16 * -m + 4 * r + s] if m < 0 else words[4 * r + s])
 
 
-def solve_reference(frozen, config, block, iterate):
-    if frozen is None:
-        return ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
-    lags = frozen["lags"]
-    h = [frozen["taps"][16 * (2 * (i // 32) + i % 2) + (i % 32) // 2] for i in range(64)]
-    load = rnd(max(lags[0][0], lags[32][0]) * config["loading"], 8)
-    loaded = [max(lags[32 * a][0] + load, 4096) for a in range(2)]
+def solve_reference(estimate, config, first_weights, iterate, sweeps=None):
+    diagonal, system = normalized_system(estimate)
+    lines = ["D 00 %06x" % (diagonal & 0xFFFFFF)]
+    if system is None:
+        return lines + ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
+    words = system["words"]
+    lines.append("E 00 %02x" % (system["exponent"] & 0xFF))
+    lines.append("Dn 00 %04x" % (system["diagonal"] & 0xFFFF))
+    lines += ["R %02x %s" % (w, word_text(words[w], 16)) for w in KEPT_WORDS]
+
+    # Map the unknowns i = 32 a + 2 o + p onto the taps of stream s = 2a + p
+    position = [(2 * (i // 32) + i % 2, i % 32 // 2) for i in range(64)]
+    index = {pos: i for i, pos in enumerate(position)}
+    h = [system["taps"][16 * s + o] for s, o in position]
+    if first_weights:
+        largest = max(max(abs(v[0]), abs(v[1])) for v in h)
+        weak = [16 * max(abs(v[0]), abs(v[1])) < 5 * largest for v in h]
+        h = [(0, 0) if w else v for v, w in zip(h, weak)]
+        lines.append("T %02x %04x" % (sum(weak), largest))
+    lines += ["h %02x %s" % (i, word_text(h[i], 16)) for i in range(64)]
+    load = rnd(system["diagonal"] * config["loading"], 8)
+    loaded = [max(words[5 * s][0] + load, 4096) for s in range(4)]
     reciprocal = [(1 << 29) // d for d in loaded]
-    lines = ["h %02x %s" % (i, word_text(h[i], 16)) for i in range(64)]
     lines.append("Ld 00 %05x" % load)
-    lines += ["d %02x %05x" % (a, loaded[a]) for a in range(2)]
-    lines += ["r %02x %05x" % (a, reciprocal[a]) for a in range(2)]
-    matrix = [[lag_value(lags, i // 32, j // 32, j % 32 - i % 32) for j in range(64)] for i in range(64)]
+    lines += ["d %02x %05x" % (s, loaded[s]) for s in range(4)]
+    lines += ["r %02x %05x" % (s, reciprocal[s]) for s in range(4)]
 
-    def take(acc, row, column, w):
-        p = mul(matrix[row][column], w[column])
+    def take(acc, value, w):
+        p = mul(value, w)
         return (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
 
-    def scale(acc, a):
-        raw = (rnd(acc[0] * reciprocal[a], 16), rnd(acc[1] * reciprocal[a], 16))
+    def scale(acc, s):
+        raw = (rnd(acc[0] * reciprocal[s], 16), rnd(acc[1] * reciprocal[s], 16))
         return (sat(raw[0], 16), sat(raw[1], 16)), raw
 
-    # Each pair reads the other antenna's lags and then its own, in increasing lag
-    sweeps = 3 if block == 0 else min(max(config["sweeps"], 1), 12)
+    # Each pair reads the other streams' lags and then its own, in increasing lag
+    if sweeps is None:
+        sweeps = 3 if first_weights else min(max(config["sweeps"], 1), 12)
     w = list(iterate)
     clipped = False
     for sweep in range(1, sweeps + 1):
-        for pair in range(32):
-            a = pair // 16
-            first = 2 * pair
-            second = first + 1
-            acc = {first: h[first], second: h[second]}
-            for b in (1 - a, a):
-                for m in range(-(first % 32) - 1, 32 - first % 32):
-                    for row in (first, second):
-                        v = row % 32 + m
-                        column = 32 * b + v
-                        if not 0 <= v <= 31 or column == row or (row, column) == (second, first):
-                            continue
-                        acc[row] = take(acc[row], row, column, w)
-            w[first], raw = scale(acc[first], a)
-            clipped = clipped or w[first] != raw
-            acc[second] = take(acc[second], second, first, w)
-            w[second], raw = scale(acc[second], a)
-            clipped = clipped or w[second] != raw
+        for s in range(4):
+            for o0 in range(0, 16, 2):
+                rows = (o0, o0 + 1)
+                acc = {o: h[index[(s, o)]] for o in rows}
+                for r in ((s + 1) % 4, (s + 2) % 4, (s + 3) % 4, s):
+                    for m in range(-o0 - 1, 16 - o0):
+                        value = matrix_entry(words, s, r, m)
+                        for o in rows:
+                            column = o + m
+                            # Leave out the diagonal, and the second row's term for the first row
+                            if 0 <= column <= 15 and not (r == s and (column == o or (o, column) == (o0 + 1, o0))):
+                                acc[o] = take(acc[o], value, w[index[(r, column)]])
+                first, second = index[(s, o0)], index[(s, o0 + 1)]
+                w[first], raw = scale(acc[o0], s)
+                clipped = clipped or w[first] != raw
+                acc[o0 + 1] = take(acc[o0 + 1], matrix_entry(words, s, s, -1), w[first])
+                w[second], raw = scale(acc[o0 + 1], s)
+                clipped = clipped or w[second] != raw
         lines += ["w%d %02x %s" % (sweep, i, word_text(w[i], 16)) for i in range(64)]
     if clipped:
         return lines + ["status 00 saturated"], False, None, None, None, [(0, 0)] * 64

@@ -312,14 +312,15 @@ def build_case(name):
 def diagonal_sum(samples, blocks):
     best = 0
     for antenna in samples:
-        total = 0
-        for block in blocks:
-            lag_sum = 0
-            for t in range(2 * block * CHIPS_PER_BLOCK, 2 * (block + 1) * CHIPS_PER_BLOCK):
-                v = antenna[t]
-                lag_sum += (int(v.real) ** 2 + int(v.imag) ** 2 + 2) // 4
-            total += (lag_sum + 4) // 8
-        best = max(best, total)
+        for phase in range(2):
+            total = 0
+            for block in blocks:
+                energy = 0
+                for c in range(block * CHIPS_PER_BLOCK, (block + 1) * CHIPS_PER_BLOCK):
+                    v = antenna[2 * c + phase]
+                    energy += int(v.real) ** 2 + int(v.imag) ** 2
+                total += (min(energy, (1 << 23) - 1) + 8) >> 4
+            best = max(best, total)
     return best
 
 
@@ -368,8 +369,8 @@ def write_case(name, out_root, model):
     diagonal_first = diagonal_sum(samples, [0])
     exponents["block 0"] = (diagonal_first, block_exponent(diagonal_first), 1)
     if params["blocks"] >= 10:
-        diagonal_slot = diagonal_sum(samples, range(1, 10))
-        exponents["slot 0"] = (diagonal_slot, block_exponent(diagonal_slot), 9)
+        diagonal_slot = diagonal_sum(samples, range(2, 10))
+        exponents["slot 0"] = (diagonal_slot, block_exponent(diagonal_slot), 8)
     if "amp" in params:
         amp = params["amp"]
     else:

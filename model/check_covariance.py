@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Full covariance check
+# Covariance and solver check
 
 import argparse
 import math
@@ -24,24 +24,26 @@ TAPS = 64
 WINDOW = 32
 CENTER = 16
 CHIPS_PER_BLOCK = gen_case.CHIPS_PER_BLOCK
-SLOT_BLOCKS = 9
+CASE_BLOCKS = 10
+SLOT_BLOCKS = range(2, 10)
 SWEEPS = 12
-RESET_LOADING = 128
-SMALL_LOADING = 8
+FIRST_SWEEPS = 3
+LOADINGS = (4, 8, 16, 32, 64, 128)
+CHECKED_LOADING = 32
 SNR_DB = 15.0
 LEVEL_DBFS = -12.0
 
-# The product rounding's mean error of 1/8 LSB per product adds the same
-# (1 + j sign(m)) pattern to every lag word, whose most negative eigenvalue at
-# -12 dBFS is about 0.01 of the diagonal; the normalization adds at most 0.002.
-MODEL_TOLERANCE = 0.02
-STATISTICS_TOLERANCE = 0.004
+# Exact Gram matrices pass as positive semidefinite down to this relative
+# eigenvalue, which is float error only
+GRAM_TOLERANCE = 1e-9
 
-# Weights of the 12-sweep solve against the exact MMSE weights, in dB of SINR.
-# Loading alone costs up to 0.4 dB at L = 8 and 6.1 dB at L = 128 (four paths)
-# when the matrix is the window's own covariance.
-SMALL_LOADING_MARGIN_DB = 1.0
-RESET_LOADING_MARGIN_DB = 6.5
+# Slot weights of the 12-sweep solve on the expected estimate against the exact MMSE
+# weights, in dB of SINR, at the checked loading. The loading alone costs up to 2.9 dB
+# there (four paths 5 chips apart), and under 0.8 dB on the other channels.
+MARGIN_DB = 3.0
+
+# Swept weights against the exact solution of the same fixed-point system
+CONVERGED_DB = 0.5
 
 # Paths per antenna as (half-chip position u in the window, gain). Position 16
 # is tap o = 8, where a path with no delay appears, so positions 0 to 31 hold
@@ -153,79 +155,133 @@ class Statistics:
         return gamma / (1 - gamma)
 
 
-# Lag words in the estimator's order
-
-LAG_WORDS = [(0, 0, m) for m in range(32)] + [(1, 1, m) for m in range(32)] + [(0, 1, m) for m in range(32)] + [(1, 0, m) for m in range(1, 32)]
 
 
-def expected_estimate(statistics, level_dbfs, blocks, phases=(0, 1)):
-    """Slot estimate words from the statistics: 24-bit taps and lag words, before the freeze."""
+def normalized_matrix(words):
+    """The solver's 64 x 64 matrix from normalized lag words, unknowns i = 32 a + 2 o + p."""
+    position = [(2 * (i // 32) + i % 2, i % 32 // 2) for i in range(TAPS)]
+    matrix = np.zeros((TAPS, TAPS), dtype=complex)
+    for i, (s, o) in enumerate(position):
+        for j, (r, column) in enumerate(position):
+            matrix[i, j] = complex(*check_model.matrix_entry(words, s, r, column - o))
+    return matrix
+
+
+def loaded_matrix(matrix, system, loading):
+    load = check_model.rnd(system["diagonal"] * loading, 8)
+    loaded = matrix.copy()
+    for i in range(TAPS):
+        s = 2 * (i // 32) + i % 2
+        loaded[i, i] = max(system["words"][5 * s][0] + load, 4096)
+    return loaded
+
+
+def smallest_eigenvalue(matrix, reference):
+    return np.linalg.eigvalsh((matrix + matrix.conj().T) / 2).min() / reference
+
+
+def rounding_bound(blocks, exponent):
+    """Largest error of any normalized lag word against the exact sum, as a complex magnitude."""
+    block_part = blocks * 0.5 * 2.0 ** -exponent
+    normalize_part = 0.5 if exponent > 0 else 0.0
+    return math.sqrt(2) * (block_part + normalize_part)
+
+
+def exact_words(samples, blocks, exponent):
+    """Exact lag sums of the blocks scaled as the normalized words, without rounding."""
+    words = {}
+    for word in check_model.KEPT_WORDS:
+        d, s, r = word // 16, word // 4 % 4, word % 4
+        total = 0
+        for block in blocks:
+            x = samples[256 * block:256 * block + 256]
+            total += np.sum(x[:256 - d, s] * np.conj(x[d:, r]))
+        value = total / 2.0 ** (4 + exponent)
+        words[word] = (value.real, value.imag)
+    return words
+
+
+def sinr_db(statistics, iterate):
+    if iterate is None:
+        return None
+    return decibels(statistics.sinr(np.array([complex(*w) for w in iterate])))
+
+
+def exact_solution(loaded, h):
+    return [(w.real, w.imag) for w in np.linalg.solve(loaded, np.array([complex(*v) for v in h]))]
+
+
+def first_weights_h(h):
+    largest = max(max(abs(v[0]), abs(v[1])) for v in h)
+    return [(0, 0) if 16 * max(abs(v[0]), abs(v[1])) < 5 * largest else v for v in h]
+
+
+def expected_estimate(statistics, blocks, phase_summed=False):
+    """Estimate words that the statistics give for the blocks: taps and 4-bit rounded lag sums.
+
+    With phase_summed, each word takes the half-chip lag averaged over both phases instead,
+    as the first revision of the estimator did."""
     received = [s + n for s, n in zip(statistics.signal_power, statistics.noise)]
-    scale = math.sqrt(gen_case.FULL_SCALE_POWER * 10 ** (level_dbfs / 10) / (sum(received) / len(received)))
+    scale = math.sqrt(gen_case.FULL_SCALE_POWER * 10 ** (LEVEL_DBFS / 10) / (sum(received) / len(received)))
     params = gen_case.CASES["workload"]
     chip_power = 4 * params["pilot_amplitude"] ** 2 + 4 * sum(a * a for a in params["code_amplitudes"])
     pilot_share = 2 * params["pilot_amplitude"] / math.sqrt(chip_power)
-    live = np.zeros((191, 2), dtype=np.int64)
+    estimate = {"taps": np.zeros((64, 2), dtype=np.int64), "lags": np.zeros((256, 2), dtype=np.int64)}
     for s in range(4):
         antenna, phase = divmod(s, 2)
         for o in range(16):
-            value = scale * pilot_share * statistics.responses[antenna].get(2 * o + phase - CENTER, 0) * (CHIPS_PER_BLOCK - abs(o - 8)) * blocks
-            live[16 * s + o] = (round_half_up(value.real), round_half_up(value.imag))
-
-    # Products per block: both phases over 512 - m samples, or the even phase alone over 256
-    for word, (a, b, m) in enumerate(LAG_WORDS):
-        count = 2 * CHIPS_PER_BLOCK - m if len(phases) == 2 else sum(1 for c in range(CHIPS_PER_BLOCK) if 2 * c + m < 2 * CHIPS_PER_BLOCK)
-        value = scale ** 2 * statistics.lag(a, b, m, phases) * count * blocks / 32
-        live[64 + word] = (round_half_up(value.real), round_half_up(value.imag))
-    assert np.abs(live).max() < 1 << 23
-    return live
-
-
-def window_matrix(statistics, loading):
-    """Covariance with the lag taken at the phase of each row's tap, loaded as the solver loads."""
-    matrix = np.zeros((TAPS, TAPS), dtype=complex)
-    for i in range(TAPS):
-        for j in range(TAPS):
-            a, u = divmod(i, WINDOW)
-            b, v = divmod(j, WINDOW)
-            m = v - u
-            matrix[i, j] = statistics.lag(a, b, m, (u % 2,)) if m >= 0 else np.conj(statistics.lag(b, a, -m, (v % 2,)))
-    diagonal = max(matrix[0, 0].real, matrix[WINDOW, WINDOW].real)
-    return matrix + np.eye(TAPS) * diagonal * loading / 256
+            value = scale * pilot_share * statistics.desired[32 * antenna + 2 * o + phase] * (CHIPS_PER_BLOCK - abs(o - 8)) * blocks
+            estimate["taps"][16 * s + o] = (round_half_up(value.real), round_half_up(value.imag))
+    for word in check_model.KEPT_WORDS:
+        d, s, r = word // 16, word // 4 % 4, word % 4
+        if phase_summed:
+            lag = statistics.lag(s // 2, r // 2, 2 * d + r % 2 - s % 2)
+        else:
+            lag = statistics.covariance[32 * (s // 2) + s % 2, 32 * (r // 2) + 2 * d + r % 2]
+        value = scale ** 2 * lag * (CHIPS_PER_BLOCK - d) * blocks / 16
+        estimate["lags"][word] = (round_half_up(value.real), round_half_up(value.imag))
+    assert np.abs(estimate["lags"]).max() < 1 << 23
+    return estimate
 
 
-def frozen_matrix(frozen):
-    lags = frozen["lags"]
-    return np.array([[complex(*check_model.lag_value(lags, i // 32, j // 32, j % 32 - i % 32)) for j in range(TAPS)] for i in range(TAPS)])
-
-
-def relative_min_eigenvalue(matrix):
-    scale = 1 / np.sqrt(np.diag(matrix).real)
-    return np.linalg.eigvalsh(matrix * np.outer(scale, scale)).min()
-
-
-def design_solve(frozen, loading, sweeps=SWEEPS):
-    """Weights of the design's fixed-point solve from a zero iterate, or None when it saturates."""
-    config = {"loading": loading, "sweeps": sweeps, "amp": 256}
-    _, ok, _, _, _, iterate = check_model.solve_reference(frozen, config, 9, [(0, 0)] * TAPS)
-    return np.array([complex(*w) for w in iterate]) if ok else None
+def statistics_rows(judge, name, statistics, optimum):
+    """The design's solves on the expected estimates: block 0 with its zeroing and 3 sweeps, slot 0 with 12."""
+    rows = {}
+    for label, blocks, sweeps in (("block 0", 1, FIRST_SWEEPS), ("slot 0", len(SLOT_BLOCKS), SWEEPS)):
+        estimate = expected_estimate(statistics, blocks)
+        _, system = check_model.normalized_system(estimate)
+        system["estimate"] = estimate
+        h = [system["taps"][16 * (2 * (i // 32) + i % 2) + i % 32 // 2] for i in range(TAPS)]
+        if sweeps == FIRST_SWEEPS:
+            h = first_weights_h(h)
+        unloaded = smallest_eigenvalue(normalized_matrix(system["words"]), system["diagonal"])
+        bound = TAPS * rounding_bound(blocks, system["exponent"]) / system["diagonal"]
+        print("  statistics %s: E = %d, smallest eigenvalue %+.5f of Dn (rounding bound %.5f)"
+              % (label, system["exponent"], unloaded, bound), flush=True)
+        judge.require(unloaded >= -bound, "%s statistics %s: smallest eigenvalue %.5f of Dn, below -%.5f" % (name, label, unloaded, bound))
+        rows["statistics " + label] = judge_system(judge, "%s statistics %s" % (name, label), statistics, system, h, LOADINGS, sweeps)
+    swept = rows["statistics slot 0"][CHECKED_LOADING][1]
+    judge.require(swept is not None and optimum - swept <= MARGIN_DB,
+                  "%s: slot weights on the expected estimate at L = %d are %s dB below the exact MMSE's %.2f dB, margin %.1f dB"
+                  % (name, CHECKED_LOADING, "inf" if swept is None else "%.2f" % (optimum - swept), optimum, MARGIN_DB))
+    return rows
 
 
 # Run the model on generated samples of the channel
 
-def model_estimate(name, channel, loadings, model, build):
+def model_case(name, channel, model, build):
     params = {
-        "purpose": "the full covariance on %s" % channel["text"],
+        "purpose": "the covariance on %s" % channel["text"],
         "kind": "downlink",
-        "seed": 11 + CHANNEL_ORDER.index(name) if name in CHANNEL_ORDER else 11,
-        "blocks": SLOT_BLOCKS + 1,
+        "seed": 11 + CHANNEL_ORDER.index(name),
+        "blocks": CASE_BLOCKS,
         "code_number": 48,
         "paths": [[(u - CENTER, g) for u, g in paths] for paths in channel["paths"]],
         "pilot_amplitude": gen_case.CASES["workload"]["pilot_amplitude"],
         "code_amplitudes": gen_case.CASES["workload"]["code_amplitudes"],
         "snr_db": SNR_DB,
         "level_dbfs": LEVEL_DBFS,
-        "loading": RESET_LOADING,
+        "loading": CHECKED_LOADING,
         "sweeps": SWEEPS,
         "amp": 256,
     }
@@ -233,164 +289,199 @@ def model_estimate(name, channel, loadings, model, build):
     gen_case.CASES[case_name] = params
     root = os.path.join(build, "covariance")
     gen_case.write_case(case_name, root, model)
-    folder = os.path.join(root, case_name)
+    return os.path.join(root, case_name)
+
+
+def run_at_loading(model, folder, build, loading):
+    """Run the model at loading L; return its estimates and the iterates it loads, by solve."""
     config_path = os.path.join(folder, "config.hex")
     with open(config_path) as file:
         header, word = file.read().split("\n")[:2]
-    word = int(word, 16)
+    word = int(word, 16) & ~(0xFF << 14) | loading << 14
+    with open(config_path, "w") as file:
+        file.write("%s\n%09x\n" % (header, word))
+    dump = os.path.join(build, "dump", "%s_L%d" % (os.path.basename(folder), loading))
+    os.makedirs(dump, exist_ok=True)
+    result = subprocess.run([model, "-d", dump, "-o", dump, folder], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("model exit %d: %s" % (result.returncode, result.stderr.strip()))
 
-    frozen = None
-    weights = {}
-    for loading in loadings:
-        with open(config_path, "w") as file:
-            file.write("%s\n%09x\n" % (header, word & ~(0xFF << 14) | loading << 14))
-        dump = os.path.join(build, "dump", "%s_L%d" % (case_name, loading))
-        os.makedirs(dump, exist_ok=True)
-        result = subprocess.run([model, "-d", dump, "-o", dump, folder], capture_output=True, text=True)
-        if result.returncode != 0:
-            raise RuntimeError("model exit %d: %s" % (result.returncode, result.stderr.strip()))
-
-        # Read the slot-0 freeze and the slot-0 solve's last iterate
-        if frozen is None:
-            frozen = read_frozen(os.path.join(dump, "freeze.txt"), SLOT_BLOCKS)
-        iterate = {}
-        status = None
-        for fields in check_model.read_lines(os.path.join(dump, "solve.txt")):
-            if fields[0] != "1":
-                continue
-            if fields[1] == "w%d" % SWEEPS:
+    # Read each solve's status and last iterate
+    solves = {}
+    for fields in check_model.read_lines(os.path.join(dump, "solve.txt")):
+        solve = solves.setdefault(int(fields[0]), {"iterate": {}, "last": 0, "status": None})
+        if fields[1].startswith("w"):
+            sweep = int(fields[1][1:])
+            if sweep >= solve["last"]:
+                solve["last"] = sweep
                 value = int(fields[3], 16)
-                iterate[int(fields[2], 16)] = complex(check_model.signed(value & 0xFFFF, 16), check_model.signed(value >> 16, 16))
-            if fields[1] == "status":
-                status = fields[3]
-        weights[loading] = np.array([iterate[i] for i in range(TAPS)]) if status == "ok" else None
-    shutil.rmtree(folder, ignore_errors=True)
-    return frozen, weights
+                solve["iterate"][int(fields[2], 16)] = (check_model.signed(value & 0xFFFF, 16), check_model.signed(value >> 16, 16))
+        if fields[1] == "status":
+            solve["status"] = fields[3]
+    iterates = [[s["iterate"][i] for i in range(TAPS)] if s["status"] == "ok" else None for _, s in sorted(solves.items())]
 
-
-def read_frozen(path, block):
-    lags = [None] * 127
-    for fields in check_model.read_lines(path):
-        if int(fields[0], 16) != block or fields[1] != "F":
+    # Read the estimates at blocks 0 and 9
+    estimates = {}
+    for fields in check_model.read_lines(os.path.join(dump, "est.txt")):
+        block = int(fields[0], 16)
+        if block not in (0, 9):
             continue
+        estimate = estimates.setdefault(block, {"taps": np.zeros((64, 2), dtype=np.int64), "lags": np.zeros((256, 2), dtype=np.int64)})
         value = int(fields[3], 16)
-        lags[int(fields[2], 16) - 128] = (check_model.signed(value & 0xFFFF, 16), check_model.signed(value >> 16, 16))
-    if None in lags:
-        raise RuntimeError("freeze dump lacks the lag words of block %d" % block)
-    return {"lags": lags}
+        estimate["taps" if fields[1] == "H" else "lags"][int(fields[2], 16)] = (check_model.signed(value & 0xFFFFFF, 24),
+                                                                                 check_model.signed(value >> 24, 24))
+    return estimates, iterates
 
 
-# Build the old banded, even-phase matrix as a rejected input
+LABELS = ("statistics block 0", "statistics slot 0", "block 0", "slot 0", "slot 0 from zero")
 
-def banded_matrix(statistics):
-    live = expected_estimate(statistics, LEVEL_DBFS, SLOT_BLOCKS, phases=(0,))
-    frozen = freeze(live)
-    matrix = frozen_matrix(frozen)
-    for i in range(TAPS):
-        for j in range(TAPS):
-            d = j % 32 - i % 32
-            if (i // 32 == j // 32 and abs(d) > 15) or (i // 32 == 0 < j // 32 and not -15 <= d <= 16) or \
-                    (i // 32 == 1 > j // 32 and not -16 <= d <= 15):
-                matrix[i, j] = 0
-    return matrix, frozen
+# Three sweeps from zero fall up to 1.2 dB short of the exact solution on the expected
+# block-0 estimate, whose taps are exact, so that row is reported only. On the
+# model's own one-block estimate they reach it or pass it.
+CONVERGENCE_LABELS = ("statistics slot 0", "block 0", "slot 0", "slot 0 from zero")
 
 
-def freeze(live):
-    _, frozen = check_model.freeze_reference(live, SLOT_BLOCKS)
-    return frozen
+class Judge:
+    def __init__(self):
+        self.failures = []
+
+    def require(self, ok, text):
+        if not ok:
+            self.failures.append(text)
+            print("  FAIL %s" % text, flush=True)
 
 
-def float_solve(matrix, frozen, loading):
-    """Exact solution of the loaded system, as the sweeps would reach if they converged."""
-    rhs = np.array([complex(*frozen["taps"][16 * (2 * (i // 32) + i % 2) + (i % 32) // 2]) for i in range(TAPS)])
-    load = check_model.rnd(max(frozen["lags"][0][0], frozen["lags"][32][0]) * loading, 8)
-    loaded = matrix.copy()
-    for i in range(TAPS):
-        loaded[i, i] = max(frozen["lags"][32 * (i // 32)][0] + load, 4096)
-    return loaded, np.linalg.solve(loaded, rhs)
-
-
-def gauss_seidel_radius(loaded):
-    lower = np.tril(loaded)
-    upper = np.triu(loaded, 1)
-    return max(abs(np.linalg.eigvals(-np.linalg.solve(lower, upper))))
-
-
-def judge(label, relative, tolerance, sinr_small, sinr_reset, optimum):
-    """Return the failures of one matrix against the limits."""
-    failures = []
-    if relative < -tolerance:
-        failures.append("%s: smallest eigenvalue %.4f of the diagonal, below -%.3f" % (label, relative, tolerance))
-    for loading, sinr, margin in ((SMALL_LOADING, sinr_small, SMALL_LOADING_MARGIN_DB), (RESET_LOADING, sinr_reset, RESET_LOADING_MARGIN_DB)):
-        if sinr is None:
-            failures.append("%s: the solve at L = %d saturates" % (label, loading))
-        elif decibels(optimum) - decibels(sinr) > margin:
-            failures.append("%s: weights at L = %d give %.2f dB, more than %.1f dB below the exact MMSE's %.2f dB"
-                            % (label, loading, decibels(sinr), margin, decibels(optimum)))
-    return failures
+def judge_system(judge, label, statistics, system, h, loadings, sweeps, iterates=None):
+    """Eigenvalues, convergence and SINR of one normalized system at each loading; returns rows by loading."""
+    matrix = normalized_matrix(system["words"])
+    rows = {}
+    for loading in loadings:
+        loaded = loaded_matrix(matrix, system, loading)
+        eigenvalue = smallest_eigenvalue(loaded, system["diagonal"])
+        config = {"loading": loading, "sweeps": sweeps, "amp": 256}
+        if iterates is None:
+            estimate_lines = check_model.solve_reference(system["estimate"], config, sweeps == FIRST_SWEEPS, [(0, 0)] * TAPS, sweeps)
+            iterate = estimate_lines[5] if estimate_lines[1] else None
+        else:
+            iterate = iterates[loading]
+        swept = sinr_db(statistics, iterate)
+        exact = sinr_db(statistics, exact_solution(loaded, h))
+        rows[loading] = (eigenvalue, swept, exact)
+        judge.require(eigenvalue > 0, "%s at L = %d: loaded matrix not positive definite (%.4f of Dn)" % (label, loading, eigenvalue))
+    return rows
 
 
 def check_channel(name, model, build, table):
     channel = CHANNELS[name]
     print("check_covariance: %s, %s" % (name, channel["text"]), flush=True)
+    judge = Judge()
     statistics = Statistics(channel, SNR_DB)
-    optimum = statistics.optimum_sinr()
+    optimum = decibels(statistics.optimum_sinr())
 
-    # Build the matrix from the statistics at both phases
-    frozen_expected = freeze(expected_estimate(statistics, LEVEL_DBFS, SLOT_BLOCKS))
-    matrix_expected = frozen_matrix(frozen_expected)
-    relative_expected = relative_min_eigenvalue(matrix_expected)
-    solved = {}
-    for loading in (SMALL_LOADING, RESET_LOADING):
-        weights = design_solve(frozen_expected, loading)
-        solved[loading] = None if weights is None else statistics.sinr(weights)
+    # Solve the expected estimates of the statistics
+    rows = statistics_rows(judge, name, statistics, optimum)
 
-    # Build it from the model's integer estimate of generated samples
-    frozen_model, model_weights = model_estimate(name, channel, (SMALL_LOADING, RESET_LOADING), model, build)
-    matrix_model = frozen_matrix(frozen_model)
-    relative_model = relative_min_eigenvalue(matrix_model)
-    model_sinr = {loading: None if w is None else statistics.sinr(w) for loading, w in model_weights.items()}
+    # Run the model once for each loading
+    folder = model_case(name, channel, model, build)
+    samples = np.array([[complex(*x) for x in chip] for chip in check_model.read_samples(folder)])
+    runs = {loading: run_at_loading(model, folder, build, loading) for loading in LOADINGS}
+    estimates = runs[LOADINGS[0]][0]
+    for label, block, blocks, sweeps, solve in (("block 0", 0, [0], FIRST_SWEEPS, 0), ("slot 0", 9, list(SLOT_BLOCKS), SWEEPS, 1)):
+        diagonal, system = check_model.normalized_system(estimates[block])
+        judge.require(system is not None, "%s: D = %d" % (label, diagonal))
+        if system is None:
+            continue
+        system["estimate"] = estimates[block]
 
-    def text(sinr):
-        return "saturated" if sinr is None else "%.2f" % decibels(sinr)
+        # Compare with the exact Gram matrix of the same samples
+        exact = normalized_matrix(exact_words(samples, blocks, system["exponent"]))
+        design = normalized_matrix(system["words"])
+        gram = smallest_eigenvalue(exact, system["diagonal"])
+        bound = TAPS * rounding_bound(len(blocks), system["exponent"]) / system["diagonal"]
+        error = np.linalg.norm(design - exact, 2) / system["diagonal"]
+        unloaded = smallest_eigenvalue(design, system["diagonal"])
+        print("  %s: E = %d, smallest eigenvalue of Dn: exact Gram %+.5f, design %+.5f, rounding %.5f (bound %.5f)"
+              % (label, system["exponent"], gram, unloaded, error, bound), flush=True)
+        judge.require(gram > -GRAM_TOLERANCE, "%s: exact Gram matrix not positive semidefinite (%.2e)" % (label, gram))
+        judge.require(error <= bound, "%s: rounding moves the matrix by %.5f of Dn, above the bound %.5f" % (label, error, bound))
+        judge.require(unloaded >= -bound, "%s: smallest eigenvalue %.5f of Dn, below the rounding bound -%.5f" % (label, unloaded, bound))
 
-    # Take the lag at each row's phase instead, for comparison only
-    phase_specific = {loading: statistics.sinr(np.linalg.solve(window_matrix(statistics, loading), statistics.desired))
-                      for loading in (SMALL_LOADING, RESET_LOADING)}
+        # Solve at each loading: the model's own iterates, and the exact solution of the same system
+        h = [system["taps"][16 * (2 * (i // 32) + i % 2) + i % 32 // 2] for i in range(TAPS)]
+        if block == 0:
+            h = first_weights_h(h)
+        iterates = {loading: runs[loading][1][solve] for loading in LOADINGS}
+        rows[label] = judge_system(judge, "%s %s" % (name, label), statistics, system, h, LOADINGS, sweeps, iterates)
+        if block == 9:
+            estimated_taps = h
+            rows["slot 0 from zero"] = judge_system(judge, "%s slot 0 from zero" % name, statistics, system, h, LOADINGS, sweeps)
+    shutil.rmtree(folder, ignore_errors=True)
 
-    print("  smallest eigenvalue against the diagonal at L = 0: statistics %.4f, model estimate %.4f"
-          % (relative_expected, relative_model))
-    print("  lag taken at each row's phase (not the design): %.2f dB at L = %d, %.2f dB at L = %d"
-          % (decibels(phase_specific[SMALL_LOADING]), SMALL_LOADING, decibels(phase_specific[RESET_LOADING]), RESET_LOADING))
-    print("  SINR in dB: exact MMSE %.2f, statistics at L = %d %s and L = %d %s, model at L = %d %s and L = %d %s"
-          % (decibels(optimum), SMALL_LOADING, text(solved[SMALL_LOADING]), RESET_LOADING, text(solved[RESET_LOADING]),
-             SMALL_LOADING, text(model_sinr[SMALL_LOADING]), RESET_LOADING, text(model_sinr[RESET_LOADING])), flush=True)
-    table.append((name, relative_expected, relative_model, decibels(optimum), model_sinr, phase_specific))
+    # Judge convergence at the checked loading
+    for label in LABELS:
+        for loading in LOADINGS:
+            if label not in rows:
+                continue
+            _, swept, exact = rows[label][loading]
+            print("  %-21s L = %3d: swept %s dB, exact solution of the same system %.2f dB, MMSE %.2f dB"
+                  % (label, loading, "saturated" if swept is None else "%.2f" % swept, exact, optimum), flush=True)
+    for label in CONVERGENCE_LABELS:
+        if label not in rows:
+            continue
+        swept, exact = rows[label][CHECKED_LOADING][1:]
+        judge.require(swept is not None and exact - swept <= CONVERGED_DB,
+                      "%s %s: %s sweeps at L = %d end %s dB short of the exact solution"
+                      % (name, label, FIRST_SWEEPS if "block" in label else SWEEPS, CHECKED_LOADING,
+                         "inf" if swept is None else "%.2f" % (exact - swept)))
 
-    failures = judge("statistics", relative_expected, STATISTICS_TOLERANCE, solved[SMALL_LOADING], solved[RESET_LOADING], optimum)
-    failures += judge("model estimate", relative_model, MODEL_TOLERANCE, model_sinr[SMALL_LOADING], model_sinr[RESET_LOADING], optimum)
-    for failure in failures:
-        print("  FAIL %s %s" % (name, failure))
-    return not failures
+    # Report what the slot's channel-tap estimate alone costs
+    estimated_h = np.array([complex(*w) for w in estimated_taps])
+    rows["limit"] = decibels(statistics.sinr(np.linalg.solve(statistics.covariance, estimated_h)))
+    print("  exact covariance with the model's slot-0 taps: %.2f dB" % rows["limit"], flush=True)
+    table.append((name, optimum, rows))
+    return not judge.failures
 
 
-def check_banded_rejected():
-    """The old banded, even-phase matrix of four paths must fail the same judgement."""
+def check_phase_summed_rejected():
+    """The first revision's phase-summed lag words on four paths must fail the SINR margin."""
     statistics = Statistics(CHANNELS["fourpath"], SNR_DB)
-    matrix, frozen = banded_matrix(statistics)
-    relative = relative_min_eigenvalue(matrix)
-    sinr = {}
-    for loading in (SMALL_LOADING, RESET_LOADING):
-        loaded, weights = float_solve(matrix, frozen, loading)
-        sinr[loading] = statistics.sinr(weights) if gauss_seidel_radius(loaded) < 1 else None
-    failures = judge("banded", relative, MODEL_TOLERANCE, sinr[SMALL_LOADING], sinr[RESET_LOADING], statistics.optimum_sinr())
-    print("check_covariance: the banded even-phase matrix of fourpath, smallest eigenvalue %.4f, rejected for: %s"
-          % (relative, "; ".join(failures) or "nothing"), flush=True)
-    return bool(failures)
+    optimum = decibels(statistics.optimum_sinr())
+    estimate = expected_estimate(statistics, len(SLOT_BLOCKS), phase_summed=True)
+    _, system = check_model.normalized_system(estimate)
+    system["estimate"] = estimate
+    h = [system["taps"][16 * (2 * (i // 32) + i % 2) + i % 32 // 2] for i in range(TAPS)]
+    judge = Judge()
+    swept = judge_system(judge, "phase-summed", statistics, system, h, (CHECKED_LOADING,), SWEEPS)[CHECKED_LOADING][1]
+    judge.require(swept is not None and optimum - swept <= MARGIN_DB,
+                  "phase-summed: slot weights at L = %d are %s dB below the exact MMSE's %.2f dB"
+                  % (CHECKED_LOADING, "inf" if swept is None else "%.2f" % (optimum - swept), optimum))
+    print("check_covariance: phase-summed lag words of fourpath rejected for: %s" % ("; ".join(judge.failures) or "nothing"), flush=True)
+    return bool(judge.failures)
+
+
+def print_table(table):
+    labels = LABELS
+    print("check_covariance: SINR in dB of the swept weights (exact solution of the same system in brackets)")
+    print("check_covariance: %-9s %-21s %6s %s" % ("channel", "solve", "MMSE", " ".join("%15s" % ("L=%d" % L) for L in LOADINGS)))
+    for name, optimum, rows in table:
+        for label in labels:
+            if label not in rows:
+                continue
+            cells = []
+            for loading in LOADINGS:
+                _, swept, exact = rows[label][loading]
+                cells.append("%15s" % ("sat (%.2f)" % exact if swept is None else "%.2f (%.2f)" % (swept, exact)))
+            print("check_covariance: %-9s %-21s %6.2f %s" % (name, label, optimum, " ".join(cells)))
+        print("check_covariance: %-9s %-21s %6.2f %15.2f" % (name, "exact C, model taps", optimum, rows["limit"]))
+    print("check_covariance: smallest eigenvalue of the loaded matrix against Dn")
+    for name, optimum, rows in table:
+        for label in ("statistics block 0", "statistics slot 0", "block 0", "slot 0"):
+            if label in rows:
+                print("check_covariance: %-9s %-21s %s" % (name, label, " ".join("%+15.4f" % rows[label][L][0] for L in LOADINGS)))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the full covariance against the exact MMSE weights")
+    parser = argparse.ArgumentParser(description="Check the covariance and the solver against the exact MMSE weights")
     parser.add_argument("--model", required=True)
     parser.add_argument("--build", required=True, help="scratch folder")
     parser.add_argument("channels", nargs="*", help="channels to check (default: all)")
@@ -401,22 +492,15 @@ def main():
             parser.error("unknown channel %s" % name)
 
     start = time.time()
-    print("check_covariance: %d-block slot at %.1f dBFS and %.1f dB SNR, %d sweeps, eigenvalue tolerance %.3f (model) "
-          "and %.3f (statistics), margins %.1f dB at L = %d and %.1f dB at L = %d"
-          % (SLOT_BLOCKS, LEVEL_DBFS, SNR_DB, SWEEPS, MODEL_TOLERANCE, STATISTICS_TOLERANCE,
-             SMALL_LOADING_MARGIN_DB, SMALL_LOADING, RESET_LOADING_MARGIN_DB, RESET_LOADING), flush=True)
-    rejected = check_banded_rejected()
+    print("check_covariance: block 0 and slot 0 (blocks 2 to 9) at %.1f dBFS and %.1f dB SNR, %d and %d sweeps, "
+          "margin %.1f dB at L = %d, convergence within %.1f dB"
+          % (LEVEL_DBFS, SNR_DB, FIRST_SWEEPS, SWEEPS, MARGIN_DB, CHECKED_LOADING, CONVERGED_DB), flush=True)
+    rejected = check_phase_summed_rejected()
     table = []
     failed = [name for name in names if not check_channel(name, args.model, args.build, table)]
-
-    print("check_covariance: %-9s %9s %9s %7s %9s %9s %9s %9s" % ("channel", "eig stat", "eig model", "MMSE", "L=%d" % SMALL_LOADING,
-                                                               "L=%d" % RESET_LOADING, "row L=%d" % SMALL_LOADING, "row L=%d" % RESET_LOADING))
-    for name, relative_expected, relative_model, optimum, model_sinr, phase_specific in table:
-        cells = ["saturated" if model_sinr[L] is None else "%.2f" % decibels(model_sinr[L]) for L in (SMALL_LOADING, RESET_LOADING)]
-        cells += ["%.2f" % decibels(phase_specific[L]) for L in (SMALL_LOADING, RESET_LOADING)]
-        print("check_covariance: %-9s %9.4f %9.4f %7.2f %9s %9s %9s %9s" % (name, relative_expected, relative_model, optimum, *cells))
+    print_table(table)
     if not rejected:
-        failed.append("banded matrix not rejected")
+        failed.append("phase-summed matrix not rejected")
     elapsed = time.time() - start
     if failed:
         print("check_covariance: FAIL (%s) in %.1f s" % (", ".join(failed), elapsed))

@@ -206,6 +206,8 @@ static struct {
     i64 add;
     i64 block_lag;
     long block_clipped;
+    int first_zeroed;
+    i64 first_largest;
     i64 estimate_tap;
     i64 estimate_lag;
     long y1r_clipped;
@@ -687,8 +689,11 @@ static void solve(int sweeps, int first_weights, long load_step, const char *nam
         int o = (i % 32) / 2;
         h[i] = normalize_word(estimate_tap[SPAN * s + o]);
     }
-    if (first_weights)
+    if (first_weights) {
         zeroed = zero_weak_taps(h, &largest);
+        range.first_zeroed = zeroed;
+        range.first_largest = largest;
+    }
 
     /* Load each stream's diagonal and take its reciprocal */
     load = rnd(normalize(diagonal) * config.loading, 8);
@@ -1065,6 +1070,7 @@ int main(int argc, char **argv)
     if (!out_folder)
         out_folder = case_folder;
 
+    range.first_zeroed = -1;
     read_config(case_folder);
     read_samples(case_folder);
     build_scrambling_code(config.code);
@@ -1115,6 +1121,7 @@ int main(int argc, char **argv)
         printf("max block sum %lld clipped %ld estimate tap %lld lag %lld\n", (long long)range.block_lag, range.block_clipped,
                (long long)range.estimate_tap, (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
+        printf("first weights zeroed %d of 64 taps below 5/16 of T %lld\n", range.first_zeroed, (long long)range.first_largest);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)
                 printf("load %s at %ld G %lld %lld AG %lld %lld\n", weights[index].name, weights[index].load_step,

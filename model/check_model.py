@@ -656,9 +656,11 @@ def main():
         if name in ("workload", "single_path"):
             cancellation_report(name, case_folder, dump_folder)
         if name == "fullscale":
-            bound = 9 << 19
+            bound = 8 << 19
             checks.result("fullscale lag word reaches the slot-0 bound", ranges.get("lag") == bound,
                           "largest lag word %s, bound %d" % (ranges.get("lag"), bound))
+            checks.result("fullscale block sums saturate at 24 bits", ranges.get("sum") == (1 << 23) - 1 and ranges.get("clipped", 0) > 0,
+                          "largest block sum %s, %s sums clipped" % (ranges.get("sum"), ranges.get("clipped")))
         if name == "diverge":
             status = solve_status(dump_folder)
             checks.result("diverge slot-0 solve saturates", status[:2] == ["ok", "saturated"],

@@ -26,8 +26,9 @@ def polar(magnitude, degrees):
 # Each downlink case sets its channel per antenna as (delay in half-chips, gain)
 CASES = {
     "workload": {
-        "purpose": "the sustained workload: blocks 2 to 4 on the block-0 weights over a three-path channel at 15 dB SNR, "
-                   "which the testbench runs with chip_ready low 10% of the cycles to measure the throughput",
+        "purpose": "the sustained workload: blocks 2 to 4 on the block-0 weights, with the first-weights tap zeroing, "
+                   "over a three-path channel at 15 dB SNR, which the testbench runs with chip_ready low 10% of the "
+                   "cycles to measure the throughput",
         "kind": "downlink",
         "seed": 1,
         "blocks": 7,
@@ -44,8 +45,8 @@ CASES = {
         "sweeps": 4,
     },
     "single_path": {
-        "purpose": "a noise-free single path on the block-0 weights, compared bit for bit; the model check also "
-                   "despreads the output and counts the symbols that differ (finding DR-1)",
+        "purpose": "a noise-free single path on the block-0 weights, with the first-weights tap zeroing, compared bit "
+                   "for bit; the model check also despreads the output and counts the symbols that differ (finding DR-1)",
         "kind": "downlink",
         "seed": 2,
         "blocks": 7,
@@ -59,8 +60,9 @@ CASES = {
         "sweeps": 4,
     },
     "fullscale": {
-        "purpose": "the largest estimate words: a constant full-scale input gives every lag word of a block the sum 2^22 "
-                   "and the slot-0 lag words 9 x 2^19 = 4,718,592, which must not overflow the 24-bit words (finding DR-6)",
+        "purpose": "the largest estimate words: a constant full-scale input gives every product 2^15, so each "
+                   "block's lag-0 sums reach 2^23 and saturate to 2^23 - 1, which rounds to 2^19, and the slot-0 lag-0 "
+                   "words reach 8 x 2^19 = 4,194,304 without overflowing the 24-bit words (finding DR-6)",
         "kind": "constant",
         "seed": 3,
         "blocks": 17,
@@ -71,8 +73,8 @@ CASES = {
         "amp": 256,
     },
     "noise9": {
-        "purpose": "a -9 dBFS noise slot through the estimator, the freeze and the solver, compared word for word "
-                   "with the model (finding DR-6)",
+        "purpose": "a -9 dBFS noise slot through the estimator and the solver, compared word for word with the "
+                   "model (finding DR-6)",
         "kind": "noise",
         "seed": 4,
         "blocks": 17,
@@ -83,9 +85,10 @@ CASES = {
         "amp": 256,
     },
     "diverge": {
-        "purpose": "a rejected slot solve after the first weights: an 18 dB fade after block 0 leaves the slot-0 matrix "
-                   "indefinite at L = 0 through the rounding of the lag products, so its 12 sweeps saturate, the block-0 "
-                   "weights stay and the solver-saturation bit is set (finding DR-6)",
+        "purpose": "a rejected slot solve after the first weights: a 24 dB fade after block 0 leaves the slot-0 "
+                   "matrix positive definite, but at L = 0 its solution needs weights beyond the iterate's range of 4, "
+                   "so the iterate climbs through the 12 sweeps and saturates, the block-0 weights stay and the "
+                   "solver-saturation bit is set (finding DR-6)",
         "kind": "downlink",
         "seed": 5,
         "blocks": 17,
@@ -96,13 +99,13 @@ CASES = {
         "snr_db": 20.0,
         "level_dbfs": -15.0,
         "step_blocks": (1, 17),
-        "step_db": -18.0,
+        "step_db": -24.0,
         "loading": 0,
         "sweeps": 12,
     },
     "first_fail": {
-        "purpose": "a failed first solve: block 0 is silent, so D = 0, the freeze is skipped and the block-0 solve fails; "
-                   "both passes stop until the slot-0 load and restart at block 15 (finding DR-14)",
+        "purpose": "a failed first solve: block 0 is silent, so D = 0 and the block-0 solve fails at once; both "
+                   "passes stop until the slot-0 load and restart at block 15 (finding DR-14)",
         "kind": "downlink",
         "seed": 6,
         "blocks": 17,
@@ -121,10 +124,11 @@ CASES = {
         "sweeps": 4,
     },
     "first_saturate": {
-        "purpose": "a saturated first solve on the full covariance (finding DR-17): block 0 arrives 30 dB below the "
-                   "rest, where the rounding of the lag products leaves its matrix indefinite at L = 0, so the 3-sweep "
-                   "block-0 solve saturates and is rejected; both passes stop until the slot-0 load, the output carries "
-                   "zero chips up to the restart at block 15 and the solver-saturation bit is set",
+        "purpose": "a saturated first solve (finding DR-17): block 0 arrives 40 dB below the rest, so its lag "
+                   "sums are a few units after the 4-bit rounding, which leaves the block-0 matrix indefinite, and its "
+                   "taps saturate in the normalization; the 3-sweep block-0 solve saturates and is rejected, both "
+                   "passes stop until the slot-0 load, the output carries zero chips up to the restart at block 15 and "
+                   "the solver-saturation bit is set",
         "kind": "downlink",
         "seed": 8,
         "blocks": 17,
@@ -138,7 +142,7 @@ CASES = {
         "snr_db": 15.0,
         "level_dbfs": -12.0,
         "step_blocks": (0, 1),
-        "step_db": -30.0,
+        "step_db": -40.0,
         "amp_estimate": "slot 0",
         "loading": 0,
         "sweeps": 4,
@@ -393,7 +397,8 @@ def write_case(name, out_root, model):
     with open(os.path.join(folder, "chips.hex")) as file:
         chip_lines = [line for line in file if not line.startswith("//")]
 
-    write_info(folder, header, case, amp, word, exponents, len(chip_lines), model_loads(result.stdout))
+    zeroing = [line for line in result.stdout.splitlines() if line.startswith("first weights zeroed")]
+    write_info(folder, header, case, amp, word, exponents, len(chip_lines), model_loads(result.stdout), zeroing)
     return case
 
 
@@ -422,7 +427,7 @@ def describe_paths(paths):
     return ", ".join(parts)
 
 
-def write_info(folder, header, case, amp, word, exponents, chip_lines, loads):
+def write_info(folder, header, case, amp, word, exponents, chip_lines, loads, zeroing):
     params = case["params"]
     chip_total = case["chips"]
     lines = [header, "", "This case tests %s." % params["purpose"], ""]
@@ -474,6 +479,10 @@ def write_info(folder, header, case, amp, word, exponents, chip_lines, loads):
     # Describe the loads and the output that follows from them
     last_step = chip_total - 1 - CHIPS_PER_BLOCK
     reached = [load for load in loads if load[1] <= last_step]
+    fields = zeroing[0].split() if zeroing else []
+    if len(fields) > 3 and int(fields[3]) >= 0:
+        lines.append("Before the block-0 solve, %s of the 64 normalized taps lie below 5/16 of the largest part T = %s "
+                     "and are set to zero." % (fields[3], fields[-1]))
     for name, step, gain, gain_amp in reached:
         label = "block-0" if name == "block0" else "slot-%s" % name[4:]
         if gain is None:

@@ -48,14 +48,11 @@ update toggle, with the outline kept. The open items are these:
   unused read, an accumulator bit that cancels over a sum, a one-cycle delay
   of a chip step and a moved clear of the gain sum. None changes a chip or a
   port within a bench run (run R08 and the bench run after it).
-- On the first weights, which come from a single 256-chip block, the model's
-  output does not reproduce the transmitted symbols of the noise-free
-  single-path case (298 of 1,440 signs differ in blocks 2 to 4); from the
-  slot-0 load on it reproduces all of them. This stays listed as a miss.
-- The covariance keeps every lag at both phases (finding DR-13), and
-  `make -C model check` finds its matrix positive semidefinite, but summing
-  the lags over both phases costs 8 to 12 dB of SINR against the exact MMSE
-  weights on every channel it tries. This stays listed as a miss.
+- On the workload's channel at 15 dB SNR, the output on the first weights
+  has more symbol errors than the first pass (193 against 87 of 1,440 signs
+  in blocks 2 to 4, `make -C model check`), because the second pass takes up
+  the error of the one-block channel estimate. The noise-free single-path
+  case reproduces every symbol from block 2 on.
 - With the add-back scaled by the equalizer gain, wrong first-pass decisions
   no longer reach the output, but on the workload's channel at 8 to 12 dB
   SNR the output can still have more symbol errors than the first pass,

@@ -28,11 +28,10 @@ typedef struct {
 #define QUARTER_SHIFT 131072
 #define TAPS 64
 #define SPAN 16
-#define HALF_WORDS 128
 #define FIRST_STEP 504
 #define FIRST_OUTPUT 512
 #define PASS2_LAG 64
-#define FIRST_SWEEPS 2
+#define FIRST_SWEEPS 3
 #define MAX_SWEEPS 12
 #define ACC_W 24
 #define DIAG_FLOOR 4096
@@ -41,8 +40,7 @@ typedef struct {
 #define Y1R_SHIFT 5
 #define OUT_SHIFT 5
 #define OUT_W 10
-#define LAG_PRODUCT_SHIFT 1
-#define LAG_BLOCK_SHIFT 3
+#define LAG_BLOCK_SHIFT 4
 #define ITER_W 16
 #define ITER_FRAC 13
 #define RECIP_SHIFT 16
@@ -186,6 +184,7 @@ static int scramble_i[FRAME_CHIPS];
 static int scramble_q[FRAME_CHIPS];
 static int ovsf[SPAN][SPAN];
 
+static FILE *dump_block;
 static FILE *dump_est;
 static FILE *dump_solve;
 static FILE *dump_y1;
@@ -205,6 +204,10 @@ static struct {
     i64 regen;
     i64 sub;
     i64 add;
+    i64 block_lag;
+    long block_clipped;
+    int first_zeroed;
+    i64 first_largest;
     i64 estimate_tap;
     i64 estimate_lag;
     long y1r_clipped;
@@ -390,33 +393,63 @@ static void build_ovsf(void)
 
 /* Estimator */
 
-typedef struct {
-    i64 re[HALF_WORDS];
-    i64 im[HALF_WORDS];
-} half_t;
+#define LAG_SPAN 16
+#define LAG_ADDRESSES 256
 
-static half_t estimate_memory[2];
+static cplx estimate_lag[LAG_ADDRESSES];
+static cplx estimate_tap[TAPS];
 
-static cplx half_chip_sample(long block_start, int antenna, int t)
+/* Lag word w = 16 d + 4 s + r is kept unless d = 0 and s > r */
+static int lag_kept(int word)
 {
-    long chip = block_start + t / 2;
-    return samples[chip][2 * antenna + t % 2];
+    int d = word / 16;
+    int s = (word / 4) % 4;
+    int r = word % 4;
+    return d > 0 || s <= r;
 }
 
-static void check_word(i64 value, long block, int address)
+static int first_block_of_estimate(long block)
+{
+    return block == 0 || block == 2 || (block >= 10 && block % 10 == 4);
+}
+
+static int block_swept(long block)
+{
+    if (block == 0)
+        return 1;
+    if (block < 10)
+        return block >= 2;
+    return block % 10 >= 4;
+}
+
+static void check_word(i64 value, long block, const char *kind, int address)
 {
     if (value > (((i64)1 << (ACC_W - 1)) - 1) || value < -((i64)1 << (ACC_W - 1))) {
-        fprintf(stderr, "ceq_model: estimate word %d overflows 24 bits after block %ld (%lld)\n", address, block, (long long)value);
+        fprintf(stderr, "ceq_model: estimate %s word %d overflows 24 bits after block %ld (%lld)\n", kind, address, block, (long long)value);
         exit(3);
     }
+}
+
+static void track(i64 *peak, cplx value)
+{
+    if (iabs(value.re) > *peak)
+        *peak = iabs(value.re);
+    if (iabs(value.im) > *peak)
+        *peak = iabs(value.im);
+}
+
+static void dump_word(FILE *file, long block, char kind, int address, cplx value)
+{
+    fprintf(file, "%04lx %c %02x %06llx%06llx\n", block, kind, address,
+            (unsigned long long)field(value.im, 24), (unsigned long long)field(value.re, 24));
 }
 
 static void estimate_block(long block)
 {
     long start = block * CHIPS_PER_BLOCK;
-    cplx sums[HALF_WORDS];
-    int half;
-    int first;
+    cplx taps[TAPS];
+    cplx lags[LAG_ADDRESSES];
+    int first = first_block_of_estimate(block);
 
     /* Correlate with the pilot */
     for (int s = 0; s < 4; s++) {
@@ -431,77 +464,58 @@ static void estimate_block(long block)
                 sum.re += product.re;
                 sum.im += product.im;
             }
-            sums[SPAN * s + o] = sum;
+            taps[SPAN * s + o] = sum;
         }
     }
 
-    /* Correlate each antenna pair with its lags */
-    for (int word = 0; word < 64; word++) {
-        int antenna_a;
-        int antenna_b;
-        int lag;
+    /* Correlate the four streams at chip lags 0 to 15 */
+    for (int word = 0; word < LAG_ADDRESSES; word++) {
+        int d = word / 16;
+        int s = (word / 4) % 4;
+        int r = word % 4;
         cplx sum = cmake(0, 0);
-        if (word < 16) {
-            antenna_a = 0;
-            antenna_b = 0;
-            lag = word;
-        } else if (word < 32) {
-            antenna_a = 1;
-            antenna_b = 1;
-            lag = word - 16;
-        } else {
-            antenna_a = 0;
-            antenna_b = 1;
-            lag = word - 47;
-        }
-        for (int c = 0; c < CHIPS_PER_BLOCK; c++) {
-            int t = 2 * c + lag;
-            cplx product;
-            if (t < 0 || t > 2 * CHIPS_PER_BLOCK - 1)
-                continue;
-            product = cmul(half_chip_sample(start, antenna_a, 2 * c), cconj(half_chip_sample(start, antenna_b, t)));
-            product = crnd(product, LAG_PRODUCT_SHIFT);
+        if (!lag_kept(word))
+            continue;
+        for (int c = 0; c + d < CHIPS_PER_BLOCK; c++) {
+            cplx product = cmul(samples[start + c][s], cconj(samples[start + c + d][r]));
             sum.re += product.re;
             sum.im += product.im;
         }
-        sums[64 + word] = crnd(sum, LAG_BLOCK_SHIFT);
+        if (sum.re > ((i64)1 << 23) - 1 || sum.re < -((i64)1 << 23) || sum.im > ((i64)1 << 23) - 1 || sum.im < -((i64)1 << 23))
+            range.block_clipped++;
+        sum = csat(sum, ACC_W, NULL);
+        track(&range.block_lag, sum);
+        lags[word] = crnd(sum, LAG_BLOCK_SHIFT);
     }
 
-    /* Pick the half and add by read-modify-write */
-    if (block == 0) {
-        half = 1;
-        first = 1;
-    } else if (block < 10) {
-        half = 0;
-        first = block == 1;
-    } else {
-        half = (int)((block / 10) % 2);
-        first = block % 10 == 0;
-    }
-    for (int address = 0; address < HALF_WORDS; address++) {
-        half_t *memory = &estimate_memory[half];
-        if (first) {
-            memory->re[address] = 0;
-            memory->im[address] = 0;
-        }
-        memory->re[address] += sums[address].re;
-        memory->im[address] += sums[address].im;
-        check_word(memory->re[address], block, address);
-        check_word(memory->im[address], block, address);
-        if (address < 64) {
-            if (iabs(memory->re[address]) > range.estimate_tap)
-                range.estimate_tap = iabs(memory->re[address]);
-            if (iabs(memory->im[address]) > range.estimate_tap)
-                range.estimate_tap = iabs(memory->im[address]);
-        } else {
-            if (iabs(memory->re[address]) > range.estimate_lag)
-                range.estimate_lag = iabs(memory->re[address]);
-            if (iabs(memory->im[address]) > range.estimate_lag)
-                range.estimate_lag = iabs(memory->im[address]);
-        }
+    /* Add into the estimate by read-modify-write */
+    for (int index = 0; index < TAPS; index++) {
+        if (first)
+            estimate_tap[index] = cmake(0, 0);
+        estimate_tap[index].re += taps[index].re;
+        estimate_tap[index].im += taps[index].im;
+        check_word(estimate_tap[index].re, block, "tap", index);
+        check_word(estimate_tap[index].im, block, "tap", index);
+        track(&range.estimate_tap, estimate_tap[index]);
+        if (dump_block)
+            dump_word(dump_block, block, 'H', index, taps[index]);
         if (dump_est)
-            fprintf(dump_est, "%04lx %02x %06llx%06llx\n", block, HALF_WORDS * half + address,
-                    (unsigned long long)field(memory->im[address], 24), (unsigned long long)field(memory->re[address], 24));
+            dump_word(dump_est, block, 'H', index, estimate_tap[index]);
+    }
+    for (int word = 0; word < LAG_ADDRESSES; word++) {
+        if (!lag_kept(word))
+            continue;
+        if (first)
+            estimate_lag[word] = cmake(0, 0);
+        estimate_lag[word].re += lags[word].re;
+        estimate_lag[word].im += lags[word].im;
+        check_word(estimate_lag[word].re, block, "lag", word);
+        check_word(estimate_lag[word].im, block, "lag", word);
+        track(&range.estimate_lag, estimate_lag[word]);
+        if (dump_block)
+            dump_word(dump_block, block, 'R', word, lags[word]);
+        if (dump_est)
+            dump_word(dump_est, block, 'R', word, estimate_lag[word]);
     }
 }
 
@@ -518,21 +532,21 @@ typedef struct {
 } weights_t;
 
 static cplx iterate[TAPS];
+static cplx normal_lag[LAG_ADDRESSES];
+static int exponent;
 static int solve_count;
 static long saturated_solves;
 
-static int estimate_exponent;
-
 static i64 normalize(i64 v)
 {
-    if (estimate_exponent >= 0)
-        return sat(rnd(v, estimate_exponent), 16);
-    return sat(v * ((i64)1 << -estimate_exponent), 16);
+    if (exponent >= 0)
+        return sat(rnd(v, exponent), 16);
+    return sat(v * ((i64)1 << -exponent), 16);
 }
 
-static cplx normalize_word(const half_t *memory, int address)
+static cplx normalize_word(cplx v)
 {
-    return cmake(normalize(memory->re[address]), normalize(memory->im[address]));
+    return cmake(normalize(v.re), normalize(v.im));
 }
 
 static int msb(i64 v)
@@ -545,56 +559,119 @@ static int msb(i64 v)
     return bit;
 }
 
-/* Matrix entry A[i][j] and whether it lies inside the band */
-static int matrix_entry(const cplx lags[3][33], int i, int j, cplx *entry)
+static int tap_index(int s, int o)
 {
-    int antenna_i = i / 32;
-    int antenna_j = j / 32;
-    int u = i % 32;
-    int v = j % 32;
-    int d = v - u;
-    if (antenna_i == antenna_j) {
-        if (d >= 0 && d <= 15) {
-            *entry = lags[antenna_i][d];
-            return 1;
-        }
-        if (d < 0 && d >= -15) {
-            *entry = cconj(lags[antenna_i][-d]);
-            return 1;
-        }
-        return 0;
-    }
-    if (antenna_i == 0) {
-        if (d >= -15 && d <= 16) {
-            *entry = lags[2][d + 15];
-            return 1;
-        }
-        return 0;
-    }
-    if (-d >= -15 && -d <= 16) {
-        *entry = cconj(lags[2][-d + 15]);
-        return 1;
-    }
-    return 0;
+    return 32 * (s / 2) + 2 * o + s % 2;
 }
 
-static void solve(const half_t *memory, int sweeps, long load_step, const char *name, weights_t *result)
+/* Matrix entry L(s, r, m) from the normalized lag words, m from -15 to 15 */
+static cplx entry(int s, int r, int m)
+{
+    if (m > 0)
+        return normal_lag[16 * m + 4 * s + r];
+    if (m < 0)
+        return cconj(normal_lag[16 * -m + 4 * r + s]);
+    if (s <= r)
+        return normal_lag[4 * s + r];
+    return cconj(normal_lag[4 * r + s]);
+}
+
+static void subtract_term(cplx *acc, cplx value, cplx w)
+{
+    cplx product = crnd(cmul(value, w), ITER_FRAC);
+    acc->re = sat(acc->re - product.re, ACC_W);
+    acc->im = sat(acc->im - product.im, ACC_W);
+    track(&range.acc, *acc);
+}
+
+static cplx scale_row(cplx acc, i64 reciprocal, int *saturated)
+{
+    return csat(crnd(cmake(acc.re * reciprocal, acc.im * reciprocal), RECIP_SHIFT), ITER_W, saturated);
+}
+
+/* One Gauss-Seidel sweep with the rows in pairs, each lag word serving both */
+static void sweep_pairs(const cplx h[TAPS], const i64 reciprocal[4], int *saturated)
+{
+    for (int s = 0; s < 4; s++) {
+        for (int o0 = 0; o0 < SPAN; o0 += 2) {
+            int row0 = tap_index(s, o0);
+            int row1 = tap_index(s, o0 + 1);
+            cplx acc0 = h[row0];
+            cplx acc1 = h[row1];
+
+            for (int step = 1; step <= 4; step++) {
+                int r = (s + step) % 4;
+                for (int m = -o0 - 1; m <= 15 - o0; m++) {
+                    cplx value = entry(s, r, m);
+                    int column0 = o0 + m;
+                    int column1 = o0 + 1 + m;
+                    if (column0 >= 0 && column0 < SPAN && !(r == s && m == 0))
+                        subtract_term(&acc0, value, iterate[tap_index(r, column0)]);
+                    if (column1 >= 0 && column1 < SPAN && !(r == s && (m == 0 || m == -1)))
+                        subtract_term(&acc1, value, iterate[tap_index(r, column1)]);
+                }
+            }
+
+            iterate[row0] = scale_row(acc0, reciprocal[s], saturated);
+            subtract_term(&acc1, entry(s, s, -1), iterate[row0]);
+            iterate[row1] = scale_row(acc1, reciprocal[s], saturated);
+            track(&range.iterate, iterate[row0]);
+            track(&range.iterate, iterate[row1]);
+        }
+    }
+}
+
+/* Zero the taps whose larger part is below 5/16 of the largest */
+static int zero_weak_taps(cplx h[TAPS], i64 *largest)
+{
+    int zeroed = 0;
+    *largest = 0;
+    for (int i = 0; i < TAPS; i++) {
+        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
+        if (part > *largest)
+            *largest = part;
+    }
+    for (int i = 0; i < TAPS; i++) {
+        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
+        if (16 * part < 5 * *largest) {
+            h[i] = cmake(0, 0);
+            zeroed++;
+        }
+    }
+    return zeroed;
+}
+
+static void dump_pair(int id, const char *tag, int index, cplx value, int width)
+{
+    int digits = (width + 3) / 4;
+    fprintf(dump_solve, "%d %s %02x %0*llx%0*llx\n", id, tag, index, digits, (unsigned long long)field(value.im, width), digits,
+            (unsigned long long)field(value.re, width));
+}
+
+static void solve(int sweeps, int first_weights, long load_step, const char *name, weights_t *result)
 {
     int id = solve_count++;
-    i64 diagonal;
     cplx h[TAPS];
-    cplx lags[3][33];
-    i64 loaded_diagonal[2];
-    i64 reciprocal[2];
+    i64 loaded_diagonal[4];
+    i64 reciprocal[4];
+    i64 diagonal = estimate_lag[0].re;
+    i64 load;
+    i64 largest = 0;
+    int zeroed = 0;
     int saturated = 0;
 
     snprintf(result->name, sizeof result->name, "%s", name);
     result->load_step = load_step;
     result->ok = 0;
-
-    diagonal = memory->re[64] > memory->re[64 + 16] ? memory->re[64] : memory->re[64 + 16];
     if (dump_solve)
-        fprintf(dump_solve, "%d %s load %04lx\n%d D 00 %06llx\n", id, name, load_step, id, (unsigned long long)field(diagonal, 24));
+        fprintf(dump_solve, "%d %s load %04lx\n", id, name, load_step);
+
+    /* Take the largest diagonal and its exponent */
+    for (int s = 1; s < 4; s++)
+        if (estimate_lag[5 * s].re > diagonal)
+            diagonal = estimate_lag[5 * s].re;
+    if (dump_solve)
+        fprintf(dump_solve, "%d D 00 %06llx\n", id, (unsigned long long)field(diagonal, 24));
     if (diagonal <= 0) {
         memset(iterate, 0, sizeof iterate);
         saturated_solves++;
@@ -602,69 +679,56 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
             fprintf(dump_solve, "%d status 00 failed\n", id);
         return;
     }
+    exponent = msb(diagonal) - 14;
 
-    /* Normalize by the block exponent */
-    estimate_exponent = msb(diagonal) - 14;
+    /* Normalize the lag words and the taps */
+    for (int word = 0; word < LAG_ADDRESSES; word++)
+        normal_lag[word] = lag_kept(word) ? normalize_word(estimate_lag[word]) : cmake(0, 0);
     for (int i = 0; i < TAPS; i++) {
-        int a = i / 32;
+        int s = 2 * (i / 32) + i % 2;
         int o = (i % 32) / 2;
-        int p = i % 2;
-        h[i] = normalize_word(memory, SPAN * (2 * a + p) + o);
+        h[i] = normalize_word(estimate_tap[SPAN * s + o]);
     }
-    for (int m = 0; m < 16; m++) {
-        lags[0][m] = normalize_word(memory, 64 + m);
-        lags[1][m] = normalize_word(memory, 64 + 16 + m);
+    if (first_weights) {
+        zeroed = zero_weak_taps(h, &largest);
+        range.first_zeroed = zeroed;
+        range.first_largest = largest;
     }
-    for (int m = -15; m <= 16; m++)
-        lags[2][m + 15] = normalize_word(memory, 64 + 47 + m);
 
-    /* Load the diagonal and take its reciprocal */
-    {
-        i64 load = rnd(normalize(diagonal) * config.loading, 8);
-        for (int a = 0; a < 2; a++) {
-            loaded_diagonal[a] = lags[a][0].re + load;
-            if (loaded_diagonal[a] < DIAG_FLOOR)
-                loaded_diagonal[a] = DIAG_FLOOR;
-            reciprocal[a] = ((i64)1 << 29) / loaded_diagonal[a];
-        }
+    /* Load each stream's diagonal and take its reciprocal */
+    load = rnd(normalize(diagonal) * config.loading, 8);
+    for (int s = 0; s < 4; s++) {
+        loaded_diagonal[s] = normal_lag[5 * s].re + load;
+        if (loaded_diagonal[s] < DIAG_FLOOR)
+            loaded_diagonal[s] = DIAG_FLOOR;
+        reciprocal[s] = ((i64)1 << 29) / loaded_diagonal[s];
     }
     if (dump_solve) {
-        fprintf(dump_solve, "%d E 00 %02llx\n", id, (unsigned long long)field(estimate_exponent, 8));
-        for (int a = 0; a < 2; a++)
-            fprintf(dump_solve, "%d d %02x %05llx\n", id, a, (unsigned long long)loaded_diagonal[a]);
-        for (int a = 0; a < 2; a++)
-            fprintf(dump_solve, "%d r %02x %05llx\n", id, a, (unsigned long long)reciprocal[a]);
+        fprintf(dump_solve, "%d E 00 %02llx\n", id, (unsigned long long)field(exponent, 8));
+        fprintf(dump_solve, "%d Dn 00 %04llx\n", id, (unsigned long long)field(normalize(diagonal), 16));
+        for (int word = 0; word < LAG_ADDRESSES; word++)
+            if (lag_kept(word))
+                dump_pair(id, "R", word, normal_lag[word], 16);
+        if (first_weights)
+            fprintf(dump_solve, "%d T %02x %04llx\n", id, zeroed, (unsigned long long)largest);
+        for (int i = 0; i < TAPS; i++)
+            dump_pair(id, "h", i, h[i], 16);
+        fprintf(dump_solve, "%d Ld 00 %05llx\n", id, (unsigned long long)load);
+        for (int s = 0; s < 4; s++)
+            fprintf(dump_solve, "%d d %02x %05llx\n", id, s, (unsigned long long)loaded_diagonal[s]);
+        for (int s = 0; s < 4; s++)
+            fprintf(dump_solve, "%d r %02x %05llx\n", id, s, (unsigned long long)reciprocal[s]);
     }
 
-    /* Run Gauss-Seidel sweeps in row order */
+    /* Run the sweeps from the kept iterate */
     for (int sweep = 1; sweep <= sweeps; sweep++) {
-        for (int i = 0; i < TAPS; i++) {
-            cplx acc = h[i];
-            cplx entry;
-            for (int j = 0; j < TAPS; j++) {
-                cplx product;
-                if (j == i || !matrix_entry((const cplx (*)[33])lags, i, j, &entry))
-                    continue;
-                product = crnd(cmul(entry, iterate[j]), ITER_FRAC);
-                acc.re = sat(acc.re - product.re, ACC_W);
-                acc.im = sat(acc.im - product.im, ACC_W);
-                if (iabs(acc.re) > range.acc)
-                    range.acc = iabs(acc.re);
-                if (iabs(acc.im) > range.acc)
-                    range.acc = iabs(acc.im);
-            }
-            acc.re = acc.re * reciprocal[i / 32];
-            acc.im = acc.im * reciprocal[i / 32];
-            iterate[i] = csat(crnd(acc, RECIP_SHIFT), ITER_W, &saturated);
-            if (iabs(iterate[i].re) > range.iterate)
-                range.iterate = iabs(iterate[i].re);
-            if (iabs(iterate[i].im) > range.iterate)
-                range.iterate = iabs(iterate[i].im);
-        }
-        if (dump_solve)
+        sweep_pairs(h, reciprocal, &saturated);
+        if (dump_solve) {
+            char tag[8];
+            snprintf(tag, sizeof tag, "w%d", sweep);
             for (int i = 0; i < TAPS; i++)
-                fprintf(dump_solve, "%d w%d %02x %04llx%04llx\n", id, sweep, i,
-                        (unsigned long long)field(iterate[i].im, 16), (unsigned long long)field(iterate[i].re, 16));
+                dump_pair(id, tag, i, iterate[i], 16);
+        }
     }
 
     if (saturated) {
@@ -692,11 +756,9 @@ static void solve(const half_t *memory, int sweeps, long load_step, const char *
     result->ok = 1;
     if (dump_solve) {
         for (int i = 0; i < TAPS; i++)
-            fprintf(dump_solve, "%d v %02x %03llx%03llx\n", id, i,
-                    (unsigned long long)field(result->coef[i].im, 12), (unsigned long long)field(result->coef[i].re, 12));
+            dump_pair(id, "v", i, result->coef[i], 12);
         for (int i = 0; i < TAPS; i++)
-            fprintf(dump_solve, "%d g %02x %03llx%03llx\n", id, i,
-                    (unsigned long long)field(result->chan[i].im, 12), (unsigned long long)field(result->chan[i].re, 12));
+            dump_pair(id, "g", i, result->chan[i], 12);
         fprintf(dump_solve, "%d G 00 %08llx%08llx\n", id,
                 (unsigned long long)field(result->gain.im, 30), (unsigned long long)field(result->gain.re, 30));
         fprintf(dump_solve, "%d AG 00 %05llx%05llx\n", id,
@@ -720,11 +782,6 @@ static cplx *code_sum;
 static cplx *output;
 static long output_first;
 static long output_last;
-
-static int tap_index(int s, int o)
-{
-    return 32 * (s / 2) + 2 * o + s % 2;
-}
 
 /* Accumulate one broadcast of sample chip j into the output chips j-7 to j+8 */
 static void broadcast(cplx *acc, long chip, const cplx xe[4])
@@ -877,14 +934,16 @@ static void run_estimates_and_solves(void)
         die("out of memory");
     weights_count = 0;
     for (long block = 0; block < blocks; block++) {
+        if (!block_swept(block))
+            continue;
         estimate_block(block);
         if (block == 0) {
-            solve(&estimate_memory[1], FIRST_SWEEPS, FIRST_STEP, "block0", &weights[weights_count++]);
+            solve(FIRST_SWEEPS, 1, FIRST_STEP, "block0", &weights[weights_count++]);
         } else if (block % 10 == 9) {
             long slot = block / 10;
             char name[32];
             snprintf(name, sizeof name, "slot%ld", slot);
-            solve(&estimate_memory[slot % 2], slot_sweeps, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
+            solve(slot_sweeps, 0, CHIPS_PER_BLOCK * (10 * slot + 15) - 8, name, &weights[weights_count++]);
         }
     }
 }
@@ -1011,12 +1070,29 @@ int main(int argc, char **argv)
     if (!out_folder)
         out_folder = case_folder;
 
+    range.first_zeroed = -1;
     read_config(case_folder);
     read_samples(case_folder);
     build_scrambling_code(config.code);
     build_ovsf();
 
+    /*
+     * Dump lines, every value hex with Q above I in one field.
+     * block.txt "block kind index sum" holds each swept block's own sums: kind H is
+     * channel tap H[s][o] at index 16 s + o (u_dec_ram 128 + index for I, 192 + index
+     * for Q), kind R is lag word w at u_est_ram address w after sat(., 24) and rnd(., 4).
+     * est.txt has the same lines for the estimate after the read-modify-write.
+     * solve.txt "solve tag index value", per solve in order: the header line "load step",
+     * D (24 bits), then either "status failed" or E, Dn, R (normalized lag word at its
+     * address), T (block-0 solve only: the count of zeroed taps as the index and the
+     * largest tap part as the value), h (normalized taps after the zeroing, by unknown i = 32 a + 2 o + p),
+     * Ld, d and r per stream, w<sweep> (iterate after each sweep), then v, g, G, AG and
+     * "status ok", or "status saturated".
+     * y1.txt "chip y1 y1r", cs.txt "chip cs", sub.txt and xc.txt "chip sample value",
+     * y2.txt, u.txt and out.txt "chip value", code.txt "frame chip ZQ<<1|ZI" with 1 for -1.
+     */
     if (dump_folder) {
+        dump_block = open_dump(dump_folder, "block.txt");
         dump_est = open_dump(dump_folder, "est.txt");
         dump_solve = open_dump(dump_folder, "solve.txt");
         dump_y1 = open_dump(dump_folder, "y1.txt");
@@ -1042,8 +1118,10 @@ int main(int argc, char **argv)
         printf("config run %d N %d L %d S %d Amp %d\n", config.run, config.code, config.loading, config.sweeps, config.amp);
         printf("chips %ld outputs %ld to %ld\n", chip_count, output_first, output_last);
         printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
-        printf("max estimate tap %lld lag %lld\n", (long long)range.estimate_tap, (long long)range.estimate_lag);
+        printf("max block sum %lld clipped %ld estimate tap %lld lag %lld\n", (long long)range.block_lag, range.block_clipped,
+               (long long)range.estimate_tap, (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
+        printf("first weights zeroed %d of 64 taps below 5/16 of T %lld\n", range.first_zeroed, (long long)range.first_largest);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)
                 printf("load %s at %ld G %lld %lld AG %lld %lld\n", weights[index].name, weights[index].load_step,

@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+import numpy as np
+
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_case  # noqa: E402
@@ -22,6 +24,7 @@ CASE_FILES = ["samples.hex", "config.hex", "chips.hex", "info.txt"]
 # estimates take one exponent step more than at -12 dBFS, which halves G to about a third of
 # unit gain. Full loading leaves intersymbol interference in pass 1 for pass 2 to cancel.
 ADD_BACK_CASE = {
+    "purpose": "that the add-back corrects wrong pass-1 decisions on a downlink with a weak pilot",
     "kind": "downlink",
     "seed": 7,
     "blocks": 44,
@@ -43,6 +46,7 @@ ADD_BACK_MIN_ERRORS = 20
 
 # First cancelled chip after the slot-0 load at chip step 3832 restarts block 15
 FIRST_WEIGHTS_RESTART_CHIP = 256 * 15 + 16
+FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated"}
 
 
 def signed(value, width):
@@ -179,42 +183,27 @@ def recompute(case_folder, dump_folder):
     results = []
 
     # Estimator and estimate memory
-    memory = [[(0, 0)] * 128 for _ in range(2)]
-    est_dump = read_lines(os.path.join(dump_folder, "est.txt"))
-    expected_words = []
+    block_lines = []
+    est_lines = []
+    estimates = []
+    live = None
     for block in range(len(samples) // 256):
-        base = 256 * block
-        sums = []
-        for s in range(4):
-            for o in range(16):
-                total = (0, 0)
-                for c in range(max(0, 8 - o), min(256, 264 - o)):
-                    z = code[(base + c) % gen_case.FRAME_CHIPS]
-                    q = ((z[0] - z[1]) // 2, (z[0] + z[1]) // 2)
-                    p = mul(samples[base + c - 8 + o][s], conj(q))
-                    total = (total[0] + p[0], total[1] + p[1])
-                sums.append(total)
-        for word in range(64):
-            a, b, m = (0, 0, word) if word < 16 else ((1, 1, word - 16) if word < 32 else (0, 1, word - 47))
-            total = (0, 0)
-            for c in range(256):
-                t = 2 * c + m
-                if 0 <= t <= 511:
-                    p = mul(samples[base + c][2 * a], conj(samples[base + t // 2][2 * b + t % 2]))
-                    total = (total[0] + rnd(p[0], 1), total[1] + rnd(p[1], 1))
-            sums.append((rnd(total[0], 3), rnd(total[1], 3)))
-        half = 1 if block == 0 else (0 if block < 10 else block // 10 % 2)
-        first = block in (0, 1) or (block >= 10 and block % 10 == 0)
-        for address in range(128):
-            old = (0, 0) if first else memory[half][address]
-            memory[half][address] = (old[0] + sums[address][0], old[1] + sums[address][1])
-            value = memory[half][address]
-            expected_words.append("%04x %02x %06x%06x" % (block, 128 * half + address, value[1] & 0xFFFFFF, value[0] & 0xFFFFFF))
+        if not swept(block):
+            continue
+        sums = estimator_sums(samples[256 * block:256 * block + 256], code, 256 * block)
+        if block in (0, 2) or (block > 10 and block % 10 == 4):
+            live = {key: np.zeros_like(value) for key, value in sums.items()}
+        for key in sums:
+            live[key] += sums[key]
+        for key, kind in (("taps", "H"), ("lags", "R")):
+            for index in (range(64) if kind == "H" else KEPT_WORDS):
+                block_lines.append("%04x %s %02x %s" % (block, kind, index, word_text(sums[key][index], 24)))
+                est_lines.append("%04x %s %02x %s" % (block, kind, index, word_text(live[key][index], 24)))
         if block == 0 or block % 10 == 9:
-            expected_words.append(("solve", block, [list(w) for w in memory[half]]))
-    dumped = [" ".join(fields) for fields in est_dump]
-    plain = [w for w in expected_words if isinstance(w, str)]
-    results.append(("estimate words", sum(a != b for a, b in zip(plain, dumped)) + abs(len(plain) - len(dumped)), len(plain)))
+            estimates.append((block, {key: value.copy() for key, value in live.items()}))
+    for stage, expected, dump in (("block sums", block_lines, "block.txt"), ("estimate words", est_lines, "est.txt")):
+        dumped = [" ".join(fields) for fields in read_lines(os.path.join(dump_folder, dump))]
+        results.append((stage, sum(a != b for a, b in zip(expected, dumped)) + abs(len(expected) - len(dumped)), len(expected)))
 
     # Solver
     iterate = [(0, 0)] * 64
@@ -225,8 +214,8 @@ def recompute(case_folder, dump_folder):
     loads = []
     solve_mismatch = 0
     solve_count = 0
-    for identifier, (_, block, words) in enumerate(w for w in expected_words if not isinstance(w, str)):
-        lines, ok, coef, chan, gain_amp, iterate = solve_reference(words, config, block, iterate)
+    for identifier, (block, estimate) in enumerate(estimates):
+        lines, ok, coef, chan, gain_amp, iterate = solve_reference(estimate, config, block == 0, iterate)
         load_step = 504 if block == 0 else 256 * (10 * (block // 10) + 15) - 8
         if ok:
             loads.append((load_step, coef, chan, gain_amp))
@@ -336,58 +325,131 @@ def recompute(case_folder, dump_folder):
     return results
 
 
-def solve_reference(words, config, block, iterate):
-    lines = ["D 00 %06x" % (max(words[64][0], words[80][0]) & 0xFFFFFF)]
-    diagonal = max(words[64][0], words[80][0])
+def word_text(value, width):
+    mask = (1 << width) - 1
+    digits = width // 4
+    return "%0*x%0*x" % (digits, int(value[1]) & mask, digits, int(value[0]) & mask)
+
+
+KEPT_WORDS = [16 * d + 4 * s + r for d in range(16) for s in range(4) for r in range(4) if d > 0 or s <= r]
+
+
+def swept(block):
+    """Blocks of the estimates: block 0, slot 0 from block 2, slot s from block 10s + 4."""
+    return block == 0 or 2 <= block <= 9 or (block >= 10 and block % 10 >= 4)
+
+
+def estimator_sums(block_samples, code, first_chip):
+    """Channel taps (64 rows) and rounded lag words (256 rows, unkept ones zero) of one block."""
+    chips = np.array(block_samples, dtype=np.int64)
+    taps = np.zeros((64, 2), dtype=np.int64)
+    lags = np.zeros((256, 2), dtype=np.int64)
+
+    # Rotate by the conjugate unit pilot, which is exact
+    z = np.array([code[(first_chip + c) % gen_case.FRAME_CHIPS] for c in range(256)], dtype=np.int64)
+    pilot = np.stack(((z[:, 0] - z[:, 1]) // 2, (z[:, 0] + z[:, 1]) // 2), axis=1)
+    for s in range(4):
+        for o in range(16):
+            c = np.arange(max(0, 8 - o), min(256, 264 - o))
+            x = chips[c - 8 + o, s]
+            q = pilot[c]
+            taps[16 * s + o] = ((x[:, 0] * q[:, 0] + x[:, 1] * q[:, 1]).sum(), (x[:, 1] * q[:, 0] - x[:, 0] * q[:, 1]).sum())
+
+    # Correlate stream s with stream r d chips later, exactly, then saturate and round
+    for word in KEPT_WORDS:
+        d, s, r = word // 16, word // 4 % 4, word % 4
+        left = chips[:256 - d, s]
+        right = chips[d:, r]
+        total = [int((left[:, 0] * right[:, 0] + left[:, 1] * right[:, 1]).sum()),
+                 int((left[:, 1] * right[:, 0] - left[:, 0] * right[:, 1]).sum())]
+        lags[word] = [rnd(sat(v, 24), 4) for v in total]
+    return {"taps": taps, "lags": lags}
+
+
+def normalized_system(estimate):
+    """Exponent, normalized lag words and taps of an estimate, or None when D <= 0."""
+    lags = estimate["lags"]
+    diagonal = int(max(lags[5 * s][0] for s in range(4)))
     if diagonal <= 0:
-        return lines + ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
+        return diagonal, None
     exponent = diagonal.bit_length() - 1 - 14
 
     def nrm(v):
+        v = int(v)
         return sat(rnd(v, exponent), 16) if exponent >= 0 else sat(v << -exponent, 16)
 
-    def word(address):
-        return (nrm(words[address][0]), nrm(words[address][1]))
+    words = {w: (nrm(lags[w][0]), nrm(lags[w][1])) for w in KEPT_WORDS}
+    taps = [(nrm(t[0]), nrm(t[1])) for t in estimate["taps"]]
+    return diagonal, {"exponent": exponent, "diagonal": nrm(diagonal), "words": words, "taps": taps}
 
-    h = [word(16 * (2 * (i // 32) + i % 2) + (i % 32) // 2) for i in range(64)]
-    lags = [[word(64 + m) for m in range(16)], [word(80 + m) for m in range(16)], [word(111 + m) for m in range(-15, 17)]]
-    load = rnd(nrm(diagonal) * config["loading"], 8)
-    loaded = [max(lags[a][0][0] + load, 4096) for a in range(2)]
+
+def matrix_entry(words, s, r, m):
+    """L(s, r, m) from the normalized lag words."""
+    if m > 0 or (m == 0 and s <= r):
+        return words[16 * m + 4 * s + r]
+    return conj(words[16 * -m + 4 * r + s] if m < 0 else words[4 * r + s])
+
+
+def solve_reference(estimate, config, first_weights, iterate, sweeps=None):
+    diagonal, system = normalized_system(estimate)
+    lines = ["D 00 %06x" % (diagonal & 0xFFFFFF)]
+    if system is None:
+        return lines + ["status 00 failed"], False, None, None, None, [(0, 0)] * 64
+    words = system["words"]
+    lines.append("E 00 %02x" % (system["exponent"] & 0xFF))
+    lines.append("Dn 00 %04x" % (system["diagonal"] & 0xFFFF))
+    lines += ["R %02x %s" % (w, word_text(words[w], 16)) for w in KEPT_WORDS]
+
+    # Map the unknowns i = 32 a + 2 o + p onto the taps of stream s = 2a + p
+    position = [(2 * (i // 32) + i % 2, i % 32 // 2) for i in range(64)]
+    index = {pos: i for i, pos in enumerate(position)}
+    h = [system["taps"][16 * s + o] for s, o in position]
+    if first_weights:
+        largest = max(max(abs(v[0]), abs(v[1])) for v in h)
+        weak = [16 * max(abs(v[0]), abs(v[1])) < 5 * largest for v in h]
+        h = [(0, 0) if w else v for v, w in zip(h, weak)]
+        lines.append("T %02x %04x" % (sum(weak), largest))
+    lines += ["h %02x %s" % (i, word_text(h[i], 16)) for i in range(64)]
+    load = rnd(system["diagonal"] * config["loading"], 8)
+    loaded = [max(words[5 * s][0] + load, 4096) for s in range(4)]
     reciprocal = [(1 << 29) // d for d in loaded]
-    lines.append("E 00 %02x" % (exponent & 0xFF))
-    lines += ["d %02x %05x" % (a, loaded[a]) for a in range(2)]
-    lines += ["r %02x %05x" % (a, reciprocal[a]) for a in range(2)]
+    lines.append("Ld 00 %05x" % load)
+    lines += ["d %02x %05x" % (s, loaded[s]) for s in range(4)]
+    lines += ["r %02x %05x" % (s, reciprocal[s]) for s in range(4)]
 
-    def entry(i, j):
-        a, u = divmod(i, 32)
-        b, v = divmod(j, 32)
-        d = v - u
-        if a == b:
-            if 0 <= d <= 15:
-                return lags[a][d]
-            if -15 <= d < 0:
-                return conj(lags[a][-d])
-            return None
-        if a == 0:
-            return lags[2][d + 15] if -15 <= d <= 16 else None
-        return conj(lags[2][-d + 15]) if -15 <= -d <= 16 else None
+    def take(acc, value, w):
+        p = mul(value, w)
+        return (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
 
-    sweeps = 2 if block == 0 else min(max(config["sweeps"], 1), 12)
+    def scale(acc, s):
+        raw = (rnd(acc[0] * reciprocal[s], 16), rnd(acc[1] * reciprocal[s], 16))
+        return (sat(raw[0], 16), sat(raw[1], 16)), raw
+
+    # Each pair reads the other streams' lags and then its own, in increasing lag
+    if sweeps is None:
+        sweeps = 3 if first_weights else min(max(config["sweeps"], 1), 12)
     w = list(iterate)
     clipped = False
     for sweep in range(1, sweeps + 1):
-        for i in range(64):
-            acc = h[i]
-            for j in range(64):
-                value = entry(i, j) if j != i else None
-                if value is None:
-                    continue
-                p = mul(value, w[j])
-                acc = (sat(acc[0] - rnd(p[0], 13), 24), sat(acc[1] - rnd(p[1], 13), 24))
-            raw = (rnd(acc[0] * reciprocal[i // 32], 16), rnd(acc[1] * reciprocal[i // 32], 16))
-            w[i] = (sat(raw[0], 16), sat(raw[1], 16))
-            clipped = clipped or w[i] != raw
-        lines += ["w%d %02x %04x%04x" % (sweep, i, w[i][1] & 0xFFFF, w[i][0] & 0xFFFF) for i in range(64)]
+        for s in range(4):
+            for o0 in range(0, 16, 2):
+                rows = (o0, o0 + 1)
+                acc = {o: h[index[(s, o)]] for o in rows}
+                for r in ((s + 1) % 4, (s + 2) % 4, (s + 3) % 4, s):
+                    for m in range(-o0 - 1, 16 - o0):
+                        value = matrix_entry(words, s, r, m)
+                        for o in rows:
+                            column = o + m
+                            # Leave out the diagonal, and the second row's term for the first row
+                            if 0 <= column <= 15 and not (r == s and (column == o or (o, column) == (o0 + 1, o0))):
+                                acc[o] = take(acc[o], value, w[index[(r, column)]])
+                first, second = index[(s, o0)], index[(s, o0 + 1)]
+                w[first], raw = scale(acc[o0], s)
+                clipped = clipped or w[first] != raw
+                acc[o0 + 1] = take(acc[o0 + 1], matrix_entry(words, s, s, -1), w[first])
+                w[second], raw = scale(acc[o0 + 1], s)
+                clipped = clipped or w[second] != raw
+        lines += ["w%d %02x %s" % (sweep, i, word_text(w[i], 16)) for i in range(64)]
     if clipped:
         return lines + ["status 00 saturated"], False, None, None, None, [(0, 0)] * 64
     coef = [(sat(rnd(v[0], 3), 12), sat(-sat(rnd(v[1], 3), 12), 12)) for v in w]
@@ -594,22 +656,25 @@ def main():
         if name in ("workload", "single_path"):
             cancellation_report(name, case_folder, dump_folder)
         if name == "fullscale":
-            bound = 9 << 19
+            bound = 8 << 19
             checks.result("fullscale lag word reaches the slot-0 bound", ranges.get("lag") == bound,
                           "largest lag word %s, bound %d" % (ranges.get("lag"), bound))
+            checks.result("fullscale block sums saturate at 24 bits", ranges.get("sum") == (1 << 23) - 1 and ranges.get("clipped", 0) > 0,
+                          "largest block sum %s, %s sums clipped" % (ranges.get("sum"), ranges.get("clipped")))
         if name == "diverge":
             status = solve_status(dump_folder)
             checks.result("diverge slot-0 solve saturates", status[:2] == ["ok", "saturated"],
                           "solve status %s" % " ".join(status))
-        if name == "first_fail":
+        if name in FIRST_WEIGHTS_STATUS:
             status = solve_status(dump_folder)
-            checks.result("first_fail block-0 solve fails and slot-0 solve loads", status[:2] == ["failed", "ok"],
-                          "solve status %s" % " ".join(status))
+            checks.result("%s block-0 solve is %s and slot-0 solve loads" % (name, FIRST_WEIGHTS_STATUS[name]),
+                          status[:2] == [FIRST_WEIGHTS_STATUS[name], "ok"], "solve status %s" % " ".join(status))
             chips = read_chips(os.path.join(case_folder, "chips.hex"))
             restart = FIRST_WEIGHTS_RESTART_CHIP - FIRST_OUTPUT
             head = sum(chip != 0 for chip in chips[:restart])
             tail = sum(chip != 0 for chip in chips[restart:])
-            checks.result("first_fail zero chips up to the restart", head == 0 and restart < len(chips) and 10 * tail >= 9 * (len(chips) - restart),
+            checks.result("%s zero chips up to the restart" % name,
+                          head == 0 and restart < len(chips) and 10 * tail >= 9 * (len(chips) - restart),
                           "%d of chips 512 to %d nonzero, %d of %d chips after them nonzero"
                           % (head, FIRST_WEIGHTS_RESTART_CHIP - 1, tail, len(chips) - restart))
             cancellation_report(name, case_folder, dump_folder, FIRST_WEIGHTS_RESTART_CHIP)

@@ -23,8 +23,8 @@ channel estimation that feed the LMMSE chip equalizer follow "Rapid
 Industrial Prototyping and SoC Design of 3G/4G Wireless Systems Using an
 HLS Methodology" (sections 2.1, 3.2.2 and 3.3). The prototyping method of
 that paper and of "High-level Design Tools for Complex DSP Applications" is
-background only. The fixed-point formats, the banded covariance, the
-Gauss-Seidel solver and the cancellation stages below are this design's own.
+background only. The fixed-point formats, the covariance at the phase of
+each tap, the Gauss-Seidel solver and the cancellation stages below are this design's own.
 
 
 Rates and numbering
@@ -696,7 +696,7 @@ shift or capture takes the chain as it was before that edge.
      - 0
    * - [21:14]
      - diagonal loading ``L`` (fraction ``L/256`` of the diagonal)
-     - 128
+     - 32
    * - [25:22]
      - sweeps per slot solve ``S``
      - 4
@@ -938,12 +938,16 @@ Known limitations
 These follow from the arithmetic above and were found with the reference
 model. They are listed so that you can set the ring fields with them in mind.
 
-* The first weights come from one 256-chip block. With 15 codes carrying most
-  of the power, that estimate gives a chip SINR of about 3 dB, so the
-  decisions of blocks 2 to 14 are poor and the second pass can do worse than
-  the first. From the slot-0 load (chip 3832) on, the noise-free single-path
-  case reproduces every transmitted symbol, and the workload's output is
-  cleaner than its first pass. The model check keeps both results.
+* The first weights come from one 256-chip block, whose channel estimate
+  has an error in every tap, mostly where the channel has no path. Zeroing
+  the taps below 5/16 of the largest removes most of it. With the zeroing,
+  the noise-free single-path case reproduces every transmitted symbol from
+  block 2 on (254 of 1,440 signs of codes 1 to 15 differ in blocks 2 to 4
+  without it, ``make -C model check``). On the workload's channel at 15 dB
+  SNR the first-weights output still has more symbol errors than the first
+  pass (193 against 87 of 1,440 signs in blocks 2 to 4), because the second
+  pass takes up the error of the one-block channel file. A real path weaker
+  than 5/16 of the strongest is dropped until the slot-0 load.
 * The add-back follows the equalizer gain, so a wrong decision of pass 1 no
   longer returns to the output (finding DR-12). Pass 2 then carries the error
   of the channel file in each of the 64 regenerated taps instead. On a
@@ -960,9 +964,22 @@ model. They are listed so that you can set the ring fields with them in mind.
 * A slot estimate takes 6 blocks (slot 0 takes 8), because the estimate
   memory holds one estimate and the estimator waits while the solver reads
   it. That costs about 2 dB of estimation noise against ten blocks.
-* The saturation rule catches a fast divergence only. With four paths at
-  ``L = 16``, twelve sweeps stay inside 16 bits and would load weights of
-  -12 dB SINR.
+* The saturation rule catches only weights beyond the iterate's range of 4.
+  The matrix is positive definite on every channel of the covariance check,
+  so the sweeps converge: with four paths 5 chips apart at ``L = 16``, twelve
+  sweeps end within 0.2 dB of the exact solution. A slot solve saturates when
+  a fade needs weights above 4 (24 dB at ``L = 0``, case ``diverge``). A block
+  about 40 dB below full scale has lag sums of a few units, the 4-bit
+  rounding leaves its matrix indefinite (-0.35 of ``Dn``) and its solve
+  saturates (case ``first_saturate``). At 30 dB below the workload's level the
+  three block-0 sweeps stayed inside 16 bits and loaded weights of a gain
+  ``G`` 2,258 times unit gain, and the slot-0 solve that started from them
+  saturated. No rule rejects a solve for a low ``E``.
+* On estimates from samples, the slot weights stay 7 to 10 dB below the
+  exact MMSE weights on the covariance check's channels at 15 dB SNR. The
+  gap comes from the noise of the pilot's tap estimate, not from the
+  covariance, and the reset loading of 32 was chosen as the one with the
+  smallest worst-case loss against each channel's best loading (0.73 dB).
 * The channel estimate and the equalizer cover paths from 8 chips before to
   7 chips after the chip of the frame timing. The front end must place the
   timing so that the channel fits that window.

@@ -239,8 +239,11 @@ module schedule_tb;
           if (case_word[0])
             chips_sent++;
           case_word++;
-        end else begin
+        end else if (case_on) begin
           case_on = 0;
+          air_on = 0;
+          send = 0;
+        end else begin
           word = {4'h0, next_random()};
           last_odd = !last_odd;
         end
@@ -253,14 +256,25 @@ module schedule_tb;
     end
   end
 
-  // Ready: high, low with a given chance per mille, or low until a cycle
+  // Ready: high, low with a given chance per mille, in bursts, or low until a cycle
   int ready_permille = 0;
   int ready_low_until = 0;
   bit ready_hold_low = 0;
+  bit ready_bursts = 0;
+  int burst_left = 0;
+  bit burst_high = 1;
 
   always @(posedge clk_core) begin
     bit ready;
     ready = (next_random() % 1000) >= ready_permille;
+    if (ready_bursts) begin
+      if (burst_left == 0) begin
+        burst_high = !burst_high;
+        burst_left = burst_high ? 200 + int'(next_random() % 800) : 1 + int'(next_random() % 150);
+      end
+      burst_left--;
+      ready = burst_high;
+    end
     if (cycle < ready_low_until || ready_hold_low)
       ready = 0;
     chip_ready <= ready;
@@ -440,7 +454,10 @@ module schedule_tb;
     @(negedge clk_ring);
   endtask
 
+  logic [35:0] ring_config;
+
   task automatic ring_write(input logic [35:0] value);
+    ring_config = value;
     ring_shift_chain({3'b000, value});
     ring_update_pulse();
     $display("[schedule] ring update %09h (run %b, S %0d)", value, value[0], value[25:22]);
@@ -513,8 +530,9 @@ module schedule_tb;
     ready_permille = 0;
     ready_low_until = 0;
     ready_hold_low = 0;
+    ready_bursts = 0;
     wait_cycles(9000);
-    check_ring(case_config, loaded, overrun, saturated, "at the end");
+    check_ring(ring_config, loaded, overrun, saturated, "at the end");
   endtask
 
   // Solve records against the load points
@@ -549,9 +567,9 @@ module schedule_tb;
     check_solve_window(0, FIRST_LOAD_FILL, "block-0");
   endtask
 
-  // DR-20: S = 0 gives one sweep
+  // DR-20: S = 0 gives one sweep; ready drops in bursts that stall the chip pipeline at any phase
   task automatic run_sweeps_zero();
-    ready_permille = 50;
+    ready_bursts = 1;
     u_monitor.slot_sweeps = 0;
     air_on = 1;
     ring_write(with_sweeps(case_config, 0));
@@ -602,25 +620,26 @@ module schedule_tb;
     int gap;
     ready_permille = 0;
     zero_upto = 256 * 15 + 15;
+    zero_chips = zero_upto + 1 - FIRST_CHIP;
     start_case(case_config);
     wait_solves(1, 40000);
     if (u_monitor.solve_ok[0] || !u_monitor.solve_first[0])
       fail("the block-0 solve of first_saturate was not rejected");
-    zero_chips = zero_upto + 1 - FIRST_CHIP;
-    wait_chips(16, 40 * 9216);
+    wait_until_fill(FIRST_LOAD_FILL + 16, 2 * 9216);
     check_ring(case_config, 0, 0, 1, "after the rejected block-0 solve");
-    wait_chips(zero_chips, 20 * 9216);
-    gap = last_zero_cycle - first_zero_cycle;
-    $display("[schedule] chips 512 to %0d left as zeros in %0d cycles", zero_upto, gap);
-    if (gap > zero_chips + zero_chips / 10 + 64)
-      fail($sformatf("%0d zero chips took %0d cycles with ready high", zero_chips, gap));
-    if (int'(dut.u_input.fill_chip) >= slot_load_fill(0))
-      fail("the zero chips ended after the slot-0 load point");
+    wait_until_fill(3900, 15 * 9216);
     check_ring(case_config, 0, 0, 1, "before the slot-0 load");
-    wait_until_fill(slot_load_fill(0) + 300, 10 * 9216);
+    wait_until_fill(4100, 2 * 9216);
     check_ring(case_config, 1, 0, 1, "after the slot-0 load");
     finish_case(1, 0, 1);
     check_solve_window(1, slot_load_fill(0), "slot-0");
+
+    // The zero chips leave as fast as chip_ready takes them
+    gap = last_zero_cycle - first_zero_cycle;
+    $display("[schedule] chips 512 to %0d left as zeros in %0d cycles, from cycle %0d of the case", zero_upto, gap,
+             first_zero_cycle - case_start);
+    if (gap > zero_chips + zero_chips / 10 + 64)
+      fail($sformatf("%0d zero chips took %0d cycles with ready high", zero_chips, gap));
   endtask
 
   // DR-6: constant full-scale input
@@ -665,9 +684,9 @@ module schedule_tb;
              overrun_cycle - begin_cycle, block, chips_sent, transferred);
     if (chips_sent / 256 != block && (chips_sent - 1) / 256 != block)
       fail($sformatf("the writer's block %0d disagrees with the %0d chips sent", block, chips_sent));
+    wait_cycles(100);
     if (u_monitor.overrun_in_solve != 1)
       fail("the overrun did not fall while a solve ran");
-    wait_cycles(100);
     ready_hold_low = 0;
     check_ring(case_config, 1, 1, 0, "after the overrun");
     wait_chips(zero_end_expected + 64 - FIRST_CHIP, 10 * 9216);

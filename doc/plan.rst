@@ -287,31 +287,38 @@ the 250 lag words and 64 taps do not fit 256 words.
 Decision memory
 ---------------
 
-``u_dec_ram`` (256 x 32) holds the code sums of the despreader and the channel
-taps of the estimate.
+``u_dec_ram`` (256 x 32) holds the code sums of the despreader, the channel
+file of the last accepted solve and the channel taps of the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Contents
-   * - 0 to 127
-     - code sum ``cs[K]`` at ``K mod 128``, I in [5:0] and Q in [11:6], upper bits zero
+   * - 0 to 63
+     - code sum ``cs[K]`` at ``K mod 64``, I in [5:0] and Q in [11:6], upper bits zero
+   * - 64 to 127
+     - channel file ``g[i]`` at ``64 + i``, I in [11:0] and Q in [23:12], upper bits zero
    * - 128 to 191
      - I of channel tap ``H[s][o]`` at ``128 + 16 s + o``, in [23:0], upper bits zero
    * - 192 to 255
      - Q of channel tap ``H[s][o]`` at ``192 + 16 s + o``, in [23:0], upper bits zero
 
-The regenerator needs ``cs[j - 7]`` to ``cs[j + 8]`` for the cleaned samples of
-pass-2 chip ``j``, and the despreader writes a symbol once pass 1 has produced
-its last chip, at most chip ``j + 79``. The span is 87 chips, so 128 words
-never overwrite a code sum that is still needed.
+The regenerator reads each code sum once, ``cs[j + 8]`` for pass-2 chip ``j``,
+and keeps the last 16 in flops. Pass 1 is then at chip ``j + 64``, so the
+despreader has written at most chip ``j + 63``. The span is 56 chips, so 64
+words never overwrite a code sum that is still needed.
 
-Requests meet on this memory in a fixed order. The regenerator's read (one
-a chip) goes first, the despreader's write (16 a symbol) second, and the
-estimator's tap read-modify-writes and the solver's tap reads take the
-cycles left. A despreader write that is not granted waits in its register
-for the next free cycle.
+The channel file is written when a solve is accepted and read by the load,
+so it survives the next estimate's first taps, which are written before a
+late load point can come. Requests meet on this memory in a fixed order:
+the regenerator's read (one a chip) first, the load's reads of the channel
+file second, the despreader's write (16 a symbol) third, then the solver's
+tap reads and channel-file writes, then the estimator's tap
+read-modify-writes. The chip pipeline is stalled during a load, so the
+load's 64 reads take 64 consecutive cycles. A despreader write that is not
+granted waits in its register for the next free cycle, and a symbol's 16
+writes end long before the next symbol is sliced.
 
 
 Solver
@@ -364,8 +371,10 @@ the reciprocal ``r_s = floor(2^29 / d_s)`` to 18 bits unsigned.
 
 First-weights taps. Before the solve on the block-0 estimate, every
 normalized tap whose larger part is small is set to zero, in the right-hand
-side and so in the channel file: with ``T = max over i of max(|hI[i]|, |hQ[i]|)``,
-tap ``i`` becomes 0 when ``16 max(|hI[i]|, |hQ[i]|) < 5 T``. A 256-chip estimate
+side and so in the channel file. The size of a tap is
+``mag[i] = max(|hI[i]|, |hQ[i]|) + floor(min(|hI[i]|, |hQ[i]|) / 2)``, which varies
+by less than 12% with the carrier phase, ``T`` is the largest ``mag[i]``, and
+tap ``i`` becomes 0 when ``16 mag[i] < 5 T``. A 256-chip estimate
 leaves an error in every tap of about half the channel's own energy, and
 most of it lies in taps where the channel has no path (see `Known
 limitations`_). Slot solves use every tap as it is.
@@ -390,19 +399,21 @@ serves both rows of a pair, row ``(s, o0)`` at column ``o' = o0 + m`` and row
 
 Every column taken before a row in this order holds this sweep's value and
 every other column the previous one, so this is Gauss-Seidel. If either part
-of a ``w`` saturates, the solve is marked saturated.
+of a ``w`` saturates, or a normalized tap ``h[i]`` saturates (a weak block whose
+pilot stands far above its lag sums), the solve is marked saturated.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
 runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as
 12). A sweep reads 2,176 lag words from ``u_est_ram``, one a cycle, and the 64
 taps from ``u_dec_ram``, and takes about 2,500 cycles. The specification's
-bound, which the testbench checks, is that a solve ends at most 3,000
-cycles a sweep and 512 more after the last write of its estimate. With the
-estimator's bound, the 3 sweeps on block 0 then end 26,920 cycles after
-block 0 began at the latest, before the first load point (27,396) and before
-block 2 is swept, and a 12-sweep solve of slot ``s`` ends at most 7,840 cycles
-into block ``10s + 14``, before that block, the first of the next estimate,
-is swept in block ``10s + 15``.
+bounds, which the testbench checks, are that a solve ends at most 3,000
+cycles a sweep and 512 more after the last write of its estimate, and the
+block-0 solve within one block (9,216 cycles) of it. With the estimator's
+bound, the block-0 solve then ends 26,624 cycles after block 0 began at the
+latest, before the first load point (27,396) and before block 2 is swept,
+and a 12-sweep solve of slot ``s`` ends at most 7,840 cycles into block
+``10s + 14``, before that block, the first of the next estimate, is swept in
+block ``10s + 15``.
 
 Result. A solve that did not fail or saturate gives the coefficient file and
 the channel file for the next load:
@@ -411,6 +422,9 @@ the channel file for the next load:
 outer saturation turns a Q part of -2048 into 2047)
 
 ``g[i] = sat(rnd(h[i], 4), 12)`` (normalized channel tap, 12-bit)
+
+The solver writes the channel file to ``u_dec_ram`` once the solve is
+accepted, and the load reads it from there.
 
 A failed or saturated solve sets the solver-saturation status bit, clears the
 iterate and leaves the previous weights in the lanes. Once the run has loaded
@@ -469,7 +483,7 @@ slices codes 1 to 15.
    magnitude, and rescramble: ``cs[16m + i] = b(i) * S(f(16m + i))``, at most 30
    in magnitude, kept as 6-bit I and Q.
 
-The code sums ``cs[K]`` are written to ``u_dec_ram`` at address ``K mod 128``
+The code sums ``cs[K]`` are written to ``u_dec_ram`` at address ``K mod 64``
 (see `Decision memory`_).
 
 

@@ -374,7 +374,7 @@ normalized tap whose larger part is small is set to zero, in the right-hand
 side and so in the channel file. The size of a tap is
 ``mag[i] = max(|hI[i]|, |hQ[i]|) + floor(min(|hI[i]|, |hQ[i]|) / 2)``, which varies
 by less than 12% with the carrier phase, ``T`` is the largest ``mag[i]``, and
-tap ``i`` becomes 0 when ``16 mag[i] < 5 T``. A 256-chip estimate
+tap ``i`` becomes 0 when ``16 mag[i] < 6 T``. A 256-chip estimate
 leaves an error in every tap of about half the channel's own energy, and
 most of it lies in taps where the channel has no path (see `Known
 limitations`_). Slot solves use every tap as it is.
@@ -954,14 +954,17 @@ model. They are listed so that you can set the ring fields with them in mind.
 
 * The first weights come from one 256-chip block, whose channel estimate
   has an error in every tap, mostly where the channel has no path. Zeroing
-  the taps below 5/16 of the largest removes most of it. With the zeroing,
-  the noise-free single-path case reproduces every transmitted symbol from
-  block 2 on (254 of 1,440 signs of codes 1 to 15 differ in blocks 2 to 4
-  without it, ``make -C model check``). On the workload's channel at 15 dB
-  SNR the first-weights output still has more symbol errors than the first
-  pass (193 against 87 of 1,440 signs in blocks 2 to 4), because the second
-  pass takes up the error of the one-block channel file. A real path weaker
-  than 5/16 of the strongest is dropped until the slot-0 load.
+  the taps smaller than 6/16 of the largest removes most of it. With the
+  zeroing, the noise-free single-path case reproduces every transmitted
+  symbol from block 2 on (254 of 1,440 signs of codes 1 to 15 differ in
+  blocks 2 to 4 without it, ``make -C model check``). On the workload's
+  channel at 15 dB SNR the first-weights output still has more symbol errors
+  than the first pass (160 against 91 of 1,770 signs in symbols 32 to 90),
+  because the second pass takes up the error of the one-block channel file.
+  A real path smaller than 6/16 of the strongest is dropped until the slot-0
+  load. The threshold was chosen on these two cases: 5/16 left one wrong sign
+  in the single-path case and 330 on the workload, 7/16 gave 185 on the
+  workload.
 * The add-back follows the equalizer gain, so a wrong decision of pass 1 no
   longer returns to the output (finding DR-12). Pass 2 then carries the error
   of the channel file in each of the 64 regenerated taps instead. On a

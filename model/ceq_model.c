@@ -549,6 +549,18 @@ static cplx normalize_word(cplx v)
     return cmake(normalize(v.re), normalize(v.im));
 }
 
+/* Whether normalizing either part of a word saturates */
+static int normalize_clipped(cplx v)
+{
+    i64 parts[2] = {v.re, v.im};
+    for (int k = 0; k < 2; k++) {
+        i64 exact = exponent >= 0 ? rnd(parts[k], exponent) : parts[k] * ((i64)1 << -exponent);
+        if (exact > 32767 || exact < -32768)
+            return 1;
+    }
+    return 0;
+}
+
 static int msb(i64 v)
 {
     int bit = -1;
@@ -621,19 +633,24 @@ static void sweep_pairs(const cplx h[TAPS], const i64 reciprocal[4], int *satura
     }
 }
 
-/* Zero the taps whose larger part is below 5/16 of the largest */
+/* Size of a tap: larger part plus half the smaller, nearly free of the carrier phase */
+static i64 tap_size(cplx v)
+{
+    i64 re = iabs(v.re);
+    i64 im = iabs(v.im);
+    return re > im ? re + im / 2 : im + re / 2;
+}
+
+/* Zero the taps smaller than 6/16 of the largest */
 static int zero_weak_taps(cplx h[TAPS], i64 *largest)
 {
     int zeroed = 0;
     *largest = 0;
+    for (int i = 0; i < TAPS; i++)
+        if (tap_size(h[i]) > *largest)
+            *largest = tap_size(h[i]);
     for (int i = 0; i < TAPS; i++) {
-        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
-        if (part > *largest)
-            *largest = part;
-    }
-    for (int i = 0; i < TAPS; i++) {
-        i64 part = iabs(h[i].re) > iabs(h[i].im) ? iabs(h[i].re) : iabs(h[i].im);
-        if (16 * part < 5 * *largest) {
+        if (16 * tap_size(h[i]) < 6 * *largest) {
             h[i] = cmake(0, 0);
             zeroed++;
         }
@@ -688,6 +705,8 @@ static void solve(int sweeps, int first_weights, long load_step, const char *nam
         int s = 2 * (i / 32) + i % 2;
         int o = (i % 32) / 2;
         h[i] = normalize_word(estimate_tap[SPAN * s + o]);
+        if (normalize_clipped(estimate_tap[SPAN * s + o]))
+            saturated = 1;
     }
     if (first_weights) {
         zeroed = zero_weak_taps(h, &largest);
@@ -1121,7 +1140,7 @@ int main(int argc, char **argv)
         printf("max block sum %lld clipped %ld estimate tap %lld lag %lld\n", (long long)range.block_lag, range.block_clipped,
                (long long)range.estimate_tap, (long long)range.estimate_lag);
         printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
-        printf("first weights zeroed %d of 64 taps below 5/16 of T %lld\n", range.first_zeroed, (long long)range.first_largest);
+        printf("first weights zeroed %d of 64 taps below 6/16 of T %lld\n", range.first_zeroed, (long long)range.first_largest);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)
                 printf("load %s at %ld G %lld %lld AG %lld %lld\n", weights[index].name, weights[index].load_step,

@@ -211,9 +211,14 @@ def exact_solution(loaded, h):
     return [(w.real, w.imag) for w in np.linalg.solve(loaded, np.array([complex(*v) for v in h]))]
 
 
+def tap_size(v):
+    big, small = max(abs(v[0]), abs(v[1])), min(abs(v[0]), abs(v[1]))
+    return big + small // 2
+
+
 def first_weights_h(h):
-    largest = max(max(abs(v[0]), abs(v[1])) for v in h)
-    return [(0, 0) if 16 * max(abs(v[0]), abs(v[1])) < 5 * largest else v for v in h]
+    largest = max(tap_size(v) for v in h)
+    return [(0, 0) if 16 * tap_size(v) < 6 * largest else v for v in h]
 
 
 def expected_estimate(statistics, blocks, phase_summed=False):

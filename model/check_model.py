@@ -366,6 +366,12 @@ def estimator_sums(block_samples, code, first_chip):
     return {"taps": taps, "lags": lags}
 
 
+def tap_size(v):
+    """Larger part plus half the smaller part."""
+    big, small = max(abs(v[0]), abs(v[1])), min(abs(v[0]), abs(v[1]))
+    return big + small // 2
+
+
 def normalized_system(estimate):
     """Exponent, normalized lag words and taps of an estimate, or None when D <= 0."""
     lags = estimate["lags"]
@@ -374,13 +380,18 @@ def normalized_system(estimate):
         return diagonal, None
     exponent = diagonal.bit_length() - 1 - 14
 
-    def nrm(v):
+    def exact(v):
         v = int(v)
-        return sat(rnd(v, exponent), 16) if exponent >= 0 else sat(v << -exponent, 16)
+        return rnd(v, exponent) if exponent >= 0 else v << -exponent
+
+    def nrm(v):
+        return sat(exact(v), 16)
 
     words = {w: (nrm(lags[w][0]), nrm(lags[w][1])) for w in KEPT_WORDS}
     taps = [(nrm(t[0]), nrm(t[1])) for t in estimate["taps"]]
-    return diagonal, {"exponent": exponent, "diagonal": nrm(diagonal), "words": words, "taps": taps}
+    clipped = any(not -32768 <= exact(part) <= 32767 for t in estimate["taps"] for part in t)
+    return diagonal, {"exponent": exponent, "diagonal": nrm(diagonal), "words": words, "taps": taps,
+                      "taps_clipped": clipped}
 
 
 def matrix_entry(words, s, r, m):
@@ -405,8 +416,8 @@ def solve_reference(estimate, config, first_weights, iterate, sweeps=None):
     index = {pos: i for i, pos in enumerate(position)}
     h = [system["taps"][16 * s + o] for s, o in position]
     if first_weights:
-        largest = max(max(abs(v[0]), abs(v[1])) for v in h)
-        weak = [16 * max(abs(v[0]), abs(v[1])) < 5 * largest for v in h]
+        largest = max(tap_size(v) for v in h)
+        weak = [16 * tap_size(v) < 6 * largest for v in h]
         h = [(0, 0) if w else v for v, w in zip(h, weak)]
         lines.append("T %02x %04x" % (sum(weak), largest))
     lines += ["h %02x %s" % (i, word_text(h[i], 16)) for i in range(64)]
@@ -429,7 +440,7 @@ def solve_reference(estimate, config, first_weights, iterate, sweeps=None):
     if sweeps is None:
         sweeps = 3 if first_weights else min(max(config["sweeps"], 1), 12)
     w = list(iterate)
-    clipped = False
+    clipped = system["taps_clipped"]
     for sweep in range(1, sweeps + 1):
         for s in range(4):
             for o0 in range(0, 16, 2):

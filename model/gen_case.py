@@ -481,7 +481,7 @@ def write_info(folder, header, case, amp, word, exponents, chip_lines, loads, ze
     reached = [load for load in loads if load[1] <= last_step]
     fields = zeroing[0].split() if zeroing else []
     if len(fields) > 3 and int(fields[3]) >= 0:
-        lines.append("Before the block-0 solve, %s of the 64 normalized taps lie below 5/16 of the largest part T = %s "
+        lines.append("Before the block-0 solve, %s of the 64 normalized taps lie below 6/16 of the largest size T = %s "
                      "and are set to zero." % (fields[3], fields[-1]))
     for name, step, gain, gain_amp in reached:
         label = "block-0" if name == "block0" else "slot-%s" % name[4:]

@@ -199,3 +199,30 @@ on the RTL unless the last column says otherwise.
      - ``reset_core`` (an update during the reset and one on the first ring
        edge after it), ``tests/run_ring_cdc.sh``: 36 of 52 updates were lost
        on the frozen RTL, none now
+
+
+Full covariance
+---------------
+
+Finding DR-13 changed the estimator, the two small memories and the solver
+after the freeze. The first revision of the plan kept every lag and summed it
+over both sample phases, and it was reviewed once more (DR-17 to DR-20). The
+reference model then showed that a lag summed over both phases is not the
+covariance that the equalizer sees, because the half-chip stream is not
+stationary from one phase to the next. Its 12-sweep weights fell 4.8 to
+8.7 dB short of the exact MMSE weights at ``L = 32`` on the covariance check's
+channels. The specification therefore takes each lag at the phase of its tap,
+as four chip-rate streams, which needs 250 lag words. With the six SRAMs
+that holds one estimate only, so the solver reads it in place and the
+estimator pauses for it. That specification was reviewed again (DR-21 to
+DR-28). The rows below name the test or run for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by

@@ -221,13 +221,67 @@ high). The value of every other chip is the rounded, saturated output sum of
 the specification (section Output), and it must match the reference model
 bit for bit.
 
-Chip ``K`` leaves once the writer has completed chip ``K + 327``: its second pass
-is broadcast in chip step ``K + 71``, which waits for chip ``K + 71 + 256``. Every
-chip therefore leaves about 327 chip periods (about 85 us) after its last
-sample arrives. Stalls move this latency by a few cycles. Over the 768 chips
-of blocks 2 to 4, with ``chip_ready`` low in 10% of the cycles at random, the
-latency of the last chip less that of the first (``slip_cycles``) must not
-exceed 36 cycles.
+Chip ``K`` leaves once the writer has completed chip ``K + 327``, because its
+second pass is broadcast in chip step ``K + 71``, which waits for chip
+``K + 71 + 256``. Every chip therefore leaves about 327 chip periods (about
+85 us) after its last sample arrives. Over the 768 chips of blocks 2 to 4,
+with ``chip_ready`` low in 10% of the cycles at random, the latency of the
+last chip less that of the first (``slip_cycles``) must not exceed 36 cycles.
+
+
+Offer cycle
+~~~~~~~~~~~
+
+Number the rising edges of ``clk_core`` as cycles, and let ``n(k)`` be the
+cycle in which ``smp_valid`` carries the odd sample of chip ``k``. While
+``chip_ready`` stays high, chip ``K`` is first offered on ``chip_valid`` in
+cycle ``O(K)`` and transfers in that cycle. Slot ``s`` loads its weights at
+chip step ``256 (10s + 15) - 8``, whose first output chip is
+``L = 3761 + 2560 s``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Chip
+     - ``O(K)``
+   * - the first chip of a run, and chip ``256m`` after the zero chips of an
+       overrun or of missing first weights
+     - ``n(K + 327) + 46``
+   * - ``K = L``
+     - ``max(n(K + 327) + 46, O(K - 1) + 86)``
+   * - ``K = L - 1``
+     - ``max(n(K + 327) + 46, O(K - 1) + 32) + H``
+   * - every other chip
+     - ``max(n(K + 327) + 46, O(K - 1) + 32)``
+
+Of the 46 cycles, four start the chip step (input register, write, pace
+check), and 42 carry the chip from the step's first read through the
+broadcast, the lanes, the output sum and the FIFO. A chip step takes 32
+cycles at four lanes, so a chip waits for the one ahead of it only while the
+chip pipeline is behind the air. In steady state the chips leave 36 cycles
+apart, each exactly 46 cycles after its last sample.
+
+``H`` is the length of the stall of the load point, which freezes chip
+``L - 1`` in the pipeline. It is 84 cycles for a load (the 64 transfers, their
+setup and the hand-over) and 3 cycles for a load point that passes with no
+load. The step of the load point starts once the regenerator has prepared
+its cleaning after the stall, so chip ``L`` follows chip ``L - 1`` by 86 cycles
+whatever ``H`` is. The pipeline is then ``H + 50`` cycles behind the air (134
+after a load) and catches up by 4 cycles a chip, in 34 chips. The first load
+comes before chip step 504 and moves no chip.
+
+The writer's wait of one cycle for an equalizer read (see `Shared
+resources`_) moves no chip either. A step reads in its first and its 17th
+cycle, and the write that starts the next step comes in its 30th cycle or
+later. The zero chips before chip ``256m`` come from no chip step, and they
+leave one a cycle as ``chip_ready`` takes them.
+
+A cycle with ``chip_ready`` low can keep chips in the FIFO and stall the chip
+steps behind them. The testbench checks the offer cycle of every chip once
+``chip_ready`` has been high for 128 cycles before the chip ahead of it, or
+for 600 cycles before the first chip of a run, and it accepts ``H`` from 3 to
+128 cycles.
 
 
 Start and frame alignment

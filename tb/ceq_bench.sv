@@ -51,6 +51,23 @@ module ceq_bench #(
   localparam int FIRST_LOAD_WRITER_CHIP = 760;
   localparam int SLOT_RESTART_BLOCK = 15;
 
+  // With ready high, chip K is offered 47 bench cycles after the bench drives
+  // the odd word of chip K + 327, or one chip step after chip K - 1 if later.
+  // The first chip of a slot load's step follows the chip before it by 86
+  // cycles, and that chip is held for the load's own stall.
+  localparam int OFFER_LATENCY = 47;
+  localparam int STEP_CYCLES = 2 * ((64 + LANES - 1) / LANES);
+  localparam int LOAD_GAP = 86;
+  localparam int LOAD_CHIP = 3761;
+  localparam int SLOT_CHIPS = 2560;
+  localparam int LOAD_HOLD_MIN = 3;
+  localparam int LOAD_HOLD_MAX = 128;
+
+  // Ready must have been high this long before the chip ahead, or before the
+  // first chip of a segment, for the offer cycle to be checked
+  localparam int READY_SETTLE = 128;
+  localparam int READY_SETTLE_FIRST = 600;
+
   // Ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -126,6 +143,17 @@ module ceq_bench #(
   int zero_runs = 0;
   int run_limit = 600000;
 
+  // Offer timing
+  int t_offer [CHIP_MAX];
+  int t_ready_from [CHIP_MAX];
+  int offer_cycle = 0;
+  int ready_from = 0;
+  int segment_start = 0;
+  int gap_below = 0;
+  int pending_from = -1;
+  int offers_checked = 0;
+  int offers_skipped = 0;
+
   // Pseudo-random numbers, the same in every simulator
   function automatic int unsigned next_random();
     prng_state ^= prng_state << 13;
@@ -139,6 +167,8 @@ module ceq_bench #(
     if (finished)
       return;
     finished = 1;
+    $display("[bench] %s: %0d chip offers in their cycle, %0d not checked after ready was low", test_name, offers_checked,
+             offers_skipped);
     $display("[bench] %s: %0d core cycles, %0d chips checked, %0d errors", test_name, cycle, out_index, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -339,6 +369,10 @@ module ceq_bench #(
         fail($sformatf("an offered chip changed or was withdrawn before it transferred (%b %05h)", chip_valid, chip_data));
       if (chip_valid === 1'b1 && cycle < no_chip_before)
         fail($sformatf("chip_valid %0d cycles before the first chip can exist", no_chip_before - cycle));
+      if (chip_ready !== 1'b1)
+        ready_from = cycle + 1;
+      if (chip_valid === 1'b1 && !offered)
+        offer_cycle = cycle;
       offered = chip_valid === 1'b1 && chip_ready !== 1'b1;
       offered_data = chip_data;
       if (chip_valid === 1'b1 && chip_ready === 1'b1) begin
@@ -363,6 +397,8 @@ module ceq_bench #(
     int chip;
     logic [19:0] expected;
     chip = FIRST_CHIP + out_index;
+    t_offer[out_index] = offer_cycle;
+    t_ready_from[out_index] = ready_from;
     if ($isunknown(value)) begin
       fail($sformatf("chip %0d is unknown (%b)", chip, value));
     end else if (!sb_expect || out_index >= expect_count) begin
@@ -393,10 +429,61 @@ module ceq_bench #(
         end
       end
       t_out[out_index] = cycle;
+      time_chip(value);
     end
     out_index++;
     if (out_index % 256 == 0)
       $display("[bench] %0d chips checked (chip %0d), cycle %0d", out_index, chip, cycle);
+  endtask
+
+  // Check the offer cycle of every chip that a chip step produced. Zero chips
+  // of a run that allows overruns wait until the run ends, because only then
+  // is it known which of them the pipeline produced.
+  task automatic time_chip(input logic [19:0] value);
+    if (zero_runs_allowed && value == 0) begin
+      if (pending_from < 0)
+        pending_from = out_index;
+      return;
+    end
+    if (pending_from >= 0) begin
+      for (int index = pending_from; index < out_index; index++)
+        check_offer(index);
+      pending_from = -1;
+    end
+    check_offer(out_index);
+  endtask
+
+  function automatic bit load_chip(input int chip);
+    return chip >= LOAD_CHIP && (chip - LOAD_CHIP) % SLOT_CHIPS == 0;
+  endfunction
+
+  task automatic check_offer(input int index);
+    int chip;
+    int expected;
+    int hold;
+    bit anchored;
+    chip = FIRST_CHIP + index;
+    if (chip < gap_below)
+      return;
+    anchored = index > segment_start;
+    if (t_ready_from[index] > (anchored ? t_offer[index - 1] - READY_SETTLE : t_offer[index] - READY_SETTLE_FIRST)) begin
+      offers_skipped++;
+      return;
+    end
+    offers_checked++;
+    expected = t_odd[chip + OUTPUT_LAG] + OFFER_LATENCY;
+    if (anchored && t_offer[index - 1] + (load_chip(chip) ? LOAD_GAP : STEP_CYCLES) > expected)
+      expected = t_offer[index - 1] + (load_chip(chip) ? LOAD_GAP : STEP_CYCLES);
+    if (load_chip(chip + 1)) begin
+      hold = t_offer[index] - expected;
+      $display("[bench] chip %0d held %0d cycles by the load point of its next chip", chip, hold);
+      if (hold < LOAD_HOLD_MIN || hold > LOAD_HOLD_MAX)
+        fail($sformatf("chip %0d offered %0d cycles after its cycle before a load point, expected %0d to %0d", chip, hold,
+                       LOAD_HOLD_MIN, LOAD_HOLD_MAX));
+    end else if (t_offer[index] != expected) begin
+      fail($sformatf("chip %0d offered in cycle %0d, expected %0d (%0d after the odd word of chip %0d)", chip,
+                     t_offer[index], expected, expected - t_odd[chip + OUTPUT_LAG], chip + OUTPUT_LAG));
+    end
   endtask
 
   // An overrun restarts at block m with zeros up to chip 256m + 15, where the
@@ -408,6 +495,12 @@ module ceq_bench #(
     zero_runs++;
     if (length < 264 || length > 560)
       fail($sformatf("a zero run of %0d chips does not end at the restart block", length));
+
+    // Time the chips of the restarted passes, from chip 256m on
+    segment_start = (resume_chip - 16) - FIRST_CHIP;
+    for (int index = segment_start; index < out_index; index++)
+      check_offer(index);
+    pending_from = -1;
   endtask
 
   // Wait helpers
@@ -543,6 +636,8 @@ module ceq_bench #(
 
   task automatic restart_scoreboard();
     out_index = 0;
+    segment_start = gap_below > FIRST_CHIP ? gap_below - FIRST_CHIP : 0;
+    pending_from = -1;
     quiet_cycles = 0;
     no_chip_before = 32'h7fff_ffff;
     zero_active = 0;
@@ -617,11 +712,12 @@ module ceq_bench #(
     $display("[bench] ready low for 60 cycles at the slot-0 load point");
   endtask
 
-  task automatic run_slot_load(input int ready_pattern);
+  task automatic run_slot_load(input int ready_pattern, input bit hold);
     ready_mode = ready_pattern;
     ready_low_permille = 50;
     start_case(3456);
-    hold_at_slot_load();
+    if (hold)
+      hold_at_slot_load();
     finish_case(1, 0, 0);
   endtask
 
@@ -748,6 +844,7 @@ module ceq_bench #(
   task automatic expect_first_fail();
     ready_mode = READY_HIGH;
     zero_below = 256 * SLOT_RESTART_BLOCK + 16;
+    gap_below = 256 * SLOT_RESTART_BLOCK;
     hang_limit = (256 * SLOT_RESTART_BLOCK + OUTPUT_LAG - FIRST_LOAD_WRITER_CHIP) * SLOT_CYCLES + 20000;
   endtask
 
@@ -1240,11 +1337,11 @@ module ceq_bench #(
       end
       "fullscale": begin
         load_case("fullscale");
-        run_slot_load(READY_RANDOM);
+        run_slot_load(READY_HIGH, 0);
       end
       "noise9": begin
         load_case("noise9");
-        run_slot_load(READY_BURST);
+        run_slot_load(READY_BURST, 1);
       end
       "diverge": begin
         load_case("diverge");

@@ -561,3 +561,43 @@ at the ports, which match the model in every case.
    * - status bits
      - overrun or saturation, configuration copy
      - Order free in the same core cycle.
+
+
+Chip-buffer activity
+--------------------
+
+The chip buffer's SRAMs set much of the block's memory power, so their
+accesses are fixed as well. The two SRAMs of a bank (antennas 0 and 1) share
+their enable, write and address pins and are always accessed together. Chip
+``k`` lies in bank ``floor(k / 256) mod 2``. Cycles are counted as in `Offer
+cycle`_, and an access in cycle ``c`` is clocked into the SRAM at that edge. A
+chip step's cycles are numbered from 1, the cycle after it starts, and a stall
+inside a step delays its later cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Access
+     - Bank
+     - Cycle
+   * - pass-1 read of chip step ``j``
+     - that of chip ``j``
+     - the step's first cycle, ``n(j + 256) + 5`` in steady state
+   * - pass-2 read of chip step ``j``, from step 568 on
+     - that of chip ``j - 64``
+     - the step's 17th cycle, ``n(j + 256) + 21`` in steady state
+   * - write of chip ``k``
+     - that of chip ``k``
+     - ``n(k) + 2``, or ``n(k) + 3`` if an equalizer read takes the bank in
+       cycle ``n(k) + 2``
+   * - estimator read
+     - that of the block it sweeps
+     - any cycle that no equalizer read or write takes in that bank
+
+A bank is enabled in no other cycle. Every read is made for exactly one
+reader, the equalizer or the estimator, and its data reaches that reader's
+data port two cycles after the request, through the reader's own read
+register at that bank. The other bank is never read for it. The testbench's
+chip-buffer check (``tests/run_cbuf_reads.sh``) compares every enable,
+address and read with these rules on three of the testbench's runs.

@@ -783,11 +783,22 @@ module ceq_bench #(
     finish_case(1, 0, 0);
   endtask
 
+  // Words jitter by a cycle either way, and each ready drop leaves a backlog
+  // that drains at one chip step a chip while the writer keeps the air's pace.
+  // Pass-2 reads of the bank being filled then meet its writes. Steps come
+  // every 32 cycles and words every 36, so a backlog meets the writes only
+  // for some phases mod 4, which the three drop lengths cover.
   task automatic run_collide();
+    int drop_chips [3] = '{100, 300, 500};
+    int drop_cycles [3] = '{1500, 1501, 1502};
     jitter_on = 1;
-    ready_mode = READY_RANDOM;
-    ready_low_permille = 100;
+    ready_mode = READY_HIGH;
     start_case(768);
+    foreach (drop_chips[i]) begin
+      wait_chips(drop_chips[i], FIRST_CHIP_WAIT + 1000 * SLOT_CYCLES);
+      ready_low_until = cycle + drop_cycles[i];
+      $display("[bench] ready low for %0d cycles from chip %0d", drop_cycles[i], FIRST_CHIP + out_index);
+    end
     finish_case(1, 0, 0);
   endtask
 

@@ -988,6 +988,25 @@ module ceq_bench #(
     ring_update = 0;
   endtask
 
+  // Raise ring_update for the next ring edge that the first core edge after
+  // it follows by min_delay to max_delay ns, and return on the falling edge
+  task automatic ring_update_at_phase(input real min_delay, input real max_delay, output real update_time,
+                                      output int update_cycle);
+    real next_edge;
+    real to_core_edge;
+    do begin
+      @(negedge clk_ring);
+      next_edge = $realtime + ring_period / 2.0;
+      to_core_edge = core_edge_after(next_edge, 1) - next_edge;
+    end while (to_core_edge < min_delay || to_core_edge > max_delay);
+    ring_update = 1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 0;
+  endtask
+
   // Assert the ring reset half a core period after the given core edge
   // that follows the update edge
   task automatic ring_reset_after_update(input real update_time, input int update_cycle, input int core_edges);
@@ -1017,6 +1036,7 @@ module ceq_bench #(
     int chips_before;
     int update_cycle;
     real update_time;
+    real staging_edge;
     ready_mode = READY_RANDOM;
     ready_low_permille = 50;
     start_case(640);
@@ -1046,13 +1066,20 @@ module ceq_bench #(
 
     // Ring reset between the staging and the copy of an update that clears
     // run. The core stages the shadow at the third core edge after the update
-    // edge and copies it three edges later. A reset half a period after the
-    // staging edge reaches the core's view just before the copy edge, so the
-    // staged word must be dropped and the chips must go on.
+    // edge and copies it three edges later. A ring reset driven on the falling
+    // ring edge after the update edge falls between the staging edge and the
+    // next core edge when the first core edge follows the update edge by less
+    // than about 2.2 ns. The core's view of the reset then turns low just
+    // before the copy edge, so the staged word must be dropped and the chips
+    // must go on.
     ready_mode = READY_HIGH;
     ring_shift_chain({3'b000, stop_config}, old);
-    ring_update_clear_of_core(update_time, update_cycle);
-    ring_reset_after_update(update_time, update_cycle, 3);
+    ring_update_at_phase(1.0, 1.2, update_time, update_cycle);
+    rst_ring_n = 0;
+    staging_edge = core_edge_after(update_time, 3);
+    $display("[bench] ring reset on the falling ring edge, %.3f ns after the staging edge", $realtime - staging_edge);
+    if ($realtime - staging_edge < 1.0 || $realtime - staging_edge > core_period - 1.0)
+      fail("bench: the ring reset misses the core cycle after the staging edge");
     ring_reset_release();
     wait_cycles(STOP_CYCLES);
     chips_before = out_index;

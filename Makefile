@@ -122,6 +122,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) clock-report routed views
 	  bash tests/run_scan_shift.sh --netlist $(FINAL_DIR)/6_final.v || status=1; \
 	  bash tests/run_reset_x.sh || status=1; \
 	  bash tests/run_ring_cdc.sh || status=1; \
+	  bash tests/run_cbuf_reads.sh || status=1; \
+	  bash tests/run_long.sh || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
 	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \
 	  exit $$status

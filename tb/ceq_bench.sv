@@ -153,6 +153,7 @@ module ceq_bench #(
   int pending_from = -1;
   int offers_checked = 0;
   int offers_skipped = 0;
+  int chips_total = 0;
 
   // Pseudo-random numbers, the same in every simulator
   function automatic int unsigned next_random();
@@ -169,7 +170,7 @@ module ceq_bench #(
     finished = 1;
     $display("[bench] %s: %0d chip offers in their cycle, %0d not checked after ready was low", test_name, offers_checked,
              offers_skipped);
-    $display("[bench] %s: %0d core cycles, %0d chips checked, %0d errors", test_name, cycle, out_index, errors);
+    $display("[bench] %s: %0d core cycles, %0d chips checked, %0d errors", test_name, cycle, chips_total, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -233,6 +234,8 @@ module ceq_bench #(
     string base;
     case_name = name;
     base = {"tests/cases/", name, "/"};
+    if ($value$plusargs("case_dir=%s", base))
+      base = {base, "/"};
     foreach (samples[i])
       samples[i] = '1;
     foreach (chips[i])
@@ -399,6 +402,7 @@ module ceq_bench #(
     chip = FIRST_CHIP + out_index;
     t_offer[out_index] = offer_cycle;
     t_ready_from[out_index] = ready_from;
+    chips_total++;
     if ($isunknown(value)) begin
       fail($sformatf("chip %0d is unknown (%b)", chip, value));
     end else if (!sb_expect || out_index >= expect_count) begin
@@ -788,6 +792,35 @@ module ceq_bench #(
   // Pass-2 reads of the bank being filled then meet its writes. Steps come
   // every 32 cycles and words every 36, so a backlog meets the writes only
   // for some phases mod 4, which the three drop lengths cover.
+  // One long ready drop whose zero chips cross the frame boundary at chip
+  // 38,400, on a case of more than a frame, and every chip after it
+  task automatic run_overrun_wrap();
+    int drop_chip;
+    int resume_chip;
+    ready_mode = READY_HIGH;
+    zero_runs_allowed = 1;
+    drop_chip = 38250;
+    void'($value$plusargs("drop_chip=%d", drop_chip));
+    run_limit = (chip_count + FIRST_CHIP + OUTPUT_LAG + 1000) * SLOT_CYCLES + PRESET_CYCLES;
+    start_case(chip_count);
+    wait_chips(drop_chip - FIRST_CHIP, FIRST_CHIP_WAIT + (drop_chip + 1000) * SLOT_CYCLES);
+    ready_low_until = cycle + 7500;
+    $display("[bench] ready low for 7500 cycles from chip %0d", FIRST_CHIP + out_index);
+    wait_cycles(7600);
+    check_ring(case_config, 1, 1, 0, "after the ready drop");
+    while (zero_runs == 0 && !finished) begin
+      @(posedge clk_core);
+      if (cycle - last_transfer > 20000) begin
+        fail("no chip matches again after the overrun");
+        finish_run();
+      end
+    end
+    resume_chip = FIRST_CHIP + out_index - 1;
+    if (zero_first > FRAME_CHIPS || resume_chip <= FRAME_CHIPS)
+      fail($sformatf("the zero chips %0d to %0d do not cross the frame boundary", zero_first, resume_chip - 1));
+    finish_case(1, 1, 0);
+  endtask
+
   task automatic run_collide();
     int drop_chips [3] = '{100, 300, 500};
     int drop_cycles [3] = '{1500, 1501, 1502};
@@ -1412,6 +1445,10 @@ module ceq_bench #(
       "collide": begin
         load_case("workload");
         run_collide();
+      end
+      "overrun_wrap": begin
+        load_case("noise9");
+        run_overrun_wrap();
       end
       "lanes": begin
         load_case("workload");

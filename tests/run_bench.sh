@@ -10,7 +10,8 @@ simulator=verilator
 long=0
 tests=()
 
-# Take --four-state for the four-state simulator, --long for the air starting at frame chip 1,000
+# Take --four-state for the four-state simulator, --long for the air starting at frame chip 1,000.
+# A test may carry plusargs of its own, as in "overrun_wrap +case_dir=build/long_cases/noise9".
 for word in "$@"; do
   case "$word" in
     --four-state) simulator=four-state ;;
@@ -60,7 +61,7 @@ passed=0
 failed=0
 total=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g; s/+//g')
+  name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g; s/+//g; s#/#_#g')
   log="$build/$name.log"
   read -r -a plusargs <<< "$run"
   start=$(date +%s.%N)
@@ -75,9 +76,10 @@ for run in "${runs[@]}"; do
   seconds=${seconds:-0}
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1 || true)
+  checked=$(sed -n 's/^\[bench\] [^ ]*: [0-9]* core cycles, \([0-9]*\) chips checked.*/\1 chips/p' "$log" | tail -n 1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL$\|%Error\|ERROR:" "$log"; then
     passed=$((passed + 1))
-    printf "%-26s pass  %6.2f s  %s\n" "$name" "$seconds" "$(grep -h "^FIGURE" "$log" | tr '\n' ' ')"
+    printf "%-26s pass  %6.2f s  %s  %s\n" "$name" "$seconds" "$checked" "$(grep -h "^FIGURE" "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     printf "%-26s FAIL  %6.2f s  see %s\n" "$name" "$seconds" "$log"

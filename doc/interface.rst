@@ -237,7 +237,7 @@ cycle in which ``smp_valid`` carries the odd sample of chip ``k``. While
 ``chip_ready`` stays high, chip ``K`` is first offered on ``chip_valid`` in
 cycle ``O(K)`` and transfers in that cycle. Slot ``s`` loads its weights at
 chip step ``256 (10s + 15) - 8``, whose first output chip is
-``L = 3761 + 2560 s``.
+``J = 3761 + 2560 s``.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +248,9 @@ chip step ``256 (10s + 15) - 8``, whose first output chip is
    * - the first chip of a run, and chip ``256m`` after the zero chips of an
        overrun or of missing first weights
      - ``n(K + 327) + 46``
-   * - ``K = L``
+   * - ``K = J``
      - ``max(n(K + 327) + 46, O(K - 1) + 86)``
-   * - ``K = L - 1``
+   * - ``K = J - 1``
      - ``max(n(K + 327) + 46, O(K - 1) + 32) + H``
    * - every other chip
      - ``max(n(K + 327) + 46, O(K - 1) + 32)``
@@ -263,10 +263,10 @@ chip pipeline is behind the air. In steady state the chips leave 36 cycles
 apart, each exactly 46 cycles after its last sample.
 
 ``H`` is the length of the stall of the load point, which freezes chip
-``L - 1`` in the pipeline. It is 84 cycles for a load (the 64 transfers, their
+``J - 1`` in the pipeline. It is 84 cycles for a load (the 64 transfers, their
 setup and the hand-over) and 3 cycles for a load point that passes with no
 load. The step of the load point starts once the regenerator has prepared
-its cleaning after the stall, so chip ``L`` follows chip ``L - 1`` by 86 cycles
+its cleaning after the stall, so chip ``J`` follows chip ``J - 1`` by 86 cycles
 whatever ``H`` is. The pipeline is then ``H + 50`` cycles behind the air (134
 after a load) and catches up by 4 cycles a chip, in 34 chips. The first load
 comes before chip step 504 and moves no chip.
@@ -584,7 +584,7 @@ inside a step delays its later cycles.
    * - pass-1 read of chip step ``j``
      - that of chip ``j``
      - the step's first cycle, ``n(j + 256) + 5`` in steady state
-   * - pass-2 read of chip step ``j``, from step 568 on
+   * - pass-2 read of chip step ``j``, once pass 2 runs
      - that of chip ``j - 64``
      - the step's 17th cycle, ``n(j + 256) + 21`` in steady state
    * - write of chip ``k``

@@ -51,6 +51,23 @@ module ceq_bench #(
   localparam int FIRST_LOAD_WRITER_CHIP = 760;
   localparam int SLOT_RESTART_BLOCK = 15;
 
+  // With ready high, chip K is offered 47 bench cycles after the bench drives
+  // the odd word of chip K + 327, or one chip step after chip K - 1 if later.
+  // The first chip of a slot load's step follows the chip before it by 86
+  // cycles, and that chip is held for the load's own stall.
+  localparam int OFFER_LATENCY = 47;
+  localparam int STEP_CYCLES = 2 * ((64 + LANES - 1) / LANES);
+  localparam int LOAD_GAP = 86;
+  localparam int LOAD_CHIP = 3761;
+  localparam int SLOT_CHIPS = 2560;
+  localparam int LOAD_HOLD_MIN = 3;
+  localparam int LOAD_HOLD_MAX = 128;
+
+  // Ready must have been high this long before the chip ahead, or before the
+  // first chip of a segment, for the offer cycle to be checked
+  localparam int READY_SETTLE = 128;
+  localparam int READY_SETTLE_FIRST = 600;
+
   // Ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -126,6 +143,18 @@ module ceq_bench #(
   int zero_runs = 0;
   int run_limit = 600000;
 
+  // Offer timing
+  int t_offer [CHIP_MAX];
+  int t_ready_from [CHIP_MAX];
+  int offer_cycle = 0;
+  int ready_from = 0;
+  int segment_start = 0;
+  int gap_below = 0;
+  int pending_from = -1;
+  int offers_checked = 0;
+  int offers_skipped = 0;
+  int chips_total = 0;
+
   // Pseudo-random numbers, the same in every simulator
   function automatic int unsigned next_random();
     prng_state ^= prng_state << 13;
@@ -139,7 +168,9 @@ module ceq_bench #(
     if (finished)
       return;
     finished = 1;
-    $display("[bench] %s: %0d core cycles, %0d chips checked, %0d errors", test_name, cycle, out_index, errors);
+    $display("[bench] %s: %0d chip offers in their cycle, %0d not checked after ready was low", test_name, offers_checked,
+             offers_skipped);
+    $display("[bench] %s: %0d core cycles, %0d chips checked, %0d errors", test_name, cycle, chips_total, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -203,6 +234,8 @@ module ceq_bench #(
     string base;
     case_name = name;
     base = {"tests/cases/", name, "/"};
+    if ($value$plusargs("case_dir=%s", base))
+      base = {base, "/"};
     foreach (samples[i])
       samples[i] = '1;
     foreach (chips[i])
@@ -339,6 +372,10 @@ module ceq_bench #(
         fail($sformatf("an offered chip changed or was withdrawn before it transferred (%b %05h)", chip_valid, chip_data));
       if (chip_valid === 1'b1 && cycle < no_chip_before)
         fail($sformatf("chip_valid %0d cycles before the first chip can exist", no_chip_before - cycle));
+      if (chip_ready !== 1'b1)
+        ready_from = cycle + 1;
+      if (chip_valid === 1'b1 && !offered)
+        offer_cycle = cycle;
       offered = chip_valid === 1'b1 && chip_ready !== 1'b1;
       offered_data = chip_data;
       if (chip_valid === 1'b1 && chip_ready === 1'b1) begin
@@ -363,6 +400,9 @@ module ceq_bench #(
     int chip;
     logic [19:0] expected;
     chip = FIRST_CHIP + out_index;
+    t_offer[out_index] = offer_cycle;
+    t_ready_from[out_index] = ready_from;
+    chips_total++;
     if ($isunknown(value)) begin
       fail($sformatf("chip %0d is unknown (%b)", chip, value));
     end else if (!sb_expect || out_index >= expect_count) begin
@@ -393,10 +433,61 @@ module ceq_bench #(
         end
       end
       t_out[out_index] = cycle;
+      time_chip(value);
     end
     out_index++;
     if (out_index % 256 == 0)
       $display("[bench] %0d chips checked (chip %0d), cycle %0d", out_index, chip, cycle);
+  endtask
+
+  // Check the offer cycle of every chip that a chip step produced. Zero chips
+  // of a run that allows overruns wait until the run ends, because only then
+  // is it known which of them the pipeline produced.
+  task automatic time_chip(input logic [19:0] value);
+    if (zero_runs_allowed && value == 0) begin
+      if (pending_from < 0)
+        pending_from = out_index;
+      return;
+    end
+    if (pending_from >= 0) begin
+      for (int index = pending_from; index < out_index; index++)
+        check_offer(index);
+      pending_from = -1;
+    end
+    check_offer(out_index);
+  endtask
+
+  function automatic bit load_chip(input int chip);
+    return chip >= LOAD_CHIP && (chip - LOAD_CHIP) % SLOT_CHIPS == 0;
+  endfunction
+
+  task automatic check_offer(input int index);
+    int chip;
+    int expected;
+    int hold;
+    bit anchored;
+    chip = FIRST_CHIP + index;
+    if (chip < gap_below)
+      return;
+    anchored = index > segment_start;
+    if (t_ready_from[index] > (anchored ? t_offer[index - 1] - READY_SETTLE : t_offer[index] - READY_SETTLE_FIRST)) begin
+      offers_skipped++;
+      return;
+    end
+    offers_checked++;
+    expected = t_odd[chip + OUTPUT_LAG] + OFFER_LATENCY;
+    if (anchored && t_offer[index - 1] + (load_chip(chip) ? LOAD_GAP : STEP_CYCLES) > expected)
+      expected = t_offer[index - 1] + (load_chip(chip) ? LOAD_GAP : STEP_CYCLES);
+    if (load_chip(chip + 1)) begin
+      hold = t_offer[index] - expected;
+      $display("[bench] chip %0d held %0d cycles by the load point of its next chip", chip, hold);
+      if (hold < LOAD_HOLD_MIN || hold > LOAD_HOLD_MAX)
+        fail($sformatf("chip %0d offered %0d cycles after its cycle before a load point, expected %0d to %0d", chip, hold,
+                       LOAD_HOLD_MIN, LOAD_HOLD_MAX));
+    end else if (t_offer[index] != expected) begin
+      fail($sformatf("chip %0d offered in cycle %0d, expected %0d (%0d after the odd word of chip %0d)", chip,
+                     t_offer[index], expected, expected - t_odd[chip + OUTPUT_LAG], chip + OUTPUT_LAG));
+    end
   endtask
 
   // An overrun restarts at block m with zeros up to chip 256m + 15, where the
@@ -408,6 +499,12 @@ module ceq_bench #(
     zero_runs++;
     if (length < 264 || length > 560)
       fail($sformatf("a zero run of %0d chips does not end at the restart block", length));
+
+    // Time the chips of the restarted passes, from chip 256m on
+    segment_start = (resume_chip - 16) - FIRST_CHIP;
+    for (int index = segment_start; index < out_index; index++)
+      check_offer(index);
+    pending_from = -1;
   endtask
 
   // Wait helpers
@@ -543,6 +640,8 @@ module ceq_bench #(
 
   task automatic restart_scoreboard();
     out_index = 0;
+    segment_start = gap_below > FIRST_CHIP ? gap_below - FIRST_CHIP : 0;
+    pending_from = -1;
     quiet_cycles = 0;
     no_chip_before = 32'h7fff_ffff;
     zero_active = 0;
@@ -617,11 +716,12 @@ module ceq_bench #(
     $display("[bench] ready low for 60 cycles at the slot-0 load point");
   endtask
 
-  task automatic run_slot_load(input int ready_pattern);
+  task automatic run_slot_load(input int ready_pattern, input bit hold);
     ready_mode = ready_pattern;
     ready_low_permille = 50;
     start_case(3456);
-    hold_at_slot_load();
+    if (hold)
+      hold_at_slot_load();
     finish_case(1, 0, 0);
   endtask
 
@@ -687,11 +787,51 @@ module ceq_bench #(
     finish_case(1, 0, 0);
   endtask
 
+  // Words jitter by a cycle either way, and each ready drop leaves a backlog
+  // that drains at one chip step a chip while the writer keeps the air's pace.
+  // Pass-2 reads of the bank being filled then meet its writes. Steps come
+  // every 32 cycles and words every 36, so a backlog meets the writes only
+  // for some phases mod 4, which the three drop lengths cover.
+  // One long ready drop whose zero chips cross the frame boundary at chip
+  // 38,400, on a case of more than a frame, and every chip after it
+  task automatic run_overrun_wrap();
+    int drop_chip;
+    int resume_chip;
+    ready_mode = READY_HIGH;
+    zero_runs_allowed = 1;
+    drop_chip = 38250;
+    void'($value$plusargs("drop_chip=%d", drop_chip));
+    run_limit = (chip_count + FIRST_CHIP + OUTPUT_LAG + 1000) * SLOT_CYCLES + PRESET_CYCLES;
+    start_case(chip_count);
+    wait_chips(drop_chip - FIRST_CHIP, FIRST_CHIP_WAIT + (drop_chip + 1000) * SLOT_CYCLES);
+    ready_low_until = cycle + 7500;
+    $display("[bench] ready low for 7500 cycles from chip %0d", FIRST_CHIP + out_index);
+    wait_cycles(7600);
+    check_ring(case_config, 1, 1, 0, "after the ready drop");
+    while (zero_runs == 0 && !finished) begin
+      @(posedge clk_core);
+      if (cycle - last_transfer > 20000) begin
+        fail("no chip matches again after the overrun");
+        finish_run();
+      end
+    end
+    resume_chip = FIRST_CHIP + out_index - 1;
+    if (zero_first > FRAME_CHIPS || resume_chip <= FRAME_CHIPS)
+      fail($sformatf("the zero chips %0d to %0d do not cross the frame boundary", zero_first, resume_chip - 1));
+    finish_case(1, 1, 0);
+  endtask
+
   task automatic run_collide();
+    int drop_chips [3] = '{100, 300, 500};
+    int drop_cycles [3] = '{1500, 1501, 1502};
     jitter_on = 1;
-    ready_mode = READY_RANDOM;
-    ready_low_permille = 100;
+    ready_mode = READY_HIGH;
     start_case(768);
+    foreach (drop_chips[i]) begin
+      wait_chips(drop_chips[i], FIRST_CHIP_WAIT + 1000 * SLOT_CYCLES);
+      ready_low_until = cycle + drop_cycles[i];
+      $display("[bench] ready low for %0d cycles from chip %0d", drop_cycles[i], FIRST_CHIP + out_index);
+    end
     finish_case(1, 0, 0);
   endtask
 
@@ -748,6 +888,7 @@ module ceq_bench #(
   task automatic expect_first_fail();
     ready_mode = READY_HIGH;
     zero_below = 256 * SLOT_RESTART_BLOCK + 16;
+    gap_below = 256 * SLOT_RESTART_BLOCK;
     hang_limit = (256 * SLOT_RESTART_BLOCK + OUTPUT_LAG - FIRST_LOAD_WRITER_CHIP) * SLOT_CYCLES + 20000;
   endtask
 
@@ -880,6 +1021,25 @@ module ceq_bench #(
     ring_update = 0;
   endtask
 
+  // Raise ring_update for the next ring edge that the first core edge after
+  // it follows by min_delay to max_delay ns, and return on the falling edge
+  task automatic ring_update_at_phase(input real min_delay, input real max_delay, output real update_time,
+                                      output int update_cycle);
+    real next_edge;
+    real to_core_edge;
+    do begin
+      @(negedge clk_ring);
+      next_edge = $realtime + ring_period / 2.0;
+      to_core_edge = core_edge_after(next_edge, 1) - next_edge;
+    end while (to_core_edge < min_delay || to_core_edge > max_delay);
+    ring_update = 1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    update_cycle = cycle;
+    @(negedge clk_ring);
+    ring_update = 0;
+  endtask
+
   // Assert the ring reset half a core period after the given core edge
   // that follows the update edge
   task automatic ring_reset_after_update(input real update_time, input int update_cycle, input int core_edges);
@@ -909,6 +1069,7 @@ module ceq_bench #(
     int chips_before;
     int update_cycle;
     real update_time;
+    real staging_edge;
     ready_mode = READY_RANDOM;
     ready_low_permille = 50;
     start_case(640);
@@ -938,13 +1099,20 @@ module ceq_bench #(
 
     // Ring reset between the staging and the copy of an update that clears
     // run. The core stages the shadow at the third core edge after the update
-    // edge and copies it three edges later. A reset half a period after the
-    // staging edge reaches the core's view just before the copy edge, so the
-    // staged word must be dropped and the chips must go on.
+    // edge and copies it three edges later. A ring reset driven on the falling
+    // ring edge after the update edge falls between the staging edge and the
+    // next core edge when the first core edge follows the update edge by less
+    // than about 2.2 ns. The core's view of the reset then turns low just
+    // before the copy edge, so the staged word must be dropped and the chips
+    // must go on.
     ready_mode = READY_HIGH;
     ring_shift_chain({3'b000, stop_config}, old);
-    ring_update_clear_of_core(update_time, update_cycle);
-    ring_reset_after_update(update_time, update_cycle, 3);
+    ring_update_at_phase(1.0, 1.2, update_time, update_cycle);
+    rst_ring_n = 0;
+    staging_edge = core_edge_after(update_time, 3);
+    $display("[bench] ring reset on the falling ring edge, %.3f ns after the staging edge", $realtime - staging_edge);
+    if ($realtime - staging_edge < 1.0 || $realtime - staging_edge > core_period - 1.0)
+      fail("bench: the ring reset misses the core cycle after the staging edge");
     ring_reset_release();
     wait_cycles(STOP_CYCLES);
     chips_before = out_index;
@@ -1240,11 +1408,11 @@ module ceq_bench #(
       end
       "fullscale": begin
         load_case("fullscale");
-        run_slot_load(READY_RANDOM);
+        run_slot_load(READY_HIGH, 0);
       end
       "noise9": begin
         load_case("noise9");
-        run_slot_load(READY_BURST);
+        run_slot_load(READY_BURST, 1);
       end
       "diverge": begin
         load_case("diverge");
@@ -1277,6 +1445,10 @@ module ceq_bench #(
       "collide": begin
         load_case("workload");
         run_collide();
+      end
+      "overrun_wrap": begin
+        load_case("noise9");
+        run_overrun_wrap();
       end
       "lanes": begin
         load_case("workload");

@@ -32,7 +32,7 @@ VIEWS_DIR := $(BUILD)/views
 RTL_LIST ?= rtl/files.f
 RTL_FILES := $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
 FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/placed.tcl
+PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/broadcast_trees.tcl flow/placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
 ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 

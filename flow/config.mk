@@ -39,9 +39,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 
-# Placement: pin sides, scan stitching, density
+# Placement: pin sides, scan stitching, broadcast trees, density
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -22,7 +22,10 @@ EQUIV_DIR := $(BUILD)/equivalence
 PICTURE := $(BUILD)/picture/$(DESIGN)_placed.png
 CLOCK_DIR := $(BUILD)/clock
 ROUTED_DIR := $(BUILD)/routed
+ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/eco
 FINAL_DIR := $(BUILD)/final
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
@@ -35,9 +38,10 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow
 PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/broadcast_trees.tcl flow/placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
 ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
+ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route final clock-report routed signoff routed-picture views ci
+.PHONY: cts route routed-base eco final clock-report routed signoff routed-picture views ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -47,6 +51,8 @@ equivalence: $(EQUIV_DIR)/equivalent
 picture: $(PICTURE)
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+routed-base: $(RESULTS)/6_final.odb
+eco: $(FINAL_DEF) $(FINAL_GDS)
 final: $(FINAL_DEF) $(FINAL_GDS)
 clock-report: $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt
 routed: $(ROUTED_DIR)/checked
@@ -84,6 +90,8 @@ $(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb flow/config.mk FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb flow/config.mk FORCE
+	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+$(STAMPS)/eco.hash: $(RESULTS)/6_final.odb $(ECO_SCRIPTS) FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^)
 $(STAMPS)/equiv.hash: $(PLACED_DEF) $(RTL_FILES) tools/equivalence_job.py FORCE
 	@python3 scripts/stage_hash.py $@ $(filter-out FORCE,$^) $(PLACED_DIR)/$(DESIGN).v

@@ -77,14 +77,31 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	  || (tail -30 $(LAYOUT_DIR)/logs/route.log; exit 1)
 	@grep -hE "DRT-0199" $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/base/5_2_route.log | tail -1
 
-# Final database, its DEF, netlist and parasitics, and the GDS merged with the kit's cells and SRAMs
-$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.hash
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(LAYOUT_DIR)/logs/final.log 2>&1 \
+# Final database of the flow, before the ECO stage
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LAYOUT_DIR)/logs/final.log 2>&1 \
 	  || (tail -30 $(LAYOUT_DIR)/logs/final.log; exit 1)
+
+# ECO stage on the routed database, written as the variant eco, whose final steps give the DEF, netlist, parasitics
+# and the GDS merged with the kit's cells and SRAMs. The flow's run target pipes the router into tee, so success is
+# judged by the database that the script writes.
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS)
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/eco.hash
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_DRC_INPUT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(LAYOUT_DIR)/logs/eco.log 2>&1
+	@grep -E "eco:|Error" $(LAYOUT_DIR)/logs/eco.log
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || (echo "eco: no database written"; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds > $(LAYOUT_DIR)/logs/eco_final.log 2>&1 \
+	  || (tail -30 $(LAYOUT_DIR)/logs/eco_final.log; exit 1)
 	@mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(FINAL_DIR)/
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/
 
 # Clock tree figures at each corner
 CORNER_LIBS_slow := $(SLOW_LIBS)
@@ -102,8 +119,8 @@ $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 	@mkdir -p $(ROUTED_DIR)
 	@for corner in slow fast; do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	  CORNER=$$corner CORNER_LIBS="$$libs" ROUTED_ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef \
-	    FUNC_SDC=$(PROJECT)/constraints/func.sdc ROUTED_DIR=$(ROUTED_DIR) DRC_REPORT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
+	  CORNER=$$corner CORNER_LIBS="$$libs" ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/6_final.spef \
+	    FUNC_SDC=$(PROJECT)/constraints/func.sdc ROUTED_DIR=$(ROUTED_DIR) DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PNR_EXE) -exit flow/routed.tcl > $(ROUTED_DIR)/routed_$$corner.log 2>&1; \
 	  status=$$?; grep -h "routed:" $(ROUTED_DIR)/routed_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -111,7 +128,7 @@ $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 
 # Timing views, one corner a session so that each view keeps its own corner's delays, and the abstract with the slow one
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" ROUTED_ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef \
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/6_final.spef \
 	  VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 	@grep -h "views:" $(VIEWS_DIR)/views_$*.log

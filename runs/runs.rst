@@ -115,3 +115,39 @@ corner in func, in ns. Each run has a record beside this table.
      - 60.6%
      - 0.129 ns slow (0.241 sign-off)
      - 1.557 to 1.686 ns slow
+   * - R09 repair buffers
+     - 7ecf55b
+     - GDS and ECO stage, routed check; sign-off's IR group only (R11)
+     - +0.680 (flow)
+     - 0
+     - +0.083 fast, +0.220 slow (flow)
+     - 1 gcell edge over adjusted capacity, free tracks left
+     - 0 (router)
+     - 1,434,938 (cells)
+     - 60.6%
+     - 0.101 ns slow
+     - 1.595 to 1.697 ns slow
+   * - R10 ECO stage
+     - 388007d
+     - ECO stage on R09, five trials of R09 and a six-lane layout; nothing to fix in any
+     - +0.680 (R09, stage's extraction)
+     - 0
+     - +0.083 (R09, stage's extraction)
+     - as R09
+     - 0 (router)
+     - as R09
+     - as R09
+     - as R09
+     - as R09
+   * - R11 IR drop at a 200 um feed pitch
+     - 388007d
+     - sign-off ``--only ir`` on the R09 layout
+     - not run
+     - not run
+     - not run
+     - as R09
+     - as R09
+     - as R09
+     - as R09
+     - as R09
+     - as R09

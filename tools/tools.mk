@@ -83,8 +83,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
 	  || (tail -30 $(LAYOUT_DIR)/logs/final.log; exit 1)
 
 # ECO stage on the routed database, written as the variant eco, whose final steps give the DEF, netlist, parasitics
-# and the GDS merged with the kit's cells and SRAMs. The flow's run target pipes the router into tee, so success is
-# judged by the database that the script writes.
+# and the GDS merged with the kit's cells and SRAMs. The stage counts as done only once the script has written its
+# database again, so a stale one from an earlier run never passes for it.
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
   WORK_HOME=$(LAYOUT_DIR) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(THREADS)
 
@@ -92,8 +92,9 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/eco.hash
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_DRC_INPUT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(LAYOUT_DIR)/logs/eco.log 2>&1
-	@grep -E "eco:|Error" $(LAYOUT_DIR)/logs/eco.log
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(LAYOUT_DIR)/logs/eco.log 2>&1 \
+	  || (grep -E "eco:|Error" $(LAYOUT_DIR)/logs/eco.log; exit 1)
+	@grep -E "eco:" $(LAYOUT_DIR)/logs/eco.log
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || (echo "eco: no database written"; exit 1)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds > $(LAYOUT_DIR)/logs/eco_final.log 2>&1 \

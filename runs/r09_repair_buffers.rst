@@ -219,4 +219,10 @@ Not checked in this run
 Sign-off was not run on this layout, but for its IR group (R11). Power on the
 workload's activity, DRC and LVS are open. The router cannot add antenna
 diodes on the ``dont_touch`` tree nets, so their antenna count rests on the
-routed check, which found none.
+routed check, which found none. The router's crosstalk estimate still flags
+two nets of the reset tree, which its repair may not touch::
+
+   [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set or reset pins: broadcast_tree_2136_net may move by 0.66 of the supply. Stronger drivers, buffers or space for the wires cure it.
+
+No sign-off check covers crosstalk, so this stays a listed weakness until the
+reset tree's sizing is raised further.

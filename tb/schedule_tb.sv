@@ -291,8 +291,6 @@ module schedule_tb;
   int zero_last = -1;
   int zero_end_expected = -1;
   int zero_runs = 0;
-  int first_zero_cycle = -1;
-  int last_zero_cycle = -1;
   bit offered = 0;
   logic [19:0] offered_data;
   int chip_cycle [CHIP_MAX];
@@ -327,9 +325,6 @@ module schedule_tb;
     if (chip <= zero_upto) begin
       if (value !== 20'd0)
         fail($sformatf("chip %0d is %s, expected a zero chip up to %0d", chip, chip_text(value), zero_upto));
-      if (first_zero_cycle < 0)
-        first_zero_cycle = cycle;
-      last_zero_cycle = cycle;
     end else if (overrun_mode && zero_active) begin
       if (zero_end_expected >= 0 && chip > zero_end_expected) begin
         zero_active = 0;
@@ -634,10 +629,12 @@ module schedule_tb;
     finish_case(1, 0, 1);
     check_solve_window(1, slot_load_fill(0), "slot-0");
 
-    // The zero chips leave as fast as chip_ready takes them
-    gap = last_zero_cycle - first_zero_cycle;
-    $display("[schedule] chips 512 to %0d left as zeros in %0d cycles, from cycle %0d of the case", zero_upto, gap,
-             first_zero_cycle - case_start);
+    // The zero chips up to the restart block leave as fast as chip_ready takes them; the
+    // restart block's first sixteen come from the restarted pipeline after the load
+    zero_chips = 256 * 15 - FIRST_CHIP;
+    gap = chip_cycle[zero_chips - 1] - chip_cycle[0];
+    $display("[schedule] chips 512 to %0d left as zeros in %0d cycles from cycle %0d of the case, chips to %0d with the restart",
+             256 * 15 - 1, gap, chip_cycle[0] - case_start, zero_upto);
     if (gap > zero_chips + zero_chips / 10 + 64)
       fail($sformatf("%0d zero chips took %0d cycles with ready high", zero_chips, gap));
   endtask

@@ -7,13 +7,16 @@ cd "$root"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${THREADS:-4}
 build=build/schedule
+simulator=verilator
 tests=()
 plusargs=()
 full=0
 
-# Take test names, and plusargs that go to every run (+write_bound=N tightens a bound)
+# Take --four-state for the four-state simulator, test names, and plusargs that go
+# to every run (+write_bound=N or +sweep_bound=N tightens a bound)
 for word in "$@"; do
   case "$word" in
+    --four-state) simulator=four-state ;;
     +*) plusargs+=("$word") ;;
     *) tests+=("$word") ;;
   esac
@@ -55,7 +58,7 @@ mapfile -t names < <(printf "%s\n" "${names[@]}" | sort -u)
 echo "preparing cases: ${names[*]}"
 python3 tests/schedule_cases.py --model build/model/ceq_model --cases tests/cases --out "$build" "${names[@]}"
 
-# Build the testbench once
+# Build the testbench once for Verilator
 sources=(
   +define+FUNCTIONAL
   -f rtl/files.f
@@ -67,46 +70,62 @@ sources=(
   tb/schedule_monitor.sv
   tb/schedule_tb.sv
 )
-mkdir -p "$build/verilator"
-echo "building schedule_tb in $build/verilator"
-verilator --binary --timing -Wno-fatal -j "$threads" --top schedule_tb --timescale 1ns/1ps \
-  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  -Mdir "$build/verilator" -o schedule_tb "${sources[@]}" > "$build/verilator/build.log" 2>&1 || {
-    grep -m 20 "%Error" "$build/verilator/build.log" || true
-    echo "build failed, see $build/verilator/build.log"
-    exit 1
-  }
+mkdir -p "$build/$simulator"
+if [ "$simulator" = verilator ]; then
+  echo "building schedule_tb in $build/verilator"
+  verilator --binary --timing -Wno-fatal -j "$threads" --top schedule_tb --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -Mdir "$build/verilator" -o schedule_tb "${sources[@]}" > "$build/verilator/build.log" 2>&1 || {
+      grep -m 20 "%Error" "$build/verilator/build.log" || true
+      echo "build failed, see $build/verilator/build.log"
+      exit 1
+    }
+fi
 
-# Run the tests side by side, one thread each
+# Run the tests side by side, one thread each; the four-state simulator runs them in turn on its own cache
 run_one() {
   local test=$1 folder=$2 dump=$3
-  local log=$build/$test.log
+  local log=$build/$simulator/$test.log
+  local begin
+  begin=$(date +%s)
   echo "  $test started"
-  # shellcheck disable=SC2086
-  "$build/verilator/schedule_tb" +verilator+seed+1 "+test=$test" "+case=$folder" "+dump=$dump" $extra > "$log" 2>&1 || true
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    "$build/verilator/schedule_tb" +verilator+seed+1 "+test=$test" "+case=$folder" "+dump=$dump" $extra > "$log" 2>&1 || true
+  else
+    # shellcheck disable=SC2086
+    tools/simulate.sh --top schedule_tb --seed 1 --timescale 1ns/1ps --threads 1 --cache "$build/four-state/cache" \
+      $sources_text "+test=$test" "+case=$folder" "+dump=$dump" $extra > "$log" 2>&1 || true
+  fi
+  echo "wall $(( $(date +%s) - begin ))" >> "$log"
   echo "  $test ended: $(grep -E "^SCHEDULE (PASS|FAIL)$" "$log" | tail -n 1 || echo "no verdict")"
 }
 export -f run_one
-export build
+export build simulator
 export extra="${plusargs[*]:-}"
-echo "running ${#tests[@]} tests, $threads at a time"
+export sources_text="${sources[*]}"
+jobs=$threads
+if [ "$simulator" = four-state ]; then
+  jobs=1
+fi
+echo "running ${#tests[@]} tests, $jobs at a time"
 for test in "${tests[@]}"; do
   name=$(case_of "$test")
   echo "$test $(folder_of "$name") $build/dumps/$name"
-done | xargs -P "$threads" -L 1 bash -c 'run_one "$@"' run
+done | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run
 
 # Verdicts, figures and the meetings over all runs
 failed=0
 declare -A meetings=([meet_dr_dm]=0 [meet_dr_sd]=0 [meet_dm_sd]=0 [meet_dr_et]=0 [meet_dm_et]=0)
 for test in "${tests[@]}"; do
-  log="$build/$test.log"
+  log="$build/$simulator/$test.log"
   verdict=$(grep -E "^SCHEDULE (PASS|FAIL)$" "$log" | tail -n 1 || true)
-  seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
-  if [ "$verdict" = "SCHEDULE PASS" ] && ! grep -q "%Error\|Assertion failed" "$log"; then
-    printf "%-16s pass  %6.1f s\n" "$test" "${seconds:-0}"
+  seconds=$(sed -n 's/^wall \([0-9]*\)$/\1/p' "$log" | tail -n 1)
+  if [ "$verdict" = "SCHEDULE PASS" ] && ! grep -q "%Error\|Assertion failed\|ERROR:" "$log"; then
+    printf "%-16s pass  %4d s\n" "$test" "${seconds:-0}"
   else
     failed=$((failed + 1))
-    printf "%-16s FAIL  %6.1f s  see %s\n" "$test" "${seconds:-0}" "$log"
+    printf "%-16s FAIL  %4d s  see %s\n" "$test" "${seconds:-0}" "$log"
     grep -m 5 "error:\|%Error\|Assertion" "$log" | sed 's/^/    /' || true
   fi
   grep -h "solve:\|worst last write\|zero chips\|largest lag" "$log" | grep -v "^\[monitor\] block" | sed 's/^/    /' || true

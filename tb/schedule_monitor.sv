@@ -32,18 +32,23 @@ module schedule_monitor (
   input  logic [7:0]  sm_addr,
   input  logic [47:0] sm_rdata,
   input  logic        sd_req,
-  input  logic [6:0]  sd_addr,
+  input  logic        sd_we,
+  input  logic [7:0]  sd_addr,
+  input  logic [23:0] sd_wdata,
   input  logic        sd_gnt,
   input  logic [23:0] sd_rdata,
+  input  logic        sl_req,
+  input  logic [5:0]  sl_addr,
+  input  logic        sl_gnt,
   input  logic        sol_ready,
   input  logic        sol_ok,
 
   input  logic        dm_we,
-  input  logic [7:0]  dm_addr,
+  input  logic [5:0]  dm_addr,
   input  logic [11:0] dm_wdata,
   input  logic        dm_gnt,
   input  logic        dr_req,
-  input  logic [7:0]  dr_addr,
+  input  logic [5:0]  dr_addr,
   input  logic [11:0] dr_data,
 
   input  logic        dec_enable,
@@ -297,6 +302,8 @@ module schedule_monitor (
   bit solve_block0;
   int solve_reads;
   int solve_tap_reads;
+  int solve_channel_writes;
+  bit [63:0] channel_seen;
   int solve_sweeps;
   int pattern_index;
   int solve_count = 0;
@@ -353,14 +360,16 @@ module schedule_monitor (
     if (solve_block0 && bound > BLOCK_CYCLES)
       bound = BLOCK_CYCLES;
     if (report_on)
-      $display("[monitor] %s solve: %0d sweeps of %0d planned, %0d lag and %0d tap reads, ended %0d cycles after est_done (bound %0d), %s",
-               kind, solve_sweeps, solve_expected, solve_reads, solve_tap_reads, duration, bound, result);
+      $display("[monitor] %s solve: %0d sweeps of %0d planned, %0d lag and %0d tap reads, %0d channel-file writes, ended %0d cycles after est_done (bound %0d), %s",
+               kind, solve_sweeps, solve_expected, solve_reads, solve_tap_reads, solve_channel_writes, duration, bound, result);
     if (duration > bound)
       fail($sformatf("solve ended %0d cycles after est_done, bound %0d", duration, bound));
     if (solve_sweeps != solve_expected)
       fail($sformatf("solve ran %0d sweeps, expected %0d", solve_sweeps, solve_expected));
     if (solve_reads < SWEEP_READS * solve_expected || solve_reads > (SWEEP_READS + 64) * solve_expected + 16)
       fail($sformatf("solve read %0d lag words for %0d sweeps", solve_reads, solve_expected));
+    if (sol_ok ? (solve_channel_writes != 64 || channel_seen != '1) : solve_channel_writes != 0)
+      fail($sformatf("%s solve wrote %0d channel-file words", result, solve_channel_writes));
     if (solve_count < MAX_SOLVES) begin
       solve_begin[solve_count] = solve_start;
       solve_end[solve_count] = cycle;
@@ -380,39 +389,48 @@ module schedule_monitor (
   logic [47:0] est_shadow [256];
   bit [255:0]  est_valid = '0;
 
-  // Reads in flight: address and whether the shadow was valid, two cycles deep
+  // Reads in flight, two cycles deep: the code-sum register, the shared tap register
+  // (load, solver and estimator) and the two estimate memory registers
   bit          dr_pipe [2];
   logic [31:0] dr_expect [2];
-  bit          et_pipe [2];
-  logic [31:0] et_expect [2];
-  bit          sd_pipe [2];
-  logic [31:0] sd_expect [2];
+  bit          tap_pipe [2];
+  logic [31:0] tap_expect [2];
+  string       tap_client [2];
   bit          em_pipe [2];
   logic [47:0] em_expect [2];
   bit          sm_pipe [2];
   logic [47:0] sm_expect [2];
 
-  // Meetings on the decision memory, counted by pair
+  // Meetings on the decision memory, counted by pair of requests in one cycle
   int meet_dr_dm = 0;
   int meet_dr_sd = 0;
   int meet_dm_sd = 0;
   int meet_dr_et = 0;
   int meet_dm_et = 0;
   int meet_sd_et = 0;
+  int meet_dr_sl = 0;
+  int meet_sl_dm = 0;
+  int meet_sl_sd = 0;
+  int meet_sl_et = 0;
   int held_dm = 0;
+  int held_sd = 0;
+  int held_et = 0;
   int longest_dm = 0;
   int longest_sd = 0;
   int longest_et = 0;
-  int held_sd = 0;
-  int held_et = 0;
+  int load_reads = 0;
+  int load_run = 0;
+  int loads_read = 0;
 
   // Requests not granted, to check that they are held unchanged
   bit          dm_waiting = 0;
-  logic [7:0]  dm_wait_addr;
+  logic [5:0]  dm_wait_addr;
   logic [11:0] dm_wait_data;
   int          dm_wait_cycles = 0;
   bit          sd_waiting = 0;
-  logic [6:0]  sd_wait_addr;
+  logic        sd_wait_we;
+  logic [7:0]  sd_wait_addr;
+  logic [23:0] sd_wait_data;
   int          sd_wait_cycles = 0;
   bit          et_waiting = 0;
   logic        et_wait_we;
@@ -435,8 +453,7 @@ module schedule_monitor (
       et_waiting <= 0;
       em_waiting <= 0;
       dr_pipe <= '{0, 0};
-      et_pipe <= '{0, 0};
-      sd_pipe <= '{0, 0};
+      tap_pipe <= '{0, 0};
       em_pipe <= '{0, 0};
       sm_pipe <= '{0, 0};
       taps_open <= 0;
@@ -456,62 +473,71 @@ module schedule_monitor (
   end
 
   task automatic monitor_cycle();
-    bit dec_read;
-    bit est_read;
 
     // Read data two cycles after the access
     if (dr_pipe[1] && dr_data !== dr_expect[1][11:0])
       fail($sformatf("regenerator read %03h, last written %03h", dr_data, dr_expect[1][11:0]));
-    if (et_pipe[1] && et_rdata !== et_expect[1][23:0])
-      fail($sformatf("estimator tap read %06h, last written %06h", et_rdata, et_expect[1][23:0]));
-    if (sd_pipe[1] && sd_rdata !== sd_expect[1][23:0])
-      fail($sformatf("solver tap read %06h, last written %06h", sd_rdata, sd_expect[1][23:0]));
+    if (tap_pipe[1] && (sd_rdata !== tap_expect[1][23:0] || et_rdata !== tap_expect[1][23:0]))
+      fail($sformatf("%s read %06h (estimator port %06h), last written %06h", tap_client[1], sd_rdata, et_rdata, tap_expect[1][23:0]));
     if (em_pipe[1] && em_rdata !== em_expect[1])
       fail($sformatf("estimator lag read %012h, last written %012h", em_rdata, em_expect[1]));
     if (sm_pipe[1] && sm_rdata !== sm_expect[1])
       fail($sformatf("solver lag read %012h, last written %012h", sm_rdata, sm_expect[1]));
     dr_pipe[1] = dr_pipe[0];
     dr_expect[1] = dr_expect[0];
-    et_pipe[1] = et_pipe[0];
-    et_expect[1] = et_expect[0];
-    sd_pipe[1] = sd_pipe[0];
-    sd_expect[1] = sd_expect[0];
+    tap_pipe[1] = tap_pipe[0];
+    tap_expect[1] = tap_expect[0];
+    tap_client[1] = tap_client[0];
     em_pipe[1] = em_pipe[0];
     em_expect[1] = em_expect[0];
     sm_pipe[1] = sm_pipe[0];
     sm_expect[1] = sm_expect[0];
     dr_pipe[0] = 0;
-    et_pipe[0] = 0;
-    sd_pipe[0] = 0;
+    tap_pipe[0] = 0;
     em_pipe[0] = 0;
     sm_pipe[0] = 0;
 
-    // Decision memory: priority, grants, held requests and the macro pins
-    if ($isunknown({dr_req, dm_we, dm_gnt, sd_req, sd_gnt, et_req, et_gnt}))
+    // Decision memory priority: regenerator read, load read, despreader write, solver, estimator
+    if ($isunknown({dr_req, sl_req, sl_gnt, dm_we, dm_gnt, sd_req, sd_gnt, et_req, et_gnt}))
       fail("decision memory request or grant unknown");
-    if (int'(dr_req) + int'(dm_gnt) + int'(sd_gnt) + int'(et_gnt) > 1)
+    if (int'(dr_req) + int'(sl_gnt) + int'(dm_gnt) + int'(sd_gnt) + int'(et_gnt) > 1)
       fail("two decision memory accesses granted in one cycle");
-    if (dm_gnt !== (dm_we && !dr_req))
-      fail($sformatf("despreader grant %b with write %b and regenerator read %b", dm_gnt, dm_we, dr_req));
-    if (sd_gnt && !(sd_req && !dr_req && !dm_we))
-      fail("solver tap read granted against a higher priority");
-    if (et_gnt && !(et_req && !dr_req && !dm_we && !sd_req))
-      fail("estimator tap access granted against a higher priority");
+    if (sl_gnt !== (sl_req && !dr_req))
+      fail($sformatf("load read grant %b with request %b and regenerator read %b", sl_gnt, sl_req, dr_req));
+    if (dm_gnt !== (dm_we && !dr_req && !sl_req))
+      fail($sformatf("despreader grant %b with write %b, regenerator read %b and load read %b", dm_gnt, dm_we, dr_req, sl_req));
+    if (sd_gnt !== (sd_req && !dr_req && !sl_req && !dm_we))
+      fail("solver tap access grant against the priority");
+    if (et_gnt !== (et_req && !dr_req && !sl_req && !dm_we && !sd_req))
+      fail("estimator tap access grant against the priority");
+
+    // The chip pipeline stalls for a load, so no regenerator read meets a load read,
+    // and the solver and the estimator never use the taps together
+    if (dr_req && sl_req)
+      fail("regenerator read in a load read's cycle");
     if (sd_req && et_req)
-      fail("solver tap read and estimator tap access requested in one cycle");
+      fail("solver tap access and estimator tap access requested in one cycle");
 
     if (dr_req && dm_we)
       meet_dr_dm++;
     if (dr_req && sd_req)
       meet_dr_sd++;
-    if (dm_we && sd_req && !dr_req)
+    if (dm_we && sd_req)
       meet_dm_sd++;
     if (dr_req && et_req)
       meet_dr_et++;
-    if (dm_we && et_req && !dr_req)
+    if (dm_we && et_req)
       meet_dm_et++;
     if (sd_req && et_req)
       meet_sd_et++;
+    if (dr_req && sl_req)
+      meet_dr_sl++;
+    if (sl_req && dm_we)
+      meet_sl_dm++;
+    if (sl_req && sd_req)
+      meet_sl_sd++;
+    if (sl_req && et_req)
+      meet_sl_et++;
 
     // A start or stop returns the units to idle and may drop a waiting request
     if (start || stop) begin
@@ -520,42 +546,30 @@ module schedule_monitor (
       et_waiting = 0;
       em_waiting = 0;
     end
-    if (dm_waiting) begin
-      if (!dm_we || dm_addr !== dm_wait_addr || dm_wdata !== dm_wait_data)
-        fail($sformatf("despreader write to %0d changed while waiting (write %b, now %0d data %03h, was %03h)",
-                       dm_wait_addr, dm_we, dm_addr, dm_wdata, dm_wait_data));
-    end
-    if (sd_waiting && (!sd_req || sd_addr !== sd_wait_addr))
-      fail("solver tap read withdrawn or changed while waiting");
+    if (dm_waiting && (!dm_we || dm_addr !== dm_wait_addr || dm_wdata !== dm_wait_data))
+      fail($sformatf("despreader write to %0d changed while waiting (write %b, now %0d data %03h, was %03h)",
+                     dm_wait_addr, dm_we, dm_addr, dm_wdata, dm_wait_data));
+    if (sd_waiting && (!sd_req || sd_we !== sd_wait_we || sd_addr !== sd_wait_addr || (sd_we && sd_wdata !== sd_wait_data)))
+      fail("solver tap access withdrawn or changed while waiting");
     if (et_waiting && (!et_req || et_we !== et_wait_we || et_addr !== et_wait_addr || (et_we && et_wdata !== et_wait_data)))
       fail("estimator tap access withdrawn or changed while waiting");
     dm_waiting = dm_we && !dm_gnt;
-    if (dm_waiting) begin
-      dm_wait_addr = dm_addr;
-      dm_wait_data = dm_wdata;
-      dm_wait_cycles++;
-      held_dm++;
-    end else begin
-      dm_wait_cycles = 0;
-    end
+    dm_wait_addr = dm_addr;
+    dm_wait_data = dm_wdata;
+    dm_wait_cycles = dm_waiting ? dm_wait_cycles + 1 : 0;
+    held_dm += int'(dm_waiting);
     sd_waiting = sd_req && !sd_gnt;
-    if (sd_waiting) begin
-      sd_wait_addr = sd_addr;
-      sd_wait_cycles++;
-      held_sd++;
-    end else begin
-      sd_wait_cycles = 0;
-    end
+    sd_wait_we = sd_we;
+    sd_wait_addr = sd_addr;
+    sd_wait_data = sd_wdata;
+    sd_wait_cycles = sd_waiting ? sd_wait_cycles + 1 : 0;
+    held_sd += int'(sd_waiting);
     et_waiting = et_req && !et_gnt;
-    if (et_waiting) begin
-      et_wait_we = et_we;
-      et_wait_addr = et_addr;
-      et_wait_data = et_wdata;
-      et_wait_cycles++;
-      held_et++;
-    end else begin
-      et_wait_cycles = 0;
-    end
+    et_wait_we = et_we;
+    et_wait_addr = et_addr;
+    et_wait_data = et_wdata;
+    et_wait_cycles = et_waiting ? et_wait_cycles + 1 : 0;
+    held_et += int'(et_waiting);
     if (dm_wait_cycles > longest_dm)
       longest_dm = dm_wait_cycles;
     if (sd_wait_cycles > longest_sd)
@@ -565,30 +579,52 @@ module schedule_monitor (
     if (dm_wait_cycles == WAIT_LIMIT || sd_wait_cycles == WAIT_LIMIT || et_wait_cycles == WAIT_LIMIT)
       fail($sformatf("a decision memory request waited %0d cycles", WAIT_LIMIT));
 
-    dec_read = 0;
+    // A load reads the 64 channel-file words in 64 consecutive cycles, in index order
+    if (sl_req) begin
+      if (sl_addr != 6'(load_run))
+        fail($sformatf("load read %0d of its run is channel-file word %0d", load_run, sl_addr));
+      load_run++;
+    end else if (load_run != 0) begin
+      if (load_run != 64)
+        fail($sformatf("a load read %0d channel-file words in a run", load_run));
+      loads_read++;
+      load_run = 0;
+    end
+
+    // The granted access at the macro pins, and the shadow of what was written
     if (dr_req) begin
-      if (!(dec_enable && !dec_write && dec_addr == dr_addr))
+      if (!(dec_enable && !dec_write && dec_addr == {2'b00, dr_addr}))
         fail("regenerator read not at the decision memory pins");
-      dec_read = 1;
-      dr_pipe[0] = dec_valid[dr_addr];
-      dr_expect[0] = dec_shadow[dr_addr];
+      dr_pipe[0] = dec_valid[{2'b00, dr_addr}];
+      dr_expect[0] = dec_shadow[{2'b00, dr_addr}];
+    end else if (sl_gnt) begin
+      if (!(dec_enable && !dec_write && dec_addr == {2'b01, sl_addr}))
+        fail("load read not at the decision memory pins");
+      load_reads++;
+      tap_client[0] = "load";
+      tap_pipe[0] = dec_valid[{2'b01, sl_addr}];
+      tap_expect[0] = dec_shadow[{2'b01, sl_addr}];
+      if (!dec_valid[{2'b01, sl_addr}])
+        fail($sformatf("load reads channel file word %0d, never written", sl_addr));
     end else if (dm_gnt) begin
-      if (!(dec_enable && dec_write && dec_addr == dm_addr && dec_wdata == {20'd0, dm_wdata}))
+      if (!(dec_enable && dec_write && dec_addr == {2'b00, dm_addr} && dec_wdata == {20'd0, dm_wdata}))
         fail($sformatf("granted despreader write %0d %03h not at the pins (%b %b %0d %08h)", dm_addr, dm_wdata, dec_enable,
                        dec_write, dec_addr, dec_wdata));
     end else if (sd_gnt) begin
-      if (!(dec_enable && !dec_write && dec_addr == {1'b1, sd_addr}))
-        fail("solver tap read not at the decision memory pins");
-      dec_read = 1;
-      sd_pipe[0] = dec_valid[{1'b1, sd_addr}];
-      sd_expect[0] = dec_shadow[{1'b1, sd_addr}];
+      if (!(dec_enable && dec_write == sd_we && dec_addr == sd_addr && (!sd_we || dec_wdata == {8'd0, sd_wdata})))
+        fail("solver tap access not at the decision memory pins");
+      if (!sd_we) begin
+        tap_client[0] = "solver tap";
+        tap_pipe[0] = dec_valid[sd_addr];
+        tap_expect[0] = dec_shadow[sd_addr];
+      end
     end else if (et_gnt) begin
       if (!(dec_enable && dec_write == et_we && dec_addr == et_addr && (!et_we || dec_wdata == {8'd0, et_wdata})))
         fail("estimator tap access not at the decision memory pins");
       if (!et_we) begin
-        dec_read = 1;
-        et_pipe[0] = dec_valid[et_addr];
-        et_expect[0] = dec_shadow[et_addr];
+        tap_client[0] = "estimator tap";
+        tap_pipe[0] = dec_valid[et_addr];
+        tap_expect[0] = dec_shadow[et_addr];
       end
     end else if (dec_enable) begin
       fail("decision memory accessed with no grant");
@@ -609,19 +645,16 @@ module schedule_monitor (
     em_wait_we = em_we;
     em_wait_addr = em_addr;
     em_wait_data = em_wdata;
-    est_read = 0;
     if (sm_req) begin
       if (!(est_enable && !est_write && est_addr == sm_addr))
         fail("solver lag read not at the estimate memory pins");
-      est_read = 1;
       sm_pipe[0] = est_valid[sm_addr];
       sm_expect[0] = est_shadow[sm_addr];
     end else if (em_gnt) begin
       if (!(est_enable && est_write == em_we && est_addr == em_addr && (!em_we || est_wdata == em_wdata)))
         fail("estimator lag access not at the estimate memory pins");
       if (!em_we) begin
-        est_read = 1;
-        em_pipe[0] = est_valid[em_addr];
+          em_pipe[0] = est_valid[em_addr];
         em_expect[0] = est_shadow[em_addr];
       end
     end else if (est_enable) begin
@@ -701,8 +734,14 @@ module schedule_monitor (
           end
         end
       end
-      if (sd_gnt)
+      if (sd_gnt && !sd_we)
         solve_tap_reads++;
+      if (sd_gnt && sd_we) begin
+        solve_channel_writes++;
+        if (sd_addr[7:6] != 2'b01 || channel_seen[sd_addr[5:0]])
+          fail($sformatf("solver writes address %0d, not a channel-file word or twice", sd_addr));
+        channel_seen[sd_addr[5:0]] = 1;
+      end
       if (sol_ready && solve_ready_low)
         solve_finished();
       else if (cycle - solve_start > sweep_bound * MAX_SWEEPS + SOLVE_EXTRA + 1000) begin
@@ -711,7 +750,7 @@ module schedule_monitor (
       end
     end else begin
       if (sm_req || sd_req)
-        fail($sformatf("solver reads the estimate outside a solve (lag %b, tap %b)", sm_req, sd_req));
+        fail($sformatf("solver uses the estimate or the channel file outside a solve (lag %b, tap %b)", sm_req, sd_req));
     end
     if (est_done && !start && !stop) begin
       if (solve_active)
@@ -723,6 +762,8 @@ module schedule_monitor (
       solve_expected = est_block0 ? FIRST_SWEEPS : (slot_sweeps == 0 ? 1 : (slot_sweeps > MAX_SWEEPS ? MAX_SWEEPS : slot_sweeps));
       solve_reads = 0;
       solve_tap_reads = 0;
+      solve_channel_writes = 0;
+      channel_seen = '0;
       solve_sweeps = 0;
       pattern_index = 0;
     end
@@ -740,6 +781,8 @@ module schedule_monitor (
   function automatic void report();
     $display("[monitor] decision memory meetings: regenerator/despreader %0d, regenerator/solver %0d, despreader/solver %0d, regenerator/estimator %0d, despreader/estimator %0d, solver/estimator %0d",
              meet_dr_dm, meet_dr_sd, meet_dm_sd, meet_dr_et, meet_dm_et, meet_sd_et);
+    $display("[monitor] load reads: %0d loads of 64 words; meetings with the regenerator %0d, despreader %0d, solver %0d, estimator %0d",
+             loads_read, meet_dr_sl, meet_sl_dm, meet_sl_sd, meet_sl_et);
     $display("[monitor] requests held: despreader %0d, solver %0d, estimator %0d cycles; longest waits %0d, %0d and %0d cycles",
              held_dm, held_sd, held_et, longest_dm, longest_sd, longest_et);
     $display("[monitor] %0d blocks estimated, worst last write %0d cycles after the writer (block %0d), bound %0d", blocks_estimated,
@@ -749,6 +792,7 @@ module schedule_monitor (
     $display("FIGURE meet_dm_sd %0d", meet_dm_sd);
     $display("FIGURE meet_dr_et %0d", meet_dr_et);
     $display("FIGURE meet_dm_et %0d", meet_dm_et);
+    $display("FIGURE meet_sl_dm %0d", meet_sl_dm);
     if (worst_lag >= 0)
       $display("FIGURE est_write_cycles %0d", worst_lag);
   endfunction

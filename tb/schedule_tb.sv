@@ -70,9 +70,14 @@ module schedule_tb;
     .sm_addr(dut.u_solver.sm_addr),
     .sm_rdata(dut.u_solver.sm_rdata),
     .sd_req(dut.u_solver.sd_req),
+    .sd_we(dut.u_solver.sd_we),
     .sd_addr(dut.u_solver.sd_addr),
+    .sd_wdata(dut.u_solver.sd_wdata),
     .sd_gnt(dut.u_solver.sd_gnt),
     .sd_rdata(dut.u_solver.sd_rdata),
+    .sl_req(dut.u_solver.sl_req),
+    .sl_addr(dut.u_solver.sl_addr),
+    .sl_gnt(dut.u_solver.sl_gnt),
     .sol_ready(dut.u_solver.sol_ready),
     .sol_ok(dut.u_solver.sol_ok),
     .dm_we(dut.u_dec_memory.dm_we),
@@ -579,10 +584,10 @@ module schedule_tb;
       fail("the slot-0 solve with S = 0 did not run one sweep");
   endtask
 
-  // DR-20: S = 12, 13 and 15 (255 shifted into the 4-bit field) give 12 sweeps
+  // DR-20: S = 12, 13 and 15 (255 shifted into the 4-bit field) give 12 sweeps, with ready in bursts
   task automatic run_sweeps_twelve();
     int values [3] = '{12, 13, 15};
-    ready_permille = 50;
+    ready_bursts = 1;
     air_on = 1;
     for (int slot = 0; slot < 3; slot++) begin
       if (slot == 0) begin

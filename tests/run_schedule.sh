@@ -116,7 +116,7 @@ done | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run
 
 # Verdicts, figures and the meetings over all runs
 failed=0
-declare -A meetings=([meet_dr_dm]=0 [meet_dr_sd]=0 [meet_dm_sd]=0 [meet_dr_et]=0 [meet_dm_et]=0)
+declare -A meetings=([meet_dr_dm]=0 [meet_dr_sd]=0 [meet_dm_sd]=0 [meet_dr_et]=0 [meet_dm_et]=0 [meet_sl_dm]=0)
 for test in "${tests[@]}"; do
   log="$build/$simulator/$test.log"
   verdict=$(grep -E "^SCHEDULE (PASS|FAIL)$" "$log" | tail -n 1 || true)
@@ -128,18 +128,19 @@ for test in "${tests[@]}"; do
     printf "%-16s FAIL  %4d s  see %s\n" "$test" "${seconds:-0}" "$log"
     grep -m 5 "error:\|%Error\|Assertion" "$log" | sed 's/^/    /' || true
   fi
-  grep -h "solve:\|worst last write\|zero chips\|largest lag" "$log" | grep -v "^\[monitor\] block" | sed 's/^/    /' || true
+  grep -h "solve:\|worst last write\|zero chips\|largest lag\|load reads" "$log" | sed 's/^/    /' || true
   for key in "${!meetings[@]}"; do
     value=$(sed -n "s/^FIGURE $key \([0-9]*\)$/\1/p" "$log" | tail -n 1)
     meetings[$key]=$((meetings[$key] + ${value:-0}))
   done
 done
 
-# Every kind of meeting that the schedule allows must have come up
+# Every kind of meeting that the runs are built to provoke must have come up; a
+# despreader write that waits for a load read is counted but not required
 echo "decision memory meetings over all runs:"
-for key in meet_dr_dm meet_dr_sd meet_dm_sd meet_dr_et meet_dm_et; do
+for key in meet_dr_dm meet_dr_sd meet_dm_sd meet_dr_et meet_dm_et meet_sl_dm; do
   printf "  %-12s %6d\n" "$key" "${meetings[$key]}"
-  if [ "$full" -eq 1 ] && [ "${meetings[$key]}" -eq 0 ]; then
+  if [ "$full" -eq 1 ] && [ "$key" != meet_sl_dm ] && [ "${meetings[$key]}" -eq 0 ]; then
     echo "  no $key meeting in any run"
     failed=$((failed + 1))
   fi

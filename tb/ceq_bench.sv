@@ -797,10 +797,13 @@ module ceq_bench #(
   task automatic run_overrun_wrap();
     int drop_chip;
     int resume_chip;
+    int cross_chip;
     ready_mode = READY_HIGH;
     zero_runs_allowed = 1;
     drop_chip = 38250;
+    cross_chip = FRAME_CHIPS;
     void'($value$plusargs("drop_chip=%d", drop_chip));
+    void'($value$plusargs("cross_chip=%d", cross_chip));
     run_limit = (chip_count + FIRST_CHIP + OUTPUT_LAG + 1000) * SLOT_CYCLES + PRESET_CYCLES;
     start_case(chip_count);
     wait_chips(drop_chip - FIRST_CHIP, FIRST_CHIP_WAIT + (drop_chip + 1000) * SLOT_CYCLES);
@@ -816,8 +819,8 @@ module ceq_bench #(
       end
     end
     resume_chip = FIRST_CHIP + out_index - 1;
-    if (zero_first > FRAME_CHIPS || resume_chip <= FRAME_CHIPS)
-      fail($sformatf("the zero chips %0d to %0d do not cross the frame boundary", zero_first, resume_chip - 1));
+    if (zero_first > cross_chip || resume_chip <= cross_chip)
+      fail($sformatf("the zero chips %0d to %0d do not cross chip %0d", zero_first, resume_chip - 1, cross_chip));
     finish_case(1, 1, 0);
   endtask
 

@@ -27,7 +27,9 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+FINAL_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_DIR := $(BUILD)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES := $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
@@ -37,7 +39,7 @@ CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/fun
 ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 
 .PHONY: all synth floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route final clock-report routed signoff routed-picture views ci
+.PHONY: cts route final clock-report routed signoff routed-picture views views-check ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -51,24 +53,26 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 clock-report: $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt
 routed: $(ROUTED_DIR)/checked
 routed-picture: $(ROUTED_PICTURE)
-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
-  $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
+views: $(VIEWS)
 
-# Netlist, parasitics and GDS of the routed layout, handed over as they are
-$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DEF)
-	@mkdir -p $(dir $@)
-	cp $(FINAL_DIR)/6_final.v $@
-$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF)
-	@mkdir -p $(dir $@)
-	cp $(FINAL_DIR)/6_final.spef $@
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(dir $@)
-	cp $(FINAL_GDS) $@
-
-# Timing views from the constraints without the input drivers, which the top sets itself
+# Timing models from the constraints without input drivers, since a driver on the clock port would enter every arc
 $(VIEWS_DIR)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" constraints/func.sdc > $@
+
+# The kit's extraction rules are nominal, so each corner scales the wire capacitance as sign-off's parasitics do
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+
+# Fill rules of the kit without TopMetal2, which belongs to the modem top
+$(VIEWS_DIR)/fill_rules.json: $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# Own check of the views against the routed DEF and the block's own port timing
+VIEW_TOLERANCE_NS ?= 0.005
+views-check: $(VIEWS)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --tolerance $(VIEW_TOLERANCE_NS)
 
 # Stage stamps change only when the content of a stage's inputs changes
 $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE

@@ -1,25 +1,124 @@
-# Hand-off views
+# Hand-off views at one corner
 
 set corner $::env(CORNER)
 set out_dir $::env(VIEWS_DIR)
+set design maringa_ceq
+
+# Load the final database with this corner's libraries only
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
-read_db $::env(ROUTED_ODB)
+read_db $::env(FINAL_ODB)
+set block [ord::get_db_block]
+puts "views: $corner corner, [llength [$block getInsts]] instances from $::env(FINAL_ODB)"
+
+# Give every cut layer the resistance of the technology LEF, because the flow's wire settings overwrite it in the database
+set layer ""
+set lef [open $::env(TECH_LEF)]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {[$tech_layer getType] eq "CUT"} {
+      $tech_layer setResistance $ohms
+    }
+  }
+}
+close $lef
+
+# Extract with the kit's nominal rules, then scale the capacitance to the corner as sign-off's parasitics do
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $out_dir/${design}_$corner.spef
+write_spef $spef.nominal
+set nominal [open $spef.nominal]
+set scaled [open $spef w]
+set header 1
+while {[gets $nominal line] >= 0} {
+  if {$header && [regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $::env(CAP_SCALE) PF"
+    set header 0
+  }
+  puts $scaled $line
+}
+close $nominal
+close $scaled
+file delete $spef.nominal
+if {$header} {
+  error "views: no *C_UNIT 1 PF line in the extracted parasitics"
+}
+puts "views: wrote ${design}_$corner.spef, capacitance scaled by $::env(CAP_SCALE)"
+
+# Time the functional mode as sign-off does, from the constraints without input drivers
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
-puts "views: $corner corner loaded"
+puts [format "views: %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Leave the clock source latency to the top, so the model carries the tree alone
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $out_dir/maringa_ceq_$corner.lib
-puts "views: wrote maringa_ceq_$corner.lib"
+# Write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib"
 
-# Write the abstract and the constraints as timed once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/maringa_ceq.lef
-  write_sdc -no_timestamp $out_dir/maringa_ceq.sdc
-  puts "views: wrote maringa_ceq.lef and maringa_ceq.sdc"
+# Report the port paths that the view check holds the model to
+set report $out_dir/${design}_${corner}_ports.rpt
+file delete $report
+foreach side {max min} {
+  report_checks -path_delay $side -from [get_ports smp_*] -digits 4 -no_line_splits >> $report
+  report_checks -path_delay $side -from [get_ports chip_ready] -digits 4 -no_line_splits >> $report
+  report_checks -path_delay $side -to [get_ports chip_data*] -digits 4 -no_line_splits >> $report
 }
+puts "views: wrote ${design}_${corner}_ports.rpt"
+
+# Write the abstract and the netlist once, at the slow corner
+if {$corner ne "slow"} {
+  exit
+}
+set abstract $out_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# Block the cut layers up to TopVia1 too, so that only TopVia2 and TopMetal2 stay free over the block
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set outline [format "%g %g %g %g" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set cuts {}
+foreach tech_layer [[ord::get_db_tech] getLayers] {
+  if {[$tech_layer getType] eq "CUT" && [$tech_layer getName] ni {Cont TopVia2}} {
+    lappend cuts "    LAYER [$tech_layer getName] ;" "     RECT  $outline ;"
+  }
+}
+set handle [open $abstract]
+set text [read $handle]
+close $handle
+set at [string first "\n  OBS\n" $text]
+if {$at < 0} {
+  error "views: the abstract has no OBS group"
+}
+set at [expr {$at + [string length "\n  OBS\n"]}]
+set handle [open $abstract w]
+puts -nonewline $handle "[string range $text 0 $at-1][join $cuts \n]\n[string range $text $at end]"
+close $handle
+puts "views: wrote $design.lef with [expr {[llength $cuts] / 2}] cut layers blocked"
+
+# Leave fill and other cells without a signal pin out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out_dir/$design.v
+puts "views: wrote $design.v without [llength $physical] cells that have no signal pin"

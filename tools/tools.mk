@@ -109,10 +109,29 @@ $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 	done
 	touch $@
 
-# Timing views, one corner a session so that each view keeps its own corner's delays, and the abstract with the slow one
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" ROUTED_ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef \
+# Parasitics, timing model and port report of one corner in a session of its own, so that the fast model never takes
+# the slow delays; the abstract and the netlist come with the slow corner
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%_ports.rpt: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" CAP_SCALE=$(CAP_SCALE_$*) FINAL_ODB=$(FINAL_ODB) \
+	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
 	  VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 	@grep -h "views:" $(VIEWS_DIR)/views_$*.log
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+
+# Constraints of each mode as the slow corner reads them, with the port budgets' reference registers written out
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/views_sdc.tcl
+	MODE=$* MODE_SDC=$(PROJECT)/constraints/$*.sdc CORNER_LIBS="$(CORNER_LIBS_slow)" FINAL_ODB=$(FINAL_ODB) \
+	  SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views_sdc.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+	@grep -h "views:" $(VIEWS_DIR)/views_$*.log
+
+# GDS of the final database with metal fill, merged with the kit's cells and SRAMs
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF) $(VIEWS_DIR)/fill_rules.json tools/views_gds.tcl
+	FINAL_ODB=$(FINAL_ODB) FILL_RULES=$(VIEWS_DIR)/fill_rules.json GDS_TECH=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  GDS_CELLS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  GDS_OUT=$@ $(PNR_EXE) -exit tools/views_gds.tcl > $(VIEWS_DIR)/views_gds.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/views_gds.log; exit 1)
+	@grep -h "views:" $(VIEWS_DIR)/views_gds.log

@@ -219,12 +219,11 @@ def check_lef(report, lef_path, def_path):
         if pin["direction"] != routed["direction"] or len(pin["shapes"]) != 1 or len(routed["shapes"]) != 1 \
                 or pin["shapes"][0][0] != routed["shapes"][0][0] or not same_rect(pin["shapes"][0][1], routed["shapes"][0][1]):
             moved.append(name)
-            continue
-        layer, rect = pin["shapes"][0]
-        edge = edge_of(rect, die)
-        edges.setdefault((edge, layer), []).append(name)
-        if edge is None or edge != wanted_edge(name):
-            wrong_edge.append(f"{name} on {edge}")
+        for layer, rect in pin["shapes"]:
+            edge = edge_of(rect, die)
+            edges.setdefault((edge, layer), []).append(name)
+            if edge is None or edge != wanted_edge(name):
+                wrong_edge.append(f"{name} on {edge}")
     report.check(not moved, f"every abstract pin has the routed DEF's direction, layer and shape ({len(moved)} differ: {moved[:4]})")
     report.check(not wrong_edge, f"every signal pin lies on the specification's edge ({len(wrong_edge)} do not: {wrong_edge[:4]})")
     for (edge, layer), names in sorted(edges.items(), key=lambda item: str(item[0])):
@@ -412,6 +411,9 @@ def find_arc(pins, port, clock, kind, early=False):
 # Timing report of the same corner
 
 PATH_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(?:([v^])\s+)?(.+?)\s*$")
+DESCRIPTION = re.compile(r"^(clock \S+ \((rise|fall) edge\)|clock network delay \((propagated|ideal)\)|input external delay"
+                         r"|output external delay|clock uncertainty|clock reconvergence pessimism|library (setup|hold) time"
+                         r"|\S+ \(\w+\))$")
 TIME_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(?:([v^])\s+)?(.+?)\s*$")
 
 
@@ -439,11 +441,12 @@ def read_paths(text):
             path[header.group(1).lower()] = header.group(2)
             continue
         full = PATH_LINE.match(line)
-        if full:
+        if full and DESCRIPTION.match(full.group(4)):
             path["lines"].append((float(full.group(1)), float(full.group(2)), full.group(3), full.group(4)))
             continue
         time = TIME_LINE.match(line)
-        if time and (time.group(3) in ("data arrival time", "data required time") or time.group(2)
+        if time and (time.group(3) in ("data arrival time", "data required time")
+                     or (time.group(2) and DESCRIPTION.match(time.group(3)))
                      or re.fullmatch(r"slack \((MET|VIOLATED)\)", time.group(3))):
             path["lines"].append((None, float(time.group(1)), time.group(2), time.group(3)))
             continue

@@ -4,13 +4,21 @@ Maringa-CEQ integration notes
 Maringa-CEQ is one flat hard block, ``maringa_ceq``, in IHP SG13G2 with six
 single-port SRAMs. The modem has one instance, which serves both receive
 antennas. You place it between the front end on its west side and the
-demodulator on its east side, and you feed it from the modem's TopMetal2
-grid. Measured figures name the run record in ``runs/`` that gave them, and
-figures marked *plan* are assumptions of the specification.
+demodulator on its east side, feed it from the modem's TopMetal2 grid, and
+configure it over a register ring on its south side. This guide tells you
+what the hand-off views hold and how to connect, clock, reset, test and
+configure the block.
+
+Every figure names the run that gave it. Run R08 is the last whole sign-off
+run, recorded in ``runs/``. The *views build* is ``make final THREADS=4``
+and ``make views`` on commit ``22d0085``, whose layout matches run R08 (the
+same 67,145 synthesized cells, +0.753 ns of setup slack in the flow's own
+check and 260 hold buffers). Figures marked *plan* are assumptions of the
+specification. The release will bring every figure to its final run.
 
 
-Outline and pins
-----------------
+Outline and orientation
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -18,60 +26,109 @@ Outline and pins
    * - Item
      - Value
      - Source
-   * - die and core
-     - die 1,959.36 by 1,515.78 um, core 1,939.20 by 1,493.10 um (1.30:1)
-     - fixed at the RTL freeze, laid out from run R07 on
-   * - starting utilization
-     - 56%, cells counted as scan flops, plus the six SRAMs
-     - requirement
+   * - die
+     - 1,959.36 by 1,515.78 um, origin at the lower left corner
+     - frozen at the RTL freeze, views build
+   * - core
+     - (10.08, 11.34) to (1,949.28, 1,504.44) um
+     - ``flow/config.mk``
    * - cells
-     - 67,145 synthesized at four lanes, 77,704 placed with the clock tree,
-       repair and scan
+     - 67,145 synthesized at four lanes, 60.6% utilization after placement
      - run R08
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
-       RM_IHPSG13_1P_256x48_c2_bm_bist, 0.32 mm2 in all
-     - kit views
-   * - routing layers
-     - Metal1 to Metal5 and TopMetal1, none on TopMetal2
-     - requirement
+       RM_IHPSG13_1P_256x48_c2_bm_bist, in a row along the north and the
+       south core edge
+     - ``flow/macros.tcl``
+   * - layers used
+     - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
+     - views build
 
-.. list-table:: Pin edges
+Place the block in R0. The pins then face the front end (west), the
+demodulator (east) and the clock and ring sources (south). The TopMetal1
+supply straps run north to south, so your TopMetal2 straps must run east to
+west to cross them. A mirrored placement (MX or MY) keeps the straps upright
+but moves the pin edges. A rotated placement turns the straps parallel to
+your TopMetal2 straps, which then no longer cross them.
+
+The abstract blocks every layer from Metal1 to TopMetal1, cuts included, over
+the whole die. TopVia2 and TopMetal2 stay free, so you can route and strap
+across the block on TopMetal2 and drop TopVia2 onto its supply straps.
+
+
+Pins
+----
+
+Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
+group lie together in the span that the table gives.
+
+.. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
+     - Span along the edge (um)
    * - west
-     - ``smp_valid``, ``smp_frame``, ``smp_data[31:0]``
+     - Metal3
+     - ``smp_valid``, ``smp_frame``, ``smp_data[31:0]`` (34 pins)
+     - y 1,345.26 to 1,372.98
    * - east
-     - ``chip_valid``, ``chip_data[19:0]``, ``chip_ready``
+     - Metal3
+     - ``chip_valid``, ``chip_ready``, ``chip_data[19:0]`` (22 pins)
+     - y 1,351.98 to 1,370.46
    * - south
-     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``ring_in``,
-       ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_out``, ``scan_en``,
-       ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - Metal2
+     - ``scan_in[8:0]``
+     - x 913.44 to 921.12
+   * - south
+     - Metal2
+     - ``scan_en``, ``clk_core``, ``scan_out[8:0]``
+     - x 983.52 to 1,088.16
+   * - south
+     - Metal2
+     - ``rst_core_n``, ``ring_out``, ``test_mode``, ``rst_ring_n``,
+       ``ring_capture``, ``clk_ring``, ``ring_in``, ``ring_update``,
+       ``ring_shift``
+     - x 1,170.72 to 1,218.72
 
-The clock and ring pins sit in the widest gap of the south SRAM row, near the
-middle of the south edge. The LEF gives every pin's layer and place.
+The south pins sit in the widest gap of the south SRAM row. The abstract
+gives the exact place of each pin, with its antenna areas. The view check
+holds every pin of the abstract to the routed DEF and to its edge (see
+`Hand-off views`_).
 
 
 Supplies and power grid
 -----------------------
 
 The block has two supply nets, ``VDD`` and ``VSS``, at 1.2 V nominal.
-``VDD`` feeds the cells, the SRAM periphery and the SRAM arrays, since the
-power grid joins every SRAM's ``VDDARRAY!`` pin to it. Each is brought up on vertical TopMetal1 straps, and those straps
-are the block's supply pins. Inside, Metal5 straps cross each SRAM's Metal4
-supply pins and Metal1 rails feed the cells. The block puts nothing on
-TopMetal2, so you can run your straps and signals across it there.
+``VDD`` feeds the cells, the SRAM periphery and the SRAM arrays
+(``VDDARRAY!``). Each net comes up on upright TopMetal1 straps, and those
+straps are the block's supply pins. Inside, Metal5 straps cross each SRAM's
+Metal4 supply pins and Metal1 rails feed the cells.
 
-You must drop vias from your horizontal TopMetal2 straps to every TopMetal1
-strap they cross. The block's IR-drop figure assumes these feed points every
-100 um along each strap (*plan*). A coarser pitch raises the drop inside the
-block beyond the figure.
+.. list-table::
+   :header-rows: 1
 
-The static drop is at most 3% per rail at this level (36 mV at 1.2 V),
-counted from those feed points. The drop in your own grid up to the feed
-points adds to it and must fit in your level's share of the chip budget.
+   * - Pin
+     - Straps
+     - Centre lines
+     - Source
+   * - ``VDD``
+     - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
+     - x = 47.88 + 50.4 k um, up to 1,912.68
+     - views build
+   * - ``VSS``
+     - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
+     - x = 22.68 + 50.4 k um, up to 1,937.88
+     - views build
+
+You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
+TopMetal1 strap that they cross. The block's IR-drop figure assumes these
+feed points every 100 um along each strap (*plan*). **At twice that pitch
+(200 um) the static drop is [to be filled: mV and % of 1.2 V on each rail,
+with its run].** The drop in your own grid up to the feed points adds to the
+block's own and must fit in your level's share of the chip budget.
 
 .. list-table::
    :header-rows: 1
@@ -79,19 +136,16 @@ points adds to it and must fit in your level's share of the chip budget.
    * - Figure
      - Value
      - Source
-   * - static IR drop, each rail
-     - 0.40 mV (0.03%) against a limit of 3% (36 mV)
+   * - static IR drop inside the block, each rail, feed points every 100 um
+     - 0.40 mV (0.03%), against the specification's 3% (36 mV)
      - sign-off on the workload's activity, run R08
-   * - TopMetal1 strap pitch and width
-     - VDD and VSS straps 4.0 um wide, each pair every 50.4 um
-     - ``flow/pdn.tcl``
-   * - power at 138.24 MHz, typical corner
+   * - power at 138.24 MHz, typical corner, on the sustained workload
      - 63.2 mW
-     - sign-off power on the workload run, run R08
+     - sign-off power, run R08
 
 
-Clocks
-------
+Clocks and port timing
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -102,33 +156,132 @@ Clocks
      - Relation
    * - ``clk_core``
      - 138.24 MHz (7.233 ns), 36 times the chip rate
-     - 25 MHz
+     - 25 MHz (40 ns)
      - synchronous to the front end's and the demodulator's port registers
    * - ``clk_ring``
      - 30 MHz (33.333 ns)
-     - 25 MHz
+     - 25 MHz (40 ns)
      - asynchronous to ``clk_core``
 
-The port budgets (2.9 ns on ``smp_*``, 3.3 ns on ``chip_*``, half the ring
-period on ``ring_*``) count from the clock at the block's pins. The block
-allows 0.22 ns of setup and 50 ps of hold uncertainty, meets setup at the
-slow corner (1.08 V, 125 C) and hold at both corners. Its own insertion delay
-to the port registers is in the Liberty views, and the measured value will
-be in ``runs/``. The inputs are timed with a ``sg13g2_buf_2`` driver, and the
-outputs with 50 fF on ``chip_*`` and 20 fF on ``ring_out``.
+The block was closed with 0.22 ns of setup and 50 ps of hold uncertainty,
+setup at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners. Its port budgets (2.9 ns outside on ``smp_*``, 3.3 ns on ``chip_*``,
+16.667 ns on ``ring_*``) count from the mean clock arrival at its own
+registers. The Liberty models turn this into timing at the pins, relative to
+the clock edge at the block's clock pin, which is what your timing sees. The
+block's constraints drive every input with ``sg13g2_buf_2`` and load
+``chip_*`` with 50 fF and ``ring_out`` with 20 fF, so drive the inputs at
+least as strongly and keep the loads within these.
+
+The clock tree inside the block adds this insertion delay. The earliest
+sinks of ``clk_core`` are the SRAM clock pins, which are clocked ahead of
+their read registers. Balance the clocks of your port registers to the latest
+figure.
+
+.. list-table:: Insertion delay from the clock pin, at zero input slew (views build)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``
+     - 0.897 to 1.713 ns
+     - 0.375 to 0.702 ns
+   * - ``clk_ring``
+     - 0.540 to 0.551 ns
+     - 0.231 to 0.243 ns
+
+The port timing seen from outside is the worst of each group, at zero input
+slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
+how long before the clock edge at the block's pin the data must arrive (a
+negative one means it may arrive that long after the edge). A hold time is
+how long after the edge it must stay.
+
+.. list-table:: Port timing from the Liberty models (views build)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Slow corner
+     - Fast corner
+   * - ``smp_*``
+     - ``clk_core``
+     - setup -0.638 ns, hold 1.194 ns
+     - setup -0.280 ns, hold 0.495 ns
+   * - ``chip_ready``
+     - ``clk_core``
+     - setup 0.983 ns, hold 0.638 ns
+     - setup 0.390 ns, hold 0.258 ns
+   * - ``chip_valid``, ``chip_data``
+     - ``clk_core``
+     - clock to output 2.693 to 3.331 ns
+     - clock to output 1.063 to 1.269 ns
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``clk_ring``
+     - setup 2.034 ns, hold 0.024 ns
+     - setup 0.782 ns, hold 0.025 ns
+   * - ``ring_out``
+     - ``clk_ring``
+     - clock to output 1.491 to 1.566 ns
+     - clock to output 0.592 to 0.619 ns
+
+The positive hold times on ``smp_*`` follow from the block's insertion delay.
+Your front end meets them when its clock arrives near the block's latest
+insertion figure. The setup and hold times of the models include the
+block's 5% derates. The clock-to-output times carry none, so your own 5%
+derate on the instance brings them to what flat timing gives. The models
+also give a minimum period (6.679 ns slow, 2.799 ns fast for ``clk_core``).
 
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
-released inside through two flops of their own clock. You can assert and
-release them in any order and at any time. A core reset alone stops the
-block and clears its configuration copy, so the modem software must send a
-ring update with ``run`` set before the block starts again. An update sent
-while the core is in reset is held in the ring and counts. A ring reset alone
-leaves the block running on its configuration. The interface notes (section
-Resets) give what you see at the ports.
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
+asynchronously and released through two flops of its own clock. A domain
+leaves reset at the second rising edge of its clock after the reset input
+rises, or at the third if the rise falls close to an edge, and acts on every
+edge from the fourth on. You can assert and release the two resets in any
+order and at any time. A typical power-up runs as follows.
+
+#. Hold ``scan_en`` and ``test_mode`` low, and assert both resets. They act
+   at once, with or without the clocks.
+#. Start both clocks and release both resets.
+#. From the fourth ``clk_ring`` edge after ``rst_ring_n`` rises, shift in the
+   configuration with ``run`` set and raise ``ring_update`` (see
+   `Configuring the block`_). An update made while the core is still in
+   reset is held in the ring and passed on about five ring cycles after
+   ``rst_core_n`` rises.
+#. The core applies the configuration within about eight core cycles,
+   presets its scrambling generator (up to 8,192 core cycles) and starts at
+   the next ``smp_frame`` word.
+#. The first weights are loaded during block 2, and chip 512 leaves about
+   218 us after block 0 starts. Capture the status ten or more ring cycles
+   later. Weights loaded should be set and the two sticky bits clear.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While it is asserted
+     - After it ends
+   * - ``rst_core_n``
+     - ``chip_valid`` falls at once and stays low. Samples and ``chip_ready``
+       are ignored. The ring shifts, captures and updates as usual, and an
+       update is held until the core is ready.
+     - The core has cleared its configuration copy, ``run``, status, iterate
+       and weights. It idles until an update sets ``run``, even if the ring's
+       shadow already holds ``run`` set. A held update counts.
+   * - ``rst_ring_n``
+     - The ring ignores every command and ``ring_out`` is 0. The core runs on
+       its current configuration and chips keep leaving.
+     - The chain and the shadow hold their reset values. The core keeps its
+       configuration until your next update.
+
+A ring reset never changes the core's configuration. An update made less than
+about four core cycles before ``rst_ring_n`` falls can be lost, and the core
+then keeps its previous configuration, never a mix of two words. The
+interface notes (section Resets) give every case at the ports.
 
 
 Modes and scan
@@ -141,97 +294,139 @@ Modes and scan
      - ``scan_en``
      - ``test_mode``
      - Clocks
+     - Use
    * - ``func``
      - 0
      - 0
      - as above
+     - normal operation
    * - ``shift``
      - 1
      - 1
      - both at 25 MHz
+     - loading and unloading the scan chains
 
-Tie ``scan_en`` and ``test_mode`` low in the modem's functional mode. Every flop
-is a mux-D scan flop on one of nine chains. Chains 0 to 7 run on ``clk_core``
-and are balanced by flop count, 1,614 or 1,615 flops each (run R08).
-Chain 8 runs on ``clk_ring`` and holds the ring's 89 flops.
-``scan_in[k]`` and ``scan_out[k]`` are the ends of chain ``k``. ``scan_en`` is also
-the test enable of every clock gate, so every clock runs while you shift.
-``test_mode`` bypasses the three reset synchronizers, so the tester drives the
-resets directly.
+Tie ``scan_en`` and ``test_mode`` low in the modem's functional mode. For a
+shift, the tester raises ``test_mode`` and ``scan_en`` ahead of the first
+shift edge and keeps both high while it shifts. ``scan_en`` is the test enable
+of every clock gate, so every register is clocked while you shift.
+``test_mode`` bypasses the three reset synchronizers, so each reset then
+reaches every flop of its domain straight from its pin: hold both resets high
+while you shift. The shift constraints leave the tester 8 ns of each 40 ns
+period, a fifth, to drive ``scan_in`` and the functional inputs after an
+edge, and 8 ns before the next edge to strobe ``scan_out`` and the functional
+outputs. Reset the block after a shift before you use it in ``func``.
+
+Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
+``scan_out[k]`` are the ends of chain ``k``.
+
+.. list-table:: Scan chains (views build, as in run R08)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk_core``
+     - 1,614
+   * - 1 to 7
+     - ``clk_core``
+     - 1,615 each
+   * - 8
+     - ``clk_ring``
+     - 89, the ring and its synchronizers
+
+A full load therefore takes 1,615 shift cycles (64.6 us at 25 MHz). Chain 8
+needs only 89 of them, so pad its pattern at the start.
 
 
 Configuring the block
 ---------------------
 
-The modem software reaches the block only through the ring. The interface
-notes (section Ring) give the command timing. The chain map is repeated here
-with what the software should know.
+The modem software reaches the block only through the ring, a 39-bit chain
+from ``ring_in`` to ``ring_out`` on ``clk_ring``. The interface notes
+(section Ring) give the command timing.
 
-.. list-table::
+.. list-table:: Ring map
    :header-rows: 1
-   :widths: 10 22 8 60
+   :widths: 9 18 15 10 48
 
    * - Bits
      - Field
+     - Range
      - Reset
-     - Notes
+     - Meaning
    * - [0]
      - ``run``
+     - 0, 1
      - 0
-     - Set it to start at the next frame, clear it to stop at once.
+     - Setting it starts the core at the next frame, and clearing it stops
+       the core at once.
    * - [13:1]
      - ``N``
+     - 0 to 8,191
      - 0
-     - Downlink scrambling code number of the cell. A new value takes effect
-       at the next start, so stop and start the block to change it.
+     - Downlink scrambling code number of the cell, taken at each start.
    * - [21:14]
      - ``L``
+     - 0 to 255
      - 128
-     - Diagonal loading, read at each solve.
+     - Diagonal loading, a fraction ``L/256`` of the diagonal, read at the
+       start of each solve.
    * - [25:22]
      - ``S``
+     - 0 to 15
      - 4
-     - Gauss-Seidel sweeps per slot solve, 1 to 12, read at each solve.
+     - Gauss-Seidel sweeps per slot solve. 0 reads as 1 and values above 12
+       as 12. Read at the start of each slot solve.
    * - [35:26]
      - ``Amp``
+     - 0 to 1,023
      - 256
-     - Slicer amplitude, read at each load.
+     - Slicer amplitude, latched at each load.
    * - [36]
      - weights loaded
-     -
+     - read only
+     - 0
      - A load has taken place since the last start.
    * - [37]
      - overrun
-     -
-     - Sticky. The output carried zero chips for a while.
+     - read only
+     - 0
+     - Sticky. Chips were dropped and left as zero.
    * - [38]
      - solver saturation
-     -
-     - Sticky. A solve was not loaded, and the previous weights stayed.
+     - read only
+     - 0
+     - Sticky. A solve was not loaded.
 
-To write, shift the 39 bits in with bit 0 first and raise ``ring_update`` on a
-later edge. To read, raise ``ring_capture`` and shift the chain out from bit 0.
-Keep updates at least two ring cycles apart. Every update clears the two
-sticky bits, so read the status before you write.
+The configuration bits [35:0] reset to ``0x4_0120_0000``, and the same word
+with ``run`` set is ``0x4_0120_0001``. An update ignores bits [38:36], and
+every configuration copy in the core clears the two sticky bits.
 
-A typical start is as follows.
+A full shift reads the status and writes a new word in the same 39 shifts:
 
-#. Release both resets.
-#. Write ``N``, ``L``, ``S`` and ``Amp`` with ``run`` set.
-#. The block starts at the next frame boundary and loads its first weights
-   within about 200 us, during its third block.
-#. Poll the status. Weights loaded should be set, and the two sticky bits
-   clear.
+#. Raise ``ring_capture`` for one edge. The chain loads the status into
+   [38:36] and the shadow into [35:0], and ``ring_out`` shows bit 0.
+#. Raise ``ring_shift`` for 39 edges. Before each shift, ``ring_out`` shows
+   the next bit, bit 0 first and bit 38 last. Drive the new word on
+   ``ring_in`` bit 0 first, so that it ends with bit 0 at the ``ring_out``
+   end.
+#. Raise ``ring_update`` on a later edge. The shadow loads chain bits [35:0],
+   and the core takes the word within about eight core cycles.
+
+Keep updates at least two ring cycles apart, and read the status before you
+write, since the write clears the sticky bits.
 
 Slicer amplitude
 ~~~~~~~~~~~~~~~~
 
 ``Amp`` sets how much of each decided chip the regenerator takes from the
 second-pass samples. The output adds back what the second pass lost of the
-same chip, found from the loaded weights, so ``Amp`` needs no second
-setting for it. The channel file that
-the regenerator uses is scaled by the solver's block exponent ``E``, so the
-right value depends on the received level. For full cancellation, set
+same chip, found from the loaded weights, so ``Amp`` needs no second setting
+for it. The channel file that the regenerator uses is scaled by the solver's
+block exponent ``E``, so the right value depends on the received level. For
+full cancellation, set
 
 ``Amp = 32768 * r * 2^E / N``
 
@@ -239,32 +434,27 @@ where ``r`` is the amplitude of one data code against the pilot
 (``10^(d/20)`` for a per-code power offset of ``d`` dB against the CPICH) and
 ``N`` is the number of chips in the estimate, 2,560 for a slot. ``E`` is not
 returned over the ring. You can find it from the mean power ``P`` of the
-stronger antenna's samples (``I^2 + Q^2`` in units of the 8-bit sample) that the
-front end's gain control holds. With ``D = N * P / 16``, ``E`` is the index of
-the highest set bit of ``D`` less 14.
+stronger antenna's samples (``I^2 + Q^2`` in units of the 8-bit sample) that
+the front end's gain control holds. With ``D = N * P / 16``, ``E`` is the
+index of the highest set bit of ``D`` less 14. For example, ``P = 2048`` and
+``r = 1`` give ``D = 327,680``, ``E = 4`` and ``Amp = 205``.
 
-For example, ``P = 2048`` and ``r = 1`` give ``D = 327,680``, ``E = 4`` and
-``Amp = 205``.
-
-Note that ``E`` is a whole number. If ``P`` drifts across a power of two, the
-right ``Amp`` moves by a factor of two, so the cancellation is exact only near
-the level you assumed. The first weights come from a 256-chip estimate and
-slot 0 from 2,304 chips. Because ``Amp`` is latched at each load, you can
-send their own values, the first before the start and the slot value once
-weights loaded is set. ``Amp = 0`` turns cancellation off, and the output is
-then the plain equalizer output, which is useful at bring-up.
+``E`` is a whole number, so if ``P`` drifts across a power of two, the right
+``Amp`` moves by a factor of two. The first weights come from a 256-chip
+estimate and slot 0 from 2,304 chips. Because ``Amp`` is latched at each
+load, you can send their own values, the first before the start and the slot
+value once weights loaded is set. ``Amp = 0`` turns cancellation off, which is
+useful at bring-up.
 
 Loading and sweeps
 ~~~~~~~~~~~~~~~~~~
 
 The loading adds ``L/256`` of the larger lag-0 covariance term to the diagonal
 of both antennas. It acts as white noise ``10 log10(256/L)`` dB below the
-stronger antenna's power, 3 dB at the reset value of 128. Values below 64
-can leave the banded system indefinite (see the specification's known
-limitations). Raise ``L`` if the
-solver saturation bit sets, or when the channel estimate is noisy. Lower it
-for a high-quality estimate, at the cost of a worse-conditioned system that
-needs more sweeps. A sweep takes about 3,600 core cycles, and 12 sweeps fit
+stronger antenna's power, 3 dB at the reset value of 128. Values below 64 can
+leave the banded system indefinite (see the specification's known
+limitations). Raise ``L`` if the solver saturation bit sets or the channel
+estimate is noisy. A sweep takes about 3,600 core cycles, and 12 sweeps fit
 in the half slot that the solver has, so any ``S`` meets the schedule. The
 solve on the first block always runs two sweeps.
 
@@ -272,29 +462,81 @@ solve on the first block always runs two sweeps.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a clean checkout. None has
-been built yet.
+``make views`` builds every view from the final database (``FINAL_ODB``)
+into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block merged with the kit's cells and SRAMs
-   * - LEF
-     - outline, pins, supply straps and obstructions up to TopMetal1
-   * - Liberty, slow
-     - ``func`` timing at 1.08 V, 125 C
-   * - Liberty, fast
-     - ``func`` timing at 1.32 V, from the kit's fast views (cells at -40 C,
-       SRAMs at -55 C)
-   * - netlist
-     - routed Verilog with scan, for equivalence and gate simulation
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+   * - ``maringa_ceq.gds``
+     - the final layout merged with the kit's cells and SRAMs, with metal
+       fill on Metal1 to TopMetal1 (163,921 shapes in the views build)
+   * - ``maringa_ceq.lef``
+     - outline, signal pins with antenna areas, the TopMetal1 straps as
+       ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
+       TopMetal1 and the cuts between them
+   * - ``maringa_ceq_slow.lib``
+     - ``func`` timing model at 1.08 V, 125 C
+   * - ``maringa_ceq_fast.lib``
+     - ``func`` timing model at 1.32 V, from the kit's fast views (cells at
+       -40 C, SRAMs at -55 C)
+   * - ``maringa_ceq.v``
+     - final netlist with scan, without fill cells
+   * - ``maringa_ceq_slow.spef``, ``maringa_ceq_fast.spef``
+     - extracted parasitics of each corner, the capacitance 12% above and
+       below the kit's nominal rules, as sign-off takes them
+   * - ``maringa_ceq_func.sdc``, ``maringa_ceq_shift.sdc``
+     - the constraints of each mode, standing alone, with the port budgets
+       referred to the register nearest the mean clock arrival at the slow
+       corner
 
-The figures that these views carry, such as insertion delay, area, power and
-IR drop, are recorded with each run in ``runs/``.
+Each corner's model is written in a session of its own, with only that
+corner's libraries and parasitics loaded, so that the fast model never takes
+the slow delays. The models are written from the ``func`` constraints without
+``set_driving_cell``, because a driver on the clock pin would enter every arc.
+Load the slow model at your slow corner and the fast one at your fast corner
+(library names ``maringa_ceq_slow`` and ``maringa_ceq_fast``).
+
+``make views-check`` runs the view check (``scripts/check_views.py``). It
+holds the abstract's size to the frozen die, each signal pin's direction,
+layer and shape to the routed DEF and its edge to the table above, the
+supply pins to the DEF's TopMetal1 straps, and the obstructions to the whole
+die on every layer up to TopMetal1 with nothing on TopVia2 or TopMetal2. It
+holds the models' arcs to a timing report of the same session: the setup
+and hold at the worst ``smp_*`` input, at ``chip_ready``, and the late and
+early clock to output at the worst ``chip_data`` bit. The tolerance is
+5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
+its arcs, that every fast clock to output lies below the slow one, and the
+GDS, parasitics, netlist and constraints of each mode. A missing file, a line
+that it cannot read or a missing arc fails it. In the views build every check
+passed, and the model arcs agreed with the report within 1.2 ps at both
+corners.
+
+
+Known limitations
+-----------------
+
+* The block is not signed off. Run R08 ended ``SIGNOFF OPEN`` on the mutant
+  score alone, and the README lists what is open.
+* The views' parasitics come from the router's extraction. At the slow
+  corner the views build reads a worst setup slack of +0.554 ns where
+  sign-off read +0.652 ns on the same layout (run R08), so the models are
+  slightly pessimistic.
+* The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
+  no arcs, and the shift mode was timed inside the block (run R08: +28.9 ns
+  setup, +0.056 ns hold). No capture mode is constrained or checked.
+* The reset pins carry setup arcs that stand for the block's own one-cycle
+  bound from the pin to its synchronizers. The resets are asynchronous, so
+  your timing may leave them out.
+* The models leave out the block's exceptions between its two clocks, which
+  can only make them tighter.
+* The metal fill is in the GDS only. The parasitics and models leave it out,
+  as sign-off's timing does, and sign-off's DRC ran on the layout without
+  fill.
+* The IR-drop figure counts the drop inside the block from feed points every
+  100 um. Your grid's drop adds to it.
+* The arithmetic limits of the design (the first weights, the banded
+  covariance, the add-back at low SNR and the exactness of ``Amp``) are the
+  specification's known limitations.

@@ -520,10 +520,11 @@ Known limitations
 
 * The block is not signed off. Run R08 ended ``SIGNOFF OPEN`` on the mutant
   score alone, and the README lists what is open.
-* The views' parasitics come from the router's extraction. At the slow
+* The views' parasitics come from the router's own extraction. At the slow
   corner the views build reads a worst setup slack of +0.554 ns where
-  sign-off read +0.652 ns on the same layout (run R08), so the models are
-  slightly pessimistic.
+  sign-off read +0.652 ns on the same layout (run R08), and OpenROAD's
+  extraction of that layout reads +0.62 ns in the router's timer (views
+  build). The models are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
   no arcs, and the shift mode was timed inside the block (run R08: +28.9 ns
   setup, +0.056 ns hold). No capture mode is constrained or checked.

@@ -542,6 +542,7 @@ def check_arcs(report, views, corner, tolerance, derates, load, signals):
             if "port_arrival" not in path:
                 report.check(False, f"{corner} report path from {path['start']} has no input external delay")
                 continue
+            # Take the uncertainty out, which the model leaves to the top, and keep the derates, which its setup and hold include
             inside = path["arrival"] - path["port_arrival"]
             window = path["required"] - path["uncertainty"] - path["edge"]
             expected = inside - window if side == "max" else window - inside
@@ -549,6 +550,8 @@ def check_arcs(report, views, corner, tolerance, derates, load, signals):
         else:
             arc = find_arc(pins, path["end"], path["clock"], "rising_edge", early=side == "min")
             table = arc and arc["tables"].get(f"cell_{edge}")
+
+            # Take the derate out, because the model's clock-to-output arcs carry none and the top applies its own
             expected = path["arrival"] / derates["late" if side == "max" else "early"]
             port = path["end"]
             point = {"total_output_net_capacitance": load + pins[port]["capacitance"]}

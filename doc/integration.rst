@@ -5,9 +5,7 @@ Maringa-CEQ is one flat hard block, ``maringa_ceq``, in IHP SG13G2 with six
 single-port SRAMs. The modem has one instance, which serves both receive
 antennas. You place it between the front end on its west side and the
 demodulator on its east side, feed it from the modem's TopMetal2 grid, and
-configure it over a register ring on its south side. This guide tells you
-what the hand-off views hold and how to connect, clock, reset, test and
-configure the block.
+configure it over a register ring on its south side.
 
 Every figure names the run that gave it. Run R08 is the last whole sign-off
 run, recorded in ``runs/``. The *views build* is ``make final THREADS=4``
@@ -37,8 +35,8 @@ Outline and orientation
      - run R08
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
-       RM_IHPSG13_1P_256x48_c2_bm_bist, in a row along the north and the
-       south core edge
+       RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
+       north and south core edges
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2

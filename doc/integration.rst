@@ -11,8 +11,11 @@ Every figure names the run that gave it. Run R08 is the last whole sign-off
 run, recorded in ``runs/``. The *views build* is ``make final THREADS=4``
 and ``make views`` on commit ``22d0085``, whose layout matches run R08 (the
 same 67,145 synthesized cells, +0.753 ns of setup slack in the flow's own
-check and 260 hold buffers). Figures marked *plan* are assumptions of the
-specification. The release will bring every figure to its final run.
+check and 260 hold buffers). Both are of the RTL before the specification's
+revised covariance, so their figures will move once the RTL follows it. The
+configuration below follows the specification. Figures marked *plan* are
+assumptions of the specification. The release will bring every figure to
+its final run.
 
 
 Outline and orientation
@@ -368,7 +371,7 @@ from ``ring_in`` to ``ring_out`` on ``clk_ring``. The interface notes
    * - [21:14]
      - ``L``
      - 0 to 255
-     - 128
+     - 32
      - Diagonal loading, a fraction ``L/256`` of the diagonal, read at the
        start of each solve.
    * - [25:22]
@@ -398,8 +401,8 @@ from ``ring_in`` to ``ring_out`` on ``clk_ring``. The interface notes
      - 0
      - Sticky. A solve was not loaded.
 
-The configuration bits [35:0] reset to ``0x4_0120_0000``, and the same word
-with ``run`` set is ``0x4_0120_0001``. An update ignores bits [38:36], and
+The configuration bits [35:0] reset to ``0x4_0108_0000``, and the same word
+with ``run`` set is ``0x4_0108_0001``. An update ignores bits [38:36], and
 every configuration copy in the core clears the two sticky bits.
 
 A full shift reads the status and writes a new word in the same 39 shifts:
@@ -430,31 +433,31 @@ full cancellation, set
 
 where ``r`` is the amplitude of one data code against the pilot
 (``10^(d/20)`` for a per-code power offset of ``d`` dB against the CPICH) and
-``N`` is the number of chips in the estimate, 2,560 for a slot. ``E`` is not
-returned over the ring. You can find it from the mean power ``P`` of the
-stronger antenna's samples (``I^2 + Q^2`` in units of the 8-bit sample) that
-the front end's gain control holds. With ``D = N * P / 16``, ``E`` is the
+``N`` is the number of chips in the estimate: 256 for the first weights,
+2,048 for slot 0 and 1,536 for every later slot. ``E`` is not returned over
+the ring. You can find it from the mean power ``P`` of the strongest sample
+stream (one antenna at one phase, ``I^2 + Q^2`` in units of the 8-bit sample)
+that the front end's gain control holds. With ``D = N * P / 16``, ``E`` is the
 index of the highest set bit of ``D`` less 14. For example, ``P = 2048`` and
-``r = 1`` give ``D = 327,680``, ``E = 4`` and ``Amp = 205``.
+``r = 1`` on a later slot give ``D = 196,608``, ``E = 3`` and ``Amp = 171``.
 
 ``E`` is a whole number, so if ``P`` drifts across a power of two, the right
-``Amp`` moves by a factor of two. The first weights come from a 256-chip
-estimate and slot 0 from 2,304 chips. Because ``Amp`` is latched at each
-load, you can send their own values, the first before the start and the slot
-value once weights loaded is set. ``Amp = 0`` turns cancellation off, which is
-useful at bring-up.
+``Amp`` moves by a factor of two. Because ``Amp`` is latched at each load, you
+can send a value for each estimate length, the first before the start, the
+slot-0 value once weights loaded is set, and the later one after the slot-0
+load. ``Amp = 0`` turns cancellation off, which is useful at bring-up.
 
 Loading and sweeps
 ~~~~~~~~~~~~~~~~~~
 
-The loading adds ``L/256`` of the larger lag-0 covariance term to the diagonal
-of both antennas. It acts as white noise ``10 log10(256/L)`` dB below the
-stronger antenna's power, 3 dB at the reset value of 128. Values below 64 can
-leave the banded system indefinite (see the specification's known
-limitations). Raise ``L`` if the solver saturation bit sets or the channel
-estimate is noisy. A sweep takes about 3,600 core cycles, and 12 sweeps fit
-in the half slot that the solver has, so any ``S`` meets the schedule. The
-solve on the first block always runs two sweeps.
+The loading adds ``L/256`` of the largest lag-0 covariance term to the
+diagonal of every sample stream. It acts as white noise ``10 log10(256/L)`` dB
+below the strongest stream's power, 9 dB at the reset value of 32, which had
+the smallest worst-case loss in the specification's covariance check. Raise
+``L`` if the solver saturation bit sets or the channel estimate is noisy. A
+sweep takes about 2,500 core cycles, and 12 sweeps end before the next
+estimate's first block is swept, so any ``S`` meets the schedule. The solve on
+the first block always runs three sweeps.
 
 
 Hand-off views
@@ -536,6 +539,6 @@ Known limitations
   fill.
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
-* The arithmetic limits of the design (the first weights, the banded
-  covariance, the add-back at low SNR and the exactness of ``Amp``) are the
+* The arithmetic limits of the design (the first weights, the length of the
+  slot estimates, the saturation rule and the exactness of ``Amp``) are the
   specification's known limitations.

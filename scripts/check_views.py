@@ -621,6 +621,18 @@ def check_gds(report, path, die):
         return
     box = tops[0].dbbox()
     report.check(same_rect((box.left, box.bottom, box.right, box.top), (0.0, 0.0) + tuple(die)), f"GDS spans the die ({box})")
+
+    # Find a cell placed twice in one place, as a merge of libraries that share leaf cells leaves it
+    doubled = []
+    for cell in layout.each_cell():
+        seen = set()
+        for instance in cell.each_inst():
+            key = (instance.cell_index, str(instance.cplx_trans), instance.na, instance.nb, str(instance.a), str(instance.b))
+            if key in seen:
+                doubled.append(f"{layout.cell(instance.cell_index).name} in {cell.name}")
+                break
+            seen.add(key)
+    report.check(not doubled, f"GDS places no cell twice in one place ({len(doubled)} cells do: {doubled[:3]})")
     free, fill = [], {name: 0 for name in GDS_FILLED.values()}
     for index in layout.layer_indexes():
         info = layout.get_info(index)

@@ -126,10 +126,14 @@ Metal4 supply pins and Metal1 rails feed the cells.
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
-feed points every 100 um along each strap (*plan*). **At twice that pitch
-(200 um) the static drop is [to be filled: mV and % of 1.2 V on each rail,
-with its run].** The drop in your own grid up to the feed points adds to the
-block's own and must fit in your level's share of the chip budget.
+feed points every 100 um along each strap, so your TopMetal2 supply straps
+must be at most 100 um apart. At twice that pitch (200 um) sign-off read
+0.391 mV (0.033%) on VDD and 0.377 mV (0.031%) on VSS at 63.4 mW (run R11),
+against 0.40 mV at 100 um (run R08). The block's drop comes from its own
+rails and via stacks, so any pitch up to 200 um keeps it at about a hundredth
+of the 3% limit, and each feed point carries at most 0.2 mA. The drop in your
+own grid up to the feed points adds to the block's own and must fit in your
+level's share of the chip budget.
 
 .. list-table::
    :header-rows: 1

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import cmath
 import math
 import os
 import re
@@ -623,6 +624,21 @@ def solve_status(dump_folder):
     return status
 
 
+def zeroing_phase_check(checks):
+    """The first-weights zeroing keeps a path 8 dB below the main one at every carrier phase."""
+    kept = []
+    for degrees in range(0, 91, 5):
+        turn = cmath.exp(1j * math.radians(degrees))
+        h = [(0, 0)] * 64
+        for tap, value in ((16, 8000), (24, 3200 * cmath.exp(1j * math.pi / 4))):
+            rotated = value * turn
+            h[tap] = (int(round(rotated.real)), int(round(rotated.imag)))
+        largest = max(tap_size(v) for v in h)
+        kept.append(16 * tap_size(h[24]) >= 6 * largest)
+    checks.result("first-weights zeroing keeps a -8 dB path at phases 0 to 90 degrees", all(kept),
+                  "kept at %d of %d phases" % (sum(kept), len(kept)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the Maringa-CEQ model checks")
     parser.add_argument("--model", required=True)
@@ -637,6 +653,8 @@ def main():
         add_back_check(checks, args.model, args.build)
         print("%d passed, %d failed" % (checks.passed, checks.failed))
         return 1 if checks.failed else 0
+
+    zeroing_phase_check(checks)
 
     # Regenerate every case and compare byte for byte
     regenerated = os.path.join(args.build, "regenerated")

@@ -10,6 +10,8 @@ rtl/ceq_config.sv
 rtl/ceq_code_preset.sv
 rtl/ceq_input.sv
 rtl/ceq_chip_buffer.sv
+rtl/ceq_est_lags.sv
+rtl/ceq_est_rmw.sv
 rtl/ceq_estimator.sv
 rtl/ceq_est_memory.sv
 rtl/ceq_solver_norm.sv

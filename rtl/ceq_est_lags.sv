@@ -1,0 +1,146 @@
+// Estimator lag multipliers
+
+module ceq_est_lags (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        arrive,
+  input  logic [63:0] chip_data,
+  input  logic [7:0]  chip_index,
+  input  logic        product_valid,
+
+  input  logic        first_sweep,
+  input  logic [1:0]  rotation,
+  input  logic [3:0]  delay [0:3],
+  input  logic [3:0]  delay_on,
+
+  input  logic        shift,
+  output logic [47:0] head,
+  output logic [63:0] newest
+);
+
+  // Keep the last fifteen chips, newest first
+  logic [63:0] chips [0:14];
+
+  assign newest = chips[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 15; k++) begin
+        chips[k] <= '0;
+      end
+    end else if (arrive) begin
+      chips[0] <= chip_data;
+      for (int k = 1; k < 15; k++) begin
+        chips[k] <= chips[k - 1];
+      end
+    end
+  end
+
+  // Delay each sample by its reference lag, zero before chip 0 of the block
+  logic [15:0] delayed [0:3];
+  logic [3:0]  in_block;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      delayed[s] = '0;
+      for (int k = 0; k < 15; k++) begin
+        if (delay[s] == 4'(k + 1)) begin
+          delayed[s] = chips[k][16 * s +: 16];
+        end
+      end
+      in_block[s] = delay_on[s] && ((chip_index[7:4] != 4'd0) || (chip_index[3:0] >= delay[s]));
+    end
+  end
+
+  // Register the reference of each group, rotated so that group g takes lag word group 3i+1+g
+  logic [15:0] reference [0:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        reference[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        logic [1:0] s;
+        s = 2'(g) + rotation;
+        reference[g] <= (arrive && in_block[s]) ? delayed[s] : 16'd0;
+      end
+    end
+  end
+
+  // Multiplier j takes the later sample (j+2) mod 4 and the reference of group (j+2)/4.
+  // Sweep 0 holds the lag-0 words, so there multipliers 0 to 9 take their earlier sample
+  // from the newest chip as well, and multiplier 6 swaps its pair to avoid a conjugate.
+  localparam int EARLY_SAMPLE [0:9] = '{2, 3, 0, 1, 0, 2, 0, 0, 1, 1};
+
+  logic [15:0] early [0:11];
+  logic [15:0] late [0:11];
+
+  always_comb begin
+    for (int j = 0; j < 12; j++) begin
+      early[j] = reference[(j + 2) / 4];
+      late[j] = newest[16 * ((j + 2) % 4) +: 16];
+    end
+    if (first_sweep) begin
+      for (int j = 0; j < 10; j++) begin
+        if (product_valid) begin
+          early[j] = newest[16 * EARLY_SAMPLE[j] +: 16];
+        end
+      end
+      late[6] = newest[63:48];
+    end
+  end
+
+  // Multiply by the conjugate and accumulate, or move the sums down the chain for the read-modify-write
+  logic signed [23:0] sum_i [0:11];
+  logic signed [23:0] sum_q [0:11];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 12; j++) begin
+        sum_i[j] <= '0;
+        sum_q[j] <= '0;
+      end
+    end else if (shift) begin
+      for (int j = 0; j < 11; j++) begin
+        sum_i[j] <= sum_i[j + 1];
+        sum_q[j] <= sum_q[j + 1];
+      end
+      sum_i[11] <= '0;
+      sum_q[11] <= '0;
+    end else begin
+      for (int j = 0; j < 12; j++) begin
+        logic signed [7:0] early_i;
+        logic signed [7:0] early_q;
+        logic signed [7:0] late_i;
+        logic signed [7:0] late_q;
+        early_i = early[j][7:0];
+        early_q = early[j][15:8];
+        late_i = late[j][7:0];
+        late_q = late[j][15:8];
+        sum_i[j] <= sum_i[j] + 24'(early_i * late_i) + 24'(early_q * late_q);
+        sum_q[j] <= sum_q[j] + 24'(early_q * late_i) - 24'(early_i * late_q);
+      end
+    end
+  end
+
+  // Round the head sum by four bits. Only a full-scale lag-0 I sum reaches 2^23, which
+  // wraps to -2^23, below any real sum, so that value is read as +2^23.
+  logic signed [23:0] round_i;
+  logic signed [23:0] round_q;
+
+  always_comb begin
+    round_i = sum_i[0] >>> 4;
+    round_q = sum_q[0] >>> 4;
+    round_i = round_i + 24'(sum_i[0][3]);
+    round_q = round_q + 24'(sum_q[0][3]);
+    if (sum_i[0] == 24'sh800000) begin
+      round_i = 24'sh080000;
+    end
+  end
+
+  assign head = {round_q, round_i};
+
+endmodule

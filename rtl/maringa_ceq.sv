@@ -197,9 +197,18 @@ module maringa_ceq
   logic        sm_req;
   logic [7:0]  sm_addr;
   logic [47:0] sm_rdata;
+  logic        et_req;
+  logic        et_we;
+  logic [7:0]  et_addr;
+  logic [23:0] et_wdata;
+  logic        et_gnt;
+  logic [23:0] et_rdata;
   logic        est_done;
   logic        est_half;
   logic        est_block0;
+
+  // Hold the old estimate half until the solver takes the new memory layout
+  assign est_half = 1'b0;
 
   ceq_estimator u_estimator (
     .clk(clk_core),
@@ -220,8 +229,13 @@ module maringa_ceq
     .em_wdata(em_wdata),
     .em_gnt(em_gnt),
     .em_rdata(em_rdata),
+    .et_req(et_req),
+    .et_we(et_we),
+    .et_addr(et_addr),
+    .et_wdata(et_wdata),
+    .et_gnt(et_gnt),
+    .et_rdata(et_rdata),
     .est_done(est_done),
-    .est_half(est_half),
     .est_block0(est_block0)
   );
 
@@ -480,7 +494,13 @@ module maringa_ceq
     .dm_gnt(dm_gnt),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
-    .dr_data(dr_data)
+    .dr_data(dr_data),
+    .et_req(et_req),
+    .et_we(et_we),
+    .et_addr(et_addr),
+    .et_wdata(et_wdata),
+    .et_gnt(et_gnt),
+    .et_rdata(et_rdata)
   );
 
   // Tie off scan until the chains are stitched after placement

@@ -66,7 +66,7 @@ module ceq_est_rmw #(
   assign writes_after = write_done ? write_next + 4'd1 : write_next;
   assign formed_after = capture || (formed && !write_done);
 
-  // A read waits for the write two words back, so its data never meets unused data on the port
+  // Issue a read only after the write two words back, so that its data cannot replace data not yet taken
   assign want_read = !fresh_mode && (reads_after != words) && (reads_after <= writes_after + 4'd1);
   assign want_write = formed_after;
 

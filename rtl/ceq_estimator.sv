@@ -96,12 +96,14 @@ module ceq_estimator (
       end else if (launch) begin
         pending <= 1'b0;
       end
-      if (blk_done) begin
+      if (blk_done && swept) begin
         next_bank <= block_mod4[0];
         next_code <= block_mod4;
         next_first <= block_zero || (block_mod10 == (block_slot0 ? 4'd2 : 4'd4));
         next_last <= block_zero || (block_mod10 == 4'd9);
         next_block0 <= block_zero;
+      end
+      if (blk_done) begin
         block_zero <= 1'b0;
         block_mod4 <= block_mod4 + 2'd1;
         if (block_mod10 == 4'd9) begin
@@ -144,7 +146,7 @@ module ceq_estimator (
   logic [3:0] delay_value [0:3];
   logic [3:0] delay_on_value;
   logic [3:0] tap_low_value;
-  logic [3:0] prestep_value;
+  logic [3:0] lead_value;
 
   always_comb begin
     logic [6:0] group_base;
@@ -159,7 +161,7 @@ module ceq_estimator (
       delay_on_value[s] = (lag != 5'd0) && (lag <= 5'd15);
     end
     tap_low_value = (sweep > 5'd8) ? 4'(sweep - 5'd8) : 4'd0;
-    prestep_value = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
+    lead_value = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
   end
 
   logic       first_sweep;
@@ -168,7 +170,7 @@ module ceq_estimator (
   logic [3:0] delay_on;
   logic       taps_on;
   logic [3:0] tap_low;
-  logic [3:0] tap_cut;
+  logic [3:0] tap_lead;
   logic [3:0] prestep;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,7 +180,7 @@ module ceq_estimator (
       delay_on <= '0;
       taps_on <= 1'b0;
       tap_low <= '0;
-      tap_cut <= '0;
+      tap_lead <= '0;
       prestep <= '0;
       for (int s = 0; s < 4; s++) begin
         delay[s] <= '0;
@@ -189,8 +191,8 @@ module ceq_estimator (
       delay_on <= delay_on_value;
       taps_on <= sweep < 5'(TAP_SWEEPS);
       tap_low <= tap_low_value;
-      tap_cut <= prestep_value;
-      prestep <= prestep_value;
+      tap_lead <= lead_value;
+      prestep <= lead_value;
       for (int s = 0; s < 4; s++) begin
         delay[s] <= delay_value[s];
       end
@@ -257,7 +259,7 @@ module ceq_estimator (
     end
   end
 
-  // Lag products of the twelve multipliers
+  // Multiply the lag pairs
   logic [47:0] lag_head;
   logic [63:0] newest;
   logic        lag_shift;
@@ -282,8 +284,8 @@ module ceq_estimator (
     .newest(newest)
   );
 
-  // Step the pilot with the samples, ahead by the tap's lead or held until its first chip.
-  // Tap o of sample chip t uses the pilot of chip t + 8 - o.
+  // Step the pilot with the samples. Tap o of sample chip t takes the pilot of chip t + 8 - o,
+  // so the pilot is stepped ahead by that lead before the sweep, or held until chip o - 8.
   logic       tap_valid;
   logic       pilot_step;
   logic       code_i;
@@ -299,7 +301,7 @@ module ceq_estimator (
       tap_valid <= 1'b0;
       pilot_step <= 1'b0;
     end else begin
-      tap_valid <= arrive && taps_on && (arrivals >= 8'(tap_low)) && (arrivals <= 8'd255 - 8'(tap_cut));
+      tap_valid <= arrive && taps_on && (arrivals >= 8'(tap_low)) && (arrivals <= 8'd255 - 8'(tap_lead));
       pilot_step <= arrive && (arrivals >= 8'(tap_low));
     end
   end

@@ -1183,8 +1183,8 @@ regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
 ``stop``, the restart pulse (``restart_out``, for an overrun and for a drop
 before the first weights) and ``pass_start_chip`` (the first pass-1 output
 chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
-stage too. The regenerator takes ``start`` to clear ``AG``. The solver and
-the lanes take ``scan_en`` for their clock gates.
+stage too. The regenerator takes ``start`` to clear ``AG``. The estimator, the
+solver and the lanes take ``scan_en`` for their clock gates.
 
 The solver forms ``G`` on its own four multipliers after the last sweep of a
 solve that did not saturate, which adds about 135 cycles (7,407 for the

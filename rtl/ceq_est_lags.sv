@@ -3,6 +3,7 @@
 module ceq_est_lags (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        arrive,
   input  logic [63:0] chip_data,
@@ -21,15 +22,23 @@ module ceq_est_lags (
 
   // Keep the last fifteen chips, newest first
   logic [63:0] chips [0:14];
+  logic        window_clk;
 
   assign newest = chips[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ceq_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(arrive),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 15; k++) begin
         chips[k] <= '0;
       end
-    end else if (arrive) begin
+    end else begin
       chips[0] <= chip_data;
       for (int k = 1; k < 15; k++) begin
         chips[k] <= chips[k - 1];
@@ -73,6 +82,8 @@ module ceq_est_lags (
   // Multiplier j takes the later sample (j+2) mod 4 and the reference of group (j+2)/4.
   // Sweep 0 holds the lag-0 words, so there multipliers 0 to 9 take their earlier sample
   // from the newest chip as well, and multiplier 6 swaps its pair to avoid a conjugate.
+  // The sums are clocked only for a product or a shift, so the first sweep takes the
+  // newest chip without checking for a product.
   localparam int EARLY_SAMPLE [0:9] = '{2, 3, 0, 1, 0, 2, 0, 0, 1, 1};
 
   logic [15:0] early [0:11];
@@ -85,9 +96,7 @@ module ceq_est_lags (
     end
     if (first_sweep) begin
       for (int j = 0; j < 10; j++) begin
-        if (product_valid) begin
-          early[j] = newest[16 * EARLY_SAMPLE[j] +: 16];
-        end
+        early[j] = newest[16 * EARLY_SAMPLE[j] +: 16];
       end
       late[6] = newest[63:48];
     end
@@ -96,8 +105,16 @@ module ceq_est_lags (
   // Multiply by the conjugate and accumulate, or move the sums down the chain for the read-modify-write
   logic signed [23:0] sum_i [0:11];
   logic signed [23:0] sum_q [0:11];
+  logic               sum_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ceq_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(shift || product_valid),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 12; j++) begin
         sum_i[j] <= '0;

@@ -3,6 +3,7 @@
 module ceq_estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        stop,
@@ -271,6 +272,7 @@ module ceq_estimator (
   ceq_est_lags u_lags (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .arrive(arrive),
     .chip_data({est_rd_data_a1, est_rd_data_a0}),
     .chip_index(arrivals),
@@ -324,10 +326,18 @@ module ceq_estimator (
   logic signed [16:0] tap [0:7];
   logic               tap_shift;
   logic               tap_capture;
+  logic               tap_clk;
 
   assign tap_shift = tap_capture || flush;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ceq_clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(tap_shift || tap_valid),
+    .scan_en(scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         tap[k] <= '0;
@@ -337,7 +347,7 @@ module ceq_estimator (
         tap[k] <= tap[k + 1];
       end
       tap[7] <= '0;
-    end else if (tap_valid) begin
+    end else begin
       for (int s = 0; s < 4; s++) begin
         logic signed [7:0] sample_i;
         logic signed [7:0] sample_q;

@@ -213,6 +213,7 @@ module maringa_ceq
   ceq_estimator u_estimator (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(start),
     .stop(stop),
     .blk_done(blk_done),

@@ -13,6 +13,7 @@ module estimator_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        start = 1'b0;
   logic        stop = 1'b0;
   logic        blk_done = 1'b0;

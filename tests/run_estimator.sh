@@ -4,7 +4,11 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sources=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  rtl/ceq_clock_gate.sv
   rtl/ceq_scrambler.sv
   rtl/ceq_est_rmw.sv
   rtl/ceq_est_lags.sv
@@ -43,14 +47,14 @@ for index in "${!runs[@]}"; do
   log=$build/four_state_$index.log
   echo "four-state simulator, $run"
   # shellcheck disable=SC2086
-  tools/simulate.sh --top estimator_tb --seed 1 --timescale 1ns/1ps --threads 4 "${sources[@]}" $run 2>&1 \
+  tools/simulate.sh --top estimator_tb --seed 1 --timescale 1ns/1ps --threads 4 +define+FUNCTIONAL "${sources[@]}" $run 2>&1 \
     | tee "$log" | grep --line-buffered "^\[estimator\]" || true
   verdict "$log" "four-state $run"
 done
 
 # Build once for Verilator and run the same cases
 echo "building estimator_tb for Verilator in $build/verilator"
-if verilator --binary --timing -Wno-fatal -j 4 --top estimator_tb --timescale 1ns/1ps \
+if verilator --binary --timing -Wno-fatal -j 4 --top estimator_tb --timescale 1ns/1ps +define+FUNCTIONAL \
   -Mdir "$build/verilator" -o estimator_tb "${sources[@]}" > "$build/verilator_build.log" 2>&1; then
   for index in "${!runs[@]}"; do
     run=${runs[$index]}

@@ -5,6 +5,7 @@ module ceq_est_rmw #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   clear,
 
   input  logic                   begin_sweep,
@@ -130,10 +131,19 @@ module ceq_est_rmw #(
   end
 
   // Add the head word to the read word field by field
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic data_clk;
+
+  ceq_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wdata <= '0;
-    end else if (capture) begin
+    end else begin
       for (int f = 0; f < FIELDS; f++) begin
         if (fresh_mode) begin
           mem_wdata[24*f +: 24] <= head[24*f +: 24];

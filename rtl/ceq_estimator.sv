@@ -437,6 +437,7 @@ module ceq_estimator (
   ceq_est_rmw #(.FIELDS(2)) u_lag_rmw (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .begin_sweep(begin_sweep),
     .fresh(cur_first),
@@ -461,6 +462,7 @@ module ceq_estimator (
   ceq_est_rmw #(.FIELDS(1)) u_tap_rmw (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .begin_sweep(tap_begin),
     .fresh(cur_first),

@@ -37,32 +37,24 @@ module ceq_est_memory (
     .rdata(dout)
   );
 
-  // Capture reads at the pins, one register per port
-  logic sm_read_done;
-  logic em_read_done;
+  // Capture every read at the pins in one register, which both ports share
+  // because the solver reads only while the estimator sweeps no block
+  logic        read_done;
+  logic [47:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sm_read_done <= 1'b0;
-      em_read_done <= 1'b0;
+      read_done <= 1'b0;
+      read_data <= '0;
     end else begin
-      sm_read_done <= sm_req;
-      em_read_done <= em_gnt && !em_we;
+      read_done <= sm_req || (em_gnt && !em_we);
+      if (read_done) begin
+        read_data <= dout;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sm_rdata <= '0;
-      em_rdata <= '0;
-    end else begin
-      if (sm_read_done) begin
-        sm_rdata <= dout;
-      end
-      if (em_read_done) begin
-        em_rdata <= dout;
-      end
-    end
-  end
+  assign sm_rdata = read_data;
+  assign em_rdata = read_data;
 
 endmodule

@@ -30,7 +30,7 @@ package ceq_pkg;
   localparam int ITER_W = 16;
   localparam int ITER_FRAC = 13;
   localparam int DIAG_FLOOR = 4096;
-  localparam int FIRST_SWEEPS = 2;
+  localparam int FIRST_SWEEPS = 3;
   localparam int MAX_SWEEPS = 12;
 
   // Regenerator

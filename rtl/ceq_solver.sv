@@ -11,12 +11,16 @@ module ceq_solver (
   input  logic [3:0]  cfg_sweeps,
 
   input  logic        est_done,
-  input  logic        est_half,
   input  logic        est_block0,
 
   output logic        sm_req,
   output logic [7:0]  sm_addr,
   input  logic [47:0] sm_rdata,
+
+  output logic        sd_req,
+  output logic [6:0]  sd_addr,
+  input  logic        sd_gnt,
+  input  logic [23:0] sd_rdata,
 
   output logic        sol_ready,
   output logic        sol_ok,
@@ -32,46 +36,57 @@ module ceq_solver (
   output logic        st_saturated
 );
 
-  // Operations in the pipeline
+  // Operations in the lag pipeline
   typedef enum logic [3:0] {
     OP_NONE,
-    OP_HEAD,
-    OP_TERM,
-    OP_END_I,
-    OP_END_Q,
     OP_RAW,
-    OP_DIAG,
     OP_SCALE,
-    OP_GAIN,
-    OP_LOAD
+    OP_DIAG,
+    OP_TERM,
+    OP_ROW1,
+    OP_END0,
+    OP_END1,
+    OP_GAIN
   } op_t;
 
   typedef enum logic [3:0] {
     S_IDLE,
     S_RAW,
     S_EXPONENT,
-    S_DIAG,
     S_SCALE,
-    S_RECIP,
+    S_DIAG,
     S_SWEEP,
     S_DRAIN,
+    S_CHANNEL,
     S_GAIN,
     S_FINISH,
     S_WAIT,
     S_LOAD
   } state_t;
 
-  localparam int PIPE = 8;
-  localparam int READ_RUN_MAX = 7;
-  localparam int QUEUE_DEPTH = 10;
-  localparam int QUEUE_PRELOAD = 8;
+  // Tap reads from the decision memory
+  typedef enum logic [1:0] {
+    TAP_IDLE,
+    TAP_PEAK,
+    TAP_HEADS,
+    TAP_CHANNEL
+  } tap_mode_t;
 
-  state_t state;
+  localparam int PIPE = 8;
+
+  // Slots of a pair's frame: 68 lag reads, with the previous pair's row ends at three fixed slots
+  localparam int SLOT_END0 = 3;
+  localparam int SLOT_ROW1 = 8;
+  localparam int SLOT_END1 = 13;
+  localparam int SLOT_LAST = 70;
+  localparam int SLOT_FETCH = 16;
+
+  state_t     state;
   logic [3:0] step;
 
   // Solve request with its settings, newest wins
   logic       request;
-  logic       request_half;
+  logic       request_block0;
   logic [7:0] request_load;
   logic [3:0] request_sweeps;
   logic       able;
@@ -86,7 +101,7 @@ module ceq_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      request_half <= 1'b0;
+      request_block0 <= 1'b0;
       request_load <= '0;
       request_sweeps <= 4'd1;
     end else begin
@@ -96,7 +111,7 @@ module ceq_solver (
         request <= 1'b1;
       end
       if (est_done) begin
-        request_half <= est_half;
+        request_block0 <= est_block0;
         request_load <= cfg_load;
         if (est_block0) begin
           request_sweeps <= 4'(ceq_pkg::FIRST_SWEEPS);
@@ -112,183 +127,181 @@ module ceq_solver (
   end
 
   // Settings of the running solve
-  logic       half;
+  logic       block0;
   logic [7:0] loading;
   logic [3:0] sweeps;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half <= 1'b0;
+      block0 <= 1'b0;
       loading <= '0;
       sweeps <= 4'd1;
     end else if (state == S_RAW && step == 4'd0) begin
-      half <= request_half;
+      block0 <= request_block0;
       loading <= request_load;
       sweeps <= request_sweeps;
     end
   end
 
-  // Pipeline tags: stage 0 drives the memory request, stage 2 sees its data
+  // Pipeline tags: stage 0 drives the memory request, stage 3 holds its data
   op_t        kind [PIPE];
-  logic       flag [PIPE];
-  logic [5:0] column [3];
-  logic       pipe_busy;
+  logic       conj [7];
+  logic       take0 [PIPE];
+  logic       take1 [PIPE];
+  logic       first [PIPE];
+  logic       last [PIPE];
+  logic [5:0] column [4];
+  logic       pipe_idle;
 
   always_comb begin
-    pipe_busy = 1'b0;
-    for (int s = 0; s < PIPE; s++) begin
-      if (kind[s] != OP_NONE) begin
-        pipe_busy = 1'b1;
+    pipe_idle = 1'b1;
+    for (int k = 0; k < PIPE; k++) begin
+      if (kind[k] != OP_NONE) begin
+        pipe_idle = 1'b0;
       end
     end
   end
 
-  // Row geometry of the sweep
-  logic [5:0] row;
-  logic [5:0] col;
-  logic       antenna;
-  logic [4:0] position;
-  logic [4:0] low_0;
-  logic [4:0] high_0;
-  logic [4:0] low_1;
-  logic [4:0] high_1;
-
-  assign antenna = row[5];
-  assign position = row[4:0];
-
-  always_comb begin
-    low_0 = 5'd0;
-    if (antenna && position >= 5'd16) begin
-      low_0 = position - 5'd16;
-    end else if (!antenna && position >= 5'd15) begin
-      low_0 = position - 5'd15;
-    end
-    low_1 = position >= 5'd15 ? position - 5'd15 : 5'd0;
-    high_0 = position <= 5'd16 ? position + 5'd15 : 5'd31;
-    high_1 = high_0;
-    if (!antenna && position <= 5'd15) begin
-      high_1 = position + 5'd16;
-    end
-  end
-
-  // Step to the next column of the band
-  function automatic logic [6:0] band_step(input logic [5:0] c, input logic [4:0] last_0,
-                                           input logic [4:0] first_1, input logic [4:0] last_1);
-    logic [6:0] next;
-    if (!c[5]) begin
-      next = c[4:0] == last_0 ? {2'b01, first_1} : {1'b0, c + 6'd1};
-    end else begin
-      next = c[4:0] == last_1 ? 7'h40 : {1'b0, c + 6'd1};
-    end
-    return next;
-  endfunction
-
-  logic [5:0] first_col;
-  logic [6:0] step_try;
-  logic [6:0] next_col;
-
-  // Only row 0 begins on its own diagonal
-  assign first_col = row == 6'd0 ? 6'd1 : {1'b0, low_0};
-
-  // Skip the diagonal
-  assign step_try = band_step(col, high_0, low_1, high_1);
-  assign next_col = !step_try[6] && step_try[5:0] == row
-                  ? band_step(step_try[5:0], high_0, low_1, high_1) : step_try;
-
-  // Lag word and conjugation of A[row][col]
-  logic [5:0] lag_word;
-  logic       lag_conj;
-  logic [5:0] distance;
-
-  always_comb begin
-    distance = {1'b0, col[4:0]} - {1'b0, position};
-    if (col[5] == antenna) begin
-      lag_conj = distance[5];
-      lag_word = {1'b0, antenna, distance[5] ? 4'(-distance) : distance[3:0]};
-    end else if (!antenna) begin
-      lag_conj = 1'b0;
-      lag_word = distance + 6'd47;
-    end else begin
-      lag_conj = 1'b1;
-      lag_word = 6'd47 - distance;
-    end
-  end
-
-  // Sweep issue state
-  logic       in_row;
-  logic       rows_left;
+  // Frame of the current pair (s, o0) and its read (r, j)
+  logic [6:0] slot;
+  logic [1:0] group;
+  logic [4:0] lag;
+  logic [4:0] pair;
+  logic [4:0] prev_pair;
+  logic       prev_valid;
   logic [3:0] sweeps_left;
-  logic [2:0] read_run;
-  logic       end_pending;
-  logic [1:0] end_wait;
-  logic       end_second;
-  logic [5:0] end_row;
-  logic [3:0] hazard_wait;
-  logic       hazard;
-  logic [6:0] load_count;
+  logic       live;
+  logic       sweep_over;
+  logic       heads_ready;
 
-  assign hazard = hazard_wait != 4'd0 && col == end_row;
+  logic [1:0]        stream;
+  logic [3:0]        first_tap;
+  logic [1:0]        other;
+  logic signed [5:0] lag_m;
+  logic [3:0]        lag_abs;
+  logic              direct;
+  logic              own;
+  logic              own0;
+  logic              own1;
+  logic [7:0]        term_addr;
+  logic              term_take0;
+  logic              term_take1;
+  logic [1:0]        prev_stream;
+  logic [5:0]        prev_row0;
+
+  assign stream = pair[4:3];
+  assign first_tap = {pair[2:0], 1'b0};
+  assign other = stream + group + 2'd1;
+  assign lag_m = $signed({1'b0, lag}) - $signed({2'b00, first_tap}) - 6'sd1;
+  assign lag_abs = lag_m[5] ? 4'(-lag_m) : lag_m[3:0];
+
+  // L(s, r, m) is word 16|m| + 4s + r, or the conjugate of word 16|m| + 4r + s
+  assign direct = !lag_m[5] && (lag_m != 6'sd0 || stream <= other);
+  assign term_addr = direct ? {lag_abs, stream, other} : {lag_abs, other, stream};
+
+  // Row (s, o0) takes column j - 1 and row (s, o0 + 1) column j; neither takes its own diagonal,
+  // and row (s, o0 + 1) leaves column (s, o0) for last
+  assign own = group == 2'd3;
+  assign own0 = own && lag == {1'b0, first_tap} + 5'd1;
+  assign own1 = own && (lag == {1'b0, first_tap} || lag == {1'b0, first_tap} + 5'd1);
+  assign term_take0 = lag != 5'd0 && !own0;
+  assign term_take1 = lag != 5'd16 && !own1;
+
+  assign prev_stream = prev_pair[4:3];
+  assign prev_row0 = {prev_stream[1], prev_pair[2:0], 1'b0, prev_stream[0]};
+
+  logic end_slot;
+  logic frame_wait;
+  logic frame_end;
+  logic more_pairs;
+
+  assign end_slot = slot == 7'(SLOT_END0) || slot == 7'(SLOT_ROW1) || slot == 7'(SLOT_END1);
+  assign frame_wait = slot == 7'd0 && live && !heads_ready;
+  assign frame_end = live ? slot == 7'(SLOT_LAST) : slot == 7'(SLOT_END1);
+  assign more_pairs = !(pair == 5'd31 && sweeps_left == 4'd1);
+
+  // Setup and gain counters
+  logic [1:0] diag_stream;
+  logic       diag_issued;
+  logic       divide_done;
+  logic [6:0] gain_count;
+  logic [6:0] channel_count;
+  logic [1:0] peak_stream;
 
   // Operation for the next cycle
   op_t        next_kind;
-  logic       next_flag;
+  logic       next_conj;
+  logic       next_take0;
+  logic       next_take1;
+  logic       next_first;
+  logic       next_last;
+  logic [5:0] next_column;
   logic [7:0] next_addr;
   logic       next_read;
-  logic       read_allowed;
-
-  assign read_allowed = read_run < 3'(READ_RUN_MAX);
+  logic       failed;
 
   always_comb begin
     next_kind = OP_NONE;
-    next_flag = 1'b0;
+    next_conj = 1'b0;
+    next_take0 = 1'b0;
+    next_take1 = 1'b0;
+    next_first = 1'b0;
+    next_last = 1'b0;
+    next_column = '0;
     next_addr = '0;
     case (state)
       S_RAW: begin
-        if (step == 4'd1 || step == 4'd2) begin
+        if (step < 4'd4) begin
           next_kind = OP_RAW;
-          next_flag = step[1];
-          next_addr = {half, 2'b10, step[1], 4'd0};
-        end
-      end
-      S_DIAG: begin
-        if (step < 4'd2) begin
-          next_kind = OP_DIAG;
-          next_flag = step[0];
-          next_addr = {half, 2'b10, step[0], 4'd0};
+          next_column = {4'd0, step[1:0]};
+          next_addr = {4'd0, step[1:0], step[1:0]};
         end
       end
       S_SCALE: begin
-        if (step == 4'd0) begin
+        if (step == 4'd0 && !failed) begin
           next_kind = OP_SCALE;
+          next_addr = {4'd0, peak_stream, peak_stream};
+        end
+      end
+      S_DIAG: begin
+        if (!diag_issued) begin
+          next_kind = OP_DIAG;
+          next_addr = {4'd0, diag_stream, diag_stream};
         end
       end
       S_SWEEP: begin
-        if (end_second) begin
-          next_kind = OP_END_Q;
-        end else if (end_pending && end_wait == 2'd0) begin
-          next_kind = OP_END_I;
-        end else if (!read_allowed || !rows_left) begin
-          next_kind = OP_NONE;
-        end else if (!in_row) begin
-          next_kind = OP_HEAD;
-          next_addr = {half, 1'b0, row[5], row[0], row[4:1]};
-        end else if (!hazard) begin
-          next_kind = OP_TERM;
-          next_flag = lag_conj;
-          next_addr = {half, 1'b1, lag_word};
+        if (!frame_wait && !sweep_over) begin
+          if (end_slot) begin
+            if (prev_valid) begin
+              if (slot == 7'(SLOT_END0)) begin
+                next_kind = OP_END0;
+              end else if (slot == 7'(SLOT_ROW1)) begin
+                // Read L(s, s, -1) again for row (s, o0 + 1)'s last term, with the new w[(s, o0)]
+                next_kind = OP_ROW1;
+                next_conj = 1'b1;
+                next_take1 = 1'b1;
+                next_column = prev_row0;
+                next_addr = {4'd1, prev_stream, prev_stream};
+              end else begin
+                next_kind = OP_END1;
+              end
+            end
+          end else if (live) begin
+            next_kind = OP_TERM;
+            next_conj = !direct;
+            next_take0 = term_take0;
+            next_take1 = term_take1;
+            next_first = group == 2'd0 && lag == 5'd0;
+            next_last = group == 2'd3 && lag == 5'd16;
+            next_column = {other[1], lag[3:0], other[0]};
+            next_addr = term_addr;
+          end
         end
       end
       S_GAIN: begin
-        // Issue every other cycle, because each term passes the operand registers twice
-        if (kind[0] != OP_GAIN && !load_count[6]) begin
+        if (!gain_count[6]) begin
           next_kind = OP_GAIN;
-          next_addr = {half, 1'b0, load_count[5], load_count[0], load_count[4:1]};
-        end
-      end
-      S_LOAD: begin
-        if (read_allowed && !load_count[6]) begin
-          next_kind = OP_LOAD;
-          next_addr = {half, 1'b0, load_count[5], load_count[0], load_count[4:1]};
+          next_column = gain_count[5:0];
         end
       end
       default: begin
@@ -296,71 +309,51 @@ module ceq_solver (
     endcase
   end
 
-  assign next_read = next_kind == OP_HEAD || next_kind == OP_TERM || next_kind == OP_RAW
-                  || next_kind == OP_DIAG || next_kind == OP_GAIN || next_kind == OP_LOAD;
+  assign next_read = next_kind == OP_RAW || next_kind == OP_SCALE || next_kind == OP_DIAG
+                  || next_kind == OP_TERM || next_kind == OP_ROW1;
 
-  // Advance the sweep
+  // Advance the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row <= '0;
-      col <= '0;
-      in_row <= 1'b0;
-      rows_left <= 1'b0;
+      slot <= '0;
+      group <= '0;
+      lag <= '0;
+      pair <= '0;
+      prev_pair <= '0;
+      prev_valid <= 1'b0;
       sweeps_left <= '0;
-      end_pending <= 1'b0;
-      end_wait <= '0;
-      end_second <= 1'b0;
-      end_row <= '0;
-      hazard_wait <= '0;
-      read_run <= '0;
-      load_count <= '0;
-    end else begin
-      read_run <= next_read ? read_run + 3'd1 : 3'd0;
-      end_second <= next_kind == OP_END_I;
-      if (next_kind == OP_END_I) begin
-        end_pending <= 1'b0;
-      end
-      if (end_wait != 2'd0) begin
-        end_wait <= end_wait - 2'd1;
-      end
-      if (hazard_wait != 4'd0) begin
-        hazard_wait <= hazard_wait - 4'd1;
-      end
-
-      if (state == S_RECIP) begin
-        row <= '0;
-        in_row <= 1'b0;
-        rows_left <= 1'b1;
-        sweeps_left <= sweeps;
-        end_pending <= 1'b0;
-        hazard_wait <= '0;
-      end else if (next_kind == OP_HEAD) begin
-        in_row <= 1'b1;
-        col <= first_col;
-      end else if (next_kind == OP_TERM) begin
-        col <= next_col[5:0];
-        if (next_col[6]) begin
-          // The row result leaves the accumulator six cycles after this
-          // term, and its first reader may take it ten cycles after
-          in_row <= 1'b0;
-          row <= row + 6'd1;
-          end_pending <= 1'b1;
-          end_wait <= 2'd3;
-          end_row <= row;
-          hazard_wait <= 4'd9;
-          if (row == 6'd63) begin
-            sweeps_left <= sweeps_left - 4'd1;
-            if (sweeps_left == 4'd1) begin
-              rows_left <= 1'b0;
-            end
-          end
+      live <= 1'b0;
+      sweep_over <= 1'b0;
+    end else if (state != S_SWEEP) begin
+      slot <= '0;
+      group <= '0;
+      lag <= '0;
+      pair <= '0;
+      prev_valid <= 1'b0;
+      sweeps_left <= sweeps;
+      live <= 1'b1;
+      sweep_over <= 1'b0;
+    end else if (!frame_wait && !sweep_over) begin
+      slot <= frame_end ? 7'd0 : slot + 7'd1;
+      if (next_kind == OP_TERM) begin
+        lag <= lag == 5'd16 ? 5'd0 : lag + 5'd1;
+        if (lag == 5'd16) begin
+          group <= group + 2'd1;
         end
       end
-
-      if (state != S_GAIN && state != S_LOAD) begin
-        load_count <= '0;
-      end else if (next_kind == OP_GAIN || next_kind == OP_LOAD) begin
-        load_count <= load_count + 7'd1;
+      if (frame_end) begin
+        if (live) begin
+          prev_valid <= 1'b1;
+          prev_pair <= pair;
+          pair <= pair + 5'd1;
+          if (pair == 5'd31) begin
+            sweeps_left <= sweeps_left - 4'd1;
+          end
+          live <= more_pairs;
+        end else begin
+          prev_valid <= 1'b0;
+          sweep_over <= 1'b1;
+        end
       end
     end
   end
@@ -368,69 +361,70 @@ module ceq_solver (
   // Pipeline tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < PIPE; s++) begin
-        kind[s] <= OP_NONE;
-        flag[s] <= 1'b0;
+      for (int k = 0; k < PIPE; k++) begin
+        kind[k] <= OP_NONE;
+        take0[k] <= 1'b0;
+        take1[k] <= 1'b0;
+        first[k] <= 1'b0;
+        last[k] <= 1'b0;
       end
-      for (int s = 0; s < 3; s++) begin
-        column[s] <= '0;
+      for (int k = 0; k < 7; k++) begin
+        conj[k] <= 1'b0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        column[k] <= '0;
       end
       sm_req <= 1'b0;
       sm_addr <= '0;
     end else begin
       kind[0] <= start || stop ? OP_NONE : next_kind;
-      flag[0] <= next_flag;
-      column[0] <= state == S_GAIN ? load_count[5:0] : col;
+      conj[0] <= next_conj;
+      take0[0] <= next_take0;
+      take1[0] <= next_take1;
+      first[0] <= next_first;
+      last[0] <= next_last;
+      column[0] <= next_column;
       sm_req <= next_read && !start && !stop;
       sm_addr <= next_addr;
-      for (int s = 1; s < PIPE; s++) begin
-        kind[s] <= start || stop ? OP_NONE : kind[s-1];
-        flag[s] <= flag[s-1];
+      for (int k = 1; k < PIPE; k++) begin
+        kind[k] <= start || stop ? OP_NONE : kind[k-1];
+        take0[k] <= take0[k-1];
+        take1[k] <= take1[k-1];
+        first[k] <= first[k-1];
+        last[k] <= last[k-1];
       end
-      for (int s = 1; s < 3; s++) begin
-        column[s] <= column[s-1];
+      for (int k = 1; k < 7; k++) begin
+        conj[k] <= conj[k-1];
+      end
+      for (int k = 1; k < 4; k++) begin
+        column[k] <= column[k-1];
       end
     end
   end
 
-  // Normalize the read word in stages 2 and 3
-  logic [4:0]         exponent_shift;
-  logic signed [15:0] norm_i;
-  logic signed [15:0] norm_q;
-
-  ceq_solver_norm u_norm_i (
-    .clk(clk),
-    .rst_n(rst_n),
-    .value(sm_rdata[23:0]),
-    .shift(exponent_shift),
-    .result(norm_i)
-  );
-
-  ceq_solver_norm u_norm_q (
-    .clk(clk),
-    .rst_n(rst_n),
-    .value(sm_rdata[47:24]),
-    .shift(exponent_shift),
-    .result(norm_q)
-  );
-
-  // Take the raw diagonal words and find the block exponent
-  logic signed [23:0] raw_0;
-  logic signed [23:0] raw_1;
-  logic signed [23:0] diagonal;
-  logic               failed;
-
-  assign diagonal = raw_0 > raw_1 ? raw_0 : raw_1;
+  // Take the lag word on from the macro pins, which lie far from here
+  logic [47:0] raw_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_0 <= '0;
-      raw_1 <= '0;
-    end else if (kind[2] == OP_RAW) begin
-      if (flag[2]) begin
-        raw_1 <= sm_rdata[23:0];
-      end else begin
-        raw_0 <= sm_rdata[23:0];
+      raw_word <= '0;
+    end else begin
+      raw_word <= sm_rdata;
+    end
+  end
+
+  // Largest raw diagonal term and the block exponent
+  logic signed [23:0] peak_raw;
+  logic [4:0]         exponent_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_raw <= '0;
+      peak_stream <= '0;
+    end else if (kind[3] == OP_RAW) begin
+      if (column[3][1:0] == 2'd0 || $signed(raw_word[23:0]) > peak_raw) begin
+        peak_raw <= raw_word[23:0];
+        peak_stream <= column[3][1:0];
       end
     end
   end
@@ -440,15 +434,35 @@ module ceq_solver (
       exponent_shift <= '0;
       failed <= 1'b0;
     end else if (state == S_EXPONENT) begin
-      failed <= diagonal <= 24'sd0;
+      failed <= peak_raw <= 24'sd0;
       exponent_shift <= '0;
       for (int b = 0; b < 23; b++) begin
-        if (diagonal[b]) begin
+        if (peak_raw[b]) begin
           exponent_shift <= 5'(b);
         end
       end
     end
   end
+
+  // Normalize the lag word in stage 4
+  logic signed [15:0] norm_i;
+  logic signed [15:0] norm_q;
+
+  ceq_solver_norm u_norm_i (
+    .clk(clk),
+    .rst_n(rst_n),
+    .value(raw_word[23:0]),
+    .shift(exponent_shift),
+    .result(norm_i)
+  );
+
+  ceq_solver_norm u_norm_q (
+    .clk(clk),
+    .rst_n(rst_n),
+    .value(raw_word[47:24]),
+    .shift(exponent_shift),
+    .result(norm_q)
+  );
 
   // Iterate, one clock gate per complex word
   logic [31:0] iterate [ceq_pkg::TAPS];
@@ -482,11 +496,10 @@ module ceq_solver (
     assign iterate[k] = word;
   end
 
-  // Read one iterate word for the multiplier or the load stream
+  // Read one iterate word in stage 4, for the multipliers or the load stream
   logic [5:0]  read_index;
   logic [31:0] read_word;
-  logic        out_run;
-  logic [5:0]  out_count;
+  logic [6:0]  load_count;
 
   assign read_word = iterate[read_index];
 
@@ -494,36 +507,11 @@ module ceq_solver (
     if (!rst_n) begin
       read_index <= '0;
     end else begin
-      read_index <= out_run ? out_count : column[2];
+      read_index <= state == S_LOAD ? load_count[5:0] : column[3];
     end
   end
 
-  // Diagonal terms, loading and reciprocals
-  logic signed [15:0] diag_0;
-  logic signed [15:0] diag_1;
-  logic signed [15:0] diag_max;
-  logic [15:0]        loaded_0;
-  logic [15:0]        loaded_1;
-  logic [17:0]        recip_0;
-  logic [17:0]        recip_1;
-  logic [17:0]        recip_row;
-
-  assign diag_max = diag_0 > diag_1 ? diag_0 : diag_1;
-  assign recip_row = end_row[5] ? recip_1 : recip_0;
-
-  // Multiplier operands in stage 3
-  logic signed [15:0] op_a_i;
-  logic signed [15:0] op_a_q;
-  logic signed [15:0] op_w_i;
-  logic signed [15:0] op_w_q;
-  logic signed [23:0] acc_i;
-  logic signed [23:0] acc_q;
-  logic signed [23:0] acc_q_held;
-
-  // Channel tap g[i] from a normalized tap in the operand register
-  logic [11:0] chan_i;
-  logic [11:0] chan_q;
-
+  // Round a 16-bit value to 12 bits with saturation
   function automatic logic [11:0] round_12(input logic signed [15:0] v, input int shift);
     logic signed [16:0] r;
     logic [11:0] out;
@@ -538,228 +526,233 @@ module ceq_solver (
     return out;
   endfunction
 
-  assign chan_i = round_12(op_a_i, 4);
-  assign chan_q = round_12(op_a_q, 4);
+  // Coefficient v = conj(sat(rnd(w, 3), 12)). The negated Q part is rnd(~wQ, 3),
+  // clamped to 2047 on both sides, because the conjugate of -2048 saturates.
+  logic [11:0]        coef_i;
+  logic signed [16:0] coef_q_wide;
+  logic [11:0]        coef_q;
 
+  assign coef_i = round_12(read_word[15:0], 3);
+  assign coef_q_wide = (17'($signed(~read_word[31:16])) + 17'sd4) >>> 3;
+  assign coef_q = coef_q_wide > 17'sd2047 ? 12'h7ff
+                : coef_q_wide < -17'sd2047 ? 12'h801 : coef_q_wide[11:0];
+
+  // Channel file, 64 taps in index order; the head is tap 0 between passes
+  logic [23:0] channel [ceq_pkg::TAPS];
+  logic [23:0] channel_in;
+  logic        channel_shift;
+  logic        channel_clk;
+
+  ceq_clock_gate u_channel_gate (
+    .clk(clk),
+    .enable(channel_shift),
+    .scan_en(scan_en),
+    .gated_clk(channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ceq_pkg::TAPS; k++) begin
+        channel[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < ceq_pkg::TAPS - 1; k++) begin
+        channel[k] <= channel[k + 1];
+      end
+      channel[ceq_pkg::TAPS - 1] <= channel_in;
+    end
+  end
+
+  // Reciprocals r_s and the diagonal load
+  logic [17:0] recip [4];
+  logic [17:0] recip_row;
+  logic [15:0] diag_load;
+
+  assign recip_row = recip[prev_stream];
+
+  // Row accumulators and the finished rows of the previous pair
+  logic signed [23:0] acc0_i;
+  logic signed [23:0] acc0_q;
+  logic signed [23:0] acc1_i;
+  logic signed [23:0] acc1_q;
+  logic signed [23:0] hold0_i;
+  logic signed [23:0] hold0_q;
+  logic signed [23:0] hold1_i;
+  logic signed [23:0] hold1_q;
+
+  // Right-hand side of the current pair
+  logic signed [15:0] head0_i;
+  logic signed [15:0] head0_q;
+  logic signed [15:0] head1_i;
+  logic signed [15:0] head1_q;
+
+  // Operands in stage 5: a is shared, b0 and b1 belong to the two MACs
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b0_i;
+  logic signed [15:0] b0_q;
+  logic signed [15:0] b1_i;
+  logic signed [15:0] b1_q;
+  logic signed [15:0] skew_i;
+  logic signed [15:0] skew_q;
+  logic signed [23:0] end_i;
+  logic signed [23:0] end_q;
+
+  assign end_i = kind[4] == OP_END0 ? hold0_i : hold1_i;
+  assign end_q = kind[4] == OP_END0 ? hold0_q : hold1_q;
+
+  // A read's row (s, o0 + 1) takes column j, and row (s, o0) column j - 1, which the
+  // read before fetched, so each read takes one word of the iterate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_a_i <= '0;
-      op_a_q <= '0;
-      op_w_i <= '0;
-      op_w_q <= '0;
-    end else if (kind[4] == OP_GAIN) begin
-      // Take g[i] and v[i] back in for the gain product
-      op_a_i <= {{4{chan_i[11]}}, chan_i};
-      op_a_q <= {{4{chan_q[11]}}, chan_q};
-      op_w_i <= {{4{ld_coef[11]}}, ld_coef[11:0]};
-      op_w_q <= {{4{ld_coef[23]}}, ld_coef[23:12]};
+      a_i <= '0;
+      a_q <= '0;
+      b0_i <= '0;
+      b0_q <= '0;
+      b1_i <= '0;
+      b1_q <= '0;
+      skew_i <= '0;
+      skew_q <= '0;
     end else begin
-      case (kind[3])
-        OP_HEAD: begin
-          op_a_i <= norm_i;
-          op_a_q <= norm_q;
-          op_w_i <= 16'sd8192;
-          op_w_q <= '0;
+      case (kind[4])
+        OP_TERM: begin
+          a_i <= norm_i;
+          a_q <= norm_q;
+          b0_i <= skew_i;
+          b0_q <= skew_q;
+          b1_i <= read_word[15:0];
+          b1_q <= read_word[31:16];
+          skew_i <= read_word[15:0];
+          skew_q <= read_word[31:16];
         end
-        OP_END_I: begin
-          // Split acc * r into four products that fit the multipliers
-          op_a_i <= {acc_i[23], acc_i[23:9]};
-          op_a_q <= {7'd0, acc_i[8:0]};
-          op_w_i <= {7'd0, recip_row[17:9]};
-          op_w_q <= {7'd0, recip_row[8:0]};
-        end
-        OP_END_Q: begin
-          op_a_i <= {acc_q_held[23], acc_q_held[23:9]};
-          op_a_q <= {7'd0, acc_q_held[8:0]};
-          op_w_i <= {7'd0, recip_row[17:9]};
-          op_w_q <= {7'd0, recip_row[8:0]};
+        OP_ROW1: begin
+          a_i <= norm_i;
+          a_q <= norm_q;
+          b1_i <= read_word[15:0];
+          b1_q <= read_word[31:16];
         end
         OP_SCALE: begin
           // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
-          op_a_i <= diag_max;
-          op_a_q <= '0;
-          op_w_i <= {3'd0, loading, 5'd0};
-          op_w_q <= '0;
+          a_i <= norm_i;
+          a_q <= norm_q;
+          b0_i <= {3'd0, loading, 5'd0};
+          b0_q <= '0;
+        end
+        OP_DIAG: begin
+          a_i <= norm_i;
+          a_q <= norm_q;
+        end
+        OP_END0, OP_END1: begin
+          // Split acc * r into four products that fit the multipliers
+          a_i <= {7'd0, recip_row[17:9]};
+          a_q <= {7'd0, recip_row[8:0]};
+          b0_i <= {end_i[23], end_i[23:9]};
+          b0_q <= {7'd0, end_i[8:0]};
+          b1_i <= {end_q[23], end_q[23:9]};
+          b1_q <= {7'd0, end_q[8:0]};
+        end
+        OP_GAIN: begin
+          a_i <= {{4{channel[0][11]}}, channel[0][11:0]};
+          a_q <= {{4{channel[0][23]}}, channel[0][23:12]};
+          b0_i <= {{4{coef_i[11]}}, coef_i};
+          b0_q <= {{4{coef_q[11]}}, coef_q};
         end
         default: begin
-          op_a_i <= norm_i;
-          op_a_q <= norm_q;
-          op_w_i <= read_word[15:0];
-          op_w_q <= read_word[31:16];
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_q_held <= '0;
-    end else if (kind[3] == OP_END_I) begin
-      acc_q_held <= acc_q;
-    end
-  end
-
-  // Multiply in stage 4
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  // Multiply in stage 6
+  logic signed [31:0] p0_ii;
+  logic signed [31:0] p0_qq;
+  logic signed [31:0] p0_iq;
+  logic signed [31:0] p0_qi;
+  logic signed [31:0] p1_ii;
+  logic signed [31:0] p1_qq;
+  logic signed [31:0] p1_iq;
+  logic signed [31:0] p1_qi;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= '0;
+      p0_ii <= '0;
+      p0_qq <= '0;
+      p0_iq <= '0;
+      p0_qi <= '0;
+      p1_ii <= '0;
+      p1_qq <= '0;
+      p1_iq <= '0;
+      p1_qi <= '0;
     end else begin
-      product_ii <= op_a_i * op_w_i;
-      product_qq <= op_a_q * op_w_q;
-      product_iq <= op_a_i * op_w_q;
-      product_qi <= op_a_q * op_w_i;
+      p0_ii <= a_i * b0_i;
+      p0_qq <= a_q * b0_q;
+      p0_iq <= a_i * b0_q;
+      p0_qi <= a_q * b0_i;
+      p1_ii <= a_i * b1_i;
+      p1_qq <= a_q * b1_q;
+      p1_iq <= a_i * b1_q;
+      p1_qi <= a_q * b1_i;
     end
   end
 
-  // Combine and round in stage 5
-  logic signed [32:0] sum_i;
-  logic signed [32:0] sum_q;
-  logic signed [32:0] half_step;
-  logic signed [33:0] row_sum;
-  logic signed [19:0] term_i;
-  logic signed [19:0] term_q;
-  logic signed [25:0] row_rounded;
+  // Combine and round in stage 7
+  logic signed [29:0] gain_i;
+  logic signed [29:0] gain_q;
+  logic signed [32:0] addend_i;
+  logic signed [32:0] addend_q;
+  logic signed [32:0] sum0_i;
+  logic signed [32:0] sum0_q;
+  logic signed [32:0] sum1_i;
+  logic signed [32:0] sum1_q;
+  logic signed [33:0] row0_sum;
+  logic signed [33:0] row1_sum;
+  logic               row_mode;
 
-  // A gain product, one stage later than the others, is summed exactly
-  assign half_step = kind[6] == OP_GAIN ? 33'sd0 : 33'sd4096;
+  // A gain term adds into G exactly, in place of the rounding constant
+  assign addend_i = kind[6] == OP_GAIN ? 33'(gain_i) : 33'sd4096;
+  assign addend_q = kind[6] == OP_GAIN ? 33'(gain_q) : 33'sd4096;
 
   always_comb begin
-    if (flag[5]) begin
-      sum_i = 33'(product_ii) + 33'(product_qq) + half_step;
-      sum_q = 33'(product_iq) - 33'(product_qi) + half_step;
+    if (conj[6]) begin
+      sum0_i = 33'(p0_ii) + 33'(p0_qq) + addend_i;
+      sum0_q = 33'(p0_iq) - 33'(p0_qi) + addend_q;
+      sum1_i = 33'(p1_ii) + 33'(p1_qq) + 33'sd4096;
+      sum1_q = 33'(p1_iq) - 33'(p1_qi) + 33'sd4096;
     end else begin
-      sum_i = 33'(product_ii) - 33'(product_qq) + half_step;
-      sum_q = 33'(product_iq) + 33'(product_qi) + half_step;
+      sum0_i = 33'(p0_ii) - 33'(p0_qq) + addend_i;
+      sum0_q = 33'(p0_iq) + 33'(p0_qi) + addend_q;
+      sum1_i = 33'(p1_ii) - 33'(p1_qq) + 33'sd4096;
+      sum1_q = 33'(p1_iq) + 33'(p1_qi) + 33'sd4096;
     end
   end
 
   // Form rnd(acc * r, 16) from the four row-end products. The low product
   // is below 2^18, so it joins the high one by concatenation, and its low
   // nine bits, which nothing else reaches, drop out before the add.
-  assign row_sum = 34'($signed({product_ii[23:0], product_qq[17:9]})) + 34'(product_iq)
-                 + 34'(product_qi) + 34'sd64;
+  assign row0_sum = 34'($signed({p0_ii[23:0], p0_qq[17:9]})) + 34'(p0_iq) + 34'(p0_qi) + 34'sd64;
+  assign row1_sum = 34'($signed({p1_ii[23:0], p1_qq[17:9]})) + 34'(p1_iq) + 34'(p1_qi) + 34'sd64;
+  assign row_mode = kind[6] == OP_END0 || kind[6] == OP_END1;
+
+  logic signed [25:0] out0_i;
+  logic signed [19:0] out0_q;
+  logic signed [25:0] out1_i;
+  logic signed [19:0] out1_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_i <= '0;
-      term_q <= '0;
-      row_rounded <= '0;
+      out0_i <= '0;
+      out0_q <= '0;
+      out1_i <= '0;
+      out1_q <= '0;
     end else begin
-      term_i <= 20'(sum_i >>> 13);
-      term_q <= 20'(sum_q >>> 13);
-      row_rounded <= 26'(row_sum >>> 7);
+      out0_i <= row_mode ? 26'(row0_sum >>> 7) : 26'(sum0_i >>> 13);
+      out0_q <= 20'(sum0_q >>> 13);
+      out1_i <= row_mode ? 26'(row1_sum >>> 7) : 26'(sum1_i >>> 13);
+      out1_q <= 20'(sum1_q >>> 13);
     end
   end
 
-  // Accumulate in stage 6
-  logic signed [24:0] diff_i;
-  logic signed [24:0] diff_q;
-  logic signed [15:0] row_word;
-  logic               row_clipped;
-  logic signed [16:0] loaded_sum_0;
-  logic signed [16:0] loaded_sum_1;
-
-  assign diff_i = 25'(acc_i) - 25'(term_i);
-  assign diff_q = 25'(acc_q) - 25'(term_q);
-
-  always_comb begin
-    row_clipped = 1'b1;
-    if (row_rounded > 26'sd32767) begin
-      row_word = 16'sh7fff;
-    end else if (row_rounded < -26'sd32768) begin
-      row_word = -16'sh8000;
-    end else begin
-      row_word = row_rounded[15:0];
-      row_clipped = 1'b0;
-    end
-  end
-
-  function automatic logic signed [23:0] clamp_24(input logic signed [24:0] v);
-    logic signed [23:0] r;
-    if (v > 25'sd8388607) begin
-      r = 24'sh7fffff;
-    end else if (v < -25'sd8388608) begin
-      r = -24'sh800000;
-    end else begin
-      r = v[23:0];
-    end
-    return r;
-  endfunction
-
-  // Load the diagonal and keep it above the floor
-  logic [15:0] loaded_floor_0;
-  logic [15:0] loaded_floor_1;
-
-  assign loaded_sum_0 = 17'(diag_0) + 17'(term_i);
-  assign loaded_sum_1 = 17'(diag_1) + 17'(term_i);
-  assign loaded_floor_0 = loaded_sum_0 < 17'(ceq_pkg::DIAG_FLOOR) ? 16'(ceq_pkg::DIAG_FLOOR) : loaded_sum_0[15:0];
-  assign loaded_floor_1 = loaded_sum_1 < 17'(ceq_pkg::DIAG_FLOOR) ? 16'(ceq_pkg::DIAG_FLOOR) : loaded_sum_1[15:0];
-
-  logic signed [15:0] row_word_i;
-  logic               saturated;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_i <= '0;
-      acc_q <= '0;
-      row_word_i <= '0;
-      write_data <= '0;
-      write_enable <= 1'b0;
-      write_row <= '0;
-      saturated <= 1'b0;
-      loaded_0 <= 16'(ceq_pkg::DIAG_FLOOR);
-      loaded_1 <= 16'(ceq_pkg::DIAG_FLOOR);
-    end else begin
-      write_enable <= kind[6] == OP_END_Q;
-      case (kind[6])
-        OP_HEAD: begin
-          acc_i <= 24'(term_i);
-          acc_q <= 24'(term_q);
-        end
-        OP_TERM: begin
-          acc_i <= clamp_24(diff_i);
-          acc_q <= clamp_24(diff_q);
-        end
-        OP_GAIN: begin
-          // v[i] g[i] stays within 24 bits, because v[i] never has a Q part of -2048
-          acc_i <= 24'(sum_i);
-          acc_q <= 24'(sum_q);
-        end
-        OP_END_I: begin
-          row_word_i <= row_word;
-        end
-        OP_END_Q: begin
-          write_data <= {row_word, row_word_i};
-          write_row <= end_row;
-        end
-        OP_SCALE: begin
-          loaded_0 <= loaded_floor_0;
-          loaded_1 <= loaded_floor_1;
-        end
-        default: begin
-        end
-      endcase
-
-      if (state == S_RECIP) begin
-        saturated <= 1'b0;
-      end else if ((kind[6] == OP_END_I || kind[6] == OP_END_Q) && row_clipped) begin
-        saturated <= 1'b1;
-      end
-    end
-  end
-
-  // Sum the gain G over the 64 taps in stage 7
-  logic signed [29:0] gain_i;
-  logic signed [29:0] gain_q;
-
+  // Sum the gain G over the 64 taps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_i <= '0;
@@ -767,153 +760,411 @@ module ceq_solver (
     end else if (state == S_DRAIN) begin
       gain_i <= '0;
       gain_q <= '0;
-    end else if (kind[7] == OP_GAIN) begin
-      gain_i <= gain_i + 30'(acc_i);
-      gain_q <= gain_q + 30'(acc_q);
+    end else if (kind[6] == OP_GAIN) begin
+      gain_i <= sum0_i[29:0];
+      gain_q <= sum0_q[29:0];
     end
   end
 
   assign ld_gain = {gain_q, gain_i};
 
-  // Diagonal terms after normalization
+  // Accumulate in stage 8
+  function automatic logic signed [23:0] clamp_24(input logic signed [25:0] v);
+    logic signed [23:0] r;
+    if (v > 26'sd8388607) begin
+      r = 24'sh7fffff;
+    end else if (v < -26'sd8388608) begin
+      r = -24'sh800000;
+    end else begin
+      r = v[23:0];
+    end
+    return r;
+  endfunction
+
+  function automatic logic signed [15:0] clamp_16(input logic signed [25:0] v);
+    logic signed [15:0] r;
+    if (v > 26'sd32767) begin
+      r = 16'sh7fff;
+    end else if (v < -26'sd32768) begin
+      r = -16'sh8000;
+    end else begin
+      r = v[15:0];
+    end
+    return r;
+  endfunction
+
+  logic signed [23:0] base0_i;
+  logic signed [23:0] base0_q;
+  logic signed [23:0] base1_i;
+  logic signed [23:0] base1_q;
+  logic signed [23:0] next0_i;
+  logic signed [23:0] next0_q;
+  logic signed [23:0] next1_i;
+  logic signed [23:0] next1_q;
+  logic               row_clipped;
+  logic               saturated;
+
+  assign base0_i = first[7] ? 24'(head0_i) : acc0_i;
+  assign base0_q = first[7] ? 24'(head0_q) : acc0_q;
+  assign base1_i = first[7] ? 24'(head1_i) : acc1_i;
+  assign base1_q = first[7] ? 24'(head1_q) : acc1_q;
+  assign next0_i = take0[7] ? clamp_24(26'(base0_i) - out0_i) : base0_i;
+  assign next0_q = take0[7] ? clamp_24(26'(base0_q) - 26'(out0_q)) : base0_q;
+  assign next1_i = take1[7] ? clamp_24(26'(base1_i) - out1_i) : base1_i;
+  assign next1_q = take1[7] ? clamp_24(26'(base1_q) - 26'(out1_q)) : base1_q;
+  assign row_clipped = out0_i > 26'sd32767 || out0_i < -26'sd32768
+                    || out1_i > 26'sd32767 || out1_i < -26'sd32768;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      diag_0 <= '0;
-      diag_1 <= '0;
-    end else if (kind[4] == OP_DIAG) begin
-      if (flag[4]) begin
-        diag_1 <= op_a_i;
-      end else begin
-        diag_0 <= op_a_i;
-      end
+      acc0_i <= '0;
+      acc0_q <= '0;
+      acc1_i <= '0;
+      acc1_q <= '0;
+      hold0_i <= '0;
+      hold0_q <= '0;
+      hold1_i <= '0;
+      hold1_q <= '0;
+      write_data <= '0;
+      write_enable <= 1'b0;
+      write_row <= '0;
+      diag_load <= '0;
+    end else begin
+      write_enable <= kind[7] == OP_END0 || kind[7] == OP_END1;
+      case (kind[7])
+        OP_TERM: begin
+          acc0_i <= next0_i;
+          acc0_q <= next0_q;
+          acc1_i <= next1_i;
+          acc1_q <= next1_q;
+          if (last[7]) begin
+            hold0_i <= next0_i;
+            hold0_q <= next0_q;
+            hold1_i <= next1_i;
+            hold1_q <= next1_q;
+          end
+        end
+        OP_ROW1: begin
+          hold1_i <= clamp_24(26'(hold1_i) - out1_i);
+          hold1_q <= clamp_24(26'(hold1_q) - 26'(out1_q));
+        end
+        OP_END0, OP_END1: begin
+          write_data <= {clamp_16(out1_i), clamp_16(out0_i)};
+          write_row <= {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
+        end
+        OP_SCALE: begin
+          diag_load <= out0_i[15:0];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
-  // Reciprocals, antenna 0 then antenna 1
-  logic        divide_begin;
-  logic        divide_busy;
-  logic        divide_antenna;
-  logic [17:0] divide_quotient;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (state == S_RAW) begin
+      saturated <= 1'b0;
+    end else if ((kind[7] == OP_END0 || kind[7] == OP_END1) && row_clipped) begin
+      saturated <= 1'b1;
+    end
+  end
 
-  assign divide_begin = state == S_RECIP && step == 4'd0;
+  // Load the diagonal and keep it above the floor, then divide
+  logic signed [16:0] loaded_sum;
+  logic [15:0]        divisor;
+  logic [17:0]        divide_quotient;
+
+  assign loaded_sum = 17'(a_i) + $signed({1'b0, diag_load});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= 16'(ceq_pkg::DIAG_FLOOR);
+    end else if (kind[5] == OP_DIAG) begin
+      divisor <= loaded_sum < $signed(17'(ceq_pkg::DIAG_FLOOR)) ? 16'(ceq_pkg::DIAG_FLOOR) : loaded_sum[15:0];
+    end
+  end
 
   ceq_solver_recip u_recip (
     .clk(clk),
     .rst_n(rst_n),
-    .begin_divide(divide_begin),
-    .divisor(divide_antenna ? loaded_1 : loaded_0),
-    .busy(divide_busy),
+    .begin_divide(kind[6] == OP_DIAG),
+    .divisor(divisor),
+    .done(divide_done),
     .quotient(divide_quotient)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recip_0 <= '0;
-      recip_1 <= '0;
-    end else if (state == S_RECIP && step == 4'd2 && !divide_busy) begin
-      if (divide_antenna) begin
-        recip_1 <= divide_quotient;
-      end else begin
-        recip_0 <= divide_quotient;
+      for (int s = 0; s < 4; s++) begin
+        recip[s] <= '0;
       end
+    end else if (state == S_DIAG && divide_done) begin
+      recip[diag_stream] <= divide_quotient;
     end
   end
 
-  // Channel taps for the load, queued against the one-in-eight free cycles
-  logic [23:0] queue [16];
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
-  logic [3:0]  queue_fill;
+  // Tap reads: the peak T on block 0, each pair's right-hand side, and the channel file
+  tap_mode_t  tap_mode;
+  logic [6:0] tap_count;
+  logic [4:0] fetch_pair;
+  logic       tap_begin;
+  tap_mode_t  tap_begin_mode;
+  logic [4:0] tap_begin_pair;
+  logic [6:0] tap_addr;
+  logic       tap_last;
+  tap_mode_t  req_mode;
+  logic [1:0] req_part;
 
-  for (genvar e = 0; e < 16; e++) begin : g_queue
-    if (e < QUEUE_DEPTH) begin : g_entry
-      logic        entry_clk;
-      logic [23:0] entry;
+  always_comb begin
+    tap_begin = 1'b0;
+    tap_begin_mode = TAP_HEADS;
+    tap_begin_pair = '0;
+    if (state == S_SCALE && step == 4'd0 && !failed) begin
+      tap_begin = 1'b1;
+      tap_begin_mode = block0 ? TAP_PEAK : TAP_HEADS;
+    end else if (state == S_SWEEP && live && !frame_wait && slot == 7'(SLOT_FETCH) && more_pairs) begin
+      tap_begin = 1'b1;
+      tap_begin_pair = pair + 5'd1;
+    end else if (state == S_DRAIN && pipe_idle && !saturated) begin
+      tap_begin = 1'b1;
+      tap_begin_mode = TAP_CHANNEL;
+    end
+  end
 
-      ceq_clock_gate u_gate (
-        .clk(clk),
-        .enable(kind[4] == OP_LOAD && queue_write == 4'(e)),
-        .scan_en(scan_en),
-        .gated_clk(entry_clk)
-      );
+  // I of H[s][o] lies at 128 + 16 s + o and Q at 192 + 16 s + o; heads take I and Q of
+  // (s, o0) and then of (s, o0 + 1), the channel pass I and Q of each tap i
+  always_comb begin
+    case (tap_mode)
+      TAP_HEADS: begin
+        tap_addr = {tap_count[0], fetch_pair, tap_count[1]};
+        tap_last = tap_count[1:0] == 2'd3;
+      end
+      TAP_CHANNEL: begin
+        tap_addr = {tap_count[0], tap_count[6], tap_count[1], tap_count[5:2]};
+        tap_last = tap_count == 7'd127;
+      end
+      default: begin
+        tap_addr = tap_count;
+        tap_last = tap_count == 7'd127;
+      end
+    endcase
+  end
 
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry <= '0;
-        end else begin
-          entry <= {chan_q, chan_i};
+  // Hold each request until it is granted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_mode <= TAP_IDLE;
+      tap_count <= '0;
+      fetch_pair <= '0;
+      sd_req <= 1'b0;
+      sd_addr <= '0;
+      req_mode <= TAP_IDLE;
+      req_part <= '0;
+    end else if (start || stop || launch) begin
+      tap_mode <= TAP_IDLE;
+      sd_req <= 1'b0;
+    end else begin
+      if (!sd_req || sd_gnt) begin
+        sd_req <= tap_mode != TAP_IDLE;
+        if (tap_mode != TAP_IDLE) begin
+          sd_addr <= tap_addr;
+          req_mode <= tap_mode;
+          req_part <= tap_count[1:0];
+          tap_count <= tap_count + 7'd1;
+          if (tap_last) begin
+            // The peak pass goes straight on to the first pair's right-hand side
+            tap_mode <= tap_mode == TAP_PEAK ? TAP_HEADS : TAP_IDLE;
+            tap_count <= '0;
+            fetch_pair <= '0;
+          end
         end
       end
-
-      assign queue[e] = entry;
-    end else begin : g_spare
-      assign queue[e] = '0;
+      if (tap_begin) begin
+        tap_mode <= tap_begin_mode;
+        tap_count <= '0;
+        fetch_pair <= tap_begin_pair;
+      end
     end
   end
 
-  // Coefficient from the iterate: conj(sat(rnd(w, 3), 12)), where the one
-  // value that conjugation takes out of range is clipped to 2047
-  logic [11:0] coef_i;
-  logic [11:0] coef_q_raw;
-  logic [11:0] coef_q;
-
-  assign coef_i = round_12(read_word[15:0], 3);
-  assign coef_q_raw = round_12(read_word[31:16], 3);
-  assign coef_q = coef_q_raw == 12'h800 ? 12'h7ff : 12'(-coef_q_raw);
-
-  // Stream 64 cycles once enough taps are queued
-  logic out_stage;
-  logic out_started;
+  // Follow each granted read to its data
+  logic       tap_valid [1:4];
+  tap_mode_t  tap_kind [1:4];
+  logic [1:0] tap_part [1:4];
+  logic [23:0] tap_raw;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_fill <= '0;
-      out_run <= 1'b0;
-      out_count <= '0;
-      out_stage <= 1'b0;
-      out_started <= 1'b0;
+      for (int k = 1; k <= 4; k++) begin
+        tap_valid[k] <= 1'b0;
+        tap_kind[k] <= TAP_IDLE;
+        tap_part[k] <= '0;
+      end
+      tap_raw <= '0;
+    end else begin
+      tap_valid[1] <= sd_req && sd_gnt && !start && !stop;
+      tap_kind[1] <= req_mode;
+      tap_part[1] <= req_part;
+      for (int k = 2; k <= 4; k++) begin
+        tap_valid[k] <= tap_valid[k-1] && !start && !stop;
+        tap_kind[k] <= tap_kind[k-1];
+        tap_part[k] <= tap_part[k-1];
+      end
+      tap_raw <= sd_rdata;
+    end
+  end
+
+  logic signed [15:0] tap_value;
+
+  ceq_solver_norm u_norm_tap (
+    .clk(clk),
+    .rst_n(rst_n),
+    .value(tap_raw),
+    .shift(exponent_shift),
+    .result(tap_value)
+  );
+
+  // Collect the peak, or stage I and Q of a tap
+  logic [16:0]        peak;
+  logic [16:0]        tap_magnitude;
+  logic signed [15:0] stage_i;
+  logic signed [15:0] stage_q;
+  logic               commit;
+  tap_mode_t          commit_kind;
+  logic               commit_second;
+
+  assign tap_magnitude = tap_value[15] ? 17'(-17'(tap_value)) : 17'(tap_value);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= '0;
+      stage_i <= '0;
+      stage_q <= '0;
+      commit <= 1'b0;
+      commit_kind <= TAP_IDLE;
+      commit_second <= 1'b0;
+    end else begin
+      commit <= 1'b0;
+      if (state == S_RAW) begin
+        peak <= '0;
+      end else if (tap_valid[4]) begin
+        if (tap_kind[4] == TAP_PEAK) begin
+          if (tap_magnitude > peak) begin
+            peak <= tap_magnitude;
+          end
+        end else if (!tap_part[4][0]) begin
+          stage_i <= tap_value;
+        end else begin
+          stage_q <= tap_value;
+          commit <= !start && !stop;
+          commit_kind <= tap_kind[4];
+          commit_second <= tap_part[4][1];
+        end
+      end
+    end
+  end
+
+  // Zero a small tap of the block-0 estimate: 16 max(|hI|, |hQ|) < 5 T
+  logic [16:0] stage_abs_i;
+  logic [16:0] stage_abs_q;
+  logic [16:0] stage_max;
+  logic        zero_tap;
+  logic [15:0] keep_i;
+  logic [15:0] keep_q;
+  logic [11:0] chan_i;
+  logic [11:0] chan_q;
+
+  assign stage_abs_i = stage_i[15] ? 17'(-17'(stage_i)) : 17'(stage_i);
+  assign stage_abs_q = stage_q[15] ? 17'(-17'(stage_q)) : 17'(stage_q);
+  assign stage_max = stage_abs_i > stage_abs_q ? stage_abs_i : stage_abs_q;
+  assign zero_tap = block0 && {stage_max, 4'd0} < 21'({peak, 2'd0}) + 21'(peak);
+  assign keep_i = zero_tap ? 16'd0 : stage_i;
+  assign keep_q = zero_tap ? 16'd0 : stage_q;
+  assign chan_i = zero_tap ? 12'd0 : round_12(stage_i, 4);
+  assign chan_q = zero_tap ? 12'd0 : round_12(stage_q, 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head0_i <= '0;
+      head0_q <= '0;
+      head1_i <= '0;
+      head1_q <= '0;
+    end else if (commit && commit_kind == TAP_HEADS) begin
+      if (commit_second) begin
+        head1_i <= keep_i;
+        head1_q <= keep_q;
+      end else begin
+        head0_i <= keep_i;
+        head0_q <= keep_q;
+      end
+    end
+  end
+
+  // The right-hand side is ready once both rows are in, and taken by the pair's first read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      heads_ready <= 1'b0;
+    end else if (start || stop || launch) begin
+      heads_ready <= 1'b0;
+    end else if (commit && commit_kind == TAP_HEADS && commit_second) begin
+      heads_ready <= 1'b1;
+    end else if (next_kind == OP_TERM && next_first) begin
+      heads_ready <= 1'b0;
+    end
+  end
+
+  // Channel file: taps shift in during the channel pass, and every read of the head,
+  // for the gain or the load, turns the file round once
+  logic load_stage;
+
+  assign channel_shift = (commit && commit_kind == TAP_CHANNEL) || kind[4] == OP_GAIN || load_stage;
+  assign channel_in = commit ? {chan_q, chan_i} : channel[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_count <= '0;
+    end else if (state != S_CHANNEL) begin
+      channel_count <= '0;
+    end else if (commit && commit_kind == TAP_CHANNEL) begin
+      channel_count <= channel_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_count <= '0;
+    end else if (state != S_GAIN) begin
+      gain_count <= '0;
+    end else if (!gain_count[6]) begin
+      gain_count <= gain_count + 7'd1;
+    end
+  end
+
+  // Stream 64 coefficients and channel taps in index order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_count <= '0;
+      load_stage <= 1'b0;
       ld_valid <= 1'b0;
       ld_index <= '0;
       ld_coef <= '0;
       ld_chan <= '0;
     end else if (state != S_LOAD || stop || start) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_fill <= '0;
-      out_run <= 1'b0;
-      out_count <= '0;
-      out_stage <= 1'b0;
-      out_started <= 1'b0;
+      load_count <= '0;
+      load_stage <= 1'b0;
       ld_valid <= 1'b0;
-
-      // Lend the coefficient register to the gain terms, as the lanes take it only with ld_valid
-      if (kind[3] == OP_GAIN) begin
-        ld_coef <= {coef_q, coef_i};
-      end
     end else begin
-      if (kind[4] == OP_LOAD) begin
-        queue_write <= queue_write == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_write + 4'd1;
-        if (queue_fill != 4'(QUEUE_PRELOAD)) begin
-          queue_fill <= queue_fill + 4'd1;
-        end
+      if (!load_count[6]) begin
+        load_count <= load_count + 7'd1;
       end
-      if (queue_fill == 4'(QUEUE_PRELOAD) && !out_started) begin
-        out_run <= 1'b1;
-        out_started <= 1'b1;
-      end
-      if (out_run) begin
-        out_count <= out_count + 6'd1;
-        out_run <= out_count != 6'd63;
-      end
-      out_stage <= out_run;
-      ld_valid <= out_stage;
-      if (out_stage) begin
+      load_stage <= !load_count[6];
+      ld_valid <= load_stage;
+      if (load_stage) begin
         ld_index <= read_index;
         ld_coef <= {coef_q, coef_i};
-        ld_chan <= queue[queue_read];
-        queue_read <= queue_read == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_read + 4'd1;
+        ld_chan <= channel[0];
       end
     end
   end
@@ -927,7 +1178,8 @@ module ceq_solver (
     if (!rst_n) begin
       state <= S_IDLE;
       step <= '0;
-      divide_antenna <= 1'b0;
+      diag_stream <= '0;
+      diag_issued <= 1'b0;
       sol_ok <= 1'b0;
       clear <= 1'b0;
       st_saturated <= 1'b0;
@@ -936,7 +1188,7 @@ module ceq_solver (
       clear <= start || (state == S_FINISH && finish_bad);
       st_saturated <= state == S_FINISH && finish_bad;
       ld_done <= 1'b0;
-      step <= step + 4'd1;
+      step <= step == 4'hf ? step : step + 4'd1;
       if (state == S_FINISH) begin
         sol_ok <= !finish_bad;
       end
@@ -949,53 +1201,52 @@ module ceq_solver (
       end else begin
         case (state)
           S_RAW: begin
-            if (step == 4'd5) begin
+            if (step > 4'd4 && pipe_idle) begin
               state <= S_EXPONENT;
             end
           end
           S_EXPONENT: begin
-            state <= S_DIAG;
+            state <= S_SCALE;
             step <= '0;
           end
-          S_DIAG: begin
+          S_SCALE: begin
             if (failed) begin
               state <= S_FINISH;
-            end else if (step == 4'd6) begin
-              state <= S_SCALE;
-              step <= '0;
+            end else if (step != 4'd0 && pipe_idle) begin
+              state <= S_DIAG;
+              diag_stream <= '0;
+              diag_issued <= 1'b0;
             end
           end
-          S_SCALE: begin
-            if (step == 4'd7) begin
-              state <= S_RECIP;
-              step <= '0;
-              divide_antenna <= 1'b0;
+          S_DIAG: begin
+            if (next_kind == OP_DIAG) begin
+              diag_issued <= 1'b1;
             end
-          end
-          S_RECIP: begin
-            if (step == 4'd2) begin
-              step <= 4'd2;
-              if (!divide_busy) begin
-                step <= '0;
-                divide_antenna <= 1'b1;
-                if (divide_antenna) begin
-                  state <= S_SWEEP;
-                end
+            if (divide_done) begin
+              diag_stream <= diag_stream + 2'd1;
+              diag_issued <= 1'b0;
+              if (diag_stream == 2'd3) begin
+                state <= S_SWEEP;
               end
             end
           end
           S_SWEEP: begin
-            if (!rows_left && !end_pending && !end_second) begin
+            if (sweep_over) begin
               state <= S_DRAIN;
             end
           end
           S_DRAIN: begin
-            if (!pipe_busy && !write_enable) begin
-              state <= saturated ? S_FINISH : S_GAIN;
+            if (pipe_idle) begin
+              state <= saturated ? S_FINISH : S_CHANNEL;
+            end
+          end
+          S_CHANNEL: begin
+            if (channel_count == 7'd64) begin
+              state <= S_GAIN;
             end
           end
           S_GAIN: begin
-            if (load_count[6] && !pipe_busy) begin
+            if (gain_count[6] && pipe_idle) begin
               state <= S_FINISH;
             end
           end
@@ -1028,8 +1279,12 @@ module ceq_solver (
 
   assign sol_ready = state == S_WAIT;
 
-  // A gain term meets no other operation in the stages that it shares
-  a_gain_alone : assert property (@(posedge clk) disable iff (!rst_n)
-    kind[6] == OP_GAIN |-> kind[5] == OP_NONE && !flag[5] && kind[3] == OP_NONE);
+  // A tap pass starts only when the last one has ended
+  a_tap_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    tap_begin |-> tap_mode == TAP_IDLE && !sd_req);
+
+  // A pair's last row is written long before the next pair takes it
+  a_row_written : assert property (@(posedge clk) disable iff (!rst_n)
+    kind[4] == OP_TERM && write_enable |-> write_row != read_index);
 
 endmodule

@@ -197,8 +197,13 @@ module maringa_ceq
   logic        sm_req;
   logic [7:0]  sm_addr;
   logic [47:0] sm_rdata;
+  logic        et_req;
+  logic        et_we;
+  logic [7:0]  et_addr;
+  logic [23:0] et_wdata;
+  logic        et_gnt;
+  logic [23:0] et_rdata;
   logic        est_done;
-  logic        est_half;
   logic        est_block0;
 
   ceq_estimator u_estimator (
@@ -220,8 +225,13 @@ module maringa_ceq
     .em_wdata(em_wdata),
     .em_gnt(em_gnt),
     .em_rdata(em_rdata),
+    .et_req(et_req),
+    .et_we(et_we),
+    .et_addr(et_addr),
+    .et_wdata(et_wdata),
+    .et_gnt(et_gnt),
+    .et_rdata(et_rdata),
     .est_done(est_done),
-    .est_half(est_half),
     .est_block0(est_block0)
   );
 
@@ -240,6 +250,10 @@ module maringa_ceq
   );
 
   // Solver
+  logic        sd_req;
+  logic [6:0]  sd_addr;
+  logic        sd_gnt;
+  logic [23:0] sd_rdata;
   logic        sol_ready;
   logic        sol_ok;
   logic        load_req;
@@ -259,11 +273,14 @@ module maringa_ceq
     .cfg_load(cfg_load),
     .cfg_sweeps(cfg_sweeps),
     .est_done(est_done),
-    .est_half(est_half),
     .est_block0(est_block0),
     .sm_req(sm_req),
     .sm_addr(sm_addr),
     .sm_rdata(sm_rdata),
+    .sd_req(sd_req),
+    .sd_addr(sd_addr),
+    .sd_gnt(sd_gnt),
+    .sd_rdata(sd_rdata),
     .sol_ready(sol_ready),
     .sol_ok(sol_ok),
     .load_req(load_req),
@@ -309,7 +326,7 @@ module maringa_ceq
   logic [63:0]      bc_sample;
 
   logic             rg_prep;
-  logic [7:0]       rg_addr;
+  logic [6:0]       rg_addr;
   logic             rg_busy;
   logic [159:0]     rg_sub;
   logic [47:0]      rg_add;
@@ -400,7 +417,7 @@ module maringa_ceq
   );
 
   logic        dr_req;
-  logic [7:0]  dr_addr;
+  logic [6:0]  dr_addr;
   logic [11:0] dr_data;
 
   ceq_regenerator #(
@@ -449,9 +466,9 @@ module maringa_ceq
     .fifo_level(fifo_level)
   );
 
-  // Despreader and decision memory
+  // Despreader and the decision memory, which also holds the estimate's channel taps
   logic        dm_we;
-  logic [7:0]  dm_addr;
+  logic [6:0]  dm_addr;
   logic [11:0] dm_wdata;
   logic        dm_gnt;
 
@@ -474,13 +491,23 @@ module maringa_ceq
   ceq_dec_memory u_dec_memory (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .dr_req(dr_req),
+    .dr_addr(dr_addr),
+    .dr_data(dr_data),
     .dm_we(dm_we),
     .dm_addr(dm_addr),
     .dm_wdata(dm_wdata),
     .dm_gnt(dm_gnt),
-    .dr_req(dr_req),
-    .dr_addr(dr_addr),
-    .dr_data(dr_data)
+    .sd_req(sd_req),
+    .sd_addr(sd_addr),
+    .sd_gnt(sd_gnt),
+    .sd_rdata(sd_rdata),
+    .et_req(et_req),
+    .et_we(et_we),
+    .et_addr(et_addr),
+    .et_wdata(et_wdata),
+    .et_gnt(et_gnt),
+    .et_rdata(et_rdata)
   );
 
   // Tie off scan until the chains are stitched after placement

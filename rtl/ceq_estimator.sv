@@ -23,10 +23,27 @@ module ceq_estimator (
   input  logic        em_gnt,
   input  logic [47:0] em_rdata,
 
+  output logic        et_req,
+  output logic        et_we,
+  output logic [7:0]  et_addr,
+  output logic [23:0] et_wdata,
+  input  logic        et_gnt,
+  input  logic [23:0] et_rdata,
+
   output logic        est_done,
-  output logic        est_half,
   output logic        est_block0
 );
+
+  // Placeholder for the channel-tap port until the estimator takes it
+  logic        unused_et_gnt;
+  logic [23:0] unused_et_rdata;
+
+  assign et_req = 1'b0;
+  assign et_we = 1'b0;
+  assign et_addr = '0;
+  assign et_wdata = '0;
+  assign unused_et_gnt = et_gnt;
+  assign unused_et_rdata = et_rdata;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -523,7 +540,6 @@ module ceq_estimator (
       word <= '0;
       em_wdata <= '0;
       est_done <= 1'b0;
-      est_half <= 1'b0;
       est_block0 <= 1'b0;
     end else if (clear) begin
       state <= IDLE;
@@ -580,7 +596,6 @@ module ceq_estimator (
             end else begin
               est_done <= cur_last;
               if (cur_last) begin
-                est_half <= cur_half;
                 est_block0 <= cur_block0;
               end
               state <= IDLE;

@@ -13,16 +13,10 @@ module ceq_dec_memory (
   input  logic [11:0] dm_wdata,
   output logic        dm_gnt,
 
-<<<<<<< HEAD
-  input  logic        dr_req,
-  input  logic [7:0]  dr_addr,
-  output logic [11:0] dr_data,
-=======
   input  logic        sd_req,
   input  logic [6:0]  sd_addr,
   output logic        sd_gnt,
   output logic [23:0] sd_rdata,
->>>>>>> solver2
 
   input  logic        et_req,
   input  logic        et_we,
@@ -32,11 +26,7 @@ module ceq_dec_memory (
   output logic [23:0] et_rdata
 );
 
-<<<<<<< HEAD
-  // Give the regenerator's reads first priority, the despreader's writes second and the estimator the rest
-=======
   // Regenerator read, despreader write, solver tap read, estimator tap access
->>>>>>> solver2
   logic        enable;
   logic        write;
   logic [7:0]  addr;
@@ -44,12 +34,6 @@ module ceq_dec_memory (
   logic [31:0] rdata;
 
   assign dm_gnt = dm_we && !dr_req;
-<<<<<<< HEAD
-  assign et_gnt = et_req && !dr_req && !dm_we;
-  assign enable = dr_req || dm_we || et_req;
-  assign write = !dr_req && (dm_we || et_we);
-  assign addr = dr_req ? dr_addr : (dm_we ? dm_addr : et_addr);
-=======
   assign sd_gnt = sd_req && !dr_req && !dm_we;
   assign et_gnt = et_req && !dr_req && !dm_we && !sd_req;
   assign enable = dr_req || dm_we || sd_req || et_req;
@@ -68,7 +52,6 @@ module ceq_dec_memory (
     end
   end
 
->>>>>>> solver2
   assign wdata = dm_we ? {20'd0, dm_wdata} : {8'd0, et_wdata};
 
   ceq_sram_256x32 u_dec_ram (
@@ -80,36 +63,16 @@ module ceq_dec_memory (
     .rdata(rdata)
   );
 
-<<<<<<< HEAD
-  // Register the read data at the macro pins, one register per reader, each held to its next read
-  logic       read_pending;
-  logic       et_pending;
-=======
   // Register the read data at the macro pins and hold it to the next read. The
   // solver and the estimator share one register, as they never read together.
   logic       code_pending;
   logic       tap_pending;
->>>>>>> solver2
   logic [7:0] unused_rdata;
 
   assign unused_rdata = rdata[31:24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-<<<<<<< HEAD
-      read_pending <= 1'b0;
-      et_pending <= 1'b0;
-      dr_data <= '0;
-      et_rdata <= '0;
-    end else begin
-      read_pending <= dr_req;
-      et_pending <= et_gnt && !et_we;
-      if (read_pending) begin
-        dr_data <= rdata[11:0];
-      end
-      if (et_pending) begin
-        et_rdata <= rdata[23:0];
-=======
       code_pending <= 1'b0;
       tap_pending <= 1'b0;
       dr_data <= '0;
@@ -122,7 +85,6 @@ module ceq_dec_memory (
       end
       if (tap_pending) begin
         sd_rdata <= rdata[23:0];
->>>>>>> solver2
       end
     end
   end

@@ -45,6 +45,6 @@ package ceq_pkg;
   localparam int CFG_W = 36;
   localparam int STATUS_W = 3;
   localparam int CHAIN_W = CFG_W + STATUS_W;
-  localparam logic [CFG_W-1:0] CFG_RESET = {10'd256, 4'd4, 8'd128, 13'd0, 1'b0};
+  localparam logic [CFG_W-1:0] CFG_RESET = {10'd256, 4'd4, 8'd32, 13'd0, 1'b0};
 
 endpackage

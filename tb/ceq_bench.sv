@@ -35,7 +35,7 @@ module ceq_bench #(
   localparam int CHAIN_W = 39;
   localparam int PRESET_CYCLES = 8192;
   localparam int FRAME_CHIPS = 38400;
-  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd128, 13'd0, 1'b0};
+  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd32, 13'd0, 1'b0};
 
   // A stop takes effect within about four cycles of the update edge, and
   // the FIFO then drains in four more with ready high

@@ -8,7 +8,7 @@ module ring_cdc_tb;
   localparam real RING_PERIOD = 33.333;
   localparam real RING_PHASE = 5.171;
   localparam int CHAIN_W = 39;
-  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd128, 13'd0, 1'b0};
+  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd32, 13'd0, 1'b0};
 
   // Ways a synchronizer's first stage may resolve
   localparam int NORMAL = 0;

@@ -12,7 +12,7 @@ module ceq_despreader (
   input  logic [19:0] p1_data,
 
   output logic        dm_we,
-  output logic [6:0]  dm_addr,
+  output logic [5:0]  dm_addr,
   output logic [11:0] dm_wdata,
   input  logic        dm_gnt,
 
@@ -266,7 +266,7 @@ module ceq_despreader (
       word_next <= '0;
     end else if (sliced || (dm_we && dm_gnt && !write_done)) begin
       dm_we <= 1'b1;
-      dm_addr <= {write_base[6:4], word};
+      dm_addr <= {write_base[5:4], word};
       dm_wdata <= {sum_word_q, sum_word_i};
       word_next <= word + 4'd1;
     end else if (write_done) begin

@@ -37,7 +37,7 @@ module ceq_sequencer
   output logic [15:0]      bcast_chip,
   output logic             bcast_emit,
   output logic             rg_prep,
-  output logic [6:0]       rg_addr,
+  output logic [5:0]       rg_addr,
   output logic [15:0]      pass_start_chip
 );
 
@@ -364,7 +364,7 @@ module ceq_sequencer
         prep_done <= pass2_after && !load_due_after;
         if (pass2_after && !load_due_after) begin
           rg_prep <= 1'b1;
-          rg_addr <= 7'(next_chip + 16'd1 - 16'(PASS2_LAG) + 16'd8);
+          rg_addr <= 6'(next_chip + 16'd1 - 16'(PASS2_LAG) + 16'd8);
         end
       end else if (boundary) begin
         in_step <= 1'b0;
@@ -375,7 +375,7 @@ module ceq_sequencer
         // After a load, prepare the cleaning on its own and wait for it
         if (solo_now) begin
           rg_prep <= 1'b1;
-          rg_addr <= 7'(next_chip - 16'(PASS2_LAG) + 16'd8);
+          rg_addr <= 6'(next_chip - 16'(PASS2_LAG) + 16'd8);
           prep_done <= 1'b1;
           prep_solo <= 1'b1;
         end

@@ -18,9 +18,15 @@ module ceq_solver (
   input  logic [47:0] sm_rdata,
 
   output logic        sd_req,
-  output logic [6:0]  sd_addr,
+  output logic        sd_we,
+  output logic [7:0]  sd_addr,
+  output logic [23:0] sd_wdata,
   input  logic        sd_gnt,
   input  logic [23:0] sd_rdata,
+
+  output logic        sl_req,
+  output logic [5:0]  sl_addr,
+  input  logic        sl_gnt,
 
   output logic        sol_ready,
   output logic        sol_ok,
@@ -58,7 +64,6 @@ module ceq_solver (
     S_SWEEP,
     S_DRAIN,
     S_CHANNEL,
-    S_GAIN,
     S_FINISH,
     S_WAIT,
     S_LOAD
@@ -224,9 +229,17 @@ module ceq_solver (
   logic [1:0] diag_stream;
   logic       diag_issued;
   logic       divide_done;
-  logic [6:0] gain_count;
-  logic [6:0] channel_count;
+  logic [5:0] gain_count;
   logic [1:0] peak_stream;
+
+  // Tap pipeline and channel words, declared here for the stages that use them
+  logic        tap_valid [1:4];
+  tap_mode_t   tap_kind [1:4];
+  logic [1:0]  tap_part [1:4];
+  logic        tap_clipped;
+  logic        gain_enter;
+  logic        chan_full;
+  logic [23:0] chan_word;
 
   // Operation for the next cycle
   op_t        next_kind;
@@ -296,12 +309,6 @@ module ceq_solver (
             next_column = {other[1], lag[3:0], other[0]};
             next_addr = term_addr;
           end
-        end
-      end
-      S_GAIN: begin
-        if (!gain_count[6]) begin
-          next_kind = OP_GAIN;
-          next_column = gain_count[5:0];
         end
       end
       default: begin
@@ -399,6 +406,12 @@ module ceq_solver (
       for (int k = 1; k < 4; k++) begin
         column[k] <= column[k-1];
       end
+
+      // Enter each channel word's gain term at stage 4, where its coefficient is read
+      if (gain_enter) begin
+        kind[4] <= OP_GAIN;
+        conj[4] <= 1'b0;
+      end
     end
   end
 
@@ -453,7 +466,8 @@ module ceq_solver (
     .rst_n(rst_n),
     .value(raw_word[23:0]),
     .shift(exponent_shift),
-    .result(norm_i)
+    .result(norm_i),
+    .clipped()
   );
 
   ceq_solver_norm u_norm_q (
@@ -461,7 +475,8 @@ module ceq_solver (
     .rst_n(rst_n),
     .value(raw_word[47:24]),
     .shift(exponent_shift),
-    .result(norm_q)
+    .result(norm_q),
+    .clipped()
   );
 
   // Iterate, one clock gate per complex word
@@ -499,15 +514,20 @@ module ceq_solver (
   // Read one iterate word in stage 4, for the multipliers or the load stream
   logic [5:0]  read_index;
   logic [31:0] read_word;
-  logic [6:0]  load_count;
+  logic        load_valid [1:2];
+  logic [5:0]  load_index [1:2];
 
   assign read_word = iterate[read_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
+    end else if (state == S_LOAD) begin
+      read_index <= load_index[1];
+    end else if (gain_enter) begin
+      read_index <= gain_count;
     end else begin
-      read_index <= state == S_LOAD ? load_count[5:0] : column[3];
+      read_index <= column[3];
     end
   end
 
@@ -536,32 +556,6 @@ module ceq_solver (
   assign coef_q_wide = (17'($signed(~read_word[31:16])) + 17'sd4) >>> 3;
   assign coef_q = coef_q_wide > 17'sd2047 ? 12'h7ff
                 : coef_q_wide < -17'sd2047 ? 12'h801 : coef_q_wide[11:0];
-
-  // Channel file, 64 taps in index order; the head is tap 0 between passes
-  logic [23:0] channel [ceq_pkg::TAPS];
-  logic [23:0] channel_in;
-  logic        channel_shift;
-  logic        channel_clk;
-
-  ceq_clock_gate u_channel_gate (
-    .clk(clk),
-    .enable(channel_shift),
-    .scan_en(scan_en),
-    .gated_clk(channel_clk)
-  );
-
-  always_ff @(posedge channel_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < ceq_pkg::TAPS; k++) begin
-        channel[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < ceq_pkg::TAPS - 1; k++) begin
-        channel[k] <= channel[k + 1];
-      end
-      channel[ceq_pkg::TAPS - 1] <= channel_in;
-    end
-  end
 
   // Reciprocals r_s and the diagonal load
   logic [17:0] recip [4];
@@ -652,8 +646,8 @@ module ceq_solver (
           b1_q <= {7'd0, end_q[8:0]};
         end
         OP_GAIN: begin
-          a_i <= {{4{channel[0][11]}}, channel[0][11:0]};
-          a_q <= {{4{channel[0][23]}}, channel[0][23:12]};
+          a_i <= {{4{chan_word[11]}}, chan_word[11:0]};
+          a_q <= {{4{chan_word[23]}}, chan_word[23:12]};
           b0_i <= {{4{coef_i[11]}}, coef_i};
           b0_q <= {{4{coef_q[11]}}, coef_q};
         end
@@ -868,6 +862,9 @@ module ceq_solver (
       saturated <= 1'b0;
     end else if ((kind[7] == OP_END0 || kind[7] == OP_END1) && row_clipped) begin
       saturated <= 1'b1;
+    end else if (tap_valid[4] && tap_kind[4] != TAP_CHANNEL && tap_clipped) begin
+      // A tap that normalizing clips rejects the solve too
+      saturated <= 1'b1;
     end
   end
 
@@ -905,7 +902,7 @@ module ceq_solver (
     end
   end
 
-  // Tap reads: the peak T on block 0, each pair's right-hand side, and the channel file
+  // Tap reads: the peak T on block 0, each pair's right-hand side, and the channel pass
   tap_mode_t  tap_mode;
   logic [6:0] tap_count;
   logic [4:0] fetch_pair;
@@ -913,9 +910,15 @@ module ceq_solver (
   tap_mode_t  tap_begin_mode;
   logic [4:0] tap_begin_pair;
   logic [6:0] tap_addr;
+  logic [1:0] tap_part_now;
   logic       tap_last;
   tap_mode_t  req_mode;
   logic [1:0] req_part;
+
+  // Channel pass order: I and Q of tap k, then the write of tap k - 1's channel word
+  logic [1:0] chan_phase;
+  logic [5:0] write_index;
+  logic       chan_write;
 
   always_comb begin
     tap_begin = 1'b0;
@@ -933,46 +936,81 @@ module ceq_solver (
     end
   end
 
-  // I of H[s][o] lies at 128 + 16 s + o and Q at 192 + 16 s + o; heads take I and Q of
-  // (s, o0) and then of (s, o0 + 1), the channel pass I and Q of each tap i
+  // I of H[s][o] lies at 128 + 16 s + o and Q at 192 + 16 s + o. The peak pass takes I and Q
+  // of each (s, o), the heads I and Q of (s, o0) and then of (s, o0 + 1), the channel pass
+  // I and Q of each tap i.
   always_comb begin
     case (tap_mode)
       TAP_HEADS: begin
         tap_addr = {tap_count[0], fetch_pair, tap_count[1]};
+        tap_part_now = tap_count[1:0];
         tap_last = tap_count[1:0] == 2'd3;
       end
       TAP_CHANNEL: begin
-        tap_addr = {tap_count[0], tap_count[6], tap_count[1], tap_count[5:2]};
-        tap_last = tap_count == 7'd127;
+        tap_addr = {chan_phase[0], tap_count[5], tap_count[0], tap_count[4:1]};
+        tap_part_now = {1'b0, chan_phase[0]};
+        tap_last = 1'b0;
       end
       default: begin
-        tap_addr = tap_count;
+        tap_addr = {tap_count[0], tap_count[6:1]};
+        tap_part_now = {1'b0, tap_count[0]};
         tap_last = tap_count == 7'd127;
       end
     endcase
   end
 
-  // Hold each request until it is granted
+  assign chan_write = tap_mode == TAP_CHANNEL && chan_phase == 2'd2;
+
+  // Hold each request until it is granted; a channel word is written once it is in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_mode <= TAP_IDLE;
       tap_count <= '0;
       fetch_pair <= '0;
+      chan_phase <= '0;
+      write_index <= '0;
       sd_req <= 1'b0;
+      sd_we <= 1'b0;
       sd_addr <= '0;
+      sd_wdata <= '0;
       req_mode <= TAP_IDLE;
       req_part <= '0;
     end else if (start || stop || launch) begin
       tap_mode <= TAP_IDLE;
       sd_req <= 1'b0;
+      sd_we <= 1'b0;
     end else begin
       if (!sd_req || sd_gnt) begin
-        sd_req <= tap_mode != TAP_IDLE;
-        if (tap_mode != TAP_IDLE) begin
-          sd_addr <= tap_addr;
+        sd_req <= 1'b0;
+        sd_we <= 1'b0;
+        if (chan_write) begin
+          if (chan_full) begin
+            sd_req <= 1'b1;
+            sd_we <= 1'b1;
+            sd_addr <= {2'b01, write_index};
+            sd_wdata <= chan_word;
+            write_index <= write_index + 6'd1;
+            if (write_index == 6'd63) begin
+              tap_mode <= TAP_IDLE;
+            end else if (!tap_count[6]) begin
+              chan_phase <= 2'd0;
+            end
+          end
+        end else if (tap_mode != TAP_IDLE) begin
+          sd_req <= 1'b1;
+          sd_addr <= {1'b1, tap_addr};
           req_mode <= tap_mode;
-          req_part <= tap_count[1:0];
-          tap_count <= tap_count + 7'd1;
+          req_part <= tap_part_now;
+          if (tap_mode == TAP_CHANNEL) begin
+            if (!chan_phase[0]) begin
+              chan_phase <= 2'd1;
+            end else begin
+              tap_count <= tap_count + 7'd1;
+              chan_phase <= tap_count == 7'd0 ? 2'd0 : 2'd2;
+            end
+          end else begin
+            tap_count <= tap_count + 7'd1;
+          end
           if (tap_last) begin
             // The peak pass goes straight on to the first pair's right-hand side
             tap_mode <= tap_mode == TAP_PEAK ? TAP_HEADS : TAP_IDLE;
@@ -985,14 +1023,13 @@ module ceq_solver (
         tap_mode <= tap_begin_mode;
         tap_count <= '0;
         fetch_pair <= tap_begin_pair;
+        chan_phase <= '0;
+        write_index <= '0;
       end
     end
   end
 
   // Follow each granted read to its data
-  logic       tap_valid [1:4];
-  tap_mode_t  tap_kind [1:4];
-  logic [1:0] tap_part [1:4];
   logic [23:0] tap_raw;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1004,7 +1041,7 @@ module ceq_solver (
       end
       tap_raw <= '0;
     end else begin
-      tap_valid[1] <= sd_req && sd_gnt && !start && !stop;
+      tap_valid[1] <= sd_req && sd_gnt && !sd_we && !start && !stop;
       tap_kind[1] <= req_mode;
       tap_part[1] <= req_part;
       for (int k = 2; k <= 4; k++) begin
@@ -1017,47 +1054,46 @@ module ceq_solver (
   end
 
   logic signed [15:0] tap_value;
+  logic [16:0]        tap_magnitude;
 
   ceq_solver_norm u_norm_tap (
     .clk(clk),
     .rst_n(rst_n),
     .value(tap_raw),
     .shift(exponent_shift),
-    .result(tap_value)
+    .result(tap_value),
+    .clipped(tap_clipped)
   );
 
-  // Collect the peak, or stage I and Q of a tap
-  logic [16:0]        peak;
-  logic [16:0]        tap_magnitude;
+  assign tap_magnitude = tap_value[15] ? 17'(-17'(tap_value)) : 17'(tap_value);
+
+  // Stage I and Q of a tap with their magnitudes
   logic signed [15:0] stage_i;
   logic signed [15:0] stage_q;
+  logic [16:0]        stage_abs_i;
+  logic [16:0]        stage_abs_q;
   logic               commit;
   tap_mode_t          commit_kind;
   logic               commit_second;
 
-  assign tap_magnitude = tap_value[15] ? 17'(-17'(tap_value)) : 17'(tap_value);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak <= '0;
       stage_i <= '0;
       stage_q <= '0;
+      stage_abs_i <= '0;
+      stage_abs_q <= '0;
       commit <= 1'b0;
       commit_kind <= TAP_IDLE;
       commit_second <= 1'b0;
     end else begin
       commit <= 1'b0;
-      if (state == S_RAW) begin
-        peak <= '0;
-      end else if (tap_valid[4]) begin
-        if (tap_kind[4] == TAP_PEAK) begin
-          if (tap_magnitude > peak) begin
-            peak <= tap_magnitude;
-          end
-        end else if (!tap_part[4][0]) begin
+      if (tap_valid[4]) begin
+        if (!tap_part[4][0]) begin
           stage_i <= tap_value;
+          stage_abs_i <= tap_magnitude;
         end else begin
           stage_q <= tap_value;
+          stage_abs_q <= tap_magnitude;
           commit <= !start && !stop;
           commit_kind <= tap_kind[4];
           commit_second <= tap_part[4][1];
@@ -1066,38 +1102,79 @@ module ceq_solver (
     end
   end
 
-  // Zero a small tap of the block-0 estimate: 16 max(|hI|, |hQ|) < 5 T
-  logic [16:0] stage_abs_i;
-  logic [16:0] stage_abs_q;
-  logic [16:0] stage_max;
+  // Size of the committed tap, max(|hI|, |hQ|) + floor(min(|hI|, |hQ|) / 2), and its channel word
+  logic [16:0] size_larger;
+  logic [16:0] size_smaller;
+  logic [16:0] size;
+  logic        sized;
+  tap_mode_t   sized_kind;
+  logic        sized_second;
+  logic [16:0] sized_value;
+  logic [23:0] sized_word;
+
+  assign size_larger = stage_abs_i > stage_abs_q ? stage_abs_i : stage_abs_q;
+  assign size_smaller = stage_abs_i > stage_abs_q ? stage_abs_q : stage_abs_i;
+  assign size = size_larger + {1'b0, size_smaller[16:1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sized <= 1'b0;
+      sized_kind <= TAP_IDLE;
+      sized_second <= 1'b0;
+      sized_value <= '0;
+      sized_word <= '0;
+    end else begin
+      sized <= commit && !start && !stop;
+      sized_kind <= commit_kind;
+      sized_second <= commit_second;
+      sized_value <= size;
+      sized_word <= {round_12(stage_q, 4), round_12(stage_i, 4)};
+    end
+  end
+
+  // Keep the peak T on block 0, and zero a tap of its solve when 16 mag < 6 T
+  logic [16:0] peak;
+  logic [20:0] peak_six;
   logic        zero_tap;
-  logic [15:0] keep_i;
-  logic [15:0] keep_q;
-  logic [11:0] chan_i;
-  logic [11:0] chan_q;
 
-  assign stage_abs_i = stage_i[15] ? 17'(-17'(stage_i)) : 17'(stage_i);
-  assign stage_abs_q = stage_q[15] ? 17'(-17'(stage_q)) : 17'(stage_q);
-  assign stage_max = stage_abs_i > stage_abs_q ? stage_abs_i : stage_abs_q;
-  assign zero_tap = block0 && {stage_max, 4'd0} < 21'({peak, 2'd0}) + 21'(peak);
-  assign keep_i = zero_tap ? 16'd0 : stage_i;
-  assign keep_q = zero_tap ? 16'd0 : stage_q;
-  assign chan_i = zero_tap ? 12'd0 : round_12(stage_i, 4);
-  assign chan_q = zero_tap ? 12'd0 : round_12(stage_q, 4);
+  assign peak_six = 21'({peak, 2'd0}) + 21'({peak, 1'd0});
+  assign zero_tap = block0 && {sized_value, 4'd0} < peak_six;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= '0;
+    end else if (state == S_RAW) begin
+      peak <= '0;
+    end else if (sized && sized_kind == TAP_PEAK && sized_value > peak) begin
+      peak <= sized_value;
+    end
+  end
+
+  // Take the right-hand side of a pair, and clear a zeroed tap a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head0_i <= '0;
       head0_q <= '0;
       head1_i <= '0;
       head1_q <= '0;
-    end else if (commit && commit_kind == TAP_HEADS) begin
-      if (commit_second) begin
-        head1_i <= keep_i;
-        head1_q <= keep_q;
-      end else begin
-        head0_i <= keep_i;
-        head0_q <= keep_q;
+    end else begin
+      if (commit && commit_kind == TAP_HEADS) begin
+        if (commit_second) begin
+          head1_i <= stage_i;
+          head1_q <= stage_q;
+        end else begin
+          head0_i <= stage_i;
+          head0_q <= stage_q;
+        end
+      end
+      if (sized && sized_kind == TAP_HEADS && zero_tap) begin
+        if (sized_second) begin
+          head1_i <= '0;
+          head1_q <= '0;
+        end else begin
+          head0_i <= '0;
+          head0_q <= '0;
+        end
       end
     end
   end
@@ -1108,63 +1185,80 @@ module ceq_solver (
       heads_ready <= 1'b0;
     end else if (start || stop || launch) begin
       heads_ready <= 1'b0;
-    end else if (commit && commit_kind == TAP_HEADS && commit_second) begin
+    end else if (sized && sized_kind == TAP_HEADS && sized_second) begin
       heads_ready <= 1'b1;
     end else if (next_kind == OP_TERM && next_first) begin
       heads_ready <= 1'b0;
     end
   end
 
-  // Channel file: taps shift in during the channel pass, and every read of the head,
-  // for the gain or the load, turns the file round once
-  logic load_stage;
-
-  assign channel_shift = (commit && commit_kind == TAP_CHANNEL) || kind[4] == OP_GAIN || load_stage;
-  assign channel_in = commit ? {chan_q, chan_i} : channel[0];
+  // Hold each channel word until its write is issued, and enter its gain term
+  assign gain_enter = sized && sized_kind == TAP_CHANNEL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      channel_count <= '0;
+      chan_full <= 1'b0;
+      chan_word <= '0;
+    end else if (start || stop || launch) begin
+      chan_full <= 1'b0;
+    end else if (gain_enter) begin
+      chan_full <= 1'b1;
+      chan_word <= zero_tap ? 24'd0 : sized_word;
+    end else if (chan_write && chan_full && (!sd_req || sd_gnt)) begin
+      chan_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_count <= '0;
     end else if (state != S_CHANNEL) begin
-      channel_count <= '0;
-    end else if (commit && commit_kind == TAP_CHANNEL) begin
-      channel_count <= channel_count + 7'd1;
+      gain_count <= '0;
+    end else if (gain_enter) begin
+      gain_count <= gain_count + 6'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_count <= '0;
-    end else if (state != S_GAIN) begin
-      gain_count <= '0;
-    end else if (!gain_count[6]) begin
-      gain_count <= gain_count + 7'd1;
-    end
-  end
+  // Stream 64 coefficients and channel words in index order. The load's reads are
+  // granted after the regenerator's only, so a read that meets one leaves a gap.
+  logic [6:0] load_count;
 
-  // Stream 64 coefficients and channel taps in index order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_count <= '0;
-      load_stage <= 1'b0;
+      sl_req <= 1'b0;
+      sl_addr <= '0;
+      for (int k = 1; k <= 2; k++) begin
+        load_valid[k] <= 1'b0;
+        load_index[k] <= '0;
+      end
       ld_valid <= 1'b0;
       ld_index <= '0;
       ld_coef <= '0;
       ld_chan <= '0;
     end else if (state != S_LOAD || stop || start) begin
       load_count <= '0;
-      load_stage <= 1'b0;
+      sl_req <= 1'b0;
+      load_valid[1] <= 1'b0;
+      load_valid[2] <= 1'b0;
       ld_valid <= 1'b0;
     end else begin
-      if (!load_count[6]) begin
-        load_count <= load_count + 7'd1;
+      if (!sl_req || sl_gnt) begin
+        sl_req <= !load_count[6];
+        sl_addr <= load_count[5:0];
+        if (!load_count[6]) begin
+          load_count <= load_count + 7'd1;
+        end
       end
-      load_stage <= !load_count[6];
-      ld_valid <= load_stage;
-      if (load_stage) begin
-        ld_index <= read_index;
+      load_valid[1] <= sl_req && sl_gnt;
+      load_index[1] <= sl_addr;
+      load_valid[2] <= load_valid[1];
+      load_index[2] <= load_index[1];
+      ld_valid <= load_valid[2];
+      if (load_valid[2]) begin
+        ld_index <= load_index[2];
         ld_coef <= {coef_q, coef_i};
-        ld_chan <= channel[0];
+        ld_chan <= sd_rdata;
       end
     end
   end
@@ -1241,12 +1335,7 @@ module ceq_solver (
             end
           end
           S_CHANNEL: begin
-            if (channel_count == 7'd64) begin
-              state <= S_GAIN;
-            end
-          end
-          S_GAIN: begin
-            if (gain_count[6] && pipe_idle) begin
+            if (tap_mode == TAP_IDLE && !sd_req && pipe_idle) begin
               state <= S_FINISH;
             end
           end
@@ -1282,6 +1371,10 @@ module ceq_solver (
   // A tap pass starts only when the last one has ended
   a_tap_idle : assert property (@(posedge clk) disable iff (!rst_n)
     tap_begin |-> tap_mode == TAP_IDLE && !sd_req);
+
+  // A channel word is written before the next one is in
+  a_channel_held : assert property (@(posedge clk) disable iff (!rst_n)
+    gain_enter |-> !chan_full || (chan_write && (!sd_req || sd_gnt)));
 
   // A pair's last row is written long before the next pair takes it
   a_row_written : assert property (@(posedge clk) disable iff (!rst_n)

@@ -5,7 +5,8 @@ module ceq_solver_norm (
   input  logic               rst_n,
   input  logic signed [23:0] value,
   input  logic [4:0]         shift,
-  output logic signed [15:0] result
+  output logic signed [15:0] result,
+  output logic               clipped
 );
 
   // Scale up by 2^14 and append a guard bit, so that one arithmetic right
@@ -34,7 +35,7 @@ module ceq_solver_norm (
     end else begin
       low <= quotient[15:0];
       round_bit <= shifted[0];
-      above <= quotient > 38'sd32766;
+      above <= quotient > 38'sd32767 || (quotient == 38'sd32767 && shifted[0]);
       below <= quotient < -38'sd32768;
     end
   end
@@ -49,5 +50,8 @@ module ceq_solver_norm (
       result = $signed(low + {15'd0, round_bit});
     end
   end
+
+  // Flag a value that the saturation changed
+  assign clipped = above || below;
 
 endmodule

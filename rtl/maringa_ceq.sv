@@ -252,9 +252,14 @@ module maringa_ceq
 
   // Solver
   logic        sd_req;
-  logic [6:0]  sd_addr;
+  logic        sd_we;
+  logic [7:0]  sd_addr;
+  logic [23:0] sd_wdata;
   logic        sd_gnt;
   logic [23:0] sd_rdata;
+  logic        sl_req;
+  logic [5:0]  sl_addr;
+  logic        sl_gnt;
   logic        sol_ready;
   logic        sol_ok;
   logic        load_req;
@@ -279,9 +284,14 @@ module maringa_ceq
     .sm_addr(sm_addr),
     .sm_rdata(sm_rdata),
     .sd_req(sd_req),
+    .sd_we(sd_we),
     .sd_addr(sd_addr),
+    .sd_wdata(sd_wdata),
     .sd_gnt(sd_gnt),
     .sd_rdata(sd_rdata),
+    .sl_req(sl_req),
+    .sl_addr(sl_addr),
+    .sl_gnt(sl_gnt),
     .sol_ready(sol_ready),
     .sol_ok(sol_ok),
     .load_req(load_req),
@@ -327,7 +337,7 @@ module maringa_ceq
   logic [63:0]      bc_sample;
 
   logic             rg_prep;
-  logic [6:0]       rg_addr;
+  logic [5:0]       rg_addr;
   logic             rg_busy;
   logic [159:0]     rg_sub;
   logic [47:0]      rg_add;
@@ -418,7 +428,7 @@ module maringa_ceq
   );
 
   logic        dr_req;
-  logic [6:0]  dr_addr;
+  logic [5:0]  dr_addr;
   logic [11:0] dr_data;
 
   ceq_regenerator #(
@@ -469,7 +479,7 @@ module maringa_ceq
 
   // Despreader and the decision memory, which also holds the estimate's channel taps
   logic        dm_we;
-  logic [6:0]  dm_addr;
+  logic [5:0]  dm_addr;
   logic [11:0] dm_wdata;
   logic        dm_gnt;
 
@@ -495,12 +505,17 @@ module maringa_ceq
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),
+    .sl_req(sl_req),
+    .sl_addr(sl_addr),
+    .sl_gnt(sl_gnt),
     .dm_we(dm_we),
     .dm_addr(dm_addr),
     .dm_wdata(dm_wdata),
     .dm_gnt(dm_gnt),
     .sd_req(sd_req),
+    .sd_we(sd_we),
     .sd_addr(sd_addr),
+    .sd_wdata(sd_wdata),
     .sd_gnt(sd_gnt),
     .sd_rdata(sd_rdata),
     .et_req(et_req),

@@ -52,11 +52,13 @@ module ceq_bench #(
   localparam int SLOT_RESTART_BLOCK = 15;
 
   // With ready high, chip K is offered 47 bench cycles after the bench drives
-  // the odd word of chip K + 327, or one chip step after chip K - 1 if later.
-  // The first chip of a slot load's step follows the chip before it by 86
-  // cycles, and that chip is held for the load's own stall.
-  localparam int OFFER_LATENCY = 47;
+  // the odd word of chip K + 327 at four lanes, or one chip step after chip
+  // K - 1 if later. A chip step of 2R cycles carries the chip through both
+  // broadcasts, so the latency is 15 + 2R at any lane count. The first chip
+  // of a slot load's step follows the chip before it by 86 cycles, and that
+  // chip is held for the load's own stall.
   localparam int STEP_CYCLES = 2 * ((64 + LANES - 1) / LANES);
+  localparam int OFFER_LATENCY = 15 + STEP_CYCLES;
   localparam int LOAD_GAP = 86;
   localparam int LOAD_CHIP = 3761;
   localparam int SLOT_CHIPS = 2560;
@@ -917,6 +919,14 @@ module ceq_bench #(
     $display("[bench] %0d chips checked, zeros up to chip %0d", out_index, zero_below - 1);
   endtask
 
+  // The block-0 solve of first_saturate saturates, in its taps and in its
+  // iterate, and is rejected like a failed one
+  task automatic run_first_saturate();
+    expect_first_fail();
+    start_case(3408);
+    check_first_fail();
+  endtask
+
   task automatic run_reset_core();
     logic [CHAIN_W-1:0] old;
     ready_mode = READY_HIGH;
@@ -1420,6 +1430,10 @@ module ceq_bench #(
       "diverge": begin
         load_case("diverge");
         run_diverge();
+      end
+      "first_saturate": begin
+        load_case("first_saturate");
+        run_first_saturate();
       end
       "reset_core": begin
         load_case("workload");

@@ -46,7 +46,7 @@ ADD_BACK_MIN_ERRORS = 20
 
 # First cancelled chip after the slot-0 load at chip step 3832 restarts block 15
 FIRST_WEIGHTS_RESTART_CHIP = 256 * 15 + 16
-FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated"}
+FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated", "first_tap_clip": "saturated"}
 
 
 def signed(value, width):
@@ -623,6 +623,17 @@ def solve_status(dump_folder):
     return status
 
 
+def largest_iterate(dump_folder, solve):
+    """Largest part of any iterate word after any sweep of one solve."""
+    largest = 0
+    for fields in read_lines(os.path.join(dump_folder, "solve.txt")):
+        if fields[0] == str(solve) and fields[1].startswith("w"):
+            word = int(fields[3], 16)
+            for part in (word & 0xFFFF, word >> 16):
+                largest = max(largest, abs(part - 0x10000 if part & 0x8000 else part))
+    return largest
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the Maringa-CEQ model checks")
     parser.add_argument("--model", required=True)
@@ -689,6 +700,10 @@ def main():
                           "%d of chips 512 to %d nonzero, %d of %d chips after them nonzero"
                           % (head, FIRST_WEIGHTS_RESTART_CHIP - 1, tail, len(chips) - restart))
             cancellation_report(name, case_folder, dump_folder, FIRST_WEIGHTS_RESTART_CHIP)
+        if name == "first_tap_clip":
+            largest = largest_iterate(dump_folder, 0)
+            checks.result("first_tap_clip block-0 iterate stays inside 16 bits", 0 < largest < 32767,
+                          "largest iterate part %d" % largest)
 
     # Rerun the single-path case over 17 blocks so that slot-0 weights are in force
     print("check: single_path on slot-0 weights", flush=True)

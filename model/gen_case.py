@@ -147,9 +147,33 @@ CASES = {
         "loading": 0,
         "sweeps": 4,
     },
+    "first_tap_clip": {
+        "purpose": "a first solve rejected for its taps alone: block 0 arrives 30 dB below the rest, so its pilot "
+                   "stands far above its lag sums and normalizing its strongest taps clips them, while the 3-sweep "
+                   "iterate stays inside 16 bits; the block-0 solve is rejected as saturated, both passes stop until "
+                   "the slot-0 load, the output carries zero chips up to the restart at block 15 and the "
+                   "solver-saturation bit is set",
+        "kind": "downlink",
+        "seed": 8,
+        "blocks": 17,
+        "code_number": 48,
+        "paths": [
+            [(0, polar(1.0, 0)), (3, polar(0.5, 60)), (8, polar(0.3, -120))],
+            [(0, polar(0.8, 30)), (3, polar(0.6, -45)), (8, polar(0.35, 150))],
+        ],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": 15.0,
+        "level_dbfs": -12.0,
+        "step_blocks": (0, 1),
+        "step_db": -30.0,
+        "amp_estimate": "slot 0",
+        "loading": 0,
+        "sweeps": 4,
+    },
 }
 
-CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail", "first_saturate"]
+CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail", "first_saturate", "first_tap_clip"]
 
 
 # Build the scrambling code from the x and y recurrences

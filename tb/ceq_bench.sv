@@ -919,8 +919,9 @@ module ceq_bench #(
     $display("[bench] %0d chips checked, zeros up to chip %0d", out_index, zero_below - 1);
   endtask
 
-  // The block-0 solve of first_saturate saturates, in its taps and in its
-  // iterate, and is rejected like a failed one
+  // The block-0 solve of first_saturate saturates in its taps and in its
+  // iterate, that of first_tap_clip in its taps alone, and each is rejected
+  // like a failed one
   task automatic run_first_saturate();
     expect_first_fail();
     start_case(3408);
@@ -1433,6 +1434,10 @@ module ceq_bench #(
       end
       "first_saturate": begin
         load_case("first_saturate");
+        run_first_saturate();
+      end
+      "first_tap_clip": begin
+        load_case("first_tap_clip");
         run_first_saturate();
       end
       "reset_core": begin

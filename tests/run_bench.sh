@@ -20,7 +20,7 @@ for word in "$@"; do
   esac
 done
 if [ "${#tests[@]}" -eq 0 ]; then
-  tests=(workload single_path fullscale noise9 diverge first_saturate reset_core reset_ring frame_late backpressure overrun ring collide)
+  tests=(workload single_path fullscale noise9 diverge first_saturate first_tap_clip reset_core reset_ring frame_late backpressure overrun ring collide)
 fi
 runs=()
 for test in "${tests[@]}"; do

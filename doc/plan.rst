@@ -404,8 +404,9 @@ pilot stands far above its lag sums), the solve is marked saturated.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
 runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as
-12). A sweep reads 2,176 lag words from ``u_est_ram``, one a cycle, and the 64
-taps from ``u_dec_ram``, and takes about 2,500 cycles. The specification's
+12). A sweep reads the 2,176 lag words that its terms need from ``u_est_ram``,
+one a cycle, and the 64 taps from ``u_dec_ram``, and takes about 2,300
+cycles. The specification's
 bounds, which the testbench checks, are that a solve ends at most 3,000
 cycles a sweep and 512 more after the last write of its estimate, and the
 block-0 solve within one block (9,216 cycles) of it. With the estimator's
@@ -935,9 +936,10 @@ um separates the macros of a row, and the widest gap in the south row takes
 the clock and ring pins. Channels beside the macros carry placement
 blockages. Samples enter on the west edge and chips leave on the east edge.
 
-The solver reads a lag word from ``u_dec_ram`` in nearly every cycle of a
-solve and the frozen taps from ``u_est_ram``, so it is placed on the east side
-between the two, with the read data registered at each macro's pins.
+The solver reads a lag word from ``u_est_ram`` in nearly every cycle of a
+solve and the taps and the channel file from ``u_dec_ram``, so it is placed
+on the east side between the two, with the read data registered at each
+macro's pins and once more beside the solver.
 
 The power grid uses Metal1 rails, Metal5 straps across each SRAM's Metal4
 supply pins, and vertical TopMetal1 straps that are the block's supply pins.
@@ -1072,13 +1074,21 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
        priority, equalizer and estimator read registers
    * - ``ceq_estimator``
      - ``u_estimator``
-     - sweeps, sample window, multipliers, block sums
+     - block schedule, sweeps, pilot taps, block sums
+   * - ``ceq_est_lags``
+     - ``u_estimator.u_lags``
+     - 16-chip sample window, reference select, twelve complex
+       multiply-accumulates
+   * - ``ceq_est_rmw``
+     - ``u_estimator.u_lag_rmw``, ``u_estimator.u_tap_rmw``
+     - read-modify-write of the lag words and of the taps
    * - ``ceq_est_memory``
      - ``u_est_memory``
-     - ``u_est_ram`` and its two ports
+     - ``u_est_ram``, the estimator's read-modify-write and the solver's reads
    * - ``ceq_solver``
      - ``u_solver``
-     - normalization, reciprocal, Gauss-Seidel MAC, iterate, load stream
+     - normalization, first-weights zeroing, reciprocals, two Gauss-Seidel
+       MACs, iterate, channel file and gain, load stream
    * - ``ceq_sequencer``
      - ``u_sequencer``
      - chip steps, read issue, load points, overrun and restart, stall and
@@ -1100,7 +1110,7 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
      - descrambling, transform, slicer, respread
    * - ``ceq_dec_memory``
      - ``u_dec_memory``
-     - ``u_dec_ram`` and its two ports
+     - ``u_dec_ram`` and its five clients in priority order
    * - ``ceq_output``
      - ``u_output``
      - output sum, rounding, zero chips, FIFO
@@ -1148,14 +1158,24 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``u_est_memory``
      - ``em_req``, ``em_we``, ``em_addr[7:0]``, ``em_wdata[47:0]``; back
        ``em_gnt``, ``em_rdata`` two cycles after a grant
+   * - ``u_estimator``
+     - ``u_dec_memory``
+     - ``et_req``, ``et_we``, ``et_addr[7:0]``, ``et_wdata[23:0]`` (taps, last
+       priority); back ``et_gnt``, ``et_rdata`` two cycles after a grant
    * - ``u_solver``
      - ``u_est_memory``
-     - ``sm_req``, ``sm_addr[7:0]`` (first priority, at least one cycle in
-       eight left free); back ``sm_rdata`` two cycles after the request
+     - ``sm_req``, ``sm_addr[7:0]`` (first priority, never meets the estimator
+       by the schedule); back ``sm_rdata`` two cycles after the request
+   * - ``u_solver``
+     - ``u_dec_memory``
+     - ``sd_req``, ``sd_we``, ``sd_addr[7:0]``, ``sd_wdata[23:0]`` (tap reads
+       and channel-file writes, fourth priority); back ``sd_gnt``,
+       ``sd_rdata`` two cycles after a grant. ``sl_req``, ``sl_addr[5:0]`` (the
+       load's channel-file reads, second priority); back ``sl_gnt``, the data
+       on ``sd_rdata``
    * - ``u_estimator``
      - ``u_solver``
-     - ``est_done`` (pulse), ``est_half``, ``est_block0`` (the block-0
-       estimate)
+     - ``est_done`` (pulse), ``est_block0`` (the block-0 estimate)
    * - ``u_solver``
      - ``u_sequencer``
      - ``sol_ready`` (a result waits for the next load point), ``sol_ok``
@@ -1189,11 +1209,12 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``p2_valid``, ``p2_chip[15:0]``, ``p2_i[23:0]``, ``p2_q[23:0]``
    * - ``u_despreader``
      - ``u_dec_memory``
-     - ``dm_we``, ``dm_addr``, ``dm_wdata[11:0]``; back ``dm_gnt``
+     - ``dm_we``, ``dm_addr[5:0]``, ``dm_wdata[11:0]`` (third priority); back
+       ``dm_gnt``
    * - ``u_regenerator``
      - ``u_dec_memory``
-     - ``dr_req``, ``dr_addr`` (first priority); back ``dr_data`` two cycles
-       later
+     - ``dr_req``, ``dr_addr[5:0]`` (first priority); back ``dr_data`` two
+       cycles later
    * - ``u_despreader``
      - ``u_sequencer``
      - ``dec_chip[15:0]``: every code sum below this chip number is written
@@ -1220,12 +1241,18 @@ chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
 stage too. The regenerator takes ``start`` to clear ``AG``. The estimator, the
 solver and the lanes take ``scan_en`` for their clock gates.
 
-The solver forms ``G`` on its own four multipliers after the last sweep of a
-solve that did not saturate, which adds about 135 cycles (7,407 for the
-block-0 solve, about 43,270 for twelve sweeps). The regenerator latches
-``Amp`` at the first tap of a load and forms ``AG`` during the load, one bit
-of ``Amp`` a cycle, so ``AG`` is in force from tap 12 on. The chip pipeline
-stalls for the whole load, so no chip sees a partial ``AG``.
+The solver reads the lag words into a register beside itself, one stage
+after the pin register of ``u_est_ram``, because the two are far apart. A
+pair of rows is a frame of 71 cycles: 68 lag reads and three slots in which
+the previous pair's two row ends and the deferred term are taken. A sweep
+takes 2,272 cycles, the first of a solve about 200 more, and the channel file
+and the gain about 250 after the last sweep (7,244 cycles for the block-0
+solve and 27,718 for twelve sweeps, ``tests/run_solver.sh``). The lag word
+``L(s, s, -1)`` is read again for the deferred term, so a sweep reads 2,208
+lag words. The regenerator latches ``Amp`` at the first tap of a load and
+forms ``AG`` during the load, one bit of ``Amp`` a cycle, so ``AG`` is in force
+from tap 12 on. The chip pipeline stalls for the whole load, so no chip sees
+a partial ``AG``.
 
 An accepted first solve is loaded as soon as it ends, as before. While the
 run has no weights, every other load point waits until the writer has

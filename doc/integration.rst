@@ -459,7 +459,7 @@ diagonal of every sample stream. It acts as white noise ``10 log10(256/L)`` dB
 below the strongest stream's power, 9 dB at the reset value of 32, which had
 the smallest worst-case loss in the specification's covariance check. Raise
 ``L`` if the solver saturation bit sets or the channel estimate is noisy. A
-sweep takes about 2,500 core cycles, and 12 sweeps end before the next
+sweep takes about 2,300 core cycles, and 12 sweeps end before the next
 estimate's first block is swept, so any ``S`` meets the schedule. The solve on
 the first block always runs three sweeps.
 

@@ -408,12 +408,12 @@ while one is held replaces it.
      - at each start (the preset)
    * - [21:14]
      - diagonal loading ``L``, a fraction ``L/256`` of the diagonal
-     - 128
+     - 32
      - at the start of each solve
    * - [25:22]
      - sweeps per slot solve ``S``, where 0 reads as 1 and above 12 as 12
      - 4
-     - at the start of each slot solve. The block-0 solve always runs 2.
+     - at the start of each slot solve. The block-0 solve always runs 3.
    * - [35:26]
      - slicer amplitude ``Amp``, unsigned
      - 256
@@ -531,16 +531,22 @@ at the ports, which match the model in every case.
        still needed by pass 2 is an overrun.
    * - estimate memory
      - estimator read-modify-write, solver read
-     - The solver wins and leaves at least one cycle in eight free, and the
-       estimator waits. The solver reads only the frozen half and the
-       estimator writes only the other, so they never touch the same word.
+     - The solver wins and the estimator waits. They never meet in practice,
+       because the estimator sweeps no block while a solve reads the estimate
+       (blocks 1 and ``10s`` to ``10s + 3`` are not swept), and a solve ends
+       before the next estimate's first write.
    * - decision memory
-     - despreader write, regenerator read
-     - The regenerator read wins and the despreader write waits. A code sum is
-       never read before it is written, because pass 2 stalls until it is. A
-       word is overwritten 256 chips after it was written, long after its
-       last read. Code sums of chips before the first pass-1 chip of the
-       current run read as zero, whatever the memory holds.
+     - regenerator read, load read, despreader write, solver tap access,
+       estimator tap access
+     - Granted in that order, one a cycle. The despreader holds a refused
+       write and writes it in the next free cycle, and a symbol's 16 writes
+       end long before the next symbol. The solver and the estimator wait.
+       A code sum is never read before it is written, because pass 2 stalls
+       until it is, and a word is overwritten 64 chips after it was written,
+       after its last read. Code sums of chips before the first pass-1 chip
+       of the current run read as zero, whatever the memory holds. The
+       channel file is rewritten only by an accepted solve, after the load
+       that used the previous one.
    * - core configuration copy
      - ring update, core reset
      - The update is held in the ring until the core is ready, then taken.

@@ -826,8 +826,18 @@ The lane count ``LANES`` (4 to 6) sets the size. The first estimate at four
 lanes was about 42,500 cells and 10,800 flops, against the requirement's
 estimate of 30,000. The first synthesis (run R01) gave 66,535 cells and 12,702
 flops at four lanes, so ``LANES`` stays at 4, the smallest count, and the
-planned size is 66,500 cells. Each further lane adds about 5,000 cells. The
-table keeps the first estimate beside the measured count.
+planned size was 66,500 cells. Each further lane adds about 5,000 cells.
+
+The full covariance (finding DR-13) added twelve complex 8 by 8
+multiply-accumulates, a 16-chip sample window and a second read-modify-write
+port to the estimator, and a second complex MAC, four reciprocals, the
+first-weights zeroing and the channel-file writes to the solver. The plan
+put this at about 12,000 cells. The synthesis of run R12 gives 87,148 cells
+and 14,298 flops, 21,000 cells and 1,300 flops more than before it, and this
+is the planned size from run R12 on. The estimator's multipliers are about
+14,000 of the growth (a complex 8 by 8 product is about 1,400 cells without a
+full-adder cell) and the solver's second MAC about 5,600. The table keeps the
+first estimate beside the measured counts.
 
 .. list-table::
    :header-rows: 1
@@ -835,38 +845,49 @@ table keeps the first estimate beside the measured count.
    * - Unit
      - First estimate, cells
      - R01 cells
-     - First estimate, flops
+     - R12 cells
      - R01 flops
+     - R12 flops
    * - four lanes and the lane row
      - 14,400
      - 20,133
-     - 3,100
+     - 20,151
+     - 3,972
      - 3,972
    * - regenerator, broadcast and read sequencer
      - 5,500
      - 12,324
-     - 2,300
+     - 12,182
      - 2,561
+     - 2,757
    * - estimator and estimate memory
      - 8,500
      - 12,531
-     - 1,500
+     - 24,308
      - 1,297
+     - 2,067
    * - solver
      - 8,500
      - 13,898
-     - 2,200
+     - 22,712
      - 3,135
+     - 3,696
    * - despreader and decision memory
      - 3,000
      - 3,402
-     - 900
+     - 3,567
      - 767
+     - 790
    * - input, chip buffer, output, ring, configuration and resets
      - 2,600
      - 4,247
-     - 800
+     - 4,228
      - 970
+     - 1,016
+
+The outline was fixed at the freeze for 56% starting utilization. With the
+full covariance the same die starts at about 65% and places at about 72%,
+which run R12 routes without overflow.
 
 
 Timing budgets
@@ -983,6 +1004,12 @@ model. They are listed so that you can set the ring fields with them in mind.
 * A slot estimate takes 6 blocks (slot 0 takes 8), because the estimate
   memory holds one estimate and the estimator waits while the solver reads
   it. That costs about 2 dB of estimation noise against ten blocks.
+* Two sentences of the requirements are not met as written (finding DR-23).
+  The channel taps are accumulated in the decision memory, not with the
+  covariance in the 256 x 48 SRAM, because the 250 lag words fill it, and
+  blocks 1 and ``10s`` to ``10s + 3`` are not estimated. No layout of the six
+  SRAMs holds the covariance at the phase of each tap and the taps in one
+  memory, or two estimates at once.
 * The saturation rule catches only weights beyond the iterate's range of 4.
   The matrix is positive definite on every channel of the covariance check,
   so the sweeps converge: with four paths 5 chips apart at ``L = 16``, twelve

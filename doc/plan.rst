@@ -404,8 +404,9 @@ pilot stands far above its lag sums), the solve is marked saturated.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
 runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as
-12). A sweep reads 2,176 lag words from ``u_est_ram``, one a cycle, and the 64
-taps from ``u_dec_ram``, and takes about 2,500 cycles. The specification's
+12). A sweep reads the 2,176 lag words that its terms need from ``u_est_ram``,
+one a cycle, and the 64 taps from ``u_dec_ram``, and takes about 2,300
+cycles. The specification's
 bounds, which the testbench checks, are that a solve ends at most 3,000
 cycles a sweep and 512 more after the last write of its estimate, and the
 block-0 solve within one block (9,216 cycles) of it. With the estimator's
@@ -825,8 +826,18 @@ The lane count ``LANES`` (4 to 6) sets the size. The first estimate at four
 lanes was about 42,500 cells and 10,800 flops, against the requirement's
 estimate of 30,000. The first synthesis (run R01) gave 66,535 cells and 12,702
 flops at four lanes, so ``LANES`` stays at 4, the smallest count, and the
-planned size is 66,500 cells. Each further lane adds about 5,000 cells. The
-table keeps the first estimate beside the measured count.
+planned size was 66,500 cells. Each further lane adds about 5,000 cells.
+
+The full covariance (finding DR-13) added twelve complex 8 by 8
+multiply-accumulates, a 16-chip sample window and a second read-modify-write
+port to the estimator, and a second complex MAC, four reciprocals, the
+first-weights zeroing and the channel-file writes to the solver. The plan
+put this at about 12,000 cells. The synthesis of run R12 gives 87,148 cells
+and 14,298 flops, 21,000 cells and 1,300 flops more than before it, and this
+is the planned size from run R12 on. The estimator's multipliers are about
+14,000 of the growth (a complex 8 by 8 product is about 1,400 cells without a
+full-adder cell) and the solver's second MAC about 5,600. The table keeps the
+first estimate beside the measured counts.
 
 .. list-table::
    :header-rows: 1
@@ -834,38 +845,49 @@ table keeps the first estimate beside the measured count.
    * - Unit
      - First estimate, cells
      - R01 cells
-     - First estimate, flops
+     - R12 cells
      - R01 flops
+     - R12 flops
    * - four lanes and the lane row
      - 14,400
      - 20,133
-     - 3,100
+     - 20,151
+     - 3,972
      - 3,972
    * - regenerator, broadcast and read sequencer
      - 5,500
      - 12,324
-     - 2,300
+     - 12,182
      - 2,561
+     - 2,757
    * - estimator and estimate memory
      - 8,500
      - 12,531
-     - 1,500
+     - 24,308
      - 1,297
+     - 2,067
    * - solver
      - 8,500
      - 13,898
-     - 2,200
+     - 22,712
      - 3,135
+     - 3,696
    * - despreader and decision memory
      - 3,000
      - 3,402
-     - 900
+     - 3,567
      - 767
+     - 790
    * - input, chip buffer, output, ring, configuration and resets
      - 2,600
      - 4,247
-     - 800
+     - 4,228
      - 970
+     - 1,016
+
+The outline was fixed at the freeze for 56% starting utilization. With the
+full covariance the same die starts at about 65% and places at about 72%,
+which run R12 routes without overflow.
 
 
 Timing budgets
@@ -935,9 +957,10 @@ um separates the macros of a row, and the widest gap in the south row takes
 the clock and ring pins. Channels beside the macros carry placement
 blockages. Samples enter on the west edge and chips leave on the east edge.
 
-The solver reads a lag word from ``u_dec_ram`` in nearly every cycle of a
-solve and the frozen taps from ``u_est_ram``, so it is placed on the east side
-between the two, with the read data registered at each macro's pins.
+The solver reads a lag word from ``u_est_ram`` in nearly every cycle of a
+solve and the taps and the channel file from ``u_dec_ram``, so it is placed
+on the east side between the two, with the read data registered at each
+macro's pins and once more beside the solver.
 
 The power grid uses Metal1 rails, Metal5 straps across each SRAM's Metal4
 supply pins, and vertical TopMetal1 straps that are the block's supply pins.
@@ -981,6 +1004,12 @@ model. They are listed so that you can set the ring fields with them in mind.
 * A slot estimate takes 6 blocks (slot 0 takes 8), because the estimate
   memory holds one estimate and the estimator waits while the solver reads
   it. That costs about 2 dB of estimation noise against ten blocks.
+* Two sentences of the requirements are not met as written (finding DR-23).
+  The channel taps are accumulated in the decision memory, not with the
+  covariance in the 256 x 48 SRAM, because the 250 lag words fill it, and
+  blocks 1 and ``10s`` to ``10s + 3`` are not estimated. No layout of the six
+  SRAMs holds the covariance at the phase of each tap and the taps in one
+  memory, or two estimates at once.
 * The saturation rule catches only weights beyond the iterate's range of 4.
   The matrix is positive definite on every channel of the covariance check,
   so the sweeps converge: with four paths 5 chips apart at ``L = 16``, twelve
@@ -1072,13 +1101,21 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
        priority, equalizer and estimator read registers
    * - ``ceq_estimator``
      - ``u_estimator``
-     - sweeps, sample window, multipliers, block sums
+     - block schedule, sweeps, pilot taps, block sums
+   * - ``ceq_est_lags``
+     - ``u_estimator.u_lags``
+     - 16-chip sample window, reference select, twelve complex
+       multiply-accumulates
+   * - ``ceq_est_rmw``
+     - ``u_estimator.u_lag_rmw``, ``u_estimator.u_tap_rmw``
+     - read-modify-write of the lag words and of the taps
    * - ``ceq_est_memory``
      - ``u_est_memory``
-     - ``u_est_ram`` and its two ports
+     - ``u_est_ram``, the estimator's read-modify-write and the solver's reads
    * - ``ceq_solver``
      - ``u_solver``
-     - normalization, reciprocal, Gauss-Seidel MAC, iterate, load stream
+     - normalization, first-weights zeroing, reciprocals, two Gauss-Seidel
+       MACs, iterate, channel file and gain, load stream
    * - ``ceq_sequencer``
      - ``u_sequencer``
      - chip steps, read issue, load points, overrun and restart, stall and
@@ -1100,7 +1137,7 @@ the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
      - descrambling, transform, slicer, respread
    * - ``ceq_dec_memory``
      - ``u_dec_memory``
-     - ``u_dec_ram`` and its two ports
+     - ``u_dec_ram`` and its five clients in priority order
    * - ``ceq_output``
      - ``u_output``
      - output sum, rounding, zero chips, FIFO
@@ -1148,14 +1185,24 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``u_est_memory``
      - ``em_req``, ``em_we``, ``em_addr[7:0]``, ``em_wdata[47:0]``; back
        ``em_gnt``, ``em_rdata`` two cycles after a grant
+   * - ``u_estimator``
+     - ``u_dec_memory``
+     - ``et_req``, ``et_we``, ``et_addr[7:0]``, ``et_wdata[23:0]`` (taps, last
+       priority); back ``et_gnt``, ``et_rdata`` two cycles after a grant
    * - ``u_solver``
      - ``u_est_memory``
-     - ``sm_req``, ``sm_addr[7:0]`` (first priority, at least one cycle in
-       eight left free); back ``sm_rdata`` two cycles after the request
+     - ``sm_req``, ``sm_addr[7:0]`` (first priority, never meets the estimator
+       by the schedule); back ``sm_rdata`` two cycles after the request
+   * - ``u_solver``
+     - ``u_dec_memory``
+     - ``sd_req``, ``sd_we``, ``sd_addr[7:0]``, ``sd_wdata[23:0]`` (tap reads
+       and channel-file writes, fourth priority); back ``sd_gnt``,
+       ``sd_rdata`` two cycles after a grant. ``sl_req``, ``sl_addr[5:0]`` (the
+       load's channel-file reads, second priority); back ``sl_gnt``, the data
+       on ``sd_rdata``
    * - ``u_estimator``
      - ``u_solver``
-     - ``est_done`` (pulse), ``est_half``, ``est_block0`` (the block-0
-       estimate)
+     - ``est_done`` (pulse), ``est_block0`` (the block-0 estimate)
    * - ``u_solver``
      - ``u_sequencer``
      - ``sol_ready`` (a result waits for the next load point), ``sol_ok``
@@ -1189,11 +1236,12 @@ units compare them by difference. A "pulse" is high for one cycle.
      - ``p2_valid``, ``p2_chip[15:0]``, ``p2_i[23:0]``, ``p2_q[23:0]``
    * - ``u_despreader``
      - ``u_dec_memory``
-     - ``dm_we``, ``dm_addr``, ``dm_wdata[11:0]``; back ``dm_gnt``
+     - ``dm_we``, ``dm_addr[5:0]``, ``dm_wdata[11:0]`` (third priority); back
+       ``dm_gnt``
    * - ``u_regenerator``
      - ``u_dec_memory``
-     - ``dr_req``, ``dr_addr`` (first priority); back ``dr_data`` two cycles
-       later
+     - ``dr_req``, ``dr_addr[5:0]`` (first priority); back ``dr_data`` two
+       cycles later
    * - ``u_despreader``
      - ``u_sequencer``
      - ``dec_chip[15:0]``: every code sum below this chip number is written
@@ -1217,15 +1265,21 @@ regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
 ``stop``, the restart pulse (``restart_out``, for an overrun and for a drop
 before the first weights) and ``pass_start_chip`` (the first pass-1 output
 chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
-stage too. The regenerator takes ``start`` to clear ``AG``. The solver and
-the lanes take ``scan_en`` for their clock gates.
+stage too. The regenerator takes ``start`` to clear ``AG``. The estimator, the
+solver and the lanes take ``scan_en`` for their clock gates.
 
-The solver forms ``G`` on its own four multipliers after the last sweep of a
-solve that did not saturate, which adds about 135 cycles (7,407 for the
-block-0 solve, about 43,270 for twelve sweeps). The regenerator latches
-``Amp`` at the first tap of a load and forms ``AG`` during the load, one bit
-of ``Amp`` a cycle, so ``AG`` is in force from tap 12 on. The chip pipeline
-stalls for the whole load, so no chip sees a partial ``AG``.
+The solver reads the lag words into a register beside itself, one stage
+after the pin register of ``u_est_ram``, because the two are far apart. A
+pair of rows is a frame of 71 cycles: 68 lag reads and three slots in which
+the previous pair's two row ends and the deferred term are taken. A sweep
+takes 2,272 cycles, the first of a solve about 200 more, and the channel file
+and the gain about 250 after the last sweep (7,244 cycles for the block-0
+solve and 27,718 for twelve sweeps, ``tests/run_solver.sh``). The lag word
+``L(s, s, -1)`` is read again for the deferred term, so a sweep reads 2,208
+lag words. The regenerator latches ``Amp`` at the first tap of a load and
+forms ``AG`` during the load, one bit of ``Amp`` a cycle, so ``AG`` is in force
+from tap 12 on. The chip pipeline stalls for the whole load, so no chip sees
+a partial ``AG``.
 
 An accepted first solve is loaded as soon as it ends, as before. While the
 run has no weights, every other load point waits until the writer has

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import cmath
 import math
 import os
 import re
@@ -46,7 +47,7 @@ ADD_BACK_MIN_ERRORS = 20
 
 # First cancelled chip after the slot-0 load at chip step 3832 restarts block 15
 FIRST_WEIGHTS_RESTART_CHIP = 256 * 15 + 16
-FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated"}
+FIRST_WEIGHTS_STATUS = {"first_fail": "failed", "first_saturate": "saturated", "first_tap_clip": "saturated"}
 
 
 def signed(value, width):
@@ -623,6 +624,32 @@ def solve_status(dump_folder):
     return status
 
 
+def zeroing_phase_check(checks):
+    """The first-weights zeroing keeps a path 8 dB below the main one at every carrier phase."""
+    kept = []
+    for degrees in range(0, 91, 5):
+        turn = cmath.exp(1j * math.radians(degrees))
+        h = [(0, 0)] * 64
+        for tap, value in ((16, 8000), (24, 3200 * cmath.exp(1j * math.pi / 4))):
+            rotated = value * turn
+            h[tap] = (int(round(rotated.real)), int(round(rotated.imag)))
+        largest = max(tap_size(v) for v in h)
+        kept.append(16 * tap_size(h[24]) >= 6 * largest)
+    checks.result("first-weights zeroing keeps a -8 dB path at phases 0 to 90 degrees", all(kept),
+                  "kept at %d of %d phases" % (sum(kept), len(kept)))
+
+
+def largest_iterate(dump_folder, solve):
+    """Largest part of any iterate word after any sweep of one solve."""
+    largest = 0
+    for fields in read_lines(os.path.join(dump_folder, "solve.txt")):
+        if fields[0] == str(solve) and fields[1].startswith("w"):
+            word = int(fields[3], 16)
+            for part in (word & 0xFFFF, word >> 16):
+                largest = max(largest, abs(part - 0x10000 if part & 0x8000 else part))
+    return largest
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the Maringa-CEQ model checks")
     parser.add_argument("--model", required=True)
@@ -637,6 +664,8 @@ def main():
         add_back_check(checks, args.model, args.build)
         print("%d passed, %d failed" % (checks.passed, checks.failed))
         return 1 if checks.failed else 0
+
+    zeroing_phase_check(checks)
 
     # Regenerate every case and compare byte for byte
     regenerated = os.path.join(args.build, "regenerated")
@@ -689,6 +718,10 @@ def main():
                           "%d of chips 512 to %d nonzero, %d of %d chips after them nonzero"
                           % (head, FIRST_WEIGHTS_RESTART_CHIP - 1, tail, len(chips) - restart))
             cancellation_report(name, case_folder, dump_folder, FIRST_WEIGHTS_RESTART_CHIP)
+        if name == "first_tap_clip":
+            largest = largest_iterate(dump_folder, 0)
+            checks.result("first_tap_clip block-0 iterate stays inside 16 bits", 0 < largest < 32767,
+                          "largest iterate part %d" % largest)
 
     # Rerun the single-path case over 17 blocks so that slot-0 weights are in force
     print("check: single_path on slot-0 weights", flush=True)

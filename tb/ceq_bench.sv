@@ -35,7 +35,7 @@ module ceq_bench #(
   localparam int CHAIN_W = 39;
   localparam int PRESET_CYCLES = 8192;
   localparam int FRAME_CHIPS = 38400;
-  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd128, 13'd0, 1'b0};
+  localparam logic [35:0] CFG_DEFAULT = {10'd256, 4'd4, 8'd32, 13'd0, 1'b0};
 
   // A stop takes effect within about four cycles of the update edge, and
   // the FIFO then drains in four more with ready high
@@ -52,11 +52,13 @@ module ceq_bench #(
   localparam int SLOT_RESTART_BLOCK = 15;
 
   // With ready high, chip K is offered 47 bench cycles after the bench drives
-  // the odd word of chip K + 327, or one chip step after chip K - 1 if later.
-  // The first chip of a slot load's step follows the chip before it by 86
-  // cycles, and that chip is held for the load's own stall.
-  localparam int OFFER_LATENCY = 47;
+  // the odd word of chip K + 327 at four lanes, or one chip step after chip
+  // K - 1 if later. A chip step of 2R cycles carries the chip through both
+  // broadcasts, so the latency is 15 + 2R at any lane count. The first chip
+  // of a slot load's step follows the chip before it by 86 cycles, and that
+  // chip is held for the load's own stall.
   localparam int STEP_CYCLES = 2 * ((64 + LANES - 1) / LANES);
+  localparam int OFFER_LATENCY = 15 + STEP_CYCLES;
   localparam int LOAD_GAP = 86;
   localparam int LOAD_CHIP = 3761;
   localparam int SLOT_CHIPS = 2560;
@@ -797,10 +799,13 @@ module ceq_bench #(
   task automatic run_overrun_wrap();
     int drop_chip;
     int resume_chip;
+    int cross_chip;
     ready_mode = READY_HIGH;
     zero_runs_allowed = 1;
     drop_chip = 38250;
+    cross_chip = FRAME_CHIPS;
     void'($value$plusargs("drop_chip=%d", drop_chip));
+    void'($value$plusargs("cross_chip=%d", cross_chip));
     run_limit = (chip_count + FIRST_CHIP + OUTPUT_LAG + 1000) * SLOT_CYCLES + PRESET_CYCLES;
     start_case(chip_count);
     wait_chips(drop_chip - FIRST_CHIP, FIRST_CHIP_WAIT + (drop_chip + 1000) * SLOT_CYCLES);
@@ -816,8 +821,8 @@ module ceq_bench #(
       end
     end
     resume_chip = FIRST_CHIP + out_index - 1;
-    if (zero_first > FRAME_CHIPS || resume_chip <= FRAME_CHIPS)
-      fail($sformatf("the zero chips %0d to %0d do not cross the frame boundary", zero_first, resume_chip - 1));
+    if (zero_first > cross_chip || resume_chip <= cross_chip)
+      fail($sformatf("the zero chips %0d to %0d do not cross chip %0d", zero_first, resume_chip - 1, cross_chip));
     finish_case(1, 1, 0);
   endtask
 
@@ -912,6 +917,15 @@ module ceq_bench #(
     check_ring(case_config, 1, 0, 1, "after the slot-0 load");
     finish_case(1, 0, 1);
     $display("[bench] %0d chips checked, zeros up to chip %0d", out_index, zero_below - 1);
+  endtask
+
+  // The block-0 solve of first_saturate saturates in its taps and in its
+  // iterate, that of first_tap_clip in its taps alone, and each is rejected
+  // like a failed one
+  task automatic run_first_saturate();
+    expect_first_fail();
+    start_case(3408);
+    check_first_fail();
   endtask
 
   task automatic run_reset_core();
@@ -1417,6 +1431,14 @@ module ceq_bench #(
       "diverge": begin
         load_case("diverge");
         run_diverge();
+      end
+      "first_saturate": begin
+        load_case("first_saturate");
+        run_first_saturate();
+      end
+      "first_tap_clip": begin
+        load_case("first_tap_clip");
+        run_first_saturate();
       end
       "reset_core": begin
         load_case("workload");

@@ -78,7 +78,6 @@ module schedule_monitor (
 
   int cycle = 0;
   int errors = 0;
-  bit report_on = 1;
 
   initial begin
     void'($value$plusargs("write_bound=%d", write_bound));
@@ -202,13 +201,11 @@ module schedule_monitor (
   int last_write;
   bit [255:0] lag_seen;
   bit [127:0] tap_seen;
-  int write_lag [MAX_BLOCKS];
   int worst_lag = -1;
   int worst_block = -1;
   int blocks_estimated = 0;
   int done_due = -1;
   bit done_block0;
-  int done_count = 0;
   int fill_cycle [int];
 
   function automatic void clear_estimates();
@@ -268,7 +265,6 @@ module schedule_monitor (
     int lag;
     block = pending_block.pop_front();
     lag = last_write - pending_done.pop_front();
-    write_lag[block] = lag;
     blocks_estimated++;
     if (lag > worst_lag) begin
       worst_lag = lag;
@@ -280,8 +276,7 @@ module schedule_monitor (
       fail($sformatf("block %0d starts an estimate but read %0d lag and %0d tap words", block, lag_reads, tap_reads));
     if (!block_first(block) && (lag_reads != LAG_WORDS || tap_reads != TAP_WORDS))
       fail($sformatf("block %0d read %0d lag and %0d tap words, expected %0d and %0d", block, lag_reads, tap_reads, LAG_WORDS, TAP_WORDS));
-    if (report_on)
-      $display("[monitor] sums of block %0d written %0d cycles after the writer completed it", block, lag);
+    $display("[monitor] sums of block %0d written %0d cycles after the writer completed it", block, lag);
     if (block_last(block)) begin
       done_due = cycle + DONE_DELAY;
       done_block0 = block == 0;
@@ -310,7 +305,6 @@ module schedule_monitor (
   int solve_begin [MAX_SOLVES];
   int solve_end [MAX_SOLVES];
   int solve_swept [MAX_SOLVES];
-  int solve_planned [MAX_SOLVES];
   bit solve_first [MAX_SOLVES];
   bit solve_ok [MAX_SOLVES];
   int stop_in_solve = 0;
@@ -359,8 +353,7 @@ module schedule_monitor (
     bound = sweep_bound * solve_expected + SOLVE_EXTRA;
     if (solve_block0 && bound > BLOCK_CYCLES)
       bound = BLOCK_CYCLES;
-    if (report_on)
-      $display("[monitor] %s solve: %0d sweeps of %0d planned, %0d lag and %0d tap reads, %0d channel-file writes, ended %0d cycles after est_done (bound %0d), %s",
+    $display("[monitor] %s solve: %0d sweeps of %0d planned, %0d lag and %0d tap reads, %0d channel-file writes, ended %0d cycles after est_done (bound %0d), %s",
                kind, solve_sweeps, solve_expected, solve_reads, solve_tap_reads, solve_channel_writes, duration, bound, result);
     if (duration > bound)
       fail($sformatf("solve ended %0d cycles after est_done, bound %0d", duration, bound));
@@ -374,7 +367,6 @@ module schedule_monitor (
       solve_begin[solve_count] = solve_start;
       solve_end[solve_count] = cycle;
       solve_swept[solve_count] = solve_sweeps;
-      solve_planned[solve_count] = solve_expected;
       solve_first[solve_count] = solve_block0;
       solve_ok[solve_count] = sol_ok;
     end
@@ -418,7 +410,6 @@ module schedule_monitor (
   int longest_dm = 0;
   int longest_sd = 0;
   int longest_et = 0;
-  int load_reads = 0;
   int load_run = 0;
   int loads_read = 0;
 
@@ -600,7 +591,6 @@ module schedule_monitor (
     end else if (sl_gnt) begin
       if (!(dec_enable && !dec_write && dec_addr == {2'b01, sl_addr}))
         fail("load read not at the decision memory pins");
-      load_reads++;
       tap_client[0] = "load";
       tap_pipe[0] = dec_valid[{2'b01, sl_addr}];
       tap_expect[0] = dec_shadow[{2'b01, sl_addr}];
@@ -695,7 +685,6 @@ module schedule_monitor (
     end
 
     if (est_done) begin
-      done_count++;
       if (done_due < 0)
         fail("est_done with no estimate completed");
       else if (est_block0 !== done_block0)
@@ -709,8 +698,7 @@ module schedule_monitor (
 
     // Solves
     if (est_rd_req && sweep_wait_from >= 0) begin
-      if (report_on)
-        $display("[monitor] the estimator's next sweep began %0d cycles after the solve ended", cycle - sweep_wait_from);
+      $display("[monitor] the estimator's next sweep began %0d cycles after the solve ended", cycle - sweep_wait_from);
       sweep_wait_from = -1;
     end
     if (start || stop)

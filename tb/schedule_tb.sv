@@ -1,4 +1,4 @@
-// Schedule testbench: solve windows, estimator writes and decision memory meetings
+// Schedule testbench
 
 `timescale 1ns/1ps
 

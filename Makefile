@@ -142,6 +142,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) clock-report routed views
 	  bash tests/run_ring_cdc.sh || status=1; \
 	  bash tests/run_cbuf_reads.sh || status=1; \
 	  bash tests/run_long.sh || status=1; \
+	  bash tests/run_schedule.sh || status=1; \
+	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
 	  $(MAKE) --no-print-directory views-check || status=1; \
 	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \

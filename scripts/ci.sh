@@ -39,6 +39,9 @@ step reset-x bash tests/run_reset_x.sh
 # Ring crossing with synchronizers that resolve late
 step ring-crossing bash tests/run_ring_cdc.sh
 
+# Estimator and solver timing against the schedule, and the decision memory's clients
+step schedule bash tests/run_schedule.sh
+
 # Synthesis, floorplan and placement, with the flow's own fatal checks
 step place make place THREADS=$threads || placed=0
 

@@ -226,3 +226,112 @@ DR-28). The rows below name the test or run for each finding.
      - Severity
      - Fix in the specification
      - Covered by
+   * - DR-17
+     - The 3-sweep block-0 solve saturates on the full matrix and is not
+       loaded. The first load point then stalls the passes while the writer
+       overruns block 2, and the zero chips owed cannot leave.
+     - serious
+     - Before the first weights a rejected solve stops both passes until the
+       next load point (First weights, finding DR-14), so no load point waits
+       on a solve that has ended.
+     - ``tests/run_schedule.sh`` and ``tests/run_bench.sh first_saturate`` on the
+       case ``first_saturate`` (block 0 40 dB low): chips 512 to 3855 zero,
+       model chips from 3856, saturation bit set and weights-loaded bit low
+       until the slot-0 load
+   * - DR-18
+     - Eight more complex 8 by 8 multipliers at 3.5 cells a bit and a second
+       16 by 16 MAC are about 15,000 cells, not 9,000, and about 72% placed
+       on the frozen die.
+     - serious
+     - The size is taken from synthesis (Size and lane count).
+     - Run R12: 87,148 cells and 14,298 flops, 21,000 cells more than run
+       R08, the estimator 24,105 and the solver 22,712. The layout on the
+       frozen die routes clean (see run R12 for utilization and the global
+       router's congestion)
+   * - DR-19
+     - 22 sweeps of 256 chips are 5,632 reads a block, so a read bank is busy
+       34 of 36 cycles while the estimator runs, not 19.
+     - minor
+     - The estimator's bound is stated: its last write of a block comes at
+       most 8,192 cycles after the writer completed the block (Estimator).
+     - ``tests/run_schedule.sh``: worst 6,202 cycles on the workload case with
+       both passes running and ``chip_ready`` low 10% of the time, 6,209 over
+       every run
+   * - DR-20
+     - At 2,400 cycles a sweep, 21 sweeps miss the load point, and more still
+       read the estimate when the next estimate writes it.
+     - minor
+     - The sweep count is clamped to 12, and a solve's bound is stated
+       (Solver).
+     - ``tests/run_schedule.sh``: ring writes of 0, 12, 13 and 15 read back as
+       written and run 1, 12, 12 and 12 sweeps. The field has 4 bits, so 255
+       cannot be written. A 12-sweep solve takes 27,815 cycles against the
+       bound of 36,512 and ends 21,025 cycles before its load point
+   * - DR-21
+     - The slot-1 solve ends in block 24, and block 24's sweeps write its
+       taps into the decision memory before the slot-1 load point at chip
+       step 6,392, so the load reads the next estimate's taps as its channel
+       file.
+     - serious
+     - The code sums take 64 words (their span is 56 chips), and an accepted
+       solve writes its channel file into the other 64 of the lower half,
+       where the load reads it (Decision memory, Solver).
+     - Every bench case that reaches a slot load compares each chip with the
+       model; ``tests/run_long.sh`` loads 14 slots on 154 blocks, one of them
+       late after an overrun; ``tests/run_schedule.sh`` checks that an accepted
+       solve writes 64 channel-file words, a rejected one none, and that the
+       load reads them in 64 consecutive cycles
+   * - DR-22
+     - The size and utilization after the revision were not restated.
+     - serious
+     - As DR-18.
+     - As DR-18
+   * - DR-23
+     - The requirements put the taps and the covariance in the 256 x 48 SRAM
+       and correlate every block. The taps now live in the decision memory,
+       and 4 of every 10 blocks are not estimated.
+     - serious
+     - None possible with the six SRAMs: 250 lag words and 64 taps need 314
+       words. Both are written into the known limitations with their cost.
+     - Known limitations; the covariance check in ``make -C model check``
+       runs on the shorter estimates
+   * - DR-24
+     - The specification bounded the block-0 solve at 3 sweeps of 3,000
+       cycles and 512 more, looser than the requirement's one block.
+     - minor
+     - The block-0 solve is bounded at 9,216 cycles (Solver).
+     - ``tests/run_schedule.sh``: 7,348 cycles
+   * - DR-25
+     - Stale figures: about 43,270 cycles for twelve sweeps, the solver
+       reading lag words from the decision memory, one cycle in eight left
+       free.
+     - minor
+     - Restated from the RTL (RTL structure, Floorplan).
+     - ``tests/run_solver.sh`` prints the cycle figures that the
+       specification quotes
+   * - DR-26
+     - Chip numbers are 16 bits. Past block 256 a difference of 32,768 or a
+       block number taken mod 256 could put load points, estimates or the
+       zero rule in the wrong place.
+     - serious
+     - None needed: every comparison is by difference within 32,768 chips,
+       block phases are counted mod 10, and the regenerator's zero rule
+       comes from a flush, not a comparison.
+     - ``tests/run_long.sh``: an overrun across chip 65,536 on a 272-block
+       case, 68,793 chips against the model
+   * - DR-27
+     - The first-weights test on the larger part drops a path 8 dB down at
+       one carrier phase and keeps it at another.
+     - minor
+     - The size of a tap is the larger part plus half the smaller, and the
+       threshold is 6/16 (Solver).
+     - ``make -C model check``: a -8 dB path is kept at every phase from 0
+       to 90 degrees (11 of 19 with the old rule); the single-path case
+       reproduces every symbol on the first weights
+   * - DR-28
+     - At a low input level the normalized taps saturate, and the solve still
+       loads distorted weights.
+     - minor
+     - A solve whose normalized taps saturate is rejected (Solver).
+     - ``tests/run_bench.sh first_tap_clip``: a first solve rejected for its
+       clipped taps alone, with zero chips and the saturation bit

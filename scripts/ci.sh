@@ -33,6 +33,9 @@ step tools make tools-check
 # Sign-off's lock, design, testbench, coverage and mutant checks
 step signoff-function signoff run signoff/maringa_ceq.toml --only lock,design,bench,coverage,mutants -j "$signoff_cores" --out build/signoff/ci_function
 
+# Reference model against its independent recomputation, and the covariance check
+step model make -C model check
+
 # Control outputs known after reset, in four states
 step reset-x bash tests/run_reset_x.sh
 

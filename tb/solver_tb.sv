@@ -27,9 +27,14 @@ module solver_tb;
   logic [7:0]  sm_addr;
   logic [47:0] sm_rdata;
   logic        sd_req;
-  logic [6:0]  sd_addr;
+  logic        sd_we;
+  logic [7:0]  sd_addr;
+  logic [23:0] sd_wdata;
   logic        sd_gnt;
   logic [23:0] sd_rdata;
+  logic        sl_req;
+  logic [5:0]  sl_addr;
+  logic        sl_gnt;
   logic        sol_ready;
   logic        sol_ok;
   logic        ld_valid;
@@ -56,10 +61,10 @@ module solver_tb;
 
   // Regenerator and despreader ports, driven at random
   logic        dr_req = 1'b0;
-  logic [6:0]  dr_addr = '0;
+  logic [5:0]  dr_addr = '0;
   logic [11:0] dr_data;
   logic        dm_we = 1'b0;
-  logic [6:0]  dm_addr = '0;
+  logic [5:0]  dm_addr = '0;
   logic [11:0] dm_wdata = '0;
   logic        dm_gnt;
 
@@ -77,9 +82,14 @@ module solver_tb;
     .sm_addr(sm_addr),
     .sm_rdata(sm_rdata),
     .sd_req(sd_req),
+    .sd_we(sd_we),
     .sd_addr(sd_addr),
+    .sd_wdata(sd_wdata),
     .sd_gnt(sd_gnt),
     .sd_rdata(sd_rdata),
+    .sl_req(sl_req),
+    .sl_addr(sl_addr),
+    .sl_gnt(sl_gnt),
     .sol_ready(sol_ready),
     .sol_ok(sol_ok),
     .load_req(load_req),
@@ -112,12 +122,17 @@ module solver_tb;
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),
+    .sl_req(sl_req),
+    .sl_addr(sl_addr),
+    .sl_gnt(sl_gnt),
     .dm_we(dm_we),
     .dm_addr(dm_addr),
     .dm_wdata(dm_wdata),
     .dm_gnt(dm_gnt),
     .sd_req(sd_req),
+    .sd_we(sd_we),
     .sd_addr(sd_addr),
+    .sd_wdata(sd_wdata),
     .sd_gnt(sd_gnt),
     .sd_rdata(sd_rdata),
     .et_req(et_req),
@@ -222,6 +237,22 @@ module solver_tb;
       return sat(rnd(v, norm_e), 16);
     end
     return sat(v * (64'sd1 <<< (-norm_e)), 16);
+  endfunction
+
+  // Whether nrm changes a value by saturating it
+  function automatic bit nrm_clips(longint v);
+    longint exact;
+    exact = norm_e >= 0 ? rnd(v, norm_e) : v * (64'sd1 <<< (-norm_e));
+    return exact != sat(exact, 16);
+  endfunction
+
+  // Size of a tap: the larger part plus half the smaller, rounded down
+  function automatic longint tap_size(longint vi, longint vq);
+    longint larger;
+    longint smaller;
+    larger = magnitude(vi) > magnitude(vq) ? magnitude(vi) : magnitude(vq);
+    smaller = magnitude(vi) > magnitude(vq) ? magnitude(vq) : magnitude(vi);
+    return larger + smaller / 2;
   endfunction
 
   // Matrix entry L(s, r, m) from the table of the specification
@@ -330,7 +361,8 @@ module solver_tb;
       recip[s] = (64'sd1 <<< 29) / diagonal;
     end
 
-    // Right-hand side, with the first-weights zeroing on block 0
+    // Right-hand side: a tap that normalizing clips marks the solve saturated,
+    // and block 0 zeroes every tap whose size is below 6/16 of the largest
     peak = 0;
     for (int s = 0; s < 4; s++) begin
       for (int o = 0; o < 16; o++) begin
@@ -338,19 +370,17 @@ module solver_tb;
         i = tap_index(s, o);
         h_i[i] = nrm(tap_i[s][o]);
         h_q[i] = nrm(tap_q[s][o]);
-        if (magnitude(h_i[i]) > peak) begin
-          peak = magnitude(h_i[i]);
+        if (nrm_clips(tap_i[s][o]) || nrm_clips(tap_q[s][o])) begin
+          exp_saturated = 1'b1;
         end
-        if (magnitude(h_q[i]) > peak) begin
-          peak = magnitude(h_q[i]);
+        if (tap_size(h_i[i], h_q[i]) > peak) begin
+          peak = tap_size(h_i[i], h_q[i]);
         end
       end
     end
     if (block0) begin
       for (int i = 0; i < 64; i++) begin
-        longint larger;
-        larger = magnitude(h_i[i]) > magnitude(h_q[i]) ? magnitude(h_i[i]) : magnitude(h_q[i]);
-        if (16 * larger < 5 * peak) begin
+        if (16 * tap_size(h_i[i], h_q[i]) < 6 * peak) begin
           h_i[i] = 0;
           h_q[i] = 0;
           exp_zeroed++;
@@ -542,7 +572,7 @@ module solver_tb;
 
   // Regenerator and despreader traffic on the decision memory
   bit     traffic_on = 1'b1;
-  longint code_shadow [128];
+  longint code_shadow [64];
   bit     read_pending = 1'b0;
   longint read_expect;
   int     write_left = 0;
@@ -550,18 +580,37 @@ module solver_tb;
   int     code_writes = 0;
   int     denied_taps = 0;
 
+  // Take the load read as the last edge saw it, since it changes at the edge
+  // and a despreader write gives way to it
+  logic sl_edge = 1'b0;
+  logic dm_done;
+
+  always @(posedge clk) begin
+    sl_edge <= sl_req;
+  end
+
+  assign dm_done = dm_we && !dr_req && !sl_edge;
+
   // Observe the grants of the cycle that just ended, then drive the next one
   always @(negedge clk) begin
     if (rst_n) begin
-      if (dr_req && (dm_gnt || sd_gnt || et_gnt)) begin
+      if (dr_req && (sl_gnt || dm_gnt || sd_gnt || et_gnt)) begin
         $error("[solver] a grant beside a regenerator read at cycle %0d", cycle);
         errors++;
       end
-      if (dm_we && !dr_req && !dm_gnt) begin
+      if (sl_req && !dr_req && !sl_gnt) begin
+        $error("[solver] a load read lost its turn at cycle %0d", cycle);
+        errors++;
+      end
+      if (sl_req && (dm_gnt || sd_gnt || et_gnt)) begin
+        $error("[solver] a grant beside a load read at cycle %0d", cycle);
+        errors++;
+      end
+      if (dm_we && !dr_req && !sl_req && !dm_gnt) begin
         $error("[solver] a despreader write lost its turn at cycle %0d", cycle);
         errors++;
       end
-      if (sd_req && !dr_req && !dm_we && !sd_gnt) begin
+      if (sd_req && !dr_req && !sl_req && !dm_we && !sd_gnt) begin
         $error("[solver] a solver tap read lost its turn at cycle %0d", cycle);
         errors++;
       end
@@ -589,7 +638,7 @@ module solver_tb;
         read_expect = code_shadow[dr_addr];
         code_reads++;
       end
-      if (dm_we && dm_gnt) begin
+      if (dm_done) begin
         code_shadow[dm_addr] = dm_wdata;
         code_writes++;
         write_left--;
@@ -597,17 +646,17 @@ module solver_tb;
 
       // Read one word a chip or faster, and write a symbol's sixteen words in bursts
       dr_req = traffic_on && (draw() % 6 == 0);
-      dr_addr = 7'(draw());
-      if (dm_we && !dm_gnt) begin
+      dr_addr = 6'(draw());
+      if (dm_we && !dm_done) begin
         dm_we = 1'b1;
       end else if (write_left > 0) begin
         dm_we = 1'b1;
-        dm_addr = dm_addr + 7'd1;
+        dm_addr = dm_addr + 6'd1;
         dm_wdata = 12'(draw());
       end else if (traffic_on && draw() % 200 == 0) begin
         write_left = 16;
         dm_we = 1'b1;
-        dm_addr = 7'(draw()) & 7'h70;
+        dm_addr = 6'(draw()) & 6'h30;
         dm_wdata = 12'(draw());
       end else begin
         dm_we = 1'b0;

@@ -259,7 +259,9 @@ Of the 46 cycles, four start the chip step (input register, write, pace
 check), and 42 carry the chip from the step's first read through the
 broadcast, the lanes, the output sum and the FIFO. A chip step takes 32
 cycles at four lanes, so a chip waits for the one ahead of it only while the
-chip pipeline is behind the air. In steady state the chips leave 36 cycles
+chip pipeline is behind the air. At five and six lanes the step takes 26 and
+22 cycles, and the 46 cycles become 40 and 36, because the chip spends the
+step's two broadcasts in the lanes. In steady state the chips leave 36 cycles
 apart, each exactly 46 cycles after its last sample.
 
 ``H`` is the length of the stall of the load point, which freezes chip

@@ -1017,10 +1017,12 @@ model. They are listed so that you can set the ring fields with them in mind.
   a fade needs weights above 4 (24 dB at ``L = 0``, case ``diverge``). A block
   about 40 dB below full scale has lag sums of a few units, the 4-bit
   rounding leaves its matrix indefinite (-0.35 of ``Dn``) and its solve
-  saturates (case ``first_saturate``). At 30 dB below the workload's level the
-  three block-0 sweeps stayed inside 16 bits and loaded weights of a gain
-  ``G`` 2,258 times unit gain, and the slot-0 solve that started from them
-  saturated. No rule rejects a solve for a low ``E``.
+  saturates (case ``first_saturate``). A block 30 dB below the workload's
+  level keeps its iterate inside 16 bits, but its pilot stands so far above
+  its lag sums that the normalized taps clip, and the solve is rejected for
+  that (case ``first_tap_clip``). Without that rule it loaded weights of a
+  gain ``G`` 2,258 times unit gain. No rule rejects a solve for a low ``E``
+  alone.
 * On estimates from samples, the slot weights stay 7 to 10 dB below the
   exact MMSE weights on the covariance check's channels at 15 dB SNR. The
   gap comes from the noise of the pilot's tap estimate, not from the

@@ -886,8 +886,10 @@ first estimate beside the measured counts.
      - 1,016
 
 The outline was fixed at the freeze for 56% starting utilization. With the
-full covariance the same die starts at about 65% and places at about 72%,
-which run R12 routes without overflow.
+full covariance the same die starts at 66.1% (cells counted as scan flops
+plus the SRAMs, run R12) and places at 70.1% after the clock tree and repair,
+which routes without overflow. ``scripts/check_floorplan.py`` holds the die
+and core to the frozen outline and the starting utilization to 66 +- 2%.
 
 
 Timing budgets

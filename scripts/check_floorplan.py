@@ -20,7 +20,12 @@ SRAM_MASTERS = {
     "u_cbuf_a1_b1": "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "u_est_ram": "RM_IHPSG13_1P_256x48_c2_bm_bist",
 }
-TARGET_UTILIZATION = 56.0
+# The outline was fixed at the RTL freeze (4541bea) for 56% starting utilization. The full covariance
+# came after it on the same die, so the die and core are held to the frozen outline and the starting
+# utilization to the specification's figure for the revised RTL.
+FROZEN_DIE = (0.0, 0.0, 1959.36, 1515.78)
+FROZEN_CORE = (10.08, 11.34, 1949.28, 1504.44)
+TARGET_UTILIZATION = 66.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RANGE = (1.25, 1.35)
 MIN_GAP_UM = 60.0
@@ -192,7 +197,10 @@ def main():
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[4] for r in rows), max(r[1] + r[3] * (r[5] or 1) for r in rows))
+    die_config = [float(value) for value in settings["DIE_AREA"].split()]
     core_config = [float(value) for value in settings["CORE_AREA"].split()]
+    report.check(tuple(die_config) == FROZEN_DIE and tuple(core_config) == FROZEN_CORE,
+                 f"die {die_config} and core {core_config} are the frozen outline {FROZEN_DIE}, {FROZEN_CORE}")
     core_width = core_config[2] - core_config[0]
     core_height = core_config[3] - core_config[1]
     aspect = core_width / core_height

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-threads=${THREADS:-4}
+threads=${THREADS:-8}
 signoff_cores=${SIGNOFF_CORES:-12}
 
 passed=0

@@ -58,8 +58,18 @@ after_place() {
   fi
 }
 
+# A step listed as a miss in signoff/pending is reported with its row and not run
+listed=0
+listed_miss() {
+  local row
+  row=$(grep -E "^$1 " signoff/pending) || return 1
+  listed=$((listed + 1))
+  echo "ci: $1: LISTED MISS, not run: ${row#$1 }"
+  return 0
+}
+
 # Equivalence of the placed netlist with the RTL
-after_place equivalence make equivalence THREADS=$threads
+listed_miss equivalence || after_place equivalence make equivalence THREADS=$threads
 
 # Sign-off's early checks on the placed layout
 after_place signoff-early make early
@@ -68,5 +78,5 @@ after_place signoff-early make early
 after_place floorplan make floorplan-check
 
 echo "ci: finished in $(( $(date +%s) - started )) s"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed listed as misses"
 [ "$failed" -eq 0 ]

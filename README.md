@@ -11,58 +11,65 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of run R08](runs/r08_routed.png)
+![Routed layout of run R12](runs/r12_routed.png)
 
-The block is **not signed off**. The last whole sign-off run (run R08, by
-`make signoff` at commit `dcbf580`, on the frozen outline) ended
-`SIGNOFF OPEN`: every check passed except the mutant score, which stands in
-`signoff/pending` with its figure, and the project's own checks passed. The
-table gives each target against that run's figures.
+The block is **not signed off**. The last whole sign-off run (run R12, by
+`make signoff` from an empty build folder at commit `83d41ce`, on the frozen
+outline) ended `SIGNOFF FAIL`: 27 checks passed, the `rtl` check failed on
+the solver's MAC registers, and the mutant check failed only on a pending row
+for a score that now passes its bars (the row was removed after the run).
+The table gives each target against that run's figures.
 
-| Target | Limit | Measured in R08 |
+| Target | Limit | Measured in R12 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.652 ns slack |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.210 ns slow, +0.056 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.286 ns slack |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.243 ns slow, +0.085 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +28.9 ns setup, +0.056 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.061 ns |
+| scan shift, both clocks | 40 ns | +27.4 ns setup, +0.085 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.060 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization | die 1,959.36 x 1,515.78 um, core 1.30:1 at 55.9% at the freeze (60.6% placed) |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans about 66,500) | 67,145 synthesized (63,580 without buffers and ties) |
-| static IR drop | 3% per rail | 0.03% (0.40 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules not run) |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); 66.1% starting and 69.9% placed with the full covariance |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 87,148 synthesized, 97,498 placed |
+| static IR drop | 3% per rail | 0.034% (0.41 mV), feed points every 100 um; 0.033% at 200 um (run R11) |
+| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules and density not run) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
-| coverage | 90% of lines and branches | 99.2% lines, 98.6% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | **80.0%** (24 of 30), 85% (after R08, with one more bench trial) |
-| power on the workload, typical corner | none | 63.2 mW |
+| coverage | 90% of lines and branches | 99.3% lines, 98.2% branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 75% (15 of 20) |
+| RTL against the routed netlist | every register | **381 solver registers differ** (`rtl` check) |
+| power on the workload, typical corner | none | 71.3 mW |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
-a report, a review finding or a failing test. A second review of the plan
-(findings DR-12 to DR-16 in `doc/design_review.rst`) changed the add-back,
-the handling of a rejected first solve, the configuration copy and the ring's
-update toggle, with the outline kept. The open items are these:
+a report, a review finding or a failing test. After the second review, the
+covariance was made full (finding DR-13): the estimator keeps every lag at
+the phase of each tap as 250 chip-rate words, the solver reads them in place
+with two MACs, the channel taps and the channel file live in the decision
+memory, and the first-weights solve zeroes its small taps. The revised plan
+was reviewed twice more (DR-17 to DR-28 in `doc/design_review.rst`). The
+covariance check in `make -C model check` now passes, and so does the
+first-weights check of the noise-free single-path case. The open items are
+these:
 
-- The mutant score misses its bar. The RTL changes of the second review
-  moved the draw, and six survivors remain: two registers without a reset
-  that are written before use, a chip-buffer bank select that only adds an
-  unused read, an accumulator bit that cancels over a sum, a one-cycle delay
-  of a chip step and a moved clear of the gain sum. None changes a chip or a
-  port within a bench run (run R08 and the bench run after it).
+- Sign-off's `rtl` check finds 381 registers of the solver's MAC pipeline
+  whose next states differ from the RTL (run R12). The bench passes on the
+  synthesized and final netlists, and sign-off's netlist-to-netlist `equiv`
+  check passes, but the equivalence prover gave no answer on the placed
+  netlist within its 1,800 s budget, so the cause is not known. Both stand
+  in `signoff/pending`, and CI lists the equivalence step as a miss.
 - On the workload's channel at 15 dB SNR, the output on the first weights
-  has more symbol errors than the first pass (193 against 87 of 1,440 signs
-  in blocks 2 to 4, `make -C model check`), because the second pass takes up
-  the error of the one-block channel estimate. The noise-free single-path
-  case reproduces every symbol from block 2 on.
-- With the add-back scaled by the equalizer gain, wrong first-pass decisions
-  no longer reach the output, but on the workload's channel at 8 to 12 dB
-  SNR the output can still have more symbol errors than the first pass,
-  because the second pass takes up the error of the channel estimate.
-- An overrun across a frame wrap is not run (it needs about 1.4 million
-  cycles), and the start at frame chip 1,000 runs only outside sign-off's
-  time budget, with `tests/run_bench.sh --long`. The sign-off run sets run at
-  frame chip 36,400.
-- The kit's extra DRC rules and its density rules were not run, and the IR
-  drop rests on an assumed 100 um pitch of the modem's TopMetal2 straps.
+  has more symbol errors than the first pass (160 against 91 of 1,770 signs,
+  `make -C model check`), because the second pass takes up the error of the
+  one-block channel estimate.
+- Two sentences of the requirements are not met as written: the channel taps
+  are accumulated in the decision memory rather than with the covariance in
+  the 256 x 48 SRAM, and 4 of every 10 blocks are not estimated while a solve
+  reads the estimate (DR-23). No layout of the six SRAMs holds both.
+- The starting utilization on the frozen outline is 66.1%, not the 56% for
+  which the outline was set at the freeze, because the full covariance came
+  after it.
+- The kit's extra DRC rules and its density rules were not run. The views'
+  own fill leaves Metal2 to Metal5 below the kit's density minimum.
+- The ECO stage found nothing to fix on run R12. It repaired a real 2 ps
+  hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the
   slicer amplitude is exact only near the level it was chosen for (see the
@@ -83,21 +90,29 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
 | `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
-| `make final` | clock tree, routing, fill and the merged GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off run on the routed layout |
+| `make final` | clock tree, routing, fill, the ECO stage and the merged GDS |
+| `make eco` | the ECO stage on the routed database alone |
+| `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF at both corners, SDC of each mode) |
+| `make views-check` | the views against the routed layout and its own timing report |
+| `make signoff` | the whole sign-off run on the routed layout, then the project's own scripts |
 | `tests/run_bench.sh` | the testbench runs in the simulator, outside sign-off |
 | `tests/run_lanes.sh` | the design at 4, 5 and 6 lanes against the model |
 | `tests/run_reset_x.sh` | the four-state check that no control output is unknown after reset |
 | `tests/run_ring_cdc.sh` | the ring crossing with synchronizers that resolve late, in four states |
 | `tests/run_scan_shift.sh` | a shift through all nine scan chains of the placed netlist |
+| `tests/run_schedule.sh` | the estimator's and solver's cycle bounds, the ring's sweep count and the decision memory's clients, on the RTL |
+| `tests/run_estimator.sh`, `tests/run_solver.sh` | the estimator and the solver against the specification's formulas |
+| `tests/run_cbuf_reads.sh` | every chip-buffer SRAM enable against its reader |
+| `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
---only lock,design,bench,coverage,mutants`, the four-state reset check, the
-ring crossing test, the flow through placement with its fatal checks, equivalence of the placed
-netlist with the RTL, the early sign-off checks on the placed layout, and the
-floorplan and scan target check. The model's own checks are left out of CI,
-because two of them are listed misses (`signoff/pending`).
+--only lock,design,bench,coverage,mutants`, the model's checks, the
+four-state reset check, the ring crossing test, the schedule checks, the
+flow through placement with its fatal checks, the early sign-off checks on
+the placed layout, and the floorplan and scan target check. The equivalence
+of the placed netlist with the RTL is a listed miss in `signoff/pending`, and
+CI reports it as such without running it. `make signoff` runs the rest of
+the project's own scripts after the sign-off command.
 
 ## Documents
 

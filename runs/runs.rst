@@ -151,3 +151,27 @@ corner in func, in ns. Each run has a record beside this table.
      - as R09
      - as R09
      - as R09
+   * - R12 full covariance, whole sign-off
+     - 83d41ce
+     - GDS and ``make signoff`` from an empty build folder, SIGNOFF FAIL (rtl; mutant row stale)
+     - +0.286
+     - 0
+     - +0.085 ns fast, +0.243 ns slow
+     - 2 gcell edges over adjusted capacity, free tracks left
+     - 0
+     - 1,705,977 (cells)
+     - 69.9%
+     - 0.157 ns slow
+     - 1.772 to 1.930 ns slow
+   * - R13 ECO stage on a real hold miss
+     - 83d41ce
+     - GDS with hold margin 0 and no repair after global routing; ECO stage repaired hold
+     - +0.604 (stage's extraction)
+     - 0
+     - -0.002 before, +0.025 after (stage's extraction, fast)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - not read
+     - not read

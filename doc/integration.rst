@@ -11,9 +11,13 @@ Every figure names the run that gave it. Run R08 is the last whole sign-off
 run, recorded in ``runs/``. The *views build* is ``make final THREADS=4``
 and ``make views`` on commit ``22d0085``, whose layout matches run R08 (the
 same 67,145 synthesized cells, +0.753 ns of setup slack in the flow's own
-check and 260 hold buffers). Both are of the RTL before the specification's
-revised covariance, so their figures will move once the RTL follows it. The
-configuration below follows the specification. Figures marked *plan* are
+check and 260 hold buffers). Both are of the RTL before the full covariance. Run R12 is the
+first whole sign-off run with it (87,148 synthesized cells, setup +0.286 ns
+and hold +0.085 ns at sign-off, 71.3 mW on the workload, clock insertion
+1.772 to 1.930 ns at the slow corner, scan chains of 1,776 and 1,777 flops
+and the ring's 89). Where a table below still gives a views-build or R08
+figure, the R12 figure stands in ``runs/``. The configuration below follows
+the specification. Figures marked *plan* are
 assumptions of the specification. The release will bring every figure to
 its final run.
 

@@ -53,7 +53,8 @@ these:
   whose next states differ from the RTL (run R12). The bench passes on the
   synthesized and final netlists, and sign-off's netlist-to-netlist `equiv`
   check passes, but the equivalence prover gave no answer on the placed
-  netlist within its 1,800 s budget, so the cause is not known. Both stand
+  netlist in three tries (two modes, one with the resets named and its
+  1,800 s budget used), so the cause is not known. Both stand
   in `signoff/pending`, and CI lists the equivalence step as a miss.
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,

@@ -54,7 +54,12 @@ these:
   synthesized and final netlists, and sign-off's netlist-to-netlist `equiv`
   check passes, but the equivalence prover gave no answer on the placed
   netlist in three tries (two modes, one with the resets named and its
-  1,800 s budget used), so the cause is not known. Both stand
+  1,800 s budget used). Two RTL points lie behind the missing proof: the
+  regenerator registers 35 bits of a product of which 21 are read, and the
+  estimator reads its 12-entry first-sweep address table with a 4-bit index.
+  With both mended in a scratch build, the prover answered EQUIVALENT in two
+  minutes. The mend waits for the next layout and sign-off run, and whether
+  it also clears the `rtl` check is not known. Both stand
   in `signoff/pending`, and CI lists the equivalence step as a miss.
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,

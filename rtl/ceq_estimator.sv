@@ -412,7 +412,7 @@ module ceq_estimator (
   end
 
   // Address lag words in increasing w, sweep 0 in its multipliers' order
-  localparam logic [7:0] FIRST_WORDS [0:11] = '{8'd10, 8'd15, 8'd0, 8'd5, 8'd2, 8'd11, 8'd3, 8'd1, 8'd6, 8'd7, 8'd16, 8'd17};
+  localparam logic [7:0] FIRST_WORDS [0:15] = '{8'd10, 8'd15, 8'd0, 8'd5, 8'd2, 8'd11, 8'd3, 8'd1, 8'd6, 8'd7, 8'd16, 8'd17, 8'd0, 8'd0, 8'd0, 8'd0};
 
   function automatic logic [7:0] lag_address(input logic first, input logic [7:0] base, input logic [3:0] index);
     lag_address = base + 8'(index);

@@ -221,7 +221,7 @@ module ceq_regenerator
   logic               ap_valid;
   logic [1:0]         ap_sample;
   logic               ap_quadrature;
-  logic signed [34:0] ap;
+  logic signed [20:0] ap;
 
   logic signed [5:0]  back_code;
   logic signed [19:0] back_factor;
@@ -464,7 +464,7 @@ module ceq_regenerator
       ap_valid <= amp_step != 3'd0;
       ap_sample <= {amp_block, amp_step >= 3'd3};
       ap_quadrature <= !amp_step[0];
-      ap <= amp_in[2'(amp_step - 3'd1)] * amp_value;
+      ap <= 21'((35'(amp_in[2'(amp_step - 3'd1)]) * 35'(amp_value)) >>> 11);
       back_product <= back_code * back_factor;
     end
   end
@@ -475,7 +475,7 @@ module ceq_regenerator
   logic signed [26:0] back_sum;
   logic [47:0]        add_next;
 
-  assign ap_rounded = 20'((ap + 35'sd2048) >>> 12);
+  assign ap_rounded = 20'((ap + 21'sd1) >>> 1);
   assign back_sum = ap_sample[0] ? 27'(back_partial) + 27'(back_product) : 27'(back_partial) - 27'(back_product);
 
   always_ff @(posedge prep_clk or negedge rst_n) begin

@@ -149,12 +149,13 @@ module ceq_solver (
   end
 
   // Pipeline tags: stage 0 drives the memory request, stage 3 holds its data
+  // (one-bit tags are packed vectors, so that every reader of the RTL numbers their bits as written)
   op_t        kind [PIPE];
-  logic       conj [7];
-  logic       take0 [PIPE];
-  logic       take1 [PIPE];
-  logic       first [PIPE];
-  logic       last [PIPE];
+  logic [6:0] conj;
+  logic [PIPE-1:0] take0;
+  logic [PIPE-1:0] take1;
+  logic [PIPE-1:0] first;
+  logic [PIPE-1:0] last;
   logic [5:0] column [4];
   logic       pipe_idle;
 
@@ -233,7 +234,7 @@ module ceq_solver (
   logic [1:0] peak_stream;
 
   // Tap pipeline and channel words, declared here for the stages that use them
-  logic        tap_valid [1:4];
+  logic [4:1]  tap_valid;
   tap_mode_t   tap_kind [1:4];
   logic [1:0]  tap_part [1:4];
   logic        tap_clipped;
@@ -514,7 +515,7 @@ module ceq_solver (
   // Read one iterate word in stage 4, for the multipliers or the load stream
   logic [5:0]  read_index;
   logic [31:0] read_word;
-  logic        load_valid [1:2];
+  logic [2:1]  load_valid;
   logic [5:0]  load_index [1:2];
 
   assign read_word = iterate[read_index];

@@ -175,3 +175,15 @@ corner in func, in ns. Each run has a record beside this table.
      - not read
      - not read
      - not read
+   * - R14 RTL check and equivalence mended
+     - 05b5bd5
+     - GDS and ``make signoff``, SIGNOFF PASS
+     - +0.432
+     - 0
+     - +0.078 ns fast, +0.238 ns slow
+     - 6 gcell edges over adjusted capacity, free tracks left
+     - 0
+     - 1,709,575 (cells)
+     - 70.0%
+     - 0.145 ns slow
+     - 1.606 to 1.751 ns slow

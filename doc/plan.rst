@@ -1062,6 +1062,14 @@ The RTL is SystemVerilog, one module per file in ``rtl/``. Constants shared by
 the model and the RTL stand in ``ceq_pkg``. Every unit below runs on
 ``clk_core`` except the ring.
 
+Write a register of one-bit elements as a packed vector, not as an unpacked
+array. Sign-off reads the RTL through Yosys's SystemVerilog front end, which
+packs such an array in reverse order, so its bits no longer pair by name with
+the netlist's registers (run R14). Arrays of wider words keep their names. An
+array read with an index that can pass its end is x in simulation and any
+value in the netlist, so every such table has a power-of-two number of
+entries.
+
 .. list-table::
    :header-rows: 1
 

@@ -7,19 +7,12 @@ antennas. You place it between the front end on its west side and the
 demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
-Every figure names the run that gave it. Run R08 is the last whole sign-off
-run, recorded in ``runs/``. The *views build* is ``make final THREADS=4``
-and ``make views`` on commit ``22d0085``, whose layout matches run R08 (the
-same 67,145 synthesized cells, +0.753 ns of setup slack in the flow's own
-check and 260 hold buffers). Both are of the RTL before the full covariance. Run R12 is the
-first whole sign-off run with it (87,148 synthesized cells, setup +0.286 ns
-and hold +0.085 ns at sign-off, 71.3 mW on the workload, clock insertion
-1.772 to 1.930 ns at the slow corner, scan chains of 1,776 and 1,777 flops
-and the ring's 89). Where a table below still gives a views-build or R08
-figure, the R12 figure stands in ``runs/``. The configuration below follows
-the specification. Figures marked *plan* are
-assumptions of the specification. The release will bring every figure to
-its final run.
+Every figure names the run that gave it. The figures come from the release
+run R15 (release 1.0, commit ``74b8a2c``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Its synthesized
+netlist and routed DEF are identical to those of run R14, the first run that
+ended ``SIGNOFF PASS``, so the two runs have one layout. The configuration
+below follows the specification.
 
 
 Outline and orientation
@@ -33,13 +26,14 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, views build
+     - frozen at the RTL freeze, abstract of run R15
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 67,145 synthesized at four lanes, 60.6% utilization after placement
-     - run R08
+     - 87,231 synthesized at four lanes and 97,932 in the final layout,
+       70.0% utilization (sign-off's figures)
+     - run R15
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -47,7 +41,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - views build
+     - abstract and GDS of run R15
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -67,7 +61,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table::
+.. list-table:: Signal pins (abstract of run R15)
    :header-rows: 1
 
    * - Edge
@@ -77,25 +71,25 @@ group lie together in the span that the table gives.
    * - west
      - Metal3
      - ``smp_valid``, ``smp_frame``, ``smp_data[31:0]`` (34 pins)
-     - y 1,345.26 to 1,372.98
+     - y 1,335.08 to 1,373.08
    * - east
      - Metal3
-     - ``chip_valid``, ``chip_ready``, ``chip_data[19:0]`` (22 pins)
-     - y 1,351.98 to 1,370.46
+     - ``chip_ready``, ``chip_valid``, ``chip_data[19:0]`` (22 pins)
+     - y 1,348.52 to 1,373.08
    * - south
      - Metal2
-     - ``scan_in[8:0]``
-     - x 913.44 to 921.12
+     - ``scan_out[8:0]``, ``scan_in[8:0]``
+     - x 913.34 to 929.86
    * - south
      - Metal2
-     - ``scan_en``, ``clk_core``, ``scan_out[8:0]``
-     - x 983.52 to 1,088.16
+     - ``scan_en``, ``clk_core``
+     - x 954.62 to 1,025.86
    * - south
      - Metal2
-     - ``rst_core_n``, ``ring_out``, ``test_mode``, ``rst_ring_n``,
-       ``ring_capture``, ``clk_ring``, ``ring_in``, ``ring_update``,
-       ``ring_shift``
-     - x 1,170.72 to 1,218.72
+     - ``ring_out``, ``ring_update``, ``clk_ring``, ``ring_shift``,
+       ``ring_in``, ``ring_capture``, ``rst_ring_n``, ``test_mode``,
+       ``rst_core_n``
+     - x 1,157.18 to 1,230.34
 
 The south pins sit in the widest gap of the south SRAM row. The abstract
 gives the exact place of each pin, with its antenna areas. The view check
@@ -122,22 +116,26 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - views build
+     - abstract of run R15
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - views build
+     - abstract of run R15
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
 feed points every 100 um along each strap, so your TopMetal2 supply straps
-must be at most 100 um apart. At twice that pitch (200 um) sign-off read
-0.391 mV (0.033%) on VDD and 0.377 mV (0.031%) on VSS at 63.4 mW (run R11),
-against 0.40 mV at 100 um (run R08). The block's drop comes from its own
-rails and via stacks, so any pitch up to 200 um keeps it at about a hundredth
-of the 3% limit, and each feed point carries at most 0.2 mA. The drop in your
-own grid up to the feed points adds to the block's own and must fit in your
-level's share of the chip budget.
+must be at most 100 um apart. The pitch was checked at twice that value
+(200 um) in run R11, at 63.4 mW on the workload, on the smaller layout of
+run R09 from before the full covariance. Sign-off read 0.391 mV (0.033%) on
+VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
+layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
+about 24 uV between feed points 200 um apart at that power and each feed
+point carries about 0.19 mA, so the drop comes from the block's own rails
+and via stacks and hardly depends on the pitch. The release layout draws
+more power and has not been checked at 200 um. The drop in your own grid up
+to the feed points adds to the block's own and must fit in your level's
+share of the chip budget.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +144,12 @@ level's share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 0.40 mV (0.03%), against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R08
+     - 1.01 mV (0.084%) on ``VDD`` and 0.434 mV (0.036%) on ``VSS``,
+       against the specification's 3% (36 mV)
+     - sign-off on the workload's activity, run R15
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 63.2 mW
-     - sign-off power, run R08
+     - 70.9 mW, of which 16.1 mW in the clock network
+     - sign-off power, run R15
 
 
 Clocks and port timing
@@ -182,23 +181,31 @@ block's constraints drive every input with ``sg13g2_buf_2`` and load
 ``chip_*`` with 50 fF and ``ring_out`` with 20 fF, so drive the inputs at
 least as strongly and keep the loads within these.
 
-The clock tree inside the block adds this insertion delay. The earliest
-sinks of ``clk_core`` are the SRAM clock pins, which are clocked ahead of
-their read registers. Balance the clocks of your port registers to the latest
-figure.
+The clock tree inside the block adds the insertion delay below, which the
+Liberty models carry as their clock tree arcs. The earliest sinks of
+``clk_core`` are the SRAM clock pins, which are clocked ahead of their read
+registers. Balance the clocks of your port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (views build)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R15)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 0.897 to 1.713 ns
-     - 0.375 to 0.702 ns
+     - 0.901 to 1.586 ns
+     - 0.388 to 0.670 ns
    * - ``clk_ring``
-     - 0.540 to 0.551 ns
-     - 0.231 to 0.243 ns
+     - 0.644 to 0.659 ns
+     - 0.262 to 0.277 ns
+
+The block's own clock tree report of run R15 is taken after clock tree
+synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
+driving the clock pin, so use the table above for your timing. The report
+gives the registers of ``clk_core`` 1.606 to 1.751 ns at the slow corner
+(0.145 ns of skew over 14,209 registers) and 0.750 to 0.852 ns at the fast
+corner, and puts the SRAM clock pins 0.422 to 0.572 ns (slow) and 0.176 to
+0.250 ns (fast) ahead of the registers' mean arrival.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
@@ -206,7 +213,7 @@ how long before the clock edge at the block's pin the data must arrive (a
 negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay.
 
-.. list-table:: Port timing from the Liberty models (views build)
+.. list-table:: Port timing from the Liberty models of run R15
    :header-rows: 1
 
    * - Ports
@@ -215,31 +222,31 @@ how long after the edge it must stay.
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.638 ns, hold 1.194 ns
-     - setup -0.280 ns, hold 0.495 ns
+     - setup -0.526 ns, hold 1.047 ns
+     - setup -0.262 ns, hold 0.470 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 0.983 ns, hold 0.638 ns
-     - setup 0.390 ns, hold 0.258 ns
+     - setup 1.450 ns, hold 0.417 ns
+     - setup 0.526 ns, hold 0.226 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.693 to 3.331 ns
-     - clock to output 1.063 to 1.269 ns
+     - clock to output 2.869 to 3.466 ns
+     - clock to output 1.153 to 1.345 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.034 ns, hold 0.024 ns
-     - setup 0.782 ns, hold 0.025 ns
+     - setup 2.682 ns, hold 0.070 ns
+     - setup 0.985 ns, hold 0.018 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.491 to 1.566 ns
-     - clock to output 0.592 to 0.619 ns
+     - clock to output 1.890 to 2.012 ns
+     - clock to output 0.725 to 0.771 ns
 
 The positive hold times on ``smp_*`` follow from the block's insertion delay.
 Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period (6.679 ns slow, 2.799 ns fast for ``clk_core``).
+also give a minimum period (6.907 ns slow, 2.909 ns fast for ``clk_core``).
 
 
 Resets
@@ -329,23 +336,23 @@ outputs. Reset the block after a shift before you use it in ``func``.
 Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``.
 
-.. list-table:: Scan chains (views build, as in run R08)
+.. list-table:: Scan chains (chain stitching of run R15)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0
+   * - 0 to 6
      - ``clk_core``
-     - 1,614
-   * - 1 to 7
+     - 1,776 each
+   * - 7
      - ``clk_core``
-     - 1,615 each
+     - 1,777
    * - 8
      - ``clk_ring``
      - 89, the ring and its synchronizers
 
-A full load therefore takes 1,615 shift cycles (64.6 us at 25 MHz). Chain 8
+A full load therefore takes 1,777 shift cycles (71.1 us at 25 MHz). Chain 8
 needs only 89 of them, so pad its pattern at the start.
 
 
@@ -481,8 +488,8 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
      - Contents
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with metal
-       fill on Metal1 to TopMetal1 (163,921 shapes in the views build). The
-       two SRAMs' shared leaf cells are taken once.
+       fill on Metal1 to TopMetal1 (115,958 shapes in run R15). The two
+       SRAMs' shared leaf cells are taken once.
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -520,24 +527,27 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. In the views build every check
-passed, and the model arcs agreed with the report within 1.2 ps at both
+that it cannot read or a missing arc fails it. On the views of run R15 every
+check passed, and the model arcs agreed with the report within 0.7 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* The block is not signed off. Run R08 ended ``SIGNOFF OPEN`` on the mutant
-  score alone, and the README lists what is open.
+* Run R14 ended ``SIGNOFF PASS``. The release run R15 rebuilt the same
+  layout and matched R14's figures in every check but the mutant score. Its
+  draw of mutants differed from R14's and caught 25 of 30 (83.3%) against
+  the specification's 85%, so its sign-off run ended ``SIGNOFF FAIL``. The
+  release run's ``--release`` verdict is in runs/.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views build reads a worst setup slack of +0.554 ns where
-  sign-off read +0.652 ns on the same layout (run R08), and OpenROAD's
-  extraction of that layout reads +0.62 ns in the router's timer (views
-  build). The models are therefore slightly pessimistic.
+  corner the views of run R15 read a worst setup slack of +0.326 ns, where
+  sign-off read +0.432 ns on the same layout (run R15) and the flow's
+  routed check reads +0.481 ns on its own parasitics (run R15). The models
+  are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R08: +28.9 ns
-  setup, +0.056 ns hold). No capture mode is constrained or checked.
+  no arcs, and the shift mode was timed inside the block (run R15: +28.4 ns
+  setup, +0.078 ns hold). No capture mode is constrained or checked.
 * The reset pins carry setup arcs that stand for the block's own one-cycle
   bound from the pin to its synchronizers. The resets are asynchronous, so
   your timing may leave them out.

@@ -187,3 +187,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 70.0%
      - 0.145 ns slow
      - 1.606 to 1.751 ns slow
+   * - R15 first release run
+     - 74b8a2c
+     - clean clone, ``make signoff``, SIGNOFF FAIL (mutants 83.3%); layout identical to R14
+     - +0.432
+     - 0
+     - +0.078 ns fast, +0.238 ns slow
+     - as R14
+     - 0
+     - 1,709,575 (cells)
+     - 70.0%
+     - 0.145 ns slow
+     - 1.606 to 1.751 ns slow

@@ -28,6 +28,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FILLED_GDS := $(FINAL_DIR)/$(DESIGN)_filled.gds
 ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 VIEWS_DIR := $(BUILD)/views
@@ -42,7 +43,7 @@ ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route routed-base eco final clock-report routed signoff routed-picture views views-check ci
+.PHONY: cts route routed-base eco final fill clock-report routed signoff routed-picture views views-check ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -54,7 +55,8 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 routed-base: $(RESULTS)/6_final.odb
 eco: $(FINAL_DEF) $(FINAL_GDS)
-final: $(FINAL_DEF) $(FINAL_GDS)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FILLED_GDS)
+fill: $(FILLED_GDS)
 clock-report: $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt
 routed: $(ROUTED_DIR)/checked
 routed-picture: $(ROUTED_PICTURE)
@@ -109,6 +111,18 @@ FORCE:
 
 include tools/tools.mk
 
+# Metal and active fill in the top cell of the merged GDS, held to the kit's density rules. TopMetal2 is left empty for
+# the modem top, so its minimum is reported and not held.
+$(FILLED_GDS): $(FINAL_GDS) scripts/fill.py
+	python3 scripts/fill.py $(FINAL_GDS) --top $(DESIGN) --threads $(THREADS) --not-held TopMetal2 --output $@ > $(FINAL_DIR)/fill.log 2>&1 \
+	  || (tail -30 $(FINAL_DIR)/fill.log; rm -f $@; exit 1)
+	@sed -n '/fill shapes checked/,$$p' $(FINAL_DIR)/fill.log
+
+# Hand-off GDS, the same filled layout that sign-off judges
+$(VIEWS_DIR)/$(DESIGN).gds: $(FILLED_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # Sign-off's early checks on the placed layout
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -135,7 +149,7 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off on the routed layout, then the checks that sign-off does not make
-signoff: $(FINAL_DEF) $(FINAL_GDS) clock-report routed views
+signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(SIGNOFF_OUT); status=$$?; \
 	  bash tests/run_scan_shift.sh --netlist $(FINAL_DIR)/6_final.v || status=1; \
 	  bash tests/run_reset_x.sh || status=1; \

@@ -144,12 +144,3 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN)_slow.spef
 	  SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views_sdc.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 	@grep -h "views:" $(VIEWS_DIR)/views_$*.log
-
-# GDS of the final database with metal fill, merged with the kit's cells and SRAMs
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DEF) $(VIEWS_DIR)/fill_rules.json $(VIEWS_DIR)/srams.gds tools/views_gds.tcl
-	FINAL_ODB=$(FINAL_ODB) FILL_RULES=$(VIEWS_DIR)/fill_rules.json GDS_TECH=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  GDS_CELLS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(VIEWS_DIR)/srams.gds" \
-	  GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  GDS_OUT=$@ $(PNR_EXE) -exit tools/views_gds.tcl > $(VIEWS_DIR)/views_gds.log 2>&1 \
-	  || (tail -20 $(VIEWS_DIR)/views_gds.log; exit 1)
-	@grep -h "views:" $(VIEWS_DIR)/views_gds.log

@@ -71,18 +71,6 @@ $(VIEWS_DIR)/func_views.sdc: constraints/func.sdc
 CAP_SCALE_slow := 1.12
 CAP_SCALE_fast := 0.88
 
-# Fill rules of the kit without TopMetal2, which belongs to the modem top
-$(VIEWS_DIR)/fill_rules.json: $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
-	@mkdir -p $(dir $@)
-	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
-
-# SRAM layouts in one library, since both macros carry the same leaf cells and a plain merge would place each of them twice
-$(VIEWS_DIR)/srams.gds: $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
-	@mkdir -p $(dir $@)
-	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); options = db.LoadLayoutOptions(); \
-	  options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell; [layout.read(path, options) for path in sys.argv[2:]]; \
-	  layout.write(sys.argv[1])' $@ $^
-
 # Own check of the views against the routed DEF and the block's own port timing
 VIEW_TOLERANCE_NS ?= 0.005
 views-check: $(VIEWS)

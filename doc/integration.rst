@@ -480,9 +480,9 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - File
      - Contents
    * - ``maringa_ceq.gds``
-     - the final layout merged with the kit's cells and SRAMs, with metal
-       fill on Metal1 to TopMetal1 (163,921 shapes in the views build). The
-       two SRAMs' shared leaf cells are taken once.
+     - the final layout merged with the kit's cells and SRAMs, with fill on
+       Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
+       as the filled GDS that sign-off reads (418,576 fill shapes in run R14)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -543,16 +543,13 @@ Known limitations
   your timing may leave them out.
 * The models leave out the block's exceptions between its two clocks, which
   can only make them tighter.
-* The metal fill is in the GDS only. The parasitics and models leave it out,
-  as sign-off's timing does, and sign-off's DRC ran on the layout without
-  fill. The kit's density deck on the filled GDS of the views build reads
-  global densities of 39.8% on Metal1, 19.3%, 22.1%, 27.6% and 29.6% on
-  Metal2 to Metal5 and 30.2% on TopMetal1, against minima of 35% (25% on
-  TopMetal1). Metal2 and Metal3 each have 12 windows of 800 by 800 um below
-  the 25% minimum and Metal4 has 3. Without fill the same deck reads 11.4%
-  to 13.5% on Metal2 to Metal4 and 9.3% on Metal5. Your fill cannot enter the
-  block, so the block's fill must still be made denser. The filled GDS has
-  not been through the kit's other DRC rules.
+* The fill is in the GDS only. The parasitics and models leave it out, as
+  sign-off's timing does, although metal fill lies 0.42 um from the wires on
+  Metal1 to Metal5. With it every layer that the kit's density rules cover
+  is within its global and window bounds but TopMetal2, which the block
+  leaves empty for your grid (run R14: Activ 38.6%, Metal1 to Metal5 41.6 to
+  49.0%, TopMetal1 43.5%). Your straps and fill on TopMetal2 over the block
+  must meet that layer's 25% minimum.
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

@@ -175,3 +175,15 @@ corner in func, in ns. Each run has a record beside this table.
      - not read
      - not read
      - not read
+   * - R14 metal and active fill to the density rules
+     - c727104
+     - fill of the final GDS, sign-off ``drc`` (with density) and ``lvs`` only; drc fails on TopMetal2's block-level minimum alone
+     - not run
+     - not run
+     - not run
+     - not read
+     - 1 (TM2.c)
+     - not read
+     - not read
+     - not read
+     - not read

@@ -72,8 +72,11 @@ these:
 - The starting utilization on the frozen outline is 66.1%, not the 56% for
   which the outline was set at the freeze, because the full covariance came
   after it.
-- The kit's extra DRC rules and its density rules were not run. The views'
-  own fill leaves Metal2 to Metal5 below the kit's density minimum.
+- The kit's extra DRC rules were not run. The GDS filled by `make fill`
+  meets the kit's density rules on every layer but TopMetal2, which the
+  block leaves empty for the modem top (0% against a 25% minimum, run R14).
+  Sign-off's configuration still reads the GDS without fill and runs no
+  density rules.
 - The ECO stage found nothing to fix on run R12. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
@@ -96,7 +99,8 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
 | `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
-| `make final` | clock tree, routing, fill, the ECO stage and the merged GDS |
+| `make final` | clock tree, routing, filler cells, the ECO stage, the merged GDS and its fill |
+| `make fill` | the merged GDS with metal and active fill, held to the kit's density rules |
 | `make eco` | the ECO stage on the routed database alone |
 | `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF at both corners, SDC of each mode) |
 | `make views-check` | the views against the routed layout and its own timing report |

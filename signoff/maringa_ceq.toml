@@ -5,7 +5,7 @@ design = "design.json"
 [files]
 synth = "build/maringa_ceq/synth/maringa_ceq.v"
 def = "build/maringa_ceq/final/maringa_ceq.def"
-gds = "build/maringa_ceq/final/maringa_ceq.gds"
+gds = "build/maringa_ceq/final/maringa_ceq_filled.gds"
 
 [[mode]]
 name = "func"

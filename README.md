@@ -61,8 +61,11 @@ registers. These items stay open or known:
 - The starting utilization on the frozen outline is 66.1%, not the 56% for
   which the outline was set at the freeze, because the full covariance came
   after it.
-- The kit's extra DRC rules and its density rules were not run. The views'
-  own fill leaves Metal2 to Metal5 below the kit's density minimum.
+- The kit's extra DRC rules were not run. The GDS that sign-off reads is
+  filled by `make fill` and meets the kit's density rules on every layer but
+  TopMetal2, which the block leaves empty for the modem top (0% against a
+  25% minimum, run R16). Sign-off runs no density rules. The timing leaves
+  the fill's coupling out.
 - Four mutants survive in R14: the equalizer's bank select (caught outside
   sign-off by `tests/run_cbuf_reads.sh`), bit 23 of the regenerator's odd
   accumulator on a flush, and two in the solver (the saturation test at row
@@ -90,7 +93,8 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
 | `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
-| `make final` | clock tree, routing, fill, the ECO stage and the merged GDS |
+| `make final` | clock tree, routing, filler cells, the ECO stage, the merged GDS and its fill |
+| `make fill` | the merged GDS with metal and active fill, held to the kit's density rules |
 | `make eco` | the ECO stage on the routed database alone |
 | `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF at both corners, SDC of each mode) |
 | `make views-check` | the views against the routed layout and its own timing report |

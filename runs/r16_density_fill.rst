@@ -3,7 +3,7 @@ R16 Metal and active fill to the kit's density rules
 
 The kit's density rules had not been run on the block. The GDS that
 sign-off reads (``final/maringa_ceq.gds``, the flow's stream of the ECO
-database) held no fill at all, and the views' GDS held the fill of laypnr's
+database) held no fill at all, and the views' GDS held the fill of the router's
 ``density_fill`` with the kit's fill rules, less TopMetal2. This run measured
 both on the current final layout of the full-covariance design (97,938
 placed instances without filler cells), then filled the sign-off GDS with
@@ -124,8 +124,9 @@ Sign-off on the filled GDS
 
 A scratch copy of the sign-off configuration pointed ``files.gds`` at the
 filled GDS and set ``density = true`` under ``[decks]``, and ran
-``signoff run ... --only drc,lvs -j 4``. The configuration in the
-repository still reads the GDS without fill and runs no density rules.
+``signoff run ... --only drc,lvs -j 4``. After this run the configuration
+in the repository reads the filled GDS, without the density rules, since
+TM2.c would fail every run.
 
 The run's last line was::
 

@@ -4,6 +4,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 period=7.233
 simulator=verilator
@@ -47,7 +48,7 @@ mkdir -p "$build"
 # Build once for Verilator, optimized as sign-off builds it
 if [ "$simulator" = verilator ]; then
   echo "building maringa_ceq_tb in $build"
-  verilator --binary --timing -Wno-fatal -j 4 --top maringa_ceq_tb --timescale 1ns/1ps \
+  verilator --binary --timing -Wno-fatal -j "$threads" --top maringa_ceq_tb --timescale 1ns/1ps \
     --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -Mdir "$build" -o maringa_ceq_tb "${sources[@]}" > "$build/build.log" 2>&1 || {
       grep -m 20 "%Error" "$build/build.log" || true
@@ -69,7 +70,7 @@ for run in "${runs[@]}"; do
     "$build/maringa_ceq_tb" +verilator+seed+1 "${plusargs[@]}" "+period_ns=$period" > "$log" 2>&1 || true
     seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
   else
-    tools/simulate.sh --top maringa_ceq_tb --seed 1 --timescale 1ns/1ps --threads 4 --cache "$build/cache" \
+    tools/simulate.sh --top maringa_ceq_tb --seed 1 --timescale 1ns/1ps --threads "$threads" --cache "$build/cache" \
       "${sources[@]}" "${plusargs[@]}" "+period_ns=$period" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
   fi

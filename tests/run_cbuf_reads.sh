@@ -4,6 +4,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 period=7.233
 build=build/bench/cbuf_reads
@@ -15,7 +16,7 @@ mkdir -p "$build"
 
 # Build the bench with the SRAM monitor on top
 echo "building cbuf_reads_tb in $build"
-verilator --binary --timing -Wno-fatal -j 4 --top cbuf_reads_tb --timescale 1ns/1ps \
+verilator --binary --timing -Wno-fatal -j "$threads" --top cbuf_reads_tb --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Mdir "$build" -o cbuf_reads_tb +define+FUNCTIONAL -f rtl/files.f \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \

@@ -4,6 +4,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+threads=${THREADS:-4}
 build=build/bench/solver
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 seeds=${SEEDS:-"1 2 3"}
@@ -45,7 +46,7 @@ verdict() {
 
 # Build once in Verilator
 echo "building solver_tb in Verilator"
-if ! verilator --binary --timing -Wno-fatal -j 4 --top solver_tb --timescale 1ns/1ps \
+if ! verilator --binary --timing -Wno-fatal -j "$threads" --top solver_tb --timescale 1ns/1ps \
   -Mdir "$build/verilator" -o solver_tb +define+FUNCTIONAL "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log" || true
   echo "build failed, see $build/build.log"
@@ -65,7 +66,7 @@ done
 # Run the first seed in four states
 seed=$(echo $seeds | cut -d' ' -f1)
 echo "running seed $seed in the four-state simulator"
-tools/simulate.sh --top solver_tb --seed "$seed" --timescale 1ns/1ps --threads 4 +define+FUNCTIONAL \
+tools/simulate.sh --top solver_tb --seed "$seed" --timescale 1ns/1ps --threads "$threads" +define+FUNCTIONAL \
   "${sources[@]}" +seed="$seed" > "$build/four_state_$seed.log" 2>&1 || true
 verdict "$build/four_state_$seed.log" "four-state, seed $seed"
 

@@ -201,6 +201,7 @@ static struct {
     i64 y2;
     i64 iterate;
     i64 acc;
+    i64 term;
     i64 regen;
     i64 sub;
     i64 add;
@@ -591,6 +592,7 @@ static cplx entry(int s, int r, int m)
 static void subtract_term(cplx *acc, cplx value, cplx w)
 {
     cplx product = crnd(cmul(value, w), ITER_FRAC);
+    track(&range.term, product);
     acc->re = sat(acc->re - product.re, ACC_W);
     acc->im = sat(acc->im - product.im, ACC_W);
     track(&range.acc, *acc);
@@ -1139,7 +1141,7 @@ int main(int argc, char **argv)
         printf("solves %d failed or saturated %ld\n", solve_count, saturated_solves);
         printf("max block sum %lld clipped %ld estimate tap %lld lag %lld\n", (long long)range.block_lag, range.block_clipped,
                (long long)range.estimate_tap, (long long)range.estimate_lag);
-        printf("max iterate %lld acc %lld\n", (long long)range.iterate, (long long)range.acc);
+        printf("max iterate %lld acc %lld term %lld\n", (long long)range.iterate, (long long)range.acc, (long long)range.term);
         printf("first weights zeroed %d of 64 taps below 6/16 of T %lld\n", range.first_zeroed, (long long)range.first_largest);
         for (int index = 0; index < weights_count; index++) {
             if (weights[index].ok)

@@ -722,6 +722,13 @@ def main():
             largest = largest_iterate(dump_folder, 0)
             checks.result("first_tap_clip block-0 iterate stays inside 16 bits", 0 < largest < 32767,
                           "largest iterate part %d" % largest)
+        if name == "weak_path":
+            status = solve_status(dump_folder)
+            largest = largest_iterate(dump_folder, 0)
+            checks.result("weak_path block-0 terms pass 16 bits and the solve loads",
+                          status == ["ok"] and ranges.get("term", 0) > 32767 and 0 < largest < 32767,
+                          "solve status %s, largest term part %s, largest iterate part %d"
+                          % (" ".join(status), ranges.get("term"), largest))
 
     # Rerun the single-path case over 17 blocks so that slot-0 weights are in force
     print("check: single_path on slot-0 weights", flush=True)

@@ -171,9 +171,28 @@ CASES = {
         "loading": 0,
         "sweeps": 4,
     },
+    "weak_path": {
+        "purpose": "a block-0 solve whose terms pass 16 bits: a noise-free single path on both antennas at -31 dBFS "
+                   "with no loading, so the lag words of the two antennas equal the diagonal and the weights reach "
+                   "about 1.3, and the products of the two are wider than 16 bits while the taps and the iterate stay "
+                   "inside them; the solve must be loaded and the solver-saturation bit stay clear, because only the "
+                   "iterate and the taps decide a saturated solve",
+        "kind": "downlink",
+        "seed": 2,
+        "blocks": 7,
+        "code_number": 48,
+        "paths": [[(0, 1.0)], [(0, 1.0)]],
+        "pilot_amplitude": 1.5,
+        "code_amplitudes": [1.0] * 15,
+        "snr_db": None,
+        "level_dbfs": -31.0,
+        "loading": 0,
+        "sweeps": 4,
+    },
 }
 
-CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail", "first_saturate", "first_tap_clip"]
+CASE_ORDER = ["workload", "single_path", "fullscale", "noise9", "diverge", "first_fail", "first_saturate", "first_tap_clip",
+              "weak_path"]
 
 
 # Build the scrambling code from the x and y recurrences

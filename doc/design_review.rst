@@ -75,7 +75,9 @@ the same way and added here.
        normalizes by a block exponent, and a saturated solve is not loaded
        (Estimator, Solver).
      - ``fullscale``, ``noise9``, ``diverge`` (slot-0 solve saturates, old
-       weights kept, status bit set)
+       weights kept, status bit set), and ``ring`` on the case ``weak_path``
+       (a block-0 solve whose terms pass 16 bits, but not its iterate, is
+       loaded)
    * - DR-7
      - A ring reset alone copies defaults into the core and drops ``run``. A
        core reset after an even number of updates keeps defaults, or a

@@ -1263,6 +1263,10 @@ module ceq_bench #(
     repeat (2)
       @(negedge clk_ring);
     check_ring(36'h3_c3c3_c3c2, 0, 0, 0, "after an update with a capture");
+
+    // Start on the weak path with no loading. Its block-0 terms are wider
+    // than 16 bits while its iterate stays inside them, so the solve loads.
+    run_plain(256, READY_HIGH, 0);
   endtask
 
   // Block 0 waits for the first flag after the preset. A trial stops the
@@ -1461,7 +1465,7 @@ module ceq_bench #(
         run_overrun();
       end
       "ring": begin
-        load_case("workload");
+        load_case("weak_path");
         run_ring();
       end
       "collide": begin

@@ -836,8 +836,10 @@ put this at about 12,000 cells. The synthesis of run R12 gives 87,148 cells
 and 14,298 flops, 21,000 cells and 1,300 flops more than before it, and this
 is the planned size from run R12 on. The estimator's multipliers are about
 14,000 of the growth (a complex 8 by 8 product is about 1,400 cells without a
-full-adder cell) and the solver's second MAC about 5,600. The table keeps the
-first estimate beside the measured counts.
+full-adder cell) and the solver's second MAC about 5,600. The RTL changes
+of run R14, whose layout the release carries, moved the count to 87,231
+cells with the same 14,298 flops. The table keeps the first estimate beside
+the measured counts.
 
 .. list-table::
    :header-rows: 1
@@ -846,42 +848,49 @@ first estimate beside the measured counts.
      - First estimate, cells
      - R01 cells
      - R12 cells
+     - R14 cells
      - R01 flops
      - R12 flops
    * - four lanes and the lane row
      - 14,400
      - 20,133
      - 20,151
+     - 20,121
      - 3,972
      - 3,972
    * - regenerator, broadcast and read sequencer
      - 5,500
      - 12,324
      - 12,182
+     - 12,216
      - 2,561
      - 2,757
    * - estimator and estimate memory
      - 8,500
      - 12,531
      - 24,308
+     - 24,455
      - 1,297
      - 2,067
    * - solver
      - 8,500
      - 13,898
      - 22,712
+     - 22,607
      - 3,135
      - 3,696
    * - despreader and decision memory
      - 3,000
      - 3,402
      - 3,567
+     - 3,589
      - 767
      - 790
    * - input, chip buffer, output, ring, configuration and resets
      - 2,600
      - 4,247
      - 4,228
+     - 4,243
      - 970
      - 1,016
 

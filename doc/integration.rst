@@ -8,7 +8,7 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R15 (release 1.0, commit ``74b8a2c``), built from a clean checkout by
+run R17 (release 1.0, commit ``e5195b8``), built from a clean checkout by
 ``make signoff``, and from the hand-off views that it built. Its synthesized
 netlist and routed DEF are identical to those of run R14, the first run that
 ended ``SIGNOFF PASS``, so the two runs have one layout. The configuration
@@ -26,14 +26,14 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R15
+     - frozen at the RTL freeze, abstract of run R17
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
      - 87,231 synthesized at four lanes and 97,932 in the final layout,
        70.0% utilization (sign-off's figures)
-     - run R15
+     - run R17
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -41,7 +41,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R15
+     - abstract and GDS of run R17
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -61,7 +61,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R15)
+.. list-table:: Signal pins (abstract of run R17)
    :header-rows: 1
 
    * - Edge
@@ -116,11 +116,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R15
+     - abstract of run R17
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R15
+     - abstract of run R17
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -146,10 +146,10 @@ share of the chip budget.
    * - static IR drop inside the block, each rail, feed points every 100 um
      - 1.01 mV (0.084%) on ``VDD`` and 0.434 mV (0.036%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R15
+     - sign-off on the workload's activity, run R17
    * - power at 138.24 MHz, typical corner, on the sustained workload
      - 70.9 mW, of which 16.1 mW in the clock network
-     - sign-off power, run R15
+     - sign-off power, run R17
 
 
 Clocks and port timing
@@ -186,7 +186,7 @@ Liberty models carry as their clock tree arcs. The earliest sinks of
 ``clk_core`` are the SRAM clock pins, which are clocked ahead of their read
 registers. Balance the clocks of your port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R15)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R17)
    :header-rows: 1
 
    * - Clock
@@ -199,7 +199,7 @@ registers. Balance the clocks of your port registers to the latest figure.
      - 0.644 to 0.659 ns
      - 0.262 to 0.277 ns
 
-The block's own clock tree report of run R15 is taken after clock tree
+The block's own clock tree report of run R17 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
 gives the registers of ``clk_core`` 1.606 to 1.751 ns at the slow corner
@@ -213,7 +213,7 @@ how long before the clock edge at the block's pin the data must arrive (a
 negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay.
 
-.. list-table:: Port timing from the Liberty models of run R15
+.. list-table:: Port timing from the Liberty models of run R17
    :header-rows: 1
 
    * - Ports
@@ -336,7 +336,7 @@ outputs. Reset the block after a shift before you use it in ``func``.
 Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``.
 
-.. list-table:: Scan chains (chain stitching of run R15)
+.. list-table:: Scan chains (chain stitching of run R17)
    :header-rows: 1
 
    * - Chain
@@ -527,7 +527,7 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R15 every
+that it cannot read or a missing arc fails it. On the views of run R17 every
 check passed, and the model arcs agreed with the report within 0.7 ps at both
 corners.
 
@@ -535,18 +535,17 @@ corners.
 Known limitations
 -----------------
 
-* Run R14 ended ``SIGNOFF PASS``. The release run R15 rebuilt the same
-  layout and matched R14's figures in every check but the mutant score. Its
-  draw of mutants differed from R14's and caught 25 of 30 (83.3%) against
-  the specification's 85%, so its sign-off run ended ``SIGNOFF FAIL``. The
-  release run's ``--release`` verdict is in runs/.
+* Sign-off passed on the release run R17, in ``make signoff`` and with
+  ``--release``. Its mutant score depends on the draw (90% and 86.7% in the
+  two runs, against the specification's 85%). Run R15, with the same RTL and
+  the bench before its last case, read 83.3%.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R15 read a worst setup slack of +0.326 ns, where
-  sign-off read +0.432 ns on the same layout (run R15) and the flow's
-  routed check reads +0.481 ns on its own parasitics (run R15). The models
+  corner the views of run R17 read a worst setup slack of +0.326 ns, where
+  sign-off read +0.432 ns on the same layout (run R17) and the flow's
+  routed check reads +0.481 ns on its own parasitics (run R17). The models
   are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R15: +28.4 ns
+  no arcs, and the shift mode was timed inside the block (run R17: +28.4 ns
   setup, +0.078 ns hold). No capture mode is constrained or checked.
 * The reset pins carry setup arcs that stand for the block's own one-cycle
   bound from the pin to its synchronizers. The resets are asynchronous, so

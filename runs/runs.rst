@@ -211,3 +211,15 @@ corner in func, in ns. Each run has a record beside this table.
      - not read
      - not read
      - not read
+   * - R17 release 1.0
+     - e5195b8
+     - clean clone, ``make signoff`` and ``--release``, both SIGNOFF PASS; layout identical to R14, filled GDS
+     - +0.432
+     - 0
+     - +0.078 ns fast, +0.238 ns slow
+     - as R14
+     - 0
+     - 1,709,575 (cells)
+     - 70.0%
+     - 0.145 ns slow
+     - 1.606 to 1.751 ns slow

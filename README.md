@@ -11,14 +11,17 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of run R14](runs/r14_routed.png)
+![Routed layout of release 1.0, run R17](runs/r17_routed.png)
 
-The block is **signed off**. Run R14 (`make signoff` at commit `05b5bd5`,
-on the frozen outline, record in `runs/r14_signoff_pass.rst`) ended
-`SIGNOFF PASS` with 29 checks passed and the project's own scripts passing.
-The table gives each target against that run's figures.
+This is **release 1.0**, commit `e5195b8`, and the block is signed off. The
+release run R17 (record in `runs/r17_release.rst`) was made from a clean
+clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
+29 checks passed and the project's own scripts passing, and `signoff run
+signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with 30 checks passed. Its layout is
+that of run R14, the first run that passed. The table gives each target
+against run R17's figures.
 
-| Target | Limit | Measured in R14 |
+| Target | Limit | Measured in R17 |
 |---|---|---|
 | `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.432 ns slack |
 | hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.238 ns slow, +0.078 ns fast |
@@ -29,10 +32,10 @@ The table gives each target against that run's figures.
 | outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); 66.1% starting and 70.0% placed with the full covariance |
 | cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 87,231 synthesized, 97,932 placed |
 | static IR drop | 3% per rail | 0.084% on VDD (1.01 mV), 0.036% on VSS, feed points every 100 um; 0.033% at 200 um (run R11) |
-| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules and density not run) |
+| DRC, LVS, antennas | clean | clean on the filled GDS (the kit's extra DRC rules not run; density met but for TopMetal2, run R16) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.2% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 75% (15 of 20) |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30) and 75% (15 of 20); 86.7% (26 of 30) in the `--release` run's draw |
 | RTL against the routed netlist | every register | proved but 1,281 of 43,912 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
 | power on the workload, typical corner | none | 70.9 mW |
 
@@ -48,7 +51,11 @@ first-weights check of the noise-free single-path case. Run R14 mended the
 last failing check: the solver's one-bit pipeline tags are now packed
 vectors, because sign-off's reading of the RTL numbered the bits of the
 unpacked arrays in reverse and so paired them with the wrong netlist
-registers. These items stay open or known:
+registers. Closed with this release: the full covariance, the layout on the
+frozen outline, the designed broadcast, scan-enable and reset trees, the ECO
+stage, the mutant bars, the long runs, the equivalence proof, the metal and
+active fill, and the hand-off views with their check and integration notes
+(`doc/integration.rst`). These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -64,13 +71,18 @@ registers. These items stay open or known:
 - The kit's extra DRC rules were not run. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a
-  25% minimum, run R16). Sign-off runs no density rules. The timing leaves
-  the fill's coupling out.
-- Four mutants survive in R14: the equalizer's bank select (caught outside
-  sign-off by `tests/run_cbuf_reads.sh`), bit 23 of the regenerator's odd
-  accumulator on a flush, and two in the solver (the saturation test at row
-  ends and `heads_ready`, each inverted). No better test has been written
-  for the last three.
+  25% minimum, run R16). Sign-off runs no density rules.
+- The mutant score depends on the draw. On the same RTL, sign-off drew
+  two different sets of 30 in runs R14 to R17. One of them holds a constant
+  of the solver's gain clear that changes no output by reasoning but that
+  sign-off's proof does not settle. On that set, run R15 read 83.3% (`SIGNOFF
+  FAIL`) before the `weak_path` case caught the solver's saturation test, and
+  R17's `--release` run read 86.7%. The survivors are the equalizer's bank
+  select (caught outside sign-off by `tests/run_cbuf_reads.sh`), bit 23 of
+  the regenerator's odd accumulator on a flush, the solver's `heads_ready`
+  inverted, and that gain-clear constant.
+- The timing leaves out the coupling of the metal fill, which lies 0.42 um
+  from the wires on Metal1 to Metal5.
 - The ECO stage found nothing to fix on run R14. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset

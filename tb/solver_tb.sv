@@ -770,6 +770,43 @@ module solver_tb;
     end
   end
 
+  // A frame is 71 cycles, and the next pair's right-hand side is fetched
+  // during it. A frame may start late only while that right-hand side is not
+  // yet in, and never before it is in.
+  localparam int FRAME_CYCLES = 71;
+
+  longint heads_in = -1;
+  longint frame_start = -1;
+  int     frames_late = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && watching) begin
+      if (u_solver.first[0]) begin
+        if (heads_in < 0) begin
+          $error("[solver] a pair's first read at cycle %0d came before its right-hand side", cycle);
+          errors++;
+        end else if (frame_start >= 0 && cycle != frame_start + FRAME_CYCLES) begin
+          // The first read issues a cycle after the frame's first slot, so a
+          // right-hand side in two cycles before that read is in time
+          if (heads_in < frame_start + FRAME_CYCLES - 1) begin
+            $error("[solver] a frame started %0d cycles after the one before, with its right-hand side in since cycle %0d",
+                   cycle - frame_start, heads_in);
+            errors++;
+          end
+          frames_late++;
+        end
+        frame_start = cycle;
+        heads_in = -1;
+      end
+      if (u_solver.sized && u_solver.sized_kind == u_solver.TAP_HEADS && u_solver.sized_second) begin
+        heads_in = cycle;
+      end
+    end else begin
+      heads_in = -1;
+      frame_start = -1;
+    end
+  end
+
   // Run one solve and check everything that leaves it
   int solve_count = 0;
 
@@ -1052,6 +1089,7 @@ module solver_tb;
     end
     $display("[solver] %0d solves, %0d code sum reads and %0d writes beside them, %0d tap reads held back",
              solve_count, code_reads, code_writes, denied_taps);
+    $display("[solver] frames that waited for their right-hand side: %0d", frames_late);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -77,10 +77,18 @@ active fill, and the hand-off views with their check and integration notes
   of the solver's gain clear that changes no output by reasoning but that
   sign-off's proof does not settle. On that set, run R15 read 83.3% (`SIGNOFF
   FAIL`) before the `weak_path` case caught the solver's saturation test, and
-  R17's `--release` run read 86.7%. The survivors are the equalizer's bank
-  select (caught outside sign-off by `tests/run_cbuf_reads.sh`), bit 23 of
-  the regenerator's odd accumulator on a flush, the solver's `heads_ready`
-  inverted, and that gain-clear constant.
+  R17's `--release` run read 86.7%. The other survivors cannot be seen at
+  the ports either. The equalizer's bank select stuck at 1 adds a read of
+  the other bank, which delays a write or an estimator read by one cycle
+  and moves no chip (`tests/run_cbuf_reads.sh` catches it). The solver's
+  `heads_ready` inverted only makes some frames wait a cycle, because in the
+  block every pair's right-hand side is in long before its frame, and a
+  solve ends thousands of cycles before its load point
+  (`tests/run_solver.sh`, whose memory traffic holds the right-hand side
+  back, catches it on every seed). Bit 23 of the regenerator's odd
+  accumulator, inverted at every update, changes no output: a sum takes 16
+  updates (8 at five and six lanes), each inversion adds 2^23 modulo 2^24,
+  and only the finished sum leaves the accumulator.
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
 - The ECO stage found nothing to fix on run R14. It repaired a real 2 ps

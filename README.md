@@ -86,9 +86,11 @@ active fill, and the hand-off views with their check and integration notes
   solve ends thousands of cycles before its load point
   (`tests/run_solver.sh`, whose memory traffic holds the right-hand side
   back, catches it on every seed). Bit 23 of the regenerator's odd
-  accumulator, inverted at every update, changes no output: a sum takes 16
-  updates (8 at five and six lanes), each inversion adds 2^23 modulo 2^24,
-  and only the finished sum leaves the accumulator.
+  accumulator, inverted at every update, changes no output by reasoning: a
+  sum takes 16 updates (8 at five and six lanes), each inversion adds 2^23
+  modulo 2^24, and only the finished sum leaves the accumulator. A
+  12-million-cycle comparison of the regenerator with and without it found
+  no difference, and a proof attempt ended undecided.
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
 - The ECO stage found nothing to fix on run R14. It repaired a real 2 ps

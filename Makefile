@@ -118,7 +118,7 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --config flow/config.mk \
-	  --routing flow/routing_layers.tcl $(foreach lef,$(LEFS),--lef $(lef))
+	  --routing flow/routing_layers.tcl --pending signoff/pending $(foreach lef,$(LEFS),--lef $(lef))
 
 # Picture of the placed layout
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl

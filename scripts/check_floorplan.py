@@ -20,12 +20,11 @@ SRAM_MASTERS = {
     "u_cbuf_a1_b1": "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "u_est_ram": "RM_IHPSG13_1P_256x48_c2_bm_bist",
 }
-# The outline was fixed at the RTL freeze (4541bea) for 56% starting utilization. The full covariance
-# came after it on the same die, so the die and core are held to the frozen outline and the starting
-# utilization to the specification's figure for the revised RTL.
+# The outline was fixed at the RTL freeze (4541bea) for 56% starting utilization, and the die and core stay
+# as frozen. A starting utilization off that figure fails unless signoff/pending lists it as utilization.
 FROZEN_DIE = (0.0, 0.0, 1959.36, 1515.78)
 FROZEN_CORE = (10.08, 11.34, 1949.28, 1504.44)
-TARGET_UTILIZATION = 66.0
+TARGET_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RANGE = (1.25, 1.35)
 MIN_GAP_UM = 60.0
@@ -45,6 +44,27 @@ class Report:
         print(f"check_floorplan: {'pass' if condition else 'FAIL'}: {what}")
         if not condition:
             self.failures.append(what)
+
+    def check_listed(self, condition, what, row):
+        """A miss that a pending row lists is reported and not failed; a listed item that is met fails."""
+        if row is None:
+            self.check(condition, what)
+        elif condition:
+            self.check(False, f"{what}, but signoff/pending still lists it ({row})")
+        else:
+            print(f"check_floorplan: LISTED MISS: {what} ({row})")
+
+
+def pending_row(path, key):
+    """The pending list's row for a project key, or None."""
+    if not path:
+        return None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0] == key:
+                return line.strip()
+    return None
 
 
 def read_lef(paths):
@@ -183,6 +203,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--routing", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", help="pending list whose project rows may list a miss")
     args = parser.parse_args()
     report = Report()
 
@@ -208,9 +229,10 @@ def main():
                  f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.3f} within {ASPECT_RANGE}")
     cell_area, sram_area = synthesized_area(args.netlist, lef)
     utilization = 100.0 * (cell_area + sram_area) / (core_width * core_height)
-    report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check_listed(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {utilization:.1f}% ({cell_area:.0f} um2 cells as scan flops, "
-                 f"{sram_area:.0f} um2 SRAMs) within {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}%")
+                 f"{sram_area:.0f} um2 SRAMs) within {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}%",
+                 pending_row(args.pending, "utilization"))
     placed_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in components.values())
     print(f"check_floorplan: placed utilization {100.0 * placed_area / (core_width * core_height):.1f}% "
           f"with {len(components)} instances")

@@ -83,6 +83,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 lappend lines "tree_nets $buffers largest_fanout $widest"
 
+# Give the worst setup and hold slack after the tree, in func, at this corner alone
+lappend lines [format "func setup_slack %.3f hold_slack %.3f" [worst_slack -max] [worst_slack -min]]
+
 set report [open $out_file w]
 puts $report [join $lines "\n"]
 close $report

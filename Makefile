@@ -42,7 +42,7 @@ CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/fun
 ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place equivalence early floorplan-check picture tools-check FORCE
+.PHONY: all synth census floorplan place equivalence early floorplan-check picture tools-check FORCE
 .PHONY: cts route routed-base eco final fill clock-report routed signoff routed-picture views views-check ci
 all: place equivalence early floorplan-check picture
 
@@ -110,6 +110,15 @@ $(FILLED_GDS): $(FINAL_GDS) scripts/fill.py
 $(VIEWS_DIR)/$(DESIGN).gds: $(FILLED_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Standard-cell area by unit and class, by the typical-corner Liberty
+TYPICAL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+CENSUS_REPORT := $(SYNTH_DIR)/reports/area_census.rpt
+census: $(SYNTH_NETLIST)
+	@rm -f $(CENSUS_REPORT)
+	python3 scripts/area_census.py $(SYNTH_NETLIST) $(foreach lib,$(TYPICAL_LIBS),--liberty $(lib)) --config flow/config.mk \
+	  --words $(SYNTH_DIR)/stages/words.v --report $(CENSUS_REPORT)
 
 # Sign-off's early checks on the placed layout
 early: $(PLACED_DEF)

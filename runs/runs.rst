@@ -223,3 +223,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 70.0%
      - 0.145 ns slow
      - 1.606 to 1.751 ns slow
+   * - R18 area census of release 1.0
+     - 91e5136 (RTL of e5195b8)
+     - synthesis and area census, no layout
+     - +0.15 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,386,745 (cells), 1,595,394 as scan flops
+     - 66.1% (starting)
+     - not run
+     - not run

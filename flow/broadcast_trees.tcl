@@ -3,8 +3,10 @@
 # A net whose driver reaches more than this many pins through repeaters is a broadcast net
 set least_sinks 256
 
-# Leave a net to timing repair when its driver has less slack than this share of the period
-set least_slack_share 0.1
+# Leave a net to timing repair when its driver has less slack than this share of the period. A tree of three
+# levels on the solver's conj[6] (279 sinks) took 1.59 ns from a path with 0.72 ns of slack, so the share
+# stays above that delay.
+set least_slack_share 0.25
 
 set block [ord::get_db_block]
 

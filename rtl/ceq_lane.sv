@@ -154,41 +154,17 @@ module ceq_lane
     .gated_clk(pipe_clk)
   );
 
+  // Clear the slots on a flush
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      step <= '0;
-      run_pass <= 1'b0;
       op_slot <= 1'b0;
       op_valid <= 1'b0;
-      op_pass <= 1'b0;
-      op_last <= 1'b0;
-      op_first <= 1'b0;
-      op_position <= '0;
-      op_xi <= '0;
-      op_xq <= '0;
-      op_ci <= '0;
-      op_cq <= '0;
       m1_slot <= 1'b0;
       m1_valid <= 1'b0;
-      m1_pass <= 1'b0;
-      m1_last <= 1'b0;
-      m1_first <= 1'b0;
-      m1_position <= '0;
-      m1_ii <= '0;
-      m1_qq <= '0;
-      m1_iq <= '0;
-      m1_qi <= '0;
       m2_slot <= 1'b0;
       m2_valid <= 1'b0;
-      m2_pass <= 1'b0;
-      m2_last <= 1'b0;
-      m2_first <= 1'b0;
-      m2_position <= '0;
-      m2_i <= '0;
-      m2_q <= '0;
       move_pending <= 1'b0;
-      pending_pass <= 1'b0;
     end else if (flush) begin
       running <= 1'b0;
       op_slot <= 1'b0;
@@ -199,14 +175,51 @@ module ceq_lane
       m2_valid <= 1'b0;
       move_pending <= 1'b0;
     end else begin
-      // Step through the run of this broadcast
       running <= select_active && (select_index != 4'(RUN - 1));
+      op_slot <= select_active;
+      op_valid <= select_active && ({1'b0, select_index} < 5'(COUNT));
+      m1_slot <= op_slot;
+      m1_valid <= op_valid;
+      m2_slot <= m1_slot;
+      m2_valid <= m1_valid;
+      move_pending <= m2_slot && m2_last;
+    end
+  end
+
+  // Load the data stages through a flush too, since no valid slot reads them then
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      run_pass <= 1'b0;
+      op_pass <= 1'b0;
+      op_last <= 1'b0;
+      op_first <= 1'b0;
+      op_position <= '0;
+      op_xi <= '0;
+      op_xq <= '0;
+      op_ci <= '0;
+      op_cq <= '0;
+      m1_pass <= 1'b0;
+      m1_last <= 1'b0;
+      m1_first <= 1'b0;
+      m1_position <= '0;
+      m1_ii <= '0;
+      m1_qq <= '0;
+      m1_iq <= '0;
+      m1_qi <= '0;
+      m2_pass <= 1'b0;
+      m2_last <= 1'b0;
+      m2_first <= 1'b0;
+      m2_position <= '0;
+      m2_i <= '0;
+      m2_q <= '0;
+      pending_pass <= 1'b0;
+    end else begin
+      // Step through the run of this broadcast
       step <= select_index + 4'd1;
       run_pass <= select_pass;
 
       // Pick the sample and the coefficient
-      op_slot <= select_active;
-      op_valid <= select_active && ({1'b0, select_index} < 5'(COUNT));
       op_pass <= select_pass;
       op_last <= select_index == 4'(RUN - 1);
       op_first <= select_index == 4'd0;
@@ -217,8 +230,6 @@ module ceq_lane
       op_cq <= coef_word[23:12];
 
       // Form the four real products
-      m1_slot <= op_slot;
-      m1_valid <= op_valid;
       m1_pass <= op_pass;
       m1_last <= op_last;
       m1_first <= op_first;
@@ -229,8 +240,6 @@ module ceq_lane
       m1_qi <= op_cq * op_xi;
 
       // Combine into the complex product
-      m2_slot <= m1_slot;
-      m2_valid <= m1_valid;
       m2_pass <= m1_pass;
       m2_last <= m1_last;
       m2_first <= m1_first;
@@ -238,8 +247,7 @@ module ceq_lane
       m2_i <= 21'(m1_ii) - 21'(m1_qq);
       m2_q <= 21'(m1_iq) + 21'(m1_qi);
 
-      // Move the partial sums once the run is in
-      move_pending <= m2_slot && m2_last;
+      // Note the pass of a move
       pending_pass <= m2_pass;
     end
   end

@@ -120,10 +120,8 @@ module ceq_lane
   logic               m1_last;
   logic               m1_first;
   logic [2:0]         m1_position;
-  logic signed [19:0] m1_ii;
-  logic signed [19:0] m1_qq;
-  logic signed [19:0] m1_iq;
-  logic signed [19:0] m1_qi;
+  logic signed [20:0] m1_i;
+  logic signed [20:0] m1_q;
 
   logic               m2_slot;
   logic               m2_valid;
@@ -140,9 +138,15 @@ module ceq_lane
 
   logic [15:0] sample_word;
   logic [23:0] coef_word;
+  logic signed [20:0] product_i;
+  logic signed [20:0] product_q;
 
   assign sample_word = bc_sample[16 * select_sample +: 16];
   assign coef_word = coef_table[select_index];
+
+  // Take each part of the complex product as one sum of two products
+  assign product_i = op_ci * op_xi - op_cq * op_xq;
+  assign product_q = op_ci * op_xq + op_cq * op_xi;
 
   assign busy = select_active || op_slot || m1_slot || m2_slot || move_pending;
   assign pipe_enable = flush || (advance && busy);
@@ -203,10 +207,8 @@ module ceq_lane
       m1_last <= 1'b0;
       m1_first <= 1'b0;
       m1_position <= '0;
-      m1_ii <= '0;
-      m1_qq <= '0;
-      m1_iq <= '0;
-      m1_qi <= '0;
+      m1_i <= '0;
+      m1_q <= '0;
       m2_pass <= 1'b0;
       m2_last <= 1'b0;
       m2_first <= 1'b0;
@@ -229,23 +231,21 @@ module ceq_lane
       op_ci <= coef_word[11:0];
       op_cq <= coef_word[23:12];
 
-      // Form the four real products
+      // Form the complex product
       m1_pass <= op_pass;
       m1_last <= op_last;
       m1_first <= op_first;
       m1_position <= op_position;
-      m1_ii <= op_ci * op_xi;
-      m1_qq <= op_cq * op_xq;
-      m1_iq <= op_ci * op_xq;
-      m1_qi <= op_cq * op_xi;
+      m1_i <= product_i;
+      m1_q <= product_q;
 
-      // Combine into the complex product
+      // Hold it for the accumulator
       m2_pass <= m1_pass;
       m2_last <= m1_last;
       m2_first <= m1_first;
       m2_position <= m1_position;
-      m2_i <= 21'(m1_ii) - 21'(m1_qq);
-      m2_q <= 21'(m1_iq) + 21'(m1_qi);
+      m2_i <= m1_i;
+      m2_q <= m1_q;
 
       // Note the pass of a move
       pending_pass <= m2_pass;

@@ -124,13 +124,8 @@ module ceq_lane
   logic signed [20:0] m1_q;
 
   logic               m2_slot;
-  logic               m2_valid;
   logic               m2_pass;
   logic               m2_last;
-  logic               m2_first;
-  logic [2:0]         m2_position;
-  logic signed [20:0] m2_i;
-  logic signed [20:0] m2_q;
 
   logic move_pending;
   logic pending_pass;
@@ -167,7 +162,6 @@ module ceq_lane
       m1_slot <= 1'b0;
       m1_valid <= 1'b0;
       m2_slot <= 1'b0;
-      m2_valid <= 1'b0;
       move_pending <= 1'b0;
     end else if (flush) begin
       running <= 1'b0;
@@ -176,7 +170,6 @@ module ceq_lane
       m1_slot <= 1'b0;
       m1_valid <= 1'b0;
       m2_slot <= 1'b0;
-      m2_valid <= 1'b0;
       move_pending <= 1'b0;
     end else begin
       running <= select_active && (select_index != 4'(RUN - 1));
@@ -185,7 +178,6 @@ module ceq_lane
       m1_slot <= op_slot;
       m1_valid <= op_valid;
       m2_slot <= m1_slot;
-      m2_valid <= m1_valid;
       move_pending <= m2_slot && m2_last;
     end
   end
@@ -211,10 +203,6 @@ module ceq_lane
       m1_q <= '0;
       m2_pass <= 1'b0;
       m2_last <= 1'b0;
-      m2_first <= 1'b0;
-      m2_position <= '0;
-      m2_i <= '0;
-      m2_q <= '0;
       pending_pass <= 1'b0;
     end else begin
       // Step through the run of this broadcast
@@ -239,13 +227,9 @@ module ceq_lane
       m1_i <= product_i;
       m1_q <= product_q;
 
-      // Hold it for the accumulator
+      // Delay the move by a cycle to keep the output timing
       m2_pass <= m1_pass;
       m2_last <= m1_last;
-      m2_first <= m1_first;
-      m2_position <= m1_position;
-      m2_i <= m1_i;
-      m2_q <= m1_q;
 
       // Note the pass of a move
       pending_pass <= m2_pass;
@@ -254,7 +238,7 @@ module ceq_lane
 
   assign move = move_pending;
   assign move_pass = pending_pass;
-  assign first_add = m2_valid && m2_first;
+  assign first_add = m1_valid && m1_first;
 
   // Partial sums of both passes, {Q, I}
   logic [47:0] sums [2][8];
@@ -262,9 +246,9 @@ module ceq_lane
   logic [47:0] add_new;
   logic [47:0] split_total;
 
-  assign add_old = sums[m2_pass][m2_position];
-  assign add_new[23:0] = add_old[23:0] + 24'(m2_i);
-  assign add_new[47:24] = add_old[47:24] + 24'(m2_q);
+  assign add_old = sums[m1_pass][m1_position];
+  assign add_new[23:0] = add_old[23:0] + 24'(m1_i);
+  assign add_new[47:24] = add_old[47:24] + 24'(m1_q);
 
   // Add the upper lane's share of a split output chip as it moves
   assign split_total[23:0] = sums[pending_pass][POSITIONS - 1][23:0] + next_sum0[23:0];
@@ -280,7 +264,7 @@ module ceq_lane
         logic [47:0] value;
 
         assign moving = move_pending && (pending_pass == 1'(p));
-        assign sum_enable = flush || (advance && (moving || (m2_valid && (m2_pass == 1'(p)) && (m2_position == 3'(k)))));
+        assign sum_enable = flush || (advance && (moving || (m1_valid && (m1_pass == 1'(p)) && (m1_position == 3'(k)))));
 
         // Take the next output chip's sum
         if (k == 0 && SPLIT_LOW) begin : g_share
@@ -326,5 +310,11 @@ module ceq_lane
   // Hand the two lowest sums of the moving pass to the lower lane
   assign sum0 = sums[pending_pass][0];
   assign sum1 = sums[pending_pass][1];
+
+  // A move overrides an add of the same pass, so the two never meet
+  a_add_apart_from_move : assert property (
+    @(posedge clk) disable iff (!rst_n || flush)
+    !(advance && move_pending && m1_valid && (m1_pass == pending_pass))
+  );
 
 endmodule

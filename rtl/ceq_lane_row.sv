@@ -158,15 +158,15 @@ module ceq_lane_row
     end
   end
 
-  // Seven-cycle rule: read, read register, broadcast, operand, two multiplier stages, accumulator
+  // Six cycles: read, read register, broadcast, operand, multiplier, accumulator
   a_read_to_product : assert property (
     @(posedge clk) disable iff (!rst_n || flush)
-    (advance && first_add[0]) |-> (read_open && read_age == 4'd6)
+    (advance && first_add[0]) |-> (read_open && read_age == 4'd5)
   );
 
   a_read_reaches_lane : assert property (
     @(posedge clk) disable iff (!rst_n || flush)
-    read_open |-> (read_age <= 4'd6)
+    read_open |-> (read_age <= 4'd5)
   );
 
   // Every lane steps in lockstep with lane 0

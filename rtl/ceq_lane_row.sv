@@ -88,54 +88,108 @@ module ceq_lane_row
   assign output_pass = move_pass[0];
   assign total = sum0[0];
 
-  // Chip tags of the broadcast in each pass
+  // Chip tags of the broadcast in each pass, one clock gate a pass
   logic [15:0] tag_chip [2];
   logic [1:0]  tag_emit;
 
+  for (genvar p = 0; p < 2; p++) begin : g_tag
+    logic        tag_enable;
+    logic        tag_clk;
+    logic [15:0] chip;
+
+    assign tag_enable = !flush && advance && bc_valid && (bc_pass == 1'(p));
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(tag_enable),
+      .scan_en(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chip <= '0;
+      end else begin
+        chip <= bc_chip;
+      end
+    end
+
+    assign tag_chip[p] = chip;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_chip[0] <= '0;
-      tag_chip[1] <= '0;
       tag_emit <= '0;
     end else if (flush) begin
       tag_emit <= '0;
     end else if (advance && bc_valid) begin
-      tag_chip[bc_pass] <= bc_chip;
       tag_emit[bc_pass] <= bc_emit;
     end
   end
 
   // Pass 1 leaves as a pulse, since the despreader never stalls
+  logic p1_enable;
+  logic p1_clk;
+
+  assign p1_enable = output_move && !output_pass;
+
+  ceq_clock_gate u_p1_gate (
+    .clk(clk),
+    .enable(p1_enable),
+    .scan_en(scan_en),
+    .gated_clk(p1_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= !flush && p1_enable && tag_emit[0];
+    end
+  end
+
+  always_ff @(posedge p1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       p1_chip <= '0;
       p1_data <= '0;
     end else begin
-      p1_valid <= !flush && output_move && !output_pass && tag_emit[0];
-      if (output_move && !output_pass) begin
-        p1_chip <= tag_chip[0] - 16'd7;
-        p1_data <= {round_output(total[47:24]), round_output(total[23:0])};
-      end
+      p1_chip <= tag_chip[0] - 16'd7;
+      p1_data <= {round_output(total[47:24]), round_output(total[23:0])};
     end
   end
 
   // Pass 2 waits for the output stage through a stall
+  logic p2_enable;
+  logic p2_clk;
+
+  assign p2_enable = !flush && advance && move[0] && output_pass;
+
+  ceq_clock_gate u_p2_gate (
+    .clk(clk),
+    .enable(p2_enable),
+    .scan_en(scan_en),
+    .gated_clk(p2_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
-      p2_chip <= '0;
-      p2_i <= '0;
-      p2_q <= '0;
     end else if (flush) begin
       p2_valid <= 1'b0;
     end else if (advance) begin
       p2_valid <= move[0] && output_pass && tag_emit[1];
-      if (move[0] && output_pass) begin
-        p2_chip <= tag_chip[1] - 16'd7;
-        p2_i <= total[23:0];
-        p2_q <= total[47:24];
-      end
+    end
+  end
+
+  always_ff @(posedge p2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_chip <= '0;
+      p2_i <= '0;
+      p2_q <= '0;
+    end else begin
+      p2_chip <= tag_chip[1] - 16'd7;
+      p2_i <= total[23:0];
+      p2_q <= total[47:24];
     end
   end
 

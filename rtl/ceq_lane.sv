@@ -92,7 +92,6 @@ module ceq_lane
   logic [3:0] select_index;
   logic       select_pass;
   logic [4:0] select_product;
-  logic [2:0] select_position;
   logic [1:0] select_sample;
 
   assign select_active = bc_valid || running;
@@ -100,7 +99,6 @@ module ceq_lane
   assign select_pass = bc_valid ? bc_pass : run_pass;
   assign select_product = 5'(FIRST % 4) + {1'b0, select_index};
   assign select_sample = select_product[1:0];
-  assign select_position = select_product[4:2];
 
   // Operand, multiplier and accumulator stages
   logic              op_slot;
@@ -108,7 +106,7 @@ module ceq_lane
   logic              op_pass;
   logic              op_last;
   logic              op_first;
-  logic [2:0]        op_position;
+  logic              op_end;
   logic signed [7:0] op_xi;
   logic signed [7:0] op_xq;
   logic signed [11:0] op_ci;
@@ -119,7 +117,7 @@ module ceq_lane
   logic               m1_pass;
   logic               m1_last;
   logic               m1_first;
-  logic [2:0]         m1_position;
+  logic               m1_end;
   logic signed [20:0] m1_i;
   logic signed [20:0] m1_q;
 
@@ -190,7 +188,7 @@ module ceq_lane
       op_pass <= 1'b0;
       op_last <= 1'b0;
       op_first <= 1'b0;
-      op_position <= '0;
+      op_end <= 1'b0;
       op_xi <= '0;
       op_xq <= '0;
       op_ci <= '0;
@@ -198,7 +196,7 @@ module ceq_lane
       m1_pass <= 1'b0;
       m1_last <= 1'b0;
       m1_first <= 1'b0;
-      m1_position <= '0;
+      m1_end <= 1'b0;
       m1_i <= '0;
       m1_q <= '0;
       m2_pass <= 1'b0;
@@ -213,7 +211,7 @@ module ceq_lane
       op_pass <= select_pass;
       op_last <= select_index == 4'(RUN - 1);
       op_first <= select_index == 4'd0;
-      op_position <= select_position;
+      op_end <= (select_sample == 2'd3) || (select_index == 4'(COUNT - 1));
       op_xi <= sample_word[7:0];
       op_xq <= sample_word[15:8];
       op_ci <= coef_word[11:0];
@@ -223,7 +221,7 @@ module ceq_lane
       m1_pass <= op_pass;
       m1_last <= op_last;
       m1_first <= op_first;
-      m1_position <= op_position;
+      m1_end <= op_end;
       m1_i <= product_i;
       m1_q <= product_q;
 
@@ -246,7 +244,7 @@ module ceq_lane
   logic [47:0] add_new;
   logic [47:0] split_total;
 
-  assign add_old = sums[m1_pass][m1_position];
+  assign add_old = sums[m1_pass][0];
   assign add_new[23:0] = add_old[23:0] + 24'(m1_i);
   assign add_new[47:24] = add_old[47:24] + 24'(m1_q);
 
@@ -254,17 +252,47 @@ module ceq_lane
   assign split_total[23:0] = sums[pending_pass][POSITIONS - 1][23:0] + next_sum0[23:0];
   assign split_total[47:24] = sums[pending_pass][POSITIONS - 1][47:24] + next_sum0[47:24];
 
+  if (POSITIONS < 2) begin : g_too_few
+    $error("a lane needs two output chips or more");
+  end
+
+  // Each pass keeps its sums in a ring that the accumulator adds into at the head. The last product
+  // of an output chip is added into the tail as the ring turns by one, so that after a broadcast
+  // every sum is back in the slot of its output chip when the move comes.
   for (genvar p = 0; p < 2; p++) begin : g_pass
+    logic moving;
+    logic adding;
+    logic turning;
+    logic head_enable;
+    logic head_clk;
+    logic ring_enable;
+    logic ring_clk;
+
+    assign moving = move_pending && (pending_pass == 1'(p));
+    assign adding = m1_valid && (m1_pass == 1'(p));
+    assign turning = adding && m1_end;
+    assign head_enable = flush || (advance && (moving || adding));
+    assign ring_enable = flush || (advance && (moving || turning));
+
+    ceq_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_enable),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    ceq_clock_gate u_ring_gate (
+      .clk(clk),
+      .enable(ring_enable),
+      .scan_en(scan_en),
+      .gated_clk(ring_clk)
+    );
+
     for (genvar k = 0; k < 8; k++) begin : g_position
       if (k < POSITIONS) begin : g_sum
-        logic        sum_enable;
-        logic        sum_clk;
-        logic        moving;
         logic [47:0] move_value;
+        logic [47:0] turn_value;
         logic [47:0] value;
-
-        assign moving = move_pending && (pending_pass == 1'(p));
-        assign sum_enable = flush || (advance && (moving || (m1_valid && (m1_pass == 1'(p)) && (m1_position == 3'(k)))));
 
         // Take the next output chip's sum
         if (k == 0 && SPLIT_LOW) begin : g_share
@@ -281,22 +309,38 @@ module ceq_lane
           assign move_value = next_sum0;
         end
 
-        ceq_clock_gate u_gate (
-          .clk(clk),
-          .enable(sum_enable),
-          .scan_en(scan_en),
-          .gated_clk(sum_clk)
-        );
+        // Turn the ring, the finished sum into the tail
+        if (k < POSITIONS - 1) begin : g_follow
+          assign turn_value = sums[p][k + 1];
+        end else begin : g_tail
+          assign turn_value = add_new;
+        end
 
-        always_ff @(posedge sum_clk or negedge rst_n) begin
-          if (!rst_n) begin
-            value <= '0;
-          end else if (flush) begin
-            value <= '0;
-          end else if (moving) begin
-            value <= move_value;
-          end else begin
-            value <= add_new;
+        if (k == 0) begin : g_head
+          always_ff @(posedge head_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              value <= '0;
+            end else if (flush) begin
+              value <= '0;
+            end else if (moving) begin
+              value <= move_value;
+            end else if (turning) begin
+              value <= turn_value;
+            end else begin
+              value <= add_new;
+            end
+          end
+        end else begin : g_ring
+          always_ff @(posedge ring_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              value <= '0;
+            end else if (flush) begin
+              value <= '0;
+            end else if (moving) begin
+              value <= move_value;
+            end else begin
+              value <= turn_value;
+            end
           end
         end
 
@@ -310,6 +354,12 @@ module ceq_lane
   // Hand the two lowest sums of the moving pass to the lower lane
   assign sum0 = sums[pending_pass][0];
   assign sum1 = sums[pending_pass][1];
+
+  // A broadcast cut short would leave its pass's ring turned, so each runs to its end
+  a_whole_broadcast : assert property (
+    @(posedge clk) disable iff (!rst_n || flush)
+    !(advance && running && bc_valid)
+  );
 
   // A move overrides an add of the same pass, so the two never meet
   a_add_apart_from_move : assert property (

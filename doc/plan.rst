@@ -894,6 +894,19 @@ the measured counts.
      - 970
      - 1,016
 
+The lanes and the lane row were later made smaller without changing what
+they compute or when their results leave. Their pipeline data registers load
+through a flush instead of holding, and each complex product is built as two
+sums of products and added into its partial sum from the first multiplier
+stage, so that a product reaches its accumulator six cycles after its read.
+Each pass keeps its partial sums in a ring that the accumulator adds into at
+the head. The last product of an output chip goes into the tail as the ring
+turns by one, so that every sum is back in its place when the move comes.
+The row's chip tags and output words sit behind clock gates. For the four
+lanes and the row, synthesis before and after these changes gives 20,121 and
+16,515 cells, 3,972 and 3,620 flops, and 405,100 and 352,700 um2 at the
+typical corner with flops counted as scan flops.
+
 The outline was fixed at the freeze for 56% starting utilization. With the
 full covariance the same die starts at 66.1% (cells counted as scan flops
 plus the SRAMs, run R12) and places at 70.1% after the clock tree and repair,

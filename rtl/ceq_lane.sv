@@ -92,7 +92,6 @@ module ceq_lane
   logic [3:0] select_index;
   logic       select_pass;
   logic [4:0] select_product;
-  logic [2:0] select_position;
   logic [1:0] select_sample;
 
   assign select_active = bc_valid || running;
@@ -100,7 +99,6 @@ module ceq_lane
   assign select_pass = bc_valid ? bc_pass : run_pass;
   assign select_product = 5'(FIRST % 4) + {1'b0, select_index};
   assign select_sample = select_product[1:0];
-  assign select_position = select_product[4:2];
 
   // Operand, multiplier and accumulator stages
   logic              op_slot;
@@ -108,7 +106,7 @@ module ceq_lane
   logic              op_pass;
   logic              op_last;
   logic              op_first;
-  logic [2:0]        op_position;
+  logic              op_end;
   logic signed [7:0] op_xi;
   logic signed [7:0] op_xq;
   logic signed [11:0] op_ci;
@@ -119,20 +117,13 @@ module ceq_lane
   logic               m1_pass;
   logic               m1_last;
   logic               m1_first;
-  logic [2:0]         m1_position;
-  logic signed [19:0] m1_ii;
-  logic signed [19:0] m1_qq;
-  logic signed [19:0] m1_iq;
-  logic signed [19:0] m1_qi;
+  logic               m1_end;
+  logic signed [20:0] m1_i;
+  logic signed [20:0] m1_q;
 
   logic               m2_slot;
-  logic               m2_valid;
   logic               m2_pass;
   logic               m2_last;
-  logic               m2_first;
-  logic [2:0]         m2_position;
-  logic signed [20:0] m2_i;
-  logic signed [20:0] m2_q;
 
   logic move_pending;
   logic pending_pass;
@@ -140,9 +131,15 @@ module ceq_lane
 
   logic [15:0] sample_word;
   logic [23:0] coef_word;
+  logic signed [20:0] product_i;
+  logic signed [20:0] product_q;
 
   assign sample_word = bc_sample[16 * select_sample +: 16];
   assign coef_word = coef_table[select_index];
+
+  // Take each part of the complex product as one sum of two products
+  assign product_i = op_ci * op_xi - op_cq * op_xq;
+  assign product_q = op_ci * op_xq + op_cq * op_xi;
 
   assign busy = select_active || op_slot || m1_slot || m2_slot || move_pending;
   assign pipe_enable = flush || (advance && busy);
@@ -154,41 +151,16 @@ module ceq_lane
     .gated_clk(pipe_clk)
   );
 
+  // Clear the slots on a flush
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      step <= '0;
-      run_pass <= 1'b0;
       op_slot <= 1'b0;
       op_valid <= 1'b0;
-      op_pass <= 1'b0;
-      op_last <= 1'b0;
-      op_first <= 1'b0;
-      op_position <= '0;
-      op_xi <= '0;
-      op_xq <= '0;
-      op_ci <= '0;
-      op_cq <= '0;
       m1_slot <= 1'b0;
       m1_valid <= 1'b0;
-      m1_pass <= 1'b0;
-      m1_last <= 1'b0;
-      m1_first <= 1'b0;
-      m1_position <= '0;
-      m1_ii <= '0;
-      m1_qq <= '0;
-      m1_iq <= '0;
-      m1_qi <= '0;
       m2_slot <= 1'b0;
-      m2_valid <= 1'b0;
-      m2_pass <= 1'b0;
-      m2_last <= 1'b0;
-      m2_first <= 1'b0;
-      m2_position <= '0;
-      m2_i <= '0;
-      m2_q <= '0;
       move_pending <= 1'b0;
-      pending_pass <= 1'b0;
     end else if (flush) begin
       running <= 1'b0;
       op_slot <= 1'b0;
@@ -196,57 +168,75 @@ module ceq_lane
       m1_slot <= 1'b0;
       m1_valid <= 1'b0;
       m2_slot <= 1'b0;
-      m2_valid <= 1'b0;
       move_pending <= 1'b0;
     end else begin
-      // Step through the run of this broadcast
       running <= select_active && (select_index != 4'(RUN - 1));
+      op_slot <= select_active;
+      op_valid <= select_active && ({1'b0, select_index} < 5'(COUNT));
+      m1_slot <= op_slot;
+      m1_valid <= op_valid;
+      m2_slot <= m1_slot;
+      move_pending <= m2_slot && m2_last;
+    end
+  end
+
+  // Load the data stages through a flush too, since no valid slot reads them then
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      run_pass <= 1'b0;
+      op_pass <= 1'b0;
+      op_last <= 1'b0;
+      op_first <= 1'b0;
+      op_end <= 1'b0;
+      op_xi <= '0;
+      op_xq <= '0;
+      op_ci <= '0;
+      op_cq <= '0;
+      m1_pass <= 1'b0;
+      m1_last <= 1'b0;
+      m1_first <= 1'b0;
+      m1_end <= 1'b0;
+      m1_i <= '0;
+      m1_q <= '0;
+      m2_pass <= 1'b0;
+      m2_last <= 1'b0;
+      pending_pass <= 1'b0;
+    end else begin
+      // Step through the run of this broadcast
       step <= select_index + 4'd1;
       run_pass <= select_pass;
 
       // Pick the sample and the coefficient
-      op_slot <= select_active;
-      op_valid <= select_active && ({1'b0, select_index} < 5'(COUNT));
       op_pass <= select_pass;
       op_last <= select_index == 4'(RUN - 1);
       op_first <= select_index == 4'd0;
-      op_position <= select_position;
+      op_end <= (select_sample == 2'd3) || (select_index == 4'(COUNT - 1));
       op_xi <= sample_word[7:0];
       op_xq <= sample_word[15:8];
       op_ci <= coef_word[11:0];
       op_cq <= coef_word[23:12];
 
-      // Form the four real products
-      m1_slot <= op_slot;
-      m1_valid <= op_valid;
+      // Form the complex product
       m1_pass <= op_pass;
       m1_last <= op_last;
       m1_first <= op_first;
-      m1_position <= op_position;
-      m1_ii <= op_ci * op_xi;
-      m1_qq <= op_cq * op_xq;
-      m1_iq <= op_ci * op_xq;
-      m1_qi <= op_cq * op_xi;
+      m1_end <= op_end;
+      m1_i <= product_i;
+      m1_q <= product_q;
 
-      // Combine into the complex product
-      m2_slot <= m1_slot;
-      m2_valid <= m1_valid;
+      // Delay the move by a cycle to keep the output timing
       m2_pass <= m1_pass;
       m2_last <= m1_last;
-      m2_first <= m1_first;
-      m2_position <= m1_position;
-      m2_i <= 21'(m1_ii) - 21'(m1_qq);
-      m2_q <= 21'(m1_iq) + 21'(m1_qi);
 
-      // Move the partial sums once the run is in
-      move_pending <= m2_slot && m2_last;
+      // Note the pass of a move
       pending_pass <= m2_pass;
     end
   end
 
   assign move = move_pending;
   assign move_pass = pending_pass;
-  assign first_add = m2_valid && m2_first;
+  assign first_add = m1_valid && m1_first;
 
   // Partial sums of both passes, {Q, I}
   logic [47:0] sums [2][8];
@@ -254,25 +244,55 @@ module ceq_lane
   logic [47:0] add_new;
   logic [47:0] split_total;
 
-  assign add_old = sums[m2_pass][m2_position];
-  assign add_new[23:0] = add_old[23:0] + 24'(m2_i);
-  assign add_new[47:24] = add_old[47:24] + 24'(m2_q);
+  assign add_old = sums[m1_pass][0];
+  assign add_new[23:0] = add_old[23:0] + 24'(m1_i);
+  assign add_new[47:24] = add_old[47:24] + 24'(m1_q);
 
   // Add the upper lane's share of a split output chip as it moves
   assign split_total[23:0] = sums[pending_pass][POSITIONS - 1][23:0] + next_sum0[23:0];
   assign split_total[47:24] = sums[pending_pass][POSITIONS - 1][47:24] + next_sum0[47:24];
 
+  if (POSITIONS < 2) begin : g_too_few
+    $error("a lane needs two output chips or more");
+  end
+
+  // Each pass keeps its sums in a ring that the accumulator adds into at the head. The last product
+  // of an output chip is added into the tail as the ring turns by one, so that after a broadcast
+  // every sum is back in the slot of its output chip when the move comes.
   for (genvar p = 0; p < 2; p++) begin : g_pass
+    logic moving;
+    logic adding;
+    logic turning;
+    logic head_enable;
+    logic head_clk;
+    logic ring_enable;
+    logic ring_clk;
+
+    assign moving = move_pending && (pending_pass == 1'(p));
+    assign adding = m1_valid && (m1_pass == 1'(p));
+    assign turning = adding && m1_end;
+    assign head_enable = flush || (advance && (moving || adding));
+    assign ring_enable = flush || (advance && (moving || turning));
+
+    ceq_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_enable),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    ceq_clock_gate u_ring_gate (
+      .clk(clk),
+      .enable(ring_enable),
+      .scan_en(scan_en),
+      .gated_clk(ring_clk)
+    );
+
     for (genvar k = 0; k < 8; k++) begin : g_position
       if (k < POSITIONS) begin : g_sum
-        logic        sum_enable;
-        logic        sum_clk;
-        logic        moving;
         logic [47:0] move_value;
+        logic [47:0] turn_value;
         logic [47:0] value;
-
-        assign moving = move_pending && (pending_pass == 1'(p));
-        assign sum_enable = flush || (advance && (moving || (m2_valid && (m2_pass == 1'(p)) && (m2_position == 3'(k)))));
 
         // Take the next output chip's sum
         if (k == 0 && SPLIT_LOW) begin : g_share
@@ -289,22 +309,38 @@ module ceq_lane
           assign move_value = next_sum0;
         end
 
-        ceq_clock_gate u_gate (
-          .clk(clk),
-          .enable(sum_enable),
-          .scan_en(scan_en),
-          .gated_clk(sum_clk)
-        );
+        // Turn the ring, the finished sum into the tail
+        if (k < POSITIONS - 1) begin : g_follow
+          assign turn_value = sums[p][k + 1];
+        end else begin : g_tail
+          assign turn_value = add_new;
+        end
 
-        always_ff @(posedge sum_clk or negedge rst_n) begin
-          if (!rst_n) begin
-            value <= '0;
-          end else if (flush) begin
-            value <= '0;
-          end else if (moving) begin
-            value <= move_value;
-          end else begin
-            value <= add_new;
+        if (k == 0) begin : g_head
+          always_ff @(posedge head_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              value <= '0;
+            end else if (flush) begin
+              value <= '0;
+            end else if (moving) begin
+              value <= move_value;
+            end else if (turning) begin
+              value <= turn_value;
+            end else begin
+              value <= add_new;
+            end
+          end
+        end else begin : g_ring
+          always_ff @(posedge ring_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              value <= '0;
+            end else if (flush) begin
+              value <= '0;
+            end else if (moving) begin
+              value <= move_value;
+            end else begin
+              value <= turn_value;
+            end
           end
         end
 
@@ -318,5 +354,17 @@ module ceq_lane
   // Hand the two lowest sums of the moving pass to the lower lane
   assign sum0 = sums[pending_pass][0];
   assign sum1 = sums[pending_pass][1];
+
+  // A broadcast cut short would leave its pass's ring turned, so each runs to its end
+  a_whole_broadcast : assert property (
+    @(posedge clk) disable iff (!rst_n || flush)
+    !(advance && running && bc_valid)
+  );
+
+  // A move overrides an add of the same pass, so the two never meet
+  a_add_apart_from_move : assert property (
+    @(posedge clk) disable iff (!rst_n || flush)
+    !(advance && move_pending && m1_valid && (m1_pass == pending_pass))
+  );
 
 endmodule

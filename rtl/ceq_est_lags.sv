@@ -17,6 +17,7 @@ module ceq_est_lags (
 
   input  logic        shift,
   output logic [47:0] head,
+  output logic [1:0]  head_carry,
   output logic [63:0] newest
 );
 
@@ -143,21 +144,21 @@ module ceq_est_lags (
     end
   end
 
-  // Round the head sum by four bits. Only a full-scale lag-0 I sum reaches 2^23, which
-  // wraps to -2^23, below any real sum, so that value is read as +2^23.
-  logic signed [23:0] round_i;
-  logic signed [23:0] round_q;
+  // Shift the head sum down by four bits, leaving the rounding bit to the read-modify-write's
+  // carry. Only a full-scale lag-0 I sum reaches 2^23, which wraps to -2^23, below any real
+  // sum, so that value is read as +2^23.
+  logic signed [23:0] shifted_i;
+  logic signed [23:0] shifted_q;
 
   always_comb begin
-    round_i = sum_i[0] >>> 4;
-    round_q = sum_q[0] >>> 4;
-    round_i = round_i + 24'(sum_i[0][3]);
-    round_q = round_q + 24'(sum_q[0][3]);
+    shifted_i = sum_i[0] >>> 4;
+    shifted_q = sum_q[0] >>> 4;
     if (sum_i[0] == 24'sh800000) begin
-      round_i = 24'sh080000;
+      shifted_i = 24'sh080000;
     end
   end
 
-  assign head = {round_q, round_i};
+  assign head = {shifted_q, shifted_i};
+  assign head_carry = {sum_q[0][3], sum_i[0][3]};
 
 endmodule

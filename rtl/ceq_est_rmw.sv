@@ -19,6 +19,7 @@ module ceq_est_rmw #(
   input  logic [7:0]             write_addr,
 
   input  logic [24*FIELDS-1:0]   head,
+  input  logic [FIELDS-1:0]      head_carry,
   output logic                   capture,
   output logic                   released,
   output logic                   busy,
@@ -130,7 +131,7 @@ module ceq_est_rmw #(
     end
   end
 
-  // Add the head word to the read word field by field
+  // Add the head word and its carry to the read word field by field, to nothing in a fresh estimate
   logic data_clk;
 
   ceq_clock_gate u_data_gate (
@@ -145,11 +146,7 @@ module ceq_est_rmw #(
       mem_wdata <= '0;
     end else begin
       for (int f = 0; f < FIELDS; f++) begin
-        if (fresh_mode) begin
-          mem_wdata[24*f +: 24] <= head[24*f +: 24];
-        end else begin
-          mem_wdata[24*f +: 24] <= mem_rdata[24*f +: 24] + head[24*f +: 24];
-        end
+        mem_wdata[24*f +: 24] <= (mem_rdata[24*f +: 24] & {24{!fresh_mode}}) + head[24*f +: 24] + 24'(head_carry[f]);
       end
     end
   end

@@ -262,6 +262,7 @@ module ceq_estimator (
 
   // Multiply the lag pairs
   logic [47:0] lag_head;
+  logic [1:0]  lag_head_carry;
   logic [63:0] newest;
   logic        lag_shift;
   logic        lag_capture;
@@ -283,6 +284,7 @@ module ceq_estimator (
     .delay_on(delay_on),
     .shift(lag_shift),
     .head(lag_head),
+    .head_carry(lag_head_carry),
     .newest(newest)
   );
 
@@ -448,6 +450,7 @@ module ceq_estimator (
     .read_addr(lag_address(lag_first_now, lag_base_now, lag_read_index)),
     .write_addr(lag_address(lag_first, lag_base, lag_write_index)),
     .head(lag_head),
+    .head_carry(lag_head_carry),
     .capture(lag_capture),
     .released(lag_released),
     .busy(lag_busy),
@@ -473,6 +476,7 @@ module ceq_estimator (
     .read_addr(tap_base_now + {tap_read_index, 4'd0}),
     .write_addr(tap_base + {tap_write_index, 4'd0}),
     .head(24'(tap[0])),
+    .head_carry(1'b0),
     .capture(tap_capture),
     .released(tap_released),
     .busy(tap_busy),

@@ -15,7 +15,7 @@ module ceq_est_lags (
   input  logic [3:0]  delay [0:3],
   input  logic [3:0]  delay_on,
 
-  input  logic        shift,
+  input  logic [3:0]  head_index,
   output logic [47:0] head,
   output logic [1:0]  head_carry,
   output logic [63:0] newest
@@ -83,8 +83,8 @@ module ceq_est_lags (
   // Multiplier j takes the later sample (j+2) mod 4 and the reference of group (j+2)/4.
   // Sweep 0 holds the lag-0 words, so there multipliers 0 to 9 take their earlier sample
   // from the newest chip as well, and multiplier 6 swaps its pair to avoid a conjugate.
-  // The sums are clocked only for a product or a shift, so the first sweep takes the
-  // newest chip without checking for a product.
+  // The sums are clocked only for a product, so the first sweep takes the newest chip
+  // without checking for a product.
   localparam int EARLY_SAMPLE [0:9] = '{2, 3, 0, 1, 0, 2, 0, 0, 1, 1};
 
   logic [15:0] early [0:11];
@@ -103,14 +103,26 @@ module ceq_est_lags (
     end
   end
 
-  // Multiply by the conjugate and accumulate, or move the sums down the chain for the read-modify-write
+  // Multiply by the conjugate and accumulate, starting from zero at chip 0 of the sweep.
+  // The sums stay in place for the read-modify-write, which takes them by index.
   logic signed [23:0] sum_i [0:11];
   logic signed [23:0] sum_q [0:11];
   logic               sum_clk;
+  logic [3:0]         restart;
+
+  // Mark the product of chip 0 from a register, one copy for three multipliers, so that
+  // the clear of the sums comes early and does not hold back the product trees
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '0;
+    end else begin
+      restart <= {4{arrive && chip_index == 8'd0}};
+    end
+  end
 
   ceq_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(shift || product_valid),
+    .enable(product_valid),
     .scan_en(scan_en),
     .gated_clk(sum_clk)
   );
@@ -121,13 +133,6 @@ module ceq_est_lags (
         sum_i[j] <= '0;
         sum_q[j] <= '0;
       end
-    end else if (shift) begin
-      for (int j = 0; j < 11; j++) begin
-        sum_i[j] <= sum_i[j + 1];
-        sum_q[j] <= sum_q[j + 1];
-      end
-      sum_i[11] <= '0;
-      sum_q[11] <= '0;
     end else begin
       for (int j = 0; j < 12; j++) begin
         logic signed [7:0] early_i;
@@ -138,8 +143,23 @@ module ceq_est_lags (
         early_q = early[j][15:8];
         late_i = late[j][7:0];
         late_q = late[j][15:8];
-        sum_i[j] <= sum_i[j] + 24'(early_i * late_i) + 24'(early_q * late_q);
-        sum_q[j] <= sum_q[j] + 24'(early_q * late_i) - 24'(early_i * late_q);
+        sum_i[j] <= (sum_i[j] & {24{!restart[j / 3]}}) + 24'(early_i * late_i) + 24'(early_q * late_q);
+        sum_q[j] <= (sum_q[j] & {24{!restart[j / 3]}}) + 24'(early_q * late_i) - 24'(early_i * late_q);
+      end
+    end
+  end
+
+  // Select the sum that the read-modify-write takes next
+  logic signed [23:0] head_i;
+  logic signed [23:0] head_q;
+
+  always_comb begin
+    head_i = '0;
+    head_q = '0;
+    for (int j = 0; j < 12; j++) begin
+      if (head_index == 4'(j)) begin
+        head_i = sum_i[j];
+        head_q = sum_q[j];
       end
     end
   end
@@ -151,14 +171,14 @@ module ceq_est_lags (
   logic signed [23:0] shifted_q;
 
   always_comb begin
-    shifted_i = sum_i[0] >>> 4;
-    shifted_q = sum_q[0] >>> 4;
-    if (sum_i[0] == 24'sh800000) begin
+    shifted_i = head_i >>> 4;
+    shifted_q = head_q >>> 4;
+    if (head_i == 24'sh800000) begin
       shifted_i = 24'sh080000;
     end
   end
 
   assign head = {shifted_q, shifted_i};
-  assign head_carry = {sum_q[0][3], sum_i[0][3]};
+  assign head_carry = {head_q[3], head_i[3]};
 
 endmodule

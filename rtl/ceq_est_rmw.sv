@@ -18,6 +18,7 @@ module ceq_est_rmw #(
   input  logic [7:0]             read_addr,
   input  logic [7:0]             write_addr,
 
+  output logic [3:0]             head_index,
   input  logic [24*FIELDS-1:0]   head,
   input  logic [FIELDS-1:0]      head_carry,
   output logic                   capture,
@@ -51,6 +52,8 @@ module ceq_est_rmw #(
   assign read_done = done && !mem_we;
   assign write_done = done && mem_we;
   assign present = arrive[1] || holding;
+
+  assign head_index = form_next;
 
   // Take the head word once the sums are final and the slot's data is in
   assign capture = busy && drained && !formed && (form_next != words) && (fresh_mode || present);

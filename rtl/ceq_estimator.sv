@@ -264,11 +264,8 @@ module ceq_estimator (
   logic [47:0] lag_head;
   logic [1:0]  lag_head_carry;
   logic [63:0] newest;
-  logic        lag_shift;
-  logic        lag_capture;
+  logic [3:0]  lag_head_index;
   logic        flush;
-
-  assign lag_shift = lag_capture || flush;
 
   ceq_est_lags u_lags (
     .clk(clk),
@@ -282,7 +279,7 @@ module ceq_estimator (
     .rotation(rotation),
     .delay(delay),
     .delay_on(delay_on),
-    .shift(lag_shift),
+    .head_index(lag_head_index),
     .head(lag_head),
     .head_carry(lag_head_carry),
     .newest(newest)
@@ -373,7 +370,7 @@ module ceq_estimator (
     end
   end
 
-  // Empty both chains after a start or stop, since a cut sweep leaves partial sums
+  // Empty the tap chain after a start or stop, since a cut sweep leaves partial sums
   logic [3:0] flush_count;
 
   assign flush = flush_count != 4'd0;
@@ -449,9 +446,10 @@ module ceq_estimator (
     .write_index(lag_write_index),
     .read_addr(lag_address(lag_first_now, lag_base_now, lag_read_index)),
     .write_addr(lag_address(lag_first, lag_base, lag_write_index)),
+    .head_index(lag_head_index),
     .head(lag_head),
     .head_carry(lag_head_carry),
-    .capture(lag_capture),
+    .capture(),
     .released(lag_released),
     .busy(lag_busy),
     .mem_req(em_req),
@@ -475,6 +473,7 @@ module ceq_estimator (
     .write_index(tap_write_index),
     .read_addr(tap_base_now + {tap_read_index, 4'd0}),
     .write_addr(tap_base + {tap_write_index, 4'd0}),
+    .head_index(),
     .head(24'(tap[0])),
     .head_carry(1'b0),
     .capture(tap_capture),

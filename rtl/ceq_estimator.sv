@@ -142,12 +142,15 @@ module ceq_estimator (
 
   // Derive the sweep's reference lags and tap window. Group g of sweep i takes the lag
   // words 4u to 4u+3 with u = 3i+1+g, so every sample is delayed by u/4 for its own u.
+  // The sweep count holds from the sweep's load until its products are drained, so the
+  // tap window follows from it without registers of its own.
   logic [4:0] sweep;
   logic [1:0] rotation_value;
   logic [3:0] delay_value [0:3];
   logic [3:0] delay_on_value;
-  logic [3:0] tap_low_value;
-  logic [3:0] lead_value;
+  logic       taps_on;
+  logic [3:0] tap_low;
+  logic [3:0] tap_lead;
 
   always_comb begin
     logic [6:0] group_base;
@@ -161,17 +164,17 @@ module ceq_estimator (
       delay_value[s] = lag[3:0];
       delay_on_value[s] = (lag != 5'd0) && (lag <= 5'd15);
     end
-    tap_low_value = (sweep > 5'd8) ? 4'(sweep - 5'd8) : 4'd0;
-    lead_value = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
+    taps_on = sweep < 5'(TAP_SWEEPS);
+    tap_low = (sweep > 5'd8) ? 4'(sweep - 5'd8) : 4'd0;
+    tap_lead = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
   end
 
+  // Register the lags, which select the window's read multiplexers, the first-sweep flag,
+  // which selects operands of the product trees, and the prestep count
   logic       first_sweep;
   logic [1:0] rotation;
   logic [3:0] delay [0:3];
   logic [3:0] delay_on;
-  logic       taps_on;
-  logic [3:0] tap_low;
-  logic [3:0] tap_lead;
   logic [3:0] prestep;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,9 +182,6 @@ module ceq_estimator (
       first_sweep <= 1'b0;
       rotation <= '0;
       delay_on <= '0;
-      taps_on <= 1'b0;
-      tap_low <= '0;
-      tap_lead <= '0;
       prestep <= '0;
       for (int s = 0; s < 4; s++) begin
         delay[s] <= '0;
@@ -190,10 +190,7 @@ module ceq_estimator (
       first_sweep <= sweep == 5'd0;
       rotation <= rotation_value;
       delay_on <= delay_on_value;
-      taps_on <= sweep < 5'(TAP_SWEEPS);
-      tap_low <= tap_low_value;
-      tap_lead <= lead_value;
-      prestep <= lead_value;
+      prestep <= tap_lead;
       for (int s = 0; s < 4; s++) begin
         delay[s] <= delay_value[s];
       end
@@ -391,31 +388,26 @@ module ceq_estimator (
   logic       tap_begin;
   logic       lag_busy;
   logic       tap_busy;
-  logic       lag_first;
-  logic [7:0] lag_base;
-  logic [7:0] tap_base;
+  logic [4:0] written_sweep;
 
   assign begin_sweep = (state == TAIL) && !lag_busy && !tap_busy;
   assign tap_begin = begin_sweep && taps_on;
 
+  // Keep the count of the sweep being written, from which both ports form their addresses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lag_first <= 1'b0;
-      lag_base <= '0;
-      tap_base <= '0;
+      written_sweep <= '0;
     end else if (begin_sweep) begin
-      lag_first <= first_sweep;
-      lag_base <= 8'(12 * int'(sweep) + 6);
-      tap_base <= 8'd128 + 8'(sweep);
+      written_sweep <= sweep;
     end
   end
 
   // Address lag words in increasing w, sweep 0 in its multipliers' order
   localparam logic [7:0] FIRST_WORDS [0:15] = '{8'd10, 8'd15, 8'd0, 8'd5, 8'd2, 8'd11, 8'd3, 8'd1, 8'd6, 8'd7, 8'd16, 8'd17, 8'd0, 8'd0, 8'd0, 8'd0};
 
-  function automatic logic [7:0] lag_address(input logic first, input logic [7:0] base, input logic [3:0] index);
-    lag_address = base + 8'(index);
-    if (first) begin
+  function automatic logic [7:0] lag_address(input logic [4:0] count, input logic [3:0] index);
+    lag_address = 8'(12 * int'(count) + 6) + 8'(index);
+    if (count == 5'd0) begin
       lag_address = FIRST_WORDS[index];
     end
   endfunction
@@ -424,14 +416,10 @@ module ceq_estimator (
   logic [3:0] lag_write_index;
   logic [3:0] tap_read_index;
   logic [3:0] tap_write_index;
-  logic       lag_first_now;
-  logic [7:0] lag_base_now;
-  logic [7:0] tap_base_now;
+  logic [4:0] read_sweep;
 
-  // Address the first read from the sweep that ends, before the bases are taken
-  assign lag_first_now = begin_sweep ? first_sweep : lag_first;
-  assign lag_base_now = begin_sweep ? 8'(12 * int'(sweep) + 6) : lag_base;
-  assign tap_base_now = begin_sweep ? 8'd128 + 8'(sweep) : tap_base;
+  // Address the first read from the sweep that ends, before its count is taken
+  assign read_sweep = begin_sweep ? sweep : written_sweep;
 
   ceq_est_rmw #(.FIELDS(2)) u_lag_rmw (
     .clk(clk),
@@ -444,8 +432,8 @@ module ceq_estimator (
     .drained(drained),
     .read_index(lag_read_index),
     .write_index(lag_write_index),
-    .read_addr(lag_address(lag_first_now, lag_base_now, lag_read_index)),
-    .write_addr(lag_address(lag_first, lag_base, lag_write_index)),
+    .read_addr(lag_address(read_sweep, lag_read_index)),
+    .write_addr(lag_address(written_sweep, lag_write_index)),
     .head_index(lag_head_index),
     .head(lag_head),
     .head_carry(lag_head_carry),
@@ -471,8 +459,8 @@ module ceq_estimator (
     .drained(drained),
     .read_index(tap_read_index),
     .write_index(tap_write_index),
-    .read_addr(tap_base_now + {tap_read_index, 4'd0}),
-    .write_addr(tap_base + {tap_write_index, 4'd0}),
+    .read_addr(8'd128 + 8'(read_sweep) + {tap_read_index, 4'd0}),
+    .write_addr(8'd128 + 8'(written_sweep) + {tap_write_index, 4'd0}),
     .head_index(),
     .head(24'(tap[0])),
     .head_carry(1'b0),

@@ -138,8 +138,11 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Keep timing-critical nets with the repair, which splits off their late sinks
-  if {$driver ne "NULL"} {
+  # Keep timing-critical data nets with the repair, which splits off their late sinks. Reset nets always get
+  # their tree, which is built stiffer and met recovery in every run since R09.
+  set reset_pins [llength [lsearch -all -exact [lmap iterm [concat $straight $complement] {[$iterm getMTerm] getName}] RESET_B]]
+  set is_reset [expr {2 * $reset_pins > [llength $straight] + [llength $complement]}]
+  if {$driver ne "NULL" && !$is_reset} {
     set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
     if {$slack ne "INF" && $slack < $least_slack_share * $period} {
       utl::info FLW 60 [format "%s keeps its repair buffering: %d sinks, slack %.3f ns" [$net getName] [llength $straight] $slack]

@@ -349,6 +349,7 @@ module ceq_regenerator
   assign oldest_i = window[0][5:0];
   assign oldest_q = window[0][11:6];
 
+  // Control, cleared by a flush
   always_ff @(posedge prep_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
@@ -366,29 +367,11 @@ module ceq_regenerator
       pr_block <= 1'b0;
       acc_final <= 1'b0;
       acc_block <= 1'b0;
-      acc_even_i <= '0;
-      acc_even_q <= '0;
-      acc_odd_i <= '0;
-      acc_odd_q <= '0;
       amp_step <= '0;
       amp_block <= 1'b0;
       ap_valid <= 1'b0;
       ap_sample <= '0;
       ap_quadrature <= 1'b0;
-      ap <= '0;
-      back_code <= '0;
-      back_factor <= '0;
-      back_product <= '0;
-      for (int h = 0; h < CODES; h++) begin
-        code_reg[h] <= '0;
-      end
-      for (int c = 0; c < CHAINS; c++) begin
-        pr_i[c] <= '0;
-        pr_q[c] <= '0;
-      end
-      for (int n = 0; n < 4; n++) begin
-        amp_in[n] <= '0;
-      end
     end else if (flush) begin
       waiting <= 1'b0;
       select_on <= 1'b0;
@@ -422,9 +405,6 @@ module ceq_regenerator
       code_first <= select_round == 4'd0;
       code_last <= select_round == 4'(BLOCK - 1);
       code_block <= select_block;
-      for (int h = 0; h < CODES; h++) begin
-        code_reg[h] <= code_select[h];
-      end
 
       // Multiply while the chains turn
       mac_on <= select_on;
@@ -432,18 +412,6 @@ module ceq_regenerator
       pr_first <= code_first;
       pr_last <= code_last;
       pr_block <= code_block;
-      for (int c = 0; c < CHAINS; c++) begin
-        pr_i[c] <= product_i[c];
-        pr_q[c] <= product_q[c];
-      end
-
-      // Accumulate r_s over the sixteen taps
-      if (pr_valid) begin
-        acc_even_i <= sum_even_i;
-        acc_even_q <= sum_even_q;
-        acc_odd_i <= sum_odd_i;
-        acc_odd_q <= sum_odd_q;
-      end
       acc_final <= pr_valid && pr_last;
       acc_block <= pr_block;
 
@@ -451,21 +419,79 @@ module ceq_regenerator
       amp_step <= amp_step_next;
       if (acc_final) begin
         amp_block <= acc_block;
-        amp_in[0] <= acc_even_i;
-        amp_in[1] <= acc_even_q;
-        amp_in[2] <= acc_odd_i;
-        amp_in[3] <= acc_odd_q;
       end
+      ap_valid <= amp_step != 3'd0;
+      ap_sample <= {amp_block, amp_step >= 3'd3};
+      ap_quadrature <= !amp_step[0];
+    end
+  end
+
+  // Datapath, which no flush holds, because no valid flag reads it after one
+  always_ff @(posedge prep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_even_i <= '0;
+      acc_even_q <= '0;
+      acc_odd_i <= '0;
+      acc_odd_q <= '0;
+      ap <= '0;
+      back_code <= '0;
+      back_factor <= '0;
+      back_product <= '0;
+      for (int h = 0; h < CODES; h++) begin
+        code_reg[h] <= '0;
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        pr_i[c] <= '0;
+        pr_q[c] <= '0;
+      end
+    end else begin
+      for (int h = 0; h < CODES; h++) begin
+        code_reg[h] <= code_select[h];
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        pr_i[c] <= product_i[c];
+        pr_q[c] <= product_q[c];
+      end
+
+      // Accumulate r_s over the sixteen taps. The sums run on between blocks,
+      // because the first product of a block restarts them.
+      acc_even_i <= sum_even_i;
+      acc_even_q <= sum_even_q;
+      acc_odd_i <= sum_odd_i;
+      acc_odd_q <= sum_odd_q;
 
       // Stage the add-back operands with the step, so that the multiplier starts from flops
       back_code <= amp_step_next[0] ? oldest_i : oldest_q;
       back_factor <= amp_step_next[1] ? back_gain_q[19:0] : back_gain_i[19:0];
 
-      ap_valid <= amp_step != 3'd0;
-      ap_sample <= {amp_block, amp_step >= 3'd3};
-      ap_quadrature <= !amp_step[0];
       ap <= 21'((35'(amp_in[2'(amp_step - 3'd1)]) * 35'(amp_value)) >>> 11);
       back_product <= back_code * back_factor;
+    end
+  end
+
+  // Hold the four sums while the amplitude steps through them
+  logic amp_in_enable;
+  logic amp_in_clk;
+
+  assign amp_in_enable = advance && !flush && acc_final;
+
+  ceq_clock_gate u_amp_in_gate (
+    .clk(clk),
+    .enable(amp_in_enable),
+    .scan_en(scan_en),
+    .gated_clk(amp_in_clk)
+  );
+
+  always_ff @(posedge amp_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        amp_in[n] <= '0;
+      end
+    end else begin
+      amp_in[0] <= acc_even_i;
+      amp_in[1] <= acc_even_q;
+      amp_in[2] <= acc_odd_i;
+      amp_in[3] <= acc_odd_q;
     end
   end
 
@@ -474,42 +500,81 @@ module ceq_regenerator
   logic signed [25:0] back_partial;
   logic signed [26:0] back_sum;
   logic [47:0]        add_next;
+  logic               result_write;
 
   assign ap_rounded = 20'((ap + 21'sd1) >>> 1);
   assign back_sum = ap_sample[0] ? 27'(back_partial) + 27'(back_product) : 27'(back_partial) - 27'(back_product);
+  assign result_write = advance && !flush && ap_valid;
 
+  // Write each field of rg_sub on a clock of its own
+  for (genvar field = 0; field < 8; field++) begin : g_field
+    logic field_enable;
+    logic field_clk;
+
+    assign field_enable = result_write && ({ap_sample, ap_quadrature} == 3'(field));
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(field_enable),
+      .scan_en(scan_en),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rg_sub[20 * field +: 20] <= '0;
+      end else begin
+        rg_sub[20 * field +: 20] <= ap_rounded;
+      end
+    end
+  end
+
+  // Keep the rounded I product of a sample one step, for its Q step
   always_ff @(posedge prep_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rg_sub <= '0;
       back_partial <= '0;
-      add_next <= '0;
-    end else if (!flush && ap_valid) begin
-      // Write each field through a constant slice, because a variable slice becomes
-      // a select from a negative offset in the flattened netlist, which the simulator misreads
-      for (int field = 0; field < 8; field++) begin
-        if ({ap_sample, ap_quadrature} == 3'(field)) begin
-          rg_sub[20 * field +: 20] <= ap_rounded;
-        end
-      end
+    end else begin
+      back_partial <= back_product + (26'sd1 <<< (ADD_BACK_SHIFT - 1));
+    end
+  end
 
-      // Form u[K] from the products of the first sample pair, I then Q
-      if (!ap_sample[1]) begin
-        if (!ap_quadrature) begin
-          back_partial <= back_product + (26'sd1 <<< (ADD_BACK_SHIFT - 1));
-        end else if (!ap_sample[0]) begin
-          add_next[23:0] <= 24'(back_sum >>> ADD_BACK_SHIFT);
-        end else begin
-          add_next[47:24] <= 24'(back_sum >>> ADD_BACK_SHIFT);
-        end
+  // Form u[K] from the products of the first sample pair, I then Q
+  for (genvar half = 0; half < 2; half++) begin : g_add
+    logic add_enable;
+    logic add_clk;
+
+    assign add_enable = result_write && !ap_sample[1] && ap_quadrature && (ap_sample[0] == 1'(half));
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(add_enable),
+      .scan_en(scan_en),
+      .gated_clk(add_clk)
+    );
+
+    always_ff @(posedge add_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        add_next[24 * half +: 24] <= '0;
+      end else begin
+        add_next[24 * half +: 24] <= 24'(back_sum >>> ADD_BACK_SHIFT);
       end
     end
   end
 
   // Hand u[K] over when its pass-2 broadcast loads
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic add_clk;
+
+  ceq_clock_gate u_add_gate (
+    .clk(clk),
+    .enable(advance && bcast_load && bcast_pass),
+    .scan_en(scan_en),
+    .gated_clk(add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
     if (!rst_n) begin
       rg_add <= '0;
-    end else if (advance && bcast_load && bcast_pass) begin
+    end else begin
       rg_add <= add_next;
     end
   end

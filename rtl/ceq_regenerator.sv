@@ -201,11 +201,8 @@ module ceq_regenerator
   logic [11:0]        code_reg [CODES];
 
   logic               pr_valid;
-  logic               pr_first;
   logic               pr_last;
   logic               pr_block;
-  logic signed [18:0] pr_i [CHAINS];
-  logic signed [18:0] pr_q [CHAINS];
 
   logic               acc_final;
   logic               acc_block;
@@ -307,22 +304,22 @@ module ceq_regenerator
     assign product_q[c] = 19'(tap_i * code_q) + 19'(tap_q * code_i);
   end
 
-  // Even chains build r_2a, odd chains r_2a+1
+  // Even chains build r_2a, odd chains r_2a+1, straight from the products
   logic signed [23:0] sum_even_i;
   logic signed [23:0] sum_even_q;
   logic signed [23:0] sum_odd_i;
   logic signed [23:0] sum_odd_q;
 
   always_comb begin
-    sum_even_i = pr_first ? 24'sd0 : acc_even_i;
-    sum_even_q = pr_first ? 24'sd0 : acc_even_q;
-    sum_odd_i = pr_first ? 24'sd0 : acc_odd_i;
-    sum_odd_q = pr_first ? 24'sd0 : acc_odd_q;
+    sum_even_i = code_first ? 24'sd0 : acc_even_i;
+    sum_even_q = code_first ? 24'sd0 : acc_even_q;
+    sum_odd_i = code_first ? 24'sd0 : acc_odd_i;
+    sum_odd_q = code_first ? 24'sd0 : acc_odd_q;
     for (int c = 0; c < CHAINS; c += 2) begin
-      sum_even_i = sum_even_i + 24'(pr_i[c]);
-      sum_even_q = sum_even_q + 24'(pr_q[c]);
-      sum_odd_i = sum_odd_i + 24'(pr_i[c + 1]);
-      sum_odd_q = sum_odd_q + 24'(pr_q[c + 1]);
+      sum_even_i = sum_even_i + 24'(product_i[c]);
+      sum_even_q = sum_even_q + 24'(product_q[c]);
+      sum_odd_i = sum_odd_i + 24'(product_i[c + 1]);
+      sum_odd_q = sum_odd_q + 24'(product_q[c + 1]);
     end
   end
 
@@ -362,7 +359,6 @@ module ceq_regenerator
       code_last <= 1'b0;
       code_block <= 1'b0;
       pr_valid <= 1'b0;
-      pr_first <= 1'b0;
       pr_last <= 1'b0;
       pr_block <= 1'b0;
       acc_final <= 1'b0;
@@ -409,7 +405,6 @@ module ceq_regenerator
       // Multiply while the chains turn
       mac_on <= select_on;
       pr_valid <= code_valid;
-      pr_first <= code_first;
       pr_last <= code_last;
       pr_block <= code_block;
       acc_final <= pr_valid && pr_last;
@@ -440,17 +435,9 @@ module ceq_regenerator
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= '0;
       end
-      for (int c = 0; c < CHAINS; c++) begin
-        pr_i[c] <= '0;
-        pr_q[c] <= '0;
-      end
     end else begin
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= code_select[h];
-      end
-      for (int c = 0; c < CHAINS; c++) begin
-        pr_i[c] <= product_i[c];
-        pr_q[c] <= product_q[c];
       end
 
       // Accumulate r_s over the sixteen taps. The sums run on between blocks,
@@ -469,11 +456,11 @@ module ceq_regenerator
     end
   end
 
-  // Hold the four sums while the amplitude steps through them
+  // Take the four sums as they end, and hold them while the amplitude steps through them
   logic amp_in_enable;
   logic amp_in_clk;
 
-  assign amp_in_enable = advance && !flush && acc_final;
+  assign amp_in_enable = advance && !flush && pr_valid && pr_last;
 
   ceq_clock_gate u_amp_in_gate (
     .clk(clk),

@@ -339,12 +339,15 @@ module ceq_regenerator
   end
 
   // The add-back takes cs_I AG_I, cs_Q AG_Q, cs_I AG_Q and cs_Q AG_I in the
-  // four steps, each operand chosen by one bit of the step
+  // four steps, each operand chosen by one bit of the step. The oldest code sum
+  // is read in the step itself, which ends long before the next shift of the window.
   logic signed [5:0] oldest_i;
   logic signed [5:0] oldest_q;
 
   assign oldest_i = window[0][5:0];
   assign oldest_q = window[0][11:6];
+  assign back_code = amp_step[0] ? oldest_i : oldest_q;
+  assign back_factor = amp_step[1] ? back_gain_q[19:0] : back_gain_i[19:0];
 
   // Control, cleared by a flush
   always_ff @(posedge prep_clk or negedge rst_n) begin
@@ -429,8 +432,6 @@ module ceq_regenerator
       acc_odd_i <= '0;
       acc_odd_q <= '0;
       ap <= '0;
-      back_code <= '0;
-      back_factor <= '0;
       back_product <= '0;
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= '0;
@@ -447,10 +448,7 @@ module ceq_regenerator
       acc_odd_i <= sum_odd_i;
       acc_odd_q <= sum_odd_q;
 
-      // Stage the add-back operands with the step, so that the multiplier starts from flops
-      back_code <= amp_step_next[0] ? oldest_i : oldest_q;
-      back_factor <= amp_step_next[1] ? back_gain_q[19:0] : back_gain_i[19:0];
-
+      // Multiply by the amplitude and the add-back gain in the step that selects the operands
       ap <= 21'((35'(amp_in[2'(amp_step - 3'd1)]) * 35'(amp_value)) >>> 11);
       back_product <= back_code * back_factor;
     end

@@ -218,7 +218,7 @@ module ceq_regenerator
   logic               ap_valid;
   logic [1:0]         ap_sample;
   logic               ap_quadrature;
-  logic signed [20:0] ap;
+  logic signed [34:0] ap;
 
   logic signed [5:0]  back_code;
   logic signed [19:0] back_factor;
@@ -431,7 +431,6 @@ module ceq_regenerator
       acc_even_q <= '0;
       acc_odd_i <= '0;
       acc_odd_q <= '0;
-      ap <= '0;
       back_product <= '0;
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= '0;
@@ -448,8 +447,7 @@ module ceq_regenerator
       acc_odd_i <= sum_odd_i;
       acc_odd_q <= sum_odd_q;
 
-      // Multiply by the amplitude and the add-back gain in the step that selects the operands
-      ap <= 21'((35'(amp_in[2'(amp_step - 3'd1)]) * 35'(amp_value)) >>> 11);
+      // Multiply by the add-back gain in the step that selects the operands
       back_product <= back_code * back_factor;
     end
   end
@@ -487,7 +485,9 @@ module ceq_regenerator
   logic [47:0]        add_next;
   logic               result_write;
 
-  assign ap_rounded = 20'((ap + 21'sd1) >>> 1);
+  // Scale by the amplitude in the cycle that writes the field
+  assign ap = 35'(amp_in[{ap_sample[0], ap_quadrature}]) * 35'(amp_value);
+  assign ap_rounded = 20'((ap + (35'sd1 <<< 11)) >>> 12);
   assign back_sum = ap_sample[0] ? 27'(back_partial) + 27'(back_product) : 27'(back_partial) - 27'(back_product);
   assign result_write = advance && !flush && ap_valid;
 

@@ -241,7 +241,6 @@ module ceq_regenerator
 
   // Code-sum window, element i = cs[j - 7 + i] for pass-2 chip j
   logic [11:0] window [16];
-  logic [4:0]  window_fill;
   logic        window_enable;
   logic        window_clk;
 
@@ -254,20 +253,13 @@ module ceq_regenerator
     .gated_clk(window_clk)
   );
 
-  // Count the code sums shifted in since the flush, because code sums before
-  // the first pass-1 output of the run read as zero and older entries are stale
+  // Code sums before the first pass-1 output of the run read as zero
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_fill <= '0;
+      for (int i = 0; i < 16; i++) begin
+        window[i] <= '0;
+      end
     end else if (flush) begin
-      window_fill <= '0;
-    end else if (!window_fill[4]) begin
-      window_fill <= window_fill + 5'd1;
-    end
-  end
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         window[i] <= '0;
       end
@@ -291,7 +283,7 @@ module ceq_regenerator
     logic [3:0] tap;
 
     assign tap = 4'(CODES * select_round + h);
-    assign code_select[h] = (5'(tap) < window_fill) ? window[4'd15 - tap] : '0;
+    assign code_select[h] = window[4'd15 - tap];
   end
 
   // Complex products of the chain heads
@@ -352,8 +344,8 @@ module ceq_regenerator
   logic signed [5:0] oldest_i;
   logic signed [5:0] oldest_q;
 
-  assign oldest_i = window_fill[4] ? window[0][5:0] : '0;
-  assign oldest_q = window_fill[4] ? window[0][11:6] : '0;
+  assign oldest_i = window[0][5:0];
+  assign oldest_q = window[0][11:6];
   assign back_code = amp_step[0] ? oldest_i : oldest_q;
   assign back_factor = amp_step[1] ? back_gain_q[19:0] : back_gain_i[19:0];
 

@@ -431,15 +431,22 @@ module ceq_solver (
   logic signed [23:0] peak_raw;
   logic [4:0]         exponent_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_raw_clk;
+
+  ceq_clock_gate u_peak_raw_gate (
+    .clk(clk),
+    .enable(kind[3] == OP_RAW && (column[3][1:0] == 2'd0 || $signed(raw_word[23:0]) > peak_raw)),
+    .scan_en(scan_en),
+    .gated_clk(peak_raw_clk)
+  );
+
+  always_ff @(posedge peak_raw_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_raw <= '0;
       peak_stream <= '0;
-    end else if (kind[3] == OP_RAW) begin
-      if (column[3][1:0] == 2'd0 || $signed(raw_word[23:0]) > peak_raw) begin
-        peak_raw <= raw_word[23:0];
-        peak_stream <= column[3][1:0];
-      end
+    end else begin
+      peak_raw <= raw_word[23:0];
+      peak_stream <= column[3][1:0];
     end
   end
 
@@ -748,14 +755,23 @@ module ceq_solver (
   end
 
   // Sum the gain G over the 64 taps
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gain_clk;
+
+  ceq_clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(state == S_DRAIN || kind[6] == OP_GAIN),
+    .scan_en(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_i <= '0;
       gain_q <= '0;
     end else if (state == S_DRAIN) begin
       gain_i <= '0;
       gain_q <= '0;
-    end else if (kind[6] == OP_GAIN) begin
+    end else begin
       gain_i <= sum0_i[29:0];
       gain_q <= sum0_q[29:0];
     end
@@ -810,49 +826,111 @@ module ceq_solver (
   assign row_clipped = out0_i > 26'sd32767 || out0_i < -26'sd32768
                     || out1_i > 26'sd32767 || out1_i < -26'sd32768;
 
+  // Clock each group of stage 8 only in the operations that write it
+  logic row_end;
+  logic acc_clk;
+  logic hold0_clk;
+  logic hold1_clk;
+  logic write_clk;
+  logic diag_load_clk;
+
+  assign row_end = kind[7] == OP_END0 || kind[7] == OP_END1;
+
+  ceq_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_TERM),
+    .scan_en(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  ceq_clock_gate u_hold0_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_TERM && last[7]),
+    .scan_en(scan_en),
+    .gated_clk(hold0_clk)
+  );
+
+  ceq_clock_gate u_hold1_gate (
+    .clk(clk),
+    .enable((kind[7] == OP_TERM && last[7]) || kind[7] == OP_ROW1),
+    .scan_en(scan_en),
+    .gated_clk(hold1_clk)
+  );
+
+  ceq_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(row_end),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  ceq_clock_gate u_diag_load_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_SCALE),
+    .scan_en(scan_en),
+    .gated_clk(diag_load_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= row_end;
+    end
+  end
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc0_i <= '0;
       acc0_q <= '0;
       acc1_i <= '0;
       acc1_q <= '0;
+    end else begin
+      acc0_i <= next0_i;
+      acc0_q <= next0_q;
+      acc1_i <= next1_i;
+      acc1_q <= next1_q;
+    end
+  end
+
+  always_ff @(posedge hold0_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold0_i <= '0;
       hold0_q <= '0;
+    end else begin
+      hold0_i <= next0_i;
+      hold0_q <= next0_q;
+    end
+  end
+
+  always_ff @(posedge hold1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold1_i <= '0;
       hold1_q <= '0;
+    end else if (kind[7] == OP_ROW1) begin
+      hold1_i <= clamp_24(26'(hold1_i) - out1_i);
+      hold1_q <= clamp_24(26'(hold1_q) - 26'(out1_q));
+    end else begin
+      hold1_i <= next1_i;
+      hold1_q <= next1_q;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_data <= '0;
-      write_enable <= 1'b0;
       write_row <= '0;
+    end else begin
+      write_data <= {clamp_16(out1_i), clamp_16(out0_i)};
+      write_row <= {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
+    end
+  end
+
+  always_ff @(posedge diag_load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       diag_load <= '0;
     end else begin
-      write_enable <= kind[7] == OP_END0 || kind[7] == OP_END1;
-      case (kind[7])
-        OP_TERM: begin
-          acc0_i <= next0_i;
-          acc0_q <= next0_q;
-          acc1_i <= next1_i;
-          acc1_q <= next1_q;
-          if (last[7]) begin
-            hold0_i <= next0_i;
-            hold0_q <= next0_q;
-            hold1_i <= next1_i;
-            hold1_q <= next1_q;
-          end
-        end
-        OP_ROW1: begin
-          hold1_i <= clamp_24(26'(hold1_i) - out1_i);
-          hold1_q <= clamp_24(26'(hold1_q) - 26'(out1_q));
-        end
-        OP_END0, OP_END1: begin
-          write_data <= {clamp_16(out1_i), clamp_16(out0_i)};
-          write_row <= {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
-        end
-        OP_SCALE: begin
-          diag_load <= out0_i[15:0];
-        end
-        default: begin
-        end
-      endcase
+      diag_load <= out0_i[15:0];
     end
   end
 
@@ -876,10 +954,19 @@ module ceq_solver (
 
   assign loaded_sum = 17'(a_i) + $signed({1'b0, diag_load});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic divisor_clk;
+
+  ceq_clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(kind[5] == OP_DIAG),
+    .scan_en(scan_en),
+    .gated_clk(divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor <= 16'(ceq_pkg::DIAG_FLOOR);
-    end else if (kind[5] == OP_DIAG) begin
+    end else begin
       divisor <= loaded_sum < $signed(17'(ceq_pkg::DIAG_FLOOR)) ? 16'(ceq_pkg::DIAG_FLOOR) : loaded_sum[15:0];
     end
   end
@@ -887,20 +974,33 @@ module ceq_solver (
   ceq_solver_recip u_recip (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .begin_divide(kind[6] == OP_DIAG),
     .divisor(divisor),
     .done(divide_done),
     .quotient(divide_quotient)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        recip[s] <= '0;
+  for (genvar s = 0; s < 4; s++) begin : g_recip
+    logic        recip_clk;
+    logic [17:0] value;
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(state == S_DIAG && divide_done && diag_stream == 2'(s)),
+      .scan_en(scan_en),
+      .gated_clk(recip_clk)
+    );
+
+    always_ff @(posedge recip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= divide_quotient;
       end
-    end else if (state == S_DIAG && divide_done) begin
-      recip[diag_stream] <= divide_quotient;
     end
+
+    assign recip[s] = value;
   end
 
   // Tap reads: the peak T on block 0, each pair's right-hand side, and the channel pass
@@ -1077,29 +1177,52 @@ module ceq_solver (
   tap_mode_t          commit_kind;
   logic               commit_second;
 
+  logic stage_i_clk;
+  logic stage_q_clk;
+
+  ceq_clock_gate u_stage_i_gate (
+    .clk(clk),
+    .enable(tap_valid[4] && !tap_part[4][0]),
+    .scan_en(scan_en),
+    .gated_clk(stage_i_clk)
+  );
+
+  ceq_clock_gate u_stage_q_gate (
+    .clk(clk),
+    .enable(tap_valid[4] && tap_part[4][0]),
+    .scan_en(scan_en),
+    .gated_clk(stage_q_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_i <= '0;
-      stage_q <= '0;
-      stage_abs_i <= '0;
-      stage_abs_q <= '0;
       commit <= 1'b0;
+    end else begin
+      commit <= tap_valid[4] && tap_part[4][0] && !start && !stop;
+    end
+  end
+
+  always_ff @(posedge stage_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_i <= '0;
+      stage_abs_i <= '0;
+    end else begin
+      stage_i <= tap_value;
+      stage_abs_i <= tap_magnitude;
+    end
+  end
+
+  always_ff @(posedge stage_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+      stage_abs_q <= '0;
       commit_kind <= TAP_IDLE;
       commit_second <= 1'b0;
     end else begin
-      commit <= 1'b0;
-      if (tap_valid[4]) begin
-        if (!tap_part[4][0]) begin
-          stage_i <= tap_value;
-          stage_abs_i <= tap_magnitude;
-        end else begin
-          stage_q <= tap_value;
-          stage_abs_q <= tap_magnitude;
-          commit <= !start && !stop;
-          commit_kind <= tap_kind[4];
-          commit_second <= tap_part[4][1];
-        end
-      end
+      stage_q <= tap_value;
+      stage_abs_q <= tap_magnitude;
+      commit_kind <= tap_kind[4];
+      commit_second <= tap_part[4][1];
     end
   end
 
@@ -1141,42 +1264,71 @@ module ceq_solver (
   assign peak_six = 21'({peak, 2'd0}) + 21'({peak, 1'd0});
   assign zero_tap = block0 && {sized_value, 4'd0} < peak_six;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_clk;
+
+  ceq_clock_gate u_peak_gate (
+    .clk(clk),
+    .enable(state == S_RAW || (sized && sized_kind == TAP_PEAK && sized_value > peak)),
+    .scan_en(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= '0;
     end else if (state == S_RAW) begin
       peak <= '0;
-    end else if (sized && sized_kind == TAP_PEAK && sized_value > peak) begin
+    end else begin
       peak <= sized_value;
     end
   end
 
   // Take the right-hand side of a pair, and clear a zeroed tap a cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_take;
+  logic head_zero;
+  logic head0_clk;
+  logic head1_clk;
+
+  assign head_take = commit && commit_kind == TAP_HEADS;
+  assign head_zero = sized && sized_kind == TAP_HEADS && zero_tap;
+
+  ceq_clock_gate u_head0_gate (
+    .clk(clk),
+    .enable((head_take && !commit_second) || (head_zero && !sized_second)),
+    .scan_en(scan_en),
+    .gated_clk(head0_clk)
+  );
+
+  ceq_clock_gate u_head1_gate (
+    .clk(clk),
+    .enable((head_take && commit_second) || (head_zero && sized_second)),
+    .scan_en(scan_en),
+    .gated_clk(head1_clk)
+  );
+
+  always_ff @(posedge head0_clk or negedge rst_n) begin
     if (!rst_n) begin
       head0_i <= '0;
       head0_q <= '0;
+    end else if (head_zero && !sized_second) begin
+      head0_i <= '0;
+      head0_q <= '0;
+    end else begin
+      head0_i <= stage_i;
+      head0_q <= stage_q;
+    end
+  end
+
+  always_ff @(posedge head1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head1_i <= '0;
+      head1_q <= '0;
+    end else if (head_zero && sized_second) begin
       head1_i <= '0;
       head1_q <= '0;
     end else begin
-      if (commit && commit_kind == TAP_HEADS) begin
-        if (commit_second) begin
-          head1_i <= stage_i;
-          head1_q <= stage_q;
-        end else begin
-          head0_i <= stage_i;
-          head0_q <= stage_q;
-        end
-      end
-      if (sized && sized_kind == TAP_HEADS && zero_tap) begin
-        if (sized_second) begin
-          head1_i <= '0;
-          head1_q <= '0;
-        end else begin
-          head0_i <= '0;
-          head0_q <= '0;
-        end
-      end
+      head1_i <= stage_i;
+      head1_q <= stage_q;
     end
   end
 
@@ -1199,14 +1351,29 @@ module ceq_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chan_full <= 1'b0;
-      chan_word <= '0;
     end else if (start || stop || launch) begin
       chan_full <= 1'b0;
     end else if (gain_enter) begin
       chan_full <= 1'b1;
-      chan_word <= zero_tap ? 24'd0 : sized_word;
     end else if (chan_write && chan_full && (!sd_req || sd_gnt)) begin
       chan_full <= 1'b0;
+    end
+  end
+
+  logic chan_clk;
+
+  ceq_clock_gate u_chan_gate (
+    .clk(clk),
+    .enable(gain_enter && !start && !stop && !launch),
+    .scan_en(scan_en),
+    .gated_clk(chan_clk)
+  );
+
+  always_ff @(posedge chan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_word <= '0;
+    end else begin
+      chan_word <= zero_tap ? 24'd0 : sized_word;
     end
   end
 
@@ -1234,9 +1401,6 @@ module ceq_solver (
         load_index[k] <= '0;
       end
       ld_valid <= 1'b0;
-      ld_index <= '0;
-      ld_coef <= '0;
-      ld_chan <= '0;
     end else if (state != S_LOAD || stop || start) begin
       load_count <= '0;
       sl_req <= 1'b0;
@@ -1256,11 +1420,27 @@ module ceq_solver (
       load_valid[2] <= load_valid[1];
       load_index[2] <= load_index[1];
       ld_valid <= load_valid[2];
-      if (load_valid[2]) begin
-        ld_index <= load_index[2];
-        ld_coef <= {coef_q, coef_i};
-        ld_chan <= sd_rdata;
-      end
+    end
+  end
+
+  logic load_out_clk;
+
+  ceq_clock_gate u_load_out_gate (
+    .clk(clk),
+    .enable(state == S_LOAD && !stop && !start && load_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(load_out_clk)
+  );
+
+  always_ff @(posedge load_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_index <= '0;
+      ld_coef <= '0;
+      ld_chan <= '0;
+    end else begin
+      ld_index <= load_index[2];
+      ld_coef <= {coef_q, coef_i};
+      ld_chan <= sd_rdata;
     end
   end
 

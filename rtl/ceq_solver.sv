@@ -700,40 +700,42 @@ module ceq_solver (
   // Combine and round in stage 7
   logic signed [29:0] gain_i;
   logic signed [29:0] gain_q;
-  logic signed [32:0] addend_i;
-  logic signed [32:0] addend_q;
-  logic signed [32:0] sum0_i;
-  logic signed [32:0] sum0_q;
-  logic signed [32:0] sum1_i;
-  logic signed [32:0] sum1_q;
-  logic signed [33:0] row0_sum;
-  logic signed [33:0] row1_sum;
   logic               row_mode;
+  logic signed [32:0] addend_i;
+  logic signed [33:0] wide0_q;
+  logic signed [33:0] wide1_q;
+  logic signed [33:0] round_q;
+  logic signed [32:0] sum0_i;
+  logic signed [33:0] sum0_q;
+  logic signed [32:0] sum1_i;
+  logic signed [33:0] sum1_q;
+
+  assign row_mode = kind[6] == OP_END0 || kind[6] == OP_END1;
 
   // A gain term adds into G exactly, in place of the rounding constant
   assign addend_i = kind[6] == OP_GAIN ? 33'(gain_i) : 33'sd4096;
-  assign addend_q = kind[6] == OP_GAIN ? 33'(gain_q) : 33'sd4096;
+
+  // Form rnd(acc * r, 16) from the four row-end products in the Q adders. The
+  // low product is below 2^18, so it joins the high one by concatenation, and
+  // its low nine bits, which nothing else reaches, drop out before the add.
+  assign wide0_q = row_mode ? 34'($signed({p0_ii[23:0], p0_qq[17:9]}))
+                 : kind[6] == OP_GAIN ? 34'(gain_q) : 34'sd0;
+  assign wide1_q = row_mode ? 34'($signed({p1_ii[23:0], p1_qq[17:9]})) : 34'sd0;
+  assign round_q = row_mode ? 34'sd64 : 34'sd4096;
 
   always_comb begin
     if (conj[6]) begin
       sum0_i = 33'(p0_ii) + 33'(p0_qq) + addend_i;
-      sum0_q = 33'(p0_iq) - 33'(p0_qi) + addend_q;
+      sum0_q = 34'(p0_iq) - 34'(p0_qi) + wide0_q + (kind[6] == OP_GAIN ? 34'sd0 : round_q);
       sum1_i = 33'(p1_ii) + 33'(p1_qq) + 33'sd4096;
-      sum1_q = 33'(p1_iq) - 33'(p1_qi) + 33'sd4096;
+      sum1_q = 34'(p1_iq) - 34'(p1_qi) + wide1_q + round_q;
     end else begin
       sum0_i = 33'(p0_ii) - 33'(p0_qq) + addend_i;
-      sum0_q = 33'(p0_iq) + 33'(p0_qi) + addend_q;
+      sum0_q = 34'(p0_iq) + 34'(p0_qi) + wide0_q + (kind[6] == OP_GAIN ? 34'sd0 : round_q);
       sum1_i = 33'(p1_ii) - 33'(p1_qq) + 33'sd4096;
-      sum1_q = 33'(p1_iq) + 33'(p1_qi) + 33'sd4096;
+      sum1_q = 34'(p1_iq) + 34'(p1_qi) + wide1_q + round_q;
     end
   end
-
-  // Form rnd(acc * r, 16) from the four row-end products. The low product
-  // is below 2^18, so it joins the high one by concatenation, and its low
-  // nine bits, which nothing else reaches, drop out before the add.
-  assign row0_sum = 34'($signed({p0_ii[23:0], p0_qq[17:9]})) + 34'(p0_iq) + 34'(p0_qi) + 34'sd64;
-  assign row1_sum = 34'($signed({p1_ii[23:0], p1_qq[17:9]})) + 34'(p1_iq) + 34'(p1_qi) + 34'sd64;
-  assign row_mode = kind[6] == OP_END0 || kind[6] == OP_END1;
 
   logic signed [25:0] out0_i;
   logic signed [19:0] out0_q;
@@ -747,9 +749,9 @@ module ceq_solver (
       out1_i <= '0;
       out1_q <= '0;
     end else begin
-      out0_i <= row_mode ? 26'(row0_sum >>> 7) : 26'(sum0_i >>> 13);
+      out0_i <= row_mode ? 26'(sum0_q >>> 7) : 26'(sum0_i >>> 13);
       out0_q <= 20'(sum0_q >>> 13);
-      out1_i <= row_mode ? 26'(row1_sum >>> 7) : 26'(sum1_i >>> 13);
+      out1_i <= row_mode ? 26'(sum1_q >>> 7) : 26'(sum1_i >>> 13);
       out1_q <= 20'(sum1_q >>> 13);
     end
   end

@@ -613,8 +613,6 @@ module ceq_solver (
       b0_q <= '0;
       b1_i <= '0;
       b1_q <= '0;
-      skew_i <= '0;
-      skew_q <= '0;
     end else begin
       case (kind[4])
         OP_TERM: begin
@@ -624,8 +622,6 @@ module ceq_solver (
           b0_q <= skew_q;
           b1_i <= read_word[15:0];
           b1_q <= read_word[31:16];
-          skew_i <= read_word[15:0];
-          skew_q <= read_word[31:16];
         end
         OP_ROW1: begin
           a_i <= norm_i;
@@ -662,6 +658,26 @@ module ceq_solver (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Keep each term's word for the next read's row (s, o0)
+  logic skew_clk;
+
+  ceq_clock_gate u_skew_gate (
+    .clk(clk),
+    .enable(kind[4] == OP_TERM),
+    .scan_en(scan_en),
+    .gated_clk(skew_clk)
+  );
+
+  always_ff @(posedge skew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_i <= '0;
+      skew_q <= '0;
+    end else begin
+      skew_i <= read_word[15:0];
+      skew_q <= read_word[31:16];
     end
   end
 

@@ -835,8 +835,9 @@ module ceq_solver (
 
   assign base0_i = first[7] ? 24'(head0_i) : acc0_i;
   assign base0_q = first[7] ? 24'(head0_q) : acc0_q;
-  assign base1_i = first[7] ? 24'(head1_i) : acc1_i;
-  assign base1_q = first[7] ? 24'(head1_q) : acc1_q;
+  // Row (s, o0 + 1)'s last term subtracts from its held sum
+  assign base1_i = kind[7] == OP_ROW1 ? hold1_i : first[7] ? 24'(head1_i) : acc1_i;
+  assign base1_q = kind[7] == OP_ROW1 ? hold1_q : first[7] ? 24'(head1_q) : acc1_q;
   assign next0_i = take0[7] ? clamp_24(26'(base0_i) - out0_i) : base0_i;
   assign next0_q = take0[7] ? clamp_24(26'(base0_q) - 26'(out0_q)) : base0_q;
   assign next1_i = take1[7] ? clamp_24(26'(base1_i) - out1_i) : base1_i;
@@ -925,9 +926,6 @@ module ceq_solver (
     if (!rst_n) begin
       hold1_i <= '0;
       hold1_q <= '0;
-    end else if (kind[7] == OP_ROW1) begin
-      hold1_i <= clamp_24(26'(hold1_i) - out1_i);
-      hold1_q <= clamp_24(26'(hold1_q) - 26'(out1_q));
     end else begin
       hold1_i <= next1_i;
       hold1_q <= next1_q;

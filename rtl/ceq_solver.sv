@@ -717,6 +717,7 @@ module ceq_solver (
   logic signed [29:0] gain_i;
   logic signed [29:0] gain_q;
   logic               row_mode;
+  logic               gain_mode;
   logic signed [32:0] addend_i;
   logic signed [33:0] wide0_q;
   logic signed [33:0] wide1_q;
@@ -726,28 +727,37 @@ module ceq_solver (
   logic signed [32:0] sum1_i;
   logic signed [33:0] sum1_q;
 
-  assign row_mode = kind[6] == OP_END0 || kind[6] == OP_END1;
+  // Decode the stage 6 operation a cycle early, since it steers every adder of stage 7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_mode <= 1'b0;
+      gain_mode <= 1'b0;
+    end else begin
+      row_mode <= !start && !stop && (kind[5] == OP_END0 || kind[5] == OP_END1);
+      gain_mode <= !start && !stop && kind[5] == OP_GAIN;
+    end
+  end
 
   // A gain term adds into G exactly, in place of the rounding constant
-  assign addend_i = kind[6] == OP_GAIN ? 33'(gain_i) : 33'sd4096;
+  assign addend_i = gain_mode ? 33'(gain_i) : 33'sd4096;
 
   // Form rnd(acc * r, 16) from the four row-end products in the Q adders. The
   // low product is below 2^18, so it joins the high one by concatenation, and
   // its low nine bits, which nothing else reaches, drop out before the add.
   assign wide0_q = row_mode ? 34'($signed({p0_ii[23:0], p0_qq[17:9]}))
-                 : kind[6] == OP_GAIN ? 34'(gain_q) : 34'sd0;
+                 : gain_mode ? 34'(gain_q) : 34'sd0;
   assign wide1_q = row_mode ? 34'($signed({p1_ii[23:0], p1_qq[17:9]})) : 34'sd0;
   assign round_q = row_mode ? 34'sd64 : 34'sd4096;
 
   always_comb begin
     if (conj[6]) begin
       sum0_i = 33'(p0_ii) + 33'(p0_qq) + addend_i;
-      sum0_q = 34'(p0_iq) - 34'(p0_qi) + wide0_q + (kind[6] == OP_GAIN ? 34'sd0 : round_q);
+      sum0_q = 34'(p0_iq) - 34'(p0_qi) + wide0_q + (gain_mode ? 34'sd0 : round_q);
       sum1_i = 33'(p1_ii) + 33'(p1_qq) + 33'sd4096;
       sum1_q = 34'(p1_iq) - 34'(p1_qi) + wide1_q + round_q;
     end else begin
       sum0_i = 33'(p0_ii) - 33'(p0_qq) + addend_i;
-      sum0_q = 34'(p0_iq) + 34'(p0_qi) + wide0_q + (kind[6] == OP_GAIN ? 34'sd0 : round_q);
+      sum0_q = 34'(p0_iq) + 34'(p0_qi) + wide0_q + (gain_mode ? 34'sd0 : round_q);
       sum1_i = 33'(p1_ii) - 33'(p1_qq) + 33'sd4096;
       sum1_q = 34'(p1_iq) + 34'(p1_qi) + wide1_q + round_q;
     end
@@ -777,7 +787,7 @@ module ceq_solver (
 
   ceq_clock_gate u_gain_gate (
     .clk(clk),
-    .enable(state == S_DRAIN || kind[6] == OP_GAIN),
+    .enable(state == S_DRAIN || gain_mode),
     .scan_en(scan_en),
     .gated_clk(gain_clk)
   );

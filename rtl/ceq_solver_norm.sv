@@ -9,16 +9,27 @@ module ceq_solver_norm (
   output logic               clipped
 );
 
-  // Scale up by 2^14 and append a guard bit, so that one arithmetic right
-  // shift by msb(D) covers both signs of the exponent and leaves the
-  // rounding bit at the bottom
-  logic signed [38:0] scaled;
-  logic signed [38:0] shifted;
-  logic signed [37:0] quotient;
+  // Scale up by 2^14 and append a guard bit, so that one right shift by
+  // msb(D) covers both signs of the exponent and leaves the rounding bit at
+  // the bottom. The shift is at most 22, so the low 17 bits need no sign.
+  logic [16:0] bottom;
 
-  assign scaled = {value, 15'd0};
-  assign shifted = scaled >>> shift;
-  assign quotient = shifted[38:1];
+  assign bottom = 17'({value, 15'd0} >> shift);
+
+  // Mark the bits of the value that land above the 16-bit quotient; a positive
+  // value must have them clear and a negative one set, or the quotient leaves 16 bits
+  logic [22:0] upper;
+  logic        high_set;
+  logic        high_clear;
+
+  always_comb begin
+    for (int j = 0; j < 23; j++) begin
+      upper[j] = 5'(j) > shift;
+    end
+  end
+
+  assign high_set = |(value[22:0] & upper);
+  assign high_clear = |(~value[22:0] & upper);
 
   // Register the low bits and the range flags
   logic [15:0] low;
@@ -33,10 +44,10 @@ module ceq_solver_norm (
       above <= 1'b0;
       below <= 1'b0;
     end else begin
-      low <= quotient[15:0];
-      round_bit <= shifted[0];
-      above <= quotient > 38'sd32767 || (quotient == 38'sd32767 && shifted[0]);
-      below <= quotient < -38'sd32768;
+      low <= bottom[16:1];
+      round_bit <= bottom[0];
+      above <= !value[23] && (high_set || bottom == 17'h0ffff);
+      below <= value[23] && high_clear;
     end
   end
 

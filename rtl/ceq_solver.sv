@@ -855,15 +855,16 @@ module ceq_solver (
   assign row_clipped = out0_i > 26'sd32767 || out0_i < -26'sd32768
                     || out1_i > 26'sd32767 || out1_i < -26'sd32768;
 
+  // Write each row end into the iterate straight from stage 8
+  assign write_enable = kind[7] == OP_END0 || kind[7] == OP_END1;
+  assign write_row = {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
+  assign write_data = {clamp_16(out1_i), clamp_16(out0_i)};
+
   // Clock each group of stage 8 only in the operations that write it
-  logic row_end;
   logic acc_clk;
   logic hold0_clk;
   logic hold1_clk;
-  logic write_clk;
   logic diag_load_clk;
-
-  assign row_end = kind[7] == OP_END0 || kind[7] == OP_END1;
 
   ceq_clock_gate u_acc_gate (
     .clk(clk),
@@ -886,27 +887,12 @@ module ceq_solver (
     .gated_clk(hold1_clk)
   );
 
-  ceq_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(row_end),
-    .scan_en(scan_en),
-    .gated_clk(write_clk)
-  );
-
   ceq_clock_gate u_diag_load_gate (
     .clk(clk),
     .enable(kind[7] == OP_SCALE),
     .scan_en(scan_en),
     .gated_clk(diag_load_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable <= 1'b0;
-    end else begin
-      write_enable <= row_end;
-    end
-  end
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -939,16 +925,6 @@ module ceq_solver (
     end else begin
       hold1_i <= next1_i;
       hold1_q <= next1_q;
-    end
-  end
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= '0;
-      write_row <= '0;
-    end else begin
-      write_data <= {clamp_16(out1_i), clamp_16(out0_i)};
-      write_row <= {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
     end
   end
 

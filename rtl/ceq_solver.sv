@@ -603,31 +603,48 @@ module ceq_solver (
   assign end_i = kind[4] == OP_END0 ? hold0_i : hold1_i;
   assign end_q = kind[4] == OP_END0 ? hold0_q : hold1_q;
 
+  // Sums of the operand parts for the third product of each MAC
+  logic signed [16:0] a_sum;
+  logic signed [16:0] b0_sum;
+  logic signed [16:0] b1_sum;
+  logic signed [16:0] skew_sum;
+  logic signed [16:0] read_sum;
+
+  assign read_sum = 17'(signed'(read_word[15:0])) + 17'(signed'(read_word[31:16]));
+
   // A read's row (s, o0 + 1) takes column j, and row (s, o0) column j - 1, which the
   // read before fetched, so each read takes one word of the iterate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_i <= '0;
       a_q <= '0;
+      a_sum <= '0;
       b0_i <= '0;
       b0_q <= '0;
+      b0_sum <= '0;
       b1_i <= '0;
       b1_q <= '0;
+      b1_sum <= '0;
     end else begin
       case (kind[4])
         OP_TERM: begin
           a_i <= norm_i;
           a_q <= norm_q;
+          a_sum <= conj[4] ? 17'(norm_i) - 17'(norm_q) : 17'(norm_i) + 17'(norm_q);
           b0_i <= skew_i;
           b0_q <= skew_q;
+          b0_sum <= skew_sum;
           b1_i <= read_word[15:0];
           b1_q <= read_word[31:16];
+          b1_sum <= read_sum;
         end
         OP_ROW1: begin
           a_i <= norm_i;
           a_q <= norm_q;
+          a_sum <= 17'(norm_i) - 17'(norm_q);
           b1_i <= read_word[15:0];
           b1_q <= read_word[31:16];
+          b1_sum <= read_sum;
         end
         OP_SCALE: begin
           // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
@@ -644,16 +661,22 @@ module ceq_solver (
           // Split acc * r into four products that fit the multipliers
           a_i <= {7'd0, recip_row[17:9]};
           a_q <= {7'd0, recip_row[8:0]};
+          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
           b0_i <= {end_i[23], end_i[23:9]};
           b0_q <= {7'd0, end_i[8:0]};
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
           b1_i <= {end_q[23], end_q[23:9]};
           b1_q <= {7'd0, end_q[8:0]};
+          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
         end
         OP_GAIN: begin
+          // MAC 1 takes the coefficient with its parts swapped, for the Q part of G
           a_i <= {{4{chan_word[11]}}, chan_word[11:0]};
           a_q <= {{4{chan_word[23]}}, chan_word[23:12]};
           b0_i <= {{4{coef_i[11]}}, coef_i};
           b0_q <= {{4{coef_q[11]}}, coef_q};
+          b1_i <= {{4{coef_q[11]}}, coef_q};
+          b1_q <= {{4{coef_i[11]}}, coef_i};
         end
         default: begin
         end
@@ -675,41 +698,37 @@ module ceq_solver (
     if (!rst_n) begin
       skew_i <= '0;
       skew_q <= '0;
+      skew_sum <= '0;
     end else begin
       skew_i <= read_word[15:0];
       skew_q <= read_word[31:16];
+      skew_sum <= read_sum;
     end
   end
 
-  // Multiply in stage 6
+  // Multiply in stage 6, three products for each complex one
   logic signed [31:0] p0_ii;
   logic signed [31:0] p0_qq;
-  logic signed [31:0] p0_iq;
-  logic signed [31:0] p0_qi;
+  logic signed [33:0] p0_sum;
   logic signed [31:0] p1_ii;
   logic signed [31:0] p1_qq;
-  logic signed [31:0] p1_iq;
-  logic signed [31:0] p1_qi;
+  logic signed [33:0] p1_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_ii <= '0;
       p0_qq <= '0;
-      p0_iq <= '0;
-      p0_qi <= '0;
+      p0_sum <= '0;
       p1_ii <= '0;
       p1_qq <= '0;
-      p1_iq <= '0;
-      p1_qi <= '0;
+      p1_sum <= '0;
     end else begin
       p0_ii <= a_i * b0_i;
       p0_qq <= a_q * b0_q;
-      p0_iq <= a_i * b0_q;
-      p0_qi <= a_q * b0_i;
+      p0_sum <= a_sum * b0_sum;
       p1_ii <= a_i * b1_i;
       p1_qq <= a_q * b1_q;
-      p1_iq <= a_i * b1_q;
-      p1_qi <= a_q * b1_i;
+      p1_sum <= a_sum * b1_sum;
     end
   end
 
@@ -718,14 +737,18 @@ module ceq_solver (
   logic signed [29:0] gain_q;
   logic               row_mode;
   logic               gain_mode;
-  logic signed [32:0] addend_i;
-  logic signed [33:0] wide0_q;
-  logic signed [33:0] wide1_q;
-  logic signed [33:0] round_q;
-  logic signed [32:0] sum0_i;
-  logic signed [33:0] sum0_q;
-  logic signed [32:0] sum1_i;
-  logic signed [33:0] sum1_q;
+  logic               plus1;
+  logic signed [34:0] qq0;
+  logic signed [34:0] qq1;
+  logic signed [34:0] addend0;
+  logic signed [34:0] addend1;
+  logic signed [34:0] wide0;
+  logic signed [34:0] wide1;
+  logic signed [34:0] round_q;
+  logic signed [34:0] sum0_i;
+  logic signed [34:0] sum0_q;
+  logic signed [34:0] sum1_i;
+  logic signed [34:0] sum1_q;
 
   // Decode the stage 6 operation a cycle early, since it steers every adder of stage 7
   always_ff @(posedge clk or negedge rst_n) begin
@@ -738,30 +761,27 @@ module ceq_solver (
     end
   end
 
+  // The QQ product adds for conj(a) b and subtracts for a b, in the I and the Q
+  // part alike. The Q part of G is the I adder of MAC 1 with QQ added.
+  assign plus1 = conj[6] || gain_mode;
+  assign qq0 = conj[6] ? 35'(p0_qq) : -35'(p0_qq);
+  assign qq1 = plus1 ? 35'(p1_qq) : -35'(p1_qq);
+
   // A gain term adds into G exactly, in place of the rounding constant
-  assign addend_i = gain_mode ? 33'(gain_i) : 33'sd4096;
+  assign addend0 = gain_mode ? 35'(gain_i) : 35'sd4096;
+  assign addend1 = gain_mode ? 35'(gain_q) : 35'sd4096;
 
-  // Form rnd(acc * r, 16) from the four row-end products in the Q adders. The
-  // low product is below 2^18, so it joins the high one by concatenation, and
-  // its low nine bits, which nothing else reaches, drop out before the add.
-  assign wide0_q = row_mode ? 34'($signed({p0_ii[23:0], p0_qq[17:9]}))
-                 : gain_mode ? 34'(gain_q) : 34'sd0;
-  assign wide1_q = row_mode ? 34'($signed({p1_ii[23:0], p1_qq[17:9]})) : 34'sd0;
-  assign round_q = row_mode ? 34'sd64 : 34'sd4096;
+  // Form rnd(acc * r, 16) from the row-end products in the Q adders. The low
+  // product is below 2^18, so it joins the high one by concatenation, and its
+  // low nine bits, which nothing else reaches, drop out before the add.
+  assign wide0 = row_mode ? 35'($signed({p0_ii[23:0], p0_qq[17:9]})) : 35'sd0;
+  assign wide1 = row_mode ? 35'($signed({p1_ii[23:0], p1_qq[17:9]})) : 35'sd0;
+  assign round_q = row_mode ? 35'sd64 : 35'sd4096;
 
-  always_comb begin
-    if (conj[6]) begin
-      sum0_i = 33'(p0_ii) + 33'(p0_qq) + addend_i;
-      sum0_q = 34'(p0_iq) - 34'(p0_qi) + wide0_q + (gain_mode ? 34'sd0 : round_q);
-      sum1_i = 33'(p1_ii) + 33'(p1_qq) + 33'sd4096;
-      sum1_q = 34'(p1_iq) - 34'(p1_qi) + wide1_q + round_q;
-    end else begin
-      sum0_i = 33'(p0_ii) - 33'(p0_qq) + addend_i;
-      sum0_q = 34'(p0_iq) + 34'(p0_qi) + wide0_q + (gain_mode ? 34'sd0 : round_q);
-      sum1_i = 33'(p1_ii) - 33'(p1_qq) + 33'sd4096;
-      sum1_q = 34'(p1_iq) + 34'(p1_qi) + wide1_q + round_q;
-    end
-  end
+  assign sum0_i = 35'(p0_ii) + qq0 + addend0;
+  assign sum0_q = 35'(p0_sum) - 35'(p0_ii) + qq0 + wide0 + round_q;
+  assign sum1_i = 35'(p1_ii) + qq1 + addend1;
+  assign sum1_q = 35'(p1_sum) - 35'(p1_ii) + qq1 + wide1 + round_q;
 
   logic signed [25:0] out0_i;
   logic signed [19:0] out0_q;
@@ -801,7 +821,7 @@ module ceq_solver (
       gain_q <= '0;
     end else begin
       gain_i <= sum0_i[29:0];
-      gain_q <= sum0_q[29:0];
+      gain_q <= sum1_i[29:0];
     end
   end
 

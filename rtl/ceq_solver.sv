@@ -613,72 +613,90 @@ module ceq_solver (
   assign read_sum = 17'(signed'(read_word[15:0])) + 17'(signed'(read_word[31:16]));
 
   // A read's row (s, o0 + 1) takes column j, and row (s, o0) column j - 1, which the
-  // read before fetched, so each read takes one word of the iterate
+  // read before fetched, so each read takes one word of the iterate. No operation
+  // reads an operand that it did not load, so an operand is never held. The row-end
+  // operands, which are still between solves, stand in for the others.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_i <= '0;
       a_q <= '0;
       a_sum <= '0;
+    end else begin
+      case (kind[4])
+        OP_TERM, OP_ROW1, OP_SCALE, OP_DIAG: begin
+          a_i <= norm_i;
+          a_q <= norm_q;
+          a_sum <= conj[4] ? 17'(norm_i) - 17'(norm_q) : 17'(norm_i) + 17'(norm_q);
+        end
+        OP_GAIN: begin
+          a_i <= {{4{chan_word[11]}}, chan_word[11:0]};
+          a_q <= {{4{chan_word[23]}}, chan_word[23:12]};
+          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
+        end
+        default: begin
+          // Split acc and r into parts that fit the multipliers
+          a_i <= {7'd0, recip_row[17:9]};
+          a_q <= {7'd0, recip_row[8:0]};
+          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       b0_i <= '0;
       b0_q <= '0;
       b0_sum <= '0;
+    end else begin
+      case (kind[4])
+        OP_TERM: begin
+          b0_i <= skew_i;
+          b0_q <= skew_q;
+          b0_sum <= skew_sum;
+        end
+        OP_SCALE: begin
+          // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
+          b0_i <= {3'd0, loading, 5'd0};
+          b0_q <= '0;
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+        OP_GAIN: begin
+          b0_i <= {{4{coef_i[11]}}, coef_i};
+          b0_q <= {{4{coef_q[11]}}, coef_q};
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+        default: begin
+          b0_i <= {end_i[23], end_i[23:9]};
+          b0_q <= {7'd0, end_i[8:0]};
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       b1_i <= '0;
       b1_q <= '0;
       b1_sum <= '0;
     end else begin
       case (kind[4])
-        OP_TERM: begin
-          a_i <= norm_i;
-          a_q <= norm_q;
-          a_sum <= conj[4] ? 17'(norm_i) - 17'(norm_q) : 17'(norm_i) + 17'(norm_q);
-          b0_i <= skew_i;
-          b0_q <= skew_q;
-          b0_sum <= skew_sum;
+        OP_TERM, OP_ROW1: begin
           b1_i <= read_word[15:0];
           b1_q <= read_word[31:16];
           b1_sum <= read_sum;
-        end
-        OP_ROW1: begin
-          a_i <= norm_i;
-          a_q <= norm_q;
-          a_sum <= 17'(norm_i) - 17'(norm_q);
-          b1_i <= read_word[15:0];
-          b1_q <= read_word[31:16];
-          b1_sum <= read_sum;
-        end
-        OP_SCALE: begin
-          // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
-          a_i <= norm_i;
-          a_q <= norm_q;
-          b0_i <= {3'd0, loading, 5'd0};
-          b0_q <= '0;
-        end
-        OP_DIAG: begin
-          a_i <= norm_i;
-          a_q <= norm_q;
-        end
-        OP_END0, OP_END1: begin
-          // Split acc * r into four products that fit the multipliers
-          a_i <= {7'd0, recip_row[17:9]};
-          a_q <= {7'd0, recip_row[8:0]};
-          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
-          b0_i <= {end_i[23], end_i[23:9]};
-          b0_q <= {7'd0, end_i[8:0]};
-          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
-          b1_i <= {end_q[23], end_q[23:9]};
-          b1_q <= {7'd0, end_q[8:0]};
-          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
         end
         OP_GAIN: begin
           // MAC 1 takes the coefficient with its parts swapped, for the Q part of G
-          a_i <= {{4{chan_word[11]}}, chan_word[11:0]};
-          a_q <= {{4{chan_word[23]}}, chan_word[23:12]};
-          b0_i <= {{4{coef_i[11]}}, coef_i};
-          b0_q <= {{4{coef_q[11]}}, coef_q};
           b1_i <= {{4{coef_q[11]}}, coef_q};
           b1_q <= {{4{coef_i[11]}}, coef_i};
+          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
         end
         default: begin
+          b1_i <= {end_q[23], end_q[23:9]};
+          b1_q <= {7'd0, end_q[8:0]};
+          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
         end
       endcase
     end

@@ -894,6 +894,62 @@ the measured counts.
      - 970
      - 1,016
 
+The solver was then brought from 22,607 cells and 360,300 um2 of standard
+cells (typical-corner Liberty areas, flops before the scan swap) to 19,463
+cells and 330,000 um2, without a change to what it computes or to the
+cycles of a solve. Each step below was measured by synthesis of the whole
+block (``make synth``), and the placed netlist of the last one was proved
+equivalent to its RTL. The whole block then synthesizes to 83,965 cells and
+14,267 flops and starts at 64.9% on the frozen outline (``make
+floorplan-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Solver cells
+     - Solver area, um2
+   * - release 1.0
+     - 22,607
+     - 360,273
+   * - clock gates in place of the holds of 19 register groups
+     - 21,495
+     - 351,582
+   * - row ends summed in the Q adders of the two MACs
+     - 21,064
+     - 347,505
+   * - clock gate on the skew word
+     - 20,971
+     - 346,862
+   * - deferred term through the MAC 1 subtractor
+     - 20,790
+     - 345,058
+   * - stage 7 decodes registered a cycle early
+     - 20,909
+     - 346,488
+   * - normalizer range flags from the bits above the shift
+     - 20,542
+     - 342,095
+   * - row ends written to the iterate from stage 8
+     - 20,410
+     - 339,638
+   * - three real products for each complex product
+     - 19,591
+     - 331,913
+   * - stage 5 operands loaded in every cycle, with no hold
+     - 19,463
+     - 329,955
+
+Each MAC forms its complex product from ``a_i b_i``, ``a_q b_q`` and
+``(a_i + a_q)(b_i + b_q)``, or ``(a_i - a_q)(b_i + b_q)`` for ``conj(a) b``, with
+the two operand sums registered in stage 5 beside the operands. The third
+product is 17 by 17 bits, so six multipliers replace eight. The gain term,
+whose coefficient comes too late for a sum in stage 5, takes the I part of
+``G`` from MAC 0 and the Q part from MAC 1, which is given the coefficient with
+its parts swapped. No operation reads a stage 5 operand that it did not
+load, so the operands hold nothing. Between solves they load the row-end
+operands, which are still then, so the multipliers do not toggle.
+
 The outline was fixed at the freeze for 56% starting utilization. With the
 full covariance the same die starts at 66.1% (cells counted as scan flops
 plus the SRAMs, run R12) and places at 70.1% after the clock tree and repair,

@@ -431,15 +431,22 @@ module ceq_solver (
   logic signed [23:0] peak_raw;
   logic [4:0]         exponent_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_raw_clk;
+
+  ceq_clock_gate u_peak_raw_gate (
+    .clk(clk),
+    .enable(kind[3] == OP_RAW && (column[3][1:0] == 2'd0 || $signed(raw_word[23:0]) > peak_raw)),
+    .scan_en(scan_en),
+    .gated_clk(peak_raw_clk)
+  );
+
+  always_ff @(posedge peak_raw_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_raw <= '0;
       peak_stream <= '0;
-    end else if (kind[3] == OP_RAW) begin
-      if (column[3][1:0] == 2'd0 || $signed(raw_word[23:0]) > peak_raw) begin
-        peak_raw <= raw_word[23:0];
-        peak_stream <= column[3][1:0];
-      end
+    end else begin
+      peak_raw <= raw_word[23:0];
+      peak_stream <= column[3][1:0];
     end
   end
 
@@ -596,137 +603,203 @@ module ceq_solver (
   assign end_i = kind[4] == OP_END0 ? hold0_i : hold1_i;
   assign end_q = kind[4] == OP_END0 ? hold0_q : hold1_q;
 
+  // Sums of the operand parts for the third product of each MAC
+  logic signed [16:0] a_sum;
+  logic signed [16:0] b0_sum;
+  logic signed [16:0] b1_sum;
+  logic signed [16:0] skew_sum;
+  logic signed [16:0] read_sum;
+
+  assign read_sum = 17'(signed'(read_word[15:0])) + 17'(signed'(read_word[31:16]));
+
   // A read's row (s, o0 + 1) takes column j, and row (s, o0) column j - 1, which the
-  // read before fetched, so each read takes one word of the iterate
+  // read before fetched, so each read takes one word of the iterate. No operation
+  // reads an operand that it did not load, so an operand is never held. The row-end
+  // operands, which are still between solves, stand in for the others.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_i <= '0;
       a_q <= '0;
-      b0_i <= '0;
-      b0_q <= '0;
-      b1_i <= '0;
-      b1_q <= '0;
-      skew_i <= '0;
-      skew_q <= '0;
+      a_sum <= '0;
     end else begin
       case (kind[4])
-        OP_TERM: begin
+        OP_TERM, OP_ROW1, OP_SCALE, OP_DIAG: begin
           a_i <= norm_i;
           a_q <= norm_q;
-          b0_i <= skew_i;
-          b0_q <= skew_q;
-          b1_i <= read_word[15:0];
-          b1_q <= read_word[31:16];
-          skew_i <= read_word[15:0];
-          skew_q <= read_word[31:16];
-        end
-        OP_ROW1: begin
-          a_i <= norm_i;
-          a_q <= norm_q;
-          b1_i <= read_word[15:0];
-          b1_q <= read_word[31:16];
-        end
-        OP_SCALE: begin
-          // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
-          a_i <= norm_i;
-          a_q <= norm_q;
-          b0_i <= {3'd0, loading, 5'd0};
-          b0_q <= '0;
-        end
-        OP_DIAG: begin
-          a_i <= norm_i;
-          a_q <= norm_q;
-        end
-        OP_END0, OP_END1: begin
-          // Split acc * r into four products that fit the multipliers
-          a_i <= {7'd0, recip_row[17:9]};
-          a_q <= {7'd0, recip_row[8:0]};
-          b0_i <= {end_i[23], end_i[23:9]};
-          b0_q <= {7'd0, end_i[8:0]};
-          b1_i <= {end_q[23], end_q[23:9]};
-          b1_q <= {7'd0, end_q[8:0]};
+          a_sum <= conj[4] ? 17'(norm_i) - 17'(norm_q) : 17'(norm_i) + 17'(norm_q);
         end
         OP_GAIN: begin
           a_i <= {{4{chan_word[11]}}, chan_word[11:0]};
           a_q <= {{4{chan_word[23]}}, chan_word[23:12]};
-          b0_i <= {{4{coef_i[11]}}, coef_i};
-          b0_q <= {{4{coef_q[11]}}, coef_q};
+          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
         end
         default: begin
+          // Split acc and r into parts that fit the multipliers
+          a_i <= {7'd0, recip_row[17:9]};
+          a_q <= {7'd0, recip_row[8:0]};
+          a_sum <= 17'(recip_row[17:9]) + 17'(recip_row[8:0]);
         end
       endcase
     end
   end
 
-  // Multiply in stage 6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b0_i <= '0;
+      b0_q <= '0;
+      b0_sum <= '0;
+    end else begin
+      case (kind[4])
+        OP_TERM: begin
+          b0_i <= skew_i;
+          b0_q <= skew_q;
+          b0_sum <= skew_sum;
+        end
+        OP_SCALE: begin
+          // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
+          b0_i <= {3'd0, loading, 5'd0};
+          b0_q <= '0;
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+        OP_GAIN: begin
+          b0_i <= {{4{coef_i[11]}}, coef_i};
+          b0_q <= {{4{coef_q[11]}}, coef_q};
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+        default: begin
+          b0_i <= {end_i[23], end_i[23:9]};
+          b0_q <= {7'd0, end_i[8:0]};
+          b0_sum <= 17'(signed'({end_i[23], end_i[23:9]})) + 17'({1'b0, end_i[8:0]});
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b1_i <= '0;
+      b1_q <= '0;
+      b1_sum <= '0;
+    end else begin
+      case (kind[4])
+        OP_TERM, OP_ROW1: begin
+          b1_i <= read_word[15:0];
+          b1_q <= read_word[31:16];
+          b1_sum <= read_sum;
+        end
+        OP_GAIN: begin
+          // MAC 1 takes the coefficient with its parts swapped, for the Q part of G
+          b1_i <= {{4{coef_q[11]}}, coef_q};
+          b1_q <= {{4{coef_i[11]}}, coef_i};
+          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
+        end
+        default: begin
+          b1_i <= {end_q[23], end_q[23:9]};
+          b1_q <= {7'd0, end_q[8:0]};
+          b1_sum <= 17'(signed'({end_q[23], end_q[23:9]})) + 17'({1'b0, end_q[8:0]});
+        end
+      endcase
+    end
+  end
+
+  // Keep each term's word for the next read's row (s, o0)
+  logic skew_clk;
+
+  ceq_clock_gate u_skew_gate (
+    .clk(clk),
+    .enable(kind[4] == OP_TERM),
+    .scan_en(scan_en),
+    .gated_clk(skew_clk)
+  );
+
+  always_ff @(posedge skew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_i <= '0;
+      skew_q <= '0;
+      skew_sum <= '0;
+    end else begin
+      skew_i <= read_word[15:0];
+      skew_q <= read_word[31:16];
+      skew_sum <= read_sum;
+    end
+  end
+
+  // Multiply in stage 6, three products for each complex one
   logic signed [31:0] p0_ii;
   logic signed [31:0] p0_qq;
-  logic signed [31:0] p0_iq;
-  logic signed [31:0] p0_qi;
+  logic signed [33:0] p0_sum;
   logic signed [31:0] p1_ii;
   logic signed [31:0] p1_qq;
-  logic signed [31:0] p1_iq;
-  logic signed [31:0] p1_qi;
+  logic signed [33:0] p1_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_ii <= '0;
       p0_qq <= '0;
-      p0_iq <= '0;
-      p0_qi <= '0;
+      p0_sum <= '0;
       p1_ii <= '0;
       p1_qq <= '0;
-      p1_iq <= '0;
-      p1_qi <= '0;
+      p1_sum <= '0;
     end else begin
       p0_ii <= a_i * b0_i;
       p0_qq <= a_q * b0_q;
-      p0_iq <= a_i * b0_q;
-      p0_qi <= a_q * b0_i;
+      p0_sum <= a_sum * b0_sum;
       p1_ii <= a_i * b1_i;
       p1_qq <= a_q * b1_q;
-      p1_iq <= a_i * b1_q;
-      p1_qi <= a_q * b1_i;
+      p1_sum <= a_sum * b1_sum;
     end
   end
 
   // Combine and round in stage 7
   logic signed [29:0] gain_i;
   logic signed [29:0] gain_q;
-  logic signed [32:0] addend_i;
-  logic signed [32:0] addend_q;
-  logic signed [32:0] sum0_i;
-  logic signed [32:0] sum0_q;
-  logic signed [32:0] sum1_i;
-  logic signed [32:0] sum1_q;
-  logic signed [33:0] row0_sum;
-  logic signed [33:0] row1_sum;
   logic               row_mode;
+  logic               gain_mode;
+  logic               plus1;
+  logic signed [34:0] qq0;
+  logic signed [34:0] qq1;
+  logic signed [34:0] addend0;
+  logic signed [34:0] addend1;
+  logic signed [34:0] wide0;
+  logic signed [34:0] wide1;
+  logic signed [34:0] round_q;
+  logic signed [34:0] sum0_i;
+  logic signed [34:0] sum0_q;
+  logic signed [34:0] sum1_i;
+  logic signed [34:0] sum1_q;
 
-  // A gain term adds into G exactly, in place of the rounding constant
-  assign addend_i = kind[6] == OP_GAIN ? 33'(gain_i) : 33'sd4096;
-  assign addend_q = kind[6] == OP_GAIN ? 33'(gain_q) : 33'sd4096;
-
-  always_comb begin
-    if (conj[6]) begin
-      sum0_i = 33'(p0_ii) + 33'(p0_qq) + addend_i;
-      sum0_q = 33'(p0_iq) - 33'(p0_qi) + addend_q;
-      sum1_i = 33'(p1_ii) + 33'(p1_qq) + 33'sd4096;
-      sum1_q = 33'(p1_iq) - 33'(p1_qi) + 33'sd4096;
+  // Decode the stage 6 operation a cycle early, since it steers every adder of stage 7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_mode <= 1'b0;
+      gain_mode <= 1'b0;
     end else begin
-      sum0_i = 33'(p0_ii) - 33'(p0_qq) + addend_i;
-      sum0_q = 33'(p0_iq) + 33'(p0_qi) + addend_q;
-      sum1_i = 33'(p1_ii) - 33'(p1_qq) + 33'sd4096;
-      sum1_q = 33'(p1_iq) + 33'(p1_qi) + 33'sd4096;
+      row_mode <= !start && !stop && (kind[5] == OP_END0 || kind[5] == OP_END1);
+      gain_mode <= !start && !stop && kind[5] == OP_GAIN;
     end
   end
 
-  // Form rnd(acc * r, 16) from the four row-end products. The low product
-  // is below 2^18, so it joins the high one by concatenation, and its low
-  // nine bits, which nothing else reaches, drop out before the add.
-  assign row0_sum = 34'($signed({p0_ii[23:0], p0_qq[17:9]})) + 34'(p0_iq) + 34'(p0_qi) + 34'sd64;
-  assign row1_sum = 34'($signed({p1_ii[23:0], p1_qq[17:9]})) + 34'(p1_iq) + 34'(p1_qi) + 34'sd64;
-  assign row_mode = kind[6] == OP_END0 || kind[6] == OP_END1;
+  // The QQ product adds for conj(a) b and subtracts for a b, in the I and the Q
+  // part alike. The Q part of G is the I adder of MAC 1 with QQ added.
+  assign plus1 = conj[6] || gain_mode;
+  assign qq0 = conj[6] ? 35'(p0_qq) : -35'(p0_qq);
+  assign qq1 = plus1 ? 35'(p1_qq) : -35'(p1_qq);
+
+  // A gain term adds into G exactly, in place of the rounding constant
+  assign addend0 = gain_mode ? 35'(gain_i) : 35'sd4096;
+  assign addend1 = gain_mode ? 35'(gain_q) : 35'sd4096;
+
+  // Form rnd(acc * r, 16) from the row-end products in the Q adders. The low
+  // product is below 2^18, so it joins the high one by concatenation, and its
+  // low nine bits, which nothing else reaches, drop out before the add.
+  assign wide0 = row_mode ? 35'($signed({p0_ii[23:0], p0_qq[17:9]})) : 35'sd0;
+  assign wide1 = row_mode ? 35'($signed({p1_ii[23:0], p1_qq[17:9]})) : 35'sd0;
+  assign round_q = row_mode ? 35'sd64 : 35'sd4096;
+
+  assign sum0_i = 35'(p0_ii) + qq0 + addend0;
+  assign sum0_q = 35'(p0_sum) - 35'(p0_ii) + qq0 + wide0 + round_q;
+  assign sum1_i = 35'(p1_ii) + qq1 + addend1;
+  assign sum1_q = 35'(p1_sum) - 35'(p1_ii) + qq1 + wide1 + round_q;
 
   logic signed [25:0] out0_i;
   logic signed [19:0] out0_q;
@@ -740,24 +813,33 @@ module ceq_solver (
       out1_i <= '0;
       out1_q <= '0;
     end else begin
-      out0_i <= row_mode ? 26'(row0_sum >>> 7) : 26'(sum0_i >>> 13);
+      out0_i <= row_mode ? 26'(sum0_q >>> 7) : 26'(sum0_i >>> 13);
       out0_q <= 20'(sum0_q >>> 13);
-      out1_i <= row_mode ? 26'(row1_sum >>> 7) : 26'(sum1_i >>> 13);
+      out1_i <= row_mode ? 26'(sum1_q >>> 7) : 26'(sum1_i >>> 13);
       out1_q <= 20'(sum1_q >>> 13);
     end
   end
 
   // Sum the gain G over the 64 taps
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gain_clk;
+
+  ceq_clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(state == S_DRAIN || gain_mode),
+    .scan_en(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_i <= '0;
       gain_q <= '0;
     end else if (state == S_DRAIN) begin
       gain_i <= '0;
       gain_q <= '0;
-    end else if (kind[6] == OP_GAIN) begin
+    end else begin
       gain_i <= sum0_i[29:0];
-      gain_q <= sum0_q[29:0];
+      gain_q <= sum1_i[29:0];
     end
   end
 
@@ -801,8 +883,9 @@ module ceq_solver (
 
   assign base0_i = first[7] ? 24'(head0_i) : acc0_i;
   assign base0_q = first[7] ? 24'(head0_q) : acc0_q;
-  assign base1_i = first[7] ? 24'(head1_i) : acc1_i;
-  assign base1_q = first[7] ? 24'(head1_q) : acc1_q;
+  // Row (s, o0 + 1)'s last term subtracts from its held sum
+  assign base1_i = kind[7] == OP_ROW1 ? hold1_i : first[7] ? 24'(head1_i) : acc1_i;
+  assign base1_q = kind[7] == OP_ROW1 ? hold1_q : first[7] ? 24'(head1_q) : acc1_q;
   assign next0_i = take0[7] ? clamp_24(26'(base0_i) - out0_i) : base0_i;
   assign next0_q = take0[7] ? clamp_24(26'(base0_q) - 26'(out0_q)) : base0_q;
   assign next1_i = take1[7] ? clamp_24(26'(base1_i) - out1_i) : base1_i;
@@ -810,49 +893,84 @@ module ceq_solver (
   assign row_clipped = out0_i > 26'sd32767 || out0_i < -26'sd32768
                     || out1_i > 26'sd32767 || out1_i < -26'sd32768;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Write each row end into the iterate straight from stage 8
+  assign write_enable = kind[7] == OP_END0 || kind[7] == OP_END1;
+  assign write_row = {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
+  assign write_data = {clamp_16(out1_i), clamp_16(out0_i)};
+
+  // Clock each group of stage 8 only in the operations that write it
+  logic acc_clk;
+  logic hold0_clk;
+  logic hold1_clk;
+  logic diag_load_clk;
+
+  ceq_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_TERM),
+    .scan_en(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  ceq_clock_gate u_hold0_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_TERM && last[7]),
+    .scan_en(scan_en),
+    .gated_clk(hold0_clk)
+  );
+
+  ceq_clock_gate u_hold1_gate (
+    .clk(clk),
+    .enable((kind[7] == OP_TERM && last[7]) || kind[7] == OP_ROW1),
+    .scan_en(scan_en),
+    .gated_clk(hold1_clk)
+  );
+
+  ceq_clock_gate u_diag_load_gate (
+    .clk(clk),
+    .enable(kind[7] == OP_SCALE),
+    .scan_en(scan_en),
+    .gated_clk(diag_load_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc0_i <= '0;
       acc0_q <= '0;
       acc1_i <= '0;
       acc1_q <= '0;
+    end else begin
+      acc0_i <= next0_i;
+      acc0_q <= next0_q;
+      acc1_i <= next1_i;
+      acc1_q <= next1_q;
+    end
+  end
+
+  always_ff @(posedge hold0_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold0_i <= '0;
       hold0_q <= '0;
+    end else begin
+      hold0_i <= next0_i;
+      hold0_q <= next0_q;
+    end
+  end
+
+  always_ff @(posedge hold1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold1_i <= '0;
       hold1_q <= '0;
-      write_data <= '0;
-      write_enable <= 1'b0;
-      write_row <= '0;
+    end else begin
+      hold1_i <= next1_i;
+      hold1_q <= next1_q;
+    end
+  end
+
+  always_ff @(posedge diag_load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       diag_load <= '0;
     end else begin
-      write_enable <= kind[7] == OP_END0 || kind[7] == OP_END1;
-      case (kind[7])
-        OP_TERM: begin
-          acc0_i <= next0_i;
-          acc0_q <= next0_q;
-          acc1_i <= next1_i;
-          acc1_q <= next1_q;
-          if (last[7]) begin
-            hold0_i <= next0_i;
-            hold0_q <= next0_q;
-            hold1_i <= next1_i;
-            hold1_q <= next1_q;
-          end
-        end
-        OP_ROW1: begin
-          hold1_i <= clamp_24(26'(hold1_i) - out1_i);
-          hold1_q <= clamp_24(26'(hold1_q) - 26'(out1_q));
-        end
-        OP_END0, OP_END1: begin
-          write_data <= {clamp_16(out1_i), clamp_16(out0_i)};
-          write_row <= {prev_row0[5:2], kind[7] == OP_END1, prev_row0[0]};
-        end
-        OP_SCALE: begin
-          diag_load <= out0_i[15:0];
-        end
-        default: begin
-        end
-      endcase
+      diag_load <= out0_i[15:0];
     end
   end
 
@@ -876,10 +994,19 @@ module ceq_solver (
 
   assign loaded_sum = 17'(a_i) + $signed({1'b0, diag_load});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic divisor_clk;
+
+  ceq_clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(kind[5] == OP_DIAG),
+    .scan_en(scan_en),
+    .gated_clk(divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor <= 16'(ceq_pkg::DIAG_FLOOR);
-    end else if (kind[5] == OP_DIAG) begin
+    end else begin
       divisor <= loaded_sum < $signed(17'(ceq_pkg::DIAG_FLOOR)) ? 16'(ceq_pkg::DIAG_FLOOR) : loaded_sum[15:0];
     end
   end
@@ -887,20 +1014,33 @@ module ceq_solver (
   ceq_solver_recip u_recip (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .begin_divide(kind[6] == OP_DIAG),
     .divisor(divisor),
     .done(divide_done),
     .quotient(divide_quotient)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        recip[s] <= '0;
+  for (genvar s = 0; s < 4; s++) begin : g_recip
+    logic        recip_clk;
+    logic [17:0] value;
+
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(state == S_DIAG && divide_done && diag_stream == 2'(s)),
+      .scan_en(scan_en),
+      .gated_clk(recip_clk)
+    );
+
+    always_ff @(posedge recip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= divide_quotient;
       end
-    end else if (state == S_DIAG && divide_done) begin
-      recip[diag_stream] <= divide_quotient;
     end
+
+    assign recip[s] = value;
   end
 
   // Tap reads: the peak T on block 0, each pair's right-hand side, and the channel pass
@@ -1077,29 +1217,52 @@ module ceq_solver (
   tap_mode_t          commit_kind;
   logic               commit_second;
 
+  logic stage_i_clk;
+  logic stage_q_clk;
+
+  ceq_clock_gate u_stage_i_gate (
+    .clk(clk),
+    .enable(tap_valid[4] && !tap_part[4][0]),
+    .scan_en(scan_en),
+    .gated_clk(stage_i_clk)
+  );
+
+  ceq_clock_gate u_stage_q_gate (
+    .clk(clk),
+    .enable(tap_valid[4] && tap_part[4][0]),
+    .scan_en(scan_en),
+    .gated_clk(stage_q_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_i <= '0;
-      stage_q <= '0;
-      stage_abs_i <= '0;
-      stage_abs_q <= '0;
       commit <= 1'b0;
+    end else begin
+      commit <= tap_valid[4] && tap_part[4][0] && !start && !stop;
+    end
+  end
+
+  always_ff @(posedge stage_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_i <= '0;
+      stage_abs_i <= '0;
+    end else begin
+      stage_i <= tap_value;
+      stage_abs_i <= tap_magnitude;
+    end
+  end
+
+  always_ff @(posedge stage_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+      stage_abs_q <= '0;
       commit_kind <= TAP_IDLE;
       commit_second <= 1'b0;
     end else begin
-      commit <= 1'b0;
-      if (tap_valid[4]) begin
-        if (!tap_part[4][0]) begin
-          stage_i <= tap_value;
-          stage_abs_i <= tap_magnitude;
-        end else begin
-          stage_q <= tap_value;
-          stage_abs_q <= tap_magnitude;
-          commit <= !start && !stop;
-          commit_kind <= tap_kind[4];
-          commit_second <= tap_part[4][1];
-        end
-      end
+      stage_q <= tap_value;
+      stage_abs_q <= tap_magnitude;
+      commit_kind <= tap_kind[4];
+      commit_second <= tap_part[4][1];
     end
   end
 
@@ -1141,42 +1304,71 @@ module ceq_solver (
   assign peak_six = 21'({peak, 2'd0}) + 21'({peak, 1'd0});
   assign zero_tap = block0 && {sized_value, 4'd0} < peak_six;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_clk;
+
+  ceq_clock_gate u_peak_gate (
+    .clk(clk),
+    .enable(state == S_RAW || (sized && sized_kind == TAP_PEAK && sized_value > peak)),
+    .scan_en(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= '0;
     end else if (state == S_RAW) begin
       peak <= '0;
-    end else if (sized && sized_kind == TAP_PEAK && sized_value > peak) begin
+    end else begin
       peak <= sized_value;
     end
   end
 
   // Take the right-hand side of a pair, and clear a zeroed tap a cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_take;
+  logic head_zero;
+  logic head0_clk;
+  logic head1_clk;
+
+  assign head_take = commit && commit_kind == TAP_HEADS;
+  assign head_zero = sized && sized_kind == TAP_HEADS && zero_tap;
+
+  ceq_clock_gate u_head0_gate (
+    .clk(clk),
+    .enable((head_take && !commit_second) || (head_zero && !sized_second)),
+    .scan_en(scan_en),
+    .gated_clk(head0_clk)
+  );
+
+  ceq_clock_gate u_head1_gate (
+    .clk(clk),
+    .enable((head_take && commit_second) || (head_zero && sized_second)),
+    .scan_en(scan_en),
+    .gated_clk(head1_clk)
+  );
+
+  always_ff @(posedge head0_clk or negedge rst_n) begin
     if (!rst_n) begin
       head0_i <= '0;
       head0_q <= '0;
+    end else if (head_zero && !sized_second) begin
+      head0_i <= '0;
+      head0_q <= '0;
+    end else begin
+      head0_i <= stage_i;
+      head0_q <= stage_q;
+    end
+  end
+
+  always_ff @(posedge head1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head1_i <= '0;
+      head1_q <= '0;
+    end else if (head_zero && sized_second) begin
       head1_i <= '0;
       head1_q <= '0;
     end else begin
-      if (commit && commit_kind == TAP_HEADS) begin
-        if (commit_second) begin
-          head1_i <= stage_i;
-          head1_q <= stage_q;
-        end else begin
-          head0_i <= stage_i;
-          head0_q <= stage_q;
-        end
-      end
-      if (sized && sized_kind == TAP_HEADS && zero_tap) begin
-        if (sized_second) begin
-          head1_i <= '0;
-          head1_q <= '0;
-        end else begin
-          head0_i <= '0;
-          head0_q <= '0;
-        end
-      end
+      head1_i <= stage_i;
+      head1_q <= stage_q;
     end
   end
 
@@ -1199,14 +1391,29 @@ module ceq_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chan_full <= 1'b0;
-      chan_word <= '0;
     end else if (start || stop || launch) begin
       chan_full <= 1'b0;
     end else if (gain_enter) begin
       chan_full <= 1'b1;
-      chan_word <= zero_tap ? 24'd0 : sized_word;
     end else if (chan_write && chan_full && (!sd_req || sd_gnt)) begin
       chan_full <= 1'b0;
+    end
+  end
+
+  logic chan_clk;
+
+  ceq_clock_gate u_chan_gate (
+    .clk(clk),
+    .enable(gain_enter && !start && !stop && !launch),
+    .scan_en(scan_en),
+    .gated_clk(chan_clk)
+  );
+
+  always_ff @(posedge chan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_word <= '0;
+    end else begin
+      chan_word <= zero_tap ? 24'd0 : sized_word;
     end
   end
 
@@ -1234,9 +1441,6 @@ module ceq_solver (
         load_index[k] <= '0;
       end
       ld_valid <= 1'b0;
-      ld_index <= '0;
-      ld_coef <= '0;
-      ld_chan <= '0;
     end else if (state != S_LOAD || stop || start) begin
       load_count <= '0;
       sl_req <= 1'b0;
@@ -1256,11 +1460,27 @@ module ceq_solver (
       load_valid[2] <= load_valid[1];
       load_index[2] <= load_index[1];
       ld_valid <= load_valid[2];
-      if (load_valid[2]) begin
-        ld_index <= load_index[2];
-        ld_coef <= {coef_q, coef_i};
-        ld_chan <= sd_rdata;
-      end
+    end
+  end
+
+  logic load_out_clk;
+
+  ceq_clock_gate u_load_out_gate (
+    .clk(clk),
+    .enable(state == S_LOAD && !stop && !start && load_valid[2]),
+    .scan_en(scan_en),
+    .gated_clk(load_out_clk)
+  );
+
+  always_ff @(posedge load_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_index <= '0;
+      ld_coef <= '0;
+      ld_chan <= '0;
+    end else begin
+      ld_index <= load_index[2];
+      ld_coef <= {coef_q, coef_i};
+      ld_chan <= sd_rdata;
     end
   end
 

@@ -3,6 +3,7 @@
 module ceq_chip_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        wr_req,
   input  logic        wr_bank,
@@ -118,39 +119,63 @@ module ceq_chip_buffer (
   logic [31:0] est_reg_a0_b1;
   logic [31:0] est_reg_a1_b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock each read register only in the cycle that it takes the macro output
+  logic [1:0] eq_clk;
+  logic [1:0] est_clk;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read_gate
+    ceq_clock_gate u_eq_gate (
+      .clk(clk),
+      .enable(eq_read_done[bank]),
+      .scan_en(scan_en),
+      .gated_clk(eq_clk[bank])
+    );
+
+    ceq_clock_gate u_est_gate (
+      .clk(clk),
+      .enable(est_read_done[bank]),
+      .scan_en(scan_en),
+      .gated_clk(est_clk[bank])
+    );
+  end
+
+  always_ff @(posedge eq_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       eq_reg_a0_b0 <= '0;
       eq_reg_a1_b0 <= '0;
-      est_reg_a0_b0 <= '0;
-      est_reg_a1_b0 <= '0;
     end else begin
-      if (eq_read_done[0]) begin
-        eq_reg_a0_b0 <= dout_a0_b0;
-        eq_reg_a1_b0 <= dout_a1_b0;
-      end
-      if (est_read_done[0]) begin
-        est_reg_a0_b0 <= dout_a0_b0;
-        est_reg_a1_b0 <= dout_a1_b0;
-      end
+      eq_reg_a0_b0 <= dout_a0_b0;
+      eq_reg_a1_b0 <= dout_a1_b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge est_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      est_reg_a0_b0 <= '0;
+      est_reg_a1_b0 <= '0;
+    end else begin
+      est_reg_a0_b0 <= dout_a0_b0;
+      est_reg_a1_b0 <= dout_a1_b0;
+    end
+  end
+
+  always_ff @(posedge eq_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       eq_reg_a0_b1 <= '0;
       eq_reg_a1_b1 <= '0;
+    end else begin
+      eq_reg_a0_b1 <= dout_a0_b1;
+      eq_reg_a1_b1 <= dout_a1_b1;
+    end
+  end
+
+  always_ff @(posedge est_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       est_reg_a0_b1 <= '0;
       est_reg_a1_b1 <= '0;
     end else begin
-      if (eq_read_done[1]) begin
-        eq_reg_a0_b1 <= dout_a0_b1;
-        eq_reg_a1_b1 <= dout_a1_b1;
-      end
-      if (est_read_done[1]) begin
-        est_reg_a0_b1 <= dout_a0_b1;
-        est_reg_a1_b1 <= dout_a1_b1;
-      end
+      est_reg_a0_b1 <= dout_a0_b1;
+      est_reg_a1_b1 <= dout_a1_b1;
     end
   end
 

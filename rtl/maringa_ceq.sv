@@ -168,6 +168,7 @@ module maringa_ceq
   ceq_chip_buffer u_chip_buffer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .wr_req(wr_req),
     .wr_bank(wr_bank),
     .wr_addr(wr_addr),

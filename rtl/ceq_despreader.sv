@@ -3,6 +3,7 @@
 module ceq_despreader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        stop,
   input  logic [35:0] code_state [0:3],
@@ -42,16 +43,29 @@ module ceq_despreader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived <= 1'b0;
+    end else begin
+      arrived <= p1_valid && !clear;
+    end
+  end
+
+  logic take_clk;
+
+  ceq_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(p1_valid),
+    .scan_en(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       chip <= '0;
       data_i <= '0;
       data_q <= '0;
     end else begin
-      arrived <= p1_valid && !clear;
-      if (p1_valid) begin
-        chip <= p1_chip;
-        data_i <= p1_data[9:0];
-        data_q <= p1_data[19:10];
-      end
+      chip <= p1_chip;
+      data_i <= p1_data[9:0];
+      data_q <= p1_data[19:10];
     end
   end
 
@@ -90,17 +104,33 @@ module ceq_despreader (
   logic [15:0]        codes_i;
   logic [15:0]        codes_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic arrived_clk;
+
+  ceq_clock_gate u_arrived_gate (
+    .clk(clk),
+    .enable(arrived),
+    .scan_en(scan_en),
+    .gated_clk(arrived_clk)
+  );
+
+  always_ff @(posedge arrived_clk or negedge rst_n) begin
     if (!rst_n) begin
       z_i <= '0;
       z_q <= '0;
       index <= '0;
-      codes_i <= '0;
-      codes_q <= '0;
-    end else if (arrived) begin
+    end else begin
       z_i <= term_yi_zi + term_yq_zq;
       z_q <= term_yq_zi - term_yi_zq;
       index <= chip[3:0];
+    end
+  end
+
+  // Keep each chip's code bits apart, as each bit has an enable of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      codes_i <= '0;
+      codes_q <= '0;
+    end else if (arrived) begin
       codes_i[chip[3:0]] <= code_i;
       codes_q[chip[3:0]] <= code_q;
     end
@@ -139,25 +169,52 @@ module ceq_despreader (
     if (!rst_n) begin
       rotating <= 1'b0;
       code <= 4'd1;
-      symbol_base <= '0;
     end else if (clear) begin
       rotating <= 1'b0;
       code <= 4'd1;
     end else if (arrived) begin
       rotating <= 1'b1;
       code <= 4'd1;
-      symbol_base <= {chip[15:4], 4'd0};
     end else if (rotating) begin
       rotating <= !last_code;
       code <= code + 4'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic base_enable;
+  logic base_clk;
+
+  assign base_enable = arrived && !clear;
+
+  ceq_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(base_enable),
+    .scan_en(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_base <= '0;
+    end else begin
+      symbol_base <= {chip[15:4], 4'd0};
+    end
+  end
+
+  logic rotate_clk;
+
+  ceq_clock_gate u_rotate_gate (
+    .clk(clk),
+    .enable(rotating),
+    .scan_en(scan_en),
+    .gated_clk(rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
-    end else if (rotating) begin
+    end else begin
       sum_i <= {next_i, sum_i[14:1]};
       sum_q <= {next_q, sum_q[14:1]};
     end
@@ -167,12 +224,23 @@ module ceq_despreader (
   logic [14:0] sign_i;
   logic [14:0] sign_q;
   logic        sliced;
+  logic        slice_enable;
+  logic        slice_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slice_enable = rotating && last_chip;
+
+  ceq_clock_gate u_slice_gate (
+    .clk(clk),
+    .enable(slice_enable),
+    .scan_en(scan_en),
+    .gated_clk(slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       sign_i <= '0;
       sign_q <= '0;
-    end else if (rotating && last_chip) begin
+    end else begin
       sign_i <= {next_i[15], sign_i[14:1]};
       sign_q <= {next_q[15], sign_q[14:1]};
     end
@@ -182,20 +250,35 @@ module ceq_despreader (
   logic [15:0] write_codes_i;
   logic [15:0] write_codes_q;
   logic [15:0] write_base;
+  logic        symbol_end;
+  logic        symbol_clk;
+
+  assign symbol_end = rotating && last_chip && last_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sliced <= 1'b0;
+    end else begin
+      sliced <= symbol_end && !clear;
+    end
+  end
+
+  ceq_clock_gate u_symbol_gate (
+    .clk(clk),
+    .enable(symbol_end),
+    .scan_en(scan_en),
+    .gated_clk(symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_codes_i <= '0;
       write_codes_q <= '0;
       write_base <= '0;
     end else begin
-      sliced <= rotating && last_chip && last_code && !clear;
-      if (rotating && last_chip && last_code) begin
-        write_codes_i <= codes_i;
-        write_codes_q <= codes_q;
-        write_base <= symbol_base;
-      end
+      write_codes_i <= codes_i;
+      write_codes_q <= codes_q;
+      write_base <= symbol_base;
     end
   end
 
@@ -252,35 +335,63 @@ module ceq_despreader (
 
   // Write the 16 code sums in free cycles of the decision memory
   logic write_done;
+  logic write_next;
+  logic write_clk;
 
   assign write_done = dm_we && dm_gnt && (word_next == 4'd0);
+  assign write_next = !clear && (sliced || (dm_we && dm_gnt && !write_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_we <= 1'b0;
-      dm_addr <= '0;
-      dm_wdata <= '0;
       word_next <= '0;
     end else if (clear) begin
       dm_we <= 1'b0;
       word_next <= '0;
-    end else if (sliced || (dm_we && dm_gnt && !write_done)) begin
+    end else if (write_next) begin
       dm_we <= 1'b1;
-      dm_addr <= {write_base[5:4], word};
-      dm_wdata <= {sum_word_q, sum_word_i};
       word_next <= word + 4'd1;
     end else if (write_done) begin
       dm_we <= 1'b0;
     end
   end
 
+  ceq_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_next),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_addr <= '0;
+      dm_wdata <= '0;
+    end else begin
+      dm_addr <= {write_base[5:4], word};
+      dm_wdata <= {sum_word_q, sum_word_i};
+    end
+  end
+
   // Publish the chip below which every code sum is written
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic publish_enable;
+  logic publish_clk;
+
+  assign publish_enable = clear || write_done;
+
+  ceq_clock_gate u_publish_gate (
+    .clk(clk),
+    .enable(publish_enable),
+    .scan_en(scan_en),
+    .gated_clk(publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_chip <= '0;
     end else if (clear) begin
       dec_chip <= '0;
-    end else if (write_done) begin
+    end else begin
       dec_chip <= write_base + 16'd16;
     end
   end

@@ -487,6 +487,7 @@ module maringa_ceq
   ceq_despreader u_despreader (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(start),
     .stop(stop),
     .code_state(code_state),

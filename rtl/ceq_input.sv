@@ -3,6 +3,7 @@
 module ceq_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic        smp_frame,
@@ -95,42 +96,74 @@ module ceq_input (
   logic [31:0] even_word;
   logic        take_even;
   logic        take_odd;
+  logic        even_enable;
+  logic        even_clk;
 
   assign take_even = running && in_valid && (in_frame || !have_even);
   assign take_odd = running && in_valid && !in_frame && have_even;
+  assign even_enable = !clear && (first_word || take_even);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_even <= 1'b0;
-      even_word <= '0;
     end else if (clear) begin
       have_even <= 1'b0;
     end else if (first_word || take_even) begin
       have_even <= 1'b1;
-      even_word <= in_data;
     end else if (take_odd) begin
       have_even <= 1'b0;
     end
   end
 
+  ceq_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(even_enable),
+    .scan_en(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_word <= '0;
+    end else begin
+      even_word <= in_data;
+    end
+  end
+
   // Hold the chip until its bank is free
   logic chip_written;
+  logic pair_enable;
+  logic pair_clk;
 
   assign chip_written = wr_req && wr_gnt;
+  assign pair_enable = !clear && take_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_req <= 1'b0;
-      wr_data_a0 <= '0;
-      wr_data_a1 <= '0;
     end else if (clear) begin
       wr_req <= 1'b0;
     end else if (take_odd) begin
       wr_req <= 1'b1;
-      wr_data_a0 <= {in_data[15:0], even_word[15:0]};
-      wr_data_a1 <= {in_data[31:16], even_word[31:16]};
     end else if (chip_written) begin
       wr_req <= 1'b0;
+    end
+  end
+
+  ceq_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_enable),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data_a0 <= '0;
+      wr_data_a1 <= '0;
+    end else begin
+      wr_data_a0 <= {in_data[15:0], even_word[15:0]};
+      wr_data_a1 <= {in_data[31:16], even_word[31:16]};
     end
   end
 
@@ -149,12 +182,10 @@ module ceq_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      fill_chip <= '0;
       blk_done <= 1'b0;
       block_in_frame <= '0;
     end else if (clear) begin
       running <= 1'b0;
-      fill_chip <= '0;
       blk_done <= 1'b0;
       block_in_frame <= '0;
     end else begin
@@ -162,12 +193,31 @@ module ceq_input (
       if (first_word) begin
         running <= 1'b1;
       end
-      if (chip_written) begin
-        fill_chip <= fill_chip + 16'd1;
-      end
       if (last_chip) begin
         block_in_frame <= frame_end ? 8'd0 : block_in_frame + 8'd1;
       end
+    end
+  end
+
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = clear || chip_written;
+
+  ceq_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_chip <= '0;
+    end else if (clear) begin
+      fill_chip <= '0;
+    end else begin
+      fill_chip <= fill_chip + 16'd1;
     end
   end
 
@@ -204,13 +254,25 @@ module ceq_input (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
+  for (genvar index = 0; index < 4; index++) begin : g_code_state
+    logic table_enable;
+    logic table_clk;
+
+    assign table_enable = block_start && (fill_chip[9:8] == 2'(index));
+
+    ceq_clock_gate u_table_gate (
+      .clk(clk),
+      .enable(table_enable),
+      .scan_en(scan_en),
+      .gated_clk(table_clk)
+    );
+
+    always_ff @(posedge table_clk or negedge rst_n) begin
+      if (!rst_n) begin
         code_state[index] <= '0;
+      end else begin
+        code_state[index] <= {state_y, state_x};
       end
-    end else if (block_start) begin
-      code_state[fill_chip[9:8]] <= {state_y, state_x};
     end
   end
 

@@ -133,6 +133,7 @@ module maringa_ceq
   ceq_input u_input (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_run(cfg_run),
     .cfg_code(cfg_code),
     .start(start),

@@ -5,6 +5,7 @@ module ceq_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stall,
   input  logic        flush,
   input  logic        restart,
@@ -45,22 +46,37 @@ module ceq_output
   logic [15:0] sum_chip;
   logic [23:0] sum_i;
   logic [23:0] sum_q;
+  logic        sum_enable;
+  logic        sum_clk;
+
+  assign sum_enable = !(flush || start) && advance && p2_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-      sum_chip <= '0;
-      sum_i <= '0;
-      sum_q <= '0;
     end else if (flush || start) begin
       sum_valid <= 1'b0;
     end else if (advance) begin
       sum_valid <= p2_valid;
-      if (p2_valid) begin
-        sum_chip <= p2_chip;
-        sum_i <= p2_i + rg_add[23:0];
-        sum_q <= p2_q + rg_add[47:24];
-      end
+    end
+  end
+
+  ceq_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_enable),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_chip <= '0;
+      sum_i <= '0;
+      sum_q <= '0;
+    end else begin
+      sum_chip <= p2_chip;
+      sum_i <= p2_i + rg_add[23:0];
+      sum_q <= p2_q + rg_add[47:24];
     end
   end
 
@@ -82,7 +98,8 @@ module ceq_output
 
   // FIFO, entry 0 drives the port
   logic [19:0] entry [FIFO_DEPTH];
-  logic [19:0] entry_next [FIFO_DEPTH];
+  logic [19:0] entry_load [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] entry_enable;
   logic [FIFO_DEPTH-1:0] full;
   logic [FIFO_DEPTH-1:0] full_next;
   logic [2:0]  level_next;
@@ -100,16 +117,16 @@ module ceq_output
   // Shift out on a transfer, then write behind the last full entry
   always_comb begin
     logic [FIFO_DEPTH-1:0] shifted;
+    logic                  write_here;
     shifted = pop ? (full >> 1) : full;
     full_next = shifted;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      entry_next[i] = entry[i];
-      if (pop) begin
-        entry_next[i] = (i + 1 < FIFO_DEPTH) ? entry[(i + 1) % FIFO_DEPTH] : 20'd0;
-      end
-      if (push && !shifted[i] && (i == 0 || shifted[(i + FIFO_DEPTH - 1) % FIFO_DEPTH])) begin
+      write_here = push && !shifted[i] && (i == 0 || shifted[(i + FIFO_DEPTH - 1) % FIFO_DEPTH]);
+      entry_enable[i] = !start && (pop || write_here);
+      entry_load[i] = (i + 1 < FIFO_DEPTH) ? entry[(i + 1) % FIFO_DEPTH] : 20'd0;
+      if (write_here) begin
         full_next[i] = 1'b1;
-        entry_next[i] = push_data;
+        entry_load[i] = push_data;
       end
     end
   end
@@ -130,19 +147,33 @@ module ceq_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= '0;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        entry[i] <= '0;
-      end
       fifo_level <= '0;
     end else if (start) begin
       full <= '0;
       fifo_level <= '0;
     end else begin
       full <= full_next;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        entry[i] <= entry_next[i];
-      end
       fifo_level <= level_next;
+    end
+  end
+
+  // Clock each entry only when it shifts or takes the new chip
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    ceq_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_enable[i]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[i] <= '0;
+      end else begin
+        entry[i] <= entry_load[i];
+      end
     end
   end
 
@@ -152,8 +183,6 @@ module ceq_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_chip <= FIRST_OUTPUT;
-      zero_end <= FIRST_OUTPUT;
-      gap_end <= FIRST_OUTPUT;
       gap_on <= 1'b0;
       zero_on <= 1'b0;
     end else if (start) begin
@@ -167,8 +196,6 @@ module ceq_output
     end else if (restart) begin
       // Fill every dropped chip up to the restart block, and zero its first sixteen
       next_chip <= next_chip + 16'(push);
-      gap_end <= pass_start_chip;
-      zero_end <= pass_start_chip + 16'd16;
       gap_on <= (next_chip + 16'(push)) != pass_start_chip;
       zero_on <= 1'b1;
     end else begin
@@ -177,6 +204,29 @@ module ceq_output
       if (write_sum && !zeroed) begin
         zero_on <= 1'b0;
       end
+    end
+  end
+
+  // Take the restart block's bounds
+  logic restart_enable;
+  logic restart_clk;
+
+  assign restart_enable = !start && !stop && restart;
+
+  ceq_clock_gate u_restart_gate (
+    .clk(clk),
+    .enable(restart_enable),
+    .scan_en(scan_en),
+    .gated_clk(restart_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_end <= FIRST_OUTPUT;
+      gap_end <= FIRST_OUTPUT;
+    end else begin
+      gap_end <= pass_start_chip;
+      zero_end <= pass_start_chip + 16'd16;
     end
   end
 

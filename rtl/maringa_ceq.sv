@@ -462,6 +462,7 @@ module maringa_ceq
   ceq_output u_output (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stall(stall_out),
     .flush(flush_out),
     .restart(restart_out),

@@ -3,6 +3,7 @@
 module ceq_est_memory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        em_req,
   input  logic        em_we,
@@ -42,15 +43,28 @@ module ceq_est_memory (
   logic        read_done;
   logic [47:0] read_data;
 
+  logic        read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
-      read_data <= '0;
     end else begin
       read_done <= sm_req || (em_gnt && !em_we);
-      if (read_done) begin
-        read_data <= dout;
-      end
+    end
+  end
+
+  ceq_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_done),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= dout;
     end
   end
 

@@ -241,6 +241,7 @@ module maringa_ceq
   ceq_est_memory u_est_memory (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .em_req(em_req),
     .em_we(em_we),
     .em_addr(em_addr),

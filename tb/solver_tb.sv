@@ -105,6 +105,7 @@ module solver_tb;
   ceq_est_memory u_est_memory (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .em_req(em_req),
     .em_we(em_we),
     .em_addr(em_addr),

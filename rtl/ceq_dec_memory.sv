@@ -3,6 +3,7 @@
 module ceq_dec_memory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dr_req,
   input  logic [5:0]  dr_addr,
@@ -86,6 +87,8 @@ module ceq_dec_memory (
   logic       code_pending;
   logic       tap_pending;
   logic [7:0] unused_rdata;
+  logic       code_clk;
+  logic       tap_clk;
 
   assign unused_rdata = rdata[31:24];
 
@@ -93,17 +96,39 @@ module ceq_dec_memory (
     if (!rst_n) begin
       code_pending <= 1'b0;
       tap_pending <= 1'b0;
-      dr_data <= '0;
-      sd_rdata <= '0;
     end else begin
       code_pending <= dr_req;
       tap_pending <= sl_gnt || (sd_gnt && !sd_we) || (et_gnt && !et_we);
-      if (code_pending) begin
-        dr_data <= rdata[11:0];
-      end
-      if (tap_pending) begin
-        sd_rdata <= rdata[23:0];
-      end
+    end
+  end
+
+  ceq_clock_gate u_code_gate (
+    .clk(clk),
+    .enable(code_pending),
+    .scan_en(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  ceq_clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(tap_pending),
+    .scan_en(scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_data <= '0;
+    end else begin
+      dr_data <= rdata[11:0];
+    end
+  end
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sd_rdata <= '0;
+    end else begin
+      sd_rdata <= rdata[23:0];
     end
   end
 

@@ -507,6 +507,7 @@ module maringa_ceq
   ceq_dec_memory u_dec_memory (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),

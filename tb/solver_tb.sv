@@ -120,6 +120,7 @@ module solver_tb;
   ceq_dec_memory u_dec_memory (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),

@@ -5,6 +5,7 @@ module ceq_config
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                ring_rst_n,
 
   input  logic [CFG_W-1:0]    shadow,
@@ -86,10 +87,19 @@ module ceq_config
 
   assign stage = settled && (toggle_sync != toggle_seen);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_clk;
+
+  ceq_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       staging <= CFG_RESET;
-    end else if (stage) begin
+    end else begin
       staging <= shadow;
     end
   end
@@ -117,14 +127,23 @@ module ceq_config
   end
 
   // Apply the staged word
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic commit_clk;
+
+  ceq_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(commit),
+    .scan_en(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run <= CFG_RESET[0];
       cfg_code <= CFG_RESET[13:1];
       cfg_load <= CFG_RESET[21:14];
       cfg_sweeps <= CFG_RESET[25:22];
       cfg_amp <= CFG_RESET[35:26];
-    end else if (commit) begin
+    end else begin
       cfg_run <= staging[0];
       cfg_code <= staging[13:1];
       cfg_load <= staging[21:14];

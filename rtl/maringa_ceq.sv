@@ -98,6 +98,7 @@ module maringa_ceq
   ceq_config u_config (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ring_rst_n(ring_rst_n),
     .shadow(shadow),
     .update_toggle(update_toggle),

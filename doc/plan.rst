@@ -816,7 +816,12 @@ one on ``clk_ring`` (chain 8), balanced by flop count and stitched by
 placement. No chain crosses a domain or ends on a synchronizer's first stage.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains
 are stitched. Clock gates are ``sg13g2_slgcp_1`` behind ``ceq_clock_gate``, with
-their test enable on ``scan_en``.
+their test enable on ``scan_en``. Besides the large arrays, the despreader, the
+input, the output, the chip buffer, both memories' read registers and the
+configuration copy clock their larger register groups that share one write enable
+through a gate, and write it without the enable, because one gate costs less
+than a hold on every bit. Registers whose bits each have an enable of their own
+keep their holds.
 
 
 Size and lane count
@@ -1286,8 +1291,9 @@ regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
 ``stop``, the restart pulse (``restart_out``, for an overrun and for a drop
 before the first weights) and ``pass_start_chip`` (the first pass-1 output
 chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
-stage too. The regenerator takes ``start`` to clear ``AG``. The estimator, the
-solver and the lanes take ``scan_en`` for their clock gates.
+stage too. The regenerator takes ``start`` to clear ``AG``. Every unit but the
+sequencer, the ring and the reset synchronizers takes ``scan_en`` for its clock
+gates.
 
 The solver reads the lag words into a register beside itself, one stage
 after the pin register of ``u_est_ram``, because the two are far apart. A

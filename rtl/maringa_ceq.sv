@@ -98,6 +98,7 @@ module maringa_ceq
   ceq_config u_config (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ring_rst_n(ring_rst_n),
     .shadow(shadow),
     .update_toggle(update_toggle),
@@ -133,6 +134,7 @@ module maringa_ceq
   ceq_input u_input (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_run(cfg_run),
     .cfg_code(cfg_code),
     .start(start),
@@ -168,6 +170,7 @@ module maringa_ceq
   ceq_chip_buffer u_chip_buffer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .wr_req(wr_req),
     .wr_bank(wr_bank),
     .wr_addr(wr_addr),
@@ -239,6 +242,7 @@ module maringa_ceq
   ceq_est_memory u_est_memory (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .em_req(em_req),
     .em_we(em_we),
     .em_addr(em_addr),
@@ -460,6 +464,7 @@ module maringa_ceq
   ceq_output u_output (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stall(stall_out),
     .flush(flush_out),
     .restart(restart_out),
@@ -486,6 +491,7 @@ module maringa_ceq
   ceq_despreader u_despreader (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(start),
     .stop(stop),
     .code_state(code_state),
@@ -502,6 +508,7 @@ module maringa_ceq
   ceq_dec_memory u_dec_memory (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),

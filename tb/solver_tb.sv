@@ -105,6 +105,7 @@ module solver_tb;
   ceq_est_memory u_est_memory (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .em_req(em_req),
     .em_we(em_we),
     .em_addr(em_addr),
@@ -119,6 +120,7 @@ module solver_tb;
   ceq_dec_memory u_dec_memory (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .dr_req(dr_req),
     .dr_addr(dr_addr),
     .dr_data(dr_data),

@@ -66,7 +66,8 @@ the same way and added here.
      - No prefetch. Equalizer reads have first priority, the writer waits at
        most one cycle, and each reader has its own read register (Schedule).
      - ``collide``, and the assertion ``a_read_to_product`` in the lane row,
-       which checks every equalizer read against the seven-cycle limit
+       which checks that every equalizer read reaches its accumulator in six
+       cycles, within the limit of seven
    * - DR-6
      - A slot at -9 dBFS sums 10.4 M against a 24-bit limit of 8.39 M, the
        matrix turns indefinite, and diverged weights are loaded.

@@ -991,9 +991,10 @@ not cover the SRAM input hold of 0.34 ns there less a flop's clock-to-output,
 so about 175 delay cells remain on SRAM input pins (runs R04 and R06).
 
 From the cycle a chip-buffer read is issued to the cycle its product is added
-into a lane accumulator there are at most seven cycles: SRAM access, read
-register, broadcast register (cleaned in pass 2), lane operand, two multiplier
-stages and the accumulator.
+into a lane accumulator there are six cycles: SRAM access, read register,
+broadcast register (cleaned in pass 2), lane operand, one multiplier stage and
+the accumulator. The limit is seven, which the lanes met with two multiplier
+stages until the area recovery of run R19.
 
 .. list-table::
    :header-rows: 1

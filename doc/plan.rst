@@ -842,9 +842,11 @@ and 14,298 flops, 21,000 cells and 1,300 flops more than before it, and this
 is the planned size from run R12 on. The estimator's multipliers are about
 14,000 of the growth (a complex 8 by 8 product is about 1,400 cells without a
 full-adder cell) and the solver's second MAC about 5,600. The RTL changes
-of run R14, whose layout the release carries, moved the count to 87,231
-cells with the same 14,298 flops. The table keeps the first estimate beside
-the measured counts.
+of run R14, whose layout release 1.0 carries, moved the count to 87,231
+cells with the same 14,298 flops. The area recovery of run R19 then took
+the count to 75,798 cells and 13,774 flops without a change to what the
+block computes. The table keeps the first estimate beside the measured
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -854,126 +856,114 @@ the measured counts.
      - R01 cells
      - R12 cells
      - R14 cells
+     - R19 cells
      - R01 flops
      - R12 flops
+     - R19 flops
    * - four lanes and the lane row
      - 14,400
      - 20,133
      - 20,151
      - 20,121
+     - 16,901
      - 3,972
      - 3,972
+     - 3,620
    * - regenerator, broadcast and read sequencer
      - 5,500
      - 12,324
      - 12,182
      - 12,216
+     - 10,802
      - 2,561
      - 2,757
+     - 2,633
    * - estimator and estimate memory
      - 8,500
      - 12,531
      - 24,308
      - 24,455
+     - 24,077
      - 1,297
      - 2,067
+     - 2,050
    * - solver
      - 8,500
      - 13,898
      - 22,712
      - 22,607
+     - 19,397
      - 3,135
      - 3,696
+     - 3,665
    * - despreader and decision memory
      - 3,000
      - 3,402
      - 3,567
      - 3,589
+     - 1,963
      - 767
+     - 790
      - 790
    * - input, chip buffer, output, ring, configuration and resets
      - 2,600
      - 4,247
      - 4,228
      - 4,243
+     - 2,658
      - 970
      - 1,016
+     - 1,016
 
-The lanes and the lane row were later made smaller without changing what
-they compute or when their results leave. Their pipeline data registers load
-through a flush instead of holding, and each complex product is built as two
-sums of products and added into its partial sum from the first multiplier
-stage, so that a product reaches its accumulator six cycles after its read.
-Each pass keeps its partial sums in a ring that the accumulator adds into at
-the head. The last product of an output chip goes into the tail as the ring
-turns by one, so that every sum is back in its place when the move comes.
-The row's chip tags and output words sit behind clock gates. For the four
-lanes and the row, synthesis before and after these changes gives 20,121 and
-16,515 cells, 3,972 and 3,620 flops, and 405,100 and 352,700 um2 at the
-typical corner with flops counted as scan flops.
+Area recovery
+~~~~~~~~~~~~~
 
-The solver was then brought from 22,607 cells and 360,300 um2 of standard
-cells (typical-corner Liberty areas, flops before the scan swap) to 19,463
-cells and 330,000 um2, without a change to what it computes or to the
-cycles of a solve. Each step below was measured by synthesis of the whole
-block (``make synth``), and the placed netlist of the last one was proved
-equivalent to its RTL. The whole block then synthesizes to 83,965 cells and
-14,267 flops and starts at 64.9% on the frozen outline (``make
-floorplan-check``).
+Flops are most of the area. In release 1.0 they were 57% of the standard-cell
+area once swapped for scan flops, and 4,699 of them held their value through a
+feedback gate pair in front of D, about 16.8 um2 a bit (run R18). The
+recovery of run R19 changed the RTL in these ways:
 
-.. list-table::
-   :header-rows: 1
+- Register groups that share an enable sit behind a ``ceq_clock_gate`` and
+  load on every gated edge. This covers the despreader's code sums, the
+  input's code table, the chip buffer's and the memories' read registers,
+  the output's FIFO, the configuration's staging register, the solver's
+  reciprocals, gain and accumulators, the regenerator's sums and add-back
+  operands, and the lane row's chip tags and output words. Pipeline
+  registers that only a flush held now load in every cycle.
+- Each lane builds its complex product as two sums of products and adds it
+  into its partial sum from the first multiplier stage. Each pass keeps its
+  partial sums in a ring that the accumulator adds into at the head. The
+  last product of an output chip goes into the tail as the ring turns by
+  one, so every sum is back in its place when the move comes.
+- Each solver MAC forms its complex product from ``a_i b_i``, ``a_q b_q``
+  and ``(a_i + a_q)(b_i + b_q)``, or ``(a_i - a_q)(b_i + b_q)`` for
+  ``conj(a) b``, with the two operand sums registered in stage 5 beside the
+  operands. The third product is 17 by 17 bits, so six multipliers replace
+  eight. The gain term, whose coefficient comes too late for a sum in stage
+  5, takes the I part of ``G`` from MAC 0 and the Q part from MAC 1, which is
+  given the coefficient with its parts swapped. The row ends are summed in
+  the MACs' own adders and written to the iterate from stage 8.
+- The regenerator adds its chain products straight into the accumulators,
+  without product or staging registers.
+- The estimator's lag sums stay in place instead of shifting out through a
+  chain, and its tap-window registers are decoded from the sweep count.
 
-   * - Step
-     - Solver cells
-     - Solver area, um2
-   * - release 1.0
-     - 22,607
-     - 360,273
-   * - clock gates in place of the holds of 19 register groups
-     - 21,495
-     - 351,582
-   * - row ends summed in the Q adders of the two MACs
-     - 21,064
-     - 347,505
-   * - clock gate on the skew word
-     - 20,971
-     - 346,862
-   * - deferred term through the MAC 1 subtractor
-     - 20,790
-     - 345,058
-   * - stage 7 decodes registered a cycle early
-     - 20,909
-     - 346,488
-   * - normalizer range flags from the bits above the shift
-     - 20,542
-     - 342,095
-   * - row ends written to the iterate from stage 8
-     - 20,410
-     - 339,638
-   * - three real products for each complex product
-     - 19,591
-     - 331,913
-   * - stage 5 operands loaded in every cycle, with no hold
-     - 19,463
-     - 329,955
-
-Each MAC forms its complex product from ``a_i b_i``, ``a_q b_q`` and
-``(a_i + a_q)(b_i + b_q)``, or ``(a_i - a_q)(b_i + b_q)`` for ``conj(a) b``, with
-the two operand sums registered in stage 5 beside the operands. The third
-product is 17 by 17 bits, so six multipliers replace eight. The gain term,
-whose coefficient comes too late for a sum in stage 5, takes the I part of
-``G`` from MAC 0 and the Q part from MAC 1, which is given the coefficient with
-its parts swapped. No operation reads a stage 5 operand that it did not
-load, so the operands hold nothing. Between solves they load the row-end
-operands, which are still then, so the multipliers do not toggle.
+A three-product complex multiply was also built for the lanes, the
+estimator and the regenerator. Synthesis made each of them larger there, so
+they keep four products.
 
 The outline was fixed at the freeze for 56% starting utilization. With the
-full covariance the same die starts at 66.1% (cells counted as scan flops
-plus the SRAMs, run R12) and places at 70.1% after the clock tree and repair,
-which routes without overflow. ``scripts/check_floorplan.py`` holds the die
-and core to the frozen outline and the starting utilization to 66 +- 2%.
-
+full covariance the same die started at 66.1% (cells counted as scan flops
+plus the SRAMs, run R12). After the recovery it starts at 61.7% and places
+at 63.8% (run R19). The 56% figure is not met. What remains is mostly
+storage that the architecture puts in flops: the solver's iterate (2,048
+bits), the coefficient files of the lanes (1,536 bits), the regenerator's
+channel file (1,536 bits), the lanes' partial sums (1,536 bits) and the
+estimator's window and lag sums, together with the estimator's twelve
+complex multiply-accumulates. ``scripts/check_floorplan.py`` holds the die
+and core to the frozen outline and the starting utilization to 56 +- 2%,
+and reports the miss as listed while ``signoff/pending`` carries the row
+``utilization``.
 
 Timing budgets
 --------------

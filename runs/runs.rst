@@ -235,3 +235,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 66.1% (starting)
      - not run
      - not run
+   * - R19 area recovery
+     - d3fdcae
+     - filled GDS; sign-off in two ``--only`` parts, every check run passed (record not run)
+     - +0.404
+     - 0
+     - +0.068 ns fast, +0.244 ns slow
+     - 8 gcell edges after repair, none after detailed routing
+     - 0
+     - 1,266,958 (cells), 1,467,218 as scan flops
+     - 61.7% starting, 65.5% placed
+     - 0.201 ns slow
+     - 1.892 to 2.043 ns slow

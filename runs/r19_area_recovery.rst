@@ -191,6 +191,17 @@ that ``code_state`` in the input and ``entry`` in the output have several
 drivers, because each element is now written under its own gated clock. The
 bench passes, and the warning is left.
 
+Some changes rest on less than the others. The regenerator now reads the
+oldest code sum one cycle later. A scratch comparison of its RTL with release
+1.0's regenerator, cycle by cycle over several million random cycles with the
+sequencer's spacing, agreed down to chip steps of 24 cycles, against the
+schedule's 32, but it is not part of the project. The lanes' ring of partial
+sums at five and six lanes, where an output chip can be split between lanes,
+is checked only by ``tests/run_lanes.sh``, since the sign-off bench runs four
+lanes. The new lane assertions (no product reaches an accumulator in the cycle
+of a move, and no broadcast is cut short) were each seen to fail on a
+weakened copy.
+
 What is still over
 ------------------
 

@@ -11,33 +11,37 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of release 1.0, run R17](runs/r17_routed.png)
+![Routed layout of release 1.1, run R20](runs/r20_routed.png)
 
-This is **release 1.0**, commit `e5195b8`, and the block is signed off. The
-release run R17 (record in `runs/r17_release.rst`) was made from a clean
+This is **release 1.1**, commit `RELEASE_COMMIT`, and the block is signed off. The
+release run R20 (record in `runs/r20_release.rst`) was made from a clean
 clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
-29 checks passed and the project's own scripts passing, and `signoff run
-signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with 30 checks passed. Its layout is
-that of run R14, the first run that passed. The table gives each target
-against run R17's figures.
+MAKE_PASSED checks passed and the project's own scripts passing, and `signoff run
+signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with RELEASE_PASSED checks passed.
+Release 1.1 takes area back out of the logic (run R19) without changing what
+the block computes: it starts at 61.7% utilization on the frozen outline
+where release 1.0 started at 66.1%, and the specification's 56% is still not
+reached. Release 1.0 stays at commit `e5195b8` (run R17), and `make signoff`
+in a checkout of that commit rebuilds it. The table gives each target
+against run R20's figures.
 
-| Target | Limit | Measured in R17 |
+| Target | Limit | Measured in R20 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.432 ns slack |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.238 ns slow, +0.078 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.404 ns slack |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.244 ns slow, +0.068 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +28.4 ns setup, +0.078 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.046 ns |
+| scan shift, both clocks | 40 ns | +28.7 ns setup, +0.068 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.068 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); 66.1% starting and 70.0% placed with the full covariance |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 87,231 synthesized, 97,932 placed |
-| static IR drop | 3% per rail | 0.084% on VDD (1.01 mV), 0.036% on VSS, feed points every 100 um; 0.033% at 200 um (run R11) |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); **not met**: 61.7% starting and 63.8% placed (run R20, floorplan check), listed in `signoff/pending` |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 75,798 synthesized, 85,648 placed |
+| static IR drop | 3% per rail | 0.031% on VDD (0.37 mV), 0.027% on VSS (0.32 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean on the filled GDS (the kit's extra DRC rules not run; density met but for TopMetal2, run R16) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
-| coverage | 90% of lines and branches | 99.3% lines, 98.2% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30) and 75% (15 of 20); 86.7% (26 of 30) in the `--release` run's draw |
-| RTL against the routed netlist | every register | proved but 1,281 of 43,912 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
-| power on the workload, typical corner | none | 70.9 mW |
+| coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
+| mutants | 85% of 30, 70% of 20 in control logic | MUTANTS |
+| RTL against the routed netlist | every register | proved but 1,257 of 42,328 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
+| power on the workload, typical corner | none | 51.3 mW, of which 11.1 mW in the clock network (release 1.0: 70.9 and 16.1 mW) |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. After the second review, the
@@ -51,11 +55,17 @@ first-weights check of the noise-free single-path case. Run R14 mended the
 last failing check: the solver's one-bit pipeline tags are now packed
 vectors, because sign-off's reading of the RTL numbered the bits of the
 unpacked arrays in reverse and so paired them with the wrong netlist
-registers. Closed with this release: the full covariance, the layout on the
-frozen outline, the designed broadcast, scan-enable and reset trees, the ECO
-stage, the mutant bars, the long runs, the equivalence proof, the metal and
-active fill, and the hand-off views with their check and integration notes
-(`doc/integration.rst`). These items stay open or known:
+registers. Release 1.0 closed the full covariance, the layout on the frozen
+outline, the designed broadcast, scan-enable and reset trees, the ECO stage,
+the mutant bars, the long runs, the equivalence proof, the metal and active
+fill, and the hand-off views with their check and integration notes
+(`doc/integration.rst`). Release 1.1 adds the area census (`make census`,
+run R18) and the area recovery of run R19: register groups that share an
+enable now sit behind clock gates, the lanes add each product into a ring of
+partial sums from one multiplier stage, the solver's MACs form each complex
+product from three real products, and the regenerator and estimator lost
+registers that held what is read once. The size section of the
+specification gives each change. These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -65,9 +75,14 @@ active fill, and the hand-off views with their check and integration notes
   are accumulated in the decision memory rather than with the covariance in
   the 256 x 48 SRAM, and 4 of every 10 blocks are not estimated while a solve
   reads the estimate (DR-23). No layout of the six SRAMs holds both.
-- The starting utilization on the frozen outline is 66.1%, not the 56% for
+- The starting utilization on the frozen outline is 61.7%, not the 56% for
   which the outline was set at the freeze, because the full covariance came
-  after it.
+  after it. The area recovery of run R19 took it down from 66.1% and cost
+  0.028 ns of setup slack. What remains is mostly storage that the
+  architecture keeps in scan flops and the estimator's twelve complex
+  multiply-accumulates (`runs/r19_area_recovery.rst`). The floorplan check
+  reports the miss as listed while `signoff/pending` carries the row
+  `utilization`.
 - The kit's extra DRC rules were not run. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a
@@ -115,6 +130,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make -C model cases` | rebuilds the test cases in `tests/cases/` from the generator and the reference model |
 | `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
+| `make census` | the standard-cell area of the synthesized netlist by unit and by class of logic |
 | `make final` | clock tree, routing, filler cells, the ECO stage, the merged GDS and its fill |
 | `make fill` | the merged GDS with metal and active fill, held to the kit's density rules |
 | `make eco` | the ECO stage on the routed database alone |

@@ -8,11 +8,13 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R17 (release 1.0, commit ``e5195b8``), built from a clean checkout by
-``make signoff``, and from the hand-off views that it built. Its synthesized
-netlist and routed DEF are identical to those of run R14, the first run that
-ended ``SIGNOFF PASS``, so the two runs have one layout. The configuration
-below follows the specification.
+run R20 (release 1.1, commit ``d3fdcae``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Release 1.1 is
+the area-recovered design of run R19, which computes what release 1.0
+computed in less area, so every figure of the layout has changed. Its
+synthesized netlist and final DEF are identical to those of run R19, so the
+two runs have one layout. Release 1.0 is commit ``e5195b8`` (run R17). The
+configuration below follows the specification.
 
 
 Outline and orientation
@@ -26,14 +28,14 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R17
+     - frozen at the RTL freeze, abstract of run R20
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 87,231 synthesized at four lanes and 97,932 in the final layout,
-       70.0% utilization (sign-off's figures)
-     - run R17
+     - 75,798 synthesized at four lanes and 85,648 in the final layout,
+       65.5% utilization (sign-off's figures)
+     - run R20
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -41,7 +43,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R17
+     - abstract and GDS of run R20
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -61,7 +63,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R17)
+.. list-table:: Signal pins (abstract of run R20)
    :header-rows: 1
 
    * - Edge
@@ -70,31 +72,44 @@ group lie together in the span that the table gives.
      - Span along the edge (um)
    * - west
      - Metal3
-     - ``smp_valid``, ``smp_frame``, ``smp_data[31:0]`` (34 pins)
-     - y 1,335.08 to 1,373.08
+     - ``smp_data[31:0]``
+     - y 142.28 to 191.20
+   * - west
+     - Metal3
+     - ``smp_valid``, ``smp_frame``
+     - y 1,015.88 to 1,019.44
    * - east
      - Metal3
-     - ``chip_ready``, ``chip_valid``, ``chip_data[19:0]`` (22 pins)
-     - y 1,348.52 to 1,373.08
+     - ``chip_valid``, ``chip_ready``
+     - y 1,285.52 to 1,304.20
+   * - east
+     - Metal3
+     - ``chip_data[19:0]``
+     - y 1,355.24 to 1,373.08
    * - south
      - Metal2
-     - ``scan_out[8:0]``, ``scan_in[8:0]``
-     - x 913.34 to 929.86
+     - ``scan_in[8:0]``, ``scan_en``, ``scan_out[8:0]``
+     - x 913.34 to 984.58
    * - south
      - Metal2
-     - ``scan_en``, ``clk_core``
-     - x 954.62 to 1,025.86
+     - ``test_mode``, ``rst_core_n``, ``rst_ring_n``
+     - x 1,056.38 to 1,060.42
    * - south
      - Metal2
-     - ``ring_out``, ``ring_update``, ``clk_ring``, ``ring_shift``,
-       ``ring_in``, ``ring_capture``, ``rst_ring_n``, ``test_mode``,
-       ``rst_core_n``
-     - x 1,157.18 to 1,230.34
+     - ``clk_ring``, ``ring_update``, ``ring_out``, ``ring_in``,
+       ``ring_capture``, ``ring_shift``
+     - x 1,098.62 to 1,112.26
+   * - south
+     - Metal2
+     - ``clk_core``
+     - x 1,212.86 to 1,213.06
 
-The south pins sit in the widest gap of the south SRAM row. The abstract
-gives the exact place of each pin, with its antenna areas. The view check
-holds every pin of the abstract to the routed DEF and to its edge (see
-`Hand-off views`_).
+The pins have moved since release 1.0, whose west and east pins all lay
+between y 1,335 and 1,373 um below the north SRAM row, so take their places
+from this release's abstract. The south pins sit in the widest gap of the
+south SRAM row. The abstract gives the exact place of each pin, with its
+antenna areas. The view check holds every pin of the abstract to the routed
+DEF and to its edge (see `Hand-off views`_).
 
 
 Supplies and power grid
@@ -116,11 +131,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R17
+     - abstract of run R20
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R17
+     - abstract of run R20
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -132,10 +147,10 @@ VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
 layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
 about 24 uV between feed points 200 um apart at that power and each feed
 point carries about 0.19 mA, so the drop comes from the block's own rails
-and via stacks and hardly depends on the pitch. The release layout draws
-more power and has not been checked at 200 um. The drop in your own grid up
-to the feed points adds to the block's own and must fit in your level's
-share of the chip budget.
+and via stacks and hardly depends on the pitch. The layout of release 1.1
+draws less power (51.3 mW in run R20) but has not been checked at 200 um.
+The drop in your own grid up to the feed points adds to the block's own and
+must fit in your level's share of the chip budget.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +159,12 @@ share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 1.01 mV (0.084%) on ``VDD`` and 0.434 mV (0.036%) on ``VSS``,
+     - 0.368 mV (0.031%) on ``VDD`` and 0.324 mV (0.027%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R17
+     - sign-off on the workload's activity, run R20
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 70.9 mW, of which 16.1 mW in the clock network
-     - sign-off power, run R17
+     - 51.3 mW, of which 11.1 mW in the clock network
+     - sign-off power, run R20
 
 
 Clocks and port timing
@@ -186,26 +201,26 @@ Liberty models carry as their clock tree arcs. The earliest sinks of
 ``clk_core`` are the SRAM clock pins, which are clocked ahead of their read
 registers. Balance the clocks of your port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R17)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R20)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 0.901 to 1.586 ns
-     - 0.388 to 0.670 ns
+     - 1.054 to 1.851 ns
+     - 0.434 to 0.771 ns
    * - ``clk_ring``
-     - 0.644 to 0.659 ns
-     - 0.262 to 0.277 ns
+     - 0.753 to 0.763 ns
+     - 0.324 to 0.333 ns
 
-The block's own clock tree report of run R17 is taken after clock tree
+The block's own clock tree report of run R20 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
-gives the registers of ``clk_core`` 1.606 to 1.751 ns at the slow corner
-(0.145 ns of skew over 14,209 registers) and 0.750 to 0.852 ns at the fast
-corner, and puts the SRAM clock pins 0.422 to 0.572 ns (slow) and 0.176 to
-0.250 ns (fast) ahead of the registers' mean arrival.
+gives the registers of ``clk_core`` 1.892 to 2.043 ns at the slow corner
+(0.151 ns of skew over 13,685 registers) and 0.871 to 0.962 ns at the fast
+corner, and puts the SRAM clock pins 0.495 to 0.736 ns (slow) and 0.192 to
+0.330 ns (fast) ahead of the registers' mean arrival.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
@@ -213,7 +228,7 @@ how long before the clock edge at the block's pin the data must arrive (a
 negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay.
 
-.. list-table:: Port timing from the Liberty models of run R17
+.. list-table:: Port timing from the Liberty models of run R20
    :header-rows: 1
 
    * - Ports
@@ -222,31 +237,31 @@ how long after the edge it must stay.
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.526 ns, hold 1.047 ns
-     - setup -0.262 ns, hold 0.470 ns
+     - setup -0.869 ns, hold 1.359 ns
+     - setup -0.370 ns, hold 0.576 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 1.450 ns, hold 0.417 ns
-     - setup 0.526 ns, hold 0.226 ns
+     - setup 1.065 ns, hold 0.668 ns
+     - setup 0.410 ns, hold 0.303 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.869 to 3.466 ns
-     - clock to output 1.153 to 1.345 ns
+     - clock to output 2.611 to 3.172 ns
+     - clock to output 1.062 to 1.253 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.682 ns, hold 0.070 ns
-     - setup 0.985 ns, hold 0.018 ns
+     - setup 2.016 ns, hold 0.187 ns
+     - setup 0.755 ns, hold 0.066 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.890 to 2.012 ns
-     - clock to output 0.725 to 0.771 ns
+     - clock to output 1.988 to 2.111 ns
+     - clock to output 0.770 to 0.814 ns
 
 The positive hold times on ``smp_*`` follow from the block's insertion delay.
 Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period (6.907 ns slow, 2.909 ns fast for ``clk_core``).
+also give a minimum period (6.894 ns slow, 2.857 ns fast for ``clk_core``).
 
 
 Resets
@@ -336,23 +351,23 @@ outputs. Reset the block after a shift before you use it in ``func``.
 Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``.
 
-.. list-table:: Scan chains (chain stitching of run R17)
+.. list-table:: Scan chains (chain stitching of run R20)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0 to 6
+   * - 0, 2 and 5
      - ``clk_core``
-     - 1,776 each
-   * - 7
+     - 1,710 each
+   * - 1, 3, 4, 6 and 7
      - ``clk_core``
-     - 1,777
+     - 1,711 each
    * - 8
      - ``clk_ring``
      - 89, the ring and its synchronizers
 
-A full load therefore takes 1,777 shift cycles (71.1 us at 25 MHz). Chain 8
+A full load therefore takes 1,711 shift cycles (68.4 us at 25 MHz). Chain 8
 needs only 89 of them, so pad its pattern at the start.
 
 
@@ -489,7 +504,7 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with fill on
        Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
-       as the filled GDS that sign-off reads (418,576 fill shapes in run R16)
+       as the filled GDS that sign-off reads (427,730 fill shapes in run R20)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -527,26 +542,27 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R17 every
-check passed, and the model arcs agreed with the report within 0.7 ps at both
+that it cannot read or a missing arc fails it. On the views of run R20 every
+check passed, and the model arcs agreed with the report within 1.8 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R17, in ``make signoff`` and with
-  ``--release``. Its mutant score depends on the draw (90% and 86.7% in the
-  two runs, against the specification's 85%). Run R15, with the same RTL and
-  the bench before its last case, read 83.3%.
+* Sign-off passed on the release run R20 in ``make signoff``. Its mutant
+  score depends on the draw (100% in run R20 and 96.7% in run R19 on the
+  same RTL, against the specification's 85%). Release 1.0 passed in run R17
+  with 90% and 86.7% in two draws, and run R15, with its RTL and the bench
+  before its last case, read 83.3%.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R17 read a worst setup slack of +0.326 ns, where
-  sign-off read +0.432 ns on the same layout (run R17) and the flow's
-  routed check reads +0.481 ns on its own parasitics (run R17). The models
+  corner the views of run R20 read a worst setup slack of +0.339 ns, where
+  sign-off read +0.404 ns on the same layout (run R20) and the flow's
+  routed check reads +0.536 ns on its own parasitics (run R20). The models
   are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R17: +28.4 ns
-  setup, +0.078 ns hold). No capture mode is constrained or checked.
+  no arcs, and the shift mode was timed inside the block (run R20: +28.7 ns
+  setup, +0.068 ns hold). No capture mode is constrained or checked.
 * The reset pins carry setup arcs that stand for the block's own one-cycle
   bound from the pin to its synchronizers. The resets are asynchronous, so
   your timing may leave them out.
@@ -556,9 +572,9 @@ Known limitations
   sign-off's timing does, although metal fill lies 0.42 um from the wires on
   Metal1 to Metal5. With it every layer that the kit's density rules cover
   is within its global and window bounds but TopMetal2, which the block
-  leaves empty for your grid (run R16: Activ 38.6%, Metal1 to Metal5 41.6 to
-  49.0%, TopMetal1 43.5%). Your straps and fill on TopMetal2 over the block
-  must meet that layer's 25% minimum.
+  leaves empty for your grid (fill step of run R20: Activ 37.96%, Metal1 to
+  Metal5 43.25 to 49.34%, TopMetal1 44.01%). Your straps and fill on
+  TopMetal2 over the block must meet that layer's 25% minimum.
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

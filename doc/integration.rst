@@ -550,8 +550,9 @@ corners.
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R20 in ``make signoff``. Its mutant
-  score depends on the draw (100% in run R20 and 96.7% in run R19 on the
+* Sign-off passed on the release run R20, in ``make signoff`` and with
+  ``--release``. Its mutant score depends on the draw (100% in both runs of
+  R20 and 96.7% in run R19 on the
   same RTL, against the specification's 85%). Release 1.0 passed in run R17
   with 90% and 86.7% in two draws, and run R15, with its RTL and the bench
   before its last case, read 83.3%.

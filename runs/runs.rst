@@ -247,3 +247,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 61.7% starting, 65.5% placed
      - 0.201 ns slow
      - 1.892 to 2.043 ns slow
+   * - R20 release 1.1
+     - d3fdcae
+     - clean clone, ``make signoff`` and ``--release``, both SIGNOFF PASS; layout identical to R19, filled GDS
+     - +0.404
+     - 0
+     - +0.068 ns fast, +0.244 ns slow
+     - as R19
+     - 0
+     - 1,266,958 (cells), 1,467,218 as scan flops
+     - 61.7% starting, 65.5% placed
+     - 0.201 ns slow
+     - 1.892 to 2.043 ns slow

@@ -13,11 +13,11 @@ SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
 ![Routed layout of release 1.1, run R20](runs/r20_routed.png)
 
-This is **release 1.1**, commit `RELEASE_COMMIT`, and the block is signed off. The
+This is **release 1.1**, commit `d3fdcae`, and the block is signed off. The
 release run R20 (record in `runs/r20_release.rst`) was made from a clean
 clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
-MAKE_PASSED checks passed and the project's own scripts passing, and `signoff run
-signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with RELEASE_PASSED checks passed.
+29 checks passed and the project's own scripts passing, and `signoff run
+signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with 30 checks passed, the record check included.
 Release 1.1 takes area back out of the logic (run R19) without changing what
 the block computes: it starts at 61.7% utilization on the frozen outline
 where release 1.0 started at 66.1%, and the specification's 56% is still not
@@ -39,7 +39,7 @@ against run R20's figures.
 | DRC, LVS, antennas | clean | clean on the filled GDS (the kit's extra DRC rules not run; density met but for TopMetal2, run R16) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | MUTANTS |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in both runs of R20; 96.7% in run R19's draw |
 | RTL against the routed netlist | every register | proved but 1,257 of 42,328 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
 | power on the workload, typical corner | none | 51.3 mW, of which 11.1 mW in the clock network (release 1.0: 70.9 and 16.1 mW) |
 
@@ -83,32 +83,31 @@ specification gives each change. These items stay open or known:
   multiply-accumulates (`runs/r19_area_recovery.rst`). The floorplan check
   reports the miss as listed while `signoff/pending` carries the row
   `utilization`.
+- The pins are not where release 1.0 had them. `flow/pins.tcl` holds each
+  port group to its side and span, and the placer chose new places inside
+  them for the smaller layout, so all 85 pins moved (run R20; the integration
+  notes give the new places). Fixing the places to release 1.0's abstract
+  would need another layout and release run.
 - The kit's extra DRC rules were not run. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a
   25% minimum, run R16). Sign-off runs no density rules.
-- The mutant score depends on the draw. On the same RTL, sign-off drew
-  two different sets of 30 in runs R14 to R17. One of them holds a constant
-  of the solver's gain clear that changes no output by reasoning but that
-  sign-off's proof does not settle. On that set, run R15 read 83.3% (`SIGNOFF
-  FAIL`) before the `weak_path` case caught the solver's saturation test, and
-  R17's `--release` run read 86.7%. The other survivors cannot be seen at
-  the ports either. The equalizer's bank select stuck at 1 adds a read of
-  the other bank, which delays a write or an estimator read by one cycle
-  and moves no chip (`tests/run_cbuf_reads.sh` catches it). The solver's
-  `heads_ready` inverted only makes some frames wait a cycle, because in the
-  block every pair's right-hand side is in long before its frame, and a
-  solve ends thousands of cycles before its load point
-  (`tests/run_solver.sh`, whose memory traffic holds the right-hand side
-  back, catches it on every seed). Bit 23 of the regenerator's odd
-  accumulator, inverted at every update, changes no output by reasoning: a
-  sum takes 16 updates (8 at five and six lanes), each inversion adds 2^23
-  modulo 2^24, and only the finished sum leaves the accumulator. A
-  12-million-cycle comparison of the regenerator with and without it found
-  no difference, and a proof attempt ended undecided.
+- The mutant score depends on the draw, and the draw on the RTL. On release
+  1.1's RTL, run R19 read 96.7% (its survivor holds a lane's tag enable at
+  one, which changes no chip in the bench), and run R20 read 100% in `make
+  signoff` and in `--release` alike. In control logic every draw so
+  far leaves the regenerator's flush, the solver's channel-write request,
+  `m2_slot` without a reset (written before it is read) and a sequencer
+  flush term, which have no test of their own. On release 1.0's RTL, runs R14
+  to R17 drew two sets (83.3% to 90%). Their survivors there were the
+  equalizer's bank select (`tests/run_cbuf_reads.sh` catches it), the
+  solver's `heads_ready` inverted (`tests/run_solver.sh` catches it), a
+  constant of the solver's gain clear, and bit 23 of the regenerator's odd
+  accumulator, which by reasoning cancels over every sum (a 12-million-cycle
+  comparison found no difference, and a proof attempt ended undecided).
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
-- The ECO stage found nothing to fix on run R14. It repaired a real 2 ps
+- The ECO stage found nothing to fix on runs R14 and R20. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the

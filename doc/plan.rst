@@ -1032,6 +1032,9 @@ north: ``u_cbuf_a0_b1``, ``u_cbuf_a1_b1``, then ``u_est_ram``. A gap of at least
 um separates the macros of a row, and the widest gap in the south row takes
 the clock and ring pins. Channels beside the macros carry placement
 blockages. Samples enter on the west edge and chips leave on the east edge.
+The pins keep the places of release 1.0's abstract (``flow/pin_places.tcl``,
+written by ``scripts/pin_places.py`` from that layout), so that a smaller
+layout does not move them inside their spans.
 
 The solver reads a lag word from ``u_est_ram`` in nearly every cycle of a
 solve and the taps and the channel file from ``u_dec_ram``, so it is placed

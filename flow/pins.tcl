@@ -49,3 +49,6 @@ set_io_pin_constraint -pin_names [get_ports chip_*] -region right:$span_low-$spa
 # Clocks, ring, resets and test ports come up through the widest south gap
 set south_ports [get_ports {clk_core clk_ring rst_core_n rst_ring_n ring_* scan_en test_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:[lindex $gap_span 0]-[lindex $gap_span 1]
+
+# Hold every pin at its release 1.0 place, inside the spans above, so that the modem floorplan keeps its pins
+source [file join [file dirname [info script]] pin_places.tcl]

@@ -259,3 +259,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 61.7% starting, 65.5% placed
      - 0.201 ns slow
      - 1.892 to 2.043 ns slow
+   * - R21 pin places of release 1.0
+     - c67899c
+     - filled GDS; sign-off ``--only`` parasitics, corners, slack, clocks, electrical, sdc, placement, routing, all passed
+     - +0.422
+     - 0
+     - +0.072 ns fast, +0.254 ns slow
+     - 4 gcell edges after repair
+     - not run
+     - as R20
+     - 61.7% starting, 65.4% placed
+     - 0.204 ns slow
+     - not read

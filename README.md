@@ -83,11 +83,15 @@ specification gives each change. These items stay open or known:
   multiply-accumulates (`runs/r19_area_recovery.rst`). The floorplan check
   reports the miss as listed while `signoff/pending` carries the row
   `utilization`.
-- The pins are not where release 1.0 had them. `flow/pins.tcl` holds each
-  port group to its side and span, and the placer chose new places inside
-  them for the smaller layout, so all 85 pins moved (run R20; the integration
-  notes give the new places). Fixing the places to release 1.0's abstract
-  would need another layout and release run.
+- Release 1.1's pins are not where release 1.0 had them. `flow/pins.tcl`
+  held each port group only to its side and span, and the placer chose new
+  places inside them for the smaller layout, so all 85 pins moved (run R20;
+  the integration notes give those places). The commits after release 1.1
+  fix every pin at its release 1.0 place (`flow/pin_places.tcl`, written by
+  `scripts/pin_places.py`). Run R21 built that layout and passed sign-off's
+  placement, routing, parasitics, corners, slack, clocks, electrical and sdc
+  checks (setup +0.422 ns, hold +0.072 ns), but no whole sign-off or release
+  run has been made on it yet.
 - The kit's extra DRC rules were not run. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a

@@ -8,13 +8,15 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R20 (release 1.1, commit ``d3fdcae``), built from a clean checkout by
-``make signoff``, and from the hand-off views that it built. Release 1.1 is
-the area-recovered design of run R19, which computes what release 1.0
-computed in less area, so every figure of the layout has changed. Its
-synthesized netlist and final DEF are identical to those of run R19, so the
-two runs have one layout. Release 1.0 is commit ``e5195b8`` (run R17). The
-configuration below follows the specification.
+run R22 (release 1.2, commit ``7a22749``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Release 1.1
+(commit ``d3fdcae``, run R20) is the area-recovered design of run R19.
+Release 1.2 returns every signal pin to its release 1.0 place and changes
+nothing else. Its synthesized netlist is identical to that of release 1.1,
+but the block was placed and routed again around the fixed pins, so every
+figure of the layout has moved a little. Its final DEF is identical to that
+of run R21. Release 1.0 is commit ``e5195b8`` (run R17). The configuration
+below follows the specification.
 
 
 Outline and orientation
@@ -28,14 +30,14 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R20
+     - frozen at the RTL freeze, abstract of run R22
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 75,798 synthesized at four lanes and 85,648 in the final layout,
-       65.5% utilization (sign-off's figures)
-     - run R20
+     - 75,798 synthesized at four lanes and 85,743 in the final layout,
+       65.4% utilization (sign-off's figures)
+     - run R22
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -43,7 +45,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R20
+     - abstract and GDS of run R22
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -63,7 +65,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R20)
+.. list-table:: Signal pins (abstract of run R22)
    :header-rows: 1
 
    * - Edge
@@ -72,44 +74,36 @@ group lie together in the span that the table gives.
      - Span along the edge (um)
    * - west
      - Metal3
-     - ``smp_data[31:0]``
-     - y 142.28 to 191.20
-   * - west
-     - Metal3
-     - ``smp_valid``, ``smp_frame``
-     - y 1,015.88 to 1,019.44
+     - ``smp_valid``, ``smp_frame``, ``smp_data[31:0]`` (34 pins)
+     - y 1,335.08 to 1,373.08
    * - east
      - Metal3
-     - ``chip_valid``, ``chip_ready``
-     - y 1,285.52 to 1,304.20
-   * - east
-     - Metal3
-     - ``chip_data[19:0]``
-     - y 1,355.24 to 1,373.08
+     - ``chip_ready``, ``chip_valid``, ``chip_data[19:0]`` (22 pins)
+     - y 1,348.52 to 1,373.08
    * - south
      - Metal2
-     - ``scan_in[8:0]``, ``scan_en``, ``scan_out[8:0]``
-     - x 913.34 to 984.58
+     - ``scan_out[8:0]``, ``scan_in[8:0]``
+     - x 913.34 to 929.86
    * - south
      - Metal2
-     - ``test_mode``, ``rst_core_n``, ``rst_ring_n``
-     - x 1,056.38 to 1,060.42
+     - ``scan_en``, ``clk_core``
+     - x 954.62 to 1,025.86
    * - south
      - Metal2
-     - ``clk_ring``, ``ring_update``, ``ring_out``, ``ring_in``,
-       ``ring_capture``, ``ring_shift``
-     - x 1,098.62 to 1,112.26
-   * - south
-     - Metal2
-     - ``clk_core``
-     - x 1,212.86 to 1,213.06
+     - ``ring_out``, ``ring_update``, ``clk_ring``, ``ring_shift``,
+       ``ring_in``, ``ring_capture``, ``rst_ring_n``, ``test_mode``,
+       ``rst_core_n``
+     - x 1,157.18 to 1,230.34
 
-The pins have moved since release 1.0, whose west and east pins all lay
-between y 1,335 and 1,373 um below the north SRAM row, so take their places
-from this release's abstract. The south pins sit in the widest gap of the
-south SRAM row. The abstract gives the exact place of each pin, with its
-antenna areas. The view check holds every pin of the abstract to the routed
-DEF and to its edge (see `Hand-off views`_).
+The pins are back at their release 1.0 places. Every one of the 85 signal
+pins in the abstract of run R22 has the layer, shape and place that it had
+in the abstract of release 1.0 (run R17). Release 1.1 (run R20) had moved
+all of them, with ``smp_data`` just above the south SRAM row, so take no pin
+place from release 1.1. The west and east pins lie just below the north SRAM
+row, and the south pins sit in the widest gap of the south SRAM row. The
+abstract gives the exact place of each pin, with its antenna areas. The view
+check holds every pin of the abstract to the routed DEF and to its edge (see
+`Hand-off views`_).
 
 
 Supplies and power grid
@@ -131,11 +125,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R20
+     - abstract of run R22
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R20
+     - abstract of run R22
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -147,8 +141,8 @@ VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
 layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
 about 24 uV between feed points 200 um apart at that power and each feed
 point carries about 0.19 mA, so the drop comes from the block's own rails
-and via stacks and hardly depends on the pitch. The layout of release 1.1
-draws less power (51.3 mW in run R20) but has not been checked at 200 um.
+and via stacks and hardly depends on the pitch. The layout of release 1.2
+draws less power (50.7 mW in run R22) but has not been checked at 200 um.
 The drop in your own grid up to the feed points adds to the block's own and
 must fit in your level's share of the chip budget.
 
@@ -159,12 +153,12 @@ must fit in your level's share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 0.368 mV (0.031%) on ``VDD`` and 0.324 mV (0.027%) on ``VSS``,
+     - 0.372 mV (0.031%) on ``VDD`` and 0.383 mV (0.032%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R20
+     - sign-off on the workload's activity, run R22
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 51.3 mW, of which 11.1 mW in the clock network
-     - sign-off power, run R20
+     - 50.7 mW, of which 10.6 mW in the clock network
+     - sign-off power, run R22
 
 
 Clocks and port timing
@@ -201,34 +195,35 @@ Liberty models carry as their clock tree arcs. The earliest sinks of
 ``clk_core`` are the SRAM clock pins, which are clocked ahead of their read
 registers. Balance the clocks of your port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R20)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R22)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 1.054 to 1.851 ns
-     - 0.434 to 0.771 ns
+     - 0.927 to 1.727 ns
+     - 0.403 to 0.738 ns
    * - ``clk_ring``
-     - 0.753 to 0.763 ns
-     - 0.324 to 0.333 ns
+     - 0.560 to 0.569 ns
+     - 0.241 to 0.248 ns
 
-The block's own clock tree report of run R20 is taken after clock tree
+The block's own clock tree report of run R22 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
-gives the registers of ``clk_core`` 1.892 to 2.043 ns at the slow corner
-(0.151 ns of skew over 13,685 registers) and 0.871 to 0.962 ns at the fast
-corner, and puts the SRAM clock pins 0.495 to 0.736 ns (slow) and 0.192 to
-0.330 ns (fast) ahead of the registers' mean arrival.
+gives the registers of ``clk_core`` 1.822 to 1.990 ns at the slow corner
+(0.168 ns of skew over 13,685 registers) and 0.875 to 0.975 ns at the fast
+corner, and puts the SRAM clock pins 0.339 to 0.735 ns (slow) and 0.170 to
+0.328 ns (fast) ahead of the registers' mean arrival.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
 how long before the clock edge at the block's pin the data must arrive (a
 negative one means it may arrive that long after the edge). A hold time is
-how long after the edge it must stay.
+how long after the edge it must stay (a negative one means it may change
+that long before the edge).
 
-.. list-table:: Port timing from the Liberty models of run R20
+.. list-table:: Port timing from the Liberty models of run R22
    :header-rows: 1
 
    * - Ports
@@ -237,31 +232,31 @@ how long after the edge it must stay.
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.869 ns, hold 1.359 ns
-     - setup -0.370 ns, hold 0.576 ns
+     - setup -0.730 ns, hold 1.285 ns
+     - setup -0.325 ns, hold 0.545 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 1.065 ns, hold 0.668 ns
-     - setup 0.410 ns, hold 0.303 ns
+     - setup 1.125 ns, hold 0.591 ns
+     - setup 0.428 ns, hold 0.280 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.611 to 3.172 ns
-     - clock to output 1.062 to 1.253 ns
+     - clock to output 2.410 to 3.257 ns
+     - clock to output 1.000 to 1.280 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.016 ns, hold 0.187 ns
-     - setup 0.755 ns, hold 0.066 ns
+     - setup 2.513 ns, hold -0.057 ns
+     - setup 0.952 ns, hold -0.009 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.988 to 2.111 ns
-     - clock to output 0.770 to 0.814 ns
+     - clock to output 1.800 to 1.921 ns
+     - clock to output 0.696 to 0.740 ns
 
 The positive hold times on ``smp_*`` follow from the block's insertion delay.
 Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period (6.894 ns slow, 2.857 ns fast for ``clk_core``).
+also give a minimum period (6.921 ns slow, 2.891 ns fast for ``clk_core``).
 
 
 Resets
@@ -351,7 +346,7 @@ outputs. Reset the block after a shift before you use it in ``func``.
 Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``.
 
-.. list-table:: Scan chains (chain stitching of run R20)
+.. list-table:: Scan chains (chain stitching of run R22)
    :header-rows: 1
 
    * - Chain
@@ -504,7 +499,7 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with fill on
        Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
-       as the filled GDS that sign-off reads (427,730 fill shapes in run R20)
+       as the filled GDS that sign-off reads (428,078 fill shapes in run R22)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -542,28 +537,30 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R20 every
-check passed, and the model arcs agreed with the report within 1.8 ps at both
+that it cannot read or a missing arc fails it. On the views of run R22 every
+check passed, and the model arcs agreed with the report within 2.0 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R20, in ``make signoff`` and with
-  ``--release``. Its mutant score depends on the draw (100% in both runs of
-  R20 and 96.7% in run R19 on the
-  same RTL, against the specification's 85%). Release 1.0 passed in run R17
+* Sign-off passed on the release run R22 in ``make signoff``, with 29
+  checks passed and five not applicable, and the project's own scripts
+  passed. Its mutant score depends on the draw (100% in run R22, 100% in
+  both runs of release 1.1's run R20 and 96.7% in run R19, all on the same
+  RTL, against the specification's 85%). Release 1.1 passed in run R20 in
+  ``make signoff`` and with ``--release``. Release 1.0 passed in run R17
   with 90% and 86.7% in two draws, and run R15, with its RTL and the bench
   before its last case, read 83.3%.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R20 read a worst setup slack of +0.339 ns, where
-  sign-off read +0.404 ns on the same layout (run R20) and the flow's
-  routed check reads +0.536 ns on its own parasitics (run R20). The models
+  corner the views of run R22 read a worst setup slack of +0.313 ns, where
+  sign-off read +0.422 ns on the same layout (run R22) and the flow's
+  routed check reads +0.470 ns on its own parasitics (run R22). The models
   are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R20: +28.7 ns
-  setup, +0.068 ns hold). No capture mode is constrained or checked.
+  no arcs, and the shift mode was timed inside the block (run R22: +28.6 ns
+  setup, +0.072 ns hold). No capture mode is constrained or checked.
 * The reset pins carry setup arcs that stand for the block's own one-cycle
   bound from the pin to its synchronizers. The resets are asynchronous, so
   your timing may leave them out.
@@ -573,8 +570,8 @@ Known limitations
   sign-off's timing does, although metal fill lies 0.42 um from the wires on
   Metal1 to Metal5. With it every layer that the kit's density rules cover
   is within its global and window bounds but TopMetal2, which the block
-  leaves empty for your grid (fill step of run R20: Activ 37.96%, Metal1 to
-  Metal5 43.25 to 49.34%, TopMetal1 44.01%). Your straps and fill on
+  leaves empty for your grid (fill step of run R22: Activ 37.95%, Metal1 to
+  Metal5 43.31 to 49.34%, TopMetal1 43.78%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.

@@ -26,8 +26,15 @@ module reset_x_tb;
 
   int errors = 0;
   bit checking = 0;
+  bit gates_on = 0;
 
   maringa_ceq dut (.*);
+
+  // Every clock gate reports an unknown enable at a core edge once the core reset is asserted
+  bind ceq_clock_gate reset_x_gate_check u_reset_x_check (.clk(clk), .enable(enable));
+
+  int gate_errors = 0;
+  int gates_checked = 0;
 
   always #3.6165 clk_core = ~clk_core;
 
@@ -54,6 +61,7 @@ module reset_x_tb;
     rst_core_n = 1'b0;
     #0.5;
     checking = 1;
+    gates_on = 1;
     $display("[reset_x] both resets asserted");
     if (chip_valid !== 1'b0) begin
       errors++;
@@ -84,11 +92,39 @@ module reset_x_tb;
     repeat (400)
       @(posedge clk_core);
     $display("[reset_x] %0d unknown control outputs after reset", errors);
-    if (errors == 0)
+    $display("[reset_x] %0d clock-gate enables checked at every core edge from the core reset on, %0d unknown", gates_checked,
+             gate_errors);
+    if (errors == 0 && gate_errors == 0 && gates_checked > 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+endmodule
+
+// Clock-gate enable check
+
+module reset_x_gate_check (
+  input logic clk,
+  input logic enable
+);
+
+  bit counted = 0;
+
+  // The core reset is asserted asynchronously, so no enable may wait for a clock edge to become known
+  always @(posedge clk) begin
+    if (reset_x_tb.gates_on) begin
+      if (!counted) begin
+        counted = 1;
+        reset_x_tb.gates_checked++;
+      end
+      if ($isunknown(enable)) begin
+        reset_x_tb.gate_errors++;
+        if (reset_x_tb.gate_errors <= 5)
+          $display("[reset_x] %0t: clock gate %m has an unknown enable", $time);
+      end
+    end
   end
 
 endmodule

@@ -209,7 +209,7 @@ module regenerator_tb;
     broadcasts_checked++;
     for (int f = 0; f < 8; f++)
       if (rg_sub[20 * f +: 20] !== results[found].field[f])
-        fail($sformatf("chip %0d: rg_sub sample %0d %s is %0d, expected %0d", bcast_chip, f / 2, f % 2 ? "Q" : "I",
+        fail($sformatf("chip %0d: rg_sub sample %0d %s is %0d, expected %0d", bcast_chip, f / 2, f % 2 == 1 ? "Q" : "I",
                        $signed(rg_sub[20 * f +: 20]), $signed(results[found].field[f])));
     expected_add = results[found].add;
     add_due = 1;
@@ -231,7 +231,7 @@ module regenerator_tb;
               known = 1;
           if (!known)
             fail($sformatf("rg_sub sample %0d %s took %0d, the result of no prep since the last flush", f / 2,
-                           f % 2 ? "Q" : "I", $signed(rg_sub[20 * f +: 20])));
+                           f % 2 == 1 ? "Q" : "I", $signed(rg_sub[20 * f +: 20])));
         end
       end
     end
@@ -245,7 +245,7 @@ module regenerator_tb;
     scale = 64'sd1 <<< draw_range(8, 24);
     gain_i = longint'(draw_range(-1000000, 1000000)) * scale / 1000000;
     gain_q = longint'(draw_range(-1000000, 1000000)) * scale / 1000000;
-    amp = draw_range(0, 1023);
+    amp = longint'(draw_range(0, 1023));
     back_i = sat(rnd(amp * gain_i, 10), 20);
     back_q = sat(rnd(amp * gain_q, 10), 20);
     cfg_amp = 10'(amp);

@@ -152,6 +152,8 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_reset_x.sh || status=1; \
 	  bash tests/run_ring_cdc.sh || status=1; \
 	  bash tests/run_cbuf_reads.sh || status=1; \
+	  bash tests/run_regenerator.sh || status=1; \
+	  bash tests/run_restart.sh || status=1; \
 	  bash tests/run_long.sh || status=1; \
 	  bash tests/run_schedule.sh || status=1; \
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \

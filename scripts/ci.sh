@@ -45,6 +45,12 @@ step ring-crossing bash tests/run_ring_cdc.sh
 # Estimator and solver timing against the schedule, and the decision memory's clients
 step schedule bash tests/run_schedule.sh
 
+# Regenerator results across flushes, against the specification's sums
+step regenerator bash tests/run_regenerator.sh
+
+# One overrun pulse, one restart and one zero run for each overrun
+step restart bash tests/run_restart.sh
+
 # Synthesis, floorplan and placement, with the flow's own fatal checks
 step place make place THREADS=$threads || placed=0
 

@@ -82,7 +82,7 @@ module restart_tb;
   // Each overrun shows at the port as one run of zero chips
   final begin
     $display("[restart] %0d overruns, %0d restarts, %0d zero runs at the port", overruns, restarts, u_bench.zero_runs);
-    if (overruns != u_bench.zero_runs || restarts != overruns)
+    if (overruns == 0 || overruns != u_bench.zero_runs || restarts != overruns)
       errors++;
     $display("[restart] %0d restart errors", errors);
   end

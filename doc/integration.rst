@@ -547,7 +547,9 @@ Known limitations
 
 * Sign-off passed on the release run R22 in ``make signoff``, with 29
   checks passed and five not applicable, and the project's own scripts
-  passed. Its mutant score depends on the draw (100% in run R22, 100% in
+  passed. ``signoff run`` with ``--release`` then passed with 30 checks on
+  the same build, the record check included. Its mutant score depends on
+  the draw (100% in both runs of R22, 100% in
   both runs of release 1.1's run R20 and 96.7% in run R19, all on the same
   RTL, against the specification's 85%). Release 1.1 passed in run R20 in
   ``make signoff`` and with ``--release``. Release 1.0 passed in run R17

@@ -271,3 +271,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 61.7% starting, 65.4% placed
      - 0.204 ns slow
      - not read
+   * - R22 release 1.2
+     - 7a22749
+     - clean clone, ``make signoff`` and ``--release``, both SIGNOFF PASS; layout identical to R21, filled GDS
+     - +0.422
+     - 0
+     - +0.072 ns fast, +0.254 ns slow
+     - as R21
+     - 0
+     - 1,266,958 (cells), 1,467,218 as scan flops
+     - 61.7% starting, 65.4% placed
+     - 0.204 ns slow
+     - 1.743 ns slow (mean, sign-off)

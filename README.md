@@ -11,37 +11,39 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of release 1.1, run R20](runs/r20_routed.png)
+![Routed layout of release 1.2, run R22](runs/r22_routed.png)
 
-This is **release 1.1**, commit `d3fdcae`, and the block is signed off. The
-release run R20 (record in `runs/r20_release.rst`) was made from a clean
+This is **release 1.2**, commit `7a22749`, and the block is signed off. The
+release run R22 (record in `runs/r22_release.rst`) was made from a clean
 clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
 29 checks passed and the project's own scripts passing, and `signoff run
 signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with 30 checks passed, the record check included.
-Release 1.1 takes area back out of the logic (run R19) without changing what
-the block computes: it starts at 61.7% utilization on the frozen outline
-where release 1.0 started at 66.1%, and the specification's 56% is still not
-reached. Release 1.0 stays at commit `e5195b8` (run R17), and `make signoff`
-in a checkout of that commit rebuilds it. The table gives each target
-against run R20's figures.
+Release 1.1 (commit `d3fdcae`, run R20) took area back out of the logic
+(run R19) without changing what the block computes: it starts at 61.7%
+utilization on the frozen outline where release 1.0 started at 66.1%, and
+the specification's 56% is still not reached. Release 1.2 has the same
+netlist and puts every signal pin back at its release 1.0 place. Release
+1.0 stays at commit `e5195b8` (run R17), and `make signoff` in a checkout of
+a release's commit rebuilds it. The table gives each target against run
+R22's figures.
 
-| Target | Limit | Measured in R20 |
+| Target | Limit | Measured in R22 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.404 ns slack |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.244 ns slow, +0.068 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.422 ns slack |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.254 ns slow, +0.072 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +28.7 ns setup, +0.068 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.068 ns |
+| scan shift, both clocks | 40 ns | +28.6 ns setup, +0.072 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.084 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); **not met**: 61.7% starting and 63.8% placed (run R20, floorplan check), listed in `signoff/pending` |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 75,798 synthesized, 85,648 placed |
-| static IR drop | 3% per rail | 0.031% on VDD (0.37 mV), 0.027% on VSS (0.32 mV), feed points every 100 um |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); **not met**: 61.7% starting and 63.8% placed (run R22, floorplan check), listed in `signoff/pending` |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 75,798 synthesized, 85,743 placed |
+| static IR drop | 3% per rail | 0.031% on VDD (0.37 mV), 0.032% on VSS (0.38 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean on the filled GDS (the kit's extra DRC rules not run; density met but for TopMetal2, run R16) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in both runs of R20; 96.7% in run R19's draw |
-| RTL against the routed netlist | every register | proved but 1,257 of 42,328 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
-| power on the workload, typical corner | none | 51.3 mW, of which 11.1 mW in the clock network (release 1.0: 70.9 and 16.1 mW) |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in both runs of R22, as in R20; 96.7% in run R19's draw |
+| RTL against the routed netlist | every register | proved but 1,255 of 42,328 points, which pass 20,000 random cycles in 64 runs; the prover gives EQUIVALENT on the placed netlist |
+| power on the workload, typical corner | none | 50.7 mW, of which 10.6 mW in the clock network (release 1.0: 70.9 and 16.1 mW) |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. After the second review, the
@@ -65,7 +67,11 @@ enable now sit behind clock gates, the lanes add each product into a ring of
 partial sums from one multiplier stage, the solver's MACs form each complex
 product from three real products, and the regenerator and estimator lost
 registers that held what is read once. The size section of the
-specification gives each change. These items stay open or known:
+specification gives each change. Release 1.1's placer had moved all 85
+signal pins inside their sides (run R20), so release 1.2 fixes every pin at
+its release 1.0 place (`flow/pin_places.tcl`, written by
+`scripts/pin_places.py` from release 1.0's routed DEF; runs R21 and R22).
+These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -80,29 +86,33 @@ specification gives each change. These items stay open or known:
   after it. The area recovery of run R19 took it down from 66.1% and cost
   0.028 ns of setup slack. What remains is mostly storage that the
   architecture keeps in scan flops and the estimator's twelve complex
-  multiply-accumulates (`runs/r19_area_recovery.rst`). The floorplan check
-  reports the miss as listed while `signoff/pending` carries the row
-  `utilization`.
-- Release 1.1's pins are not where release 1.0 had them. `flow/pins.tcl`
-  held each port group only to its side and span, and the placer chose new
-  places inside them for the smaller layout, so all 85 pins moved (run R20;
-  the integration notes give those places). The commits after release 1.1
-  fix every pin at its release 1.0 place (`flow/pin_places.tcl`, written by
-  `scripts/pin_places.py`). Run R21 built that layout and passed sign-off's
-  placement, routing, parasitics, corners, slack, clocks, electrical and sdc
-  checks (setup +0.422 ns, hold +0.072 ns), but no whole sign-off or release
-  run has been made on it yet.
+  multiply-accumulates (`runs/r19_area_recovery.rst`). One attempt at the
+  whole was made. A further one would have to take storage out of the scan
+  flops that the architecture fixes, or change the estimator's schedule (ten
+  multiply-accumulates in 25 sweeps would save about 30,000 um2, about one
+  point), so none was made. The floorplan check reports the miss as listed
+  while `signoff/pending` carries the row `utilization`.
 - The kit's extra DRC rules were not run. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a
   25% minimum, run R16). Sign-off runs no density rules.
 - The mutant score depends on the draw, and the draw on the RTL. On release
   1.1's RTL, run R19 read 96.7% (its survivor holds a lane's tag enable at
-  one, which changes no chip in the bench), and run R20 read 100% in `make
-  signoff` and in `--release` alike. In control logic every draw so
-  far leaves the regenerator's flush, the solver's channel-write request,
-  `m2_slot` without a reset (written before it is read) and a sequencer
-  flush term, which have no test of their own. On release 1.0's RTL, runs R14
+  one, which changes no chip in the bench), and runs R20 and R22 read 100%
+  in `make signoff` and in `--release` alike. In control logic every draw
+  so far leaves four survivors, which sign-off still counts, because its
+  bench may not reach inside the block and none of them reaches a port in
+  its runs. Three now fail a test of the project, each seen to fail on the
+  mutant: the regenerator's flush (`tests/run_regenerator.sh`, a unit bench
+  that cuts runs by flushes; it catches the mutant at 2 of its 49 flush
+  offsets), `m2_slot` without a reset (`tests/run_reset_x.sh`, which now
+  needs a known enable at every clock gate from the core reset on), and the
+  sequencer's flush term (`tests/run_restart.sh`, one overrun pulse and one
+  restart for each overrun). The fourth, the solver's channel-write request
+  held low, changes nothing that can be observed: `req_part` is read only
+  with a read grant, and every read writes it first. A bounded proof of
+  that in a scratch copy succeeded, but it is not part of the project. On
+  release 1.0's RTL, runs R14
   to R17 drew two sets (83.3% to 90%). Their survivors there were the
   equalizer's bank select (`tests/run_cbuf_reads.sh` catches it), the
   solver's `heads_ready` inverted (`tests/run_solver.sh` catches it), a
@@ -111,7 +121,7 @@ specification gives each change. These items stay open or known:
   comparison found no difference, and a proof attempt ended undecided).
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
-- The ECO stage found nothing to fix on runs R14 and R20. It repaired a real 2 ps
+- The ECO stage found nothing to fix on runs R14, R20 and R22. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the
@@ -148,12 +158,14 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_schedule.sh` | the estimator's and solver's cycle bounds, the ring's sweep count and the decision memory's clients, on the RTL |
 | `tests/run_estimator.sh`, `tests/run_solver.sh` | the estimator and the solver against the specification's formulas |
 | `tests/run_cbuf_reads.sh` | every chip-buffer SRAM enable against its reader |
+| `tests/run_regenerator.sh` | the regenerator's results across flushes, against the specification's sums |
+| `tests/run_restart.sh` | one overrun pulse, one restart and one zero run at the port for each overrun |
 | `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
 --only lock,design,bench,coverage,mutants`, the model's checks, the
 four-state reset check, the ring crossing test, the schedule checks, the
-flow through placement with its fatal checks, the early sign-off checks on
+regenerator's unit bench, the restart check, the flow through placement with its fatal checks, the early sign-off checks on
 the placed layout, the equivalence of the placed netlist with the RTL, and
 the floorplan and scan target check. `make signoff` runs the rest of the
 project's own scripts after the sign-off command.

@@ -43,7 +43,7 @@ ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
 .PHONY: all synth census floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route routed-base eco final fill clock-report routed signoff routed-picture views views-check ci
+.PHONY: cts route routed-base eco final fill clock-report routed signoff routed-picture views views-check drc-full ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -75,6 +75,10 @@ CAP_SCALE_fast := 0.88
 VIEW_TOLERANCE_NS ?= 0.005
 views-check: $(VIEWS)
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --tolerance $(VIEW_TOLERANCE_NS)
+
+# The kit's whole DRC deck with its extra rules, which sign-off leaves out at this size, on the filled GDS
+drc-full: $(FILLED_GDS)
+	python3 scripts/drc_full.py $(FILLED_GDS) --top $(DESIGN) --run-dir $(BUILD)/drc_full --parts $(THREADS)
 
 # Stage stamps change only when the content of a stage's inputs changes
 $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE

@@ -76,9 +76,10 @@ VIEW_TOLERANCE_NS ?= 0.005
 views-check: $(VIEWS)
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --tolerance $(VIEW_TOLERANCE_NS)
 
-# The kit's whole DRC deck with its extra rules, which sign-off leaves out at this size, on the filled GDS
+# The kit's whole DRC deck with its extra rules, which sign-off leaves out at this size, on the filled GDS. Each deck
+# runs on one thread, since KLayout crashed in the extra rules on fifteen.
 drc-full: $(FILLED_GDS)
-	python3 scripts/drc_full.py $(FILLED_GDS) --top $(DESIGN) --run-dir $(BUILD)/drc_full --parts $(THREADS)
+	python3 scripts/drc_full.py $(FILLED_GDS) --top $(DESIGN) --run-dir $(BUILD)/drc_full --parts $(THREADS) --threads 1
 
 # Stage stamps change only when the content of a stage's inputs changes
 $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE

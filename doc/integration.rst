@@ -575,6 +575,10 @@ Known limitations
   leaves empty for your grid (fill step of run R22: Activ 37.95%, Metal1 to
   Metal5 43.31 to 49.34%, TopMetal1 43.78%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
+* Sign-off's DRC runs the kit's main deck, not its extra rules. On the
+  filled GDS of run R22 the kit's whole deck found no marker in the block
+  but 3,328 off-grid Metal1 pins inside the kit's SRAMs, and its extra rules
+  did not end, since KLayout crashed in them (run R23).
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

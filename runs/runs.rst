@@ -283,3 +283,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 61.7% starting, 65.4% placed
      - 0.204 ns slow
      - 1.743 ns slow (mean, sign-off)
+   * - R23 the kit's extra DRC rules
+     - 9bf519d (layout of R22)
+     - the kit's whole DRC deck on R22's filled GDS; 37 table decks ended, the extra rules crashed in KLayout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in the block; 3,328 off-grid Metal1 pins inside the kit's SRAMs
+     - as R22
+     - as R22
+     - not run
+     - not run

@@ -19,11 +19,12 @@ def log(text):
     print(f"drc_full: {text}", flush=True)
 
 
-def run_deck(gds, top, run_dir, parts):
+def run_deck(gds, top, run_dir, parts, threads):
     deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py")
     python = os.environ.get("PYTHON_EXE", "python3")
+    # Pass the thread count of each KLayout run as the kit's script takes it, under the density option's name
     command = [python, deck, f"--path={gds}", f"--topcell={top}", f"--run_dir={run_dir}", f"--mp={parts}",
-               "--no_density"]
+               f"--density_thr={threads}", "--no_density"]
     log("running " + " ".join(command))
     start = time.time()
     with open(os.path.join(run_dir, "run_drc.out"), "w") as out:
@@ -71,7 +72,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--run-dir", required=True)
-    parser.add_argument("--parts", type=int, default=8)
+    parser.add_argument("--parts", type=int, default=8, help="decks run side by side")
+    parser.add_argument("--threads", type=int, default=1, help="threads of each deck")
     parser.add_argument("--read-only", action="store_true", help="judge an earlier run in --run-dir")
     args = parser.parse_args()
 
@@ -80,7 +82,7 @@ def main():
     if not args.read_only:
         for old in glob.glob(os.path.join(args.run_dir, "*")):
             os.remove(old)
-        status = run_deck(args.gds, args.top, args.run_dir, args.parts)
+        status = run_deck(args.gds, args.top, args.run_dir, args.parts, args.threads)
 
         # The deck also exits 1 on markers, which are judged below
         output = open(os.path.join(args.run_dir, "run_drc.out"), errors="replace").read()
@@ -89,9 +91,7 @@ def main():
 
     # Every deck that ran must have ended and written its markers
     logs, tables = read_tables(args.run_dir)
-    databases = sorted(glob.glob(os.path.join(args.run_dir, "*_full.lyrdb")))
-    if not databases:
-        databases = sorted(glob.glob(os.path.join(args.run_dir, "*.lyrdb")))
+    databases = sorted(glob.glob(os.path.join(args.run_dir, "*.lyrdb")))
     log(f"{len(tables)} decks ended, {len(databases)} marker databases")
     if "sg13g2_maximal" not in tables:
         failures.append("the extra rules (sg13g2_maximal) did not end")

@@ -38,7 +38,7 @@ R22's figures.
 | outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); **not met**: 61.7% starting and 63.8% placed (run R22, floorplan check), listed in `signoff/pending` |
 | cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 75,798 synthesized, 85,743 placed |
 | static IR drop | 3% per rail | 0.031% on VDD (0.37 mV), 0.032% on VSS (0.38 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean on the filled GDS (the kit's extra DRC rules not run; density met but for TopMetal2, run R16) |
+| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's extra DRC rules did not end (run R23) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in both runs of R22, as in R20; 96.7% in run R19's draw |
@@ -92,7 +92,13 @@ These items stay open or known:
   multiply-accumulates in 25 sweeps would save about 30,000 um2, about one
   point), so none was made. The floorplan check reports the miss as listed
   while `signoff/pending` carries the row `utilization`.
-- The kit's extra DRC rules were not run. The GDS that sign-off reads is
+- The kit's extra DRC rules are not checked. Sign-off leaves them out at
+  this size. `make drc-full` runs the kit's whole deck with them on the
+  filled GDS. On release 1.2's layout (run R23) all 37 table decks ended
+  with no marker in the block, and 3,328 off-grid Metal1 pins inside the
+  kit's SRAMs, but KLayout crashed in the extra rules on fifteen threads
+  after 77 minutes. The target now runs each deck on one thread, which has
+  not yet been seen to end. The GDS that sign-off reads is
   filled by `make fill` and meets the kit's density rules on every layer but
   TopMetal2, which the block leaves empty for the modem top (0% against a
   25% minimum, run R16). Sign-off runs no density rules.
@@ -149,6 +155,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make eco` | the ECO stage on the routed database alone |
 | `make views` | the hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF at both corners, SDC of each mode) |
 | `make views-check` | the views against the routed layout and its own timing report |
+| `make drc-full` | the kit's whole DRC deck with its extra rules on the filled GDS (not part of `make signoff`) |
 | `make signoff` | the whole sign-off run on the routed layout, then the project's own scripts |
 | `tests/run_bench.sh` | the testbench runs in the simulator, outside sign-off |
 | `tests/run_lanes.sh` | the design at 4, 5 and 6 lanes against the model |

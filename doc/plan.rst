@@ -824,6 +824,76 @@ than a hold on every bit. Registers whose bits each have an enable of their own
 keep their holds.
 
 
+Latch arrays
+~~~~~~~~~~~~
+
+Storage that is written a word at a time and read through a select is held
+in latch arrays, ``ceq_latch_array`` (``WORDS`` by ``WIDTH``, ``WORDS`` a
+power of two). A latch bit is ``sg13g2_dlhrq_1`` (27.2 um2 in the
+typical-corner Liberty) where a scan flop is ``sg13g2_sdfrbpq_1`` (63.5 um2).
+The coefficient files of the lanes stay in flops. Every flip-flop stays a scan
+flop and on a chain, and only the array's own cells are latches.
+
+An array behaves exactly as a flop array with the same ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Write request (``clear``, ``write_enable``, ``write_address``, ``write_data``)
+     - Read of the same word (``read_data`` at ``read_address``, combinational)
+   * - ``t``
+     - presented
+     - old word
+   * - ``t + 1``
+     - staged and written in the low half of the cycle
+     - new word, registered by the reader at the end of the cycle
+   * - later
+     - none
+     - new word
+
+``clear`` writes zero to every word. The asynchronous core reset clears
+every latch and the staging register, so each word reads zero after reset,
+as the flops did.
+
+The request is staged at the rising edge in scan flops: the enable, the clear
+and the address load in every cycle, and the data through a clock gate that
+opens on a request. Each word has its own ``ceq_clock_gate`` on the inverted
+clock, enabled by the staged clear or by the staged enable and an address
+match, so its latches are transparent in the low half of cycle ``t + 1`` and
+close at the rising edge that starts ``t + 2``. The same edge launches the
+next staged request, so the latch hold check at the closing edge is the one
+that can fail, and the clock tree and hold repair must cover it. Latch setup
+has half a cycle from the staging flop, and a read path from a latch starts
+at the falling edge, so the select behind it has about half a period less the
+gate's delay. Time borrowing through a latch is reported by the timing runs
+at both corners.
+
+In ``shift`` the word gates pass the inverted clock because their test enable
+is ``scan_en``, so every latch follows the staging register, which shifts with
+its chain. An array's content is not kept across a shift. In capture cycles
+(``scan_en`` low) the staging flops write one word and the reader's scan flops
+read one, so a pattern that writes in one capture cycle and reads in the next
+tests the latches, the word gates and the select. The structure check of
+sign-off lists each array's latches by name with this reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Words by bits
+     - Replaces
+   * - solver iterate (``u_solver.u_iterate``)
+     - 64 by 32
+     - 2,048 gated flops read through a 64-to-1 select
+   * - regenerator channel file
+     - given in `Regenerator and cleaned samples`_
+     - two rotating chains of 768 flops
+   * - estimator sample window
+     - given in `Estimator`_
+     - a 960-flop shift register read through a 15-to-1 select
+
+
 Size and lane count
 -------------------
 
@@ -1163,6 +1233,10 @@ entries.
    * - ``ceq_clock_gate``
      - inside users
      - ``sg13g2_slgcp_1`` with its test enable on ``scan_en``
+   * - ``ceq_latch_array``
+     - inside users
+     - staged write, one ``ceq_clock_gate`` on the inverted clock and one row
+       of ``sg13g2_dlhrq_1`` latches per word, combinational read select
    * - ``ceq_sram_256x32``, ``ceq_sram_256x48``
      - inside users
      - SRAM wrappers, ``A_DLY`` tied to 1, BIST inputs low, full bit mask

@@ -5,6 +5,7 @@
     "rtl/ceq_sync.sv",
     "rtl/ceq_reset_sync.sv",
     "rtl/ceq_clock_gate.sv",
+    "rtl/ceq_latch_array.sv",
     "rtl/ceq_sram_256x32.sv",
     "rtl/ceq_sram_256x48.sv",
     "rtl/ceq_scrambler.sv",

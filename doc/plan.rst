@@ -852,9 +852,10 @@ An array behaves exactly as a flop array with the same ports:
      - none
      - new word
 
-``clear`` writes zero to every word. The asynchronous core reset clears
-every latch and the staging register, so each word reads zero after reset,
-as the flops did.
+``clear`` writes zero to every word, whatever ``write_data`` holds, and
+takes precedence over a write presented in the same cycle: the staged data
+loads zero on a clear. The asynchronous core reset clears every latch and the
+staging register, so each word reads zero after reset, as the flops did.
 
 The request is staged at the rising edge in scan flops: the enable, the clear
 and the address load in every cycle, and the data through a clock gate that
@@ -864,18 +865,45 @@ match, so its latches are transparent in the low half of cycle ``t + 1`` and
 close at the rising edge that starts ``t + 2``. The same edge launches the
 next staged request, so the latch hold check at the closing edge is the one
 that can fail, and the clock tree and hold repair must cover it. Latch setup
-has half a cycle from the staging flop, and a read path from a latch starts
-at the falling edge, so the select behind it has about half a period less the
-gate's delay. Time borrowing through a latch is reported by the timing runs
-at both corners.
+has half a cycle from the staging flop. A read path from a latch starts at
+the falling edge, and timing applies that to every read, not only to a word
+written in the cycle before. At the slow corner with the derate the falling
+edge reaches the latch gates about 1.1 ns after the clock pin, and the latch
+takes about 0.5 ns from its gate, so about 1.8 ns remain for the select and
+its wires ahead of the reader's setup (2.5 ns where the tree brings the
+reader's clock as late as the word gates'). A 64-to-1 select takes about
+1.45 ns, so the reader registers the select's output directly, next to the
+array, and does any arithmetic on it in the following cycle. Time borrowing
+through a latch is reported by the timing runs at both corners.
+
+The hold check at the closing edge has little margin before the clock tree
+is built: +0.010 ns at the fast corner with no skew above the branch point,
+because the word gate adds an inverter and a clock gate to the latch's clock.
+Hold repair buffers the staged data bus once for every word of the array.
 
 In ``shift`` the word gates pass the inverted clock because their test enable
 is ``scan_en``, so every latch follows the staging register, which shifts with
-its chain. An array's content is not kept across a shift. In capture cycles
-(``scan_en`` low) the staging flops write one word and the reader's scan flops
-read one, so a pattern that writes in one capture cycle and reads in the next
-tests the latches, the word gates and the select. The structure check of
-sign-off lists each array's latches by name with this reason.
+its chain. An array's content is not kept across a shift, and after the last
+shift cycle every word holds the same value. A test of the latches therefore
+takes two capture pulses, with ``scan_en`` low before the falling edge of the
+last shift cycle: the first pulse stages one write (one word opens in its low
+half), and the second registers a read of that word in the reader's scan
+flops. A pattern generator must model a latch as transparent while the clock
+is low, behind a gate whose test enable is ``scan_en``. No pattern generator
+is run on the block, so the fault coverage of the latches, word gates and
+selects is not measured.
+
+The requirements ask for full scan. The arrays' latches are not on the scan
+chains, which is a departure from it taken for area (finding LA-5 of the
+design review). Every flip-flop remains a scan flop on a chain. The
+structure check of sign-off lists each array's latches by name with this
+reason.
+
+A zero-delay simulation of the netlist with the kit's primitive cell models
+can let a word take the next staged value at its closing edge, depending on
+the simulator's order of events. Netlist simulations of the arrays use
+Liberty-derived cell models or back-annotated delays, as sign-off's netlist
+runs do.
 
 .. list-table::
    :header-rows: 1

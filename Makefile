@@ -158,6 +158,7 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_ring_cdc.sh || status=1; \
 	  bash tests/run_cbuf_reads.sh || status=1; \
 	  bash tests/run_regenerator.sh || status=1; \
+	  bash tests/run_latch_array.sh || status=1; \
 	  bash tests/run_restart.sh || status=1; \
 	  bash tests/run_long.sh || status=1; \
 	  bash tests/run_schedule.sh || status=1; \

@@ -48,6 +48,9 @@ step schedule bash tests/run_schedule.sh
 # Regenerator results across flushes, against the specification's sums
 step regenerator bash tests/run_regenerator.sh
 
+# Latch array against a flop array, at two sizes
+step latch-array bash tests/run_latch_array.sh
+
 # One overrun pulse, one restart and one zero run for each overrun
 step restart bash tests/run_restart.sh
 

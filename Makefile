@@ -159,6 +159,7 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_cbuf_reads.sh || status=1; \
 	  bash tests/run_regenerator.sh || status=1; \
 	  bash tests/run_restart.sh || status=1; \
+	  bash tests/run_solver_proof.sh || status=1; \
 	  bash tests/run_long.sh || status=1; \
 	  bash tests/run_schedule.sh || status=1; \
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \

@@ -51,6 +51,9 @@ step regenerator bash tests/run_regenerator.sh
 # One overrun pulse, one restart and one zero run for each overrun
 step restart bash tests/run_restart.sh
 
+# Solver tap-read tags by induction
+step solver-proof bash tests/run_solver_proof.sh
+
 # Synthesis, floorplan and placement, with the flow's own fatal checks
 step place make place THREADS=$threads || placed=0
 

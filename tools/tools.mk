@@ -11,7 +11,7 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 
 # Check that the tools are on this machine
 tools-check:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) openroad signoff python3; do \
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) openroad signoff sby yices-smt2 python3; do \
 	  command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
 	@echo "tools: all found"
 

@@ -17,6 +17,10 @@ module regenerator_tb;
   int errors = 0;
   longint cycle = 0;
 
+  // Errors by the offset of the last flush before them
+  int last_offset = -1;
+  int errors_after [LAST_OFFSET + 1];
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -85,6 +89,8 @@ module regenerator_tb;
 
   function automatic void fail(input string message);
     errors++;
+    if (last_offset >= 0)
+      errors_after[last_offset]++;
     if (errors <= 10)
       $display("[regenerator] cycle %0d: error: %s", cycle, message);
   endfunction
@@ -360,6 +366,7 @@ module regenerator_tb;
         load_channel();
       first_chip = draw_range(0, 65535);
       run_episode(first_chip, offset);
+      last_offset = offset;
       idle_after_flush(draw_range(40, 60));
       if (offset % 8 == 7)
         $display("[regenerator] flush offsets up to %0d: %0d preps, %0d broadcasts and %0d result writes checked, %0d errors",
@@ -369,6 +376,11 @@ module regenerator_tb;
     // One more run after the last flush, checked to its end
     run_episode(draw_range(0, 65535), STEP + BROADCAST_PHASE + 16);
     watching = 0;
+
+    // Name the flushes that left an error behind
+    foreach (errors_after[offset])
+      if (errors_after[offset] > 0)
+        $display("[regenerator] %0d errors after the flush at offset %0d", errors_after[offset], offset);
     $display("[regenerator] %0d preps, %0d broadcasts, %0d result writes checked in %0d cycles, %0d errors", preps,
              broadcasts_checked, writes_checked, cycle, errors);
     if (errors == 0 && broadcasts_checked > 0 && writes_checked > 0)

@@ -110,16 +110,28 @@ These items stay open or known:
   bench may not reach inside the block and none of them reaches a port in
   its runs. Three now fail a test of the project, each seen to fail on the
   mutant: the regenerator's flush (`tests/run_regenerator.sh`, a unit bench
-  that cuts runs by flushes; it catches the mutant at 2 of its 49 flush
-  offsets), `m2_slot` without a reset (`tests/run_reset_x.sh`, which now
-  needs a known enable at every clock gate from the core reset on), and the
-  sequencer's flush term (`tests/run_restart.sh`, one overrun pulse and one
-  restart for each overrun). The fourth, the solver's channel-write request
-  held low, changes nothing that can be observed: `req_part` is read only
-  with a read grant, and every read writes it first. A bounded proof of
-  that in a scratch copy succeeded, but it is not part of the project. On
-  release 1.0's RTL, runs R14
-  to R17 drew two sets (83.3% to 90%). Their survivors there were the
+  that cuts runs by flushes), `m2_slot` without a reset
+  (`tests/run_reset_x.sh`, which now needs a known enable at every clock
+  gate from the core reset on), and the sequencer's flush term
+  (`tests/run_restart.sh`, one overrun pulse and one restart for each
+  overrun). The regenerator's bench catches the flush
+  mutant after the flushes at offsets 5 and 21 of its 49, and those are the
+  only offsets at which the mutant changes a port. The flag that it leaves
+  set reaches a port only when the flush follows the selection of the last
+  code sum of a 16-tap block, and a scratch simulation of both copies side
+  by side over 40 seeds found every port equal in every cycle after the
+  other 47 flushes. The fourth, the solver's channel-write request held
+  low, changes nothing that can be observed, because `req_part` is read
+  only with a read grant and every read writes it first.
+  `tests/run_solver_proof.sh` proves by induction, with every register of
+  the solver outside its tap-read request and tag stages left free, that
+  each pending read carries the part of its own address and that each valid
+  tag stage holds a granted read with that part. It proves the same on the
+  mutant, and fails on a copy whose channel reads also leave `req_part`
+  unwritten, which leaves the block-0 solve without a result in the
+  solver's unit bench. That the rest of the solver reads a tag only in a
+  valid stage rests on reading its four uses. On release 1.0's RTL, runs
+  R14 to R17 drew two sets (83.3% to 90%). Their survivors there were the
   equalizer's bank select (`tests/run_cbuf_reads.sh` catches it), the
   solver's `heads_ready` inverted (`tests/run_solver.sh` catches it), a
   constant of the solver's gain clear, and bit 23 of the regenerator's odd
@@ -167,12 +179,13 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_cbuf_reads.sh` | every chip-buffer SRAM enable against its reader |
 | `tests/run_regenerator.sh` | the regenerator's results across flushes, against the specification's sums |
 | `tests/run_restart.sh` | one overrun pulse, one restart and one zero run at the port for each overrun |
+| `tests/run_solver_proof.sh` | the solver's tap-read tags, proved by induction with the rest of the solver left free |
 | `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
 --only lock,design,bench,coverage,mutants`, the model's checks, the
 four-state reset check, the ring crossing test, the schedule checks, the
-regenerator's unit bench, the restart check, the flow through placement with its fatal checks, the early sign-off checks on
+regenerator's unit bench, the restart check, the solver's tap-read proof, the flow through placement with its fatal checks, the early sign-off checks on
 the placed layout, the equivalence of the placed netlist with the RTL, and
 the floorplan and scan target check. `make signoff` runs the rest of the
 project's own scripts after the sign-off command.

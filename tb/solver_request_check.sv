@@ -99,7 +99,7 @@ module solver_request_check (
     end
   end
 
-  // The reader packs stage 1 of an unpacked array into the top bits
+  // Unpack the stages by hand, because the reader packs stage 1 of an unpacked array into the top bits
   logic [1:0] stage_kind [1:4];
   logic [1:0] stage_part [1:4];
 

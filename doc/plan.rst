@@ -379,9 +379,9 @@ leaves an error in every tap of about half the channel's own energy, and
 most of it lies in taps where the channel has no path (see `Known
 limitations`_). Slot solves use every tap as it is.
 
-Iteration. The iterate ``w[i]`` is 16-bit with 13 fractional bits, kept in
-flops from solve to solve and cleared by reset and by a failed solve. A
-sweep takes the rows in pairs, stream by stream: for ``s = 0`` to 3 and
+Iteration. The iterate ``w[i]`` is 16-bit with 13 fractional bits, kept from
+solve to solve and cleared by reset and by a failed solve. A sweep takes the
+rows in pairs, stream by stream: for ``s = 0`` to 3 and
 ``o0 = 0, 2, ... 14``, the rows ``(s, o0)`` and ``(s, o0 + 1)``. A lag word read
 serves both rows of a pair, row ``(s, o0)`` at column ``o' = o0 + m`` and row
 ``(s, o0 + 1)`` at column ``o' = o0 + 1 + m``. For each pair:
@@ -401,6 +401,15 @@ Every column taken before a row in this order holds this sweep's value and
 every other column the previous one, so this is Gauss-Seidel. If either part
 of a ``w`` saturates, or a normalized tap ``h[i]`` saturates (a weak block whose
 pilot stands far above its lag sums), the solve is marked saturated.
+
+Iterate storage. The iterate is held in the latch array ``u_solver.u_iterate``
+(see `Latch arrays`_), 64 words of 32 bits with ``w[i]`` in word ``i``, I in
+bits 15 to 0 and Q in bits 31 to 16. Its read and write timing is that of the
+gated flops it replaces. A row end is requested in the cycle that stage 8
+computes it, and a read of that word in the same cycle gives the old value
+and in every later cycle the new one. The core reset clears every word at
+once, and the start of a run and a failed solve clear them through the
+array's ``clear``.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
 runs the ring's sweep count ``S`` (1 to 12; 0 reads as 1 and values above 12 as

@@ -487,45 +487,32 @@ module ceq_solver (
     .clipped()
   );
 
-  // Iterate, one clock gate per complex word
-  logic [31:0] iterate [ceq_pkg::TAPS];
+  // Iterate, one complex word a tap
   logic [31:0] write_data;
   logic        write_enable;
   logic [5:0]  write_row;
   logic        clear;
-  logic [31:0] word_data;
-
-  assign word_data = clear ? 32'd0 : write_data;
-
-  for (genvar k = 0; k < ceq_pkg::TAPS; k++) begin : g_word
-    logic        word_clk;
-    logic [31:0] word;
-
-    ceq_clock_gate u_gate (
-      .clk(clk),
-      .enable(clear || (write_enable && write_row == 6'(k))),
-      .scan_en(scan_en),
-      .gated_clk(word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= word_data;
-      end
-    end
-
-    assign iterate[k] = word;
-  end
-
-  // Read one iterate word in stage 4, for the multipliers or the load stream
   logic [5:0]  read_index;
   logic [31:0] read_word;
+
+  ceq_latch_array #(
+    .WORDS(ceq_pkg::TAPS),
+    .WIDTH(32)
+  ) u_iterate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(clear),
+    .write_enable(write_enable),
+    .write_address(write_row),
+    .write_data(write_data),
+    .read_address(read_index),
+    .read_data(read_word)
+  );
+
+  // Read one iterate word in stage 4, for the multipliers or the load stream
   logic [2:1]  load_valid;
   logic [5:0]  load_index [1:2];
-
-  assign read_word = iterate[read_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -905,10 +905,12 @@ module solver_tb;
       errors++;
     end
 
-    // Compare the iterate, which a rejected solve clears
+    // Compare the iterate, which a rejected solve clears. The array takes a clear in the low half of the cycle
+    // after it, so wait one cycle more before looking inside it.
+    @(negedge clk);
     for (int i = 0; i < 64; i++) begin
-      if (longint'($signed(u_solver.iterate[i][15:0])) != w_i[i]
-          || longint'($signed(u_solver.iterate[i][31:16])) != w_q[i]) begin
+      if (longint'($signed(u_solver.u_iterate.words[i][15:0])) != w_i[i]
+          || longint'($signed(u_solver.u_iterate.words[i][31:16])) != w_q[i]) begin
         $error("[solver] %s: iterate %0d differs after the solve", name, i);
         errors++;
       end

@@ -15,6 +15,7 @@ mkdir -p "$build"
 sources=(
   rtl/ceq_pkg.sv
   rtl/ceq_clock_gate.sv
+  rtl/ceq_latch_array.sv
   rtl/ceq_sram_256x32.sv
   rtl/ceq_sram_256x48.sv
   rtl/ceq_solver_norm.sv

@@ -43,7 +43,7 @@ ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
 .PHONY: all synth census floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route routed-base eco final fill clock-report routed signoff routed-picture views views-check drc-full ci
+.PHONY: cts route routed-base eco final fill clock-report latch-report routed signoff routed-picture views views-check drc-full ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)

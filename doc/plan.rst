@@ -886,6 +886,20 @@ read one, so a pattern that writes in one capture cycle and reads in the next
 tests the latches, the word gates and the select. The structure check of
 sign-off lists each array's latches by name with this reason.
 
+The flow tells an array's latches from any other latch by name and by
+structure. A latch belongs to an array when it is an ``sg13g2_dlhrq_1``
+named ``ARRAY.g_word[w].g_bit[b].u_latch`` whose gate is driven, through
+buffers at most, by that word's own clock gate ``ARRAY.g_word[w].u_gate.u_cell``.
+The scan swap keeps these latches and stops on any other latch, as it does on
+a flop without a scan twin. The floorplan check fails on any other latch, and
+the area census counts the array latches as a class of their own, at their own
+area. ``make latch-report`` gives the worst latch setup and hold slack, the
+largest time borrowed and the worst paths that the latches launch, at both
+corners, and fails when a latch lacks its setup or hold check or when a hold
+check is not at the closing edge. The clock tree report gives the arrival of
+the closing edge at the latch gates beside the insertion delay of the
+registers.
+
 .. list-table::
    :header-rows: 1
 

@@ -15,13 +15,41 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 20 "no scan_en net to drive the scan enables"
 }
 
-# Replace each flop under its own name, keeping its nets; the scan input loops back to Q until stitching
+# Check that a latch is a bit of a latch array: an sg13g2_dlhrq_1 named <array>.g_word[w].g_bit[b].u_latch whose
+# gate comes, through buffers at most, from that word's own clock gate <array>.g_word[w].u_gate.u_cell
+proc array_latch {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] getName] ne "sg13g2_dlhrq_1"
+      || ![regexp {^(.+\.g_word\[[0-9]+\])\.g_bit\[[0-9]+\]\.u_latch$} $name -> word]} {
+    return 0
+  }
+  set net [[$inst findITerm GATE] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set source_master [[$source getMaster] getName]
+    if {![string match sg13g2_buf_* $source_master]} {
+      return [expr {$source_master eq "sg13g2_slgcp_1" && [string map {\\ {}} [$source getName]] eq "$word.u_gate.u_cell"}]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# Replace each flop under its own name, keeping its nets; the scan input loops back to Q until stitching.
+# Latches of latch arrays stay as they are.
 set swapped 0
+set array_latches 0
 set plain {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $twins $master_name]} {
-    if {[string match sg13g2_df* $master_name] || [string match sg13g2_dl* $master_name]} {
+    if {[string match sg13g2_dl* $master_name] && [array_latch $inst]} {
+      incr array_latches
+    } elseif {[string match sg13g2_df* $master_name] || [string match sg13g2_dl* $master_name]} {
       lappend plain "[$inst getName] ($master_name)"
     }
     continue
@@ -50,6 +78,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 21 "swapped $swapped flops for scan flops"
+utl::info FLW 23 "kept $array_latches latches of latch arrays"
 if {[llength $plain]} {
-  utl::error FLW 22 "flops without a scan twin: [lrange $plain 0 9]"
+  utl::error FLW 22 "flops without a scan twin or latches outside latch arrays: [lrange $plain 0 9]"
 }

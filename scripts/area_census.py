@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+from latch_arrays import GATE_CELL, word_gate
 from unit_counts import unit_of
 
 SCAN_TWINS = {
@@ -25,6 +26,7 @@ TREE = re.compile(r"^sg13g2_(nand|and|nor|or)[234]b?_")
 SRAM = re.compile(r"^RM_IHPSG13_")
 
 CLASSES = [
+    ("latch", "latches of latch arrays", "an array bit cell opened by its own word gate, through buffers at most"),
     ("enable", "flops written with an enable", "name holds $_DFFE_"),
     ("gated", "flops behind an RTL clock gate", "CLK traced back through buffers and inverters to a slgcp or lgcp GCLK"),
     ("plain", "other flops and latches", "every other sequential cell"),
@@ -36,6 +38,7 @@ CLASSES = [
     ("other", "other logic", "the rest"),
 ]
 FLOP_CLASSES = ("enable", "gated", "plain")
+STORAGE_CLASSES = FLOP_CLASSES + ("latch",)
 
 # Tokens of a pin expression
 TOKEN = re.compile(r"\s*(\\\S+(?:\s*\[\d+\])?|[A-Za-z_][\w$]*(?:\s*\[\d+(?::\d+)?\])?|\d+'[bhdo][0-9a-fA-FxXzZ_]+|[{},])")
@@ -207,9 +210,24 @@ def classify(instances, drivers, loads):
     kind = {}
     logic = {name for name, instance in instances.items() if not SRAM.match(instance["cell"])}
 
-    # Flops and latches
-    gated_enable = set()
+    # Latches of latch arrays
     for name in logic:
+        gate = word_gate(name, instances[name]["cell"])
+        net = single(instances[name], "in", "GATE")
+        for _ in range(8):
+            source = drivers.get(net) if gate else None
+            if source is None:
+                break
+            if instances[source]["cell"] == GATE_CELL and source == gate:
+                kind[name] = "latch"
+                break
+            if not BUFFER.match(instances[source]["cell"]) or INVERTER.match(instances[source]["cell"]):
+                break
+            net = single(instances[source], "in", "A")
+
+    # Other flops and latches
+    gated_enable = set()
+    for name in logic - kind.keys():
         cell = instances[name]["cell"]
         if not (FLOP.match(cell) or LATCH.match(cell)):
             continue
@@ -403,6 +421,7 @@ def main():
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
     unit_cells = collections.Counter()
     unit_flops = collections.Counter()
+    unit_latches = collections.Counter()
     kinds = collections.defaultdict(lambda: [0, 0.0])
     class_kinds = collections.defaultdict(collections.Counter)
     groups = collections.defaultdict(lambda: {"bits": 0, "scan": 0.0, "hold": 0.0, "classes": collections.Counter()})
@@ -428,6 +447,9 @@ def main():
         class_kinds[value][cell.replace("sg13g2_", "")] += 1
         if value in FLOP_CLASSES:
             unit_flops[unit] += 1
+        elif value == "latch":
+            unit_latches[unit] += 1
+        if value in STORAGE_CLASSES:
             group = groups[register_group(name)]
             group["bits"] += 1
             group["scan"] += scan_area
@@ -443,7 +465,7 @@ def main():
 
     # Area by class
     lines.append(f"Standard-cell area of {args.netlist}")
-    lines.append("by the typical-corner Liberty, SRAMs apart; flops also as their scan twins")
+    lines.append("by the typical-corner Liberty, SRAMs apart; flops also as their scan twins, latches as themselves")
     lines.append("")
     lines.append(f"{'class':34} {'cells':>7} {'area um2':>11} {'as scan um2':>12} {'share':>7}")
     for key, title, _ in CLASSES:
@@ -470,12 +492,13 @@ def main():
     # Area by unit and class
     headers = [key for key, _, _ in CLASSES]
     lines.append("Area by unit and class in um2, flops as scan flops")
-    lines.append(f"{'unit':22} {'cells':>6} {'flops':>6} " + " ".join(f"{key:>8}" for key in headers) + f" {'total':>9}")
+    lines.append(f"{'unit':22} {'cells':>6} {'flops':>6} {'latches':>7} " + " ".join(f"{key:>8}" for key in headers)
+                 + f" {'total':>9}")
     for unit in sorted(unit_cells, key=lambda item: -sum(by_unit[item].values())):
         row = by_unit[unit]
-        lines.append(f"{unit:22} {unit_cells[unit]:6d} {unit_flops[unit]:6d} "
+        lines.append(f"{unit:22} {unit_cells[unit]:6d} {unit_flops[unit]:6d} {unit_latches[unit]:7d} "
                      + " ".join(f"{row[key]:8.0f}" for key in headers) + f" {sum(row.values()):9.0f}")
-    lines.append(f"{'total':22} {sum(unit_cells.values()):6d} {sum(unit_flops.values()):6d} "
+    lines.append(f"{'total':22} {sum(unit_cells.values()):6d} {sum(unit_flops.values()):6d} {sum(unit_latches.values()):7d} "
                  + " ".join(f"{scan[key]:8.0f}" for key in headers) + f" {total_scan:9.0f}")
     lines.append("")
 
@@ -498,7 +521,7 @@ def main():
     lines.append("")
     lines.append("Commonest cells of each logic class")
     for key, _, _ in CLASSES:
-        if key in FLOP_CLASSES or not class_kinds[key]:
+        if key in STORAGE_CLASSES or not class_kinds[key]:
             continue
         common = ", ".join(f"{cell} {number}" for cell, number in class_kinds[key].most_common(6))
         lines.append(f"  {key:8} {common}")

@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from latch_arrays import GATE_CELL, plain_name, word_gate
+
 SCAN_TWINS = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
@@ -389,6 +391,25 @@ def check_chains(report, design, lef):
     print(f"check_floorplan: tracing chains through {len(scan_flops)} scan flops")
     plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     report.check(not plain, f"every flop is a scan flop ({len(plain)} are not: {plain[:3]})")
+
+    # Latches only in latch arrays, each opened by its own word gate
+    def opened_by(latch, gate):
+        net = pin_net.get((latch, "GATE"))
+        for _ in range(8):
+            source = driver(net) if net else None
+            if source is None:
+                return False
+            master = components[source[0]]["master"]
+            if not master.startswith("sg13g2_buf_"):
+                return master == GATE_CELL and plain_name(source[0]) == gate
+            net = pin_net.get((source[0], "A"))
+        return False
+
+    latches = [name for name, c in components.items() if re.match(r"sg13g2_dl[hl]", c["master"])]
+    stray = [name for name in latches
+             if not opened_by(name, word_gate(name, components[name]["master"]) or "")]
+    report.check(not stray, f"every latch lies in a latch array, opened by its word gate "
+                            f"({len(latches) - len(stray)} do, {len(stray)} do not: {stray[:3]})")
 
     seen = {}
     lengths = []

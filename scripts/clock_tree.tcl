@@ -64,6 +64,15 @@ foreach clock {clk_core clk_ring} {
     lappend lines [format "%s latest %s %.3f" $clock {*}[lrange $record 0 1]]
   }
 
+  # Report the closing edge at the latch gates, a fall, since every latch is open while its gate is high
+  set gates [all_registers -clock $clock -level_sensitive -clock_pins]
+  if {[llength $gates]} {
+    set closing [lmap pin $gates {get_property $pin arrival_max_fall}]
+    lappend lines [format "%s latches %d closing_min %.3f closing_mean %.3f closing_max %.3f" $clock [llength $gates] \
+      [tcl::mathfunc::min {*}$closing] [expr {[tcl::mathop::+ {*}$closing] / [llength $closing]}] \
+      [tcl::mathfunc::max {*}$closing]]
+  }
+
   # Report the advance of each SRAM clock pin over the mean register arrival
   foreach record [lsort -index 0 $macros] {
     lassign $record name macro_late macro_early

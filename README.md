@@ -150,6 +150,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make -C model check` | the model's own checks and the covariance check against the exact MMSE weights (needs numpy) |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
 | `make census` | the standard-cell area of the synthesized netlist by unit and by class of logic |
+| `make latch-report` | the latch arrays' setup, hold and time borrowed at both corners, on the placed database or on `LATCH_LAYOUT` |
 | `make final` | clock tree, routing, filler cells, the ECO stage, the merged GDS and its fill |
 | `make fill` | the merged GDS with metal and active fill, held to the kit's density rules |
 | `make eco` | the ECO stage on the routed database alone |

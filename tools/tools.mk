@@ -115,6 +115,21 @@ $(CLOCK_DIR)/clock_tree_%.rpt: $(RESULTS)/4_cts.odb scripts/clock_tree.tcl
 	  || (tail -20 $(CLOCK_DIR)/clock_tree_$*.log; exit 1)
 	@cat $@
 
+# Latch checks at each corner on the placed database, or on another one given as LATCH_LAYOUT (CLOCK_TREE=1 once the
+# tree is built, and SPEF for extracted wires)
+LATCH_LAYOUT ?= $(RESULTS)/3_place.odb
+LATCH_DIR ?= $(BUILD)/latch/$(basename $(notdir $(LATCH_LAYOUT)))
+CLOCK_TREE ?= $(if $(filter 3_place.odb,$(notdir $(LATCH_LAYOUT))),0,1)
+latch-report: $(LATCH_DIR)/latch_timing_slow.rpt $(LATCH_DIR)/latch_timing_fast.rpt
+$(LATCH_DIR)/latch_timing_%.rpt: $(LATCH_LAYOUT) scripts/latch_timing.tcl constraints/func.sdc FORCE
+	@mkdir -p $(LATCH_DIR)
+	@rm -f $@
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" LAYOUT=$(LATCH_LAYOUT) CLOCK_TREE=$(CLOCK_TREE) SPEF=$(SPEF) \
+	  FUNC_SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LATCH_REPORT=$@ \
+	  $(PNR_EXE) -exit scripts/latch_timing.tcl > $(LATCH_DIR)/latch_timing_$*.log 2>&1 \
+	  || (grep -E "latch timing|FAIL|Error" $(LATCH_DIR)/latch_timing_$*.log; rm -f $@; exit 1)
+	@cat $@
+
 # Routed design checks at each corner, with the flow's extracted parasitics
 $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 	@mkdir -p $(ROUTED_DIR)

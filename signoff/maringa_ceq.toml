@@ -27,6 +27,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# Latch arrays
+[[allow]]
+what = "latch"
+names = ["u_solver.u_iterate.g_word*"]
+reason = "storage written a word at a time and read through a select is a latch array, as the specification's latch arrays section states: the solver's iterate is the 64 by 32 array u_solver.u_iterate, each word a row of latches opened through its own clock gate on the inverted core clock"
+
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"

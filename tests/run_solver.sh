@@ -15,6 +15,7 @@ mkdir -p "$build"
 sources=(
   rtl/ceq_pkg.sv
   rtl/ceq_clock_gate.sv
+  rtl/ceq_latch_array.sv
   rtl/ceq_sram_256x32.sv
   rtl/ceq_sram_256x48.sv
   rtl/ceq_solver_norm.sv
@@ -47,7 +48,7 @@ verdict() {
 # Build once in Verilator
 echo "building solver_tb in Verilator"
 if ! verilator --binary --timing -Wno-fatal -j "$threads" --top solver_tb --timescale 1ns/1ps \
-  -Mdir "$build/verilator" -o solver_tb +define+FUNCTIONAL "${sources[@]}" > "$build/build.log" 2>&1; then
+  -Mdir "$build/verilator" -o solver_tb +define+FUNCTIONAL tb/verilator_cells.sv "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log" || true
   echo "build failed, see $build/build.log"
   exit 1

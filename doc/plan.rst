@@ -527,6 +527,72 @@ decision to the output. ``AG`` is 0 after reset and at a start.
 The channel file changes with the coefficient file, between the same two chip
 steps. A cleaned sample uses the channel file in force at its broadcast.
 
+Channel file
+~~~~~~~~~~~~
+
+The regenerator keeps the channel file in latch arrays (see `Latch arrays`_),
+one array for each of its complex multipliers. At four lanes it has two
+multipliers and two arrays of 32 words by 24 bits, one for each sample
+phase. A word holds I in [11:0] and Q in [23:12], as ``ld_chan`` delivers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Words by bits
+     - Word ``k`` holds
+   * - ``u_regenerator.g_array[0].u_channel``
+     - 32 by 24
+     - tap ``i = 2k``, so word ``16a + o`` is ``g[2a][o]``
+   * - ``u_regenerator.g_array[1].u_channel``
+     - 32 by 24
+     - tap ``i = 2k + 1``, so word ``16a + o`` is ``g[2a + 1][o]``
+
+At five and six lanes a chip step is too short for two multipliers, so the
+regenerator has four arrays of 16 words, and array ``c`` holds tap
+``i = 4k + c`` in word ``k``.
+
+The load writes the file. The cycle that presents tap ``i`` (``ld_valid`` with
+``ld_index`` equal to ``i``) is a write request to array ``i mod 2`` at word
+``floor(i / 2)``, so each array takes a request in every other cycle of the
+64-cycle load. The request is staged and the word is written in the low half
+of the next cycle, so the last tap is in place one cycle after the load ends.
+Writes do not wait on the stall, which holds the chip pipeline through every
+load.
+
+A convolution reads the file. It takes 32 cycles, and in its cycle ``n`` the
+read pointer is ``n``, both arrays are read at word ``n``, and the two words are
+registered at the end of that cycle in the head registers (two by 24 scan
+flops), together with the code sum of the same tap. The multipliers work
+from those registers in the next cycle. A stall holds the pointer and the
+head registers with the rest of the convolution. A latch word's read path
+starts at the falling clock edge, so the 32-to-1 select must settle within
+half a period less the word gate's delay. The head registers keep the
+multipliers out of that half cycle.
+
+A read of a word in the cycle of its write request returns the old word, and
+a read in any later cycle returns the new one, as a flop would. In operation
+a read never meets a write. Loads come only while the regenerator is idle,
+which an assertion in the RTL checks, and the first read after a load comes
+at least five cycles after the load's last request, because a convolution
+waits four cycles for its newest code sum.
+
+The core reset clears every word, the staging registers and the head
+registers, so the file reads zero until the first load. A start, a flush and
+an overrun leave the file as it is. A flush can cut a convolution at any
+cycle, and the next convolution starts its pointer at word 0 again, so
+nothing has to be put back. A restart after an overrun uses the file in
+force, as an uninterrupted run would. After a start, the first cleaned
+sample comes after the run's first load, so no tap of an earlier run is
+used. A stop that cuts a load short leaves a mix of old and new taps, which
+the next run's first load replaces in the same way.
+
+In capture cycles the staging registers, the read pointer and the head
+registers are scan flops on the chains. A pattern that stages a write in one
+capture cycle writes the word in the next, and the head registers take the
+word at the pointer at the end of that cycle, so two capture cycles test
+the latches, the word gates and the select of both arrays.
+
 
 Output
 ------
@@ -914,8 +980,8 @@ runs do.
    * - solver iterate (``u_solver.u_iterate``)
      - 64 by 32
      - 2,048 gated flops read through a 64-to-1 select
-   * - regenerator channel file
-     - given in `Regenerator and cleaned samples`_
+   * - regenerator channel file (``u_regenerator.g_array[0:1].u_channel``)
+     - two arrays of 32 by 24 (see `Channel file`_)
      - two rotating chains of 768 flops
    * - estimator sample window
      - given in `Estimator`_

@@ -30,12 +30,12 @@ module ceq_regenerator
 
   // Two multipliers keep up with a 32-cycle chip step, four with the shorter ones
   localparam int RUN = (TAPS + LANES - 1) / LANES;
-  localparam int CHAINS = (2 * RUN >= 32) ? 2 : 4;
-  localparam int LENGTH = TAPS / CHAINS;
+  localparam int MULTIPLIERS = (2 * RUN >= 32) ? 2 : 4;
+  localparam int LENGTH = TAPS / MULTIPLIERS;
   localparam int BLOCK = LENGTH / 2;
-  localparam int CODES = CHAINS / 2;
-  localparam int PHASE_BITS = (CHAINS == 2) ? 5 : 4;
-  localparam int CHAIN_BITS = (CHAINS == 2) ? 1 : 2;
+  localparam int CODES = MULTIPLIERS / 2;
+  localparam int ARRAY_BITS = (MULTIPLIERS == 2) ? 1 : 2;
+  localparam int WORD_BITS = 6 - ARRAY_BITS;
 
   // Wait four cycles for the newest code sum; the first result then lands after the current pass-2 broadcast
   localparam int DELAY = 4;
@@ -139,58 +139,36 @@ module ceq_regenerator
   logic [2:0] wait_count;
   logic       select_on;
   logic [4:0] select_count;
-  logic       mac_on;
   logic       shift_now;
 
   assign shift_now = waiting && (wait_count == 3'(DELAY));
 
-  // Channel file as chains in load order, chain c holding taps i = c + CHAINS k
-  logic [23:0] head [CHAINS];
-  logic [PHASE_BITS-1:0] phase;
-  logic rotate;
+  // Channel file, array c holding tap i = c + MULTIPLIERS k in word k
+  logic [23:0]          channel_word [MULTIPLIERS];
+  logic [23:0]          head [MULTIPLIERS];
+  logic [WORD_BITS-1:0] read_pointer;
 
-  // Turn the chains back to their load order if a restart cut a convolution short
-  assign rotate = mac_on ? advance : ((phase != '0) && !ld_valid);
+  assign read_pointer = select_count[WORD_BITS-1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else if (ld_valid) begin
-      phase <= '0;
-    end else if (rotate) begin
-      phase <= phase + PHASE_BITS'(1);
-    end
-  end
+  for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_array
+    logic write_enable;
 
-  for (genvar c = 0; c < CHAINS; c++) begin : g_chain
-    logic chain_enable;
-    logic chain_clk;
-    logic [23:0] word [LENGTH];
+    assign write_enable = ld_valid && (ld_index[ARRAY_BITS-1:0] == ARRAY_BITS'(c));
 
-    assign chain_enable = (ld_valid && (ld_index[CHAIN_BITS-1:0] == CHAIN_BITS'(c))) || rotate;
-
-    ceq_clock_gate u_gate (
+    ceq_latch_array #(
+      .WORDS(LENGTH),
+      .WIDTH(24)
+    ) u_channel (
       .clk(clk),
-      .enable(chain_enable),
+      .rst_n(rst_n),
       .scan_en(scan_en),
-      .gated_clk(chain_clk)
+      .clear(1'b0),
+      .write_enable(write_enable),
+      .write_address(ld_index[5:ARRAY_BITS]),
+      .write_data(ld_chan),
+      .read_address(read_pointer),
+      .read_data(channel_word[c])
     );
-
-    // Shift a loaded tap in at the tail, or rotate the head round to it
-    always_ff @(posedge chain_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int k = 0; k < LENGTH; k++) begin
-          word[k] <= '0;
-        end
-      end else begin
-        for (int k = 0; k < LENGTH - 1; k++) begin
-          word[k] <= word[k + 1];
-        end
-        word[LENGTH - 1] <= ld_valid ? ld_chan : word[0];
-      end
-    end
-
-    assign head[c] = word[0];
   end
 
   // Pipeline stages
@@ -228,7 +206,7 @@ module ceq_regenerator
   logic prep_enable;
   logic prep_clk;
 
-  assign busy = waiting || select_on || mac_on || pr_valid || acc_final || (amp_step != 3'd0) || ap_valid;
+  assign busy = waiting || select_on || code_valid || pr_valid || acc_final || (amp_step != 3'd0) || ap_valid;
   assign prep_enable = flush || (advance && (busy || rg_prep));
   assign rg_busy = busy || rg_prep;
 
@@ -286,11 +264,11 @@ module ceq_regenerator
     assign code_select[h] = window[4'd15 - tap];
   end
 
-  // Complex products of the chain heads
-  logic signed [18:0] product_i [CHAINS];
-  logic signed [18:0] product_q [CHAINS];
+  // Complex products of the head words
+  logic signed [18:0] product_i [MULTIPLIERS];
+  logic signed [18:0] product_q [MULTIPLIERS];
 
-  for (genvar c = 0; c < CHAINS; c++) begin : g_product
+  for (genvar c = 0; c < MULTIPLIERS; c++) begin : g_product
     logic signed [11:0] tap_i;
     logic signed [11:0] tap_q;
     logic signed [5:0]  code_i;
@@ -304,7 +282,7 @@ module ceq_regenerator
     assign product_q[c] = 19'(tap_i * code_q) + 19'(tap_q * code_i);
   end
 
-  // Even chains build r_2a, odd chains r_2a+1, straight from the products
+  // Even multipliers build r_2a, odd ones r_2a+1, straight from the products
   logic signed [23:0] sum_even_i;
   logic signed [23:0] sum_even_q;
   logic signed [23:0] sum_odd_i;
@@ -315,7 +293,7 @@ module ceq_regenerator
     sum_even_q = code_first ? 24'sd0 : acc_even_q;
     sum_odd_i = code_first ? 24'sd0 : acc_odd_i;
     sum_odd_q = code_first ? 24'sd0 : acc_odd_q;
-    for (int c = 0; c < CHAINS; c += 2) begin
+    for (int c = 0; c < MULTIPLIERS; c += 2) begin
       sum_even_i = sum_even_i + 24'(product_i[c]);
       sum_even_q = sum_even_q + 24'(product_q[c]);
       sum_odd_i = sum_odd_i + 24'(product_i[c + 1]);
@@ -356,7 +334,6 @@ module ceq_regenerator
       wait_count <= '0;
       select_on <= 1'b0;
       select_count <= '0;
-      mac_on <= 1'b0;
       code_valid <= 1'b0;
       code_first <= 1'b0;
       code_last <= 1'b0;
@@ -374,7 +351,6 @@ module ceq_regenerator
     end else if (flush) begin
       waiting <= 1'b0;
       select_on <= 1'b0;
-      mac_on <= 1'b0;
       code_valid <= 1'b0;
       pr_valid <= 1'b0;
       acc_final <= 1'b0;
@@ -391,7 +367,7 @@ module ceq_regenerator
         wait_count <= wait_count + 3'd1;
       end
 
-      // Select one code sum ahead of the chain heads
+      // Step the code sum and the read pointer together
       if (shift_now) begin
         select_on <= 1'b1;
         select_count <= '0;
@@ -405,8 +381,7 @@ module ceq_regenerator
       code_last <= select_round == 4'(BLOCK - 1);
       code_block <= select_block;
 
-      // Multiply while the chains turn
-      mac_on <= select_on;
+      // Multiply from the head words
       pr_valid <= code_valid;
       pr_last <= code_last;
       pr_block <= code_block;
@@ -435,9 +410,17 @@ module ceq_regenerator
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= '0;
       end
+      for (int c = 0; c < MULTIPLIERS; c++) begin
+        head[c] <= '0;
+      end
     end else begin
       for (int h = 0; h < CODES; h++) begin
         code_reg[h] <= code_select[h];
+      end
+
+      // Register the words at the pointer, because a latch read leaves only the low half of the cycle
+      for (int c = 0; c < MULTIPLIERS; c++) begin
+        head[c] <= channel_word[c];
       end
 
       // Accumulate r_s over the sixteen taps. The sums run on between blocks,
@@ -564,7 +547,7 @@ module ceq_regenerator
     end
   end
 
-  // The chains, the amplitude and AG change only while no convolution or scaling runs
+  // The channel file, the amplitude and AG change only while no convolution or scaling runs
   a_load_apart : assert property (@(posedge clk) disable iff (!rst_n) ld_valid |-> !busy);
 
 endmodule

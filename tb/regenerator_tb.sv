@@ -316,9 +316,10 @@ module regenerator_tb;
     clear_run();
   endtask
 
-  // Idle after a flush: no prep runs, and none of the cut one's results may follow. The chains
-  // take up to 32 cycles to turn back to load order, and the sequencer prepares nothing for
-  // 63 chip steps after a flush, so the next run waits at least 40 cycles.
+  // Idle after a flush: no prep runs, and none of the cut one's results may follow. The
+  // sequencer prepares nothing for 63 chip steps after a flush, but the next run here may
+  // start a cycle later, so that a convolution cut anywhere is followed at once by one that
+  // must read the channel file from word 0.
   task automatic idle_after_flush(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
@@ -360,7 +361,7 @@ module regenerator_tb;
         load_channel();
       first_chip = draw_range(0, 65535);
       run_episode(first_chip, offset);
-      idle_after_flush(draw_range(40, 60));
+      idle_after_flush(draw_range(1, 60));
       if (offset % 8 == 7)
         $display("[regenerator] flush offsets up to %0d: %0d preps, %0d broadcasts and %0d result writes checked, %0d errors",
                  offset, preps, broadcasts_checked, writes_checked, errors);

@@ -35,7 +35,7 @@ module ceq_regenerator
   localparam int BLOCK = LENGTH / 2;
   localparam int CODES = MULTIPLIERS / 2;
   localparam int ARRAY_BITS = (MULTIPLIERS == 2) ? 1 : 2;
-  localparam int WORD_BITS = 6 - ARRAY_BITS;
+  localparam int WORD_BITS = $clog2(LENGTH);
 
   // Wait four cycles for the newest code sum; the first result then lands after the current pass-2 broadcast
   localparam int DELAY = 4;

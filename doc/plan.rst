@@ -550,7 +550,8 @@ phase. A word holds I in [11:0] and Q in [23:12], as ``ld_chan`` delivers it.
 
 At five and six lanes a chip step is too short for two multipliers, so the
 regenerator has four arrays of 16 words, and array ``c`` holds tap
-``i = 4k + c`` in word ``k``.
+``i = 4k + c`` in word ``k``. The rest of this section gives the four-lane
+figures.
 
 The load writes the file. The cycle that presents tap ``i`` (``ld_valid`` with
 ``ld_index`` equal to ``i``) is a write request to array ``i mod 2`` at word
@@ -565,10 +566,9 @@ read pointer is ``n``, both arrays are read at word ``n``, and the two words are
 registered at the end of that cycle in the head registers (two by 24 scan
 flops), together with the code sum of the same tap. The multipliers work
 from those registers in the next cycle. A stall holds the pointer and the
-head registers with the rest of the convolution. A latch word's read path
-starts at the falling clock edge, so the 32-to-1 select must settle within
-half a period less the word gate's delay. The head registers keep the
-multipliers out of that half cycle.
+head registers with the rest of the convolution. Because a latch read starts
+at the falling clock edge, the 32-to-1 select feeds the head registers
+directly and nothing else lies between them.
 
 A read of a word in the cycle of its write request returns the old word, and
 a read in any later cycle returns the new one, as a flop would. In operation
@@ -587,11 +587,12 @@ sample comes after the run's first load, so no tap of an earlier run is
 used. A stop that cuts a load short leaves a mix of old and new taps, which
 the next run's first load replaces in the same way.
 
-In capture cycles the staging registers, the read pointer and the head
-registers are scan flops on the chains. A pattern that stages a write in one
-capture cycle writes the word in the next, and the head registers take the
-word at the pointer at the end of that cycle, so two capture cycles test
-the latches, the word gates and the select of both arrays.
+The staging registers, the read pointer and the head registers are scan
+flops on the chains, so the two capture pulses of a latch test (see `Latch
+arrays`_) stage a write from the load registers with the first pulse and
+take the word at the pointer into the head registers with the second. The
+head registers load through the convolution's clock gate, so the pattern
+also shifts in a running convolution (``select_on`` set).
 
 
 Output

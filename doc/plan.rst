@@ -262,10 +262,56 @@ antennas per cycle that the chip buffer grants it, with twelve complex 8 by 8
 multipliers. Sweep ``i`` takes the twelve lag words that come ``12 i`` to
 ``12 i + 11`` in increasing order of ``w`` among the 250 kept (sweep 20 takes
 the last ten). Sweeps 0 to 15 also take the four channel taps ``o = i`` of the
-four samples. A 16-chip window of samples in flops holds the earlier factor
-of every lag product. At the end of each sweep the estimator adds its sums
+four samples. The sample window below holds the earlier factor of every lag
+product. At the end of each sweep the estimator adds its sums
 into the estimate memory by read-modify-write, and the first block of an
 estimate writes its sums without reading.
+
+Sample window. The chip that arrives from the chip buffer is kept in 64 scan
+flops, because every product and every channel tap takes it. The chips
+before it are kept in a latch array, ``u_estimator.u_lags.u_window``, of 16
+words by 64 bits (see `Latch arrays`_). Sweep ``i`` covers four groups of lag
+words, ``4u`` to ``4u + 3`` for ``u = 3i + 1 + g`` and ``g`` from 0 to 3. For the
+products of chip ``c``, group ``g`` takes sample ``s = u mod 4`` of chip ``c - d``
+with ``d = floor(u / 4)``, and a group is in use when ``d`` is 1 to 15. In sweep
+0 the ten lag-0 words take both factors from the arriving chip, and only
+group 3 (words 16 and 17) uses the window. The delays of the groups in a sweep differ by at most
+one, and the window delay ``e`` is the smallest delay of a group in use: 1 in
+sweep 0 and ``floor((3i + 1) / 4)`` in every other sweep. Field ``g`` of a word
+(bits ``[16g+15:16g]``, I in the low byte) holds the factor of group ``g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Cycle
+     - Word and data
+   * - write
+     - the cycle in which chip ``c`` of the sweep arrives
+     - word ``c mod 16`` (the write pointer is the chip index). Field ``g``
+       takes sample ``s`` of chip ``c`` for a group at delay ``e``, and of chip
+       ``c - 1``, which is still in the flops, for a group at delay ``e + 1``
+   * - read
+     - the same cycle
+     - word ``(c - e) mod 16``, registered at the end of the cycle in the four
+       reference registers. A reference is zero when its group is not in use
+       or ``c`` is less than its delay, and in every cycle without a chip
+
+The read in the cycle of chip ``c`` names the word written for chip ``c - e``,
+at least one cycle earlier because ``e`` is at least 1, so it sees that word
+as written. It never names the word written in the same cycle, because ``e``
+is at most 15, so the order of a read and a write in one cycle does not
+matter. The read starts at a latch that opens at the falling edge, so the
+16-to-1 select and the zero gate in front of the reference registers have
+half a period.
+
+The core reset clears the window and the arriving-chip flops. A start, a
+stop and a new sweep leave them as they are. A reference that would come
+from before chip 0 of the sweep is zero, so no word of an earlier sweep or
+run is used, and the window fills again over the first chips of every
+sweep. In capture cycles, a cycle with a chip arriving writes word
+``c mod 16`` through the staging flops, and a later cycle whose chip index
+is ``c + e`` reads it into the reference registers, which are scan flops.
 
 Timing. The chip buffer grants the estimator every read cycle that the two
 passes leave, at least 34 of every 36 cycles outside a load. The 21 sweeps
@@ -889,9 +935,9 @@ sign-off lists each array's latches by name with this reason.
    * - regenerator channel file
      - given in `Regenerator and cleaned samples`_
      - two rotating chains of 768 flops
-   * - estimator sample window
-     - given in `Estimator`_
-     - a 960-flop shift register read through a 15-to-1 select
+   * - estimator sample window (``u_estimator.u_lags.u_window``)
+     - 16 by 64, given in `Estimator`_
+     - 896 of the 960 flops of a shift register read through a 15-to-1 select
 
 
 Size and lane count
@@ -1267,7 +1313,7 @@ entries.
      - block schedule, sweeps, pilot taps, block sums
    * - ``ceq_est_lags``
      - ``u_estimator.u_lags``
-     - 16-chip sample window, reference select, twelve complex
+     - arriving chip, sample window, references, twelve complex
        multiply-accumulates
    * - ``ceq_est_rmw``
      - ``u_estimator.u_lag_rmw``, ``u_estimator.u_tap_rmw``

@@ -9,6 +9,7 @@ sources=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   rtl/ceq_clock_gate.sv
+  rtl/ceq_latch_array.sv
   rtl/ceq_scrambler.sv
   rtl/ceq_est_rmw.sv
   rtl/ceq_est_lags.sv
@@ -55,7 +56,7 @@ done
 # Build once for Verilator and run the same cases
 echo "building estimator_tb for Verilator in $build/verilator"
 if verilator --binary --timing -Wno-fatal -j 4 --top estimator_tb --timescale 1ns/1ps +define+FUNCTIONAL \
-  -Mdir "$build/verilator" -o estimator_tb "${sources[@]}" > "$build/verilator_build.log" 2>&1; then
+  -Mdir "$build/verilator" -o estimator_tb tb/verilator_cells.sv "${sources[@]}" > "$build/verilator_build.log" 2>&1; then
   for index in "${!runs[@]}"; do
     run=${runs[$index]}
     log=$build/verilator_$index.log

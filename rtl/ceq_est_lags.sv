@@ -12,8 +12,9 @@ module ceq_est_lags (
 
   input  logic        first_sweep,
   input  logic [1:0]  rotation,
-  input  logic [3:0]  delay [0:3],
-  input  logic [3:0]  delay_on,
+  input  logic [3:0]  window_delay,
+  input  logic [3:0]  older,
+  input  logic [3:0]  group_on,
 
   input  logic [3:0]  head_index,
   output logic [47:0] head,
@@ -21,11 +22,8 @@ module ceq_est_lags (
   output logic [63:0] newest
 );
 
-  // Keep the last fifteen chips, newest first
-  logic [63:0] chips [0:14];
+  // Keep the newest chip in flops, since every product and tap takes it
   logic        window_clk;
-
-  assign newest = chips[0];
 
   ceq_clock_gate u_window_gate (
     .clk(clk),
@@ -36,35 +34,51 @@ module ceq_est_lags (
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 15; k++) begin
-        chips[k] <= '0;
-      end
+      newest <= '0;
     end else begin
-      chips[0] <= chip_data;
-      for (int k = 1; k < 15; k++) begin
-        chips[k] <= chips[k - 1];
-      end
+      newest <= chip_data;
     end
   end
 
-  // Delay each sample by its reference lag, zero before chip 0 of the block
-  logic [15:0] delayed [0:3];
+  // Write each chip at its index, field g holding the sample of group g. A group one chip
+  // further back than the window delay takes the chip before, still in the newest register,
+  // so that one read serves all four groups.
+  logic [63:0] window_in;
+  logic [63:0] window_out;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [1:0] s;
+      s = 2'(g) + rotation;
+      window_in[16 * g +: 16] = older[g] ? newest[16 * s +: 16] : chip_data[16 * s +: 16];
+    end
+  end
+
+  ceq_latch_array #(
+    .WORDS(16),
+    .WIDTH(64)
+  ) u_window (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(1'b0),
+    .write_enable(arrive),
+    .write_address(chip_index[3:0]),
+    .write_data(window_in),
+    .read_address(chip_index[3:0] - window_delay),
+    .read_data(window_out)
+  );
+
+  // Register the reference of each group, zero before chip 0 of the sweep. The read comes
+  // from a latch that opens at the falling edge, so this register has half a period for it.
+  logic [15:0] reference [0:3];
   logic [3:0]  in_block;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      delayed[s] = '0;
-      for (int k = 0; k < 15; k++) begin
-        if (delay[s] == 4'(k + 1)) begin
-          delayed[s] = chips[k][16 * s +: 16];
-        end
-      end
-      in_block[s] = delay_on[s] && ((chip_index[7:4] != 4'd0) || (chip_index[3:0] >= delay[s]));
+    for (int g = 0; g < 4; g++) begin
+      in_block[g] = group_on[g] && (chip_index >= 8'(window_delay) + 8'(older[g]));
     end
   end
-
-  // Register the reference of each group, rotated so that group g takes lag word group 3i+1+g
-  logic [15:0] reference [0:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,9 +87,7 @@ module ceq_est_lags (
       end
     end else begin
       for (int g = 0; g < 4; g++) begin
-        logic [1:0] s;
-        s = 2'(g) + rotation;
-        reference[g] <= (arrive && in_block[s]) ? delayed[s] : 16'd0;
+        reference[g] <= (arrive && in_block[g]) ? window_out[16 * g +: 16] : 16'd0;
       end
     end
   end

@@ -140,60 +140,64 @@ module ceq_estimator (
     end
   end
 
-  // Derive the sweep's reference lags and tap window. Group g of sweep i takes the lag
-  // words 4u to 4u+3 with u = 3i+1+g, so every sample is delayed by u/4 for its own u.
-  // The sweep count holds from the sweep's load until its products are drained, so the
-  // tap window follows from it without registers of its own.
+  // Derive the sweep's reference lags and tap window. Group g of sweep i takes the lag words
+  // 4u to 4u+3 with u = 3i+1+g, so its earlier sample is u mod 4 at a delay of u/4. The
+  // window is read at the smallest delay in use, and groups one chip further take the chip
+  // before. The sweep count holds from the sweep's load until its products are drained, so
+  // the tap window follows from it without registers of its own.
   logic [4:0] sweep;
   logic [1:0] rotation_value;
-  logic [3:0] delay_value [0:3];
-  logic [3:0] delay_on_value;
+  logic [3:0] window_delay_value;
+  logic [3:0] older_value;
+  logic [3:0] group_on_value;
   logic       taps_on;
   logic [3:0] tap_low;
   logic [3:0] tap_lead;
 
   always_comb begin
     logic [6:0] group_base;
-    logic [1:0] group;
-    logic [4:0] lag;
+    logic [4:0] lag [0:3];
     group_base = 7'(3 * int'(sweep) + 1);
     rotation_value = group_base[1:0];
-    for (int s = 0; s < 4; s++) begin
-      group = 2'(s) - rotation_value;
-      lag = 5'((group_base + 7'(group)) >> 2);
-      delay_value[s] = lag[3:0];
-      delay_on_value[s] = (lag != 5'd0) && (lag <= 5'd15);
+    for (int g = 0; g < 4; g++) begin
+      lag[g] = 5'((group_base + 7'(g)) >> 2);
+      group_on_value[g] = (lag[g] != 5'd0) && (lag[g] <= 5'd15);
+    end
+
+    // Take group 0's delay, or 1 in sweep 0, where only group 3 is in use
+    window_delay_value = group_on_value[0] ? lag[0][3:0] : 4'd1;
+    for (int g = 0; g < 4; g++) begin
+      older_value[g] = lag[g] != 5'(window_delay_value);
     end
     taps_on = sweep < 5'(TAP_SWEEPS);
     tap_low = (sweep > 5'd8) ? 4'(sweep - 5'd8) : 4'd0;
     tap_lead = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
   end
 
-  // Register the lags, which select the window's read multiplexers, the first-sweep flag,
-  // which selects operands of the product trees, and the prestep count
+  // Register the window's read delay and groups, the first-sweep flag, which selects operands
+  // of the product trees, and the prestep count
   logic       first_sweep;
   logic [1:0] rotation;
-  logic [3:0] delay [0:3];
-  logic [3:0] delay_on;
+  logic [3:0] window_delay;
+  logic [3:0] older;
+  logic [3:0] group_on;
   logic [3:0] prestep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sweep <= 1'b0;
       rotation <= '0;
-      delay_on <= '0;
+      window_delay <= '0;
+      older <= '0;
+      group_on <= '0;
       prestep <= '0;
-      for (int s = 0; s < 4; s++) begin
-        delay[s] <= '0;
-      end
     end else if (state == LOAD) begin
       first_sweep <= sweep == 5'd0;
       rotation <= rotation_value;
-      delay_on <= delay_on_value;
+      window_delay <= window_delay_value;
+      older <= older_value;
+      group_on <= group_on_value;
       prestep <= tap_lead;
-      for (int s = 0; s < 4; s++) begin
-        delay[s] <= delay_value[s];
-      end
     end else if (state == PRESTEP && prestep != 4'd0) begin
       prestep <= prestep - 4'd1;
     end
@@ -274,8 +278,9 @@ module ceq_estimator (
     .product_valid(product_valid),
     .first_sweep(first_sweep),
     .rotation(rotation),
-    .delay(delay),
-    .delay_on(delay_on),
+    .window_delay(window_delay),
+    .older(older),
+    .group_on(group_on),
     .head_index(lag_head_index),
     .head(lag_head),
     .head_carry(lag_head_carry),

@@ -30,8 +30,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Latch arrays
 [[allow]]
 what = "latch"
-names = ["u_solver.u_iterate.g_word*"]
-reason = "storage written a word at a time and read through a select is a latch array, as the specification's latch arrays section states: the solver's iterate is the 64 by 32 array u_solver.u_iterate, each word a row of latches opened through its own clock gate on the inverted core clock"
+names = ["u_solver.u_iterate.g_word*", "u_regenerator.g_array*.u_channel.g_word*", "u_estimator.u_lags.u_window.g_word*"]
+reason = "storage written a word at a time and read through a select is a latch array, as the specification's latch arrays section states: the solver's iterate (64 by 32), the regenerator's two channel-file arrays (32 by 24) and the estimator's sample window, each word a row of latches opened through its own clock gate on the inverted core clock"
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]

@@ -1593,8 +1593,8 @@ regenerator. The broadcast register hands ``bc_sample`` (sample ``s`` at
 before the first weights) and ``pass_start_chip`` (the first pass-1 output
 chip of the run, 512 or ``256m``), and its ``fifo_level`` counts its input
 stage too. The regenerator takes ``start`` to clear ``AG``. After a flush its
-chains need up to 32 cycles to come back to load order, so no ``rg_prep`` may
-come sooner. The sequencer prepares no cleaning after a flush until pass 2
+next convolution reads the channel file from word 0, so an ``rg_prep`` may
+follow at once. The sequencer prepares no cleaning after a flush until pass 2
 runs again, many chip steps later. Every unit but the
 sequencer, the ring and the reset synchronizers takes ``scan_en`` for its clock
 gates.

@@ -956,6 +956,14 @@ typical-corner Liberty) where a scan flop is ``sg13g2_sdfrbpq_1`` (63.5 um2).
 The coefficient files of the lanes stay in flops. Every flip-flop stays a scan
 flop and on a chain, and only the array's own cells are latches.
 
+The RTL describes each word as a latch with the core reset, and synthesis
+maps every bit to ``sg13g2_dlhrq_1``. The latch cell is not instantiated in
+the RTL, because the testbench's Verilator build, which models a kit cell as
+an event-driven process, ran about 13 times slower with the 4,608 cells in
+place (526 s against about 40 s for the sign-off runs, on a loaded machine).
+No flop samples on the falling edge, where a word opens, so a behavioural
+latch and the cell agree in every simulator.
+
 An array behaves exactly as a flop array with the same ports:
 
 .. list-table::
@@ -1029,7 +1037,7 @@ runs do.
 
 The flow tells an array's latches from any other latch by name and by
 structure. A latch belongs to an array when it is an ``sg13g2_dlhrq_1``
-named ``ARRAY.g_word[w].g_bit[b].u_latch`` whose gate is driven, through
+named after the RTL's latch ``ARRAY.g_word[w].latches[b]`` whose gate is driven, through
 buffers at most, by that word's own clock gate ``ARRAY.g_word[w].u_gate.u_cell``.
 The scan swap keeps these latches and stops on any other latch, as it does on
 a flop without a scan twin. The floorplan check fails on any other latch, and
@@ -1400,7 +1408,8 @@ entries.
    * - ``ceq_latch_array``
      - inside users
      - staged write, one ``ceq_clock_gate`` on the inverted clock and one row
-       of ``sg13g2_dlhrq_1`` latches per word, combinational read select
+       of latches per word (``sg13g2_dlhrq_1`` after synthesis),
+       combinational read select
    * - ``ceq_sram_256x32``, ``ceq_sram_256x48``
      - inside users
      - SRAM wrappers, ``A_DLY`` tied to 1, BIST inputs low, full bit mask

@@ -15,12 +15,12 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 20 "no scan_en net to drive the scan enables"
 }
 
-# Check that a latch is a bit of a latch array: an sg13g2_dlhrq_1 named <array>.g_word[w].g_bit[b].u_latch whose
+# Check that a latch is a bit of a latch array: an sg13g2_dlhrq_1 named after <array>.g_word[w].latches[b] whose
 # gate comes, through buffers at most, from that word's own clock gate <array>.g_word[w].u_gate.u_cell
 proc array_latch {inst} {
   set name [string map {\\ {}} [$inst getName]]
   if {[[$inst getMaster] getName] ne "sg13g2_dlhrq_1"
-      || ![regexp {^(.+\.g_word\[[0-9]+\])\.g_bit\[[0-9]+\]\.u_latch$} $name -> word]} {
+      || ![regexp {^(.+\.g_word\[[0-9]+\])\.latches\[[0-9]+\](\$\S*)?$} $name -> word]} {
     return 0
   }
   set net [[$inst findITerm GATE] getNet]

@@ -68,14 +68,18 @@ module ceq_latch_array #(
       .gated_clk(word_gate)
     );
 
-    for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-      sg13g2_dlhrq_1 u_latch (
-        .D(held_data[b]),
-        .GATE(word_gate),
-        .RESET_B(rst_n),
-        .Q(words[w][b])
-      );
+    // Hold the word in latches with the core reset
+    logic [WIDTH-1:0] latches;
+
+    always_latch begin
+      if (!rst_n) begin
+        latches = '0;
+      end else if (word_gate) begin
+        latches = held_data;
+      end
     end
+
+    assign words[w] = latches;
   end
 
   // Read one word

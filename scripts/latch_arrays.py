@@ -1,12 +1,12 @@
 """Latches of latch arrays."""
 import re
 
-# A latch belongs to a latch array when it is an array bit cell named <array>.g_word[w].g_bit[b].u_latch and its
+# A latch belongs to a latch array when it is an array bit cell named after <array>.g_word[w].latches[b] and its
 # gate comes, through buffers at most, from that word's own clock gate <array>.g_word[w].u_gate.u_cell. Any other
 # latch is a stray one.
 LATCH_CELL = "sg13g2_dlhrq_1"
 GATE_CELL = "sg13g2_slgcp_1"
-BIT_NAME = re.compile(r"^(.+\.g_word\[\d+\])\.g_bit\[\d+\]\.u_latch$")
+BIT_NAME = re.compile(r"^(.+\.g_word\[\d+\])\.latches\[\d+\](\$\S*)?$")
 
 
 def plain_name(name):

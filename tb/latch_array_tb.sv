@@ -56,27 +56,9 @@ module latch_array_tb;
     end
   end
 
-`ifdef VERILATOR
-  // Drive the latch model's delayed reset from its pin. Verilator ignores
-  // $recrem, which leaves that net undriven and every latch held in reset.
-  bind sg13g2_dlhrq_1 latch_array_reset_tie u_reset_tie (
-    .pin(RESET_B),
-    .delayed(delayed_RESET_B)
-  );
-`endif
 
 endmodule
 
-`ifdef VERILATOR
-module latch_array_reset_tie (
-  input  wire pin,
-  output wire delayed
-);
-
-  assign delayed = pin;
-
-endmodule
-`endif
 
 module latch_array_check #(
   parameter int WORDS = 64,

@@ -50,7 +50,7 @@ if [ "$simulator" = verilator ]; then
   echo "building maringa_ceq_tb in $build"
   verilator --binary --timing -Wno-fatal -j "$threads" --top maringa_ceq_tb --timescale 1ns/1ps \
     --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -Mdir "$build" -o maringa_ceq_tb tb/verilator_cells.sv "${sources[@]}" > "$build/build.log" 2>&1 || {
+    -Mdir "$build" -o maringa_ceq_tb "${sources[@]}" > "$build/build.log" 2>&1 || {
       grep -m 20 "%Error" "$build/build.log" || true
       echo "build failed, see $build/build.log"
       exit 1

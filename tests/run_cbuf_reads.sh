@@ -22,7 +22,6 @@ verilator --binary --timing -Wno-fatal -j "$threads" --top cbuf_reads_tb --times
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  tb/verilator_cells.sv \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   tb/ceq_bench.sv tb/cbuf_reads_tb.sv > "$build/build.log" 2>&1 || {

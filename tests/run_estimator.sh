@@ -56,7 +56,7 @@ done
 # Build once for Verilator and run the same cases
 echo "building estimator_tb for Verilator in $build/verilator"
 if verilator --binary --timing -Wno-fatal -j 4 --top estimator_tb --timescale 1ns/1ps +define+FUNCTIONAL \
-  -Mdir "$build/verilator" -o estimator_tb tb/verilator_cells.sv "${sources[@]}" > "$build/verilator_build.log" 2>&1; then
+  -Mdir "$build/verilator" -o estimator_tb "${sources[@]}" > "$build/verilator_build.log" 2>&1; then
   for index in "${!runs[@]}"; do
     run=${runs[$index]}
     log=$build/verilator_$index.log

@@ -20,7 +20,6 @@ for lanes in 4 5 6; do
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/verilator_cells.sv \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     tb/ceq_bench.sv tb/lanes_tb.sv > "$build/build.log" 2>&1; then

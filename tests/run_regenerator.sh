@@ -51,7 +51,7 @@ verdict() {
 # Build once in Verilator and run each seed
 echo "building regenerator_tb from $rtl_dir in Verilator"
 if verilator --binary --timing -Wno-fatal -j "$threads" --top regenerator_tb --timescale 1ns/1ps \
-  -Mdir "$build/verilator" -o regenerator_tb +define+FUNCTIONAL tb/verilator_cells.sv "${sources[@]}" > "$build/build.log" 2>&1; then
+  -Mdir "$build/verilator" -o regenerator_tb +define+FUNCTIONAL "${sources[@]}" > "$build/build.log" 2>&1; then
   for seed in $seeds; do
     echo "running seed $seed in Verilator"
     start=$(date +%s)

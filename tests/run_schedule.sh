@@ -75,7 +75,7 @@ if [ "$simulator" = verilator ]; then
   echo "building schedule_tb in $build/verilator"
   verilator --binary --timing -Wno-fatal -j "$threads" --top schedule_tb --timescale 1ns/1ps \
     --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    -Mdir "$build/verilator" -o schedule_tb tb/verilator_cells.sv "${sources[@]}" > "$build/verilator/build.log" 2>&1 || {
+    -Mdir "$build/verilator" -o schedule_tb "${sources[@]}" > "$build/verilator/build.log" 2>&1 || {
       grep -m 20 "%Error" "$build/verilator/build.log" || true
       echo "build failed, see $build/verilator/build.log"
       exit 1

@@ -48,7 +48,7 @@ verdict() {
 # Build once in Verilator
 echo "building solver_tb in Verilator"
 if ! verilator --binary --timing -Wno-fatal -j "$threads" --top solver_tb --timescale 1ns/1ps \
-  -Mdir "$build/verilator" -o solver_tb +define+FUNCTIONAL tb/verilator_cells.sv "${sources[@]}" > "$build/build.log" 2>&1; then
+  -Mdir "$build/verilator" -o solver_tb +define+FUNCTIONAL "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log" || true
   echo "build failed, see $build/build.log"
   exit 1

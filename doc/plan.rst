@@ -257,28 +257,67 @@ estimate that the solver is reading until that solve has ended (see
 `Solver`_). The 24-bit sums cannot overflow: slot 0 reaches ``8 x 2^19 =
 4,194,304`` for a lag and ``8 x 2^15`` for a tap, against ``2^23 - 1``.
 
-Sweeps. The estimator sweeps 21 times over a block, one chip of both
-antennas per cycle that the chip buffer grants it, with twelve complex 8 by 8
-multipliers. Sweep ``i`` takes the twelve lag words that come ``12 i`` to
-``12 i + 11`` in increasing order of ``w`` among the 250 kept (sweep 20 takes
-the last ten). Sweeps 0 to 15 also take the four channel taps ``o = i`` of the
-four samples. The sample window below holds the earlier factor of every lag
-product. At the end of each sweep the estimator adds its sums
-into the estimate memory by read-modify-write, and the first block of an
-estimate writes its sums without reading.
+Sweeps. The estimator sweeps 25 times over a block, one chip of both
+antennas per cycle that the chip buffer grants it, with ten complex 8 by 8
+multipliers. Each sweep takes ten of the 250 lag words, and sweeps 0 to 15
+also take the four channel taps ``o = i`` of the four samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep ``i``
+     - Lag words
+     - Channel taps
+   * - 0
+     - the ten lag-0 words 0, 1, 2, 3, 5, 6, 7, 10, 11 and 15
+     - ``o = 0``
+   * - 1 to 15
+     - ``10i + 6`` to ``10i + 15``
+     - ``o = i``
+   * - 16 to 24
+     - ``10i + 6`` to ``10i + 15``
+     - none
+
+The sample window below holds the earlier factor of every lag product. At
+the end of each sweep the estimator adds its sums into the estimate memory
+by read-modify-write, and the first block of an estimate writes its sums
+without reading. Each sum is exact, and its only rounding is the one of the
+block's lag word at that write, so which sweep and which multiplier take a
+word does not change its value.
 
 Sample window. The chip that arrives from the chip buffer is kept in 64 scan
 flops, because every product and every channel tap takes it. The chips
 before it are kept in a latch array, ``u_estimator.u_lags.u_window``, of 16
-words by 64 bits (see `Latch arrays`_). Sweep ``i`` covers four groups of lag
-words, ``4u`` to ``4u + 3`` for ``u = 3i + 1 + g`` and ``g`` from 0 to 3. For the
-products of chip ``c``, group ``g`` takes sample ``s = u mod 4`` of chip ``c - d``
-with ``d = floor(u / 4)``, and a group is in use when ``d`` is 1 to 15. In sweep
-0 the ten lag-0 words take both factors from the arriving chip, and only
-group 3 (words 16 and 17) uses the window. The delays of the groups in a sweep differ by at most
-one, and the window delay ``e`` is the smallest delay of a group in use: 1 in
-sweep 0 and ``floor((3i + 1) / 4)`` in every other sweep. Field ``g`` of a word
-(bits ``[16g+15:16g]``, I in the low byte) holds the factor of group ``g``.
+words by 48 bits (see `Latch arrays`_). The lag words ``4u`` to ``4u + 3`` form
+group ``u``, and for the products of chip ``c`` the group takes sample
+``s = u mod 4`` of chip ``c - d`` with ``d = floor(u / 4)``. Sweep ``i`` from 1 on
+takes words from three groups, ``u0 = floor((10i + 6) / 4)`` to ``u0 + 2``, all of
+them at a delay ``d`` from 1 to 15. The delays of these groups differ by at most
+one, and the window delay is the smallest, ``e = floor(u0 / 4)``. Each word
+holds three fields of 16 bits, I in the low byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Group, ``i`` odd
+     - Group, ``i`` even
+   * - 0
+     - ``[15:0]``
+     - ``u0 + 1``
+     - ``u0 + 1``
+   * - 1
+     - ``[31:16]``
+     - ``u0``
+     - ``u0 + 2``
+   * - 2
+     - ``[47:32]``
+     - ``u0 + 2`` (its words ``r`` = 0 and 1)
+     - ``u0`` (its words ``r`` = 2 and 3)
+
+Sweep 0 takes only lag-0 words, whose factors both come from the arriving
+chip, so it does not use the window, and its references are zero.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +327,15 @@ sweep 0 and ``floor((3i + 1) / 4)`` in every other sweep. Field ``g`` of a word
      - Word and data
    * - write
      - the cycle in which chip ``c`` of the sweep arrives
-     - word ``c mod 16`` (the write pointer is the chip index). Field ``g``
-       takes sample ``s`` of chip ``c`` for a group at delay ``e``, and of chip
-       ``c - 1``, which is still in the flops, for a group at delay ``e + 1``
+     - word ``c mod 16`` (the write pointer is the chip index). A field takes
+       the sample of its group from chip ``c`` for a group at delay ``e``, and
+       from chip ``c - 1``, which is still in the flops, for a group at delay
+       ``e + 1``
    * - read
      - the same cycle
-     - word ``(c - e) mod 16``, registered at the end of the cycle in the four
-       reference registers. A reference is zero when its group is not in use
-       or ``c`` is less than its delay, and in every cycle without a chip
+     - word ``(c - e) mod 16``, registered at the end of the cycle in the three
+       reference registers. A reference is zero in sweep 0, when ``c`` is less
+       than its group's delay, and in every cycle without a chip
 
 The read in the cycle of chip ``c`` names the word written for chip ``c - e``,
 at least one cycle earlier because ``e`` is at least 1, so it sees that word
@@ -314,11 +354,16 @@ sweep. In capture cycles, a cycle with a chip arriving writes word
 is ``c + e`` reads it into the reference registers, which are scan flops.
 
 Timing. The chip buffer grants the estimator every read cycle that the two
-passes leave, at least 34 of every 36 cycles outside a load. The 21 sweeps
-of 256 chips are 5,376 reads, so a block's sweeps end within about 6,200
-cycles. The specification's bound, which the testbench checks with both
-passes running, is that the last write of a block's sums comes at most
-8,192 cycles after the writer completed the block.
+passes leave, at least 34 of every 36 cycles outside a load. The
+specification's bound, which the testbench checks with both passes running,
+is that the last write of a block's sums comes at most 8,192 cycles after
+the writer completed the block. The solver's bounds (see `Solver`_) and the
+first load point follow from it. The 25 sweeps of 256 chips are 6,400 reads,
+6,777 cycles at 34 of 36, and each sweep adds about 26 cycles for its load,
+the pilot's lead, the pipeline and the read-modify-write, so a block's sweeps
+end within about 7,430 cycles, 760 inside the bound. The multiplier count is
+the smallest that meets it: nine multipliers would need 28 sweeps, 7,590
+cycles of reads and about 8,320 in all.
 
 
 Estimate memory
@@ -936,7 +981,7 @@ sign-off lists each array's latches by name with this reason.
      - given in `Regenerator and cleaned samples`_
      - two rotating chains of 768 flops
    * - estimator sample window (``u_estimator.u_lags.u_window``)
-     - 16 by 64, given in `Estimator`_
+     - 16 by 48, given in `Estimator`_
      - 896 of the 960 flops of a shift register read through a 15-to-1 select
 
 
@@ -1313,7 +1358,7 @@ entries.
      - block schedule, sweeps, pilot taps, block sums
    * - ``ceq_est_lags``
      - ``u_estimator.u_lags``
-     - arriving chip, sample window, references, twelve complex
+     - arriving chip, sample window, references, ten complex
        multiply-accumulates
    * - ``ceq_est_rmw``
      - ``u_estimator.u_lag_rmw``, ``u_estimator.u_tap_rmw``

@@ -11,10 +11,10 @@ module ceq_est_lags (
   input  logic        product_valid,
 
   input  logic        first_sweep,
-  input  logic [1:0]  rotation,
+  input  logic        odd_sweep,
+  input  logic [1:0]  field_sample [0:2],
+  input  logic [2:0]  older,
   input  logic [3:0]  window_delay,
-  input  logic [3:0]  older,
-  input  logic [3:0]  group_on,
 
   input  logic [3:0]  head_index,
   output logic [47:0] head,
@@ -40,23 +40,21 @@ module ceq_est_lags (
     end
   end
 
-  // Write each chip at its index, field g holding the sample of group g. A group one chip
-  // further back than the window delay takes the chip before, still in the newest register,
-  // so that one read serves all four groups.
-  logic [63:0] window_in;
-  logic [63:0] window_out;
+  // Write each chip at its index, field f holding the earlier sample for multipliers 4f to
+  // 4f+3. A field one chip further back than the window delay takes the chip before, still
+  // in the newest register, so that one read serves all three fields.
+  logic [47:0] window_in;
+  logic [47:0] window_out;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      logic [1:0] s;
-      s = 2'(g) + rotation;
-      window_in[16 * g +: 16] = older[g] ? newest[16 * s +: 16] : chip_data[16 * s +: 16];
+    for (int f = 0; f < 3; f++) begin
+      window_in[16 * f +: 16] = older[f] ? newest[16 * field_sample[f] +: 16] : chip_data[16 * field_sample[f] +: 16];
     end
   end
 
   ceq_latch_array #(
     .WORDS(16),
-    .WIDTH(64)
+    .WIDTH(48)
   ) u_window (
     .clk(clk),
     .rst_n(rst_n),
@@ -69,56 +67,60 @@ module ceq_est_lags (
     .read_data(window_out)
   );
 
-  // Register the reference of each group, zero before chip 0 of the sweep. The read comes
-  // from a latch that opens at the falling edge, so this register has half a period for it.
-  logic [15:0] reference [0:3];
-  logic [3:0]  in_block;
+  // Register the reference of each field, zero in sweep 0 and before chip 0 of the sweep.
+  // The read comes from a latch that opens at the falling edge, so this register has half
+  // a period for it.
+  logic [15:0] reference [0:2];
+  logic [2:0]  in_block;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      in_block[g] = group_on[g] && (chip_index >= 8'(window_delay) + 8'(older[g]));
+    for (int f = 0; f < 3; f++) begin
+      in_block[f] = !first_sweep && (chip_index >= 8'(window_delay) + 8'(older[f]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int g = 0; g < 4; g++) begin
-        reference[g] <= '0;
+      for (int f = 0; f < 3; f++) begin
+        reference[f] <= '0;
       end
     end else begin
-      for (int g = 0; g < 4; g++) begin
-        reference[g] <= (arrive && in_block[g]) ? window_out[16 * g +: 16] : 16'd0;
+      for (int f = 0; f < 3; f++) begin
+        reference[f] <= (arrive && in_block[f]) ? window_out[16 * f +: 16] : 16'd0;
       end
     end
   end
 
-  // Multiplier j takes the later sample (j+2) mod 4 and the reference of group (j+2)/4.
-  // Sweep 0 holds the lag-0 words, so there multipliers 0 to 9 take their earlier sample
-  // from the newest chip as well, and multiplier 6 swaps its pair to avoid a conjugate.
-  // The sums are clocked only for a product, so the first sweep takes the newest chip
-  // without checking for a product.
-  localparam int EARLY_SAMPLE [0:9] = '{2, 3, 0, 1, 0, 2, 0, 0, 1, 1};
+  // Multiplier j takes the reference of field j/4 and the later sample j mod 4, or for
+  // multipliers 8 and 9 the two samples of field 2's words, which move with the sweep's parity.
+  // Sweep 0 holds the lag-0 words, so there every multiplier takes its earlier sample from the
+  // newest chip as well, and multiplier 4 takes word 15, where the count of words of each later
+  // sample leaves it. The sums are clocked only for a product, so the first sweep takes the
+  // newest chip without checking for a product.
+  localparam int EARLY_SAMPLE [0:9] = '{0, 0, 0, 0, 3, 1, 1, 1, 2, 2};
 
-  logic [15:0] early [0:11];
-  logic [15:0] late [0:11];
+  logic [15:0] early [0:9];
+  logic [15:0] late [0:9];
 
   always_comb begin
-    for (int j = 0; j < 12; j++) begin
-      early[j] = reference[(j + 2) / 4];
-      late[j] = newest[16 * ((j + 2) % 4) +: 16];
+    for (int j = 0; j < 10; j++) begin
+      early[j] = reference[j / 4];
+      late[j] = newest[16 * (j % 4) +: 16];
     end
+    late[8] = odd_sweep ? newest[15:0] : newest[47:32];
+    late[9] = odd_sweep ? newest[31:16] : newest[63:48];
     if (first_sweep) begin
       for (int j = 0; j < 10; j++) begin
         early[j] = newest[16 * EARLY_SAMPLE[j] +: 16];
       end
-      late[6] = newest[63:48];
+      late[4] = newest[63:48];
     end
   end
 
   // Multiply by the conjugate and accumulate, starting from zero at chip 0 of the sweep.
   // The sums stay in place for the read-modify-write, which takes them by index.
-  logic signed [23:0] sum_i [0:11];
-  logic signed [23:0] sum_q [0:11];
+  logic signed [23:0] sum_i [0:9];
+  logic signed [23:0] sum_q [0:9];
   logic               sum_clk;
   logic [3:0]         restart;
 
@@ -141,12 +143,12 @@ module ceq_est_lags (
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < 12; j++) begin
+      for (int j = 0; j < 10; j++) begin
         sum_i[j] <= '0;
         sum_q[j] <= '0;
       end
     end else begin
-      for (int j = 0; j < 12; j++) begin
+      for (int j = 0; j < 10; j++) begin
         logic signed [7:0] early_i;
         logic signed [7:0] early_q;
         logic signed [7:0] late_i;
@@ -168,7 +170,7 @@ module ceq_est_lags (
   always_comb begin
     head_i = '0;
     head_q = '0;
-    for (int j = 0; j < 12; j++) begin
+    for (int j = 0; j < 10; j++) begin
       if (head_index == 4'(j)) begin
         head_i = sum_i[j];
         head_q = sum_q[j];

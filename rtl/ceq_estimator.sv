@@ -46,7 +46,7 @@ module ceq_estimator (
     FINISH
   } state_t;
 
-  localparam int LAST_SWEEP = 20;
+  localparam int LAST_SWEEP = 24;
   localparam int TAP_SWEEPS = 16;
 
   state_t state;
@@ -140,64 +140,69 @@ module ceq_estimator (
     end
   end
 
-  // Derive the sweep's reference lags and tap window. Group g of sweep i takes the lag words
-  // 4u to 4u+3 with u = 3i+1+g, so its earlier sample is u mod 4 at a delay of u/4. The
-  // window is read at the smallest delay in use, and groups one chip further take the chip
-  // before. The sweep count holds from the sweep's load until its products are drained, so
-  // the tap window follows from it without registers of its own.
+  // Derive the sweep's window fields and tap window. Sweep i from 1 on takes the lag words
+  // 10i+6 to 10i+15 from groups u0 to u0+2 (words 4u to 4u+3), and group u takes sample
+  // u mod 4 at a delay of u/4. Field 0 holds group u0+1, field 1 the other full group and
+  // field 2 the group of two words. The window is read at the smallest delay, and fields one
+  // chip further take the chip before. The sweep count holds from the sweep's load until its
+  // products are drained, so the tap window follows from it without registers of its own.
   logic [4:0] sweep;
-  logic [1:0] rotation_value;
+  logic [1:0] field_sample_value [0:2];
+  logic [2:0] older_value;
   logic [3:0] window_delay_value;
-  logic [3:0] older_value;
-  logic [3:0] group_on_value;
   logic       taps_on;
   logic [3:0] tap_low;
   logic [3:0] tap_lead;
 
   always_comb begin
-    logic [6:0] group_base;
-    logic [4:0] lag [0:3];
-    group_base = 7'(3 * int'(sweep) + 1);
-    rotation_value = group_base[1:0];
-    for (int g = 0; g < 4; g++) begin
-      lag[g] = 5'((group_base + 7'(g)) >> 2);
-      group_on_value[g] = (lag[g] != 5'd0) && (lag[g] <= 5'd15);
-    end
+    logic [7:0] word_base;
+    logic [5:0] first_group;
+    logic [5:0] group [0:2];
+    word_base = 8'(10 * int'(sweep) + 6);
+    first_group = word_base[7:2];
+    group[0] = first_group + 6'd1;
+    group[1] = sweep[0] ? first_group : first_group + 6'd2;
+    group[2] = sweep[0] ? first_group + 6'd2 : first_group;
 
-    // Take group 0's delay, or 1 in sweep 0, where only group 3 is in use
-    window_delay_value = group_on_value[0] ? lag[0][3:0] : 4'd1;
-    for (int g = 0; g < 4; g++) begin
-      older_value[g] = lag[g] != 5'(window_delay_value);
+    // Read at delay 1 in sweep 0, which leaves the window unused
+    window_delay_value = (first_group[5:2] == 4'd0) ? 4'd1 : first_group[5:2];
+    for (int f = 0; f < 3; f++) begin
+      field_sample_value[f] = group[f][1:0];
+      older_value[f] = group[f][5:2] != window_delay_value;
     end
     taps_on = sweep < 5'(TAP_SWEEPS);
     tap_low = (sweep > 5'd8) ? 4'(sweep - 5'd8) : 4'd0;
     tap_lead = (sweep < 5'd8) ? 4'(5'd8 - sweep) : 4'd0;
   end
 
-  // Register the window's read delay and groups, the first-sweep flag, which selects operands
-  // of the product trees, and the prestep count
+  // Register the window's read delay and fields, the first-sweep and parity flags, which select
+  // operands of the product trees, and the prestep count
   logic       first_sweep;
-  logic [1:0] rotation;
+  logic       odd_sweep;
+  logic [1:0] field_sample [0:2];
+  logic [2:0] older;
   logic [3:0] window_delay;
-  logic [3:0] older;
-  logic [3:0] group_on;
   logic [3:0] prestep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sweep <= 1'b0;
-      rotation <= '0;
-      window_delay <= '0;
+      odd_sweep <= 1'b0;
       older <= '0;
-      group_on <= '0;
+      window_delay <= '0;
       prestep <= '0;
+      for (int f = 0; f < 3; f++) begin
+        field_sample[f] <= '0;
+      end
     end else if (state == LOAD) begin
       first_sweep <= sweep == 5'd0;
-      rotation <= rotation_value;
-      window_delay <= window_delay_value;
+      odd_sweep <= sweep[0];
       older <= older_value;
-      group_on <= group_on_value;
+      window_delay <= window_delay_value;
       prestep <= tap_lead;
+      for (int f = 0; f < 3; f++) begin
+        field_sample[f] <= field_sample_value[f];
+      end
     end else if (state == PRESTEP && prestep != 4'd0) begin
       prestep <= prestep - 4'd1;
     end
@@ -277,10 +282,10 @@ module ceq_estimator (
     .chip_index(arrivals),
     .product_valid(product_valid),
     .first_sweep(first_sweep),
-    .rotation(rotation),
-    .window_delay(window_delay),
+    .odd_sweep(odd_sweep),
+    .field_sample(field_sample),
     .older(older),
-    .group_on(group_on),
+    .window_delay(window_delay),
     .head_index(lag_head_index),
     .head(lag_head),
     .head_carry(lag_head_carry),
@@ -407,13 +412,29 @@ module ceq_estimator (
     end
   end
 
-  // Address lag words in increasing w, sweep 0 in its multipliers' order
-  localparam logic [7:0] FIRST_WORDS [0:15] = '{8'd10, 8'd15, 8'd0, 8'd5, 8'd2, 8'd11, 8'd3, 8'd1, 8'd6, 8'd7, 8'd16, 8'd17, 8'd0, 8'd0, 8'd0, 8'd0};
+  // Address the lag word of each multiplier, sweep 0 by table and the others from the sweep's
+  // first word, whose place in its group alternates with the parity
+  localparam logic [7:0] FIRST_WORDS [0:15] = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd15, 8'd5, 8'd6, 8'd7, 8'd10, 8'd11, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0};
 
   function automatic logic [7:0] lag_address(input logic [4:0] count, input logic [3:0] index);
-    lag_address = 8'(12 * int'(count) + 6) + 8'(index);
+    logic [7:0] base;
+    base = 8'(10 * int'(count) + 6);
     if (count == 5'd0) begin
       lag_address = FIRST_WORDS[index];
+    end else if (count[0]) begin
+      if (index < 4'd4) begin
+        lag_address = base + 8'd4 + 8'(index);
+      end else if (index < 4'd8) begin
+        lag_address = base + 8'(index) - 8'd4;
+      end else begin
+        lag_address = base + 8'(index);
+      end
+    end else begin
+      if (index < 4'd8) begin
+        lag_address = base + 8'd2 + 8'(index);
+      end else begin
+        lag_address = base + 8'(index) - 8'd8;
+      end
     end
   endfunction
 
@@ -433,7 +454,7 @@ module ceq_estimator (
     .clear(clear),
     .begin_sweep(begin_sweep),
     .fresh(cur_first),
-    .count((sweep == 5'(LAST_SWEEP)) ? 4'd10 : 4'd12),
+    .count(4'd10),
     .drained(drained),
     .read_index(lag_read_index),
     .write_index(lag_write_index),

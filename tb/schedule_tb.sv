@@ -818,7 +818,8 @@ module schedule_tb;
   task automatic run_reset_stop();
     int burst0;
     int burst1;
-    int length;
+    int length0;
+    int length1;
     int target;
     ready_permille = 0;
 
@@ -835,11 +836,14 @@ module schedule_tb;
     restart_run(256, "after a core reset in a solve");
     stop_prepare();
     wait_until_fill(5 * 256, 20 * 9216);
+    // Aim at the middle of the shorter burst, since a burst that waits for the despreader
+    // runs longer than the next one
     next_tap_burst(burst0);
-    tap_burst_length(length);
+    tap_burst_length(length0);
     next_tap_burst(burst1);
-    target = burst1 + (burst1 - burst0) + length / 2;
-    $display("[schedule] tap bursts at cycles %0d and %0d, %0d cycles long", burst0, burst1, length);
+    tap_burst_length(length1);
+    target = burst1 + (burst1 - burst0) + (length0 < length1 ? length0 : length1) / 2;
+    $display("[schedule] tap bursts at cycles %0d and %0d, %0d and %0d cycles long", burst0, burst1, length0, length1);
     stop_fire(target, "in a tap read-modify-write");
     if (u_monitor.stop_in_taps != 1)
       fail("the stop did not fall in a tap read-modify-write");

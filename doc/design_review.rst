@@ -257,9 +257,10 @@ DR-28). The rows below name the test or run for each finding.
      - minor
      - The estimator's bound is stated: its last write of a block comes at
        most 8,192 cycles after the writer completed the block (Estimator).
-     - ``tests/run_schedule.sh``: worst 6,202 cycles on the workload case with
-       both passes running and ``chip_ready`` low 10% of the time, 6,209 over
-       every run
+     - ``tests/run_schedule.sh``: worst 7,293 cycles on the workload case with
+       both passes running and ``chip_ready`` low 10% of the time, 7,295 over
+       every run, with the 25 sweeps of ten multipliers (6,202 and 6,209 with
+       21 sweeps of twelve)
    * - DR-20
      - At 2,400 cycles a sweep, 21 sweeps miss the load point, and more still
        read the estimate when the next estimate writes it.

@@ -359,11 +359,12 @@ specification's bound, which the testbench checks with both passes running,
 is that the last write of a block's sums comes at most 8,192 cycles after
 the writer completed the block. The solver's bounds (see `Solver`_) and the
 first load point follow from it. The 25 sweeps of 256 chips are 6,400 reads,
-6,777 cycles at 34 of 36, and each sweep adds about 26 cycles for its load,
+6,777 cycles at 34 of 36, and each sweep adds about 23 cycles for its load,
 the pilot's lead, the pipeline and the read-modify-write, so a block's sweeps
-end within about 7,430 cycles, 760 inside the bound. The multiplier count is
-the smallest that meets it: nine multipliers would need 28 sweeps, 7,590
-cycles of reads and about 8,320 in all.
+end within about 7,340 cycles (7,341 in ``tests/run_estimator.sh`` at exactly
+34 of 36), 850 inside the bound. The multiplier count is the smallest that
+meets it: nine multipliers would need 28 sweeps, 7,590 cycles of reads and
+about 8,230 in all.
 
 
 Estimate memory

@@ -94,9 +94,9 @@ module ceq_est_lags (
   // Multiplier j takes the reference of field j/4 and the later sample j mod 4, or for
   // multipliers 8 and 9 the two samples of field 2's words, which move with the sweep's parity.
   // Sweep 0 holds the lag-0 words, so there every multiplier takes its earlier sample from the
-  // newest chip as well, and multiplier 4 takes word 15, where the count of words of each later
-  // sample leaves it. The sums are clocked only for a product, so the first sweep takes the
-  // newest chip without checking for a product.
+  // newest chip as well, and multiplier 4 takes word 15 with later sample 3, which four lag-0
+  // words share. The sums are clocked only for a product, so the first sweep takes the newest
+  // chip without checking for a product.
   localparam int EARLY_SAMPLE [0:9] = '{0, 0, 0, 0, 3, 1, 1, 1, 2, 2};
 
   logic [15:0] early [0:9];

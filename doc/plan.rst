@@ -352,9 +352,15 @@ run is used, and the window fills again over the first chips of every
 sweep. In capture cycles, a cycle with a chip arriving writes word
 ``c mod 16`` through the staging flops, and a later cycle whose chip index
 is ``c + e`` reads it into the reference registers, which are scan flops.
+With ``e = 1`` (sweeps 1 and 2) the two capture pulses of `Latch arrays`_
+test a word. A sweep with a larger ``e`` needs ``e + 1`` pulses with a chip in
+each, and ``c`` must be at least ``e + 1`` so that the zero rule passes both
+fields.
 
 Timing. The chip buffer grants the estimator every read cycle that the two
-passes leave, at least 34 of every 36 cycles outside a load. The
+passes leave, 34 of every 36 cycles on average outside a load. While chip
+steps run back to back after a stall, one read comes every 16 cycles at four
+lanes, so the estimator gets no fewer than 15 of every 16 cycles. The
 specification's bound, which the testbench checks with both passes running,
 is that the last write of a block's sums comes at most 8,192 cycles after
 the writer completed the block. The solver's bounds (see `Solver`_) and the
@@ -362,7 +368,10 @@ first load point follow from it. The 25 sweeps of 256 chips are 6,400 reads,
 6,777 cycles at 34 of 36, and each sweep adds about 23 cycles for its load,
 the pilot's lead, the pipeline and the read-modify-write, so a block's sweeps
 end within about 7,340 cycles (7,341 in ``tests/run_estimator.sh`` at exactly
-34 of 36), 850 inside the bound. The multiplier count is the smallest that
+34 of 36), 850 inside the bound. At the floor of 15 of 16 the reads take
+6,827 cycles and the sweeps about 7,390, 800 inside the bound, and
+``tests/run_estimator.sh`` also denies grants beyond the specification and
+still ends within 7,740. The multiplier count is the smallest that
 meets it: nine multipliers would need 28 sweeps, 7,590 cycles of reads and
 about 8,230 in all.
 
@@ -776,8 +785,11 @@ only on work on chips that pass 1 has already produced.
 
 The input has no backpressure, so stalls must fit in the spare cycles. At
 four lanes a chip step takes 32 of the 36 cycles of a chip slot, which leaves
-four. A load costs 64 cycles once per slot, which the pipeline recovers in 16
-chips.
+four. A load stalls the chip pipeline for its 64 cycles once per slot. The
+first cleaned sample after it also waits for the regenerator's first
+convolution on the new channel file, whose reads begin at least five cycles
+after the load's last request, so the pass-2 side loses about 20 cycles more
+at four lanes. The pipeline recovers the whole in about 21 chips.
 
 
 Overrun and restart

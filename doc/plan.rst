@@ -956,8 +956,8 @@ typical-corner Liberty) where a scan flop is ``sg13g2_sdfrbpq_1`` (63.5 um2).
 The coefficient files of the lanes stay in flops. Every flip-flop stays a scan
 flop and on a chain, and only the array's own cells are latches.
 
-The RTL describes each word as a latch with the core reset, and synthesis
-maps every bit to ``sg13g2_dlhrq_1``. The latch cell is not instantiated in
+The RTL describes each word as a plain latch, and synthesis maps every bit
+to ``sg13g2_dlhrq_1`` with its reset pin tied off. The latch cell is not instantiated in
 the RTL, because the testbench's Verilator build, which models a kit cell as
 an event-driven process, ran about 13 times slower with the 4,608 cells in
 place (526 s against about 40 s for the sign-off runs, on a loaded machine).
@@ -984,8 +984,17 @@ An array behaves exactly as a flop array with the same ports:
 
 ``clear`` writes zero to every word, whatever ``write_data`` holds, and
 takes precedence over a write presented in the same cycle: the staged data
-loads zero on a clear. The asynchronous core reset clears every latch and the
-staging register, so each word reads zero after reset, as the flops did.
+loads zero on a clear. The core reset clears the staging register and holds
+the staged clear on, so every word opens in each low half-cycle of the reset
+and loads zero. A reset that begins while the clock is high has cleared every
+word by the next rising edge, and one that begins while it is low by the edge
+after that. The reset synchronizer holds the core reset for two clock cycles
+after the port releases it, so each word reads zero after reset, as the flops
+did. While the reset lasts no reader registers anything, so the half-cycle or
+cycle that a word keeps its old value is not seen. The latches therefore need
+no reset of their own. Synthesis, which keeps a latch's reset as logic in
+front of its gate and data rather than as the cell's reset pin under the
+register rules that sign-off's register match needs, has none to build.
 
 The request is staged at the rising edge in scan flops: the enable, the clear
 and the address load in every cycle, and the data through a clock gate that

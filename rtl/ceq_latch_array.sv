@@ -16,8 +16,10 @@ module ceq_latch_array #(
   output logic [WIDTH-1:0]        read_data
 );
 
-  // Stage the write, so that the word opens in the low half of the next cycle
-  logic                    held_clear;
+  // Stage the write, so that the word opens in the low half of the next cycle.
+  // The staged clear is active low and held on by the core reset, so every
+  // word loads the reset's zero data in each low half-cycle of the reset.
+  logic                    held_clear_n;
   logic                    held_enable;
   logic [ADDRESS_BITS-1:0] held_address;
   logic [WIDTH-1:0]        held_data;
@@ -25,11 +27,11 @@ module ceq_latch_array #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_clear <= 1'b0;
+      held_clear_n <= 1'b0;
       held_enable <= 1'b0;
       held_address <= '0;
     end else begin
-      held_clear <= clear;
+      held_clear_n <= !clear;
       held_enable <= write_enable;
       held_address <= write_address;
     end
@@ -63,18 +65,16 @@ module ceq_latch_array #(
 
     ceq_clock_gate u_gate (
       .clk(clk_n),
-      .enable(held_clear || (held_enable && held_address == ADDRESS_BITS'(w))),
+      .enable(!held_clear_n || (held_enable && held_address == ADDRESS_BITS'(w))),
       .scan_en(scan_en),
       .gated_clk(word_gate)
     );
 
-    // Hold the word in latches with the core reset
+    // Hold the word in latches
     logic [WIDTH-1:0] latches;
 
     always_latch begin
-      if (!rst_n) begin
-        latches = '0;
-      end else if (word_gate) begin
+      if (word_gate) begin
         latches = held_data;
       end
     end

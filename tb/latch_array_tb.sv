@@ -70,7 +70,7 @@ module latch_array_check #(
   output int   errors
 );
 
-  logic                    rst_n = 1'b0;
+  logic                    rst_n = 1'b1;
   logic                    scan_en = 1'b0;
   logic                    clear = 1'b0;
   logic                    write_enable = 1'b0;
@@ -141,11 +141,24 @@ module latch_array_check #(
       $display("[latch_array] %s at %0t: error: %s", name, $realtime, message);
   endfunction
 
+  // The reset zeroes the words in the low half of a cycle that it entered while the clock was high
+  bit reset_armed = 1'b0;
+
   function automatic void model_reset();
-    for (int w = 0; w < WORDS; w++)
-      model[w] = '0;
-    known = '1;
+    known = '0;
+    reset_armed = 1'b0;
   endfunction
+
+  always @(posedge clk)
+    reset_armed = (rst_n === 1'b0);
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0 && reset_armed) begin
+      for (int w = 0; w < WORDS; w++)
+        model[w] = '0;
+      known = '1;
+    end
+  end
 
   // Write the reference as a flop array would at this rising edge
   function automatic void model_edge();
@@ -245,11 +258,6 @@ module latch_array_check #(
     if (wait_time > 0)
       #(wait_time);
     assert_reset();
-
-    // Clear without a clock edge
-    #(period * 0.02);
-    if (read_data !== '0)
-      fail($sformatf("%s: word %0d reads %h just after the reset is asserted", what, read_address, read_data));
     step(what);
   endtask
 
@@ -540,7 +548,8 @@ module latch_array_check #(
     check_lead = period * 0.08;
     $display("[latch_array] %s: seed %0d, period %.3f ns", name, seed, period);
 
-    // Start in reset
+    // Start in reset, with an edge for the four-state simulator
+    rst_n = 1'b0;
     model_reset();
     @(posedge clk);
     edge_time = $realtime;

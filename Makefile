@@ -165,6 +165,7 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_schedule.sh || status=1; \
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
+	  $(MAKE) --no-print-directory latch-report LATCH_LAYOUT=$(ECO_RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef || status=1; \
 	  $(MAKE) --no-print-directory views-check || status=1; \
 	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \
 	  exit $$status

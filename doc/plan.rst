@@ -1263,16 +1263,52 @@ they keep four products.
 
 The outline was fixed at the freeze for 56% starting utilization. With the
 full covariance the same die started at 66.1% (cells counted as scan flops
-plus the SRAMs, run R12). After the recovery it starts at 61.7% and places
-at 63.8% (run R19). The 56% figure is not met. What remains is mostly
-storage that the architecture puts in flops: the solver's iterate (2,048
-bits), the coefficient files of the lanes (1,536 bits), the regenerator's
-channel file (1,536 bits), the lanes' partial sums (1,536 bits) and the
-estimator's window and lag sums, together with the estimator's twelve
-complex multiply-accumulates. ``scripts/check_floorplan.py`` holds the die
-and core to the frozen outline and the starting utilization to 56 +- 2%,
-and reports the miss as listed while ``signoff/pending`` carries the row
-``utilization``.
+plus the SRAMs, run R12), and after the recovery of run R19 at 61.7%. Two
+further changes, each measured on its own, took it under 56%:
+
+- Storage written a word at a time and read through a select moved into
+  latch arrays (see `Latch arrays`_): the solver's iterate, the
+  regenerator's channel file and the estimator's sample window, 4,608
+  latches in run R24 and 4,352 once the window narrowed.
+- The estimator runs ten complex multiply-accumulates over 25 sweeps instead
+  of twelve over 21, which also narrows its window to 48 bits (run R25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (census, um2 as scan flops)
+     - Run R19
+     - With the latch arrays (R24)
+     - With the estimator's schedule (R25)
+   * - solver
+     - 383,503
+     - 315,178
+     - 315,890
+   * - regenerator
+     - 208,420
+     - 177,003
+     - 176,346
+   * - estimator
+     - 337,532
+     - 317,466
+     - 270,195
+   * - whole block
+     - 1,467,674
+     - 1,348,054
+     - 1,296,378
+   * - starting utilization (floorplan check)
+     - 61.7%
+     - 57.5%
+     - 55.7%
+
+An array saves less than the 36 um2 a bit that a latch saves over a scan
+flop, because it adds a staging register, a word gate for every word and,
+where the flops shifted rather than being read at an address, a select. The
+iterate saved 68,000 um2 on 2,048 bits, the channel file 31,000 on 1,536 and
+the window 20,000 on 960. The lanes' coefficient files stay in flops, as the
+requirements ask. ``scripts/check_floorplan.py`` holds the die and core to
+the frozen outline and the starting utilization to 56 +- 2%.
+
 
 Timing budgets
 --------------

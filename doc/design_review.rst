@@ -339,3 +339,107 @@ DR-28). The rows below name the test or run for each finding.
      - A solve whose normalized taps saturate is rejected (Solver).
      - ``tests/run_bench.sh first_tap_clip``: a first solve rejected for its
        clipped taps alone, with zero chips and the saturation bit
+   * - LA-1
+     - A clear one cycle after a write of 0x34 to word 3, with 0xFF on the
+       write data. Loading the staged data on a write alone leaves every word
+       at 0x34, and loading the write data leaves 0xFF. The flop array gives 0.
+     - medium
+     - A clear stages zero and wins over a write in the same cycle (Latch
+       arrays).
+     - ``tests/run_latch_array.sh``: a clear with a write in the same cycle
+       and right after writes; it fails on a wrapper whose data gate ignores
+       the clear and on one whose word gates ignore the staged clear
+   * - LA-2
+     - The read budget. The falling edge reaches the word gates about 1.1 ns
+       after the clock pin at the slow corner, and the latch takes 0.5 ns, so
+       about 1.8 ns remain where the plan gave half a period. A 64-to-1 select
+       takes 1.45 ns, and a 17-bit sum after it misses.
+     - medium
+     - The budget is derived in the specification. Readers register the
+       select's output, but for the solver's iterate, which forms one operand
+       sum first and meets timing.
+     - ``make latch-report`` on run R24's routed layout: paths from the
+       latches +0.206 ns at the slow corner
+   * - LA-3
+     - The regenerator's convolution and the estimator's multiply-accumulates
+       read the arrays through multipliers in the half cycle after the falling
+       edge. A complex multiply-accumulate takes about 7 ns.
+     - high
+     - The regenerator reads into head registers and the estimator into its
+       reference registers, each straight from the select, a cycle ahead of
+       the multipliers (Channel file, Sample window).
+     - ``make latch-report`` on run R24; ``tests/run_regenerator.sh`` and
+       ``tests/run_estimator.sh`` for the latency
+   * - LA-4
+     - After a shift every word holds the same value, so one capture pulse
+       cannot show a stuck select line or word enable.
+     - medium
+     - Two capture pulses with ``scan_en`` low before the last shift cycle's
+       falling edge, a latch model for the pattern generator, and the
+       coverage of the latches stated as unmeasured (Latch arrays).
+     - None: no pattern generator is run. ``tests/run_latch_array.sh``
+       checks that every word reads alike after a shift and that writes work
+       again
+   * - LA-5
+     - The requirements ask for full scan, and 4,608 storage bits leave the
+       chains.
+     - medium
+     - A written departure for area. Every flip-flop stays a scan flop on a
+       chain (Latch arrays).
+     - Sign-off's structure check lists the latches by name; the floorplan
+       check fails on any latch outside an array (seen on a stray latch)
+   * - LA-6
+     - Back-to-back writes to two words of a netlist built from kit cells.
+       A zero-delay simulation with the kit's primitive models lets word 0
+       take word 1's data at the closing edge.
+     - low
+     - Netlist simulations of the arrays use Liberty-derived models (Latch
+       arrays).
+     - Sign-off's gatesim on the synthesized and final netlists
+   * - LA-7
+     - The specification still put the iterate, the window and the channel
+       file in flops, and the arrays that it named had no detail.
+     - medium
+     - Iterate storage, Channel file, Sample window and Area recovery
+       rewritten.
+     - Reading the specification
+   * - LA-8
+     - The channel file's chains had no select, so the array adds one, and
+       its saving per bit is well under the 36 um2 that a latch saves.
+     - low
+     - The net saving of each array is stated from the census (Area
+       recovery).
+     - ``make census`` in runs R24 and R25
+   * - LB-1
+     - After a stall, chip steps run back to back at 32 cycles, so three
+       equalizer reads can fall in one 36-cycle window and the estimator gets
+       33 of 36, not at least 34.
+     - low
+     - The floor is 15 of 16 cycles, 34 of 36 is the average, and the sweeps
+       end within about 7,390 cycles at the floor (Estimator).
+     - ``tests/run_estimator.sh``, which also denies grants beyond the
+       specification and ends within 7,740 cycles of the 8,192
+   * - LB-2
+     - The first cleaned sample after a slot load waits for the first
+       convolution on the new channel file, which begins at least five
+       cycles after the load's last request, so a load costs more than 64
+       cycles.
+     - low
+     - About 20 cycles more at four lanes, recovered in about 21 chips
+       (Stall).
+     - The bench's ``workload`` keeps pace across the first-weights load
+       (slip 0), and ``tests/run_long.sh`` crosses slot loads against the
+       model
+   * - LB-3
+     - The area recovery text still counted twelve multiply-accumulates and
+       the iterate and channel file among the flops.
+     - low
+     - Rewritten with the census of runs R24 and R25 (Area recovery).
+     - Reading the specification
+   * - LB-4
+     - The window's two-pulse capture test reads the word written one pulse
+       before only when the sweep's smallest delay is one chip.
+     - low
+     - Sweeps 1 and 2 serve that test; a larger delay ``e`` needs ``e + 1``
+       pulses (Estimator).
+     - None: no pattern generator is run

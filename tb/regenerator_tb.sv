@@ -335,6 +335,33 @@ module regenerator_tb;
     end
   endtask
 
+  // Before the first load every word of the channel file must read zero, so
+  // each head word of a convolution is checked. Amp is still zero then and
+  // hides the file from rg_sub, so the check looks at the head registers.
+  task automatic check_reset_file();
+    int heads;
+    heads = 0;
+    rg_prep = 1'b1;
+    rg_addr = 6'd0;
+    @(negedge clk);
+    rg_prep = 1'b0;
+    repeat (48) begin
+      @(negedge clk);
+      if (dut.code_valid === 1'b1) begin
+        heads++;
+        if (dut.head[0] !== 24'd0 || dut.head[1] !== 24'd0)
+          fail($sformatf("head words %06h %06h before the first load, expected zero", dut.head[0], dut.head[1]));
+      end
+    end
+    if (heads != 32)
+      fail($sformatf("bench: %0d head words seen in a convolution, expected 32", heads));
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    @(negedge clk);
+    $display("[regenerator] reset channel file: %0d head words checked", heads);
+  endtask
+
   initial begin
     int first_chip;
     void'($value$plusargs("seed=%d", seed));
@@ -359,6 +386,7 @@ module regenerator_tb;
     @(negedge clk);
     flush = 1'b0;
     @(negedge clk);
+    check_reset_file();
     watching = 1;
 
     // Cut a run at every offset from its last prep, with a new channel file now and then

@@ -50,12 +50,12 @@ verdict() {
 
 # Build once in Verilator and run each seed
 echo "building regenerator_tb from $rtl_dir in Verilator"
-if verilator --binary --timing -Wno-fatal -j "$threads" --top regenerator_tb --timescale 1ns/1ps \
+if verilator --binary --timing -Wno-fatal -j "$threads" --top regenerator_tb --timescale 1ns/1ps --x-initial unique \
   -Mdir "$build/verilator" -o regenerator_tb +define+FUNCTIONAL tb/verilator_cells.sv "${sources[@]}" > "$build/build.log" 2>&1; then
   for seed in $seeds; do
     echo "running seed $seed in Verilator"
     start=$(date +%s)
-    "$build/verilator/regenerator_tb" +seed="$seed" +period_ns=7.233 > "$build/verilator_$seed.log" 2>&1 || true
+    "$build/verilator/regenerator_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" +period_ns=7.233 > "$build/verilator_$seed.log" 2>&1 || true
     verdict "$build/verilator_$seed.log" "Verilator, seed $seed" $(( $(date +%s) - start ))
   done
 else

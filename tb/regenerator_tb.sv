@@ -22,7 +22,7 @@ module regenerator_tb;
   int errors_after [LAST_OFFSET + 1];
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   // Regenerator controls, driven as the sequencer, the solver and the configuration would
   logic         scan_en = 1'b0;
@@ -373,7 +373,8 @@ module regenerator_tb;
       memory[i] = draw_code();
     clear_run();
 
-    // Reset, then a start with its flush as the sequencer gives it
+    // Reset with an edge, which the four-state simulator needs, then a start with its flush as the sequencer gives it
+    rst_n = 1'b0;
     repeat (3)
       @(negedge clk);
     rst_n = 1'b1;

@@ -11,7 +11,7 @@ module solver_tb;
   longint cycle = 0;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   // Solver controls, driven as the configuration, estimator and sequencer would
   logic        scan_en = 1'b0;
@@ -1073,6 +1073,8 @@ module solver_tb;
     prng_state = seed * 32'h9e3779b9 + 32'h1234567;
     $display("[solver] seed %0d, core period %.3f ns", seed, core_period);
 
+    // Assert the reset with an edge, which the four-state simulator needs
+    rst_n = 1'b0;
     repeat (3) begin
       @(negedge clk);
     end

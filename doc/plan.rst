@@ -1154,8 +1154,10 @@ full-adder cell) and the solver's second MAC about 5,600. The RTL changes
 of run R14, whose layout release 1.0 carries, moved the count to 87,231
 cells with the same 14,298 flops. The area recovery of run R19 then took
 the count to 75,798 cells and 13,774 flops without a change to what the
-block computes. The table keeps the first estimate beside the measured
-counts.
+block computes. The latch arrays (run R24) and the estimator's ten
+multiply-accumulates (run R25) took it to 74,507 cells, of which 9,372 are
+flops and 4,352 latches. The table keeps the first estimate beside the
+measured counts up to run R19.
 
 .. list-table::
    :header-rows: 1

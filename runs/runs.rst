@@ -295,3 +295,15 @@ corner in func, in ns. Each run has a record beside this table.
      - as R22
      - not run
      - not run
+   * - R24 latch arrays
+     - 69bc17e
+     - filled GDS; sign-off ``--only`` structure, corners, parasitics, slack, clocks, electrical, power, ir, all passed
+     - +0.171
+     - 0
+     - +0.056 ns fast, +0.210 ns slow
+     - 2 gcell edges after repair
+     - not run
+     - 1,209,390 (cells), 1,348,054 as scan flops
+     - 57.5% starting, 59.5% placed (floorplan check)
+     - 0.219 ns slow
+     - 1.734 ns slow (mean, sign-off)

@@ -81,17 +81,19 @@ These items stay open or known:
   are accumulated in the decision memory rather than with the covariance in
   the 256 x 48 SRAM, and 4 of every 10 blocks are not estimated while a solve
   reads the estimate (DR-23). No layout of the six SRAMs holds both.
-- The starting utilization on the frozen outline is 61.7%, not the 56% for
-  which the outline was set at the freeze, because the full covariance came
-  after it. The area recovery of run R19 took it down from 66.1% and cost
-  0.028 ns of setup slack. What remains is mostly storage that the
-  architecture keeps in scan flops and the estimator's twelve complex
-  multiply-accumulates (`runs/r19_area_recovery.rst`). One attempt at the
-  whole was made. A further one would have to take storage out of the scan
-  flops that the architecture fixes, or change the estimator's schedule (ten
-  multiply-accumulates in 25 sweeps would save about 30,000 um2, about one
-  point), so none was made. The floorplan check reports the miss as listed
-  while `signoff/pending` carries the row `utilization`.
+- The solver's iterate, the regenerator's channel file and the estimator's
+  sample window are held in latch arrays (`ceq_latch_array`, 4,352
+  `sg13g2_dlhrq_1` latches, each word behind its own clock gate on the
+  inverted clock), and the estimator runs ten complex multiply-accumulates
+  over 25 sweeps instead of twelve over 21. Together they took the starting
+  utilization from 61.7% to 55.7% (runs R24 and R25, after run R19's
+  recovery from 66.1%). The latches are not on the scan chains, a departure
+  from full scan that the design review records (LA-5). They are tested by
+  two capture pulses, and no pattern generator is run, so their fault
+  coverage is not measured. `make latch-report` gives their setup, hold and
+  time borrowed at both corners; none borrows time. The worst path of the
+  block now starts at the falling edge in the iterate's latches, and the
+  arrays cost about 0.25 ns of setup slack (run R24).
 - The kit's extra DRC rules are not checked. Sign-off leaves them out at
   this size. `make drc-full` runs the kit's whole deck with them on the
   filled GDS. On release 1.2's layout (run R23) all 37 table decks ended

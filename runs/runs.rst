@@ -307,3 +307,15 @@ corner in func, in ns. Each run has a record beside this table.
      - 57.5% starting, 59.5% placed (floorplan check)
      - 0.219 ns slow
      - 1.734 ns slow (mean, sign-off)
+   * - R25 estimator schedule
+     - 2658d6b
+     - filled GDS, the layout of R26; function, size, equivalence, RTL, crossing and gatesim checks passed before R26
+     - +0.078 (R26)
+     - 0
+     - +0.074 ns fast, +0.268 ns slow (R26)
+     - 6 gcell edges after repair
+     - 0 (R26)
+     - 1,159,398 (cells), 1,296,378 as scan flops
+     - 55.7% starting, 57.5% placed (floorplan check)
+     - 0.173 ns slow (R26)
+     - 1.757 ns slow (mean, sign-off, R26)

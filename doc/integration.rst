@@ -8,15 +8,19 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R22 (release 1.2, commit ``7a22749``), built from a clean checkout by
-``make signoff``, and from the hand-off views that it built. Release 1.1
-(commit ``d3fdcae``, run R20) is the area-recovered design of run R19.
-Release 1.2 returns every signal pin to its release 1.0 place and changes
-nothing else. Its synthesized netlist is identical to that of release 1.1,
-but the block was placed and routed again around the fixed pins, so every
-figure of the layout has moved a little. Its final DEF is identical to that
-of run R21. Release 1.0 is commit ``e5195b8`` (run R17). The configuration
-below follows the specification.
+run R26 (release 1.3, commit ``2658d6b``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Release 1.3
+keeps the outline, the signal pins and the supply straps of release 1.2
+(commit ``7a22749``, run R22) and changes the core. The solver's iterate,
+the regenerator's channel file and the estimator's sample window are now
+latch arrays (see `Latch arrays`_), and the estimator runs ten complex
+multiply-accumulates over 25 sweeps instead of twelve over 21. The block
+therefore starts at 55.7% utilization on the frozen outline, where
+release 1.2 started at 61.7%. The block was synthesized, placed and routed
+again, so every figure of the layout has moved. Release 1.1 (commit
+``d3fdcae``, run R20) is the area-recovered design of run R19, and release
+1.0 is commit ``e5195b8`` (run R17). The configuration below follows the
+specification.
 
 
 Outline and orientation
@@ -30,14 +34,15 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R22
+     - frozen at the RTL freeze, abstract of run R26
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 75,798 synthesized at four lanes and 85,743 in the final layout,
-       65.4% utilization (sign-off's figures)
-     - run R22
+     - 74,507 synthesized at four lanes, 4,352 of them latches, and
+       84,209 in the final layout, 59.3% utilization (sign-off's
+       figures)
+     - run R26
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -45,7 +50,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R22
+     - abstract and GDS of run R26
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -65,7 +70,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R22)
+.. list-table:: Signal pins (abstract of run R26)
    :header-rows: 1
 
    * - Edge
@@ -95,15 +100,17 @@ group lie together in the span that the table gives.
        ``rst_core_n``
      - x 1,157.18 to 1,230.34
 
-The pins are back at their release 1.0 places. Every one of the 85 signal
-pins in the abstract of run R22 has the layer, shape and place that it had
-in the abstract of release 1.0 (run R17). Release 1.1 (run R20) had moved
-all of them, with ``smp_data`` just above the south SRAM row, so take no pin
-place from release 1.1. The west and east pins lie just below the north SRAM
-row, and the south pins sit in the widest gap of the south SRAM row. The
-abstract gives the exact place of each pin, with its antenna areas. The view
-check holds every pin of the abstract to the routed DEF and to its edge (see
-`Hand-off views`_).
+The pins have not moved since release 1.0. Every one of the 85 signal pins
+in the abstract of run R26 has the direction, layer, shape and place that it
+had in the abstract of release 1.2 (run R22), which had the places of
+release 1.0 (run R17). Release 1.1 (run R20) had moved all of them, with
+``smp_data`` just above the south SRAM row, so take no pin place from
+release 1.1. The west and east pins lie just below the north SRAM row, and
+the south pins sit in the widest gap of the south SRAM row. The antenna
+areas of the pins changed with the new routing, so take them from the
+abstract of run R26, which gives the exact place of each pin as well. The
+view check holds every pin of the abstract to the routed DEF and to its edge
+(see `Hand-off views`_).
 
 
 Supplies and power grid
@@ -125,11 +132,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R22
+     - abstract of run R26
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R22
+     - abstract of run R26
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -141,8 +148,8 @@ VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
 layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
 about 24 uV between feed points 200 um apart at that power and each feed
 point carries about 0.19 mA, so the drop comes from the block's own rails
-and via stacks and hardly depends on the pitch. The layout of release 1.2
-draws less power (50.7 mW in run R22) but has not been checked at 200 um.
+and via stacks and hardly depends on the pitch. The layout of release 1.3
+draws less power (43.4 mW in run R26) but has not been checked at 200 um.
 The drop in your own grid up to the feed points adds to the block's own and
 must fit in your level's share of the chip budget.
 
@@ -153,12 +160,12 @@ must fit in your level's share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 0.372 mV (0.031%) on ``VDD`` and 0.383 mV (0.032%) on ``VSS``,
+     - 0.400 mV (0.033%) on ``VDD`` and 0.338 mV (0.028%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R22
+     - sign-off on the workload's activity, run R26
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 50.7 mW, of which 10.6 mW in the clock network
-     - sign-off power, run R22
+     - 43.4 mW, of which 9.5 mW in the clock network
+     - sign-off power, run R26
 
 
 Clocks and port timing
@@ -191,30 +198,34 @@ block's constraints drive every input with ``sg13g2_buf_2`` and load
 least as strongly and keep the loads within these.
 
 The clock tree inside the block adds the insertion delay below, which the
-Liberty models carry as their clock tree arcs. The earliest sinks of
-``clk_core`` are the SRAM clock pins, which are clocked ahead of their read
-registers. Balance the clocks of your port registers to the latest figure.
+Liberty models carry as their clock tree arcs. Balance the clocks of your
+port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R22)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R26)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 0.927 to 1.727 ns
-     - 0.403 to 0.738 ns
+     - 1.650 to 1.772 ns
+     - 0.698 to 0.736 ns
    * - ``clk_ring``
-     - 0.560 to 0.569 ns
-     - 0.241 to 0.248 ns
+     - 0.507 to 0.519 ns
+     - 0.219 to 0.229 ns
 
-The block's own clock tree report of run R22 is taken after clock tree
+The block's own clock tree report of run R26 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
-gives the registers of ``clk_core`` 1.822 to 1.990 ns at the slow corner
-(0.168 ns of skew over 13,685 registers) and 0.875 to 0.975 ns at the fast
-corner, and puts the SRAM clock pins 0.339 to 0.735 ns (slow) and 0.170 to
-0.328 ns (fast) ahead of the registers' mean arrival.
+gives the registers of ``clk_core`` 1.857 to 2.016 ns at the slow corner
+(0.159 ns of skew over 9,283 registers) and 0.883 to 0.948 ns at the fast
+corner. It puts the SRAM clock pins 0.449 to 0.563 ns (slow) and 0.182 to
+0.255 ns (fast) ahead of the registers' mean arrival, and the closing edge
+at the gates of the 4,352 latches at 1.835 to 1.987 ns (slow) and 0.865 to
+0.921 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
+by this report. The earliest figure of the models at the slow corner rose
+from 0.927 ns in run R22 to 1.650 ns, so it no longer lies below the SRAM
+pins' arrival, and the cause has not been traced.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
@@ -223,7 +234,7 @@ negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay (a negative one means it may change
 that long before the edge).
 
-.. list-table:: Port timing from the Liberty models of run R22
+.. list-table:: Port timing from the Liberty models of run R26
    :header-rows: 1
 
    * - Ports
@@ -232,31 +243,32 @@ that long before the edge).
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.730 ns, hold 1.285 ns
-     - setup -0.325 ns, hold 0.545 ns
+     - setup -0.713 ns, hold 1.152 ns
+     - setup -0.340 ns, hold 0.518 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 1.125 ns, hold 0.591 ns
-     - setup 0.428 ns, hold 0.280 ns
+     - setup 0.952 ns, hold 0.605 ns
+     - setup 0.356 ns, hold 0.285 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.410 to 3.257 ns
-     - clock to output 1.000 to 1.280 ns
+     - clock to output 2.413 to 2.936 ns
+     - clock to output 0.991 to 1.200 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.513 ns, hold -0.057 ns
-     - setup 0.952 ns, hold -0.009 ns
+     - setup 2.310 ns, hold -0.029 ns
+     - setup 0.873 ns, hold -0.005 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.800 to 1.921 ns
-     - clock to output 0.696 to 0.740 ns
+     - clock to output 1.678 to 1.786 ns
+     - clock to output 0.650 to 0.689 ns
 
 The positive hold times on ``smp_*`` follow from the block's insertion delay.
 Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period (6.921 ns slow, 2.891 ns fast for ``clk_core``).
+also give a minimum period for ``clk_core`` (7.165 ns slow, 3.121 ns fast),
+which a path out of the latch arrays sets (see `Latch arrays`_).
 
 
 Resets
@@ -269,8 +281,9 @@ rises, or at the third if the rise falls close to an edge, and acts on every
 edge from the fourth on. You can assert and release the two resets in any
 order and at any time. A typical power-up runs as follows.
 
-#. Hold ``scan_en`` and ``test_mode`` low, and assert both resets. They act
-   at once, with or without the clocks.
+#. Hold ``scan_en`` and ``test_mode`` low, and assert both resets. The flops
+   reset at once, with or without the clocks. The latch arrays clear only on
+   ``clk_core`` edges (see `Latch arrays`_), which the next step gives them.
 #. Start both clocks and release both resets.
 #. From the fourth ``clk_ring`` edge after ``rst_ring_n`` rises, shift in the
    configuration with ``run`` set and raise ``ring_update`` (see
@@ -344,26 +357,137 @@ edge, and 8 ns before the next edge to strobe ``scan_out`` and the functional
 outputs. Reset the block after a shift before you use it in ``func``.
 
 Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
-``scan_out[k]`` are the ends of chain ``k``.
+``scan_out[k]`` are the ends of chain ``k``. The latches of the latch arrays
+are on no chain (see `Latch arrays`_).
 
-.. list-table:: Scan chains (chain stitching of run R22)
+.. list-table:: Scan chains (chain stitching and final netlist of run R26)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0, 2 and 5
+   * - 0, 1, 3, 4 and 6
      - ``clk_core``
-     - 1,710 each
-   * - 1, 3, 4, 6 and 7
+     - 1,160 each
+   * - 2, 5 and 7
      - ``clk_core``
-     - 1,711 each
+     - 1,161 each
    * - 8
      - ``clk_ring``
      - 89, the ring and its synchronizers
 
-A full load therefore takes 1,711 shift cycles (68.4 us at 25 MHz). Chain 8
-needs only 89 of them, so pad its pattern at the start.
+A full load therefore takes 1,161 shift cycles (46.4 us at 25 MHz). Chain 8
+needs only 89 of them, so pad its pattern at the start. The chains are
+shorter than in release 1.2 (1,711 flops), mainly because 4,352 bits of
+storage moved from flops into latches.
+
+
+Latch arrays
+------------
+
+Three stores of the core are latch arrays. Each word is a row of
+``sg13g2_dlhrq_1`` latches behind its own clock gate on the inverted
+``clk_core``. A write request is staged at a rising edge in scan flops, the
+word is transparent in the low half of the following cycle, and it closes
+at the next rising edge. A select reads the array into scan flops of its
+reader, and the array behaves exactly as a flop array would.
+
+.. list-table:: Latch arrays (final netlist of run R26)
+   :header-rows: 1
+
+   * - Array
+     - Words by bits
+     - Latches
+   * - solver iterate, ``u_solver.u_iterate``
+     - 64 by 32
+     - 2,048
+   * - regenerator channel file, ``u_regenerator.g_array[0:1].u_channel``
+     - two of 32 by 24
+     - 1,536
+   * - estimator sample window, ``u_estimator.u_lags.u_window``
+     - 16 by 48
+     - 768
+
+The latches are not on the scan chains. This is a written departure from
+the full scan that the requirements ask for, taken for area (finding LA-5
+of the design review), and every flip-flop remains a scan flop on a chain.
+In ``shift`` the word gates pass the inverted clock, because their test
+enable is ``scan_en``, so every latch follows its staging register as that
+register shifts. An array's content is therefore lost in a shift, and
+after the last shift cycle every word of an array holds the same value.
+
+A test of the latches takes two capture pulses, with ``scan_en`` low before
+the falling edge of the last shift cycle. The first pulse stages a write,
+and one word opens in its low half. The second registers a read of that
+word in the reader's scan flops. The sample window needs ``e + 1`` pulses
+for a sweep whose window delay ``e`` is larger than one chip, so its
+two-pulse tests use sweeps 1 and 2 (specification, section Estimator). Your
+pattern generator must model each latch as transparent while the clock is
+low, behind a clock gate whose test enable is ``scan_en``. No pattern
+generator has been run on the block, so the fault coverage of the latches,
+their word gates and their selects is not measured.
+
+The core reset clears the arrays through their staging flops, which hold
+a clear on while the reset lasts, so every word loads zero in each low half
+of ``clk_core`` during the reset. The arrays therefore clear only while
+``clk_core`` runs, within two rising edges. In ``func`` the reset
+synchronizer holds the core reset for two cycles after ``rst_core_n``
+rises, so a reset clears the arrays even when ``clk_core`` starts at the
+release. With ``test_mode`` high the synchronizer is bypassed, so keep
+``clk_core`` running for at least two cycles while ``rst_core_n`` is low.
+
+The arrays are internal, so the hand-off timing views see them only through
+internal paths. No port connects to a latch, so the port arcs of the models
+hold no latch path. The Liberty models of run R26 carry the same kinds of
+arc as those of run R22, with no arc to or from a falling clock edge and no
+latch among their names. The latches show in the minimum period of
+``clk_core``, which the models give as 7.165 ns at the slow corner and
+3.121 ns at the fast corner, where run R22 gave 6.921 and 2.891 ns. Each is
+the period less twice the worst setup slack of the views' own timing at
+that corner (+0.034 ns and +2.056 ns), as a path of half a period gives.
+The latch report's worst read path, from the solver's iterate to a flop of
+the solver, has the worst setup slack of the flow's routed check at both
+corners (+0.120 ns slow, +2.048 ns fast on the router's parasitics), and
+sign-off's worst setup path at the slow corner is also a read from the
+iterate (+0.078 ns).
+
+The latch report of run R26 (``make latch-report`` on the routed database
+with the router's parasitics) reads as follows.
+
+.. list-table:: Latch timing (latch report of run R26, router's parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - setup into the latches, worst slack
+     - +0.905 ns
+     - +2.367 ns
+   * - time borrowed
+     - none
+     - none
+   * - hold at the closing edge, worst slack
+     - +0.290 ns
+     - +0.091 ns
+   * - setup of the paths from the latches, worst slack
+     - +0.120 ns
+     - +2.048 ns
+   * - hold of the paths from the latches, worst slack
+     - +4.153 ns
+     - +3.798 ns
+
+The worst paths into and out of the latches are all in the iterate but the
+worst read hold, which is in the channel file. Each read path starts at
+the falling edge of ``clk_core``.
+
+The constraints give ``clk_core`` no waveform, so the block was timed with
+a 50% duty cycle. The enables of the word gates must arrive before the
+falling edge, and the read paths from the latches start there, so each
+has half a period, and a duty cycle away from 50% takes from one of them.
+The block has not been timed at any other duty cycle. Supply ``clk_core``
+at 50%, and count its duty-cycle error at the block's pin against the
+slack of these paths. The worst read path had +0.078 ns in sign-off at the
+slow corner (run R26).
 
 
 Configuring the block
@@ -499,7 +623,7 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with fill on
        Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
-       as the filled GDS that sign-off reads (428,078 fill shapes in run R22)
+       as the filled GDS that sign-off reads (426,456 fill shapes in run R26)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -537,32 +661,34 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R22 every
-check passed, and the model arcs agreed with the report within 2.0 ps at both
+that it cannot read or a missing arc fails it. On the views of run R26 every
+check passed, and the model arcs agreed with the report within 2.2 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R22 in ``make signoff``, with 29
+* Sign-off passed on the release run R26 in ``make signoff``, with 29
   checks passed and five not applicable, and the project's own scripts
-  passed. ``signoff run`` with ``--release`` then passed with 30 checks on
-  the same build, the record check included. Its mutant score depends on
-  the draw (100% in both runs of R22, 100% in
-  both runs of release 1.1's run R20 and 96.7% in run R19, all on the same
-  RTL, against the specification's 85%). Release 1.1 passed in run R20 in
-  ``make signoff`` and with ``--release``. Release 1.0 passed in run R17
-  with 90% and 86.7% in two draws, and run R15, with its RTL and the bench
-  before its last case, read 83.3%.
+  passed. These notes give the figures of that run, not of a ``signoff
+  run`` with ``--release``. The mutant score was 100% (80% of the
+  control-logic mutants) against the specification's 85%. The score
+  depends on the draw. It was 100% in both runs of release 1.2 (run R22)
+  and of release 1.1 (run R20) and 96.7% in run R19, all on the RTL before
+  the latch arrays. Release 1.0 passed in run R17 with 90% and 86.7% in two
+  draws.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R22 read a worst setup slack of +0.313 ns, where
-  sign-off read +0.422 ns on the same layout (run R22) and the flow's
-  routed check reads +0.470 ns on its own parasitics (run R22). The models
+  corner the views of run R26 read a worst setup slack of +0.034 ns, where
+  sign-off read +0.078 ns on the same layout (run R26) and the flow's
+  routed check reads +0.120 ns on its own parasitics (run R26). The models
   are therefore slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R22: +28.6 ns
-  setup, +0.072 ns hold). No capture mode is constrained or checked.
+  no arcs, and the shift mode was timed inside the block (run R26: +16.5 ns
+  setup, +0.074 ns hold). No capture mode is constrained or checked, so
+  the two capture pulses of a latch test are not timed either.
+* The latches of the latch arrays are not on the scan chains, and their
+  fault coverage is not measured (see `Latch arrays`_).
 * The reset pins carry setup arcs that stand for the block's own one-cycle
   bound from the pin to its synchronizers. The resets are asynchronous, so
   your timing may leave them out.
@@ -572,13 +698,14 @@ Known limitations
   sign-off's timing does, although metal fill lies 0.42 um from the wires on
   Metal1 to Metal5. With it every layer that the kit's density rules cover
   is within its global and window bounds but TopMetal2, which the block
-  leaves empty for your grid (fill step of run R22: Activ 37.95%, Metal1 to
-  Metal5 43.31 to 49.34%, TopMetal1 43.78%). Your straps and fill on
+  leaves empty for your grid (fill step of run R26: Activ 37.26%, Metal1 to
+  Metal5 44.16 to 49.60%, TopMetal1 43.58%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
 * Sign-off's DRC runs the kit's main deck, not its extra rules. On the
   filled GDS of run R22 the kit's whole deck found no marker in the block
   but 3,328 off-grid Metal1 pins inside the kit's SRAMs, and its extra rules
-  did not end, since KLayout crashed in them (run R23).
+  did not end, since KLayout crashed in them (run R23). The whole deck has
+  not been run on the layout of run R26.
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

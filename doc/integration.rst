@@ -207,7 +207,10 @@ port registers to the latest figure.
    * - Clock
      - Slow corner
      - Fast corner
-   * - ``clk_core``
+   * - ``clk_core``, rising edge at the flops and SRAMs
+     - 1.106 to 1.755 ns
+     - 0.465 to 0.741 ns
+   * - ``clk_core``, inverted, at the latch arrays' word gates
      - 1.650 to 1.772 ns
      - 0.698 to 0.736 ns
    * - ``clk_ring``
@@ -223,9 +226,13 @@ corner. It puts the SRAM clock pins 0.449 to 0.563 ns (slow) and 0.182 to
 0.255 ns (fast) ahead of the registers' mean arrival, and the closing edge
 at the gates of the 4,352 latches at 1.835 to 1.987 ns (slow) and 0.865 to
 0.921 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
-by this report. The earliest figure of the models at the slow corner rose
-from 0.927 ns in run R22 to 1.650 ns, so it no longer lies below the SRAM
-pins' arrival, and the cause has not been traced.
+by this report, at 1.368 ns (slow). The models agree: their rising-edge
+arcs (positive unate) run from 1.106 to 1.755 ns at the slow corner, 0.262
+and 0.261 ns below the report's earliest SRAM pin and latest register,
+which is what the report's ``sg13g2_buf_2`` drive adds. Since release 1.3
+the models also carry negative-unate clock tree arcs, which reach the
+latches' word gates through the inverted clock. Release 1.2's models (run
+R22) gave 0.927 to 1.727 ns at the slow corner.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is

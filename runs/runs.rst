@@ -319,3 +319,39 @@ corner in func, in ns. Each run has a record beside this table.
      - 55.7% starting, 57.5% placed (floorplan check)
      - 0.173 ns slow (R26)
      - 1.757 ns slow (mean, sign-off, R26)
+   * - R26 release 1.3
+     - 2658d6b
+     - clean clone, ``make signoff`` and ``--release``, both SIGNOFF PASS; layout identical to R25, filled GDS
+     - +0.078
+     - 0
+     - +0.074 ns fast, +0.268 ns slow
+     - as R25
+     - 0
+     - 1,159,398 (cells), 1,296,378 as scan flops
+     - 55.7% starting, 59.3% placed (sign-off)
+     - 0.173 ns slow
+     - 1.757 ns slow (mean, sign-off)
+   * - R27 the kit's extra rules on one thread
+     - 90df3d1 (layout of R22)
+     - the extra rules alone on R22's filled GDS, one thread; ended by the machine's shutdown after at least 3 h 15 min, not by itself
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - as R22
+     - as R22
+     - not run
+     - not run
+   * - R28 the kit's whole DRC deck on release 1.3
+     - 2658d6b (layout of R26)
+     - ``make drc-full`` on R26's filled GDS, three decks side by side, one thread each; 37 table decks ended, extra rules not ended when landed
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in the block in the table decks, 3,328 inside the SRAMs
+     - as R26
+     - as R26
+     - not run
+     - not run

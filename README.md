@@ -11,39 +11,41 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of release 1.2, run R22](runs/r22_routed.png)
+![Routed layout of release 1.3, run R26](runs/r26_routed.png)
 
-This is **release 1.2**, commit `7a22749`, and the block is signed off. The
-release run R22 (record in `runs/r22_release.rst`) was made from a clean
+This is **release 1.3**, commit `2658d6b`, and the block is signed off. The
+release run R26 (record in `runs/r26_release.rst`) was made from a clean
 clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
 29 checks passed and the project's own scripts passing, and `signoff run
-signoff/maringa_ceq.toml --release` ended `SIGNOFF PASS` with 30 checks passed, the record check included.
-Release 1.1 (commit `d3fdcae`, run R20) took area back out of the logic
-(run R19) without changing what the block computes: it starts at 61.7%
-utilization on the frozen outline where release 1.0 started at 66.1%, and
-the specification's 56% is still not reached. Release 1.2 has the same
-netlist and puts every signal pin back at its release 1.0 place. Release
-1.0 stays at commit `e5195b8` (run R17), and `make signoff` in a checkout of
-a release's commit rebuilds it. The table gives each target against run
-R22's figures.
+signoff/maringa_ceq.toml --release` then ended `SIGNOFF PASS` with 30
+checks passed, the record check included, on the same build.
+Release 1.3 meets the specification's 56% starting utilization on the frozen
+outline (55.7%). It holds the solver's iterate, the regenerator's channel
+file and the estimator's sample window in latch arrays (run R24) and runs
+the estimator on ten complex multiply-accumulates over 25 sweeps (run R25),
+with every signal pin at its release 1.0 place and the same outputs, chip
+for chip. Release 1.2 (commit `7a22749`, run R22), release 1.1 (commit
+`d3fdcae`, run R20) and release 1.0 (commit `e5195b8`, run R17) stay as
+they were, and `make signoff` in a checkout of a release's commit rebuilds
+it. The table gives each target against run R26's figures.
 
-| Target | Limit | Measured in R22 |
+| Target | Limit | Measured in R26 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.422 ns slack |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.254 ns slow, +0.072 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.078 ns slack (from a latch of the solver's iterate) |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.268 ns slow, +0.074 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +28.6 ns setup, +0.072 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.084 ns |
+| scan shift, both clocks | 40 ns | +16.5 ns setup, +0.074 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.083 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1, 55.9% at the freeze); **not met**: 61.7% starting and 63.8% placed (run R22, floorplan check), listed in `signoff/pending` |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 75,798 synthesized, 85,743 placed |
-| static IR drop | 3% per rail | 0.031% on VDD (0.37 mV), 0.032% on VSS (0.38 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's extra DRC rules did not end (run R23) |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.7% starting and 57.5% placed (run R26, floorplan check) |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 74,507 synthesized (9,372 flops, 4,352 latches), 84,209 placed |
+| static IR drop | 3% per rail | 0.033% on VDD (0.40 mV), 0.028% on VSS (0.34 mV), feed points every 100 um |
+| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's extra DRC rules not checked (runs R23, R27 and R28) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in both runs of R22, as in R20; 96.7% in run R19's draw |
-| RTL against the routed netlist | every register | proved but 1,255 of 42,328 points, which pass 20,000 random cycles in 64 runs; the prover gives EQUIVALENT on the placed netlist |
-| power on the workload, typical corner | none | 50.7 mW, of which 10.6 mW in the clock network (release 1.0: 70.9 and 16.1 mW) |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in `make signoff` and in `--release` of R26 |
+| RTL against the routed netlist | every register | proved but 1,156 of 33,621 points, which pass 20,000 random cycles in 64 runs; the prover gives EQUIVALENT on the placed netlist |
+| power on the workload, typical corner | none | 43.4 mW, of which 9.5 mW in the clock network (release 1.2: 50.7 and 10.6 mW) |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. After the second review, the
@@ -71,7 +73,9 @@ specification gives each change. Release 1.1's placer had moved all 85
 signal pins inside their sides (run R20), so release 1.2 fixes every pin at
 its release 1.0 place (`flow/pin_places.tcl`, written by
 `scripts/pin_places.py` from release 1.0's routed DEF; runs R21 and R22).
-These items stay open or known:
+Release 1.3 adds the latch arrays and the estimator's ten multiply-accumulates
+(runs R24 to R26), after two more reviews of the revised plan (LA-1 to LA-8
+and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -92,56 +96,65 @@ These items stay open or known:
   two capture pulses, and no pattern generator is run, so their fault
   coverage is not measured. `make latch-report` gives their setup, hold and
   time borrowed at both corners; none borrows time. The worst path of the
-  block now starts at the falling edge in the iterate's latches, and the
-  arrays cost about 0.25 ns of setup slack (run R24).
+  block now starts at the falling edge in the iterate's latches. The arrays
+  cost 0.251 ns of setup slack (run R24) and the new schedule 0.093 ns more
+  (run R25), so release 1.3 signs off with +0.078 ns where release 1.2 had
+  +0.422 ns.
 - The kit's extra DRC rules are not checked. Sign-off leaves them out at
   this size. `make drc-full` runs the kit's whole deck with them on the
   filled GDS. On release 1.2's layout (run R23) all 37 table decks ended
   with no marker in the block, and 3,328 off-grid Metal1 pins inside the
   kit's SRAMs, but KLayout crashed in the extra rules on fifteen threads
-  after 77 minutes. The target now runs each deck on one thread, which has
-  not yet been seen to end. The GDS that sign-off reads is
-  filled by `make fill` and meets the kit's density rules on every layer but
-  TopMetal2, which the block leaves empty for the modem top (0% against a
-  25% minimum, run R16). Sign-off runs no density rules.
+  after 77 minutes. A one-thread run of the extra rules alone on the same
+  GDS ran for at least 3 hours 15 minutes without ending, until the
+  machine was shut down (run R27). On release 1.3's filled GDS, `make
+  drc-full` with three decks side by side on one thread each found no
+  marker in the block in the 37 table decks and the same 3,328 pins inside
+  the SRAMs, and its extra rules had not ended after 1 h 50 min (run R28).
+  The GDS that sign-off reads is filled by `make fill` and meets the kit's
+  density rules on every layer but TopMetal2, which the block leaves empty
+  for the modem top (0% against a 25% minimum, run R16). Sign-off runs no
+  density rules.
 - The mutant score depends on the draw, and the draw on the RTL. On release
   1.1's RTL, run R19 read 96.7% (its survivor holds a lane's tag enable at
-  one, which changes no chip in the bench), and runs R20 and R22 read 100%
-  in `make signoff` and in `--release` alike. In control logic every draw
-  so far leaves four survivors, which sign-off still counts, because its
-  bench may not reach inside the block and none of them reaches a port in
-  its runs. Three now fail a test of the project, each seen to fail on the
-  mutant: the regenerator's flush (`tests/run_regenerator.sh`, a unit bench
-  that cuts runs by flushes), `m2_slot` without a reset
-  (`tests/run_reset_x.sh`, which now needs a known enable at every clock
-  gate from the core reset on), and the sequencer's flush term
-  (`tests/run_restart.sh`, one overrun pulse and one restart for each
-  overrun). The regenerator's bench catches the flush
-  mutant after the flushes at offsets 5 and 21 of its 49, and those are the
-  only offsets at which the mutant changes a port. The flag that it leaves
-  set reaches a port only when the flush follows the selection of the last
-  code sum of a 16-tap block, and a scratch simulation of both copies side
-  by side over 40 seeds found every port equal in every cycle after the
-  other 47 flushes. The fourth, the solver's channel-write request held
-  low, changes nothing that can be observed, because `req_part` is read
-  only with a read grant and every read writes it first.
-  `tests/run_solver_proof.sh` proves by induction, with every register of
-  the solver outside its tap-read request and tag stages left free, that
-  each pending read carries the part of its own address and that each valid
-  tag stage holds a granted read with that part. It proves the same on the
-  mutant, and fails on a copy whose channel reads also leave `req_part`
-  unwritten, which leaves the block-0 solve without a result in the
-  solver's unit bench. That the rest of the solver reads a tag only in a
-  valid stage rests on reading its four uses. On release 1.0's RTL, runs
-  R14 to R17 drew two sets (83.3% to 90%). Their survivors there were the
-  equalizer's bank select (`tests/run_cbuf_reads.sh` catches it), the
-  solver's `heads_ready` inverted (`tests/run_solver.sh` catches it), a
-  constant of the solver's gain clear, and bit 23 of the regenerator's odd
-  accumulator, which by reasoning cancels over every sum (a 12-million-cycle
-  comparison found no difference, and a proof attempt ended undecided).
+  one, which changes no chip in the bench), runs R20 and R22 read 100% in
+  `make signoff` and in `--release` alike, and on release 1.3's RTL run
+  R26 reads 100% and 80%, with the same four control survivors. In control
+  logic every draw so far leaves four survivors, which sign-off still
+  counts, because its bench may not reach inside the block and none of
+  them reaches a port in its runs. Three now fail a test of the project,
+  each seen to fail on the mutant: the regenerator's flush
+  (`tests/run_regenerator.sh`, a unit bench that cuts runs by flushes),
+  `m2_slot` without a reset (`tests/run_reset_x.sh`, which now needs a
+  known enable at every clock gate from the core reset on), and the
+  sequencer's flush term (`tests/run_restart.sh`, one overrun pulse and
+  one restart for each overrun). The regenerator's bench catches the flush
+  mutant after the flushes at offsets 5 and 21 of its 49, and those are
+  the only offsets at which the mutant changes a port. The flag that it
+  leaves set reaches a port only when the flush follows the selection of
+  the last code sum of a 16-tap block, and a scratch simulation of both
+  copies side by side over 40 seeds found every port equal in every cycle
+  after the other 47 flushes. The fourth, the solver's channel-write
+  request held low, changes nothing that can be observed, because
+  `req_part` is read only with a read grant and every read writes it
+  first. `tests/run_solver_proof.sh` proves by induction, with every
+  register of the solver outside its tap-read request and tag stages left
+  free, that each pending read carries the part of its own address and
+  that each valid tag stage holds a granted read with that part. It proves
+  the same on the mutant, and fails on a copy whose channel reads also
+  leave `req_part` unwritten, which leaves the block-0 solve without a
+  result in the solver's unit bench. That the rest of the solver reads a
+  tag only in a valid stage rests on reading its four uses. On release
+  1.0's RTL, runs R14 to R17 drew two sets (83.3% to 90%). Their survivors
+  there were the equalizer's bank select (`tests/run_cbuf_reads.sh`
+  catches it), the solver's `heads_ready` inverted (`tests/run_solver.sh`
+  catches it), a constant of the solver's gain clear, and bit 23 of the
+  regenerator's odd accumulator, which by reasoning cancels over every sum
+  (a 12-million-cycle comparison found no difference, and a proof attempt
+  ended undecided).
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
-- The ECO stage found nothing to fix on runs R14, R20 and R22. It repaired a real 2 ps
+- The ECO stage found nothing to fix on runs R14, R20, R22 and R26. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the

@@ -709,10 +709,10 @@ Known limitations
   Metal5 44.16 to 49.60%, TopMetal1 43.58%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
 * Sign-off's DRC runs the kit's main deck, not its extra rules. On the
-  filled GDS of run R22 the kit's whole deck found no marker in the block
-  but 3,328 off-grid Metal1 pins inside the kit's SRAMs, and its extra rules
-  did not end, since KLayout crashed in them (run R23). The whole deck has
-  not been run on the layout of run R26.
+  filled GDS of release 1.3 (run R26) the kit's whole deck, extra rules
+  included, found no marker in the block but 3,328 off-grid Metal1 pins
+  inside the kit's SRAMs (run R28). Density rules were left out of that
+  run; the fill step holds them (see above).
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

@@ -11,21 +11,30 @@ thread a deck, which is what ``make drc-full THREADS=3`` runs. It started at
 All 37 table decks ended by 12:54 UTC. Judged in a copy of the run folder
 with ``scripts/drc_full.py --read-only`` while the extra rules still ran,
 they found no marker in the block and the same 3,328 off-grid Metal1 pins
-inside the kit's SRAMs as on release 1.2's GDS (run R23)::
+inside the kit's SRAMs as on release 1.2's GDS (run R23).
 
-   drc_full: 37 decks ended, 37 marker databases
+The extra rules ended on one thread at 14:49 UTC, after 3 h 37 min, with no
+error. Their log ends::
+
+   Rule LBE.f: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   2026-12-21 14:49:53 +0000: Memory Usage (3210272K) : KLayout DRC run for maximum ruleSet completed in 12998.77 seconds
+
+The kit's script then merged every deck's markers into one database and
+exited with status 1 for the off-grid pins inside the SRAMs. The project's
+script sorted every marker of that database and passed::
+
+   drc_full: the kit's deck ended with status 1 after 13007 s
+   drc_full: 38 decks ended, 1 marker databases
    drc_full: 6 SRAM instances in maringa_ceq
    drc_full: inside the kit's SRAMs: metal1_pin_Offgrid: 3328 markers
    drc_full: 0 markers in the block, 3328 inside the kit's SRAMs
-   drc_full: FAIL: the extra rules (sg13g2_maximal) did not end
-   drc_full: FAIL: maringa_ceq_filled_maringa_ceq_sg13g2_maximal.log did not end
+   drc_full: pass: no marker outside the kit's SRAMs, every deck ended
 
-The extra rules' log shows only their start::
-
-   2026-12-21 11:13:20 +0000: Memory Usage (642952K) : Klayout will use 1 thread(s)
-   2026-12-21 11:13:20 +0000: Memory Usage (642952K) : deep mode is enabled for sg13g2_maximal runset.
-
-When this record was committed, at 13:05 UTC, the extra rules had used
-1 h 50 min of CPU time on one thread and had not ended, so they stay
-unchecked on release 1.3. ``make drc-full`` therefore does not pass on
-this layout.
+The kit's whole DRC deck, extra rules included, therefore finds no marker
+in the block on release 1.3's filled GDS. Density was left out, as in run
+R23, because ``make fill`` holds it and TopMetal2 is left empty for the
+modem top. The whole run took 3 h 37 min with three decks side by side, so
+``make drc-full`` stays outside ``make signoff``. Run R27's extra rules on
+release 1.2's GDS were ended by the machine's shutdown, so release 1.2's
+layout stays unchecked by the extra rules.

@@ -345,12 +345,12 @@ corner in func, in ns. Each run has a record beside this table.
      - not run
    * - R28 the kit's whole DRC deck on release 1.3
      - 2658d6b (layout of R26)
-     - ``make drc-full`` on R26's filled GDS, three decks side by side, one thread each; 37 table decks ended, extra rules not ended when landed
+     - ``make drc-full`` on R26's filled GDS, three decks side by side, one thread each; all 38 decks ended (extra rules 3 h 37 min), pass
      - not run
      - not run
      - not run
      - not run
-     - 0 in the block in the table decks, 3,328 inside the SRAMs
+     - 0 in the block, extra rules included; 3,328 inside the SRAMs
      - as R26
      - as R26
      - not run

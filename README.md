@@ -40,7 +40,7 @@ it. The table gives each target against run R26's figures.
 | outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.7% starting and 57.5% placed (run R26, floorplan check) |
 | cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 74,507 synthesized (9,372 flops, 4,352 latches), 84,209 placed |
 | static IR drop | 3% per rail | 0.033% on VDD (0.40 mV), 0.028% on VSS (0.34 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's extra DRC rules not checked (runs R23, R27 and R28) |
+| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's whole DRC deck, extra rules included, finds no marker in the block (run R28) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in `make signoff` and in `--release` of R26 |
@@ -100,21 +100,19 @@ and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
   cost 0.251 ns of setup slack (run R24) and the new schedule 0.093 ns more
   (run R25), so release 1.3 signs off with +0.078 ns where release 1.2 had
   +0.422 ns.
-- The kit's extra DRC rules are not checked. Sign-off leaves them out at
-  this size. `make drc-full` runs the kit's whole deck with them on the
-  filled GDS. On release 1.2's layout (run R23) all 37 table decks ended
-  with no marker in the block, and 3,328 off-grid Metal1 pins inside the
-  kit's SRAMs, but KLayout crashed in the extra rules on fifteen threads
-  after 77 minutes. A one-thread run of the extra rules alone on the same
-  GDS ran for at least 3 hours 15 minutes without ending, until the
-  machine was shut down (run R27). On release 1.3's filled GDS, `make
-  drc-full` with three decks side by side on one thread each found no
-  marker in the block in the 37 table decks and the same 3,328 pins inside
-  the SRAMs, and its extra rules had not ended after 1 h 50 min (run R28).
-  The GDS that sign-off reads is filled by `make fill` and meets the kit's
-  density rules on every layer but TopMetal2, which the block leaves empty
-  for the modem top (0% against a 25% minimum, run R16). Sign-off runs no
-  density rules.
+- The kit's extra DRC rules are not part of sign-off, which leaves them out
+  at this size. `make drc-full` runs the kit's whole deck with them on the
+  filled GDS, one thread a deck. On release 1.3's filled GDS (run R28)
+  every deck ended, the extra rules after 3 h 37 min, with no marker in
+  the block; the only markers are 3,328 off-grid Metal1 pins inside the
+  kit's SRAMs. On release 1.2's layout (run R23) the 37 table decks found
+  the same, but KLayout crashed in the extra rules on fifteen threads
+  after 77 minutes, and a one-thread run of them (run R27) was ended by
+  the machine's shutdown after at least 3 h 15 min, so release 1.2 stays
+  unchecked by the extra rules. The GDS that sign-off reads is filled by
+  `make fill` and meets the kit's density rules on every layer but
+  TopMetal2, which the block leaves empty for the modem top (0% against a
+  25% minimum, run R16). Sign-off runs no density rules.
 - The mutant score depends on the draw, and the draw on the RTL. On release
   1.1's RTL, run R19 read 96.7% (its survivor holds a lane's tag enable at
   one, which changes no chip in the bench), runs R20 and R22 read 100% in

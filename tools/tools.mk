@@ -130,6 +130,24 @@ $(LATCH_DIR)/latch_timing_%.rpt: $(LATCH_LAYOUT) scripts/latch_timing.tcl constr
 	  || (grep -E "latch timing|FAIL|Error" $(LATCH_DIR)/latch_timing_$*.log; rm -f $@; exit 1)
 	@cat $@
 
+# Paths between the edges of each clock, for each mode and corner, on the routed database (or DUTY_LAYOUT with
+# DUTY_SPEF)
+DUTY_LAYOUT ?= $(FINAL_ODB)
+DUTY_SPEF_slow ?= $(FINAL_DIR)/6_final.spef
+DUTY_SPEF_fast ?= $(FINAL_DIR)/6_final.spef
+DUTY_DIR ?= $(BUILD)/duty
+duty-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(DUTY_DIR)/duty_$(mode)_$(corner).rpt))
+$(DUTY_DIR)/duty_%.rpt: $(DUTY_LAYOUT) scripts/duty_paths.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	@mkdir -p $(DUTY_DIR)
+	@rm -f $@
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  libs="$(CORNER_LIBS_slow)"; spef=$(DUTY_SPEF_slow); \
+	  if [ $$corner = fast ]; then libs="$(CORNER_LIBS_fast)"; spef=$(DUTY_SPEF_fast); fi; \
+	  CORNER=$$corner CORNER_LIBS="$$libs" LAYOUT=$(DUTY_LAYOUT) SPEF=$$spef MODE_SDC=$(PROJECT)/constraints/$$mode.sdc \
+	    DUTY_REPORT=$@ $(PNR_EXE) -threads $(THREADS) -exit scripts/duty_paths.tcl > $(DUTY_DIR)/duty_$*.log 2>&1 \
+	  || (grep -E "duty paths|Error" $(DUTY_DIR)/duty_$*.log; rm -f $@; exit 1)
+	@cat $@
+
 # Routed design checks at each corner, with the flow's extracted parasitics
 $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 	@mkdir -p $(ROUTED_DIR)

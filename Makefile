@@ -43,7 +43,7 @@ ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
 ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
 
 .PHONY: all synth census floorplan place equivalence early floorplan-check picture tools-check FORCE
-.PHONY: cts route routed-base eco final fill clock-report latch-report routed signoff routed-picture views views-check drc-full ci
+.PHONY: cts route routed-base eco final fill clock-report latch-report duty-report routed signoff routed-picture views views-check drc-full ci
 all: place equivalence early floorplan-check picture
 
 synth: $(SYNTH_NETLIST)
@@ -166,6 +166,7 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
 	  $(MAKE) --no-print-directory latch-report LATCH_LAYOUT=$(ECO_RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory duty-report || status=1; \
 	  $(MAKE) --no-print-directory views-check || status=1; \
 	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \
 	  exit $$status

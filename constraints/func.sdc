@@ -6,6 +6,14 @@ create_clock -name clk_ring -period 33.333 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The top may give clk_core a high time of 45% to 55% of the period. Rising edges stay a period apart, but each
+# transfer between the two edges (latch reads, word-gate enables, latch data) can lose 5% of the period, 0.362 ns,
+# so those transfers alone carry it on top of the uncertainty above
+set_clock_uncertainty -setup 0.582 -rise_from clk_core -fall_to clk_core
+set_clock_uncertainty -setup 0.582 -fall_from clk_core -rise_to clk_core
+set_clock_uncertainty -hold 0.412 -rise_from clk_core -fall_to clk_core
+set_clock_uncertainty -hold 0.412 -fall_from clk_core -rise_to clk_core
+
 # Hold scan and the reset bypass off, as the tester does in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -6,6 +6,13 @@ create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The tester's clk_core may be high 45% to 55% of the period, so transfers between its two edges lose 5% of the
+# 40 ns period, 2.0 ns, on top of the uncertainty above
+set_clock_uncertainty -setup 2.22 -rise_from clk_core -fall_to clk_core
+set_clock_uncertainty -setup 2.22 -fall_from clk_core -rise_to clk_core
+set_clock_uncertainty -hold 2.05 -rise_from clk_core -fall_to clk_core
+set_clock_uncertainty -hold 2.05 -fall_from clk_core -rise_to clk_core
+
 # Shift through the chains, with the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -443,3 +443,76 @@ DR-28). The rows below name the test or run for each finding.
      - Sweeps 1 and 2 serve that test; a larger delay ``e`` needs ``e + 1``
        pulses (Estimator).
      - None: no pattern generator is run
+   * - DC-1
+     - The revised iterate read put a 2-to-1 forwarding mux after the 64-to-1
+       select, so the half period after the falling edge held the select, the
+       mux and the duty-cycle range (1.45 + 0.362 ns of about 1.8 ns).
+     - medium
+     - The forwarding is gone. ``iterate_word`` takes the select's output
+       alone, and the pair schedule requests every word at least a cycle
+       before it is addressed, which the assertion ``a_word_settled``
+       checks (Solver, Iterate storage).
+     - ``make duty-report`` on run R29's routed layout: the iterate's reads
+       end only at ``iterate_word``; ``tests/run_solver.sh``, whose logs
+       equal release 1.3's, cycle counts included; a schedule with the last
+       term one slot earlier fails ``a_word_settled`` (run R29)
+   * - DC-2
+     - After a shift with ``scan_en`` low before the last falling edge, the
+       decoded staging can name several words, so not every word holds the
+       same value, as the specification said.
+     - low
+     - The words that the shifted-in request names take the last staged
+       data and the others keep the one before (Latch arrays).
+     - None: no pattern generator is run
+   * - DC-3
+     - The specification gave no cycle of the iterate read or the row-end
+       request and did not say that the solver's pipeline never holds. A
+       hold, or a term one slot earlier, would read a stale word.
+     - low
+     - The cycles from issue, the slots of the row ends and the last term,
+       and the rule that a word is requested a cycle before it is read are
+       given (Solver, Iterate storage).
+     - ``a_word_settled`` in every simulation of the solver; the variant
+       with the last term in slot 7 fails it (run R29)
+   * - DD-1
+     - The read budget of the latch arrays mixed two assumptions about the
+       reader's clock, left out the reader's setup, and pointed to a
+       margin that the Duty cycle section did not give.
+     - medium
+     - The budget is derived once from run R26's worst read path (Latch
+       arrays), and the Duty cycle section gives each array's worst slack
+       at both edges from the routed layout.
+     - ``make duty-report`` in runs R29 and R30
+   * - DD-2
+     - ``a_word_settled`` fails only when a word is requested in the cycle
+       that it is read. A term moved two slots earlier would read the
+       previous sweep's word with the assertion silent.
+     - low
+     - The specification says that the assertion shows only that the words
+       read are those of the read one cycle later, and that the
+       Gauss-Seidel order rests on the schedule and the model check
+       (Solver, Iterate storage).
+     - ``tests/run_solver.sh``: every row end against the model
+   * - DD-3
+     - "A pair's other terms read words of earlier frames" was false: the
+       previous pair's row ends are requested in the current frame, and the
+       slots that decide the margin were not given.
+     - low
+     - The slots of the row ends and of the first terms that read them are
+       given, 35 and 44 cycles apart (Solver, Iterate storage).
+     - ``tests/run_solver.sh``: every row end against the model
+   * - DD-4
+     - The cycle of the iterate's clear after a failed solve, against row
+       ends still in the pipeline, was not specified.
+     - low
+     - The solver empties its pipeline before it takes the gain terms or
+       finishes, and a stop drops the operations in flight (Solver,
+       Iterate storage).
+     - ``tests/run_solver.sh``: solves after a saturated and a failed solve
+       start from a cleared iterate in the model and match it
+   * - DD-5
+     - The rule that every reader registers the select's output directly
+       contradicted the sample window's zero gate.
+     - low
+     - The rule names the window's zero gate (Latch arrays).
+     - ``make duty-report``: the window's reads in runs R29 and R30

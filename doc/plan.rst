@@ -505,11 +505,39 @@ pilot stands far above its lag sums), the solve is marked saturated.
 
 Iterate storage. The iterate is held in the latch array ``u_solver.u_iterate``
 (see `Latch arrays`_), 64 words of 32 bits with ``w[i]`` in word ``i``, I in
-bits 15 to 0 and Q in bits 31 to 16. Its read and write timing is that of the
-gated flops it replaces. A row end is requested in the cycle that stage 8
-computes it, and a read of that word in the same cycle gives the old value
-and in every later cycle the new one. The core reset clears every word at
-once, and the start of a run and a failed solve clear them through the
+bits 15 to 0 and Q in bits 31 to 16. The solver's pipeline never holds. An
+operation issued in cycle ``c`` (its slot of the pair's frame) addresses the
+iterate in cycle ``c + 4``, with its column (or the gain count, or the load
+index), and the register ``iterate_word`` takes the select's output at the
+end of that cycle, with no other gate in between. The operand sums and the
+coefficient rounding are formed from ``iterate_word`` in cycle ``c + 5``, and
+a row end is requested in cycle ``c + 8``. A read gives every word requested
+before its own cycle, so each word that an operation reads must be requested
+at least one cycle before the operation addresses it. The pair schedule does
+this with no cycle to spare at one point. A pair's row ends are issued in
+the next pair's frame of 71 slots, row ``(s, o0)``'s end in slot 3 and row
+``(s, o0 + 1)``'s in slot 13, and row ``(s, o0 + 1)``'s last term in slot 8,
+so that term addresses ``w[(s, o0)]`` in the cycle after the row end is
+requested (cycles 12 and 11 from the frame's slot 0). The 68 terms of a
+pair fill the other slots in the order of `Iteration`, each reading one word
+of the iterate. The earliest term that reads the previous pair's second row
+end is in slot 52, at a change of stream or sweep (group ``r = s + 3``), and
+addresses it 35 cycles after it is requested. The previous pair's first row
+end is read from slot 51 on, 44 cycles after its request. After the last pair the solver waits until its pipeline is empty
+before it takes the gain terms or finishes, so the gain terms, the load
+stream and the clear of a failed solve all follow the last row end, and a
+stop drops the operations in flight. The assertion ``a_word_settled``
+checks in every simulation that no word is requested or cleared in the
+cycle that an operation addresses it, which is exactly the condition for
+reading the same words as a read one cycle later. Whether each word read is
+the one that the Gauss-Seidel order needs rests on the schedule above and is
+checked against the model at every row end. A schedule with the last term
+in slot 7 fails the assertion. Release 1.3 addressed the array a cycle
+later, in cycle ``c + 5``, and formed the operand sums in the half period
+after the select (finding LA-2). Both read the same words, and the read
+moved a cycle earlier only so that the select alone takes the half period
+after the latches open (see `Duty cycle`_). The core reset clears every word
+at once, and the start of a run and a failed solve clear them through the
 array's ``clear``.
 
 A solve on the block-0 estimate runs 3 sweeps. A solve on a slot estimate
@@ -1054,24 +1082,37 @@ no reset of their own. Synthesis, which keeps a latch's reset as logic in
 front of its gate and data rather than as the cell's reset pin under the
 register rules that sign-off's register match needs, has none to build.
 
-The request is staged at the rising edge in scan flops: the enable, the clear
-and the address load in every cycle, and the data through a clock gate that
-opens on a request. Each word has its own ``ceq_clock_gate`` on the inverted
-clock, enabled by the staged clear or by the staged enable and an address
-match, so its latches are transparent in the low half of cycle ``t + 1`` and
-close at the rising edge that starts ``t + 2``. The same edge launches the
+The request is staged at the rising edge in scan flops: the clear, the
+enable and the address load in every cycle, and the data through a clock
+gate that opens on a request. Each word has its own ``ceq_clock_gate`` on the
+inverted clock, enabled by the staged clear or by the staged enable and an
+address match. With ``DECODED`` set, which only the iterate uses, the address
+is staged already decoded in two groups of select lines, 8 for the upper three
+bits, joined with the enable, and 8 for the lower three, and a word's enable
+is one line of each group. The 64 address compares then lie ahead of the
+staging flops, and the enable is a single gate after them, so that it meets
+the falling edge with the duty-cycle range of `Duty cycle`_. The 32-word and
+16-word arrays meet it with a binary staged address. A word's latches are
+transparent in the low half of cycle ``t + 1`` and close at the rising edge
+that starts ``t + 2``. The same edge launches the
 next staged request, so the latch hold check at the closing edge is the one
 that can fail, and the clock tree and hold repair must cover it. Latch setup
 has half a cycle from the staging flop. A read path from a latch starts at
 the falling edge, and timing applies that to every read, not only to a word
-written in the cycle before. At the slow corner with the derate the falling
-edge reaches the latch gates about 1.1 ns after the clock pin, and the latch
-takes about 0.5 ns from its gate, so about 1.8 ns remain for the select and
-its wires ahead of the reader's setup (2.5 ns where the tree brings the
-reader's clock as late as the word gates'). A 64-to-1 select takes about
-1.45 ns, so the reader registers the select's output directly, next to the
-array, and does any arithmetic on it in the following cycle. Time borrowing
-through a latch is reported by the timing runs at both corners.
+written in the cycle before. The budget of a read, from the worst path of
+run R26 at the slow corner with the derates: the falling edge reached the
+iterate's latch gates 1.89 ns after the clock pin's edge and the reader's
+clock pin 1.63 ns after it, the latch took 0.33 ns from its gate and the
+reader's setup 0.34 ns, and the clock reconvergence credit was 0.07 ns. Of
+the half period of 3.617 ns, with the 0.582 ns of uncertainty of `Duty
+cycle`_, that leaves 2.17 ns for the select and its wires. The 64-to-1 select
+with its wires takes about 1.4 ns there, and the coefficient rounding after
+it took about 1 ns more, which missed by 0.284 ns. Every reader therefore registers the
+select's output directly, next to the array, with nothing in between but the
+window's zero gate (see `Estimator`_), and does any arithmetic on it in the
+following cycle. The margin that the layout leaves is given in `Duty
+cycle`_. Time borrowing through a latch is reported by the timing runs at
+both corners.
 
 The hold check at the closing edge has little margin before the clock tree
 is built: +0.010 ns at the fast corner with no skew above the branch point,
@@ -1080,12 +1121,18 @@ Hold repair buffers the staged data bus once for every word of the array.
 
 In ``shift`` the word gates pass the inverted clock because their test enable
 is ``scan_en``, so every latch follows the staging register, which shifts with
-its chain. An array's content is not kept across a shift, and after the last
-shift cycle every word holds the same value. A test of the latches therefore
-takes two capture pulses, with ``scan_en`` low before the falling edge of the
-last shift cycle: the first pulse stages one write (one word opens in its low
-half), and the second registers a read of that word in the reader's scan
-flops. A pattern generator must model a latch as transparent while the clock
+its chain. An array's content is not kept across a shift. With ``scan_en``
+low before the falling edge of the last shift cycle, every word holds the
+data staged in the cycle before, and in the low half of the last cycle the
+words that the shifted-in request names load the last staged data: every
+word for a staged clear, the addressed word for a staged enable, and in the
+iterate every word whose upper and lower select lines were both shifted in
+high, which can be several. A test of the latches therefore takes two
+capture pulses: the first stages one write (one word opens in its low half),
+and the second registers a read of that word in the reader's scan flops.
+The tester must bring ``scan_en`` low within the high phase of the last
+shift cycle, at least 18 ns at 45% of 40 ns. No timing check covers that
+transition. A pattern generator must model a latch as transparent while the clock
 is low, behind a gate whose test enable is ``scan_en``. No pattern generator
 is run on the block, so the fault coverage of the latches, word gates and
 selects is not measured.
@@ -1355,6 +1402,57 @@ stages until the area recovery of run R19.
        ``chip_ready`` into the FIFO advance and the stall's register
    * - ``ring_*``
      - half the ring period (16.667 ns) outside
+
+Duty cycle
+~~~~~~~~~~
+
+The modem top can supply ``clk_core`` with a high time anywhere from 45% to
+55% of the period at the block's pin, so the block must meet timing over
+that range. The rising edges stay one period apart, so a transfer from one
+rising edge to the next does not depend on the duty cycle. A transfer
+between the two edges has half a period, 3.617 ns in ``func``, and at one end
+of the range it has 45% of the period, 3.255 ns. It loses 5% of the period,
+0.362 ns. In ``shift`` 5% of 40 ns is 2.0 ns.
+
+Every such transfer is at the latch arrays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Launched at
+     - Checked at
+   * - read from a latch
+     - the falling edge, where the word gate opens
+     - the reader's register, at the next rising edge
+   * - word-gate enable
+     - the staging flops, at the rising edge
+     - the word's clock gate, at the falling edge (its clock is inverted)
+   * - latch data
+     - the staging flops, at the rising edge
+     - the latch, which opens at the falling edge and can borrow up to the
+       closing rising edge
+
+The constraints add the 5% to the clock uncertainty of the rise-to-fall and
+fall-to-rise transfers of ``clk_core`` alone: 0.582 ns for setup (0.22 +
+0.362) and 0.412 ns for hold (0.05 + 0.362) in ``func``, and 2.22 ns and
+2.05 ns in ``shift``. The 5% derates apply on top, at the slow and fast
+corners. Sign-off's setup and hold checks of flops, latches and the word
+gates' enables therefore include the range. The enable check of a word gate
+is a setup and hold arc of the ``sg13g2_slgcp_1`` cell, so it is one of them.
+Two checks do not see the range. The minimum pulse width checks use the
+nominal waveform, but at either end of the range each phase lasts 3.255 ns,
+and the kit's slow-corner Liberty asks at most 0.85 ns of the flops,
+latches and clock gates up to a clock slew of 0.52 ns, and 0.4 ns of the
+SRAMs. The latches' largest time borrow is taken from the nominal low
+time. Because the opening edge carries the larger uncertainty,
+the latch data check is then 0.362 ns stricter than a check against the
+closing edge needs, which errs on the safe side. ``clk_ring`` has no transfer
+between its edges.
+
+``make duty-report`` lists every path launched or captured at a falling edge
+and every latch data check, at both corners, grouped by array and kind with
+the count, the number under zero slack and the worst path of each group.
 
 
 Floorplan

@@ -497,7 +497,8 @@ module ceq_solver (
 
   ceq_latch_array #(
     .WORDS(ceq_pkg::TAPS),
-    .WIDTH(32)
+    .WIDTH(32),
+    .DECODED(1'b1)
   ) u_iterate (
     .clk(clk),
     .rst_n(rst_n),
@@ -510,19 +511,31 @@ module ceq_solver (
     .read_data(read_word)
   );
 
-  // Read one iterate word in stage 4, for the multipliers or the load stream
+  // Address the iterate in stage 3, for the multipliers or the load stream
   logic [2:1]  load_valid;
   logic [5:0]  load_index [1:2];
 
+  always_comb begin
+    if (state == S_LOAD) begin
+      read_index = load_index[1];
+    end else if (gain_enter) begin
+      read_index = gain_count;
+    end else begin
+      read_index = column[3];
+    end
+  end
+
+  // Register the word straight from the select, so that nothing else takes the
+  // half period after the latches open. Every word read here was requested at
+  // least a cycle before (a_word_settled), so this is the word that a read in
+  // stage 4 would give.
+  logic [31:0] iterate_word;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_index <= '0;
-    end else if (state == S_LOAD) begin
-      read_index <= load_index[1];
-    end else if (gain_enter) begin
-      read_index <= gain_count;
+      iterate_word <= '0;
     end else begin
-      read_index <= column[3];
+      iterate_word <= read_word;
     end
   end
 
@@ -547,8 +560,8 @@ module ceq_solver (
   logic signed [16:0] coef_q_wide;
   logic [11:0]        coef_q;
 
-  assign coef_i = round_12(read_word[15:0], 3);
-  assign coef_q_wide = (17'($signed(~read_word[31:16])) + 17'sd4) >>> 3;
+  assign coef_i = round_12(iterate_word[15:0], 3);
+  assign coef_q_wide = (17'($signed(~iterate_word[31:16])) + 17'sd4) >>> 3;
   assign coef_q = coef_q_wide > 17'sd2047 ? 12'h7ff
                 : coef_q_wide < -17'sd2047 ? 12'h801 : coef_q_wide[11:0];
 
@@ -594,10 +607,9 @@ module ceq_solver (
   logic signed [16:0] a_sum;
   logic signed [16:0] b0_sum;
   logic signed [16:0] b1_sum;
-  logic signed [16:0] skew_sum;
   logic signed [16:0] read_sum;
 
-  assign read_sum = 17'(signed'(read_word[15:0])) + 17'(signed'(read_word[31:16]));
+  assign read_sum = 17'(signed'(iterate_word[15:0])) + 17'(signed'(iterate_word[31:16]));
 
   // A read's row (s, o0 + 1) takes column j, and row (s, o0) column j - 1, which the
   // read before fetched, so each read takes one word of the iterate. No operation
@@ -640,7 +652,7 @@ module ceq_solver (
         OP_TERM: begin
           b0_i <= skew_i;
           b0_q <= skew_q;
-          b0_sum <= skew_sum;
+          b0_sum <= 17'(skew_i) + 17'(skew_q);
         end
         OP_SCALE: begin
           // L * 32 turns the 13-bit product rounding into rnd(Dn * L, 8)
@@ -670,8 +682,8 @@ module ceq_solver (
     end else begin
       case (kind[4])
         OP_TERM, OP_ROW1: begin
-          b1_i <= read_word[15:0];
-          b1_q <= read_word[31:16];
+          b1_i <= iterate_word[15:0];
+          b1_q <= iterate_word[31:16];
           b1_sum <= read_sum;
         end
         OP_GAIN: begin
@@ -703,11 +715,9 @@ module ceq_solver (
     if (!rst_n) begin
       skew_i <= '0;
       skew_q <= '0;
-      skew_sum <= '0;
     end else begin
-      skew_i <= read_word[15:0];
-      skew_q <= read_word[31:16];
-      skew_sum <= read_sum;
+      skew_i <= iterate_word[15:0];
+      skew_q <= iterate_word[31:16];
     end
   end
 
@@ -1584,8 +1594,10 @@ module ceq_solver (
   a_channel_held : assert property (@(posedge clk) disable iff (!rst_n)
     gain_enter |-> !chan_full || (chan_write && (!sd_req || sd_gnt)));
 
-  // A pair's last row is written long before the next pair takes it
-  a_row_written : assert property (@(posedge clk) disable iff (!rst_n)
-    kind[4] == OP_TERM && write_enable |-> write_row != read_index);
+  // No word is requested or cleared in the cycle that an operation addresses it,
+  // which the read a cycle ahead of its operands needs
+  a_word_settled : assert property (@(posedge clk) disable iff (!rst_n)
+    kind[3] == OP_TERM || kind[3] == OP_ROW1 || gain_enter || (state == S_LOAD && load_valid[1])
+    |-> !clear && !(write_enable && write_row == read_index));
 
 endmodule

@@ -22,8 +22,8 @@ module latch_array_tb;
     end
   end
 
-  // Solver iterate size and a small array
-  latch_array_check #(.WORDS(64), .WIDTH(32)) u_large (
+  // Solver iterate size with its decoded staging, and a small array
+  latch_array_check #(.WORDS(64), .WIDTH(32), .DECODED(1'b1)) u_large (
     .clk(clk),
     .done(large_done),
     .errors(large_errors)
@@ -63,6 +63,7 @@ endmodule
 module latch_array_check #(
   parameter int WORDS = 64,
   parameter int WIDTH = 32,
+  parameter bit DECODED = 1'b0,
   parameter int ADDRESS_BITS = $clog2(WORDS)
 ) (
   input  logic clk,
@@ -81,7 +82,8 @@ module latch_array_check #(
 
   ceq_latch_array #(
     .WORDS(WORDS),
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .DECODED(DECODED)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),

@@ -1019,6 +1019,9 @@ Modes, scan and clock gating
      - 1
      - both 40 ns (25 MHz)
 
+In both modes ``clk_core`` may be high for 45% to 55% of its period at the
+block's pin (see `Duty cycle`_).
+
 Every flop is a mux-D scan flop. There are eight chains on ``clk_core`` and
 one on ``clk_ring`` (chain 8), balanced by flop count and stitched by
 placement. No chain crosses a domain or ends on a synchronizer's first stage.
@@ -1329,26 +1332,38 @@ further changes, each measured on its own, took it under 56%:
      - Run R19
      - With the latch arrays (R24)
      - With the estimator's schedule (R25)
+     - With the duty-cycle range (R29)
    * - solver
      - 383,503
      - 315,178
      - 315,890
+     - 314,857
    * - regenerator
      - 208,420
      - 177,003
      - 176,346
+     - 176,778
    * - estimator
      - 337,532
      - 317,466
      - 270,195
+     - 271,238
    * - whole block
      - 1,467,674
      - 1,348,054
      - 1,296,378
+     - 1,300,951
    * - starting utilization (floorplan check)
      - 61.7%
      - 57.5%
      - 55.7%
+     - 55.9%
+
+The duty-cycle range of run R29 adds the iterate's word register and its
+decoded staging and removes one sum register (see `Duty cycle`_), and the
+solver came out 1,000 um2 smaller. The four lanes, whose RTL did not change,
+came out 4,200 um2 larger in the same synthesis, so the block gained
+4,600 um2 in all.
 
 An array saves less than the 36 um2 a bit that a latch saves over a scan
 flop, because it adds a staging register, a word gate for every word and,
@@ -1441,18 +1456,25 @@ corners. Sign-off's setup and hold checks of flops, latches and the word
 gates' enables therefore include the range. The enable check of a word gate
 is a setup and hold arc of the ``sg13g2_slgcp_1`` cell, so it is one of them.
 Two checks do not see the range. The minimum pulse width checks use the
-nominal waveform, but at either end of the range each phase lasts 3.255 ns,
-and the kit's slow-corner Liberty asks at most 0.85 ns of the flops,
-latches and clock gates up to a clock slew of 0.52 ns, and 0.4 ns of the
-SRAMs. The latches' largest time borrow is taken from the nominal low
-time. Because the opening edge carries the larger uncertainty,
-the latch data check is then 0.362 ns stricter than a check against the
-closing edge needs, which errs on the safe side. ``clk_ring`` has no transfer
+nominal waveform, but at either end of the range the shorter phase lasts
+3.255 ns, and the kit's slow-corner Liberty asks at most 0.85 ns of the
+flops, latches and clock gates up to a clock slew of 0.52 ns, and 0.4 ns of
+the SRAMs. The latches' largest time borrow is taken from the nominal low
+time. Because the opening edge carries the larger uncertainty, the latch
+data check is then 0.362 ns stricter than a check against the closing edge
+needs, which errs on the safe side. ``clk_ring`` has no transfer
 between its edges.
 
 ``make duty-report`` lists every path launched or captured at a falling edge
 and every latch data check, at both corners, grouped by array and kind with
 the count, the number under zero slack and the worst path of each group.
+With the range included, at sign-off's parasitics and the slow corner, run
+R29 has at least +0.704 ns of setup slack on every such transfer (an enable
+of the sample window's word gates) and +0.754 ns on every read (also the
+window), and at least +3.48 ns of hold slack between the edges at the fast
+corner. The integration notes give each array's figures. On release 1.3's
+layout the range broke 85 reads and 4 word-gate enables of the iterate
+(run R29 gives the list).
 
 
 Floorplan

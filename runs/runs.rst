@@ -355,3 +355,15 @@ corner in func, in ns. Each run has a record beside this table.
      - as R26
      - not run
      - not run
+   * - R29 duty-cycle range
+     - 95b8f27
+     - filled GDS; ``make signoff`` SIGNOFF PASS (29 passed) with the 45% to 55% range in the constraints, own scripts passed; before it, the range on R26's layout failed 89 endpoints (-0.284)
+     - +0.399
+     - 0
+     - +0.073 ns fast, +0.219 ns slow
+     - 2 gcell edges after repair
+     - 0
+     - 1,163,913 (cells), 1,300,951 as scan flops
+     - 55.9% starting, 57.5% placed (floorplan check)
+     - 0.248 ns slow
+     - 1.860 ns slow (mean, sign-off)

@@ -8,19 +8,21 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R26 (release 1.3, commit ``2658d6b``), built from a clean checkout by
-``make signoff``, and from the hand-off views that it built. Release 1.3
-keeps the outline, the signal pins and the supply straps of release 1.2
-(commit ``7a22749``, run R22) and changes the core. The solver's iterate,
-the regenerator's channel file and the estimator's sample window are now
-latch arrays (see `Latch arrays`_), and the estimator runs ten complex
-multiply-accumulates over 25 sweeps instead of twelve over 21. The block
-therefore starts at 55.7% utilization on the frozen outline, where
-release 1.2 started at 61.7%. The block was synthesized, placed and routed
-again, so every figure of the layout has moved. Release 1.1 (commit
-``d3fdcae``, run R20) is the area-recovered design of run R19, and release
-1.0 is commit ``e5195b8`` (run R17). The configuration below follows the
-specification.
+run R30 (release 1.4, commit ``3c63fd6``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Release 1.4
+keeps the outline, the signal pins and the supply straps of release 1.3
+(commit ``2658d6b``, run R26) and is timed for a ``clk_core`` high time of
+45% to 55% of the period, where release 1.3 was timed at 50% only (see
+`Clocks and port timing`_). To meet that range the solver reads its iterate
+a cycle earlier and the iterate's write staging holds its address decoded,
+with the same results cycle for cycle. The block starts at 55.9%
+utilization on the frozen outline (55.7% in release 1.3). It was
+synthesized, placed and routed again, so every figure of the layout has
+moved. Release 1.3 holds the solver's iterate, the regenerator's channel
+file and the estimator's sample window in latch arrays (see `Latch
+arrays`_). Release 1.2 is commit ``7a22749`` (run R22), release 1.1 commit
+``d3fdcae`` (run R20) and release 1.0 commit ``e5195b8`` (run R17). The
+configuration below follows the specification.
 
 
 Outline and orientation
@@ -34,15 +36,15 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R26
+     - frozen at the RTL freeze, abstract of run R30
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 74,507 synthesized at four lanes, 4,352 of them latches, and
-       84,209 in the final layout, 59.3% utilization (sign-off's
+     - 74,780 synthesized at four lanes, 4,352 of them latches, and
+       83,968 in the final layout, 59.1% utilization (sign-off's
        figures)
-     - run R26
+     - run R30
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -50,7 +52,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R26
+     - abstract and GDS of run R30
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -70,7 +72,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R26)
+.. list-table:: Signal pins (abstract of run R30)
    :header-rows: 1
 
    * - Edge
@@ -101,14 +103,14 @@ group lie together in the span that the table gives.
      - x 1,157.18 to 1,230.34
 
 The pins have not moved since release 1.0. Every one of the 85 signal pins
-in the abstract of run R26 has the direction, layer, shape and place that it
-had in the abstract of release 1.2 (run R22), which had the places of
-release 1.0 (run R17). Release 1.1 (run R20) had moved all of them, with
+in the abstract of run R30 has the direction, layer, shape and place that it
+had in the abstract of release 1.3 (run R26), and so of release 1.2 (run
+R22), which had the places of release 1.0 (run R17). Release 1.1 (run R20) had moved all of them, with
 ``smp_data`` just above the south SRAM row, so take no pin place from
 release 1.1. The west and east pins lie just below the north SRAM row, and
 the south pins sit in the widest gap of the south SRAM row. The antenna
 areas of the pins changed with the new routing, so take them from the
-abstract of run R26, which gives the exact place of each pin as well. The
+abstract of run R30, which gives the exact place of each pin as well. The
 view check holds every pin of the abstract to the routed DEF and to its edge
 (see `Hand-off views`_).
 
@@ -132,11 +134,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R26
+     - abstract of run R30
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R26
+     - abstract of run R30
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -148,8 +150,8 @@ VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
 layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
 about 24 uV between feed points 200 um apart at that power and each feed
 point carries about 0.19 mA, so the drop comes from the block's own rails
-and via stacks and hardly depends on the pitch. The layout of release 1.3
-draws less power (43.4 mW in run R26) but has not been checked at 200 um.
+and via stacks and hardly depends on the pitch. The layout of release 1.4
+draws less power (43.6 mW in run R30) but has not been checked at 200 um.
 The drop in your own grid up to the feed points adds to the block's own and
 must fit in your level's share of the chip budget.
 
@@ -160,12 +162,12 @@ must fit in your level's share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 0.400 mV (0.033%) on ``VDD`` and 0.338 mV (0.028%) on ``VSS``,
+     - 0.385 mV (0.032%) on ``VDD`` and 0.297 mV (0.025%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R26
+     - sign-off on the workload's activity, run R30
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 43.4 mW, of which 9.5 mW in the clock network
-     - sign-off power, run R26
+     - 43.6 mW, of which 9.8 mW in the clock network
+     - sign-off power, run R30
 
 
 Clocks and port timing
@@ -189,7 +191,17 @@ Clocks and port timing
 
 The block was closed with 0.22 ns of setup and 50 ps of hold uncertainty,
 setup at the slow corner (1.08 V, 125 C) and hold at the slow and fast
-corners. Its port budgets (2.9 ns outside on ``smp_*``, 3.3 ns on ``chip_*``,
+corners. Supply ``clk_core`` with a high time of 45% to 55% of the period at
+the block's pin. The constraints carry that range as 0.362 ns (5% of the
+period) more uncertainty on every transfer between the two edges of
+``clk_core``, 0.582 ns for setup and 0.412 ns for hold, and 2.0 ns more in
+``shift``, so sign-off and the hand-off constraints include it
+(specification, section Duty cycle). Only the latch arrays use the falling
+edge. At sign-off's parasitics of run R30, with the range included, their
+transfers between the edges had +0.704 ns of setup slack or more at the
+slow corner (an enable of the sample window's word gates) and +3.48 ns of
+hold slack or more. A duty-cycle error beyond the range takes from that
+margin, and the block has not been timed beyond it. Its port budgets (2.9 ns outside on ``smp_*``, 3.3 ns on ``chip_*``,
 16.667 ns on ``ring_*``) count from the mean clock arrival at its own
 registers. The Liberty models turn this into timing at the pins, relative to
 the clock edge at the block's clock pin, which is what your timing sees. The
@@ -201,38 +213,38 @@ The clock tree inside the block adds the insertion delay below, which the
 Liberty models carry as their clock tree arcs. Balance the clocks of your
 port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R26)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R30)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``, rising edge at the flops and SRAMs
-     - 1.106 to 1.755 ns
-     - 0.465 to 0.741 ns
+     - 1.247 to 1.894 ns
+     - 0.519 to 0.783 ns
    * - ``clk_core``, inverted, at the latch arrays' word gates
-     - 1.650 to 1.772 ns
-     - 0.698 to 0.736 ns
+     - 1.750 to 1.977 ns
+     - 0.733 to 0.798 ns
    * - ``clk_ring``
-     - 0.507 to 0.519 ns
-     - 0.219 to 0.229 ns
+     - 0.638 to 0.652 ns
+     - 0.266 to 0.281 ns
 
-The block's own clock tree report of run R26 is taken after clock tree
+The block's own clock tree report of run R30 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
-gives the registers of ``clk_core`` 1.857 to 2.016 ns at the slow corner
-(0.159 ns of skew over 9,283 registers) and 0.883 to 0.948 ns at the fast
-corner. It puts the SRAM clock pins 0.449 to 0.563 ns (slow) and 0.182 to
-0.255 ns (fast) ahead of the registers' mean arrival, and the closing edge
-at the gates of the 4,352 latches at 1.835 to 1.987 ns (slow) and 0.865 to
-0.921 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
-by this report, at 1.368 ns (slow). The models agree: their rising-edge
-arcs (positive unate) run from 1.106 to 1.755 ns at the slow corner, 0.262
-and 0.261 ns below the report's earliest SRAM pin and latest register,
-which is what the report's ``sg13g2_buf_2`` drive adds. Since release 1.3
-the models also carry negative-unate clock tree arcs, which reach the
-latches' word gates through the inverted clock. Release 1.2's models (run
-R22) gave 0.927 to 1.727 ns at the slow corner.
+gives the registers of ``clk_core`` 1.909 to 2.056 ns at the slow corner
+(0.147 ns of skew over 9,301 registers) and 0.857 to 0.970 ns at the fast
+corner. It puts the SRAM clock pins 0.497 to 0.548 ns (slow) and 0.205 to
+0.240 ns (fast) ahead of the registers' mean arrival, and the closing edge
+at the gates of the 4,352 latches at 1.874 to 2.121 ns (slow) and 0.850 to
+0.950 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
+by this report, at 1.435 ns (slow). The models' rising-edge arcs (positive
+unate) run from 1.247 to 1.894 ns at the slow corner, 0.188 and 0.162 ns
+below the report's earliest SRAM pin and latest register, mostly the delay
+that the report's ``sg13g2_buf_2`` drive adds. The models also carry
+negative-unate clock tree arcs, which reach the latches' word gates through
+the inverted clock. Release 1.3's models (run R26) gave 1.106 to 1.755 ns
+for the rising edge at the slow corner.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
@@ -241,7 +253,7 @@ negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay (a negative one means it may change
 that long before the edge).
 
-.. list-table:: Port timing from the Liberty models of run R26
+.. list-table:: Port timing from the Liberty models of run R30
    :header-rows: 1
 
    * - Ports
@@ -250,32 +262,40 @@ that long before the edge).
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.713 ns, hold 1.152 ns
-     - setup -0.340 ns, hold 0.518 ns
+     - setup -0.848 ns, hold 1.271 ns
+     - setup -0.355 ns, hold 0.514 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 0.952 ns, hold 0.605 ns
-     - setup 0.356 ns, hold 0.285 ns
+     - setup 0.893 ns, hold 0.708 ns
+     - setup 0.343 ns, hold 0.303 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.413 to 2.936 ns
-     - clock to output 0.991 to 1.200 ns
+     - clock to output 2.417 to 2.734 ns
+     - clock to output 0.990 to 1.100 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.310 ns, hold -0.029 ns
-     - setup 0.873 ns, hold -0.005 ns
+     - setup 2.251 ns, hold 0.078 ns
+     - setup 0.838 ns, hold 0.039 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.678 to 1.786 ns
-     - clock to output 0.650 to 0.689 ns
+     - clock to output 1.887 to 2.009 ns
+     - clock to output 0.728 to 0.772 ns
+
+The setup and hold times are the largest of each group's rise and fall
+values at zero input slew. The clock-to-output times are the smallest and
+largest over the group at zero clock slew, taken linearly from the tables'
+first two loads to the load given above. Release 1.3's notes read the
+clock to output in another way, so compare only the setup and hold times
+with them.
 
 The positive hold times on ``smp_*`` follow from the block's insertion delay.
 Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period for ``clk_core`` (7.165 ns slow, 3.121 ns fast),
-which a path out of the latch arrays sets (see `Latch arrays`_).
+also give a minimum period for ``clk_core`` (6.928 ns slow, 3.036 ns fast).
+At the slow corner it is the period less the views' worst setup slack
+(+0.305 ns), which a full-cycle path sets (see `Latch arrays`_).
 
 
 Resets
@@ -367,25 +387,25 @@ Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``. The latches of the latch arrays
 are on no chain (see `Latch arrays`_).
 
-.. list-table:: Scan chains (chain stitching and final netlist of run R26)
+.. list-table:: Scan chains (chain stitching and final netlist of run R30)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 3, 4 and 6
+   * - 0, 2 and 5
      - ``clk_core``
-     - 1,160 each
-   * - 2, 5 and 7
+     - 1,162 each
+   * - 1, 3, 4, 6 and 7
      - ``clk_core``
-     - 1,161 each
+     - 1,163 each
    * - 8
      - ``clk_ring``
      - 89, the ring and its synchronizers
 
-A full load therefore takes 1,161 shift cycles (46.4 us at 25 MHz). Chain 8
-needs only 89 of them, so pad its pattern at the start. The chains are
-shorter than in release 1.2 (1,711 flops), mainly because 4,352 bits of
+A full load therefore takes 1,163 shift cycles (46.5 us at 25 MHz). Chain 8
+needs only 89 of them, so pad its pattern at the start. Release 1.3's chains
+held 1,160 and 1,161 flops, and release 1.2's 1,711, before 4,352 bits of
 storage moved from flops into latches.
 
 
@@ -399,7 +419,7 @@ word is transparent in the low half of the following cycle, and it closes
 at the next rising edge. A select reads the array into scan flops of its
 reader, and the array behaves exactly as a flop array would.
 
-.. list-table:: Latch arrays (final netlist of run R26)
+.. list-table:: Latch arrays (final netlist of run R30)
    :header-rows: 1
 
    * - Array
@@ -420,12 +440,16 @@ the full scan that the requirements ask for, taken for area (finding LA-5
 of the design review), and every flip-flop remains a scan flop on a chain.
 In ``shift`` the word gates pass the inverted clock, because their test
 enable is ``scan_en``, so every latch follows its staging register as that
-register shifts. An array's content is therefore lost in a shift, and
-after the last shift cycle every word of an array holds the same value.
+register shifts. An array's content is therefore lost in a shift. With
+``scan_en`` low before the falling edge of the last shift cycle, the words
+that the shifted-in write request names take the last staged data and the
+others keep the data of the cycle before. In the iterate, whose staging
+holds the address decoded, that can be several words.
 
-A test of the latches takes two capture pulses, with ``scan_en`` low before
-the falling edge of the last shift cycle. The first pulse stages a write,
-and one word opens in its low half. The second registers a read of that
+A test of the latches takes two capture pulses, with ``scan_en`` brought low
+within the high phase of the last shift cycle (at least 18 ns at 45% of
+40 ns). No timing check covers that transition. The first pulse stages a
+write, and one word opens in its low half. The second registers a read of that
 word in the reader's scan flops. The sample window needs ``e + 1`` pulses
 for a sweep whose window delay ``e`` is larger than one chip, so its
 two-pulse tests use sweeps 1 and 2 (specification, section Estimator). Your
@@ -445,56 +469,79 @@ release. With ``test_mode`` high the synchronizer is bypassed, so keep
 
 The arrays are internal, so the hand-off timing views see them only through
 internal paths. No port connects to a latch, so the port arcs of the models
-hold no latch path. The Liberty models of run R26 carry the same kinds of
-arc as those of run R22, with no arc to or from a falling clock edge and no
-latch among their names. The latches show in the minimum period of
-``clk_core``, which the models give as 7.165 ns at the slow corner and
-3.121 ns at the fast corner, where run R22 gave 6.921 and 2.891 ns. Each is
-the period less twice the worst setup slack of the views' own timing at
-that corner (+0.034 ns and +2.056 ns), as a path of half a period gives.
-The latch report's worst read path, from the solver's iterate to a flop of
-the solver, has the worst setup slack of the flow's routed check at both
-corners (+0.120 ns slow, +2.048 ns fast on the router's parasitics), and
-sign-off's worst setup path at the slow corner is also a read from the
-iterate (+0.078 ns).
+hold no latch path. The Liberty models of run R30 carry the same kinds of
+arc as those of runs R22 and R26, with no arc to or from a falling clock
+edge and no latch among their names. The models give a minimum period for
+``clk_core`` of 6.928 ns at the slow corner and 3.036 ns at the fast corner
+(release 1.3: 7.165 and 3.121 ns, set by a read of half a period). At the
+slow corner it is now the period less the views' worst setup slack
+(+0.305 ns), of a full-cycle path. The flow's routed check reads a worst
+setup slack of +0.458 ns slow and +2.124 ns fast on the router's
+parasitics, and sign-off +0.399 ns at the slow corner, on a path of a lane
+(run R30).
 
-The latch report of run R26 (``make latch-report`` on the routed database
-with the router's parasitics) reads as follows.
+The latch report of run R30 (``make latch-report`` on the routed database
+with the router's parasitics, constraints with the duty-cycle range) reads
+as follows.
 
-.. list-table:: Latch timing (latch report of run R26, router's parasitics)
+.. list-table:: Latch timing (latch report of run R30, router's parasitics)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - setup into the latches, worst slack
-     - +0.905 ns
-     - +2.367 ns
+     - +0.896 ns
+     - +2.150 ns
    * - time borrowed
      - none
      - none
    * - hold at the closing edge, worst slack
-     - +0.290 ns
-     - +0.091 ns
+     - +0.296 ns
+     - +0.101 ns
    * - setup of the paths from the latches, worst slack
-     - +0.120 ns
-     - +2.048 ns
+     - +0.809 ns
+     - +2.132 ns
    * - hold of the paths from the latches, worst slack
-     - +4.153 ns
-     - +3.798 ns
+     - +3.841 ns
+     - +3.474 ns
 
-The worst paths into and out of the latches are all in the iterate but the
-worst read hold, which is in the channel file. Each read path starts at
-the falling edge of ``clk_core``.
+The worst setup into the latches is in the iterate, the worst read setup in
+the sample window and the worst read hold in the channel file. Each read
+path starts at the falling edge of ``clk_core`` and ends at a register
+next to its array. ``make duty-report`` lists every transfer between the
+two edges by array and kind, with its worst slack. At sign-off's
+parasitics, with the duty-cycle range included (the report ran on run
+R29's build, whose layout and sign-off parasitics are byte for byte those
+of run R30):
 
-The constraints give ``clk_core`` no waveform, so the block was timed with
-a 50% duty cycle. The enables of the word gates must arrive before the
-falling edge, and the read paths from the latches start there, so each
-has half a period, and a duty cycle away from 50% takes from one of them.
-The block has not been timed at any other duty cycle. Supply ``clk_core``
-at 50%, and count its duty-cycle error at the block's pin against the
-slack of these paths. The worst read path had +0.078 ns in sign-off at the
-slow corner (run R26).
+.. list-table:: Worst setup slack between the edges of ``clk_core``, slow corner (run R30, sign-off's parasitics)
+   :header-rows: 1
+
+   * - Array
+     - Reads
+     - Word-gate enables
+     - Latch data
+   * - solver iterate
+     - +0.816 ns
+     - +0.879 ns
+     - +0.861 ns
+   * - channel file 0
+     - +0.783 ns
+     - +0.889 ns
+     - +1.424 ns
+   * - channel file 1
+     - +0.958 ns
+     - +0.773 ns
+     - +1.249 ns
+   * - sample window
+     - +0.754 ns
+     - +0.704 ns
+     - +1.678 ns
+
+At the fast corner every such path had +2.141 ns or more, and every hold
+check between the edges +3.48 ns or more. In release 1.3 the iterate's
+reads had +0.078 ns at 50% and failed by 0.284 ns with the range.
 
 
 Configuring the block
@@ -630,7 +677,7 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with fill on
        Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
-       as the filled GDS that sign-off reads (426,456 fill shapes in run R26)
+       as the filled GDS that sign-off reads (428,125 fill shapes in run R30)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -668,31 +715,32 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R26 every
-check passed, and the model arcs agreed with the report within 2.2 ps at both
+that it cannot read or a missing arc fails it. On the views of run R30 every
+check passed, and the model arcs agreed with the report within 1.4 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R26 in ``make signoff``, with 29
-  checks passed and five not applicable, and the project's own scripts
-  passed. These notes give the figures of that run, not of a ``signoff
-  run`` with ``--release``. The mutant score was 100% (80% of the
+* Sign-off passed on the release run R30 in ``make signoff``, with 28
+  checks passed and six not applicable, and the project's own scripts
+  passed. The lock check was one of the six, because the clone had no copy
+  of the locked limits beside it; the ``--release`` run that followed had
+  one and checked it. These notes give the figures of ``make signoff``, not
+  of the ``--release`` run. The mutant score was 96.7% (80% of the
   control-logic mutants) against the specification's 85%. The score
-  depends on the draw. It was 100% in both runs of release 1.2 (run R22)
-  and of release 1.1 (run R20) and 96.7% in run R19, all on the RTL before
-  the latch arrays. Release 1.0 passed in run R17 with 90% and 86.7% in two
-  draws.
+  depends on the draw. It was 100% in release 1.3 (run R26), 100% in both
+  runs of release 1.2 (run R22) and of release 1.1 (run R20) and 96.7% in
+  run R19. Release 1.0 passed in run R17 with 90% and 86.7% in two draws.
 * The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R26 read a worst setup slack of +0.034 ns, where
-  sign-off read +0.078 ns on the same layout (run R26) and the flow's
-  routed check reads +0.120 ns on its own parasitics (run R26). The models
-  are therefore slightly pessimistic.
+  corner the views of run R30 read a worst setup slack of +0.305 ns, where
+  sign-off read +0.399 ns on the same layout and the flow's routed check
+  +0.458 ns on its own parasitics (run R30). The models are therefore
+  slightly pessimistic.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
-  no arcs, and the shift mode was timed inside the block (run R26: +16.5 ns
-  setup, +0.074 ns hold). No capture mode is constrained or checked, so
+  no arcs, and the shift mode was timed inside the block with the
+  duty-cycle range (run R30: +15.4 ns setup, +0.073 ns hold). No capture mode is constrained or checked, so
   the two capture pulses of a latch test are not timed either.
 * The latches of the latch arrays are not on the scan chains, and their
   fault coverage is not measured (see `Latch arrays`_).
@@ -705,14 +753,20 @@ Known limitations
   sign-off's timing does, although metal fill lies 0.42 um from the wires on
   Metal1 to Metal5. With it every layer that the kit's density rules cover
   is within its global and window bounds but TopMetal2, which the block
-  leaves empty for your grid (fill step of run R26: Activ 37.26%, Metal1 to
-  Metal5 44.16 to 49.60%, TopMetal1 43.58%). Your straps and fill on
+  leaves empty for your grid (fill step of run R30: Activ 37.21%, Metal1 to
+  Metal5 44.05 to 49.64%, TopMetal1 44.04%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
 * Sign-off's DRC runs the kit's main deck, not its extra rules. On the
   filled GDS of release 1.3 (run R26) the kit's whole deck, extra rules
   included, found no marker in the block but 3,328 off-grid Metal1 pins
   inside the kit's SRAMs (run R28). Density rules were left out of that
-  run; the fill step holds them (see above).
+  run; the fill step holds them (see above). On release 1.4's filled GDS
+  (run R31) the 37 table decks found the same and nothing in the block;
+  its extra rules had not ended when these notes were written.
+* The duty-cycle range is held by clock uncertainty on the transfers
+  between the edges of ``clk_core``. The minimum pulse width checks and the
+  latches' largest time borrow use the nominal waveform (specification,
+  section Duty cycle).
 * The IR-drop figure counts the drop inside the block from feed points every
   100 um. Your grid's drop adds to it.
 * The arithmetic limits of the design (the first weights, the length of the

@@ -367,3 +367,27 @@ corner in func, in ns. Each run has a record beside this table.
      - 55.9% starting, 57.5% placed (floorplan check)
      - 0.248 ns slow
      - 1.860 ns slow (mean, sign-off)
+   * - R30 release 1.4
+     - 3c63fd6
+     - clean clone, ``make signoff`` and ``--release``, both SIGNOFF PASS; layout identical to R29, filled GDS
+     - +0.399
+     - 0
+     - +0.073 ns fast, +0.219 ns slow
+     - as R29
+     - 0
+     - as R29
+     - 55.9% starting, 59.1% placed (sign-off)
+     - 0.248 ns slow
+     - 1.860 ns slow (mean, sign-off)
+   * - R31 the kit's whole DRC deck on release 1.4
+     - 3c63fd6 (layout of R30)
+     - ``scripts/drc_full.py`` on R30's filled GDS, three decks side by side, one thread each; 37 table decks ended, the extra rules still running when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in the block in the 37 table decks; 3,328 inside the SRAMs
+     - as R30
+     - as R30
+     - not run
+     - not run

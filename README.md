@@ -11,41 +11,48 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of release 1.3, run R26](runs/r26_routed.png)
+![Routed layout of release 1.4, run R30](runs/r30_routed.png)
 
-This is **release 1.3**, commit `2658d6b`, and the block is signed off. The
-release run R26 (record in `runs/r26_release.rst`) was made from a clean
+This is **release 1.4**, commit `3c63fd6`, and the block is signed off. The
+release run R30 (record in `runs/r30_release.rst`) was made from a clean
 clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
-29 checks passed and the project's own scripts passing, and `signoff run
-signoff/maringa_ceq.toml --release` then ended `SIGNOFF PASS` with 30
-checks passed, the record check included, on the same build.
-Release 1.3 meets the specification's 56% starting utilization on the frozen
-outline (55.7%). It holds the solver's iterate, the regenerator's channel
-file and the estimator's sample window in latch arrays (run R24) and runs
-the estimator on ten complex multiply-accumulates over 25 sweeps (run R25),
-with every signal pin at its release 1.0 place and the same outputs, chip
-for chip. Release 1.2 (commit `7a22749`, run R22), release 1.1 (commit
-`d3fdcae`, run R20) and release 1.0 (commit `e5195b8`, run R17) stay as
-they were, and `make signoff` in a checkout of a release's commit rebuilds
-it. The table gives each target against run R26's figures.
+28 checks passed and the project's own scripts passing (the lock check had
+no copy of the locked limits beside the clone and was not applicable), and
+`signoff run signoff/maringa_ceq.toml --release`, with that copy in place,
+then ended `SIGNOFF PASS` with 30 checks passed, the lock and record checks
+included, on the same build.
+Release 1.4 is timed for a `clk_core` high time of 45% to 55% of the period
+at the block's pin, where release 1.3 was timed at 50% only (the
+specification's Duty cycle section). The range costs 0.362 ns on every
+transfer between the two clock edges, all of them at the latch arrays. To
+meet it the solver registers its iterate's select output before any
+arithmetic, one cycle earlier, and the iterate stages its write address
+decoded (run R29). The outputs are the same chip for chip and the solver
+the same cycle for cycle. The block starts at 55.9% utilization on the
+frozen outline, with every signal pin at its release 1.0 place. Release
+1.3 (commit `2658d6b`, run R26), release 1.2 (commit `7a22749`, run R22),
+release 1.1 (commit `d3fdcae`, run R20) and release 1.0 (commit `e5195b8`,
+run R17) stay as they were, and `make signoff` in a checkout of a release's
+commit rebuilds it. The table gives each target against run R30's figures.
 
-| Target | Limit | Measured in R26 |
+| Target | Limit | Measured in R30 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.078 ns slack (from a latch of the solver's iterate) |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.268 ns slow, +0.074 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.399 ns slack (a lane's multiplier path) |
+| `clk_core` duty cycle | high time 45% to 55% of the period at the pin (0.362 ns more uncertainty between the edges) | every transfer between the edges met: +0.704 ns setup or more at the slow corner, +3.48 ns hold or more (`make duty-report` with sign-off's parasitics) |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.219 ns slow, +0.073 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns | +16.5 ns setup, +0.074 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.083 ns |
+| scan shift, both clocks | 40 ns, with 2.0 ns more between the edges of `clk_core` | +15.4 ns setup, +0.073 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.106 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.7% starting and 57.5% placed (run R26, floorplan check) |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 74,507 synthesized (9,372 flops, 4,352 latches), 84,209 placed |
-| static IR drop | 3% per rail | 0.033% on VDD (0.40 mV), 0.028% on VSS (0.34 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2, run R16); the kit's whole DRC deck, extra rules included, finds no marker in the block (run R28) |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.9% starting and 57.5% placed (floorplan check) |
+| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 74,780 synthesized (9,390 flops, 4,352 latches), 83,968 placed |
+| static IR drop | 3% per rail | 0.032% on VDD (0.385 mV), 0.025% on VSS (0.297 mV), feed points every 100 um |
+| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2); the kit's whole DRC deck: 37 table decks with no marker in the block on release 1.4 (run R31), extra rules last ended on release 1.3 (run R28, no marker in the block) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% (30 of 30) and 80% (16 of 20) in `make signoff` and in `--release` of R26 |
-| RTL against the routed netlist | every register | proved but 1,156 of 33,621 points, which pass 20,000 random cycles in 64 runs; the prover gives EQUIVALENT on the placed netlist |
-| power on the workload, typical corner | none | 43.4 mW, of which 9.5 mW in the clock network (release 1.2: 50.7 and 10.6 mW) |
+| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 80% (16 of 20) in `make signoff` and in `--release` of R30 |
+| RTL against the routed netlist | every register | proved but 1,159 of 33,633 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
+| power on the workload, typical corner | none | 43.6 mW, of which 9.8 mW in the clock network (release 1.3: 43.4 and 9.5 mW) |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. After the second review, the
@@ -75,7 +82,9 @@ its release 1.0 place (`flow/pin_places.tcl`, written by
 `scripts/pin_places.py` from release 1.0's routed DEF; runs R21 and R22).
 Release 1.3 adds the latch arrays and the estimator's ten multiply-accumulates
 (runs R24 to R26), after two more reviews of the revised plan (LA-1 to LA-8
-and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
+and LB-1 to LB-4 in `doc/design_review.rst`). Release 1.4 is timed over the
+duty-cycle range of `clk_core` (runs R29 and R30), after two more reviews
+(DC-1 to DC-3 and DD-1 to DD-5). These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -95,14 +104,30 @@ and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
   from full scan that the design review records (LA-5). They are tested by
   two capture pulses, and no pattern generator is run, so their fault
   coverage is not measured. `make latch-report` gives their setup, hold and
-  time borrowed at both corners; none borrows time. The worst path of the
-  block now starts at the falling edge in the iterate's latches. The arrays
-  cost 0.251 ns of setup slack (run R24) and the new schedule 0.093 ns more
-  (run R25), so release 1.3 signs off with +0.078 ns where release 1.2 had
-  +0.422 ns.
+  time borrowed at both corners; none borrows time. The arrays cost
+  0.251 ns of setup slack (run R24) and the new schedule 0.093 ns more (run
+  R25), so release 1.3 signed off with +0.078 ns, on a read from the
+  iterate's latches, where release 1.2 had +0.422 ns.
+- Every read from a latch and every word-gate enable has half a period,
+  from or to the falling edge, so the duty cycle of `clk_core` takes from
+  them. Release 1.3 was timed at 50% only. With the range of 45% to 55%,
+  its layout broke 85 reads and 4 word-gate enables of the iterate, by up
+  to 0.284 ns (run R29, `make duty-report` on run R26's database). Release
+  1.4 registers the iterate's select output before any arithmetic and
+  stages the iterate's address decoded (findings LA-2, DC-1 to DC-3 and
+  DD-1 to DD-5 of `doc/design_review.rst`). The range is set as clock
+  uncertainty on the transfers between the edges. It reaches sign-off's
+  setup and hold checks and the word gates' enable checks, but not the
+  minimum pulse width checks or the latches' largest time borrow, which
+  take the nominal waveform (the shorter phase still has 3.255 ns against
+  at most 0.85 ns asked). The tester's fall of `scan_en` before the last shift
+  cycle's falling edge, which the latch test needs, is not timed.
 - The kit's extra DRC rules are not part of sign-off, which leaves them out
   at this size. `make drc-full` runs the kit's whole deck with them on the
-  filled GDS, one thread a deck. On release 1.3's filled GDS (run R28)
+  filled GDS, one thread a deck. On release 1.4's filled GDS (run R31)
+  the 37 table decks ended with no marker in the block and the same 3,328
+  markers inside the SRAMs; its extra rules had not ended when this was
+  written. On release 1.3's filled GDS (run R28)
   every deck ended, the extra rules after 3 h 37 min, with no marker in
   the block; the only markers are 3,328 off-grid Metal1 pins inside the
   kit's SRAMs. On release 1.2's layout (run R23) the 37 table decks found
@@ -117,7 +142,14 @@ and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
   1.1's RTL, run R19 read 96.7% (its survivor holds a lane's tag enable at
   one, which changes no chip in the bench), runs R20 and R22 read 100% in
   `make signoff` and in `--release` alike, and on release 1.3's RTL run
-  R26 reads 100% and 80%, with the same four control survivors. In control
+  R26 reads 100% and 80%, with the same four control survivors. On release
+  1.4's RTL, runs R29 and R30 read 96.7% and 80%. Their fifth survivor is
+  run R19's, which holds the lane row's pass-1 tag enable at one. Sign-off's
+  own analysis set it aside in run R26 as changing nothing that an output
+  uses, and left it undecided in runs R29 and R30. By reading the RTL, the
+  tag can then take a different chip number only in the cycle of a
+  broadcast load that a flush drops, and the flush also clears the results
+  that would carry it. No project test catches it. In control
   logic every draw so far leaves four survivors, which sign-off still
   counts, because its bench may not reach inside the block and none of
   them reaches a port in its runs. Three now fail a test of the project,
@@ -152,7 +184,7 @@ and LB-1 to LB-4 in `doc/design_review.rst`). These items stay open or known:
   ended undecided).
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
-- The ECO stage found nothing to fix on runs R14, R20, R22 and R26. It repaired a real 2 ps
+- The ECO stage found nothing to fix on runs R14, R20, R22, R26 and R30. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the
@@ -176,6 +208,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
 | `make census` | the standard-cell area of the synthesized netlist by unit and by class of logic |
 | `make latch-report` | the latch arrays' setup, hold and time borrowed at both corners, on the placed database or on `LATCH_LAYOUT` |
+| `make duty-report` | every path between the two edges of a clock and every latch data check, by array and kind, in both modes at both corners, on the routed database or on `DUTY_LAYOUT` |
 | `make final` | clock tree, routing, filler cells, the ECO stage, the merged GDS and its fill |
 | `make fill` | the merged GDS with metal and active fill, held to the kit's density rules |
 | `make eco` | the ECO stage on the routed database alone |
@@ -192,7 +225,7 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_estimator.sh`, `tests/run_solver.sh` | the estimator and the solver against the specification's formulas |
 | `tests/run_cbuf_reads.sh` | every chip-buffer SRAM enable against its reader |
 | `tests/run_regenerator.sh` | the regenerator's results across flushes, against the specification's sums |
-| `tests/run_latch_array.sh` | the latch array at 64 x 32 and 16 x 8 against a flop array, with clears, core resets and shifts |
+| `tests/run_latch_array.sh` | the latch array at 64 x 32 with decoded staging and at 16 x 8 against a flop array, with clears, core resets and shifts |
 | `tests/run_restart.sh` | one overrun pulse, one restart and one zero run at the port for each overrun |
 | `tests/run_solver_proof.sh` | the solver's tap-read tags, proved by induction with the rest of the solver left free |
 | `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |

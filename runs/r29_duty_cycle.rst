@@ -40,6 +40,18 @@ nothing else changed. The worst setup slack went from +0.078 ns to a miss:
            u_solver.u_iterate.g_word[10].latches[26]$_DLATCH_P_/Q to u_solver.b0_q[8]$_DFF_PP0_/D;
            89 of 23656 endpoints miss, by 12.68 ns in all
 
+The same check on release 1.4's layout (run R30's build), with the setup
+value of the two transfers raised from 0.582 to 1.4 ns and nothing else
+changed, failed on the path that this run reports as the worst transfer
+between the edges, by the 0.818 ns added less its +0.704 ns:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 343 s
+           fail setup/func/slow_1p08V_125C: -0.11403 ns (at least 0),
+           u_estimator.u_lags.u_window.g_binary.held_address[1]$_DFF_PP0_/Q to
+           u_estimator.u_lags.u_window.g_word[15].u_gate.u_cell/GATE; 13 of 23692 endpoints miss
+
 The range reaches sign-off's setup and hold checks of flops and latches, and
 the enable checks of the word gates, which are setup and hold arcs of the
 ``sg13g2_slgcp_1`` cell on the inverted clock. The timer infers no separate

@@ -425,8 +425,8 @@ DR-28). The rows below name the test or run for each finding.
        cycles after the load's last request, so a load costs more than 64
        cycles.
      - low
-     - About 20 cycles more at four lanes, recovered in about 21 chips
-       (Stall).
+     - The pipeline stands 121 cycles behind the air after a load at four
+       lanes (99 at five, 95 at six), recovered in 31 chips (10, 7) (Stall).
      - The bench's ``workload`` keeps pace across the first-weights load
        (slip 0), and ``tests/run_long.sh`` crosses slot loads against the
        model

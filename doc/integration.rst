@@ -592,7 +592,7 @@ from ``ring_in`` to ``ring_out`` on ``clk_ring``. The interface notes
      - weights loaded
      - read only
      - 0
-     - A load has taken place since the last start.
+     - A load has taken place since the preset of the last start ended.
    * - [37]
      - overrun
      - read only

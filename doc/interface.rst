@@ -160,8 +160,9 @@ Sample input
 
 A word transfers in every cycle in which ``smp_valid`` is high at the rising
 edge of ``clk_core``. The block never refuses a word, and it takes a word in
-any cycle. The front end must deliver one word per half-chip, which is one
-word in 18 core cycles on average.
+any cycle. The front end must deliver one word per half-chip, and each word
+must arrive within 17 cycles after its place on a fixed grid of one word
+every 18 core cycles.
 
 .. list-table:: ``smp_data``
    :header-rows: 1
@@ -249,7 +250,7 @@ chip step ``256 (10s + 15) - 8``, whose first output chip is
        overrun or of missing first weights
      - ``n(K + 327) + 46``
    * - ``K = J``
-     - ``max(n(K + 327) + 46, O(K - 1) + 86)``
+     - ``max(n(K + 327) + 46, O(K - 1) + G)``
    * - ``K = J - 1``
      - ``max(n(K + 327) + 46, O(K - 1) + 32) + H``
    * - every other chip
@@ -265,13 +266,15 @@ step's two broadcasts in the lanes. In steady state the chips leave 36 cycles
 apart, each exactly 46 cycles after its last sample.
 
 ``H`` is the length of the stall of the load point, which freezes chip
-``J - 1`` in the pipeline. It is 84 cycles for a load (the 64 transfers, their
+``J - 1`` in the pipeline. It is 71 cycles for a load (the 64 transfers, their
 setup and the hand-over) and 3 cycles for a load point that passes with no
 load. The step of the load point starts once the regenerator has prepared
-its cleaning after the stall, so chip ``J`` follows chip ``J - 1`` by 86 cycles
-whatever ``H`` is. The pipeline is then ``H + 50`` cycles behind the air (134
-after a load) and catches up by 4 cycles a chip, in 34 chips. The first load
-comes before chip step 504 and moves no chip.
+its cleaning after the stall, so chip ``J`` follows chip ``J - 1`` by ``G``
+cycles whatever ``H`` is, where ``G`` is 86 at four lanes, 64 at five and 60 at
+six. The pipeline is then ``H + 50``, ``H + 28`` and ``H + 24`` cycles behind the
+air (121, 99 and 95 after a load). It catches up by 4, 10 and 14 cycles a
+chip, so every chip is back at ``n(K + 327) + 46`` after 31, 10 and 7 chips.
+The first load comes before chip step 504 and moves no chip.
 
 The writer's wait of one cycle for an equalizer read (see `Shared
 resources`_) moves no chip either. A step reads in its first and its 17th
@@ -283,7 +286,11 @@ A cycle with ``chip_ready`` low can keep chips in the FIFO and stall the chip
 steps behind them. The testbench checks the offer cycle of every chip once
 ``chip_ready`` has been high for 128 cycles before the chip ahead of it, or
 for 600 cycles before the first chip of a run, and it accepts ``H`` from 3 to
-128 cycles.
+128 cycles. Chip ``256m`` after zero chips is offered at ``n(K + 327) + 46``
+when the zero chips before it have all left by the time the writer completes
+chip ``256m + 248``. After overruns in a row under a long spell of
+``chip_ready`` low, about 1,000 zero chips can wait, and the stall holds the
+restarted passes until they have left.
 
 
 Start and frame alignment
@@ -322,8 +329,10 @@ Overrun
 
 In steady state the writer is 320 chips ahead of the next pass-2 broadcast.
 If pass 2 falls so far behind that the writer reaches the chip 512 ahead of
-it, which takes about 192 chip periods (6,912 cycles) of ``chip_ready`` low from
-steady state, the block overruns. Let ``m`` be the block that the writer is
+it, the block overruns. That happens 192 chip periods (6,912 cycles) after the
+stall freezes pass 2, which is 6,991 cycles of ``chip_ready`` low from a
+transfer in steady state at four lanes, because the FIFO and the chips in
+flight fill first. Let ``m`` be the block that the writer is
 filling at that moment. You then see the following.
 
 * The overrun status bit is set.
@@ -364,7 +373,8 @@ Ring
 
 The ring is a 39-bit chain from ``ring_in`` to ``ring_out`` with a 36-bit shadow
 that holds the configuration. The commands are sampled at the rising edge of
-``clk_ring``.
+``clk_ring``. ``clk_ring`` may stop between ring commands, and the core runs
+on.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +391,8 @@ that holds the configuration. The commands are sampled at the rising edge of
 
 Capture wins over shift in the same edge, and the shift is lost. An update in
 the same edge as a shift or a capture takes the chain as it was before that
-edge. ``ring_out`` shows chain bit 0, so after a capture it shows ``run`` and
+edge, and a capture in the same edge as an update loads the shadow as it was
+before that edge. ``ring_out`` shows chain bit 0, so after a capture it shows ``run`` and
 after ``k`` further shifts it shows what was bit ``k``. You write a
 configuration by shifting 39 bits in, bit 0 first, and raising ``ring_update``
 on a later edge. You can read the status out in the same 39 shifts.
@@ -445,13 +456,13 @@ Chain bits [38:36] are ignored by an update.
      - Cleared by
    * - weights loaded
      - a load copies the coefficients and the channel file into the lanes
-     - a core reset and each start
+     - a core reset, and the end of the preset of each start
    * - overrun
      - an overrun occurs
      - a core reset and every configuration copy
    * - solver saturation
-     - a solve fails (diagonal term not positive) or its iterate saturates,
-       so its load point passes with no load (see `Missing first weights`_
+     - a solve fails (diagonal term not positive), its iterate saturates or a
+       normalized tap clips, so its load point passes with no load (see `Missing first weights`_
        for a solve before the first weights)
      - a core reset and every configuration copy
 
@@ -560,8 +571,8 @@ at the ports, which match the model in every case.
        The core copies nothing because of the reset itself.
    * - ring chain
      - capture, shift and update in one edge
-     - Capture wins over shift. An update takes the chain as it was before the
-       edge.
+     - Capture wins over shift. An update takes the chain, and a capture the
+       shadow, as they were before the edge.
    * - start of block 0
      - ``run`` copy and preset end, flagged word
      - Order free within a few cycles, as given in `Start and frame

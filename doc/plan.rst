@@ -813,11 +813,13 @@ only on work on chips that pass 1 has already produced.
 
 The input has no backpressure, so stalls must fit in the spare cycles. At
 four lanes a chip step takes 32 of the 36 cycles of a chip slot, which leaves
-four. A load stalls the chip pipeline for its 64 cycles once per slot. The
-first cleaned sample after it also waits for the regenerator's first
-convolution on the new channel file, whose reads begin at least five cycles
-after the load's last request, so the pass-2 side loses about 20 cycles more
-at four lanes. The pipeline recovers the whole in about 21 chips.
+four. A load stalls the chip pipeline for 71 cycles once per slot, its 64
+transfers with their setup and hand-over. The first cleaned sample after it
+also waits for the regenerator's first convolution on the new channel file,
+whose reads begin at least five cycles after the load's last request. The
+pipeline then stands 121 cycles behind the air at four lanes, 99 at five and
+95 at six, and it recovers the 4, 10 and 14 spare cycles of each chip slot,
+so in 31, 10 and 7 chips.
 
 
 Overrun and restart
@@ -962,7 +964,7 @@ through a two-flop synchronizer, copies the holding register and returns the
 toggle's level as an acknowledge, which the core sees through its own
 synchronizer before it copies again. A capture therefore reads status at
 most a few ring cycles old. Weights loaded is high once a load has taken
-place since the last start. Overrun and solver saturation are sticky, and
+place since the preset of the last start ended. Overrun and solver saturation are sticky, and
 every configuration copy in the core clears them.
 
 
@@ -1589,8 +1591,8 @@ Where the text above leaves a point open, the model and the RTL read it as
 follows. A frame flag on an odd-phase word drops the unpaired even word and
 starts a new chip. ``Amp`` for ``u[K]`` is the value latched at the last load
 before chip step ``K + 71``, and so is ``AG``. For a cleaned sample of chip
-``j`` it is the value at chip step ``j + 64``. A solve counts as saturated only when ``w``
-saturates, and it still runs all its sweeps.
+``j`` it is the value at chip step ``j + 64``. A solve counts as saturated when a part of ``w``
+or of a normalized tap saturates, and it still runs all its sweeps.
 
 RTL structure
 -------------

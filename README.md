@@ -45,7 +45,7 @@ commit rebuilds it. The table gives each target against run R30's figures.
 | port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.106 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
 | outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.9% starting and 57.5% placed (floorplan check) |
-| cells | the limits' setting of 85,000, at most 1.5 times that (the specification plans 87,148 from R12) | 74,780 synthesized (9,390 flops, 4,352 latches), 83,968 placed |
+| cells | about 30,000, an estimate until trial synthesis (the specification's Size and lane count section gives the growth) | 74,780 synthesized (9,390 flops, 4,352 latches), 83,968 placed |
 | static IR drop | 3% per rail | 0.032% on VDD (0.385 mV), 0.025% on VSS (0.297 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2); the kit's whole DRC deck: 37 table decks with no marker in the block on release 1.4 (run R31), extra rules last ended on release 1.3 (run R28, no marker in the block) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |

@@ -122,7 +122,7 @@ module ceq_output
     full_next = shifted;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       write_here = push && !shifted[i] && (i == 0 || shifted[(i + FIFO_DEPTH - 1) % FIFO_DEPTH]);
-      entry_enable[i] = !start && (pop || write_here);
+      entry_enable[i] = pop || write_here;
       entry_load[i] = (i + 1 < FIFO_DEPTH) ? entry[(i + 1) % FIFO_DEPTH] : 20'd0;
       if (write_here) begin
         full_next[i] = 1'b1;
@@ -131,7 +131,8 @@ module ceq_output
     end
   end
 
-  // Count chips downstream of the lanes, and read as full while zero chips wait
+  // Count chips downstream of the lanes, and read as full while zero chips wait. A start keeps the count, because
+  // the chips that a stopped run left in the FIFO still leave and hold back the new run until they have gone.
   always_comb begin
     logic [3:0] level;
     level = 4'(sum_next);
@@ -146,9 +147,6 @@ module ceq_output
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full <= '0;
-      fifo_level <= '0;
-    end else if (start) begin
       full <= '0;
       fifo_level <= '0;
     end else begin
@@ -233,5 +231,8 @@ module ceq_output
   // The FIFO never overflows, and zero chips never meet pipeline chips
   a_room : assert property (@(posedge clk) disable iff (!rst_n) push |-> room);
   a_order : assert property (@(posedge clk) disable iff (!rst_n) write_sum |-> !gap_on);
+
+  // The stop before a start has flushed every chip on its way to the FIFO
+  a_start_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !(p2_valid || sum_valid || gap_on));
 
 endmodule

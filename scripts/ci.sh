@@ -70,18 +70,35 @@ after_place() {
   fi
 }
 
-# A step listed as a miss in signoff/pending is reported with its row and not run
+# Run a step that signoff/pending may list as a miss. A listed step still runs: its failure is reported with the
+# row and counted as listed, and its pass fails until the row is taken out.
 listed=0
-listed_miss() {
+listed_step() {
+  local name=$1
   local row
-  row=$(grep -E "^$1 " signoff/pending) || return 1
-  listed=$((listed + 1))
-  echo "ci: $1: LISTED MISS, not run: ${row#$1 }"
-  return 0
+  shift
+  row=$(grep -E "^$name " signoff/pending) || row=""
+  if [ -z "$row" ]; then
+    after_place "$name" "$@"
+    return
+  fi
+  if [ "$placed" -ne 1 ]; then
+    failed=$((failed + 1))
+    echo "ci: $name: FAILED, not run without a placement"
+    return
+  fi
+  echo "ci: $name: starting, listed in signoff/pending: ${row#$name }"
+  if "$@"; then
+    failed=$((failed + 1))
+    echo "ci: $name: FAILED, it passes but signoff/pending still lists it"
+  else
+    listed=$((listed + 1))
+    echo "ci: $name: LISTED MISS, still failing: ${row#$name }"
+  fi
 }
 
 # Equivalence of the placed netlist with the RTL
-listed_miss equivalence || after_place equivalence make equivalence THREADS=$threads
+listed_step equivalence make equivalence THREADS=$threads
 
 # Sign-off's early checks on the placed layout
 after_place signoff-early make early

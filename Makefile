@@ -40,7 +40,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow
 PLACE_SCRIPTS := flow/config.mk flow/pins.tcl flow/pin_places.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/broadcast_trees.tcl flow/placed.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
 ROUTE_SCRIPTS := flow/config.mk flow/routing_layers.tcl
-ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl constraints/func.sdc
+ECO_SCRIPTS := flow/config.mk flow/routing_layers.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl constraints/func.sdc
 
 .PHONY: all synth census floorplan place equivalence early floorplan-check picture tools-check FORCE
 .PHONY: cts route routed-base eco final fill clock-report latch-report duty-report routed signoff routed-picture views views-check drc-full ci
@@ -67,7 +67,8 @@ $(VIEWS_DIR)/func_views.sdc: constraints/func.sdc
 	@mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" constraints/func.sdc > $@
 
-# The kit's extraction rules are nominal, so each corner scales the wire capacitance as sign-off's parasitics do
+# The kit's extraction rules are nominal, so each corner scales the wire capacitance as sign-off's parasitics do, in
+# the ECO stage, which hands each corner's parasitics to the routed checks and the views
 CAP_SCALE_slow := 1.12
 CAP_SCALE_fast := 0.88
 
@@ -165,7 +166,8 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_schedule.sh || status=1; \
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
-	  $(MAKE) --no-print-directory latch-report LATCH_LAYOUT=$(ECO_RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory latch-report LATCH_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	    LATCH_SPEF_slow=$(FINAL_DIR)/6_final_slow.spef LATCH_SPEF_fast=$(FINAL_DIR)/6_final_fast.spef || status=1; \
 	  $(MAKE) --no-print-directory duty-report || status=1; \
 	  $(MAKE) --no-print-directory views-check || status=1; \
 	  cat $(CLOCK_DIR)/clock_tree_slow.rpt $(CLOCK_DIR)/clock_tree_fast.rpt; \

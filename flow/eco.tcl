@@ -21,13 +21,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires and give each corner its parasitics
+# Extract the routed wires as sign-off does, and give each corner its capacitance as sign-off's parasitics scale it,
+# so that the stage decides on the slack that sign-off judges
+source [file join [file dirname [info script]] parasitics.tcl]
 proc extract_corners {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(REPORTS_DIR)/eco_$tag.spef
+  set prefix $::env(REPORTS_DIR)/eco_$tag
+  write_def $prefix.def
+  write_corner_spefs $prefix.def $prefix $::env(CAP_SCALE_SLOW) $::env(CAP_SCALE_FAST)
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(REPORTS_DIR)/eco_$tag.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
+  puts "eco: $tag parasitics extracted from the DEF, capacitance scaled by $::env(CAP_SCALE_SLOW) and $::env(CAP_SCALE_FAST)"
+  set ::extracted $tag
 }
 
 # Count the slack and the limits broken, as the routed check counts them
@@ -159,7 +164,10 @@ set removed [expr {[dict size $before] - ([dict size $after] - $added)}]
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
 eco_state after
 
-# Write the database that the final steps and the views read
+# Write the database that the final steps and the views read, and each corner's parasitics for the routed checks
 write_db $out_dir/6_1_fill.odb
 write_sdc $out_dir/6_1_fill.sdc
+foreach corner {slow fast} {
+  file copy -force $report_dir/eco_${::extracted}_$corner.spef $out_dir/6_final_$corner.spef
+}
 puts "eco: wrote $out_dir/6_1_fill.odb"

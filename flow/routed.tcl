@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set out_dir $::env(ROUTED_DIR)
 set failures {}
 
-# Load the routed design with one corner and the flow's parasitics
+# Load the routed design with one corner and its parasitics
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }

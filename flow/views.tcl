@@ -12,45 +12,10 @@ read_db $::env(FINAL_ODB)
 set block [ord::get_db_block]
 puts "views: $corner corner, [llength [$block getInsts]] instances from $::env(FINAL_ODB)"
 
-# Give every cut layer the resistance of the technology LEF, because the flow's wire settings overwrite it in the database
-set layer ""
-set lef [open $::env(TECH_LEF)]
-foreach line [split [read $lef] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {[$tech_layer getType] eq "CUT"} {
-      $tech_layer setResistance $ohms
-    }
-  }
-}
-close $lef
-
-# Extract with the kit's nominal rules, then scale the capacitance to the corner as sign-off's parasitics do
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Take this corner's parasitics from the ECO stage, extracted as sign-off extracts them
 set spef $out_dir/${design}_$corner.spef
-write_spef $spef.nominal
-set nominal [open $spef.nominal]
-set scaled [open $spef w]
-set header 1
-while {[gets $nominal line] >= 0} {
-  if {$header && [regexp {^\*C_UNIT 1 PF$} $line]} {
-    set line "*C_UNIT $::env(CAP_SCALE) PF"
-    set header 0
-  }
-  puts $scaled $line
-}
-close $nominal
-close $scaled
-file delete $spef.nominal
-if {$header} {
-  error "views: no *C_UNIT 1 PF line in the extracted parasitics"
-}
-puts "views: wrote ${design}_$corner.spef, capacitance scaled by $::env(CAP_SCALE)"
+file copy -force $::env(CORNER_SPEF) $spef
+puts "views: wrote ${design}_$corner.spef from $::env(CORNER_SPEF)"
 
 # Time the functional mode as sign-off does, from the constraints without input drivers
 read_spef $spef

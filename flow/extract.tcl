@@ -1,0 +1,11 @@
+# Parasitics of a routed DEF
+
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+
+# Extract with the kit's nominal rules and the via resistance of the technology LEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)

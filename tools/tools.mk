@@ -90,8 +90,9 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/eco.hash
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
-	ECO_INPUT=$(RESULTS)/6_final.odb ECO_DRC_INPUT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef
+	ECO_INPUT=$(RESULTS)/6_final.odb CAP_SCALE_SLOW=$(CAP_SCALE_slow) CAP_SCALE_FAST=$(CAP_SCALE_fast) EXTRACT_LEFS="$(LEFS)" \
+	  ECO_DRC_INPUT=$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(LAYOUT_DIR)/logs/eco.log 2>&1 \
 	  || (grep -E "eco:|Error" $(LAYOUT_DIR)/logs/eco.log; exit 1)
 	@grep -E "eco:" $(LAYOUT_DIR)/logs/eco.log
@@ -103,6 +104,7 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/eco.hash
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(FINAL_DIR)/
+	cp $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef $(FINAL_DIR)/
 
 # Clock tree figures at each corner
 CORNER_LIBS_slow := $(SLOW_LIBS)
@@ -116,15 +118,17 @@ $(CLOCK_DIR)/clock_tree_%.rpt: $(RESULTS)/4_cts.odb scripts/clock_tree.tcl
 	@cat $@
 
 # Latch checks at each corner on the placed database, or on another one given as LATCH_LAYOUT (CLOCK_TREE=1 once the
-# tree is built, and SPEF for extracted wires)
+# tree is built, and SPEF, or LATCH_SPEF_slow and LATCH_SPEF_fast, for extracted wires)
 LATCH_LAYOUT ?= $(RESULTS)/3_place.odb
+LATCH_SPEF_slow ?= $(SPEF)
+LATCH_SPEF_fast ?= $(SPEF)
 LATCH_DIR ?= $(BUILD)/latch/$(basename $(notdir $(LATCH_LAYOUT)))
 CLOCK_TREE ?= $(if $(filter 3_place.odb,$(notdir $(LATCH_LAYOUT))),0,1)
 latch-report: $(LATCH_DIR)/latch_timing_slow.rpt $(LATCH_DIR)/latch_timing_fast.rpt
 $(LATCH_DIR)/latch_timing_%.rpt: $(LATCH_LAYOUT) scripts/latch_timing.tcl constraints/func.sdc FORCE
 	@mkdir -p $(LATCH_DIR)
 	@rm -f $@
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" LAYOUT=$(LATCH_LAYOUT) CLOCK_TREE=$(CLOCK_TREE) SPEF=$(SPEF) \
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" LAYOUT=$(LATCH_LAYOUT) CLOCK_TREE=$(CLOCK_TREE) SPEF=$(LATCH_SPEF_$*) \
 	  FUNC_SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 LATCH_REPORT=$@ \
 	  $(PNR_EXE) -exit scripts/latch_timing.tcl > $(LATCH_DIR)/latch_timing_$*.log 2>&1 \
 	  || (grep -E "latch timing|FAIL|Error" $(LATCH_DIR)/latch_timing_$*.log; rm -f $@; exit 1)
@@ -133,8 +137,8 @@ $(LATCH_DIR)/latch_timing_%.rpt: $(LATCH_LAYOUT) scripts/latch_timing.tcl constr
 # Paths between the edges of each clock, for each mode and corner, on the routed database (or DUTY_LAYOUT with
 # DUTY_SPEF)
 DUTY_LAYOUT ?= $(FINAL_ODB)
-DUTY_SPEF_slow ?= $(FINAL_DIR)/6_final.spef
-DUTY_SPEF_fast ?= $(FINAL_DIR)/6_final.spef
+DUTY_SPEF_slow ?= $(FINAL_DIR)/6_final_slow.spef
+DUTY_SPEF_fast ?= $(FINAL_DIR)/6_final_fast.spef
 DUTY_DIR ?= $(BUILD)/duty
 duty-report: $(foreach mode,func shift,$(foreach corner,slow fast,$(DUTY_DIR)/duty_$(mode)_$(corner).rpt))
 $(DUTY_DIR)/duty_%.rpt: $(DUTY_LAYOUT) scripts/duty_paths.tcl constraints/func.sdc constraints/shift.sdc FORCE
@@ -148,12 +152,12 @@ $(DUTY_DIR)/duty_%.rpt: $(DUTY_LAYOUT) scripts/duty_paths.tcl constraints/func.s
 	  || (grep -E "duty paths|Error" $(DUTY_DIR)/duty_$*.log; rm -f $@; exit 1)
 	@cat $@
 
-# Routed design checks at each corner, with the flow's extracted parasitics
+# Routed design checks at each corner, with the parasitics of the ECO stage scaled to that corner
 $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 	@mkdir -p $(ROUTED_DIR)
 	@for corner in slow fast; do \
 	  libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	  CORNER=$$corner CORNER_LIBS="$$libs" ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/6_final.spef \
+	  CORNER=$$corner CORNER_LIBS="$$libs" ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_DIR)/6_final_$$corner.spef \
 	    FUNC_SDC=$(PROJECT)/constraints/func.sdc ROUTED_DIR=$(ROUTED_DIR) DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(PNR_EXE) -exit flow/routed.tcl > $(ROUTED_DIR)/routed_$$corner.log 2>&1; \
 	  status=$$?; grep -h "routed:" $(ROUTED_DIR)/routed_$$corner.log; [ $$status -eq 0 ] || exit 1; \
@@ -164,8 +168,7 @@ $(ROUTED_DIR)/checked: $(FINAL_DEF) flow/routed.tcl
 # the slow delays; the abstract and the netlist come with the slow corner
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%_ports.rpt: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" CAP_SCALE=$(CAP_SCALE_$*) FINAL_ODB=$(FINAL_ODB) \
-	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" CORNER_SPEF=$(FINAL_DIR)/6_final_$*.spef FINAL_ODB=$(FINAL_ODB) \
 	  VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEWS_DIR=$(VIEWS_DIR) $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 	@grep -h "views:" $(VIEWS_DIR)/views_$*.log

@@ -313,8 +313,13 @@ without the flag.
 
 A ring update that clears ``run`` stops the core at once. From then on words
 are ignored, the chips already in the FIFO still leave, and ``chip_valid``
-then stays low. A later update that sets ``run`` again runs the preset and
-waits for a flag, as after reset.
+then stays low. Every chip that has not reached the FIFO is dropped. While
+``chip_ready`` is low, the FIFO fills with four chips at five and six lanes
+but with three at four lanes, where the stall holds the fourth in the lanes.
+A later update that sets ``run`` again runs the preset and waits for a flag,
+as after reset. Chips that the stopped run left in the FIFO leave ahead of
+the new run's first chip, and they hold back the new run as chips of its own
+would.
 
 
 Overrun

@@ -48,8 +48,13 @@ module stop_start_tb #(
   localparam int START_EDGE = 9;
 
   // The stopped run's chips leave up to chip HELD_FIRST - 1 with ready high,
-  // and chips HELD_FIRST to HELD_FIRST + 3 fill the FIFO
+  // and the next HELD_CHIPS chips fill the FIFO
   localparam int HELD_FIRST = 614;
+
+  // Expect three held chips at four lanes and four at five and six. At four
+  // lanes the stall holds the fourth chip in the lanes, and the stop drops it.
+  localparam int HELD_CHIPS = LANES == 4 ? 3 : FIFO_DEPTH;
+
   localparam int RUN_CHIPS = 200;
   localparam int LAST_RUN_CHIPS = 160;
 
@@ -101,6 +106,8 @@ module stop_start_tb #(
   int held_index = 0;
   int held_left = 0;
   int held_seen = 0;
+  bit after_held = 0;
+  logic [19:0] dropped_chip;
   int start_update_cycle = -1;
 
   function automatic int unsigned next_random();
@@ -262,6 +269,17 @@ module stop_start_tb #(
       held_seen++;
       return;
     end
+
+    // Name a chip of the stopped run that leaves after the held ones
+    if (after_held) begin
+      after_held = 0;
+      if (value === dropped_chip && !(run_active && value === expected_chip(run_set[run], 0))) begin
+        error($sformatf("chip %0d of the stopped run leaves after its %0d held chips: %s", HELD_FIRST + HELD_CHIPS,
+                        HELD_CHIPS, chip_text(value)));
+        return;
+      end
+    end
+
     if (!run_active) begin
       error($sformatf("chip %s transferred with no chip due", chip_text(value)));
       return;
@@ -404,7 +422,7 @@ module stop_start_tb #(
     $display("[stopstart] run %0d: flag in cycle %0d", run, flag_cycle);
   endtask
 
-  // Hold chips 614 to 617 in the FIFO with ready low and stop the run
+  // Hold chips from 614 in the FIFO with ready low and stop the run
   // stop_delay cycles after the fill. Start again about 40 ring cycles later,
   // or two ring cycles later with start_gap_short, and raise ready
   // ready_delay cycles after the start update or after the new flag.
@@ -445,8 +463,10 @@ module stop_start_tb #(
       error($sformatf("run %0d: %0d chips left before the stop, expected %0d", run, out_index, HELD_FIRST - FIRST_CHIP));
     held_set = run_set[run];
     held_index = out_index;
-    held_left = FIFO_DEPTH;
+    held_left = HELD_CHIPS;
     held_seen = 0;
+    dropped_chip = expected_chip(held_set, held_index + HELD_CHIPS);
+    after_held = 1;
     run_active = 0;
     unexpected_reported = 0;
     $display("[stopstart] run %0d: update with run clear in cycle %0d, %0d cycles after the fill", run, stop_cycle,
@@ -487,9 +507,9 @@ module stop_start_tb #(
 
     // Expect every held chip to have left once ready has been high a while
     wait_until(ready_low_until + 64);
-    $display("[stopstart] %0d of the %0d held chips left", held_seen, FIFO_DEPTH);
+    $display("[stopstart] %0d of the %0d held chips left", held_seen, HELD_CHIPS);
     if (held_left != 0) begin
-      error($sformatf("only %0d of the %0d held chips left the FIFO, %0d lost", held_seen, FIFO_DEPTH, held_left));
+      error($sformatf("only %0d of the %0d held chips left the FIFO, %0d lost", held_seen, HELD_CHIPS, held_left));
       held_left = 0;
     end
     ready_low_from = NEVER;
@@ -519,7 +539,7 @@ module stop_start_tb #(
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
-    $display("[stopstart] %0d lanes, core period %.3f ns", LANES, core_period);
+    $display("[stopstart] %0d lanes, core period %.3f ns, %0d held chips at each stop", LANES, core_period, HELD_CHIPS);
     load_case();
     reset_all();
     code = int'(case_config[13:1]);

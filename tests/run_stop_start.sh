@@ -4,7 +4,15 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+
+# Report a failure on any step that stops the script
+trap 'echo "STOP START FAIL"' ERR
 threads=${THREADS:-4}
+if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2/libs.ref" ]; then
+  echo "the IHP SG13G2 kit is not under PDK_ROOT (${PDK_ROOT:-unset})"
+  echo "STOP START FAIL"
+  exit 1
+fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 period=7.233
 rtl_dir=rtl
@@ -29,6 +37,19 @@ sed "s#^rtl/#$rtl_dir/#" rtl/files.f > "$build/files.f"
 
 # Build the model and check that it gives the case's own chips
 echo "running the model on $case_dir"
+for file in samples.hex config.hex chips.hex; do
+  if [ ! -s "$case_dir/$file" ]; then
+    echo "$case_dir/$file is missing or empty"
+    echo "STOP START FAIL"
+    exit 1
+  fi
+done
+case_chips=$(grep -vc '^//' "$case_dir/chips.hex" || true)
+if [ "$case_chips" -eq 0 ]; then
+  echo "$case_dir/chips.hex holds no chips"
+  echo "STOP START FAIL"
+  exit 1
+fi
 if ! cc -O2 -std=c99 -o "$build/ceq_model" model/ceq_model.c -lm; then
   echo "the model does not build"
   echo "STOP START FAIL"
@@ -38,13 +59,17 @@ own=$build/code_own
 mkdir -p "$own"
 cp "$case_dir/samples.hex" "$case_dir/config.hex" "$own/"
 rm -f "$own/chips.hex"
-"$build/ceq_model" -s -o "$own" "$own" > "$own/model.log" || true
+if ! "$build/ceq_model" -s -o "$own" "$own" > "$own/model.log" 2>&1; then
+  echo "the model failed on $case_dir, see $own/model.log"
+  echo "STOP START FAIL"
+  exit 1
+fi
 if [ ! -s "$own/chips.hex" ] || ! cmp -s <(grep -v '^//' "$own/chips.hex") <(grep -v '^//' "$case_dir/chips.hex"); then
   echo "the model does not give the chips of $case_dir, see $own"
   echo "STOP START FAIL"
   exit 1
 fi
-echo "the model gives the $(grep -vc '^//' "$case_dir/chips.hex") chips of $case_dir"
+echo "the model gives the $case_chips chips of $case_dir"
 
 # Expected chips of the same samples with the other code number
 other=$build/code_$other_code
@@ -54,9 +79,14 @@ word=$(grep -v '^//' "$case_dir/config.hex" | head -n 1)
 printf '// %s with N = %d\n%09x\n' "$case_dir" "$other_code" \
   $(( (16#$word & ~(0x1fff << 1)) | (other_code << 1) )) > "$other/config.hex"
 rm -f "$other/chips.hex"
-"$build/ceq_model" -s -o "$other" "$other" > "$other/model.log" || true
-if [ ! -s "$other/chips.hex" ]; then
-  echo "the model gave no chips with N = $other_code, see $other"
+if ! "$build/ceq_model" -s -o "$other" "$other" > "$other/model.log" 2>&1; then
+  echo "the model failed with N = $other_code, see $other/model.log"
+  echo "STOP START FAIL"
+  exit 1
+fi
+other_chips=$(grep -vc '^//' "$other/chips.hex" 2>/dev/null || true)
+if [ "${other_chips:-0}" != "$case_chips" ]; then
+  echo "the model gave ${other_chips:-no} chips with N = $other_code, expected $case_chips, see $other"
   echo "STOP START FAIL"
   exit 1
 fi

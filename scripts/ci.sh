@@ -54,6 +54,9 @@ step latch-array bash tests/run_latch_array.sh
 # One overrun pulse, one restart and one zero run for each overrun
 step restart bash tests/run_restart.sh
 
+# Chips held in the output FIFO across a stop and a start
+step stop-start bash tests/run_stop_start.sh
+
 # Solver tap-read tags by induction
 step solver-proof bash tests/run_solver_proof.sh
 

@@ -227,13 +227,14 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_regenerator.sh` | the regenerator's results across flushes, against the specification's sums |
 | `tests/run_latch_array.sh` | the latch array at 64 x 32 with decoded staging and at 16 x 8 against a flop array, with clears, core resets and shifts |
 | `tests/run_restart.sh` | one overrun pulse, one restart and one zero run at the port for each overrun |
+| `tests/run_stop_start.sh` | six stops with chips held in the output FIFO and a start after each, at the lanes given by `--lanes` (4 by default) |
 | `tests/run_solver_proof.sh` | the solver's tap-read tags, proved by induction with the rest of the solver left free |
 | `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
 --only lock,design,bench,coverage,mutants`, the model's checks, the
 four-state reset check, the ring crossing test, the schedule checks, the
-regenerator's and the latch array's unit benches, the restart check, the solver's tap-read proof, the flow through placement with its fatal checks, the early sign-off checks on
+regenerator's and the latch array's unit benches, the restart check, the stop and start run at four lanes, the solver's tap-read proof, the flow through placement with its fatal checks, the early sign-off checks on
 the placed layout, the equivalence of the placed netlist with the RTL, and
 the floorplan and scan target check. `make signoff` runs the rest of the
 project's own scripts after the sign-off command.

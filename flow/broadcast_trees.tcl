@@ -228,6 +228,18 @@ foreach root $tree_nets {
   [lindex $nodes 0 2] connect $root
   lappend ::tree_wires $root
   utl::info FLW 63 [format "%s: %d sinks, tree of %d levels" $name $sinks $level]
+
+  # Put a diode beside the first buffer of a tree that a port drives. The wire from the pin has no driver inside
+  # the block to drain it, and the router's antenna repair leaves the tree's nets alone.
+  if {[llength [$root getBTerms]] > 0} {
+    set first [[lindex $nodes 0 2] getInst]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${name}_tree_diode]
+    [$diode findITerm A] connect $root
+    $diode setLocation {*}[$first getLocation]
+    $diode setPlacementStatus PLACED
+    lappend ::tree_cells $diode
+    utl::info FLW 65 "$name: diode beside [$first getName]"
+  }
 }
 
 # Keep later repairs from taking the trees apart, since the repair splits nets of eight loads again

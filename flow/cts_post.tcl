@@ -135,7 +135,7 @@ foreach entry $::sram_clock_pins {
     $name [$net getName] $distance $arrival [expr {$register_arrival - $arrival}]]
 }
 # Put a buffer back on every input port whose net reaches logic directly, since placement repair took some out,
-# and keep it through the later repairs
+# and keep it through the later repairs. An antenna diode on the port net is no logic.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
@@ -143,7 +143,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }

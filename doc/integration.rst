@@ -733,11 +733,9 @@ Known limitations
   depends on the draw. It was 100% in release 1.3 (run R26), 100% in both
   runs of release 1.2 (run R22) and of release 1.1 (run R20) and 96.7% in
   run R19. Release 1.0 passed in run R17 with 90% and 86.7% in two draws.
-* The views' parasitics come from the router's own extraction. At the slow
-  corner the views of run R30 read a worst setup slack of +0.305 ns, where
-  sign-off read +0.399 ns on the same layout and the flow's routed check
-  +0.458 ns on its own parasitics (run R30). The models are therefore
-  slightly pessimistic.
+* The views' parasitics are the ECO stage's, extracted from the routed DEF
+  as sign-off extracts them and scaled to each corner (run R32). On release
+  1.4's layout they equalled sign-off's line for line below the header.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
   no arcs, and the shift mode was timed inside the block with the
   duty-cycle range (run R30: +15.4 ns setup, +0.073 ns hold). No capture mode is constrained or checked, so

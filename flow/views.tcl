@@ -12,9 +12,11 @@ read_db $::env(FINAL_ODB)
 set block [ord::get_db_block]
 puts "views: $corner corner, [llength [$block getInsts]] instances from $::env(FINAL_ODB)"
 
-# Take this corner's parasitics from the ECO stage, extracted as sign-off extracts them
+# Take this corner's parasitics from the ECO stage, extracted as sign-off extracts them, and date the copy now, since
+# make would otherwise find it older than the routed DEF and write the views again
 set spef $out_dir/${design}_$corner.spef
 file copy -force $::env(CORNER_SPEF) $spef
+file mtime $spef [clock seconds]
 puts "views: wrote ${design}_$corner.spef from $::env(CORNER_SPEF)"
 
 # Time the functional mode as sign-off does, from the constraints without input drivers

@@ -8,21 +8,31 @@ demodulator on its east side, feed it from the modem's TopMetal2 grid, and
 configure it over a register ring on its south side.
 
 Every figure names the run that gave it. The figures come from the release
-run R30 (release 1.4, commit ``3c63fd6``), built from a clean checkout by
-``make signoff``, and from the hand-off views that it built. Release 1.4
-keeps the outline, the signal pins and the supply straps of release 1.3
-(commit ``2658d6b``, run R26) and is timed for a ``clk_core`` high time of
-45% to 55% of the period, where release 1.3 was timed at 50% only (see
-`Clocks and port timing`_). To meet that range the solver reads its iterate
-a cycle earlier and the iterate's write staging holds its address decoded,
-with the same results cycle for cycle. The block starts at 55.9%
-utilization on the frozen outline (55.7% in release 1.3). It was
-synthesized, placed and routed again, so every figure of the layout has
-moved. Release 1.3 holds the solver's iterate, the regenerator's channel
-file and the estimator's sample window in latch arrays (see `Latch
-arrays`_). Release 1.2 is commit ``7a22749`` (run R22), release 1.1 commit
-``d3fdcae`` (run R20) and release 1.0 commit ``e5195b8`` (run R17). The
-configuration below follows the specification.
+run R33 (release 1.5, commit ``a416521``), built from a clean checkout by
+``make signoff``, and from the hand-off views that it built. Release 1.5
+keeps the outline, the signal pins and the supply straps of release 1.4
+(commit ``3c63fd6``, run R30). Its output FIFO keeps the chips that a
+stopped run left in it across a start, where release 1.4 threw them away at
+the start and broke the ``chip_valid`` handshake. The ECO stage, the routed
+check, the duty and latch reports and the views take parasitics extracted
+from the routed DEF as sign-off extracts them, with the capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one (run R32), where
+release 1.4 took the router's own extraction. The ``scan_en`` tree has an
+antenna diode beside its first buffer, because the first layout of release
+1.5 broke the antenna rule on the wire from the ``scan_en`` pin, which ran
+partly on TopMetal1 (ratio 638 against 200). The block starts at 55.9%
+utilization on the frozen outline, as in release 1.4. It was synthesized,
+placed and routed again, so every figure of the layout has moved. Since
+release 1.4 the block is timed for a ``clk_core`` high time of 45% to 55%
+of the period, where release 1.3 (commit ``2658d6b``, run R26) was timed at
+50% only (see `Clocks and port timing`_). To meet that range the solver
+reads its iterate a cycle earlier and the iterate's write staging holds its
+address decoded, with the same results cycle for cycle. Release 1.3 holds
+the solver's iterate, the regenerator's channel file and the estimator's
+sample window in latch arrays (see `Latch arrays`_). Release 1.2 is
+commit ``7a22749`` (run R22), release 1.1 commit ``d3fdcae`` (run R20) and
+release 1.0 commit ``e5195b8`` (run R17). The configuration below follows
+the specification.
 
 
 Outline and orientation
@@ -36,15 +46,15 @@ Outline and orientation
      - Source
    * - die
      - 1,959.36 by 1,515.78 um, origin at the lower left corner
-     - frozen at the RTL freeze, abstract of run R30
+     - frozen at the RTL freeze, abstract of run R33
    * - core
      - (10.08, 11.34) to (1,949.28, 1,504.44) um
      - ``flow/config.mk``
    * - cells
-     - 74,780 synthesized at four lanes, 4,352 of them latches, and
-       83,968 in the final layout, 59.1% utilization (sign-off's
+     - 74,738 synthesized at four lanes, 4,352 of them latches, and
+       83,881 in the final layout, 59.2% utilization (sign-off's
        figures)
-     - run R30
+     - run R33
    * - SRAMs
      - five RM_IHPSG13_1P_256x32_c2_bm_bist and one
        RM_IHPSG13_1P_256x48_c2_bm_bist, three in a row along each of the
@@ -52,7 +62,7 @@ Outline and orientation
      - ``flow/macros.tcl``
    * - layers used
      - Metal1 to TopMetal1, with nothing on TopVia2 or TopMetal2
-     - abstract and GDS of run R30
+     - abstract and GDS of run R33
 
 Place the block in R0. The pins then face the front end (west), the
 demodulator (east) and the clock and ring sources (south). The TopMetal1
@@ -72,7 +82,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um shape on the die edge. The pins of a
 group lie together in the span that the table gives.
 
-.. list-table:: Signal pins (abstract of run R30)
+.. list-table:: Signal pins (abstract of run R33)
    :header-rows: 1
 
    * - Edge
@@ -103,14 +113,15 @@ group lie together in the span that the table gives.
      - x 1,157.18 to 1,230.34
 
 The pins have not moved since release 1.0. Every one of the 85 signal pins
-in the abstract of run R30 has the direction, layer, shape and place that it
-had in the abstract of release 1.3 (run R26), and so of release 1.2 (run
-R22), which had the places of release 1.0 (run R17). Release 1.1 (run R20) had moved all of them, with
+in the abstract of run R33 has the direction, layer, shape and place that it
+had in the abstract of release 1.4 (the layout of run R30, rebuilt in run
+R32), and so of release 1.3 (run R26) and release 1.2 (run R22), which had
+the places of release 1.0 (run R17). Release 1.1 (run R20) had moved all of them, with
 ``smp_data`` just above the south SRAM row, so take no pin place from
 release 1.1. The west and east pins lie just below the north SRAM row, and
 the south pins sit in the widest gap of the south SRAM row. The antenna
 areas of the pins changed with the new routing, so take them from the
-abstract of run R30, which gives the exact place of each pin as well. The
+abstract of run R33, which gives the exact place of each pin as well. The
 view check holds every pin of the abstract to the routed DEF and to its edge
 (see `Hand-off views`_).
 
@@ -134,11 +145,11 @@ Metal4 supply pins and Metal1 rails feed the cells.
    * - ``VDD``
      - 38 on TopMetal1, 4.0 um wide, y 11.12 to 1,505.07 um
      - x = 47.88 + 50.4 k um, up to 1,912.68
-     - abstract of run R30
+     - abstract of run R33
    * - ``VSS``
      - 39 on TopMetal1, 4.0 um wide, y 10.71 to 1,504.66 um
      - x = 22.68 + 50.4 k um, up to 1,937.88
-     - abstract of run R30
+     - abstract of run R33
 
 You must drop TopVia2 from your east-to-west TopMetal2 straps onto every
 TopMetal1 strap that they cross. The block's IR-drop figure assumes these
@@ -150,8 +161,8 @@ VDD and 0.377 mV (0.031%) on VSS there, against 0.40 mV at 100 um on the
 layout of run R08. By the strap estimate of run R11, a TopMetal1 strap adds
 about 24 uV between feed points 200 um apart at that power and each feed
 point carries about 0.19 mA, so the drop comes from the block's own rails
-and via stacks and hardly depends on the pitch. The layout of release 1.4
-draws less power (43.6 mW in run R30) but has not been checked at 200 um.
+and via stacks and hardly depends on the pitch. The layout of release 1.5
+draws less power (43.4 mW in run R33) but has not been checked at 200 um.
 The drop in your own grid up to the feed points adds to the block's own and
 must fit in your level's share of the chip budget.
 
@@ -162,12 +173,12 @@ must fit in your level's share of the chip budget.
      - Value
      - Source
    * - static IR drop inside the block, each rail, feed points every 100 um
-     - 0.385 mV (0.032%) on ``VDD`` and 0.297 mV (0.025%) on ``VSS``,
+     - 0.378 mV (0.0315%) on ``VDD`` and 0.352 mV (0.0293%) on ``VSS``,
        against the specification's 3% (36 mV)
-     - sign-off on the workload's activity, run R30
+     - sign-off on the workload's activity, run R33
    * - power at 138.24 MHz, typical corner, on the sustained workload
-     - 43.6 mW, of which 9.8 mW in the clock network
-     - sign-off power, run R30
+     - 43.4 mW, of which 9.7 mW in the clock network
+     - sign-off power, run R33
 
 
 Clocks and port timing
@@ -197,9 +208,9 @@ period) more uncertainty on every transfer between the two edges of
 ``clk_core``, 0.582 ns for setup and 0.412 ns for hold, and 2.0 ns more in
 ``shift``, so sign-off and the hand-off constraints include it
 (specification, section Duty cycle). Only the latch arrays use the falling
-edge. At sign-off's parasitics of run R30, with the range included, their
-transfers between the edges had +0.704 ns of setup slack or more at the
-slow corner (an enable of the sample window's word gates) and +3.48 ns of
+edge. At sign-off's parasitics of run R33, with the range included, their
+transfers between the edges had +0.597 ns of setup slack or more at the
+slow corner (an enable of the sample window's word gates) and +3.47 ns of
 hold slack or more. A duty-cycle error beyond the range takes from that
 margin, and the block has not been timed beyond it. Its port budgets (2.9 ns outside on ``smp_*``, 3.3 ns on ``chip_*``,
 16.667 ns on ``ring_*``) count from the mean clock arrival at its own
@@ -213,38 +224,40 @@ The clock tree inside the block adds the insertion delay below, which the
 Liberty models carry as their clock tree arcs. Balance the clocks of your
 port registers to the latest figure.
 
-.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R30)
+.. list-table:: Insertion delay from the clock pin, at zero input slew (Liberty models of run R33)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``, rising edge at the flops and SRAMs
-     - 1.247 to 1.894 ns
-     - 0.519 to 0.783 ns
+     - 1.109 to 1.700 ns
+     - 0.466 to 0.711 ns
    * - ``clk_core``, inverted, at the latch arrays' word gates
-     - 1.750 to 1.977 ns
-     - 0.733 to 0.798 ns
+     - 1.566 to 1.694 ns
+     - 0.663 to 0.714 ns
    * - ``clk_ring``
-     - 0.638 to 0.652 ns
-     - 0.266 to 0.281 ns
+     - 0.555 to 0.560 ns
+     - 0.235 to 0.242 ns
 
-The block's own clock tree report of run R30 is taken after clock tree
+The block's own clock tree report of run R33 is taken after clock tree
 synthesis, with estimated wires and the constraints' ``sg13g2_buf_2``
 driving the clock pin, so use the table above for your timing. The report
-gives the registers of ``clk_core`` 1.909 to 2.056 ns at the slow corner
-(0.147 ns of skew over 9,301 registers) and 0.857 to 0.970 ns at the fast
-corner. It puts the SRAM clock pins 0.497 to 0.548 ns (slow) and 0.205 to
-0.240 ns (fast) ahead of the registers' mean arrival, and the closing edge
-at the gates of the 4,352 latches at 1.874 to 2.121 ns (slow) and 0.850 to
-0.950 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
-by this report, at 1.435 ns (slow). The models' rising-edge arcs (positive
-unate) run from 1.247 to 1.894 ns at the slow corner, 0.188 and 0.162 ns
-below the report's earliest SRAM pin and latest register, mostly the delay
-that the report's ``sg13g2_buf_2`` drive adds. The models also carry
-negative-unate clock tree arcs, which reach the latches' word gates through
-the inverted clock. Release 1.3's models (run R26) gave 1.106 to 1.755 ns
-for the rising edge at the slow corner.
+gives the registers of ``clk_core`` 1.841 to 1.989 ns at the slow corner
+(0.149 ns of skew over 9,301 registers) and 0.863 to 0.950 ns at the fast
+corner. It puts the SRAM clock pins 0.446 to 0.530 ns (slow) and 0.185 to
+0.231 ns (fast) ahead of the registers' mean arrival, and the closing edge
+at the gates of the 4,352 latches at 1.796 to 1.921 ns (slow) and 0.850 to
+0.918 ns (fast). The SRAM clock pins are the earliest sinks of ``clk_core``
+by this report, at 1.377 ns (slow). The models' rising-edge arcs (positive
+unate) run from 1.109 to 1.700 ns at the slow corner, 0.268 and 0.289 ns
+below the report's earliest SRAM pin and latest register. Sign-off, with
+the report's ``sg13g2_buf_2`` drive and the models' parasitics, puts the
+latest register at 1.832 ns, so the drive adds 0.13 ns and the report's
+estimated wires the other 0.16 ns. The models also carry negative-unate
+clock tree arcs, which reach the latches' word gates through the inverted
+clock. Release 1.4's models (run R30), on the router's own extraction, gave
+1.247 to 1.894 ns for the rising edge at the slow corner.
 
 The port timing seen from outside is the worst of each group, at zero input
 slew and with 50 fF on ``chip_*`` and 20 fF on ``ring_out``. A setup time is
@@ -253,7 +266,7 @@ negative one means it may arrive that long after the edge). A hold time is
 how long after the edge it must stay (a negative one means it may change
 that long before the edge).
 
-.. list-table:: Port timing from the Liberty models of run R30
+.. list-table:: Port timing from the Liberty models of run R33
    :header-rows: 1
 
    * - Ports
@@ -262,24 +275,24 @@ that long before the edge).
      - Fast corner
    * - ``smp_*``
      - ``clk_core``
-     - setup -0.848 ns, hold 1.271 ns
-     - setup -0.355 ns, hold 0.514 ns
+     - setup -0.447 ns, hold 1.170 ns
+     - setup -0.205 ns, hold 0.500 ns
    * - ``chip_ready``
      - ``clk_core``
-     - setup 0.893 ns, hold 0.708 ns
-     - setup 0.343 ns, hold 0.303 ns
+     - setup 1.033 ns, hold 0.822 ns
+     - setup 0.408 ns, hold 0.346 ns
    * - ``chip_valid``, ``chip_data``
      - ``clk_core``
-     - clock to output 2.417 to 2.734 ns
-     - clock to output 0.990 to 1.100 ns
+     - clock to output 2.451 to 2.745 ns
+     - clock to output 1.002 to 1.103 ns
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``clk_ring``
-     - setup 2.251 ns, hold 0.078 ns
-     - setup 0.838 ns, hold 0.039 ns
+     - setup 1.994 ns, hold -0.039 ns
+     - setup 0.758 ns, hold -0.012 ns
    * - ``ring_out``
      - ``clk_ring``
-     - clock to output 1.887 to 2.009 ns
-     - clock to output 0.728 to 0.772 ns
+     - clock to output 1.840 to 1.971 ns
+     - clock to output 0.706 to 0.753 ns
 
 The setup and hold times are the largest of each group's rise and fall
 values at zero input slew. The clock-to-output times are the smallest and
@@ -293,9 +306,9 @@ Your front end meets them when its clock arrives near the block's latest
 insertion figure. The setup and hold times of the models include the
 block's 5% derates. The clock-to-output times carry none, so your own 5%
 derate on the instance brings them to what flat timing gives. The models
-also give a minimum period for ``clk_core`` (6.928 ns slow, 3.036 ns fast).
+also give a minimum period for ``clk_core`` (6.776 ns slow, 3.066 ns fast).
 At the slow corner it is the period less the views' worst setup slack
-(+0.305 ns), which a full-cycle path sets (see `Latch arrays`_).
+(+0.457 ns), which a full-cycle path sets (see `Latch arrays`_).
 
 
 Resets
@@ -387,7 +400,7 @@ Every flop is a mux-D scan flop on one of nine chains. ``scan_in[k]`` and
 ``scan_out[k]`` are the ends of chain ``k``. The latches of the latch arrays
 are on no chain (see `Latch arrays`_).
 
-.. list-table:: Scan chains (chain stitching and final netlist of run R30)
+.. list-table:: Scan chains (chain stitching and final netlist of run R33)
    :header-rows: 1
 
    * - Chain
@@ -404,9 +417,9 @@ are on no chain (see `Latch arrays`_).
      - 89, the ring and its synchronizers
 
 A full load therefore takes 1,163 shift cycles (46.5 us at 25 MHz). Chain 8
-needs only 89 of them, so pad its pattern at the start. Release 1.3's chains
-held 1,160 and 1,161 flops, and release 1.2's 1,711, before 4,352 bits of
-storage moved from flops into latches.
+needs only 89 of them, so pad its pattern at the start. Release 1.4's chains
+held as many. Release 1.3's held 1,160 and 1,161 flops, and release 1.2's
+1,711, before 4,352 bits of storage moved from flops into latches.
 
 
 Latch arrays
@@ -419,7 +432,7 @@ word is transparent in the low half of the following cycle, and it closes
 at the next rising edge. A select reads the array into scan flops of its
 reader, and the array behaves exactly as a flop array would.
 
-.. list-table:: Latch arrays (final netlist of run R30)
+.. list-table:: Latch arrays (final netlist of run R33)
    :header-rows: 1
 
    * - Array
@@ -469,53 +482,53 @@ release. With ``test_mode`` high the synchronizer is bypassed, so keep
 
 The arrays are internal, so the hand-off timing views see them only through
 internal paths. No port connects to a latch, so the port arcs of the models
-hold no latch path. The Liberty models of run R30 carry the same kinds of
-arc as those of runs R22 and R26, with no arc to or from a falling clock
-edge and no latch among their names. The models give a minimum period for
-``clk_core`` of 6.928 ns at the slow corner and 3.036 ns at the fast corner
-(release 1.3: 7.165 and 3.121 ns, set by a read of half a period). At the
-slow corner it is now the period less the views' worst setup slack
-(+0.305 ns), of a full-cycle path. The flow's routed check reads a worst
-setup slack of +0.458 ns slow and +2.124 ns fast on the router's
-parasitics, and sign-off +0.399 ns at the slow corner, on a path of a lane
-(run R30).
+hold no latch path. The Liberty models of run R33 carry the same kinds of
+arc as those of runs R22 and R26 and of release 1.4 (checked against its
+models rebuilt in run R32), with no arc to or from a falling clock edge and
+no latch among their names. The models give a minimum period for
+``clk_core`` of 6.776 ns at the slow corner and 3.066 ns at the fast corner
+(release 1.4: 6.928 and 3.036 ns, release 1.3: 7.165 and 3.121 ns, set by
+a read of half a period). At the slow corner it is now the period less the
+views' worst setup slack (+0.457 ns), of a full-cycle path. The flow's
+routed check reads a worst setup slack of +0.457 ns slow and +2.118 ns fast
+on sign-off's parasitics from the ECO stage, and sign-off +0.458 ns at the
+slow corner, on a path of the estimator's lag sums (run R33).
 
-The latch report of run R30 (``make latch-report`` on the routed database
-with the router's parasitics, constraints with the duty-cycle range) reads
-as follows.
+The latch report of run R33 (``make latch-report`` on the routed database
+with sign-off's parasitics from the ECO stage, constraints with the
+duty-cycle range) reads as follows.
 
-.. list-table:: Latch timing (latch report of run R30, router's parasitics)
+.. list-table:: Latch timing (latch report of run R33, sign-off's parasitics from the ECO stage)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - setup into the latches, worst slack
-     - +0.896 ns
-     - +2.150 ns
+     - +0.781 ns
+     - +2.118 ns
    * - time borrowed
      - none
      - none
    * - hold at the closing edge, worst slack
-     - +0.296 ns
-     - +0.101 ns
+     - +0.298 ns
+     - +0.094 ns
    * - setup of the paths from the latches, worst slack
-     - +0.809 ns
-     - +2.132 ns
+     - +0.695 ns
+     - +2.161 ns
    * - hold of the paths from the latches, worst slack
-     - +3.841 ns
-     - +3.474 ns
+     - +3.831 ns
+     - +3.472 ns
 
-The worst setup into the latches is in the iterate, the worst read setup in
-the sample window and the worst read hold in the channel file. Each read
+The worst setup into the latches and the worst read setup are in the
+iterate, and the worst read hold is in the channel file. Each read
 path starts at the falling edge of ``clk_core`` and ends at a register
 next to its array. ``make duty-report`` lists every transfer between the
 two edges by array and kind, with its worst slack. At sign-off's
-parasitics, with the duty-cycle range included (the report ran on run
-R29's build, whose layout and sign-off parasitics are byte for byte those
-of run R30):
+parasitics from the ECO stage, with the duty-cycle range included (the
+report ran in ``make signoff`` of run R33):
 
-.. list-table:: Worst setup slack between the edges of ``clk_core``, slow corner (run R30, sign-off's parasitics)
+.. list-table:: Worst setup slack between the edges of ``clk_core``, slow corner (run R33, sign-off's parasitics)
    :header-rows: 1
 
    * - Array
@@ -523,25 +536,26 @@ of run R30):
      - Word-gate enables
      - Latch data
    * - solver iterate
-     - +0.816 ns
-     - +0.879 ns
-     - +0.861 ns
+     - +0.695 ns
+     - +0.923 ns
+     - +0.781 ns
    * - channel file 0
-     - +0.783 ns
-     - +0.889 ns
-     - +1.424 ns
+     - +0.837 ns
+     - +0.700 ns
+     - +1.277 ns
    * - channel file 1
-     - +0.958 ns
-     - +0.773 ns
-     - +1.249 ns
+     - +1.036 ns
+     - +0.693 ns
+     - +1.328 ns
    * - sample window
-     - +0.754 ns
-     - +0.704 ns
-     - +1.678 ns
+     - +0.936 ns
+     - +0.597 ns
+     - +1.670 ns
 
-At the fast corner every such path had +2.141 ns or more, and every hold
-check between the edges +3.48 ns or more. In release 1.3 the iterate's
-reads had +0.078 ns at 50% and failed by 0.284 ns with the range.
+At the fast corner every such path had +2.118 ns or more, and every hold
+check between the edges +3.47 ns or more. In release 1.4 (run R30) the
+iterate's reads had +0.816 ns with the range. In release 1.3 they had a
+slack of +0.078 ns at 50% and failed by 0.284 ns with the range.
 
 
 Configuring the block
@@ -677,7 +691,7 @@ into ``build/maringa_ceq/views``. Nothing built is kept in the repository.
    * - ``maringa_ceq.gds``
      - the final layout merged with the kit's cells and SRAMs, with fill on
        Activ, GatPoly and Metal1 to TopMetal1 in its top cell, the same file
-       as the filled GDS that sign-off reads (428,125 fill shapes in run R30)
+       as the filled GDS that sign-off reads (427,914 fill shapes in run R33)
    * - ``maringa_ceq.lef``
      - outline, signal pins with antenna areas, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions over the die on Metal1 to
@@ -715,30 +729,32 @@ early clock to output at the worst ``chip_data`` bit. The tolerance is
 5 ps (``VIEW_TOLERANCE_NS``). It also checks that every interface port has
 its arcs, that every fast clock to output lies below the slow one, and the
 GDS, parasitics, netlist and constraints of each mode. A missing file, a line
-that it cannot read or a missing arc fails it. On the views of run R30 every
-check passed, and the model arcs agreed with the report within 1.4 ps at both
+that it cannot read or a missing arc fails it. On the views of run R33 every
+check passed, and the model arcs agreed with the report within 1.2 ps at both
 corners.
 
 
 Known limitations
 -----------------
 
-* Sign-off passed on the release run R30 in ``make signoff``, with 28
-  checks passed and six not applicable, and the project's own scripts
-  passed. The lock check was one of the six, because the clone had no copy
-  of the locked limits beside it; the ``--release`` run that followed had
-  one and checked it. These notes give the figures of ``make signoff``, not
-  of the ``--release`` run. The mutant score was 96.7% (80% of the
+* Sign-off passed on the release run R33 in ``make signoff``, with 29
+  checks passed and five not applicable (frozen, rebuilt, levels, faults
+  and record), and the project's own scripts passed. The lock check passed,
+  because the clone had a copy of the locked limits beside it (in run R30
+  only the ``--release`` run that followed had one). These notes give the
+  figures of ``make signoff``. The mutant score was 93.3% (80% of the
   control-logic mutants) against the specification's 85%. The score
-  depends on the draw. It was 100% in release 1.3 (run R26), 100% in both
-  runs of release 1.2 (run R22) and of release 1.1 (run R20) and 96.7% in
-  run R19. Release 1.0 passed in run R17 with 90% and 86.7% in two draws.
+  depends on the draw. It was 96.7% in release 1.4 (run R30), 100% in
+  release 1.3 (run R26), 100% in both runs of release 1.2 (run R22) and of
+  release 1.1 (run R20) and 96.7% in run R19. Release 1.0 passed in run R17
+  with 90% and 86.7% in two draws.
 * The views' parasitics are the ECO stage's, extracted from the routed DEF
   as sign-off extracts them and scaled to each corner (run R32). On release
-  1.4's layout they equalled sign-off's line for line below the header.
+  1.4's layout they equalled sign-off's line for line below the header, and
+  in run R33 they do again.
 * The timing models cover ``func`` only. ``scan_en`` and ``test_mode`` carry
   no arcs, and the shift mode was timed inside the block with the
-  duty-cycle range (run R30: +15.4 ns setup, +0.073 ns hold). No capture mode is constrained or checked, so
+  duty-cycle range (run R33: +15.3 ns setup, +0.061 ns hold). No capture mode is constrained or checked, so
   the two capture pulses of a latch test are not timed either.
 * The latches of the latch arrays are not on the scan chains, and their
   fault coverage is not measured (see `Latch arrays`_).
@@ -751,8 +767,8 @@ Known limitations
   sign-off's timing does, although metal fill lies 0.42 um from the wires on
   Metal1 to Metal5. With it every layer that the kit's density rules cover
   is within its global and window bounds but TopMetal2, which the block
-  leaves empty for your grid (fill step of run R30: Activ 37.21%, Metal1 to
-  Metal5 44.05 to 49.64%, TopMetal1 44.04%). Your straps and fill on
+  leaves empty for your grid (fill step of run R33: Activ 37.24%, Metal1 to
+  Metal5 44.12 to 49.69%, TopMetal1 43.84%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
 * Sign-off's DRC runs the kit's main deck, not its extra rules. On the
   filled GDS of release 1.3 (run R26) the kit's whole deck, extra rules

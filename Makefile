@@ -163,6 +163,7 @@ signoff: $(FINAL_DEF) $(FILLED_GDS) clock-report routed views
 	  bash tests/run_restart.sh || status=1; \
 	  bash tests/run_stop_start.sh --lanes 4,5,6 || status=1; \
 	  bash tests/run_solver_proof.sh || status=1; \
+	  bash tests/run_solver_idle_proof.sh || status=1; \
 	  bash tests/run_long.sh || status=1; \
 	  bash tests/run_schedule.sh || status=1; \
 	  bash tests/run_bench.sh first_saturate first_tap_clip || status=1; \

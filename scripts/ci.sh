@@ -60,6 +60,9 @@ step stop-start bash tests/run_stop_start.sh
 # Solver tap-read tags by induction
 step solver-proof bash tests/run_solver_proof.sh
 
+# Solver's idle flag against its iterate pipeline, by induction
+step solver-idle-proof bash tests/run_solver_idle_proof.sh
+
 # Synthesis, floorplan and placement, with the flow's own fatal checks
 step place make place THREADS=$threads || placed=0
 

@@ -877,6 +877,8 @@ takes up to 8,192 cycles. Block 0 starts at the first word with both
 ignored. A ring update with ``run`` cleared stops the core at once: the
 writer, estimator, solver and chip pipeline return to idle, the output FIFO
 empties to the demodulator, and the next start waits for a frame flag again.
+A start keeps the chips that are still in the FIFO, and its fill level
+holds back the new run's pass 2 until they have left.
 
 
 Ring and configuration

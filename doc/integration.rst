@@ -741,9 +741,12 @@ Known limitations
   checks passed and five not applicable (frozen, rebuilt, levels, faults
   and record), and the project's own scripts passed. The lock check passed,
   because the clone had a copy of the locked limits beside it (in run R30
-  only the ``--release`` run that followed had one). These notes give the
-  figures of ``make signoff``. The mutant score was 93.3% (80% of the
-  control-logic mutants) against the specification's 85%. The score
+  only the ``--release`` run that followed had one). The ``--release`` run
+  of R33 on the same build then passed with 30 checks, the record check
+  included. These notes give the figures of ``make signoff``. The mutant
+  score was 93.3% (80% of the control-logic mutants) against the
+  specification's 85%, and 96.7% in the ``--release`` run, whose analysis
+  proved the sixth survivor equivalent (see the README). The score
   depends on the draw. It was 96.7% in release 1.4 (run R30), 100% in
   release 1.3 (run R26), 100% in both runs of release 1.2 (run R22) and of
   release 1.1 (run R20) and 96.7% in run R19. Release 1.0 passed in run R17

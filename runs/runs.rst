@@ -391,3 +391,39 @@ corner in func, in ns. Each run has a record beside this table.
      - as R30
      - not run
      - not run
+   * - R32 the ECO stage's parasitics against sign-off's
+     - 639d1cd (release 1.4's RTL and flow) and work tree
+     - release 1.4 rebuilt to the ECO stage, ``signoff run --only slack``; the ECO stage on the router's scaled extraction, then on OpenROAD's extraction of the DEF
+     - +0.458 (nominal), +0.305 (router, scaled), +0.398 (OpenROAD, scaled), +0.399 (sign-off)
+     - 0
+     - +0.084, +0.076, +0.073 and +0.073 ns fast
+     - as R30
+     - not run
+     - as R30
+     - as R30
+     - as R30
+     - as R30
+   * - R33 release 1.5
+     - a416521 (first attempt 653d7fd)
+     - clean clone, ``make signoff`` SIGNOFF PASS (29 passed, lock included), own scripts passed; the first attempt failed the routed check on one antenna (``scan_en``); filled GDS
+     - +0.458
+     - 0
+     - +0.061 ns fast, +0.196 ns slow
+     - 1 gcell edge (final congestion report)
+     - 0
+     - 1,395,139 (placed cells, sign-off)
+     - 55.9% starting, 57.6% placed (floorplan check), 59.2% (sign-off)
+     - 0.187 ns slow
+     - 1.750 ns slow (mean, sign-off)
+   * - R34 the kit's whole DRC deck on release 1.5
+     - a416521 (layout of R33)
+     - ``scripts/drc_full.py`` on R33's filled GDS, three decks side by side, one thread each
+     - not run
+     - not run
+     - not run
+     - not run
+     - R34_DRC
+     - as R33
+     - as R33
+     - not run
+     - not run

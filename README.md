@@ -11,48 +11,52 @@ pass equalizes cleaned samples, and each decided chip is added back in the
 measure that the second pass removed it. It is one flat block, `maringa_ceq`, in IHP
 SG13G2 with six SRAMs, at 138.24 MHz (36 core cycles a chip).
 
-![Routed layout of release 1.4, run R30](runs/r30_routed.png)
+![Routed layout of release 1.5, run R33](runs/r33_routed.png)
 
-This is **release 1.4**, commit `3c63fd6`, and the block is signed off. The
-release run R30 (record in `runs/r30_release.rst`) was made from a clean
-clone with an empty build folder: `make signoff` ended `SIGNOFF PASS` with
-28 checks passed and the project's own scripts passing (the lock check had
-no copy of the locked limits beside the clone and was not applicable), and
-`signoff run signoff/maringa_ceq.toml --release`, with that copy in place,
-then ended `SIGNOFF PASS` with 30 checks passed, the lock and record checks
-included, on the same build.
-Release 1.4 is timed for a `clk_core` high time of 45% to 55% of the period
-at the block's pin, where release 1.3 was timed at 50% only (the
-specification's Duty cycle section). The range costs 0.362 ns on every
-transfer between the two clock edges, all of them at the latch arrays. To
-meet it the solver registers its iterate's select output before any
-arithmetic, one cycle earlier, and the iterate stages its write address
-decoded (run R29). The outputs are the same chip for chip and the solver
-the same cycle for cycle. The block starts at 55.9% utilization on the
-frozen outline, with every signal pin at its release 1.0 place. Release
-1.3 (commit `2658d6b`, run R26), release 1.2 (commit `7a22749`, run R22),
-release 1.1 (commit `d3fdcae`, run R20) and release 1.0 (commit `e5195b8`,
-run R17) stay as they were, and `make signoff` in a checkout of a release's
-commit rebuilds it. The table gives each target against run R30's figures.
+This is **release 1.5**, commit `a416521`, and the block is signed off. The
+release run R33 (record in `runs/r33_release.rst`) was made from a clean
+clone with an empty build folder and a copy of the locked limits beside it.
+`make signoff` ended `SIGNOFF PASS` with 29 checks passed, the lock check
+included, and the project's own scripts passing, and `signoff run
+signoff/maringa_ceq.toml --release` then ended `SIGNOFF PASS` with 30 checks
+passed, the record check included, on the same build.
+Release 1.5 keeps the chips that a stopped run left in the output FIFO
+across the next start, where release 1.4 dropped them and let
+`chip_valid` fall without a transfer. The ECO stage, the routed check, the
+duty and latch reports and the views now take the routed layout's
+parasitics as sign-off forms them, extracted from the DEF and scaled to each
+corner (run R32), so the ECO stage decides on the slack that sign-off
+judges. CI runs the equivalence proof even when `signoff/pending` lists it.
+The scan enable tree carries an antenna diode at its first buffer, because
+the new layout broke the antenna rule on the wire from the `scan_en` pin.
+The block starts at 55.9% utilization on the frozen outline, with every
+signal pin at its release 1.0 place. Release 1.4 (commit `3c63fd6`, run
+R30), release 1.3 (commit `2658d6b`, run R26), release 1.2 (commit
+`7a22749`, run R22), release 1.1 (commit `d3fdcae`, run R20) and release
+1.0 (commit `e5195b8`, run R17) stay as they were, and `make signoff` in a
+checkout of a release's commit rebuilds it. Later commits add the solver's
+idle proof (`tests/run_solver_idle_proof.sh`) and date the views' SPEF
+copies, so that `make views-check` no longer writes the views a second time.
+The table gives each target against run R33's figures.
 
-| Target | Limit | Measured in R30 |
+| Target | Limit | Measured in R33 |
 |---|---|---|
-| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.399 ns slack (a lane's multiplier path) |
-| `clk_core` duty cycle | high time 45% to 55% of the period at the pin (0.362 ns more uncertainty between the edges) | every transfer between the edges met: +0.704 ns setup or more at the slow corner, +3.48 ns hold or more (`make duty-report` with sign-off's parasitics) |
-| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.219 ns slow, +0.073 ns fast |
+| `clk_core` setup, func, slow corner (1.08 V, 125 C) | 7.233 ns, 0.22 ns uncertainty, 5% derates | +0.458 ns slack (a lag sum of the estimator) |
+| `clk_core` duty cycle | high time 45% to 55% of the period at the pin (0.362 ns more uncertainty between the edges) | every transfer between the edges met: +0.597 ns setup or more at the slow corner, +3.47 ns hold or more (`make duty-report`, with sign-off's parasitics) |
+| hold, func and shift, slow and fast corners | 50 ps uncertainty | +0.196 ns slow, +0.061 ns fast |
 | `clk_ring` | 33.333 ns, asynchronous | met (worst slack of all clocks above) |
-| scan shift, both clocks | 40 ns, with 2.0 ns more between the edges of `clk_core` | +15.4 ns setup, +0.073 ns hold |
-| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.106 ns |
+| scan shift, both clocks | 40 ns, with 2.0 ns more between the edges of `clk_core` | +15.3 ns setup, +0.061 ns hold |
+| port budgets | `smp_*` 2.9 ns, `chip_*` 3.3 ns, `ring_*` 16.667 ns | met, port skew 0.082 ns |
 | sustained throughput, `slip_cycles` over blocks 2 to 4 | at most 36 cycles | 0 (bench `workload`) |
-| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.9% starting and 57.5% placed (floorplan check) |
-| cells | about 30,000, an estimate until trial synthesis (the specification's Size and lane count section gives the growth) | 74,780 synthesized (9,390 flops, 4,352 latches), 83,968 placed |
-| static IR drop | 3% per rail | 0.032% on VDD (0.385 mV), 0.025% on VSS (0.297 mV), feed points every 100 um |
+| outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.9% starting and 57.6% placed (floorplan check) |
+| cells | about 30,000, an estimate until trial synthesis (the specification's Size and lane count section gives the growth) | 74,738 synthesized (9,390 flops, 4,352 latches), 83,881 placed |
+| static IR drop | 3% per rail | 0.032% on VDD (0.378 mV), 0.029% on VSS (0.352 mV), feed points every 100 um |
 | DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2); the kit's whole DRC deck: 37 table decks with no marker in the block on release 1.4 (run R31), extra rules last ended on release 1.3 (run R28, no marker in the block) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 80% (16 of 20) in `make signoff` and in `--release` of R30 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30) and 80% (16 of 20) in `make signoff`, 96.7% and 80% in `--release` of R33 |
 | RTL against the routed netlist | every register | proved but 1,159 of 33,633 points, which pass 20,000 random cycles; the prover gives EQUIVALENT on the placed netlist |
-| power on the workload, typical corner | none | 43.6 mW, of which 9.8 mW in the clock network (release 1.3: 43.4 and 9.5 mW) |
+| power on the workload, typical corner | none | 43.4 mW, of which 9.7 mW in the clock network (release 1.4: 43.6 and 9.8 mW) |
 
 The RTL was frozen at commit `4541bea`; later RTL changes need a reason from
 a report, a review finding or a failing test. After the second review, the
@@ -84,7 +88,9 @@ Release 1.3 adds the latch arrays and the estimator's ten multiply-accumulates
 (runs R24 to R26), after two more reviews of the revised plan (LA-1 to LA-8
 and LB-1 to LB-4 in `doc/design_review.rst`). Release 1.4 is timed over the
 duty-cycle range of `clk_core` (runs R29 and R30), after two more reviews
-(DC-1 to DC-3 and DD-1 to DD-5). These items stay open or known:
+(DC-1 to DC-3 and DD-1 to DD-5). Release 1.5 mends the output FIFO across a
+stop and a start, and its ECO stage and routed checks take sign-off's
+parasitics (runs R32 and R33). These items stay open or known:
 
 - On the workload's channel at 15 dB SNR, the output on the first weights
   has more symbol errors than the first pass (160 against 91 of 1,770 signs,
@@ -149,7 +155,17 @@ duty-cycle range of `clk_core` (runs R29 and R30), after two more reviews
   uses, and left it undecided in runs R29 and R30. By reading the RTL, the
   tag can then take a different chip number only in the cycle of a
   broadcast load that a flush drops, and the flush also clears the results
-  that would carry it. No project test catches it. In control
+  that would carry it. No project test catches it. On release 1.5's RTL,
+  run R33 reads 93.3% and 80% in `make signoff`, with the same five
+  survivors and one more, which ignores bit 0 of the solver's pipeline
+  stage 3 where its idle flag is formed. Sign-off's own analysis proved that
+  one equivalent in the `--release` step (96.7% and 80%). It passes the
+  solver's unit bench and the schedule tests.
+  `tests/run_solver_idle_proof.sh` proves by induction, with the rest of the
+  solver left free, that the idle flag never depends on that bit, because
+  the four raw reads always travel as a run of four, and it fails on a copy
+  that issues a lone raw read. That proof came after the release commit. In
+  control
   logic every draw so far leaves four survivors, which sign-off still
   counts, because its bench may not reach inside the block and none of
   them reaches a port in its runs. Three now fail a test of the project,
@@ -184,7 +200,7 @@ duty-cycle range of `clk_core` (runs R29 and R30), after two more reviews
   ended undecided).
 - The timing leaves out the coupling of the metal fill, which lies 0.42 um
   from the wires on Metal1 to Metal5.
-- The ECO stage found nothing to fix on runs R14, R20, R22, R26 and R30. It repaired a real 2 ps
+- The ECO stage found nothing to fix on runs R14, R20, R22, R26, R30 and R33. It repaired a real 2 ps
   hold miss on a build with the router's hold margin at zero (run R13).
 - One `ring_update` less than about four core cycles before a ring reset
   can be lost (the core then keeps its previous configuration), and the
@@ -229,12 +245,13 @@ OpenROAD, Verilator, a C compiler and Python 3.
 | `tests/run_restart.sh` | one overrun pulse, one restart and one zero run at the port for each overrun |
 | `tests/run_stop_start.sh` | six stops with chips held in the output FIFO and a start after each, at the lanes given by `--lanes` (4 by default) |
 | `tests/run_solver_proof.sh` | the solver's tap-read tags, proved by induction with the rest of the solver left free |
+| `tests/run_solver_idle_proof.sh` | the solver's idle flag, proved by induction never to depend on bit 0 of pipeline stage 3 or 4, with the rest of the solver left free |
 | `tests/run_long.sh` | an overrun across a frame wrap, the start at frame chip 1,000 and an overrun across chip 65,536 |
 
 CI (`.ci/run`, then `make ci`) runs `signoff run signoff/maringa_ceq.toml
 --only lock,design,bench,coverage,mutants`, the model's checks, the
 four-state reset check, the ring crossing test, the schedule checks, the
-regenerator's and the latch array's unit benches, the restart check, the stop and start run at four lanes, the solver's tap-read proof, the flow through placement with its fatal checks, the early sign-off checks on
+regenerator's and the latch array's unit benches, the restart check, the stop and start run at four lanes, the solver's tap-read and idle proofs, the flow through placement with its fatal checks, the early sign-off checks on
 the placed layout, the equivalence of the placed netlist with the RTL, and
 the floorplan and scan target check. `make signoff` runs the rest of the
 project's own scripts after the sign-off command.

@@ -417,12 +417,12 @@ corner in func, in ns. Each run has a record beside this table.
      - 1.750 ns slow (mean, sign-off)
    * - R34 the kit's whole DRC deck on release 1.5
      - a416521 (layout of R33)
-     - ``scripts/drc_full.py`` on R33's filled GDS, three decks side by side, one thread each
+     - ``scripts/drc_full.py`` on R33's filled GDS, three decks side by side, one thread each; 37 table decks ended, the extra rules still running when recorded
      - not run
      - not run
      - not run
      - not run
-     - R34_DRC
+     - 0 in the block in the 37 table decks; 3,328 inside the SRAMs
      - as R33
      - as R33
      - not run

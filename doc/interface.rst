@@ -335,9 +335,9 @@ Overrun
 In steady state the writer is 320 chips ahead of the next pass-2 broadcast.
 If pass 2 falls so far behind that the writer reaches the chip 512 ahead of
 it, the block overruns. That happens 192 chip periods (6,912 cycles) after the
-stall freezes pass 2, which is 6,991 cycles of ``chip_ready`` low from a
-transfer in steady state at four lanes, because the FIFO and the chips in
-flight fill first. Let ``m`` be the block that the writer is
+stall freezes pass 2, which is 6,992 cycles of ``chip_ready`` low from the
+cycle after a transfer in steady state at four lanes, because the FIFO and the
+chips in flight fill first. Let ``m`` be the block that the writer is
 filling at that moment. You then see the following.
 
 * The overrun status bit is set.

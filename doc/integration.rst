@@ -773,13 +773,11 @@ Known limitations
   leaves empty for your grid (fill step of run R33: Activ 37.24%, Metal1 to
   Metal5 44.12 to 49.69%, TopMetal1 43.84%). Your straps and fill on
   TopMetal2 over the block must meet that layer's 25% minimum.
-* Sign-off's DRC runs the kit's main deck, not its extra rules. On the
-  filled GDS of release 1.3 (run R26) the kit's whole deck, extra rules
-  included, found no marker in the block but 3,328 off-grid Metal1 pins
-  inside the kit's SRAMs (run R28). Density rules were left out of that
-  run; the fill step holds them (see above). On release 1.4's filled GDS
-  (run R31) the 37 table decks found the same and nothing in the block;
-  its extra rules had not ended when these notes were written.
+* Sign-off's DRC runs the kit's main deck, not its extra rules. On
+  release 1.5's filled GDS, rebuilt from its layout inputs, the kit's whole
+  deck, extra rules included, found no marker in the block but 3,328
+  off-grid Metal1 pins inside the kit's SRAMs (run R35). Density rules were
+  left out of that run; the fill step holds them (see above).
 * The duty-cycle range is held by clock uncertainty on the transfers
   between the edges of ``clk_core``. The minimum pulse width checks and the
   latches' largest time borrow use the nominal waveform (specification,

@@ -427,3 +427,15 @@ corner in func, in ns. Each run has a record beside this table.
      - as R33
      - not run
      - not run
+   * - R35 the kit's whole DRC deck on release 1.5, extra rules
+     - b09b4f1 (layout inputs of a416521, rebuilt)
+     - ``make fill``, then ``scripts/drc_full.py`` on the filled GDS, five decks side by side, three threads each; all 38 decks ended (extra rules 1 h 33 min), pass; ``signoff run --only slack,power`` passed with R33's figures
+     - +0.458
+     - 0
+     - +0.061 ns fast
+     - not run
+     - 0 in the block, extra rules included; 3,328 inside the SRAMs
+     - as R33
+     - as R33
+     - not run
+     - not run

@@ -51,7 +51,7 @@ The table gives each target against run R33's figures.
 | outline | about 1.3:1 at 56% starting utilization, fixed at the freeze | die 1,959.36 x 1,515.78 um as frozen (core 1.30:1); 55.9% starting and 57.6% placed (floorplan check) |
 | cells | about 30,000, an estimate until trial synthesis (the specification's Size and lane count section gives the growth) | 74,738 synthesized (9,390 flops, 4,352 latches), 83,881 placed |
 | static IR drop | 3% per rail | 0.032% on VDD (0.378 mV), 0.029% on VSS (0.352 mV), feed points every 100 um |
-| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2); the kit's whole DRC deck: 37 table decks with no marker in the block on release 1.5 (run R34), extra rules last ended on release 1.3 (run R28, no marker in the block) |
+| DRC, LVS, antennas | clean | clean on the filled GDS (density met but for TopMetal2); the kit's whole DRC deck, extra rules included: no marker in the block on release 1.5's layout (run R35) |
 | routing layers | Metal2 to TopMetal1, no TopMetal2 | 0 um on TopMetal2 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.4% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30) and 80% (16 of 20) in `make signoff`, 96.7% and 80% in `--release` of R33 |
@@ -130,14 +130,17 @@ parasitics (runs R32 and R33). These items stay open or known:
   cycle's falling edge, which the latch test needs, is not timed.
 - The kit's extra DRC rules are not part of sign-off, which leaves them out
   at this size. `make drc-full` runs the kit's whole deck with them on the
-  filled GDS, one thread a deck. On release 1.5's filled GDS (run R34),
-  as on release 1.4's (run R31), the 37 table decks ended with no marker in
-  the block and the same 3,328 markers inside the SRAMs; the extra rules
-  had not ended when this was written (`scripts/drc_full.py --read-only`). On release 1.3's filled GDS (run R28)
-  every deck ended, the extra rules after 3 h 37 min, with no marker in
-  the block; the only markers are 3,328 off-grid Metal1 pins inside the
-  kit's SRAMs. On release 1.2's layout (run R23) the 37 table decks found
-  the same, but KLayout crashed in the extra rules on fifteen threads
+  filled GDS, one thread a deck. On release 1.5's layout, rebuilt from
+  its layout inputs (run R35, five decks side by side with three threads
+  each), every deck ended, the extra rules after 1 h 33 min, with no marker
+  in the block; the only markers are 3,328 off-grid Metal1 pins inside the
+  kit's SRAMs. Sign-off's slack and power groups gave the rebuild the
+  figures of release 1.5 (run R33), but its GDS bytes were not compared
+  with R33's, which is gone with the old machine. Run R34 on R33's own GDS
+  found the same in the 37 table decks and was lost before its extra rules
+  ended. Release 1.3's filled GDS (run R28) also passed every deck. The
+  extra rules on release 1.4 (run R31) were stopped before they ended. On
+  release 1.2's layout (run R23) the 37 table decks found the same, but KLayout crashed in the extra rules on fifteen threads
   after 77 minutes, and a one-thread run of them (run R27) was ended by
   the machine's shutdown after at least 3 h 15 min, so release 1.2 stays
   unchecked by the extra rules. The GDS that sign-off reads is filled by
